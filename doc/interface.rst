@@ -1,0 +1,446 @@
+Thelxinoe slice interface
+=========================
+
+The slice ``llc_slice`` has three clock domains: ``clk`` (requests, responses and all
+cache state), ``pclk`` (the APB3 register block) and ``tck`` (the IEEE 1149.1 TAP).
+They are asynchronous to each other. This document gives what can be seen at the
+ports and in the registers, fully enough to build a checker from it. The internal
+organization is in the Thelxinoe slice plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 68
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - cache clock, 1.06 GHz (0.943 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the clk domain, active low, asynchronous at the pin
+   * - ``req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - request accepted on a rising ``clk`` edge with ``req_valid`` high
+   * - ``req_opcode``
+     - in
+     - 3
+     - request opcode (table below)
+   * - ``req_addr``
+     - in
+     - 46
+     - byte address; ``req_addr[5:0]`` is ignored
+   * - ``req_id``
+     - in
+     - 8
+     - returned with every response to the request
+   * - ``req_wdata``
+     - in
+     - 512
+     - line data; word ``i`` is ``req_wdata[64i+63:64i]``, byte ``k`` is ``req_wdata[8k+7:8k]``
+   * - ``req_mask``
+     - in
+     - 64
+     - byte enables of a WRITE; bit ``k`` covers byte ``k``
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response valid
+   * - ``rsp_ready``
+     - in
+     - 1
+     - response taken on a rising ``clk`` edge with ``rsp_valid`` high
+   * - ``rsp_opcode``
+     - out
+     - 3
+     - response opcode (table below)
+   * - ``rsp_id``
+     - out
+     - 8
+     - ``req_id`` of the request that the response belongs to
+   * - ``rsp_addr``
+     - out
+     - 40
+     - line address ``[45:6]``: the request's, or the victim's for WRITEBACK
+   * - ``rsp_data``
+     - out
+     - 512
+     - line data of DATA and WRITEBACK, zero otherwise
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - reset of the pclk domain, active low, asynchronous at the pin
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - transfer ends with an error, valid with ``apb_pready``
+   * - ``tck``
+     - in
+     - 1
+     - TAP clock, 25 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - TAP reset, active low, asynchronous
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 1
+     - TAP mode select and data in, sampled on rising ``tck``
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - TAP data out, from a register clocked on rising ``tck``
+   * - ``scan_mode``
+     - in
+     - 1
+     - 0 in function and MBIST, 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 while scan chains shift
+   * - ``scan_in``
+     - in
+     - 32
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - scan chain outputs
+
+``scan_mode`` and ``scan_en`` must be 0 in functional use.
+
+Request and response handshakes
+-------------------------------
+
+Both ports are valid/ready handshakes on ``clk``. Once ``req_valid`` is high it must
+stay high, with the other ``req_*`` inputs unchanged, until the request is accepted.
+``req_ready`` does not depend on ``req_valid`` or the other request inputs in the same
+cycle. Once ``rsp_valid`` is high it stays high, with the ``rsp_*`` outputs unchanged,
+until ``rsp_ready`` takes the response. ``rsp_ready`` may be held low for any time.
+The slice never needs ``req_valid`` or ``req_ready`` to change before it raises
+``rsp_valid``, so the mesh stop may wait for a response before it sends a request.
+
+Every accepted request gets exactly one final response (DATA, ACK, MISS or ERROR)
+carrying its ``req_id``. A request can also cause WRITEBACK responses, with the same
+id, which all come before its final response. ``req_id`` is not interpreted. The
+slice holds at most 32 requests at a time, so ids that are unique among the
+outstanding requests identify every response.
+
+Opcodes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - code
+     - request
+     - outcome
+   * - 0
+     - READ
+     - hit: DATA with the line, the line becomes most recently used. Miss: MISS, nothing changes.
+   * - 1
+     - WRITE
+     - hit: bytes with ``req_mask`` set are replaced, the line becomes DIRTY and most
+       recently used, ACK. Miss with ``req_mask`` all ones: the line is allocated DIRTY
+       with ``req_wdata``, ACK. Miss with any mask bit clear: MISS, nothing changes.
+   * - 2
+     - FILL
+     - miss: the line is allocated CLEAN with ``req_wdata`` (the mask is ignored), ACK.
+       Hit: the stored line keeps its data and state (a DIRTY line keeps its dirty
+       data), becomes most recently used, ACK.
+   * - 3
+     - FLUSH
+     - hit on a DIRTY line: WRITEBACK with the line, then the line is invalidated, ACK.
+       Hit on a CLEAN line: the line is invalidated, ACK. Miss: ACK.
+   * - 4 to 7
+     - reserved
+     - ERROR. No bank sees the request and no state changes.
+
+A request whose address belongs to another slice also gets ERROR and touches no
+bank. The slice of an address is
+``addr[22:15] ^ addr[30:23] ^ addr[38:31] ^ {1'b0, addr[45:39]}``, compared with
+``SLICE_ID``. Allocating a line can evict other lines of its set. Each evicted DIRTY
+line leaves as a WRITEBACK with its own address and data; a CLEAN one leaves
+silently. Which lines are evicted follows from the replacement and allocation rules
+of the Thelxinoe slice plan (section Allocation, compaction and eviction), which a
+checker must model exactly, since the COMPACTIONS counter and the WRITEBACK
+sequence depend on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - code
+     - response
+     - fields
+   * - 0
+     - DATA
+     - ``rsp_data`` holds the line, ``rsp_addr`` the request's line address
+   * - 1
+     - ACK
+     - ``rsp_data`` zero, ``rsp_addr`` the request's line address
+   * - 2
+     - MISS
+     - as ACK
+   * - 3
+     - WRITEBACK
+     - ``rsp_data`` holds the victim's line, ``rsp_addr`` the victim's line address
+   * - 4
+     - ERROR
+     - ``rsp_data`` zero, ``rsp_addr`` is ``req_addr[45:6]`` as received
+
+Order and meeting requests
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two requests to one line
+     - they take effect and complete in arrival order
+   * - two requests to one set of one bank (same ``addr[14:9]`` and bank)
+     - they take effect and complete in arrival order; the later one waits in the bank
+   * - requests to different sets or banks
+     - the order of their responses is free
+   * - an ERROR and any other request
+     - the order of their responses is free
+   * - WRITEBACKs of one request
+     - in eviction order (the order of the plan's rules), all before its final response
+   * - a bank's write-data buffer full
+     - ``req_ready`` can stay low while the port register holds a WRITE or FILL for that bank; requests are never lost or reordered within a set
+   * - ``rsp_ready`` held low
+     - every bank stops when its three-entry response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
+   * - ``CTRL`` or ``SLICE_ID`` written while requests are outstanding
+     - each request sees the old or the new value; the new value is in force for every request accepted after the clk side has taken the copy (within 20 ``clk`` and 4 ``pclk`` cycles of the write's end)
+   * - MBIST started with requests outstanding
+     - ``req_ready`` falls within 4 ``clk`` cycles of the start; every accepted request still completes, including its responses, before BIST touches a macro
+
+Sustained rates: with requests spread round robin over the eight banks and
+``rsp_ready`` high, the slice accepts one request and returns one read hit each
+cycle. One bank alone takes about one read hit in four cycles. At any
+``WRITE_BUFFER_DEPTH`` a bank accepts one WRITE every eight cycles while other banks
+take the cycles between. A WRITE that grows a line past its free neighbours stalls
+its bank while the set is compacted or lines are evicted.
+
+Hit latency: a READ hit accepted on edge ``n`` with no other traffic returns
+``rsp_valid`` with ``rsp_ready`` high by edge ``n + 12`` at the latest.
+
+Registers
+---------
+
+The APB block answers only at word addresses. Registers marked clk are held in the
+clk domain and read through a handshake, which adds wait states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C4C4331
+     - design identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - bit 0 COMPRESS_EN: 0 stores every line written or filled from then on as RAW. Bits 31:1 read 0.
+   * - 0x008
+     - SLICE_ID
+     - RW
+     - 0x00000000
+     - bits 7:0, this slice's number in the address hash. Bits 31:8 read 0.
+   * - 0x00C
+     - STATUS
+     - RO, clk
+     - 0x00000000
+     - bit 0 READY (initialized, config copy current, no BIST), bit 1 MBIST_BUSY, bit 2 MBIST_DONE, bit 3 MBIST_FAIL (any macro failed)
+   * - 0x010
+     - READ_HITS
+     - RO, clk
+     - 0
+     - READ requests answered DATA
+   * - 0x014
+     - MISSES
+     - RO, clk
+     - 0
+     - MISS responses
+   * - 0x018
+     - WRITES
+     - RO, clk
+     - 0
+     - WRITE requests answered ACK
+   * - 0x01C
+     - COMPACTIONS
+     - RO, clk
+     - 0
+     - set compactions
+   * - 0x020
+     - WRITEBACKS
+     - RO, clk
+     - 0
+     - WRITEBACK responses
+   * - 0x024
+     - ERRORS
+     - RO, clk
+     - 0
+     - ERROR responses
+
+The counters are 32 bits and wrap. They count when the event happens in its bank,
+which can be before the response leaves the slice; read them once traffic has
+drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
+SLICE_ID.
+
+APB transfers:
+
+- The outputs come from registers. A transfer to ID, CTRL or SLICE_ID ends in its
+  first access cycle (no wait state).
+- A read of a clk register ends after a handshake with the clk domain, within 4
+  ``pclk`` and 6 ``clk`` cycles.
+- A read of a clk register while the clk domain is in reset ends at once with
+  ``apb_pslverr`` high and ``apb_prdata`` zero. A read in flight when ``rst_n``
+  asserts ends the same way.
+- Any other address, and any write to a read-only register, ends at once with
+  ``apb_pslverr`` high; a write is then ignored and a read returns zero.
+- A write to CTRL or SLICE_ID changes the pclk-side register when the transfer ends
+  and is then copied to the clk domain.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+``0101``. Test-Logic-Reset, entered by ``trst_n`` or five TMS ones, selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - IR
+     - instruction
+     - DR bits
+     - function
+   * - 0000
+     - EXTEST
+     - 1
+     - selects BYPASS; the boundary register belongs to the chip's pads
+   * - 0001
+     - IDCODE
+     - 32
+     - captures 0x4C4CC001
+   * - 0010
+     - SAMPLE/PRELOAD
+     - 1
+     - selects BYPASS
+   * - 1000
+     - MBIST_CTRL
+     - 1
+     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it. A change of RUN from 0 to 1 starts one BIST run.
+   * - 1001
+     - MBIST_STATUS
+     - 81
+     - captures DONE in bit 0 (shifted out first) and the fail bit of macro ``m`` in bit ``1 + m``; what is shifted in is dropped
+   * - 1111
+     - BYPASS
+     - 1
+     - captures 0
+   * - others
+     - BYPASS
+     - 1
+     - as BYPASS
+
+Macro ``m`` is bank ``m / 10``, and within the bank ``m % 10``: 0 to 7 the data
+macros, 8 the tag macro, 9 the segment-map macro. The fail bits read 0 until DONE is
+1, and then hold the result until the next run or ``rst_n``. ``jtag_tdo`` is the
+output of a register clocked on rising ``tck``, so it changes on the rising edge after
+the one that shifts the bit; a tester samples it half a period later.
+
+MBIST access sequence
+---------------------
+
+1. Take the TAP to Run-Test/Idle (``trst_n`` or five TMS ones, then one zero).
+2. Load IR with 1000 (MBIST_CTRL) and shift in RUN = 0, then RUN = 1. Update-DR of
+   RUN = 1 starts the run. ``req_ready`` falls, outstanding requests complete, and
+   the March C- test runs on all 80 macros in parallel.
+3. Load IR with 1001 (MBIST_STATUS) and shift 81 bits until bit 0 (DONE) reads 1.
+   Bits 1 to 80 are then the fail bits.
+4. When the run ends the banks rewrite every tag and map row and ``req_ready`` rises
+   again, within 4,000 ``clk`` cycles of the Update-DR. BIST erases the cache: every
+   line is invalid afterwards.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - Clears all clk-domain state at once: every line is invalid, outstanding requests
+       are dropped without a response, counters and STATUS are zero, a BIST run is
+       aborted. ``req_ready`` and ``rsp_valid`` are low from the first ``clk`` edge of
+       the reset, and ``req_ready`` stays low until the banks have rewritten every tag
+       and map row (64 cycles) and the clk side has fetched CTRL and SLICE_ID from the
+       APB side, about 100 ``clk`` cycles after the pin rises. APB and TAP go on; APB
+       reads of clk registers meanwhile end with ``apb_pslverr``.
+   * - ``presetn``
+     - 2 ``pclk`` cycles
+     - Sets CTRL and SLICE_ID to their reset values; a transfer in progress is
+       abandoned and ``apb_pready`` stays low until 2 ``pclk`` cycles after the pin
+       rises. The reset values are then copied to the clk domain. Cache contents,
+       counters and the TAP are kept; requests go on.
+   * - ``trst_n``
+     - 1 ``tck`` cycle
+     - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on
+       to its end and its result stays readable.
+
+Resets may come in any order and overlap. A transfer in the first cycle after a port
+is ready again is served normally. During scan test (``scan_mode`` 1) resets are
+controlled by the tester.

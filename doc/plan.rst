@@ -1,0 +1,446 @@
+Thelxinoe slice plan
+====================
+
+Thelxinoe is one slice of the compressed last-level cache of a 64-core server
+processor. The chip carries 256 slices. A slice holds 128 KB of physical data in
+eight banks and, because lines are stored compressed, up to twice as many lines as
+it would hold uncompressed. We build it in ASAP7 at 1.06 GHz as two levels: the bank
+partition ``llc_bank``, hardened once and placed eight times (``u_bank_0`` to
+``u_bank_7``), and the slice top ``llc_slice`` around it. The slice has about
+230,000 placed instances and 80 SRAM macros.
+
+What the ports and registers do is given in the Thelxinoe slice interface. This
+document is the specification of everything behind them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - ``clk``
+     - 0.943 ns, 5 ns in shift
+     - banks, steering, crossbar, MBIST sequencer, clk side of the registers
+   * - ``pclk``
+     - 10 ns, 5 ns in shift
+     - APB register block
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+The clocks are asynchronous to each other in func, capture and mbist. In shift the
+tester drives ``clk`` and ``pclk`` from one timing set, so both are timed together and
+lockup latches take their skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - collars
+   * - func
+     - 0
+     - 0
+     - functional
+   * - shift
+     - 1
+     - 1
+     - functional
+   * - capture
+     - 1
+     - 0
+     - functional
+   * - mbist
+     - 0
+     - 0
+     - BIST
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - offset
+     - ``addr[5:0]``
+     - ignored; requests are whole lines with a byte mask
+   * - bank
+     - ``addr[8:6] ^ addr[11:9] ^ addr[14:12]``
+     - steering, so consecutive lines go to consecutive banks
+   * - set
+     - ``addr[14:9]``
+     - 64 sets in each bank
+   * - tag
+     - ``addr[45:23]``
+     - 23 bits
+   * - slice
+     - ``addr[22:15] ^ addr[30:23] ^ addr[38:31] ^ {1'b0, addr[45:39]}``
+     - must equal ``SLICE_ID``
+
+``addr[22:15]`` is not stored. The crossbar rebuilds a victim's address from its tag
+and set, the bank number and ``SLICE_ID``:
+``addr[22:15] = SLICE_ID ^ addr[30:23] ^ addr[38:31] ^ {1'b0, addr[45:39]}`` and
+``addr[8:6] = bank ^ addr[11:9] ^ addr[14:12]``.
+
+Storage
+-------
+
+A set holds 32 segments of 8 bytes and up to eight tags (ways). A line takes a
+contiguous run of segments that never wraps past segment 31. Segment ``i`` of set
+``s`` lies in data macro ``i mod 8`` at row ``{s, i[4:3]}``, so the at most eight
+segments of a line sit in eight different macros and any line reads in one access.
+
+Each bank has ten single-port macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - row
+     - contents
+   * - ``fakeram_256x64``
+     - 8
+     - ``{set, segment[4:3]}``
+     - one segment
+   * - ``fakeram7_64x256`` (tag)
+     - 1
+     - set
+     - way ``w`` in bits ``32w+31:32w``: ``{tag[22:0], state[1:0], rank[2:0], 4'b0}``
+   * - ``fakeram7_64x256`` (map)
+     - 1
+     - set
+     - way ``w`` in bits ``12w+11:12w``: ``{start[4:0], length[3:0], encoding[2:0]}``; free-segment bitmap in bits 127:96 (bit ``i`` set when segment ``i`` is free); bits 255:128 zero
+
+State is INVALID (0), CLEAN (1) or DIRTY (2). The macros have no write mask, so
+every tag or map update rewrites the whole row from a copy taken at the lookup.
+
+After reset, and after every BIST run, the bank writes every tag row with way ``w``
+INVALID at rank ``7 - w`` and tag 0, and every map row with all way fields zero and
+the bitmap all ones. That takes 64 cycles. A line of length 0 has start 0.
+
+Line encodings
+--------------
+
+The line is eight 64-bit words ``w0`` to ``w7`` (``w0`` in bits 63:0). The
+compressor takes the first encoding of the table that fits. A delta is
+``d_i = w_i - w0`` modulo 2\ :sup:`64`, and it fits ``n`` bytes when, read as a signed
+64-bit number, it lies in the signed range of ``8n`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - encoding
+     - fits when
+     - length
+     - stored segments
+   * - 0
+     - ZERO
+     - every word is 0
+     - 0
+     - none
+   * - 1
+     - REPEAT
+     - every word equals ``w0``
+     - 1
+     - ``w0``
+   * - 2
+     - BD1
+     - every delta fits 1 byte
+     - 2
+     - ``w0``; ``{8'h0, d7[7:0], d6[7:0], ..., d1[7:0]}``
+   * - 3
+     - BD2
+     - every delta fits 2 bytes
+     - 3
+     - ``w0``; ``{d4, d3, d2, d1}``; ``{16'h0, d7, d6, d5}``, each 16 bits
+   * - 4
+     - BD4
+     - every delta fits 4 bytes
+     - 5
+     - ``w0``; ``{d2, d1}``; ``{d4, d3}``; ``{d6, d5}``; ``{32'h0, d7}``, each 32 bits
+   * - 5
+     - RAW
+     - always
+     - 8
+     - ``w0`` to ``w7``
+
+Segments are listed from the line's start. ``d1`` sits in the low bits of its
+segment. The decompressor rebuilds ``w_i = w0 + sext(d_i)``. With
+``CTRL.COMPRESS_EN`` at 0 every line stored from then on is RAW; lines stored before
+keep their encoding.
+
+Requests
+--------
+
+The outcome of each opcode is in the Thelxinoe slice interface. A WRITE merges
+``req_wdata`` into the stored line under ``req_mask``, and the merged line is
+compressed again. A WRITE or FILL that allocates stores ``req_wdata`` whole.
+
+Replacement
+-----------
+
+The ranks of a set's eight ways are a permutation of 0 to 7. Rank 0 is the most
+recently used way and rank 7 the next to leave. Invalid ways always hold the top
+ranks.
+
+- Touch ``w`` (a hit of any opcode but FLUSH, or an allocation): every way ranked
+  below ``w`` moves up by one, and ``w`` takes rank 0.
+- Invalidate ``w`` (FLUSH hit, eviction): every way ranked above ``w`` moves down by
+  one, ``w`` takes rank 7, becomes INVALID, and its field and segments are cleared.
+- A new line goes into the way of rank 7, which is invalid whenever any way is.
+
+Allocation, compaction and eviction
+-----------------------------------
+
+Let ``L`` be the length of the line's new encoding. A run is ``L`` contiguous free
+segments ending at or below segment 31. The lowest run is the one with the smallest
+start.
+
+A line that is already stored (a WRITE hit) with start ``s0`` and length ``L0``:
+
+1. If ``L <= L0`` it stays at ``s0`` (start 0 when ``L`` is 0) and segments
+   ``s0 + L`` to ``s0 + L0 - 1`` are freed.
+2. Otherwise, if ``L0 > 0``, ``s0 + L <= 32`` and segments ``s0 + L0`` to
+   ``s0 + L - 1`` are free, it grows in place.
+3. Otherwise its segments are freed and it is placed as below, with itself excluded
+   from the victims.
+
+A new line (a FILL miss, or a WRITE miss with a full mask) and a line being placed
+again repeat these steps until the line fits:
+
+1. A new line with no invalid way evicts the highest-ranked valid way.
+2. With ``L`` of 0 the line fits.
+3. If a run exists, the line takes the lowest run.
+4. If the free segments add up to ``L`` or more, the set is compacted and the line
+   takes the segments just above the packed lines.
+5. Otherwise it evicts the highest-ranked valid way that holds segments, other than
+   itself.
+
+Compaction takes every valid line that holds segments, other than the one being
+placed, in order of start, and moves each down to the first segment after the line
+before it (segment 0 for the first). A line already in place does not move. Each
+move is one data read and one data write, so a compaction takes about 20 cycles.
+Each compaction counts once in COMPACTIONS.
+
+An eviction of a DIRTY way sends a WRITEBACK with the victim's line and address;
+that victim's data is read on the stall path. A CLEAN victim leaves silently. At
+most seven victims can be needed for one request. WRITEBACKs leave in eviction order,
+ahead of the request's final response.
+
+Bank
+----
+
+The bank holds the request pipeline with the tag lookup, the decompressor in the hit
+path, the compressor on writes and fills, the compactor, the write-data buffer, the
+response queue, the allocation and eviction control and the BIST collars on all ten
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - read hit
+   * - B0
+     - bank input queue (two entries, one per request credit); write data into the write-data buffer
+   * - B1
+     - tag and map row read; the row address comes from a B0 register through the collar
+   * - B2
+     - eight-way compare, hit way, map field select, copies of both rows, data row addresses
+   * - B3
+     - data read, one row in each macro; tag row write of the new ranks
+   * - B4
+     - 512-bit rotate from macro order to line order
+   * - B5a, B5b
+     - decompress
+   * - B6
+     - response queue
+
+B2 is the one-cycle path fixed by the architecture: macro clock to output, the 23-bit
+compare, way select and setup. The macro address input must come from a register,
+since the collar mux sits on it.
+
+Writes, fills and flushes run the old line through B3 to B5b, merge it under the mask
+(M), compress it in two stages (C1, C2), allocate (A) and write the data, tag and map
+rows in one cycle (W). A flush writes only the tag and map rows. The final response
+enters the response queue after W. When allocation needs victims or a compaction the
+bank stalls behind the request while the stall path reads victims, moves lines and
+then writes.
+
+- Set interlock: while a request to a set is between B1 and its row write, a later
+  request to that set waits at B0, and with it every request behind it.
+- Slot schedule: all ten macros are single port. A request issues into B1 only when
+  its B1 cycle (tag and map), its B3 cycle (data, and tag for a read hit) and its W
+  cycle (data, tag and map) are all free of earlier requests' uses.
+- The write-data buffer has ``WRITE_BUFFER_DEPTH`` entries (``llc_pkg``, 1 to 3). An
+  entry frees when its data moves into the write pipeline after B2, and the bank then
+  pulses ``wbuf_free``.
+- The response queue has three entries. Two are for final responses, one for each
+  request credit. A WRITEBACK enters only when more entries are free than there are
+  requests in the bank whose final response is still to come, so a final response
+  always finds room.
+
+One bank alone takes about one read hit in four cycles, because every read writes its
+tag row. Round robin over the banks gives one request per cycle.
+
+Top
+---
+
+- Steering: the port input register, the bank hash, opcode decode, the slice check and
+  the per-bank credits. A request goes to its bank only when the bank has a request
+  credit (``REQUEST_CREDITS`` = 2) and, for WRITE and FILL, a write credit
+  (``WRITE_BUFFER_DEPTH``). A request credit comes back when the crossbar pops the
+  bank's final response, a write credit with ``wbuf_free``. No ready signal crosses
+  the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register,
+  and ``req_ready`` is low while it is full.
+- Response crossbar: a registered round-robin grant over nine sources (eight banks and
+  the ERROR register), an AND-OR merge along the spine and a two-entry output skid
+  buffer. A grant is given only when a skid entry is free, counting the response in
+  flight, so a bank pops on its registered grant and ``rsp_ready`` never reaches a
+  bank. The crossbar rebuilds addresses from tag, set, bank and ``SLICE_ID``.
+- APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
+  clk domain by a four-phase request and acknowledge handshake; counter and STATUS
+  reads use a second one.
+- TAP on ``tck``, as in the Thelxinoe slice interface. MBIST_CTRL.RUN reaches the clk
+  domain through a synchronizer, and MBIST_STATUS captures the clk-side result only
+  once the synchronized DONE is 1.
+- MBIST sequencer on ``clk``: March C- over 256 addresses, broadcast to all 80 macros
+  through spine registers.
+- Reset synchronizers, reset stretcher and test control, behind wrappers.
+
+Hit latency, from port handshake to port handshake: port input register, B0 to B6
+(eight stages with the two-stage decompressor), grant, skid. That is 11 cycles of
+the 12 allowed.
+
+MBIST
+-----
+
+The March C- test writes and reads all zeros (0) and all ones (1), one operation a
+cycle, over addresses 0 to 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+That is 2,560 operations. The 64-row macros act only when ``addr[7:6]`` is 0, which
+keeps March order for both depths. Each collar compares the data read with the
+expected value and keeps a sticky fail bit.
+
+A start (RUN rising) closes ``req_ready``, waits until every credit is back and every
+queue is empty, clears the fail bits and switches the collars. After M5 the collars
+return to function, DONE is set, the banks rerun the tag and map initialization, and
+``req_ready`` rises. About 2,700 cycles in all, against 4,000 allowed.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` each pass a two-stage synchronizer behind a wrapper, with
+asynchronous assertion and synchronous release. The logic behind them uses
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+- The clk-domain wrapper stretches every reset to at least 16 ``clk`` cycles and feeds
+  the top and all eight banks through copies of equal pipeline depth, so every clk
+  register enters and leaves reset on the same edge. The bank registers its
+  ``rst_n`` once before use, and the top's copy is one stage longer to match.
+- ``req_ready`` and ``apb_pready`` are gated by their synchronizer's output, so a
+  port closes as soon as its reset asserts.
+- The reset is ORed into every clock-gate enable, so synchronous reset reaches gated
+  registers.
+- The TAP uses ``trst_n`` directly, as IEEE 1149.1 expects, and stays out of the scan
+  chains.
+- After ``rst_n`` the clk side asks the APB side for a fresh copy of CTRL and
+  SLICE_ID, and ``req_ready`` waits for it and for the initialization. After
+  ``presetn`` the APB side sends its reset values.
+- While the clk domain is in reset, APB reads of clk registers end at once with
+  ``apb_pslverr``.
+
+Test
+----
+
+- 32 scan chains at the slice boundary. Chain ``c`` runs from ``scan_in[c]`` through a
+  top segment near bank ``c / 4`` and bank ``c / 4`` chain ``c % 4`` to
+  ``scan_out[c]``. Each bank has four balanced chains and the top 32 equal segments,
+  so every chain holds about 1/32 of all scan flops.
+- Chains are stitched by placement after the first global placement. A lockup latch
+  (``DLLx1``) sits on the sending side of every partition crossing and every change
+  between ``clk`` and ``pclk`` flops.
+- Left out of scan: the TAP (it must work during scan test) and the reset
+  synchronizers (their asynchronous flops have no scan twin). No chain ends on a
+  synchronizer's first stage.
+- Clock gates are ``ICGx1`` behind a wrapper with SE on ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+The slice is two rows of four banks about an east-west spine. Banks 0 to 3 form the
+north row (R0, port edge south), banks 4 to 7 the south row (MX, port edge north), so
+every bank faces the spine. Channels between banks are at most 10 um. The APB block,
+TAP, MBIST sequencer and test control sit at the spine's west end beside their pins.
+The slice port pins spread along the south edge and reach the spine on M7 over the
+south row, with the port registers in the spine. The clock enters at the west end of
+the spine and runs along it to the eight bank clock pins and the top's registers.
+
+About 630 request and 560 response wires run east-west along the spine. Each bank
+keeps M6 free in a band about 45 um deep along its port edge and routes there on M1
+to M5, so the spine's buses run on M6 over both rows' bands and the spine is sized by
+its cells.
+
+In the bank the data macros face a central logic column with the rotators,
+decompressor, compressor and compactor, and the tag and map macros sit in the port
+band with the compare logic between their pin edges.
+
+Layers: banks M1 to M6, top M1 to M7, M8 and M9 power. Bank grid: M1 and M2 rails, M5
+and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice, with M8
+straps over the banks' M6 pins joined by via stacks. Bumps sit on a 50 um
+checkerboard over the slice.
+
+Budgets
+-------
+
+- Timing at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup and 8 ps hold uncertainty,
+  hold also at FF. Placed timing with scan flops and clock gates in must be within
+  about 5% of the period (47 ps) before routing starts.
+- Port budgets: request and response 425 ps in and out, APB and TAP 50% of their
+  periods, counted from the mean clock arrival at the port registers.
+- Spine: one cycle from the port register to the bank input register, and from the
+  bank output register to the crossbar skid.
+- Cells: bank about 27,000, top about 14,000 of its own. SLVT at most 32% of cells.
+- Utilization 56% at both levels: standard-cell area over the core less macros,
+  banks and their halos.
+- Static IR drop 3% per rail at 1.25 times the power of sustained line-growing writes
+  across all banks. At the workload's own power the levels share 2.4%: 0.6% inside
+  the bank from its pins and 1.8% in the top grid from the bumps. Each data macro
+  counts 5 mW and each tag or map macro 7 mW when accessed every cycle.
+- Every SRAM input needs about 50 ps of hold at every corner from the kit's
+  typical-only view, so about 1,100 hold buffers a bank are counted in its cells.
+
+Figures that rest on the SRAMs' typical-only view are estimates.
