@@ -1,0 +1,77 @@
+// Behavioural model of the 256 x 64 data SRAM macro.
+module fakeram_256x64 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [63:0]    wd_in,
+  output logic [63:0]    rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // FAULT INJECTION
+  // +mbist_fault=PATTERN picks every instance whose path contains PATTERN,
+  // +mbist_fault_bit=N the stuck bit and +mbist_fault_value=V its value.
+  bit          fault_on;
+  int unsigned fault_bit;
+  bit          fault_value;
+
+  function automatic bit path_contains(string path, string pattern);
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin : fault_setup
+    string pattern;
+    int value;
+
+    fault_on = 1'b0;
+    fault_bit = 0;
+    fault_value = 1'b0;
+    if ($value$plusargs("mbist_fault=%s", pattern)) begin
+      fault_on = path_contains($sformatf("%m"), pattern);
+    end
+    if ($value$plusargs("mbist_fault_bit=%d", value)) begin
+      fault_bit = value % 64;
+    end
+    if ($value$plusargs("mbist_fault_value=%d", value)) begin
+      fault_value = value[0];
+    end
+    if (fault_on) begin
+      $display("%m: bit %0d stuck at %0d", fault_bit, fault_value);
+    end
+  end
+
+  function automatic logic [63:0] with_fault(logic [63:0] value);
+    if (fault_on) begin
+      value[fault_bit] = fault_value;
+    end
+    return value;
+  endfunction
+
+  // ACCESS
+  // Writes replace the row. An unknown enable, write enable or address
+  // corrupts the whole array, and a cycle with ce_in low leaves rd_out
+  // unknown, so a design that relies on a held output fails here.
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= 'x;
+    end else if ($isunknown({ce_in, we_in, addr_in})) begin
+      for (int i = 0; i < 256; i++) begin
+        memory[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else begin
+      if (we_in) begin
+        memory[addr_in] <= with_fault(wd_in);
+      end
+      rd_out <= with_fault(memory[addr_in]);
+    end
+  end
+
+endmodule

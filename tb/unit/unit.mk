@@ -1,0 +1,3 @@
+.PHONY: unit-dp
+unit-dp:
+	tb/unit/run.sh
