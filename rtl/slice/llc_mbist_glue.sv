@@ -1,0 +1,67 @@
+// MBIST start and idle detection, and the request port's open condition.
+module llc_mbist_glue
+  import llc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset_n,
+
+  // TAP
+  input  logic                mbist_run,          // tck domain
+
+  // SEQUENCER
+  output logic                sequencer_start,
+  output logic                sequencer_idle,
+  input  logic                sequencer_close,
+  input  logic                sequencer_busy,
+  input  logic                sequencer_done,
+
+  // BANKS
+  input  logic [BANKS*10-1:0] bank_fail,
+  input  logic [BANKS-1:0]    init_done,
+
+  // REQUEST PORT
+  input  logic                config_valid,
+  input  logic                drained,
+  input  logic                accepting,
+  output logic                open,
+  output logic [3:0]          status              // {MBIST_FAIL, MBIST_DONE, MBIST_BUSY, READY}
+);
+
+  // START
+  // run_seen has no reset and follows RUN through every reset, so only a rise of RUN starts a run.
+  logic run_sync;
+  logic run_seen;
+
+  llc_sync u_run_sync (
+    .clk     (clk),
+    .data_in (mbist_run),
+    .data_out(run_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    run_seen <= run_sync;
+  end
+
+  assign sequencer_start = run_sync & !run_seen;
+
+  // IDLE AND INITIALIZATION
+  logic [BANKS-1:0] init_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sequencer_idle <= 1'b0;
+      init_done_q <= '0;
+    end else begin
+      sequencer_idle <= drained & !accepting & sequencer_close;
+      init_done_q <= init_done;
+    end
+  end
+
+  // OPEN
+  // The sequencer holds close until every bank has dropped init_done after the run, so the
+  // banks' init_done is current whenever close is low.
+  assign open = config_valid & (&init_done_q) & !sequencer_close;
+
+  assign status = {sequencer_done & (|bank_fail), sequencer_done, sequencer_busy, open};
+
+endmodule

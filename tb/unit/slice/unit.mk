@@ -1,0 +1,3 @@
+.PHONY: unit-top
+unit-top:
+	tb/unit/slice/run.sh
