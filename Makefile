@@ -1,0 +1,203 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+# The file lists come from the design descriptions, with the package first.
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+default_files = rtl/common/llc_pkg.sv $(filter-out rtl/common/llc_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard $(1)/*.sv)
+
+BANK_RTL  := $(if $(wildcard designs/bank.json),$(call json_files,designs/bank.json),$(call default_files,rtl/bank))
+SLICE_RTL := $(if $(wildcard design.json),$(call json_files,design.json),$(call default_files,rtl/bank) $(wildcard rtl/slice/*.sv))
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl) scripts/utilization.tcl
+BANK_FLOW   := $(FLOW_COMMON) $(wildcard flow/bank/*.tcl)
+SLICE_FLOW  := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
+
+export FLOW_HOME THREADS PNR_HOOKS
+
+.PHONY: all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
+        floorplan-slice place-slice route-slice abstract-bank pictures \
+        check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow
+
+all: place-bank
+
+# SYNTHESIS
+$(SYNTH_DIR)/bank/netlist.v: $(BANK_RTL) constraints/bank.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_TOP=llc_bank SYNTH_FILES="$(BANK_RTL)" SYNTH_SDC=constraints/bank.sdc SYNTH_OUT=$(@D) \
+	    SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+
+synth-bank: $(SYNTH_DIR)/bank/netlist.v
+
+# Trial builds for the write-data buffer depth, from a copy of the package with the depth
+# changed. The package itself keeps the chosen depth.
+BANK_DEPTHS := 1 2 3
+$(SYNTH_DIR)/bank_depth%/netlist.v: $(BANK_RTL) constraints/bank.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	sed 's/\(WRITE_BUFFER_DEPTH *= *\)[0-9]*/\1$*/' rtl/common/llc_pkg.sv > $(@D)/llc_pkg.sv
+	SYNTH_TOP=llc_bank SYNTH_FILES="$(@D)/llc_pkg.sv $(filter-out rtl/common/llc_pkg.sv,$(BANK_RTL))" \
+	    SYNTH_SDC=constraints/bank.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func \
+	    $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+
+bank-depths: $(foreach depth,$(BANK_DEPTHS),$(SYNTH_DIR)/bank_depth$(depth)/netlist.v)
+	@for depth in $(BANK_DEPTHS); do \
+	    printf 'depth %s: ' $$depth; grep -E '^(cells|area)' $(SYNTH_DIR)/bank_depth$$depth/results.txt | paste -sd' '; \
+	done
+
+# BANK LAYOUT
+BANK_OUT := $(FLOW_DIR)/bank
+bank_env = FLOW_OUT=$(BANK_OUT) FLOW_SDC=constraints/bank.sdc SIGNOFF_MODE=func
+
+$(BANK_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/bank/netlist.v $(BANK_FLOW)
+	@mkdir -p $(@D)
+	$(bank_env) FLOW_NETLIST=$< $(PNR_RUN) flow/bank/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1
+
+$(BANK_OUT)/3_1_global.odb: $(BANK_OUT)/2_1_floorplan.odb flow/bank/place.tcl
+	$(bank_env) FLOW_STEP=global FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_1_global.log 2>&1
+
+$(BANK_OUT)/3_2_repair.odb: $(BANK_OUT)/3_1_global.odb flow/bank/place.tcl
+	$(bank_env) FLOW_STEP=repair FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_2_repair.log 2>&1
+
+$(BANK_OUT)/3_3_timing.odb: $(BANK_OUT)/3_2_repair.odb flow/bank/place.tcl
+	$(bank_env) FLOW_STEP=timing FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_3_timing.log 2>&1
+
+$(BANK_OUT)/3_4_placed.odb: $(BANK_OUT)/3_3_timing.odb flow/bank/place.tcl
+	$(bank_env) FLOW_STEP=detail FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_4_placed.log 2>&1
+
+# EQUIVALENCE OF THE FLOW NETLIST
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with its
+# inputs one level down. Scan outputs are taken off both sides and scan_en is held at 0.
+BANK_EQ = $(realpath $(BUILD))/flow/bank/eq
+EQUIV_STAGE ?= 3_4_placed
+
+$(BANK_OUT)/eq/job.yaml: $(BANK_OUT)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/bank/netlist.v $(EQUIV_JOB)
+	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
+	$(SYNTH_REF) --top llc_bank $(SYNTH_REF_LIBS) --remove-port scan_out -o $(BANK_EQ)/in/ref.v \
+	    --findings $(BANK_EQ)/in/ref.findings $(BANK_RTL) > $(BANK_EQ)/ref.log 2>&1
+	FLOW_INPUT=$< FLOW_REMOVE_PORTS='scan_out*' FLOW_NETLIST_OUT=$(BANK_EQ)/in/net.v \
+	    $(PNR_RUN) flow/common/write_netlist.tcl > $(BANK_EQ)/netlist.log 2>&1
+	cp -r $(SYNTH_DIR)/bank/stages $(BANK_EQ)/in/stages
+	$(EQUIV_JOB) $(BANK_EQ) llc_bank clk 'scan_en: 0'
+
+equivalence-flow: $(BANK_OUT)/eq/job.yaml
+	cd $(BANK_EQ) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -m1 'Verdict' $(BANK_EQ)/run.log
+
+$(BANK_OUT)/5_1_groute.odb: $(BANK_OUT)/3_4_placed.odb flow/bank/place.tcl
+	$(bank_env) FLOW_STEP=route FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/5_1_groute.log 2>&1
+
+floorplan-bank: $(BANK_OUT)/2_1_floorplan.odb
+place-bank: $(BANK_OUT)/3_4_placed.odb
+route-bank: $(BANK_OUT)/5_1_groute.odb
+
+# BANK VIEWS
+# One session for each view, and the timing model from constraints without driving cells.
+$(BANK_OUT)/llc_bank.lef: $(BANK_OUT)/3_4_placed.odb flow/bank/abstract.tcl
+	FLOW_INPUT=$< FLOW_VIEW=lef FLOW_VIEW_OUT=$@ $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_lef.log 2>&1
+
+$(BANK_OUT)/llc_bank_%.lib: $(BANK_OUT)/3_4_placed.odb flow/bank/abstract.tcl constraints/bank.sdc
+	$(bank_env) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_VIEW=lib FLOW_VIEW_OUT=$@ \
+	    $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_$*.log 2>&1
+
+abstract-bank: $(BANK_OUT)/llc_bank.lef $(BANK_OUT)/llc_bank_ss.lib
+
+# SLICE
+# The bank is a hardened block: synthesis and layout take its views, not its RTL.
+SLICE_OUT  := $(FLOW_DIR)/slice
+SLICE_TOP_RTL := $(filter-out rtl/bank/%,$(SLICE_RTL))
+BANK_VIEWS := $(BANK_OUT)/llc_bank.lef $(BANK_OUT)/llc_bank_ss.lib
+
+$(SYNTH_DIR)/slice/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(BANK_OUT)/llc_bank_ss.lib
+	@mkdir -p $(@D)
+	SYNTH_TOP=llc_slice SYNTH_FILES="$(SLICE_TOP_RTL)" SYNTH_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib \
+	    SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+
+synth-slice: $(SYNTH_DIR)/slice/netlist.v
+
+slice_env = FLOW_OUT=$(SLICE_OUT) FLOW_SDC=constraints/slice.sdc SIGNOFF_MODE=func \
+    FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib
+
+$(SLICE_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) $(SLICE_FLOW) flow/bank/settings.tcl
+	@mkdir -p $(@D)
+	$(slice_env) FLOW_NETLIST=$< $(PNR_RUN) flow/slice/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1
+
+$(SLICE_OUT)/3_1_global.odb: $(SLICE_OUT)/2_1_floorplan.odb flow/slice/place.tcl
+	$(slice_env) FLOW_STEP=global FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_1_global.log 2>&1
+
+$(SLICE_OUT)/3_4_placed.odb: $(SLICE_OUT)/3_1_global.odb flow/slice/place.tcl
+	$(slice_env) FLOW_STEP=detail FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_4_placed.log 2>&1
+
+$(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/3_4_placed.odb flow/slice/place.tcl
+	$(slice_env) FLOW_STEP=route FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/slice/place.tcl > $(@D)/5_1_groute.log 2>&1
+
+floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
+place-slice: $(SLICE_OUT)/3_4_placed.odb
+route-slice: $(SLICE_OUT)/5_1_groute.odb
+
+# CHECKS
+KIT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+CHECK_STAGE ?= 3_4_placed
+
+check-floorplan: $(BANK_OUT)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BANK_OUT)/check_floorplan.log
+
+# The failing case must fail on the rules that it breaks, or the check proves nothing.
+check-floorplan-case: $(BANK_OUT)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" CHECK_CASE=tests/cases/floorplan_turned_macro.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BANK_OUT)/check_floorplan_case.log 2>&1 || true
+	grep -v '^\[INFO' $(BANK_OUT)/check_floorplan_case.log
+	grep -q '^FAIL  macro_orientation' $(BANK_OUT)/check_floorplan_case.log
+	grep -q '^FAIL  pin_side' $(BANK_OUT)/check_floorplan_case.log
+	grep -q '^FAIL  clock_pin' $(BANK_OUT)/check_floorplan_case.log
+	grep -q '^CHECK FAIL' $(BANK_OUT)/check_floorplan_case.log
+
+# Each stage stops on a constraint that matches nothing and on an unconstrained endpoint; these
+# two cases must stop it.
+FLOW_CASES := $(FLOW_DIR)/bank_cases
+check-flow-cases: $(BANK_OUT)/2_1_floorplan.odb
+	@mkdir -p $(FLOW_CASES)
+	! FLOW_OUT=$(FLOW_CASES) FLOW_SDC=tests/cases/bank_unmatched.sdc FLOW_STEP=global FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/bank/place.tcl > $(FLOW_CASES)/unmatched.log 2>&1
+	grep -q 'constraints that match nothing' $(FLOW_CASES)/unmatched.log
+	! FLOW_OUT=$(FLOW_CASES) FLOW_SDC=tests/cases/bank_clock_only.sdc FLOW_STEP=global FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/bank/place.tcl > $(FLOW_CASES)/clock_only.log 2>&1
+	grep -q 'unconstrained endpoints, listed' $(FLOW_CASES)/clock_only.log
+	@echo "flow checks stopped both failing cases"
+
+# CONTINUOUS INTEGRATION
+# The bank through global placement and on to legal placement, which costs under a minute more
+# and lets the floorplan check judge halos on legal cells; then the check, its failing case and
+# the equivalence of the placed netlist with the RTL.
+ci-flow: $(BANK_OUT)/3_4_placed.odb
+	$(MAKE) check-floorplan CHECK_STAGE=3_4_placed
+	$(MAKE) check-floorplan-case CHECK_STAGE=3_4_placed
+	$(MAKE) check-flow-cases
+	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
+
+# PICTURES
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(KIT_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
+    openroad -no_splash -exit flow/common/picture.tcl > $(2).log 2>&1
+
+doc/layout/bank_placed.png: $(BANK_OUT)/3_4_placed.odb flow/common/picture.tcl
+	$(call picture,$(BANK_OUT)/3_4_placed.def,$(BANK_OUT)/bank_placed.png)
+	cp $(BANK_OUT)/bank_placed.png $@
+
+doc/layout/slice_placed.png: $(SLICE_OUT)/3_4_placed.odb flow/common/picture.tcl
+	$(call picture,$(SLICE_OUT)/3_4_placed.def,$(SLICE_OUT)/slice_placed.png,$(BANK_OUT)/llc_bank.lef)
+	cp $(SLICE_OUT)/slice_placed.png $@
+
+pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

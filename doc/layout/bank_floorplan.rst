@@ -1,0 +1,107 @@
+Bank floorplan
+==============
+
+The bank is a tall block with its port edge on the south side. Eight data macros stand in two
+stacks of four along the west and east edges, with their pin edges turned towards a central logic
+column. The tag and segment-map macros form a row at the foot of the stacks, inside the port band,
+with their pin edges facing each other across a narrow neck that holds the tag compare. Below them
+a channel of rows runs the full width along the port edge.
+
+.. image:: bank_placed.png
+   :width: 300
+
+Arrangement
+-----------
+
+The arrangement follows the data flow of the bank:
+
+- All eight data macros feed the rotator and the decompressor, and the compressor and compactor
+  feed all eight. A central column with every data pin edge on its sides keeps each of these
+  wires to the column's half width, about 25 um.
+- The data macros have all their pins on one edge, so they cannot stand two deep: an inner macro
+  would cover the pin edge of the outer one. Four macros a side is therefore the only stack that
+  keeps every pin edge on the column, and it sets the height.
+- The tag and map macros are read in B1 and compared in B2. They sit in the port band next to the
+  request input, mirrored to each other, so that both rows meet the compare logic in the neck.
+- The port edge faces the spine. Request and response byte lanes spread along the whole edge, so
+  the slice's buses drop into every bank at the same offsets.
+
+West macros are mirrored (MY) and east macros unturned (R0). The floorplan script finds the
+macros by master name, the tag macro by its instance name, and places everything from these
+numbers:
+
+==============================  ==========  ============================================
+Item                            Value       Origin
+==============================  ==========  ============================================
+Port channel                    6.48 um     24 rows for the port buffers and input stage
+Tag and map row                 46.8 um     macro height
+Gap between stacked macros      1.08 um     keeps the macros' M4 supply stripes apart
+Data stack pitch                43.2 um     42.0 um macro and the gap, on whole rows
+Height                          226.26 um   channel, tag row, four data macros
+Halo                            1.0 um      rows cut, placement blocked
+Width                           85.32 um    cells at 56% of the free core
+Neck between tag and map        18.8 um     width less two 33.25 um macros
+Central column                  49.9 um     width less two data macros and halos
+==============================  ==========  ============================================
+
+The width is found by the floorplan script from the synthesized netlist, with each flop counted
+at the size of its scan twin, since the swap follows the floorplan. The free core is the area of
+the rows that remain after they are cut at the macro halos. Rows narrower than 14 um are dropped
+because they cannot hold a tap.
+
+Port band
+---------
+
+The band is 54.54 um deep: the port channel, the tag and map row and one gap. It carries no M6 at
+all. A routing blockage on M6 keeps the bank's router out, and the grid has no M6 strap below the
+band's top. The abstract removes that blockage again and closes M1 to M5 over the whole bank and
+M6 above the band only, so the slice sees the band free on M6 for its east-west buses.
+
+The band is deeper than the 45 um first planned because the tag row alone is 46.8 um tall. Its
+free area is about 1,350 um2 (channel and neck), less than the input stage, write-data buffer and
+response queue need together (about 1,600 um2 of flops and multiplexers). The placer therefore
+keeps the response queue and write buffer next to the decompressor and compressor in the column,
+and their outputs cross the band on M3 and M5. Placed timing meets with that arrangement.
+
+Pins
+----
+
+All 1,213 signal pins stand on the south edge, alternating between M3 and M5 in equal slots of
+about 0.062 um, with M5 slots kept 0.072 um clear of the M5 supply straps. From west to east the
+order is: byte lanes 0 to 31 (eight write-data bits, the mask bit, eight read-data bits each),
+the narrow request, control, MBIST and scan ports, then lanes 32 to 63. The clock pin takes the
+middle slot, within 0.25 um of the edge's middle. A mirrored bank in the south row keeps the same
+west-to-east order.
+
+Power grid
+----------
+
+========  ==============================  ==========================================
+Layer     Shape                           Purpose
+========  ==============================  ==========================================
+M1, M2    rails on every row              cell supply
+M5        0.12 um pairs, 5.4 um pitch     full height, feeds the band from above
+M6        0.288 um straps, 5.4 um pitch   above the band only; the bank's supply pins
+M4 to M5  vias over each macro            SRAM supply stripes to the M5 straps
+========  ==============================  ==========================================
+
+VDD and VSS straps on M6 stand half a pitch (2.7 um) apart rather than side by side. A bank
+mirrored about the x axis then has its VDD straps on the same tracks as an unturned bank's, so
+one set of M8 straps in the slice lands on the pins of both rows. The first strap's middle is
+0.27 um above the band, which keeps strap middles on multiples of half a row; the slice needs
+that to find a spine of whole rows that keeps the alignment.
+
+Taps stand every 25 um in each row, with end caps at both ends of every row piece.
+
+Hold buffers
+------------
+
+Every SRAM input needs about 50 ps of hold, or about five buffers. A soft placement blockage 2 um
+wide runs along each macro pin edge, just outside the halo, so that global placement leaves room
+there for the buffers that hold repair will add after the clock tree.
+
+Layers
+------
+
+Signals route on M2 to M6 (clock nets on M4 to M6), M1 being the cells' own layer. Nothing of the
+bank stands above M6.

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# Views of the bank for the slice: an abstract LEF, and a timing model of one corner, which
+# each need a session of their own. FLOW_VIEW picks the one to write.
+set view [env_or FLOW_VIEW lef]
+read_libraries
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set band  [expr {round($bank(band_depth) * $dbu)}]
+
+if {$view eq "lef"} {
+    # ABSTRACT
+    # The bank routes on M1 to M6, so each is closed over the whole bank, but M6 in the port
+    # band, where the slice runs its buses. The band's own M6 blockage keeps the bank's router
+    # out and must not reach the abstract.
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set pin_depth [expr {round(0.5 * $dbu)}]
+    foreach name {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [$tech findLayer $name] \
+            [$die xMin] $pin_depth [$die xMax] [$die yMax]
+    }
+    odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $band [$die xMax] [$die yMax]
+    write_abstract_lef $::env(FLOW_VIEW_OUT)
+} else {
+    # TIMING MODEL
+    # The constraints are read without their driving cells, whose delay the model would
+    # otherwise count into every arc.
+    set ::env(SDC_DRIVERS) 0
+    read_constraints
+    estimate_parasitics -placement
+    write_timing_model -library_name llc_bank_[string tolower $corner] -cell_name llc_bank $::env(FLOW_VIEW_OUT)
+}

@@ -1,0 +1,43 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M5 straps run the full height and feed the port band, which has no M6. M6 straps and the
+# bank's supply pins lie above the band only, where the slice's M8 reaches them by via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $bank(m5_width) -spacing $bank(m5_spacing) \
+    -pitch $bank(m5_pitch) -offset $bank(m5_offset)
+add_pdn_stripe -grid core -layer M6 -width $bank(m6_width) -spacing $bank(m6_spacing) \
+    -pitch $bank(m6_pitch) -offset [expr {$band_top + $bank(m6_offset)}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRIDS
+# The SRAM supply stripes are horizontal on M4, under the core's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
+    -halo [list $bank(halo) $bank(halo) $bank(halo) $bank(halo)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Nothing of the grid may stand on M6 inside the band.
+set m6_in_band 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M6" && [$sbox yMin] < round($band_top * $dbu)} {
+                incr m6_in_band
+            }
+        }
+    }
+}
+if {$m6_in_band > 0} {
+    error "$m6_in_band supply shapes on M6 inside the port band"
+}

@@ -1,0 +1,35 @@
+# OUTLINE
+set bank(utilization)  0.56
+set bank(port_channel) 6.48   ;# rows between the port edge and the tag and map row
+set bank(macro_gap)    1.08   ;# between stacked macros, so their supply stripes never meet
+set bank(halo)         1.0
+set bank(min_neck)     6.0    ;# compare logic between the tag and map pin edges
+
+# ROWS
+set bank(tap_distance)  25
+set bank(row_min_width) 14.0
+
+# HOLD BUFFERS
+set bank(hold_strip) 2.0   ;# about five buffers an input on 1,100 SRAM inputs, with room to spare
+
+# LAYERS
+set bank(signal_layers) M2-M6
+set bank(clock_layers)  M4-M6
+set bank(band_depth)    54.54  ;# port channel, tag and map row, and one gap: M6 stays free below
+
+# PLACEMENT
+set bank(place_density) 0.64
+
+# POWER GRID
+set bank(m5_width)   0.12
+set bank(m5_spacing) 0.072
+set bank(m5_pitch)   5.4
+set bank(m5_offset)  0.3
+# VDD and VSS straps on M6 stand half a pitch apart, so a mirrored bank's straps fall on the same
+# tracks as an unturned one's and the slice's M8 straps land on both rows. The offset (to the
+# middle of the first strap, counted from the band) keeps the strap middles on multiples of half
+# a row, which lets the slice find a spine height of whole rows for that.
+set bank(m6_width)   0.288
+set bank(m6_spacing) 2.412
+set bank(m6_pitch)   5.4
+set bank(m6_offset)  0.27

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common geometry.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. bank settings.tcl]
+
+# DESIGN
+read_physical
+read_libraries
+read_verilog $::env(FLOW_NETLIST)
+link_design llc_slice
+read_constraints
+set_dont_use $dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# BANKS BY MASTER
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "llc_bank"} {
+        lappend banks $inst
+    }
+}
+set banks [sort_by_name $banks]
+if {[llength $banks] != 8} {
+    error "expected 8 banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
+
+# OUTLINE
+# Four banks a row with plain channels, and a spine between the rows that holds the top's cells
+# at the target utilization.
+set row_h  0.270
+set site_w 0.054
+set width [expr {4 * $bank_w + 3 * $slice(channel)}]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+# The spine holds the top's cells at the target. Its height is then rounded up to one that puts
+# the mirrored south row's M6 straps on the same M8 tracks as the north row's: with the bank's
+# VDD straps at y0 + k p (lower edges) and width w, and VSS half a pitch above, the spine must
+# be a whole number of pitches less (2 y0 + w). The straps are read from the bank's own pins.
+set strap_y0 {}
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getName] ne "VDD"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6" && [$box dx] > [$bank_master getWidth] / 2} {
+                set y [expr {[$box yMin] / double($dbu)}]
+                set strap_w [expr {[$box dy] / double($dbu)}]
+                if {$strap_y0 eq "" || $y < $strap_y0} {
+                    set strap_y0 $y
+                }
+            }
+        }
+    }
+}
+if {$strap_y0 eq ""} {
+    error "the bank has no VDD strap on M6"
+}
+set strap_pitch $slice(m8_pitch)
+set strap_shift [expr {fmod(2 * $strap_y0 + $strap_w, $strap_pitch)}]
+set spine_needed [expr {max($slice(min_spine), $cell_area / $slice(utilization) / $width) + 2 * $slice(bank_halo)}]
+set whole_rows [expr {abs($strap_shift / $row_h - round($strap_shift / $row_h)) < 1e-6}]
+if {!$whole_rows} {
+    error "bank M6 straps at $strap_y0 um give no spine of whole rows; move the bank's M6 offset"
+}
+set spine [expr {$strap_pitch - $strap_shift}]
+while {$spine < $spine_needed - 1e-6} {
+    set spine [expr {$spine + $strap_pitch}]
+}
+set spine_y0 $bank_h
+set spine_y1 [expr {$spine_y0 + $spine}]
+set height [expr {$spine_y1 + $bank_h}]
+
+# The strap offset counts to the middle of the first strap.
+set m8_offset [expr {fmod($spine_y1 + $strap_y0 + $strap_w / 2.0, $strap_pitch)}]
+puts [format "slice outline %.3f x %.3f um, spine %.3f um, top cells %.1f um2" $width $height $spine $cell_area]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source [file join $platform openRoad make_tracks.tcl]
+
+# BANKS
+# Banks 0 to 3 form the north row unturned, 4 to 7 the south row mirrored, so that every port
+# edge faces the spine.
+for {set i 0} {$i < 8} {incr i} {
+    set inst [lindex $banks $i]
+    set x [expr {($i % 4) * ($bank_w + $slice(channel))}]
+    if {$i < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $slice(bank_halo) -halo_width_y $slice(bank_halo) -row_min_width $slice(row_min_width)
+tapcell -distance $slice(tap_distance) -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $slice(bank_halo) -halo_width_y $slice(bank_halo) -row_min_width $slice(row_min_width)
+
+foreach inst $banks {
+    lassign [inst_box $inst] x0 y0 x1 y1
+    set keep [list [expr {$x0 - $slice(bank_halo)}] [expr {$y0 - $slice(bank_halo)}] \
+        [expr {$x1 + $slice(bank_halo)}] [expr {$y1 + $slice(bank_halo)}]]
+    create_blockage -region [lindex [clip_boxes [list $keep] [list 0 0 $width $height]] 0]
+}
+
+# ROUTING LAYERS
+set_routing_layers -signal $slice(signal_layers) -clock $slice(clock_layers)
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# SCAN FLOPS
+puts "scan flops: [swap_scan_flops $block scan_en $slice(scan_exclude)]"
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+save_stage 2_1_floorplan
+
+source [file join [file dirname [info script]] .. .. scripts utilization.tcl]
+set figures [utilization $block]
+puts [format "floorplan utilization %.2f%% (cells %.1f um2 over free core %.1f um2)" \
+    [expr {100 * [dict get $figures utilization]}] [dict get $figures cell_area] [dict get $figures row_area]]

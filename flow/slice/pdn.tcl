@@ -1,0 +1,29 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 straps follow the banks' M6 pins in both rows (see the spine height above); M9 crosses
+# them and carries the slice's supply pins under the bumps. In the spine, M5 straps join the
+# rails to M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $slice(m5_width) -spacing $slice(m5_spacing) \
+    -pitch $slice(m5_pitch) -offset $slice(m5_offset)
+add_pdn_stripe -grid core -layer M8 -width $bank(m6_width) -spacing $bank(m6_spacing) \
+    -pitch $slice(m8_pitch) -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $slice(m9_width) -spacing $slice(m9_spacing) \
+    -pitch $slice(m9_pitch) -offset $slice(m9_offset) -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GRIDS
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells llc_bank
+add_pdn_connect -grid bank -layers {M6 M8} -cut_pitch 0.078
+
+pdngen

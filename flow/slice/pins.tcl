@@ -1,0 +1,89 @@
+proc port_names {block patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && [lsearch -exact $names $name] < 0} {
+                lappend matched $name
+            }
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+proc place_on_track {name layer x y offset pitch along} {
+    if {$along eq "x"} {
+        set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    } else {
+        set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# SOUTH EDGE
+# The slice port reaches the spine on M7 over the south row, so its pins stand on M7 in byte
+# lanes of write data, mask and read data, with the narrow request and response ports in the middle.
+set lanes_west {}
+set lanes_east {}
+for {set lane 0} {$lane < 64} {incr lane} {
+    set ports {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend ports "req_wdata\[[expr {8 * $lane + $bit}]\]"
+    }
+    lappend ports "req_mask\[$lane\]"
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend ports "rsp_data\[[expr {8 * $lane + $bit}]\]"
+    }
+    if {$lane < 32} {
+        lappend lanes_west {*}$ports
+    } else {
+        lappend lanes_east {*}$ports
+    }
+}
+set narrow [port_names $block {req_valid req_ready req_opcode* req_id* req_addr* rsp_valid rsp_ready rsp_opcode* rsp_id* rsp_addr*}]
+set south [concat $lanes_west $narrow $lanes_east]
+
+set edge_margin 1.0
+set slot [expr {($width - 2 * $edge_margin) / [llength $south]}]
+set index 0
+foreach name $south {
+    place_on_track $name M7 [expr {$edge_margin + ($index + 0.5) * $slot}] 0 0.016 0.064 x
+    incr index
+}
+
+# WEST EDGE
+# Clock and reset enter at the middle of the spine on M4; APB, TAP and scan spread on M6 over
+# the spine and the two port bands, which are free on M6.
+set west_low  [expr {$spine_y0 - $slice(band_depth) + $edge_margin}]
+set west_high [expr {$spine_y1 + $slice(band_depth) - $edge_margin}]
+set south_group [port_names $block {jtag_* tck trst_n apb_* pclk presetn}]
+set north_group [port_names $block {scan_mode scan_en scan_in* scan_out*}]
+set west [concat $south_group $north_group]
+set clock_y [expr {($spine_y0 + $spine_y1) / 2.0}]
+place_on_track clk M4 0 $clock_y 0.012 0.048 y
+place_on_track rst_n M4 0 [expr {$clock_y + 0.48}] 0.012 0.048 y
+
+set west_slot [expr {($west_high - $west_low) / ([llength $west] + 4)}]
+set index 0
+foreach name $west {
+    set y [expr {$west_low + ($index + 0.5) * $west_slot}]
+    if {$index >= [llength $south_group]} {
+        set y [expr {$y + 4 * $west_slot}]
+    }
+    place_on_track $name M6 0 $y 0.016 0.064 y
+    incr index
+}
+
+set placed [dict create]
+foreach name [concat $south $west clk rst_n] {
+    dict set placed $name 1
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $placed [$bterm getName]]} {
+        error "port [$bterm getName] has no place on the slice edge"
+    }
+}
+puts [format "placed %d south pins at %.3f um and %d west pins at %.3f um" \
+    [llength $south] $slot [llength $west] $west_slot]

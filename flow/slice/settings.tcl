@@ -1,0 +1,33 @@
+# OUTLINE
+set slice(utilization) 0.56
+set slice(channel)     2.16   ;# between banks of a row: spacing of the banks' edge shapes only
+set slice(min_spine)   5.40   ;# at least one strap pitch of rows
+set slice(bank_halo)   0.54
+
+# ROWS
+set slice(tap_distance)  25
+set slice(row_min_width) 14.0
+
+# LAYERS
+set slice(signal_layers) M2-M7
+set slice(clock_layers)  M4-M7
+set slice(band_depth)    54.54  ;# the banks' port band, free on M6 for the spine's buses
+
+# POWER GRID
+set slice(m5_width)   0.12
+set slice(m5_spacing) 0.072
+set slice(m5_pitch)   5.4
+set slice(m5_offset)  0.3
+set slice(m8_pitch)   5.4     ;# M8 straps take width and spacing from the banks' M6 pins
+set slice(m9_width)   1.6
+set slice(m9_spacing) 0.4
+set slice(m9_pitch)   10.8
+set slice(m9_offset)  2.0
+
+# PLACEMENT
+set slice(place_density) 0.66
+
+# SCAN
+# The TAP stays out of the chains, and so do the reset synchronizers, whose flops clear
+# asynchronously and have no scan twin.
+set slice(scan_exclude) {u_tap.* u_reset_ctrl.*_reset_sync.stage_*}
