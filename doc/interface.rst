@@ -249,14 +249,17 @@ Order and meeting requests
      - ``req_ready`` can stay low while the port register holds a WRITE or FILL for that bank; requests are never lost or reordered within a set
    * - ``rsp_ready`` held low
      - every bank stops when its three-entry response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
-   * - ``CTRL`` or ``SLICE_ID`` written while requests are outstanding
+   * - ``CTRL`` written while requests are outstanding
      - each request sees the old or the new value; the new value is in force for every request accepted after the clk side has taken the copy (within 20 ``clk`` and 4 ``pclk`` cycles of the write's end)
+   * - ``SLICE_ID`` written while the slice holds lines or requests
+     - not allowed. Responses and WRITEBACKs rebuild ``addr[22:15]`` from the current ``SLICE_ID``, so it is written once after reset or BIST, before traffic
    * - MBIST started with requests outstanding
      - ``req_ready`` falls within 4 ``clk`` cycles of the start; every accepted request still completes, including its responses, before BIST touches a macro
 
 Sustained rates: with requests spread round robin over the eight banks and
 ``rsp_ready`` high, the slice accepts one request and returns one read hit each
-cycle. One bank alone takes about one read hit in four cycles. At any
+cycle. One bank alone is limited by its two request credits to about two
+requests in 11 to 15 cycles. At any
 ``WRITE_BUFFER_DEPTH`` a bank accepts one WRITE every eight cycles while other banks
 take the cycles between. A WRITE that grows a line past its free neighbours stalls
 its bank while the set is compacted or lines are evicted.
@@ -298,7 +301,7 @@ clk domain and read through a handshake, which adds wait states.
      - STATUS
      - RO, clk
      - 0x00000000
-     - bit 0 READY (initialized, config copy current, no BIST), bit 1 MBIST_BUSY, bit 2 MBIST_DONE, bit 3 MBIST_FAIL (any macro failed)
+     - bit 0 READY (the request port is open: initialized, config copy current, no BIST), bit 1 MBIST_BUSY, bit 2 MBIST_DONE, bit 3 MBIST_FAIL (DONE and any macro failed)
    * - 0x010
      - READ_HITS
      - RO, clk
@@ -328,11 +331,11 @@ clk domain and read through a handshake, which adds wait states.
      - ERRORS
      - RO, clk
      - 0
-     - ERROR responses
+     - requests answered ERROR, counted when they enter the ERROR register
 
-The counters are 32 bits and wrap. They count when the event happens in its bank,
-which can be before the response leaves the slice; read them once traffic has
-drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
+The counters are 32 bits and wrap. They count two cycles after the event happens in
+its bank, which can be before the response leaves the slice; read them once traffic
+has drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
 SLICE_ID.
 
 APB transfers:

@@ -228,8 +228,8 @@ again repeat these steps until the line fits:
 Compaction takes every valid line that holds segments, other than the one being
 placed, in order of start, and moves each down to the first segment after the line
 before it (segment 0 for the first). A line already in place does not move. Each
-move is one data read and one data write, so a compaction takes about 20 cycles.
-Each compaction counts once in COMPACTIONS.
+move is one data read and one data write, four cycles a line, so a full compaction
+takes about 28 cycles. Each compaction counts once in COMPACTIONS.
 
 An eviction of a DIRTY way sends a WRITEBACK with the victim's line and address;
 that victim's data is read on the stall path. A CLEAN victim leaves silently. At
@@ -268,10 +268,13 @@ B2 is the one-cycle path fixed by the architecture: macro clock to output, the 2
 compare, way select and setup. The macro address input must come from a register,
 since the collar mux sits on it.
 
-Writes, fills and flushes run the old line through B3 to B5b, merge it under the mask
-(M), compress it in two stages (C1, C2), allocate (A) and write the data, tag and map
-rows in one cycle (W). A flush writes only the tag and map rows. The final response
-enters the response queue after W. When allocation needs victims or a compaction the
+Writes run the old line through B3 to B5b and merge it under the mask in the B5b
+cycle, beside the decompressor's adders. Writes, fills and flushes then compress in
+two stages (C1, C2, with the allocation decision in C2), allocate (A) and write the
+data, tag and map rows in one cycle (W). Fills and flushes read no data in B3, and a
+flush writes only the tag and map rows; a flush of a DIRTY line reads it again on the
+stall path for its WRITEBACK. The final response enters the response queue as the W
+registers load. The cycle of every macro use is in the Bank slot schedule. When allocation needs victims or a compaction the
 bank stalls behind the request while the stall path reads victims, moves lines and
 then writes.
 
@@ -283,29 +286,36 @@ then writes.
 - The write-data buffer has ``WRITE_BUFFER_DEPTH`` entries (``llc_pkg``, 1 to 3). An
   entry frees when its data moves into the write pipeline after B2, and the bank then
   pulses ``wbuf_free``.
-- The response queue has three entries. Two are for final responses, one for each
-  request credit. A WRITEBACK enters only when more entries are free than there are
-  requests in the bank whose final response is still to come, so a final response
-  always finds room.
+- The response queue has three entries. Two are kept for final responses, one for
+  each request credit, so at most one WRITEBACK is queued at a time. Counting only
+  the requests in the bank is not enough: a credit popped but still on its way back
+  to the top lets a new request in that also needs an entry.
 
-One bank alone takes about one read hit in four cycles, because every read writes its
-tag row. Round robin over the banks gives one request per cycle.
+One bank alone is limited by its two request credits to about two requests in 11
+(reads) to 15 (writes) cycles. Round robin over the banks gives one request per
+cycle, and one read and one write every eight cycles in each bank at every
+write-buffer depth.
 
 Top
 ---
 
-- Steering: the port input register, the bank hash, opcode decode, the slice check and
-  the per-bank credits. A request goes to its bank only when the bank has a request
+- Steering: a two-slot input buffer, so that ``req_ready`` comes from a register and
+  one request a cycle still flows, then the bank hash, opcode decode, the slice check
+  and the per-bank credits. A request goes to its bank only when the bank has a request
   credit (``REQUEST_CREDITS`` = 2) and, for WRITE and FILL, a write credit
   (``WRITE_BUFFER_DEPTH``). A request credit comes back when the crossbar pops the
   bank's final response, a write credit with ``wbuf_free``. No ready signal crosses
-  the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register,
-  and ``req_ready`` is low while it is full.
+  the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register.
+  A full ERROR register holds only a request at the head of the input buffer that
+  needs it; the buffer fills behind it and ``req_ready`` falls once it is full.
 - Response crossbar: a registered round-robin grant over nine sources (eight banks and
   the ERROR register), an AND-OR merge along the spine and a two-entry output skid
   buffer. A grant is given only when a skid entry is free, counting the response in
   flight, so a bank pops on its registered grant and ``rsp_ready`` never reaches a
-  bank. The crossbar rebuilds addresses from tag, set, bank and ``SLICE_ID``.
+  bank. ``rsp_ready`` enters the skid-room test behind the grant register, since two
+  entries cannot otherwise sustain a response every cycle. The crossbar rebuilds
+  addresses from tag, set, bank and ``SLICE_ID`` and forces ``rsp_data`` to zero for
+  ACK and MISS.
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -356,9 +366,13 @@ keeps March order for both depths. Each collar compares the data read with the
 expected value and keeps a sticky fail bit.
 
 A start (RUN rising) closes ``req_ready``, waits until every credit is back and every
-queue is empty, clears the fail bits and switches the collars. After M5 the collars
-return to function, DONE is set, the banks rerun the tag and map initialization, and
-``req_ready`` rises. About 2,700 cycles in all, against 4,000 allowed.
+queue is empty, clears the fail bits and switches the collars. The sequencer's output
+registers are the spine registers of the broadcast. A collar compares only on a BIST
+read, and a 64-row collar only when ``addr[7:6]`` is 0. After M5 the sequencer waits
+16 cycles for the last compares, the collars return to function, DONE is set, the
+banks rerun the tag and map initialization, and ``req_ready`` rises. A RUN rise
+during ``rst_n`` starts nothing. The bring-up bench of the top measured 2,646 cycles
+from RUN to ``req_ready``, against 4,000 allowed.
 
 Resets
 ------
@@ -372,7 +386,8 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
   register enters and leaves reset on the same edge. The bank registers its
   ``rst_n`` once before use, and the top's copy is one stage longer to match.
 - ``req_ready`` and ``apb_pready`` are gated by their synchronizer's output, so a
-  port closes as soon as its reset asserts.
+  port closes as soon as its reset asserts, and reopen only when the stretched reset
+  has ended too.
 - The reset is ORed into every clock-gate enable, so synchronous reset reaches gated
   registers.
 - The TAP uses ``trst_n`` directly, as IEEE 1149.1 expects, and stays out of the scan

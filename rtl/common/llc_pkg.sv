@@ -14,7 +14,7 @@ package llc_pkg;
   localparam int SET_BITS = 6;
 
   // CREDITS AND QUEUES
-  localparam int WRITE_BUFFER_DEPTH = 2;  // 1 to 3, set after trial synthesis
+  localparam int WRITE_BUFFER_DEPTH = 1;  // 1 to 3; 1 comes nearest the planned size
   localparam int REQUEST_CREDITS = 2;
   localparam int RESPONSE_QUEUE_DEPTH = 3;
 

@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below has the case that fails, its
+severity, the fix now in the Thelxinoe slice plan and the bench run, model or flow
+run that covers it. Bench runs are named by their plusargs (``test=evict``); the
+runs table in runs/ gives the flow runs. A second reading of the plan added the
+case S1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A FILL miss to a set of dirty RAW lines, with a read hit to the same bank one
+       cycle later, needs a victim read that never happens, and its DATA, WRITEBACK
+       and ACK overflow a two-entry queue. With dirty ZERO lines at the top ranks one
+       RAW fill needs five WRITEBACKs.
+     - blocker
+     - Each victim takes its own data read on the stall path; a three-entry response
+       queue admits a WRITEBACK only into an entry not reserved for a final response;
+       a credit returns with the final response; when only segments are short the
+       victim is the highest-ranked way that holds segments.
+     - ``test=evict``, pipeline model
+   * - O2
+     - Round-robin writes put the next request's B1 on the cycle of the earlier
+       write's row write, and read-hit rank updates meet the same conflict on the
+       single-port macros.
+     - major
+     - A slot scheduler gives each request its B1, B3 and row-write cycles; read hits
+       write the tag row in B3; the set interlock covers reads.
+     - ``test=hazards``, pipeline model
+   * - O3
+     - A write-data buffer entry held until the merge limits a bank at depth 1 to a
+       write every ten cycles, so round-robin writes drop the slice to about 0.8
+       requests a cycle.
+     - major
+     - The entry frees when its data enters the write pipeline after B2; writes have
+       their own credit count equal to the depth.
+     - ``test=writes``
+   * - O4
+     - With one output register and a registered grant, the response popped while
+       ``rsp_ready`` is low has nowhere to go.
+     - major
+     - Two-entry skid at the crossbar output; a grant only when a slot is free,
+       counting the transfer in flight.
+     - ``test=random`` and ``test=evict`` with ``rsp_ready`` backpressure
+   * - O5
+     - An ERROR response for a slice-ID mismatch has no path to the port.
+     - minor
+     - One-entry ERROR register as the crossbar's ninth source; ``req_ready`` low
+       while it is full.
+     - ``test=errors``
+   * - L1
+     - With COMPRESS_EN at 0 the fifth RAW fill to a set evicts an invalid way of the
+       top rank, frees nothing and loops; a growing write could evict itself.
+     - blocker
+     - The victim is the highest-ranked valid way other than the line being written;
+       invalid ways always hold the top ranks; at most seven victims.
+     - ``test=evict`` (five RAW fills, growing writes to the LRU line)
+   * - L2
+     - A one-cycle ``rst_n`` releases the top and the banks on different edges, and a
+       request accepted while ``req_ready`` is still high in reset is never answered.
+     - major
+     - The reset is stretched to at least 16 cycles and reaches top and banks through
+       equal pipeline depth; ``req_ready`` is gated by the synchronizer output; the
+       reset is ORed into clock-gate enables; minimum lengths are specified.
+     - ``test=resets``
+   * - L3
+     - Opcodes 4 to 7 reach a bank that decodes only their low bits, so opcode 5 acts
+       as a WRITE.
+     - major
+     - Steering decodes the opcode and answers 4 to 7 with ERROR through the ERROR
+       register, counted in ERRORS.
+     - ``test=errors``
+   * - L4
+     - ``rst_n`` alone resets the clk-side SLICE_ID to 0 while the APB side keeps its
+       value, so every later request gets ERROR; a counter read during the clk reset
+       stalls APB.
+     - major
+     - After its reset the clk side fetches a fresh copy and ``req_ready`` waits for
+       it; APB reads of clk registers end at once with PSLVERR during the clk reset.
+     - ``test=resets``
+   * - L5
+     - At MBIST start the collars switch with credits and queues live; at exit every
+       map row reads zero, so the first fill evicts without end.
+     - major
+     - MBIST start closes ``req_ready`` and waits for every credit and queue; after the
+       run the banks rerun the full initialization before ``req_ready`` rises.
+     - ``test=mbist_traffic``
+   * - B1
+     - The top's cells fill only a spine of about 8.5 um at 56%, but about 1,196
+       east-west wires need 25 to 30 um of M2, M4 and M6.
+     - blocker
+     - Each bank keeps M6 free in a band about 45 um deep along its port edge; the
+       spine's buses run on M6 over the bands and the spine is sized by its cells.
+     - slice global route (runs/)
+   * - B2
+     - Slice outputs were counted from the clk pin and missed 425 ps.
+     - none
+     - Not a fault: sign-off counts port budgets from the mean clock arrival at the
+       port registers, which leaves about 488 ps.
+     - slice placed timing of the port paths (runs/)
+   * - B3
+     - The first bank outline of 90 x 220 um cannot hold its arrangement and gives 42%.
+     - major
+     - The outline is sized from the first synthesis at 56%, counting the port band.
+     - bank floorplan run (runs/)
+   * - B4
+     - SRAM inputs need about 50 ps of hold from their typical view, about 1,100 pins
+       a bank, unbudgeted.
+     - minor
+     - About 1,100 hold buffers a bank are counted in its cells and in the B1, B3 and
+       write budgets.
+     - bank placement with hold repair (runs/)
+   * - S1
+     - A READ misses and the mesh stop fetches the old value; a full-mask WRITE then
+       stores new data, the line is evicted and written back, and the late FILL
+       installs the old value as CLEAN. The slice cannot tell the fill is stale.
+     - major
+     - The mesh stop rule in the Thelxinoe slice interface (section Mesh stop rules).
+     - message model, with the rule off (counterexample) and on (passes)
