@@ -299,9 +299,12 @@ write-buffer depth.
 Top
 ---
 
-- Steering: a two-slot input buffer, so that ``req_ready`` comes from a register and
-  one request a cycle still flows, then the bank hash, opcode decode, the slice check
-  and the per-bank credits. A request goes to its bank only when the bank has a request
+- Steering: a head register that alone drives the request broadcast, with a spill
+  register behind it, so that ``req_ready`` comes from a register and one request a
+  cycle still flows. No select sits between the head and the banks. The head loads
+  from the spill register while that is full, under a copy of the select for each data
+  word. Behind the head come the bank hash, opcode decode, the slice check and the
+  per-bank credits. A request goes to its bank only when the bank has a request
   credit (``REQUEST_CREDITS`` = 2) and, for WRITE and FILL, a write credit
   (``WRITE_BUFFER_DEPTH``). A request credit comes back when the crossbar pops the
   bank's final response, a write credit with ``wbuf_free``. No ready signal crosses
@@ -310,7 +313,14 @@ Top
   needs it; the buffer fills behind it and ``req_ready`` falls once it is full.
 - Response crossbar: a registered round-robin grant over nine sources (eight banks and
   the ERROR register), an AND-OR merge along the spine and a two-entry output skid
-  buffer. A grant is given only when a skid entry is free, counting the response in
+  buffer. The merge is a chain in physical order. One stage
+  (``llc_response_merge_stage``) beside each bank column ORs its north and south bank
+  onto the partial bus under their grants, and the chains run from both ends of the
+  spine to the crossbar in the middle, beside the narrow response pins. Any cut of the
+  spine then carries one partial response bus (552 wires) besides the request
+  broadcast, and the path from a bank's output register into the skid crosses half the
+  spine and three AND-OR levels. Synthesis must keep the four stages as modules, or it
+  may rebuild the chain as a tree. A grant is given only when a skid entry is free, counting the response in
   flight, so a bank pops on its registered grant and ``rsp_ready`` never reaches a
   bank. ``rsp_ready`` enters the skid-room test behind the grant register, since two
   entries cannot otherwise sustain a response every cycle. The crossbar rebuilds
@@ -323,10 +333,11 @@ Top
   domain through a synchronizer, and MBIST_STATUS captures the clk-side result only
   once the synchronized DONE is 1.
 - MBIST sequencer on ``clk``: March C- over 256 addresses, broadcast to all 80 macros
-  through spine registers.
+  through spine registers. The OR of the 80 fail bits is registered before it joins
+  STATUS, because the farthest bank lies across the whole spine.
 - Reset synchronizers, reset stretcher and test control, behind wrappers.
 
-Hit latency, from port handshake to port handshake: port input register, B0 to B6
+Hit latency, from port handshake to port handshake: head register, B0 to B6
 (eight stages with the two-stage decompressor), grant, skid. That is 11 cycles of
 the 12 allowed.
 
@@ -387,7 +398,9 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
   ``rst_n`` once before use, and the top's copy is one stage longer to match.
 - ``req_ready`` and ``apb_pready`` are gated by their synchronizer's output, so a
   port closes as soon as its reset asserts, and reopen only when the stretched reset
-  has ended too.
+  has ended too. The request and response ports have their own ``rst_n`` synchronizer
+  and stretched copy, placed beside their pins in the middle of the south edge, since
+  the one at the west edge is too far for their output budget.
 - The reset is ORed into every clock-gate enable, so synchronous reset reaches gated
   registers.
 - The TAP uses ``trst_n`` directly, as IEEE 1149.1 expects, and stays out of the scan

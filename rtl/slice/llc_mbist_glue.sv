@@ -45,15 +45,21 @@ module llc_mbist_glue
   assign sequencer_start = run_sync & !run_seen;
 
   // IDLE AND INITIALIZATION
+  // The fail bits come from all eight banks, the farthest across the whole spine, so their OR is
+  // registered before it joins STATUS. They are sticky, and DONE rises 16 cycles after the last
+  // compare.
   logic [BANKS-1:0] init_done_q;
+  logic             fail_any;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sequencer_idle <= 1'b0;
       init_done_q <= '0;
+      fail_any <= 1'b0;
     end else begin
       sequencer_idle <= drained & !accepting & sequencer_close;
       init_done_q <= init_done;
+      fail_any <= |bank_fail;
     end
   end
 
@@ -62,6 +68,6 @@ module llc_mbist_glue
   // banks' init_done is current whenever close is low.
   assign open = config_valid & (&init_done_q) & !sequencer_close;
 
-  assign status = {sequencer_done & (|bank_fail), sequencer_done, sequencer_busy, open};
+  assign status = {sequencer_done & fail_any, sequencer_done, sequencer_busy, open};
 
 endmodule

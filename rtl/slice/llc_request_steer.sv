@@ -39,120 +39,136 @@ module llc_request_steer
   output logic                 drained         // no request held and every credit back
 );
 
-  localparam int SLOTS = 2;
   localparam int REQUEST_CREDIT_BITS = $clog2(REQUEST_CREDITS + 1);
   localparam int WRITE_CREDIT_BITS = $clog2(WRITE_BUFFER_DEPTH + 1);
+  localparam int WORDS = LINE_BITS / 64;
 
-  // INPUT SLOTS
-  // Two slots let req_ready come from a register and still take a request every cycle.
-  logic [SLOTS-1:0]                slot_valid;
-  logic [SLOTS-1:0]                slot_valid_next;
-  logic [SLOTS-1:0]                slot_load;
-  logic [SLOTS-1:0]                slot_clk;
-  logic [SLOTS-1:0][2:0]           slot_opcode;
-  logic [SLOTS-1:0][ADDR_BITS-1:6] slot_addr;
-  logic [SLOTS-1:0][ID_BITS-1:0]   slot_id;
-  logic [SLOTS-1:0][MASK_BITS-1:0] slot_mask;
-  logic [SLOTS-1:0][LINE_BITS-1:0] slot_wdata;
-  logic                            write_slot;
-  logic                            read_slot;
-  logic                            ready_q;
-  logic                            accept;
-  logic                            send;
+  // HEAD AND SPILL
+  // The head register alone drives the bank broadcast, so no select sits between it and the
+  // spine. A request that arrives while the head waits goes to the spill register, which lets
+  // req_ready come from a register and still take a request every cycle.
+  logic                 head_valid;
+  logic                 spill_valid;
+  logic                 head_valid_next;
+  logic                 spill_valid_next;
+  logic [WORDS:0]       from_spill;      // copies of spill_valid
+  logic                 head_free;
+  logic                 head_load;
+  logic                 spill_load;
+  logic                 head_clk;
+  logic                 spill_clk;
+  logic [2:0]           head_opcode;
+  logic [ADDR_BITS-1:6] head_addr;
+  logic [ID_BITS-1:0]   head_id;
+  logic [MASK_BITS-1:0] head_mask;
+  logic [LINE_BITS-1:0] head_wdata;
+  logic [2:0]           spill_opcode;
+  logic [ADDR_BITS-1:6] spill_addr;
+  logic [ID_BITS-1:0]   spill_id;
+  logic [MASK_BITS-1:0] spill_mask;
+  logic [LINE_BITS-1:0] spill_wdata;
+  logic                 ready_q;
+  logic                 accept;
+  logic                 send;
 
   assign req_ready = ready_q & port_enable;
   assign accepting = ready_q;
   assign accept = req_valid & req_ready;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    assign slot_load[slot] = accept & (write_slot == 1'(slot));
+  // A full spill register always has a full head in front of it, and req_ready is low then.
+  assign head_free = !head_valid | send;
+  assign head_load = head_free & (spill_valid | accept);
+  assign spill_load = accept & !head_free;
+  assign head_valid_next = !head_free | spill_valid | accept;
+  assign spill_valid_next = !head_free & (spill_valid | accept);
 
-    llc_clock_gate u_slot_gate (
-      .clk      (clk),
-      .enable   (slot_load[slot]),
-      .scan_en  (scan_en),
-      .gated_clk(slot_clk[slot])
-    );
+  llc_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
 
-    logic [2:0]           opcode;
-    logic [ADDR_BITS-1:6] addr;
-    logic [ID_BITS-1:0]   id;
-    logic [MASK_BITS-1:0] mask;
-    logic [LINE_BITS-1:0] wdata;
+  llc_clock_gate u_spill_gate (
+    .clk      (clk),
+    .enable   (spill_load),
+    .scan_en  (scan_en),
+    .gated_clk(spill_clk)
+  );
 
-    always_ff @(posedge slot_clk[slot]) begin
-      opcode <= req_opcode;
-      addr <= req_addr;
-      id <= req_id;
-      mask <= req_mask;
-      wdata <= req_wdata;
+  // HEAD LOAD
+  // The head's select is copied for each data word with its mask byte and once for the narrow
+  // fields, so that no single register drives some 600 selects across the spine.
+  always_ff @(posedge head_clk) begin
+    if (from_spill[WORDS]) begin
+      head_opcode <= spill_opcode;
+      head_addr <= spill_addr;
+      head_id <= spill_id;
+    end else begin
+      head_opcode <= req_opcode;
+      head_addr <= req_addr;
+      head_id <= req_id;
     end
+  end
 
-    assign slot_opcode[slot] = opcode;
-    assign slot_addr[slot] = addr;
-    assign slot_id[slot] = id;
-    assign slot_mask[slot] = mask;
-    assign slot_wdata[slot] = wdata;
+  for (genvar word = 0; word < WORDS; word++) begin : g_head_word
+    logic [63:0] wdata;
+    logic [7:0]  mask;
 
-    always_comb begin
-      slot_valid_next[slot] = slot_valid[slot];
-      if (slot_load[slot]) begin
-        slot_valid_next[slot] = 1'b1;
-      end else if (send && read_slot == 1'(slot)) begin
-        slot_valid_next[slot] = 1'b0;
+    always_ff @(posedge head_clk) begin
+      if (from_spill[word]) begin
+        wdata <= spill_wdata[64*word +: 64];
+        mask <= spill_mask[8*word +: 8];
+      end else begin
+        wdata <= req_wdata[64*word +: 64];
+        mask <= req_mask[8*word +: 8];
       end
     end
+
+    assign head_wdata[64*word +: 64] = wdata;
+    assign head_mask[8*word +: 8] = mask;
+  end
+
+  always_ff @(posedge spill_clk) begin
+    spill_opcode <= req_opcode;
+    spill_addr <= req_addr;
+    spill_id <= req_id;
+    spill_mask <= req_mask;
+    spill_wdata <= req_wdata;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_valid <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      head_valid <= 1'b0;
+      spill_valid <= 1'b0;
+      from_spill <= '0;
       ready_q <= 1'b0;
     end else begin
-      slot_valid <= slot_valid_next;
-      write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ send;
-      ready_q <= open & !(&slot_valid_next);
+      head_valid <= head_valid_next;
+      spill_valid <= spill_valid_next;
+      from_spill <= {(WORDS + 1){spill_valid_next}};
+      ready_q <= open & !(head_valid_next & spill_valid_next);
     end
   end
 
   // HEAD DECODE
-  // Each slot is decoded on its own and only the results pass the head select, which keeps the
-  // wide select off the path to the banks.
-  logic [SLOTS-1:0]            slot_error;
-  logic [SLOTS-1:0]            slot_writes;
-  logic [SLOTS-1:0][BANKS-1:0] slot_target;
-  logic                        head_valid;
-  logic [2:0]                  head_opcode;
-  logic [ADDR_BITS-1:6]        head_addr;
-  logic                        head_error;
-  logic                        head_writes;
-  logic [BANKS-1:0]            head_target;
+  // Decoded behind the head register, because the port's wires to the spine leave the input side
+  // little room.
+  logic [2:0]       head_bank;
+  logic [7:0]       head_slice;
+  logic             head_error;
+  logic             head_writes;
+  logic [BANKS-1:0] head_target;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_decode
-    logic [2:0] bank;
-    logic [7:0] slice;
+  assign head_bank = head_addr[8:6] ^ head_addr[11:9] ^ head_addr[14:12];
+  assign head_slice = head_addr[22:15] ^ head_addr[30:23] ^ head_addr[38:31] ^ {1'b0, head_addr[45:39]};
+  assign head_error = head_opcode[2] | (head_slice != slice_id);
+  assign head_writes = (head_opcode == OP_WRITE) | (head_opcode == OP_FILL);
 
-    assign bank = slot_addr[slot][8:6] ^ slot_addr[slot][11:9] ^ slot_addr[slot][14:12];
-    assign slice = slot_addr[slot][22:15] ^ slot_addr[slot][30:23] ^ slot_addr[slot][38:31]
-                   ^ {1'b0, slot_addr[slot][45:39]};
-    assign slot_error[slot] = slot_opcode[slot][2] | (slice != slice_id);
-    assign slot_writes[slot] = (slot_opcode[slot] == OP_WRITE) | (slot_opcode[slot] == OP_FILL);
-
-    always_comb begin
-      slot_target[slot] = '0;
-      slot_target[slot][bank] = 1'b1;
-    end
+  always_comb begin
+    head_target = '0;
+    head_target[head_bank] = 1'b1;
   end
-
-  assign head_valid = slot_valid[read_slot];
-  assign head_opcode = slot_opcode[read_slot];
-  assign head_addr = slot_addr[read_slot];
-  assign head_error = slot_error[read_slot];
-  assign head_writes = slot_writes[read_slot];
-  assign head_target = slot_target[read_slot];
 
   // CREDITS
   logic [BANKS-1:0][REQUEST_CREDIT_BITS-1:0] request_credits;
@@ -229,18 +245,22 @@ module llc_request_steer
   assign bank_req_opcode = head_opcode[1:0];
   assign bank_req_tag = head_addr[45:23];
   assign bank_req_set = head_addr[14:9];
-  assign bank_req_id = slot_id[read_slot];
-  assign bank_req_mask = slot_mask[read_slot];
-  assign bank_req_wdata = slot_wdata[read_slot];
+  assign bank_req_id = head_id;
+  assign bank_req_mask = head_mask;
+  assign bank_req_wdata = head_wdata;
 
   assign error_addr = head_addr;
-  assign error_id = slot_id[read_slot];
+  assign error_id = head_id;
 
-  assign drained = (slot_valid == '0) & (&all_returned);
+  assign drained = !head_valid & !spill_valid & (&all_returned);
 
   // ASSERTIONS
-  a_slot_free_on_load: assert property (@(posedge clk) disable iff (!reset_n)
-    accept |-> !slot_valid[write_slot]);
+  a_spill_free_on_accept: assert property (@(posedge clk) disable iff (!reset_n)
+    accept |-> !spill_valid);
+  a_spill_behind_head: assert property (@(posedge clk) disable iff (!reset_n)
+    spill_valid |-> head_valid);
+  a_select_copies: assert property (@(posedge clk) disable iff (!reset_n)
+    from_spill == {(WORDS + 1){spill_valid}});
   a_one_destination: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0({error_load, bank_req_valid}));
 

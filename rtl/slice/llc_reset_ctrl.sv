@@ -17,9 +17,11 @@ module llc_reset_ctrl
   localparam int STRETCH_BITS = 4;
 
   logic                    clk_sync_n;
+  logic                    port_sync_n;
   logic [STRETCH_BITS-1:0] stretch_count;
   logic                    stretch_done;
   logic                    stretched_n;
+  logic                    port_stretched_n;
   logic                    top_stage_n;
 
   // SYNCHRONIZERS
@@ -37,9 +39,20 @@ module llc_reset_ctrl
     .reset_n_out(apb_reset_n)
   );
 
+  // The port gate has its own synchronizer and stretched copy, placed beside the request and
+  // response pins in the middle of the south edge, because the clk synchronizer at the west edge
+  // is too far away for the output budget of req_ready and rsp_valid. The two synchronizers may
+  // release an edge apart, which the stretch covers.
+  llc_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .scan_mode  (scan_mode),
+    .reset_n_out(port_sync_n)
+  );
+
   // The ports open again only once the stretched reset has reached the top, so that no request
   // is taken between the synchronizer's release and the reset of the logic behind the port.
-  assign port_enable = clk_sync_n & stretched_n;
+  assign port_enable = port_sync_n & port_stretched_n;
 
   // STRETCHER
   // Every reset lasts at least 16 clk cycles, so the banks' queues and every handshake clear.
@@ -55,6 +68,7 @@ module llc_reset_ctrl
 
   always_ff @(posedge clk) begin
     stretched_n <= clk_sync_n & stretch_done;
+    port_stretched_n <= clk_sync_n & stretch_done;
   end
 
   // COPIES

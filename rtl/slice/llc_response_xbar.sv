@@ -1,38 +1,38 @@
-// Response crossbar: registered round-robin grant, AND-OR merge and two-entry output skid.
+// Response crossbar: registered round-robin grant, the last merge step and the two-entry output skid.
 module llc_response_xbar
   import llc_pkg::*;
+#(
+  localparam int MERGE_BITS = 3 + ID_BITS + TAG_BITS + SET_BITS + LINE_BITS
+)
 (
-  input  logic                            clk,
-  input  logic                            reset_n,
-  input  logic                            scan_en,
-  input  logic                            port_enable,
-  input  logic [7:0]                      slice_id,
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  port_enable,
+  input  logic [7:0]            slice_id,
 
   // BANK RESPONSES
-  input  logic [BANKS-1:0]                bank_rsp_valid,
-  input  logic [BANKS-1:0][2:0]           bank_rsp_opcode,
-  input  logic [BANKS-1:0][ID_BITS-1:0]   bank_rsp_id,
-  input  logic [BANKS-1:0][TAG_BITS-1:0]  bank_rsp_tag,
-  input  logic [BANKS-1:0][SET_BITS-1:0]  bank_rsp_set,
-  input  logic [BANKS-1:0][LINE_BITS-1:0] bank_rsp_data,
-  output logic [BANKS-1:0]                bank_rsp_pop,
-  output logic [BANKS-1:0]                final_popped,
+  // The merge stages beside the bank columns return the two merged halves of the spine.
+  input  logic [BANKS-1:0]      bank_rsp_valid,
+  output logic [BANKS-1:0]      bank_rsp_pop,
+  input  logic [MERGE_BITS-1:0] west_partial,
+  input  logic [MERGE_BITS-1:0] east_partial,
 
   // ERROR ENTRY
-  input  logic                            error_valid,
-  input  logic [ADDR_BITS-1:6]            error_addr,
-  input  logic [ID_BITS-1:0]              error_id,
-  output logic                            error_pop,
+  input  logic                  error_valid,
+  input  logic [ADDR_BITS-1:6]  error_addr,
+  input  logic [ID_BITS-1:0]    error_id,
+  output logic                  error_pop,
 
   // RESPONSE PORT
-  output logic                            rsp_valid,
-  input  logic                            rsp_ready,
-  output logic [2:0]                      rsp_opcode,
-  output logic [ID_BITS-1:0]              rsp_id,
-  output logic [ADDR_BITS-1:6]            rsp_addr,
-  output logic [LINE_BITS-1:0]            rsp_data,
+  output logic                  rsp_valid,
+  input  logic                  rsp_ready,
+  output logic [2:0]            rsp_opcode,
+  output logic [ID_BITS-1:0]    rsp_id,
+  output logic [ADDR_BITS-1:6]  rsp_addr,
+  output logic [LINE_BITS-1:0]  rsp_data,
 
-  output logic                            empty
+  output logic                  empty
 );
 
   localparam int SOURCES = BANKS + 1;
@@ -109,13 +109,9 @@ module llc_response_xbar
   assign bank_rsp_pop = grant[BANKS-1:0];
   assign error_pop = grant[ERROR_SOURCE];
 
-  // Every response but WRITEBACK is final and returns its request credit.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_final
-    assign final_popped[bank] = grant[bank] & (bank_rsp_opcode[bank] != RSP_WRITEBACK);
-  end
-
   // MERGE
-  logic [BANKS-1:0]      data_select;
+  // The two halves meet here, beside the narrow response pins in the middle of the south edge.
+  logic [MERGE_BITS-1:0] error_fields;
   logic [2:0]            merged_opcode;
   logic [ID_BITS-1:0]    merged_id;
   logic [TAG_BITS-1:0]   merged_tag;
@@ -127,24 +123,13 @@ module llc_response_xbar
   logic [7:0]            merged_middle;
   logic [2:0]            merged_low;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_select
-    assign data_select[bank] = grant[bank]
-                               & ((bank_rsp_opcode[bank] == RSP_DATA) | (bank_rsp_opcode[bank] == RSP_WRITEBACK));
-  end
+  assign error_fields = {RSP_ERROR, error_id, error_addr[45:23], error_addr[14:9], LINE_BITS'(0)};
+  assign {merged_opcode, merged_id, merged_tag, merged_set, merged_data} =
+      west_partial | east_partial | ({MERGE_BITS{grant[ERROR_SOURCE]}} & error_fields);
 
   always_comb begin
-    merged_opcode = {3{grant[ERROR_SOURCE]}} & RSP_ERROR;
-    merged_id = {ID_BITS{grant[ERROR_SOURCE]}} & error_id;
-    merged_tag = {TAG_BITS{grant[ERROR_SOURCE]}} & error_addr[45:23];
-    merged_set = {SET_BITS{grant[ERROR_SOURCE]}} & error_addr[14:9];
-    merged_data = '0;
     merged_bank = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      merged_opcode = merged_opcode | ({3{grant[bank]}} & bank_rsp_opcode[bank]);
-      merged_id = merged_id | ({ID_BITS{grant[bank]}} & bank_rsp_id[bank]);
-      merged_tag = merged_tag | ({TAG_BITS{grant[bank]}} & bank_rsp_tag[bank]);
-      merged_set = merged_set | ({SET_BITS{grant[bank]}} & bank_rsp_set[bank]);
-      merged_data = merged_data | ({LINE_BITS{data_select[bank]}} & bank_rsp_data[bank]);
       merged_bank = merged_bank | ({3{grant[bank]}} & 3'(bank));
     end
   end

@@ -199,8 +199,66 @@ module llc_slice
   );
 
   // RESPONSES
-  logic xbar_empty;
-  logic drained;
+  // The merge runs along the spine in physical order, one stage beside each bank column, from both
+  // ends toward the crossbar in the middle beside the narrow response pins, so any cut of the spine
+  // carries one partial response bus. Synthesis must keep the stages as modules, or it may rebuild
+  // the chain as a tree.
+  localparam int MERGE_BITS = 3 + ID_BITS + TAG_BITS + SET_BITS + LINE_BITS;
+
+  logic [MERGE_BITS-1:0] west_partial;
+  logic [MERGE_BITS-1:0] east_partial;
+  logic [MERGE_BITS-1:0] column_0_partial;
+  logic [MERGE_BITS-1:0] column_3_partial;
+  logic                  xbar_empty;
+  logic                  drained;
+
+  llc_response_merge_stage u_response_merge_0 (
+    .grant          ({bank_rsp_pop[4], bank_rsp_pop[0]}),
+    .final_popped   ({final_popped[4], final_popped[0]}),
+    .bank_rsp_opcode({bank_rsp_opcode[4], bank_rsp_opcode[0]}),
+    .bank_rsp_id    ({bank_rsp_id[4], bank_rsp_id[0]}),
+    .bank_rsp_tag   ({bank_rsp_tag[4], bank_rsp_tag[0]}),
+    .bank_rsp_set   ({bank_rsp_set[4], bank_rsp_set[0]}),
+    .bank_rsp_data  ({bank_rsp_data[4], bank_rsp_data[0]}),
+    .partial_in     ('0),
+    .partial_out    (column_0_partial)
+  );
+
+  llc_response_merge_stage u_response_merge_1 (
+    .grant          ({bank_rsp_pop[5], bank_rsp_pop[1]}),
+    .final_popped   ({final_popped[5], final_popped[1]}),
+    .bank_rsp_opcode({bank_rsp_opcode[5], bank_rsp_opcode[1]}),
+    .bank_rsp_id    ({bank_rsp_id[5], bank_rsp_id[1]}),
+    .bank_rsp_tag   ({bank_rsp_tag[5], bank_rsp_tag[1]}),
+    .bank_rsp_set   ({bank_rsp_set[5], bank_rsp_set[1]}),
+    .bank_rsp_data  ({bank_rsp_data[5], bank_rsp_data[1]}),
+    .partial_in     (column_0_partial),
+    .partial_out    (west_partial)
+  );
+
+  llc_response_merge_stage u_response_merge_3 (
+    .grant          ({bank_rsp_pop[7], bank_rsp_pop[3]}),
+    .final_popped   ({final_popped[7], final_popped[3]}),
+    .bank_rsp_opcode({bank_rsp_opcode[7], bank_rsp_opcode[3]}),
+    .bank_rsp_id    ({bank_rsp_id[7], bank_rsp_id[3]}),
+    .bank_rsp_tag   ({bank_rsp_tag[7], bank_rsp_tag[3]}),
+    .bank_rsp_set   ({bank_rsp_set[7], bank_rsp_set[3]}),
+    .bank_rsp_data  ({bank_rsp_data[7], bank_rsp_data[3]}),
+    .partial_in     ('0),
+    .partial_out    (column_3_partial)
+  );
+
+  llc_response_merge_stage u_response_merge_2 (
+    .grant          ({bank_rsp_pop[6], bank_rsp_pop[2]}),
+    .final_popped   ({final_popped[6], final_popped[2]}),
+    .bank_rsp_opcode({bank_rsp_opcode[6], bank_rsp_opcode[2]}),
+    .bank_rsp_id    ({bank_rsp_id[6], bank_rsp_id[2]}),
+    .bank_rsp_tag   ({bank_rsp_tag[6], bank_rsp_tag[2]}),
+    .bank_rsp_set   ({bank_rsp_set[6], bank_rsp_set[2]}),
+    .bank_rsp_data  ({bank_rsp_data[6], bank_rsp_data[2]}),
+    .partial_in     (column_3_partial),
+    .partial_out    (east_partial)
+  );
 
   llc_response_xbar u_response_xbar (
     .clk            (clk),
@@ -209,13 +267,9 @@ module llc_slice
     .port_enable    (port_enable),
     .slice_id       (slice_id),
     .bank_rsp_valid (bank_rsp_valid),
-    .bank_rsp_opcode(bank_rsp_opcode),
-    .bank_rsp_id    (bank_rsp_id),
-    .bank_rsp_tag   (bank_rsp_tag),
-    .bank_rsp_set   (bank_rsp_set),
-    .bank_rsp_data  (bank_rsp_data),
     .bank_rsp_pop   (bank_rsp_pop),
-    .final_popped   (final_popped),
+    .west_partial   (west_partial),
+    .east_partial   (east_partial),
     .error_valid    (error_valid),
     .error_addr     (error_addr),
     .error_id       (error_id),
