@@ -59,6 +59,12 @@ foreach param [setting SYNTH_PARAMS] {
 foreach box [setting SYNTH_BLACKBOXES] {
     lappend read_options -blackbox $box
 }
+# Modules that the layout places apart, such as the response merge stages along the spine,
+# keep their borders so that their logic is not rebuilt as one tree.
+set kept [setting SYNTH_KEEP_HIERARCHY]
+if {$kept ne ""} {
+    set_keep_hierarchy -in_place {*}$kept
+}
 read_rtl {*}$read_options -ignore_assertions {*}[setting SYNTH_FILES]
 
 # DESIGN RULES
