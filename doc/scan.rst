@@ -98,10 +98,10 @@ Flops left out
    * - ``u_tap.*``
      - 130
      - The TAP runs on ``tck``, and must keep working during scan test.
-   * - ``u_reset_ctrl.u_clk_reset_sync.stage_*``, ``u_reset_ctrl.u_apb_reset_sync.stage_*``
-     - 4
-     - Asynchronous set and reset flops, which have no scan twin. In scan test
-       ``scan_mode`` bypasses them and the tester drives the resets from the pins.
+   * - ``u_reset_ctrl.u_*_reset_sync.stage_*``
+     - 6
+     - Asynchronous set and reset flops, which have no scan twin. In scan test the
+       tester drives the reset pins and clocks them as in function.
 
 The description lists every flop left out, so any new one shows up there. The ``llc_sync``
 synchronizers stay in the chains. Each first stage is followed directly by its own second

@@ -2,7 +2,6 @@
 module llc_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
-  input  logic scan_mode,
   output logic reset_n_out
 );
 
@@ -19,8 +18,8 @@ module llc_reset_sync (
     end
   end
 
-  // In scan test the output follows the pin, so the tester asserts and
-  // releases reset directly and the two flops stay out of the chains.
-  assign reset_n_out = scan_mode ? reset_n_in : stage_2;
+  // No scan bypass: the tester drives the pin and clock as in function, so the
+  // raw reset reaches only these two flops, which stay out of the chains.
+  assign reset_n_out = stage_2;
 
 endmodule

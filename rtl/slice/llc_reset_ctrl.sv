@@ -6,7 +6,6 @@ module llc_reset_ctrl
   input  logic             rst_n,
   input  logic             pclk,
   input  logic             presetn,
-  input  logic             scan_mode,
   output logic             port_enable,    // closes the request and response ports at once
   output logic             top_reset_n,
   output logic [BANKS-1:0] bank_reset_n,
@@ -28,14 +27,12 @@ module llc_reset_ctrl
   llc_reset_sync u_clk_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .scan_mode  (scan_mode),
     .reset_n_out(clk_sync_n)
   );
 
   llc_reset_sync u_apb_reset_sync (
     .clk        (pclk),
     .reset_n_in (presetn),
-    .scan_mode  (scan_mode),
     .reset_n_out(apb_reset_n)
   );
 
@@ -46,7 +43,6 @@ module llc_reset_ctrl
   llc_reset_sync u_port_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .scan_mode  (scan_mode),
     .reset_n_out(port_sync_n)
   );
 

@@ -62,7 +62,6 @@ module llc_slice
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .scan_mode   (scan_mode),
     .port_enable (port_enable),
     .top_reset_n (reset_n),
     .bank_reset_n(bank_reset_n),

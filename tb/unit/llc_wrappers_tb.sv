@@ -42,13 +42,11 @@ module llc_wrappers_tb;
 
   // RESET SYNCHRONIZER
   logic reset_n_in = 1'b1;
-  logic scan_mode = 1'b0;
   logic reset_n_out;
 
   llc_reset_sync u_reset_sync (
     .clk         (clk),
     .reset_n_in  (reset_n_in),
-    .scan_mode   (scan_mode),
     .reset_n_out (reset_n_out)
   );
 
@@ -108,27 +106,6 @@ module llc_wrappers_tb;
     #(CLK_HALF / 4);
     if (reset_n_out !== 1'b1) begin
       fail("reset does not release on the second edge");
-    end
-
-    // In scan test the output follows the pin
-    scan_mode = 1'b1;
-    #(CLK_HALF / 4);
-    reset_n_in = 1'b0;
-    #(CLK_HALF / 8);
-    if (reset_n_out !== 1'b0) begin
-      fail("scan mode does not pass the reset pin");
-    end
-    @(posedge clk);
-    #(CLK_HALF / 8);
-    reset_n_in = 1'b1;
-    #(CLK_HALF / 8);
-    if (reset_n_out !== 1'b1) begin
-      fail("scan mode does not pass the released pin");
-    end
-    scan_mode = 1'b0;
-    #(CLK_HALF / 8);
-    if (reset_n_out !== 1'b0) begin
-      fail("the flops are not held in reset behind the scan bypass");
     end
 
     // Synchronizer delays, on a random input

@@ -1,0 +1,55 @@
+include = "signoff/bank.limits.toml"
+design = "designs/bank.json"
+
+[vars]
+synth = "build/synth/bank/netlist.v"
+def = "build/flow/bank/6_final.def"
+gds = "build/flow/bank/6_final.gds"
+
+[files]
+synth = "$synth"
+def = "$def"
+gds = "$gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bank.sdc"]
+
+# PORT BUDGETS
+# Spine register to bank input register, and bank output register to crossbar skid, in
+# one clk cycle each.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
