@@ -267,6 +267,23 @@ its bank while the set is compacted or lines are evicted.
 Hit latency: a READ hit accepted on edge ``n`` with no other traffic returns
 ``rsp_valid`` with ``rsp_ready`` high by edge ``n + 12`` at the latest.
 
+Mesh stop rules
+---------------
+
+The slice cannot tell a stale fill from a fresh one, so the mesh stop keeps these
+rules, which the message model checks:
+
+- When the mesh stop sends a WRITE, it drops every fill of that line that it has
+  fetched or is fetching, and it does not fetch for a MISS of that line that answers
+  a request sent before the WRITE. To get the line it repeats the READ.
+- Memory applies a WRITEBACK before any later fetch of the same line.
+- The mesh stop takes responses whatever its own resources; a MISS that finds no
+  free fetch slot is simply not fetched.
+
+Without the first rule a late FILL can install old data as CLEAN over a line that was
+written and then evicted, and a later partial WRITE would carry the old data back to
+memory.
+
 Registers
 ---------
 
