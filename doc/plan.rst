@@ -275,8 +275,9 @@ data, tag and map rows in one cycle (W). Fills and flushes read no data in B3, a
 flush writes only the tag and map rows; a flush of a DIRTY line reads it again on the
 stall path for its WRITEBACK. The final response enters the response queue as the W
 registers load. The cycle of every macro use is in the Bank slot schedule. When allocation needs victims or a compaction the
-bank stalls behind the request while the stall path reads victims, moves lines and
-then writes.
+bank stops issuing and lets B1 to B5b drain, because a macro output is valid for one
+cycle only; the stall path then reads victims, moves lines and writes, one step at a
+time.
 
 - Set interlock: while a request to a set is between B1 and its row write, a later
   request to that set waits at B0, and with it every request behind it.
