@@ -9,10 +9,13 @@ module llc_alloc_decide
   input  logic        first,
   input  logic        own_nonzero,
   input  logic [3:0]  length,
-  input  logic [15:0] states,
-  input  logic [23:0] ranks,
+  input  logic        all_valid,
+  input  logic [7:0]  last_way,
+  input  logic [7:0]  oldest_way,
+  input  logic        last_dirty,
+  input  logic        oldest_dirty,
+  input  logic        hit_dirty,
   input  logic [39:0] starts,
-  input  logic [31:0] lengths,
   input  logic [31:0] bitmap,
   output logic        done,
   output logic        evict,
@@ -48,39 +51,6 @@ module llc_alloc_decide
   assign flush_hit = is_flush && hit;
   assign write_hit = is_write && hit;
   assign new_line = (is_write && !hit && mask_full) || (is_fill && !hit);
-
-  // WAYS
-  logic [7:0] valid;
-  logic [7:0] dirty;
-  logic [7:0] holds;
-  logic [7:0] last_rank;
-  logic [7:0] rank_present;
-  logic [2:0] top_rank;
-  logic [7:0] oldest_holder;
-
-  for (genvar w = 0; w < 8; w++) begin : g_way
-    assign valid[w] = states[2*w +: 2] != STATE_INVALID;
-    assign dirty[w] = states[2*w +: 2] == STATE_DIRTY;
-    assign holds[w] = valid[w] && (lengths[4*w +: 4] != 4'd0);
-    assign last_rank[w] = ranks[3*w +: 3] == 3'd7;
-  end
-
-  // The highest rank among ways that hold segments, then the way with it.
-  always_comb begin
-    rank_present = '0;
-    for (int w = 0; w < 8; w++) begin
-      rank_present[ranks[3*w +: 3]] |= holds[w];
-    end
-    top_rank = '0;
-    for (int r = 0; r < 8; r++) begin
-      if (rank_present[r]) begin
-        top_rank = 3'(r);
-      end
-    end
-    for (int w = 0; w < 8; w++) begin
-      oldest_holder[w] = holds[w] && (ranks[3*w +: 3] == top_rank);
-    end
-  end
 
   // FREE RUN
   logic       run_found;
@@ -124,7 +94,7 @@ module llc_alloc_decide
   logic fits;
   logic packs;
 
-  assign need_way = new_line && (&valid);
+  assign need_way = new_line && all_valid;
   assign fits = !need_way && ((length == 4'd0) || run_found);
   assign packs = !need_way && !fits && (free_count >= {2'b0, length});
 
@@ -136,13 +106,14 @@ module llc_alloc_decide
     write_rows = 1'b0;
     place = 1'b0;
     place_start = (length == 4'd0) ? 5'd0 : run_start;
-    target = new_line ? last_rank : hit_way;
+    target = new_line ? last_way : hit_way;
     touch = 1'b0;
     set_tag = new_line;
     keep_state = fill_hit;
     state = is_fill ? STATE_CLEAN : STATE_DIRTY;
     miss = is_write && !hit && !mask_full;
-    victim = need_way ? last_rank : oldest_holder;
+    victim = need_way ? last_way : oldest_way;
+    victim_dirty = need_way ? last_dirty : oldest_dirty;
 
     if (unchanged) begin
       done = 1'b1;
@@ -153,6 +124,7 @@ module llc_alloc_decide
     end else if (flush_hit) begin
       target = '0;
       victim = hit_way;
+      victim_dirty = hit_dirty;
       if (first) begin
         evict = 1'b1;
       end else begin
@@ -176,7 +148,5 @@ module llc_alloc_decide
       evict = 1'b1;
     end
   end
-
-  assign victim_dirty = |(victim & dirty);
 
 endmodule

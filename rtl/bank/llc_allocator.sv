@@ -56,6 +56,48 @@ module llc_allocator
   output logic                           compaction
 );
 
+  // VICTIM CANDIDATES
+  // Both contexts find their candidates from their own copies, and the
+  // decision selects one context late, so that the copy select does not sit
+  // in front of the rank search. The oldest holder is the one that no other
+  // holder outranks.
+  logic [1:0]      all_valid;
+  logic [1:0][7:0] last_way;
+  logic [1:0][7:0] oldest_way;
+  logic [1:0]      last_dirty;
+  logic [1:0]      oldest_dirty;
+  logic [1:0]      hit_dirty;
+
+  for (genvar c = 0; c < 2; c++) begin : g_candidates
+    logic [7:0] valid;
+    logic [7:0] dirty;
+    logic [7:0] holds;
+
+    for (genvar w = 0; w < 8; w++) begin : g_way
+      logic [7:0] outranked;
+
+      assign valid[w] = copy_states[c][2*w +: 2] != STATE_INVALID;
+      assign dirty[w] = copy_states[c][2*w +: 2] == STATE_DIRTY;
+      assign holds[w] = valid[w] && (copy_lengths[c][4*w +: 4] != 4'd0);
+      assign last_way[c][w] = copy_ranks[c][3*w +: 3] == 3'd7;
+
+      for (genvar v = 0; v < 8; v++) begin : g_other
+        if (v == w) begin : g_self
+          assign outranked[v] = 1'b0;
+        end else begin : g_pair
+          assign outranked[v] = holds[v] && (copy_ranks[c][3*v +: 3] > copy_ranks[c][3*w +: 3]);
+        end
+      end
+
+      assign oldest_way[c][w] = holds[w] && !(|outranked);
+    end
+
+    assign all_valid[c] = &valid;
+    assign last_dirty[c] = |(last_way[c] & dirty);
+    assign oldest_dirty[c] = |(oldest_way[c] & dirty);
+    assign hit_dirty[c] = |(copy_hit_way[c] & dirty);
+  end
+
   // DECISION INPUTS
   // The first decision of a request is made in C2, so that A only acts on
   // it. A request held in A decides again after each step of the stall path.
@@ -98,10 +140,13 @@ module llc_allocator
     .first        (decide_first),
     .own_nonzero  (copy_own_nonzero[decide_ptr]),
     .length       (decide_length),
-    .states       (copy_states[decide_ptr]),
-    .ranks        (copy_ranks[decide_ptr]),
+    .all_valid    (all_valid[decide_ptr]),
+    .last_way     (last_way[decide_ptr]),
+    .oldest_way   (oldest_way[decide_ptr]),
+    .last_dirty   (last_dirty[decide_ptr]),
+    .oldest_dirty (oldest_dirty[decide_ptr]),
+    .hit_dirty    (hit_dirty[decide_ptr]),
     .starts       (copy_starts[decide_ptr]),
-    .lengths      (copy_lengths[decide_ptr]),
     .bitmap       (copy_bitmap[decide_ptr]),
     .done         (next_done),
     .evict        (next_evict),

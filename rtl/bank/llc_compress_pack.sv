@@ -7,13 +7,38 @@ module llc_compress_pack
   output logic [511:0] payload
 );
 
+  // The difference is written as a prefix tree, because synthesis builds a
+  // plain `-` as small as the clock allows and the pack has one cycle with
+  // the payload mux behind it.
+  function automatic logic [31:0] difference(logic [31:0] a, logic [31:0] b);
+    logic [31:0] b_inv;
+    logic [31:0] g;
+    logic [31:0] p;
+    logic [31:0] half;
+
+    // a + ~b + 1, with the carry in folded into bit 0
+    b_inv = ~b;
+    half = a ^ b_inv;
+    g = a & b_inv;
+    g[0] = g[0] | half[0];
+    p = half;
+    for (int level = 0; level < 5; level++) begin
+      for (int j = 0; j < 32; j++) begin
+        if (j[level]) begin
+          g[j] = g[j] | (p[j] & g[((j >> level) << level) - 1]);
+          p[j] = p[j] & p[((j >> level) << level) - 1];
+        end
+      end
+    end
+    return half ^ {g[30:0], 1'b1};
+  endfunction
+
   // LOW DELTA BITS
-  // Only the low 32 bits of each delta are stored, so the subtraction is
-  // narrower than the one of the select stage.
+  // Only the low 32 bits of each delta are stored.
   logic [31:0] delta [1:7];
 
   for (genvar i = 1; i < 8; i++) begin : g_delta
-    assign delta[i] = line[64*i +: 32] - line[31:0];
+    assign delta[i] = difference(line[64*i +: 32], line[31:0]);
   end
 
   // SEGMENTS
