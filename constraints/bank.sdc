@@ -82,5 +82,8 @@ set scan [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $spine_input $scan
 set_input_delay {*}$outside -min 0 $scan
 
-set_output_delay {*}$outside -max $spine_output [get_ports scan_out*]
+# Chain ends are read only while shifting. At speed they toggle but nothing strobes them, so
+# they keep only a bound of one cycle from the lockup latch that ends each chain.
+set scan_output [expr {$mode eq "shift" ? $spine_output : 0}]
+set_output_delay {*}$outside -max $scan_output [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -81,14 +81,16 @@ set_output_delay {*}$at_tck -max $tap_budget [get_ports jtag_tdo]
 set_output_delay {*}$at_tck -min 0 [get_ports jtag_tdo]
 
 # Scan and test control, clk
-# The tester strobes scan_out only in shift, at half the shift period. At speed the
-# chain ends still toggle, and are held to the request port's budget.
+# The tester strobes scan_out only in shift, at half the shift period. At speed the chain
+# ends still toggle but nothing strobes them, so they keep only a bound of one cycle from the
+# lockup latch that ends each chain. Test inputs at speed get the request port's budget.
 set test_budget [expr {$mode eq "shift" ? 0.5 * $clk_period : $mesh_budget}]
+set scan_output [expr {$mode eq "shift" ? 0.5 * $clk_period : 0}]
 
 set test_in [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay {*}$at_clk -max $test_budget $test_in
 set_input_delay {*}$at_clk -min 0 $test_in
-set_output_delay {*}$at_clk -max $test_budget [get_ports scan_out*]
+set_output_delay {*}$at_clk -max $scan_output [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS

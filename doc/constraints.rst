@@ -107,7 +107,7 @@ row.
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
      - 2500 in shift, 425 otherwise / 0
-     - 2500 in shift, 425 otherwise / 0
+     - 2500 in shift, 0 otherwise / 0
      - ``BUFx2_ASAP7_75t_R``
      - 10 fF
 
@@ -116,8 +116,10 @@ and mbist. The slice's sign-off configuration holds the other modes and the test
 to the same budgets, and names the driver of the clock and reset pins.
 
 The tester strobes ``scan_out`` only in shift, at half the shift period. At speed the
-chain ends still toggle with the last flop of each chain, so they are held to the
-request port's budget rather than left out. The clock ports have the same driver.
+chain ends still toggle but nothing strobes them, so they keep only a bound of one
+cycle. Each chain ends on a lockup latch that opens on the falling edge, up to 390 um
+from the west edge, which the request port's budget could not hold (-333 ps in the
+placed run slice-p5). The bank's ``scan_out`` is bounded the same way at speed. The clock ports have the same driver.
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous and have no input delay (see
 below).
 

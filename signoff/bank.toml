@@ -31,6 +31,14 @@ sdc = ["constraints/bank.sdc"]
 # PORT BUDGETS
 # Spine register to bank input register, and bank output register to crossbar skid, in
 # one clk cycle each.
+# At speed the chain ends are not strobed: they keep a bound of one cycle.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.300]
