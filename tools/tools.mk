@@ -20,7 +20,9 @@ PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
 EQUIV_RUN = $(EQUIV) --config
 
 # SIMULATION
+# A netlist run takes a file list and the testbench's top, from unknown registers without delays.
 SIM_RUN = $(SIM) sim
+SIM_NETLIST := tools/sim_netlist.sh
 EQUIV_JOB = tools/eqcheck_job.sh
 
 # Liberty for the reference: every Vt at SS, then the SRAM views.

@@ -1,0 +1,2 @@
+#!/bin/sh
+exec poppy sim -nospecify -f "$1" --top "$2"
