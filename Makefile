@@ -25,7 +25,8 @@ export FLOW_HOME THREADS PNR_HOOKS
 
 .PHONY: all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
         floorplan-slice place-slice route-slice abstract-bank pictures \
-        check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow
+        check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
+        scan-shift-bank check-floorplan-slice ci
 
 all: place-bank
 
@@ -63,7 +64,11 @@ $(BANK_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/bank/netlist.v $(BANK_FLOW)
 $(BANK_OUT)/3_1_global.odb: $(BANK_OUT)/2_1_floorplan.odb flow/bank/place.tcl
 	$(bank_env) FLOW_STEP=global FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_1_global.log 2>&1
 
-$(BANK_OUT)/3_2_repair.odb: $(BANK_OUT)/3_1_global.odb flow/bank/place.tcl
+# Chains are stitched by the flops' places after global placement, and repair starts from there.
+$(BANK_OUT)/3_1_scan.odb: $(BANK_OUT)/3_1_global.odb flow/common/scan_stitch.tcl
+	$(bank_env) FLOW_INPUT=$< $(PNR_RUN) flow/common/scan_stitch.tcl > $(@D)/3_1_scan.log 2>&1
+
+$(BANK_OUT)/3_2_repair.odb: $(BANK_OUT)/3_1_scan.odb flow/bank/place.tcl
 	$(bank_env) FLOW_STEP=repair FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/3_2_repair.log 2>&1
 
 $(BANK_OUT)/3_3_timing.odb: $(BANK_OUT)/3_2_repair.odb flow/bank/place.tcl
@@ -94,6 +99,30 @@ equivalence-flow: $(BANK_OUT)/eq/job.yaml
 $(BANK_OUT)/5_1_groute.odb: $(BANK_OUT)/3_4_placed.odb flow/bank/place.tcl
 	$(bank_env) FLOW_STEP=route FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/5_1_groute.log 2>&1
 
+# SCAN CHAINS
+# Each level's description is traced from its placed database; the slice's reads the bank's for
+# every bank instance.
+$(BANK_OUT)/llc_bank.chains: $(BANK_OUT)/3_4_placed.odb scripts/scan_chains.tcl
+	FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
+
+$(BANK_OUT)/llc_bank_placed.v: $(BANK_OUT)/3_4_placed.odb flow/common/write_netlist.tcl
+	FLOW_INPUT=$< FLOW_NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl > $(@D)/netlist_placed.log 2>&1
+
+# Shift through every chain of the placed bank, then the same with two links swapped, which must
+# fail on exactly those two cells.
+SHIFT_DIR := $(BANK_OUT)/shift
+scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_OUT)/llc_bank_placed.v scripts/scan_shift.tcl
+	@mkdir -p $(SHIFT_DIR)
+	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/placed \
+	    $(BANK_OUT)/llc_bank_placed.v | tee $(SHIFT_DIR)/placed.out
+	tclsh tests/cases/scan_swapped_links.tcl $(BANK_OUT)/llc_bank.chains $(BANK_OUT)/llc_bank_placed.v $(SHIFT_DIR)/swapped.v
+	! SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/swapped \
+	    $(SHIFT_DIR)/swapped.v > $(SHIFT_DIR)/swapped.out 2>&1
+	cat $(SHIFT_DIR)/swapped.out
+	grep -q '^chain 0 cell 10 ' $(SHIFT_DIR)/swapped.out
+	grep -q '^chain 0 cell 11 ' $(SHIFT_DIR)/swapped.out
+	grep -q '^3 passed, 1 failed' $(SHIFT_DIR)/swapped.out
+
 floorplan-bank: $(BANK_OUT)/2_1_floorplan.odb
 place-bank: $(BANK_OUT)/3_4_placed.odb
 route-bank: $(BANK_OUT)/5_1_groute.odb
@@ -107,7 +136,8 @@ $(BANK_OUT)/llc_bank_%.lib: $(BANK_OUT)/3_4_placed.odb flow/bank/abstract.tcl co
 	$(bank_env) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_VIEW=lib FLOW_VIEW_OUT=$@ \
 	    $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_$*.log 2>&1
 
-abstract-bank: $(BANK_OUT)/llc_bank.lef $(BANK_OUT)/llc_bank_ss.lib
+BANK_LIBS := $(foreach corner,ss tt ff,$(BANK_OUT)/llc_bank_$(corner).lib)
+abstract-bank: $(BANK_OUT)/llc_bank.lef $(BANK_LIBS)
 
 # SLICE
 # The bank is a hardened block: synthesis and layout take its views, not its RTL.
@@ -118,7 +148,7 @@ BANK_VIEWS := $(BANK_OUT)/llc_bank.lef $(BANK_OUT)/llc_bank_ss.lib
 $(SYNTH_DIR)/slice/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(BANK_OUT)/llc_bank_ss.lib
 	@mkdir -p $(@D)
 	SYNTH_TOP=llc_slice SYNTH_FILES="$(SLICE_TOP_RTL)" SYNTH_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib \
-	    SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+	    SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 
 synth-slice: $(SYNTH_DIR)/slice/netlist.v
 
@@ -132,12 +162,19 @@ $(SLICE_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) $(SLI
 $(SLICE_OUT)/3_1_global.odb: $(SLICE_OUT)/2_1_floorplan.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=global FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_1_global.log 2>&1
 
-$(SLICE_OUT)/3_4_placed.odb: $(SLICE_OUT)/3_1_global.odb flow/slice/place.tcl
+$(SLICE_OUT)/3_1_scan.odb: $(SLICE_OUT)/3_1_global.odb flow/common/scan_stitch.tcl
+	$(slice_env) FLOW_INPUT=$< $(PNR_RUN) flow/common/scan_stitch.tcl > $(@D)/3_1_scan.log 2>&1
+
+$(SLICE_OUT)/3_4_placed.odb: $(SLICE_OUT)/3_1_scan.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=detail FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_4_placed.log 2>&1
 
 $(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/3_4_placed.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=route FLOW_INPUT=$< \
 	    $(PNR_RUN) flow/slice/place.tcl > $(@D)/5_1_groute.log 2>&1
+
+$(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
+	SCAN_BLOCK_CHAINS="llc_bank $(BANK_OUT)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
+	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
 
 floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_4_placed.odb
@@ -152,7 +189,7 @@ check-floorplan: $(BANK_OUT)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BANK_OUT)/check_floorplan.log
 
-# The failing case must fail on the rules that it breaks, or the check proves nothing.
+# The failing cases must fail on the rules that they break, or the check proves nothing.
 check-floorplan-case: $(BANK_OUT)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" CHECK_CASE=tests/cases/floorplan_turned_macro.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BANK_OUT)/check_floorplan_case.log 2>&1 || true
@@ -161,6 +198,17 @@ check-floorplan-case: $(BANK_OUT)/$(CHECK_STAGE).odb
 	grep -q '^FAIL  pin_side' $(BANK_OUT)/check_floorplan_case.log
 	grep -q '^FAIL  clock_pin' $(BANK_OUT)/check_floorplan_case.log
 	grep -q '^CHECK FAIL' $(BANK_OUT)/check_floorplan_case.log
+	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" CHECK_CASE=tests/cases/scan_lockup_removed.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BANK_OUT)/check_scan_case.log 2>&1 || true
+	grep -v '^\[INFO' $(BANK_OUT)/check_scan_case.log
+	grep -q '^FAIL  scan_chains' $(BANK_OUT)/check_scan_case.log
+	grep -q '^FAIL  scan_lockups' $(BANK_OUT)/check_scan_case.log
+	grep -q '^CHECK FAIL' $(BANK_OUT)/check_scan_case.log
+
+check-floorplan-slice: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef" \
+	    CHECK_BLOCK_CHAINS=$(BANK_OUT)/llc_bank.chains \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(SLICE_OUT)/check_floorplan.log
 
 # Each stage stops on a constraint that matches nothing and on an unconstrained endpoint; these
 # two cases must stop it.
@@ -176,25 +224,55 @@ check-flow-cases: $(BANK_OUT)/2_1_floorplan.odb
 	@echo "flow checks stopped both failing cases"
 
 # CONTINUOUS INTEGRATION
-# The bank through global placement and on to legal placement, which costs under a minute more
-# and lets the floorplan check judge halos on legal cells; then the check, its failing case and
-# the equivalence of the placed netlist with the RTL.
+# The bank through legal placement, with its chains stitched after global placement: legal
+# placement costs under a minute more and lets the floorplan check judge halos on legal cells.
+# Then the floorplan and scan check with its failing cases, the flow's own stage checks, the
+# shift through every chain and the equivalence of the placed netlist with the RTL.
 ci-flow: $(BANK_OUT)/3_4_placed.odb
 	$(MAKE) check-floorplan CHECK_STAGE=3_4_placed
 	$(MAKE) check-floorplan-case CHECK_STAGE=3_4_placed
 	$(MAKE) check-flow-cases
+	$(MAKE) scan-shift-bank
 	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
 
+# Every step runs, also after one has failed, and the target fails if any did. The slice is
+# judged early on its synthesized netlist, which needs the placed bank's timing models at the
+# three corners.
+CI_DIR := $(BUILD)/ci
+SIGNOFF_RUN = signoff run -j $(THREADS)
+CI_STEPS := lock slice-bench bank-bench flow bank-early slice-early
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@set +e; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; start=$$SECONDS; \
+	    case $$step in \
+	        lock)        signoff lock ;; \
+	        slice-bench) $(SIGNOFF_RUN) signoff/slice.toml --only lock,design,bench --out $(CI_DIR)/slice-bench ;; \
+	        bank-bench)  $(SIGNOFF_RUN) signoff/bank.toml --only lock,design,bench --out $(CI_DIR)/bank-bench ;; \
+	        flow)        $(MAKE) ci-flow ;; \
+	        bank-early)  $(SIGNOFF_RUN) signoff/bank.toml --early $(BANK_OUT)/3_4_placed.def --out $(CI_DIR)/bank-early ;; \
+	        slice-early) $(MAKE) synth-slice $(BANK_LIBS) && \
+	                     $(SIGNOFF_RUN) signoff/slice.toml --early $(SYNTH_DIR)/slice/netlist.v --out $(CI_DIR)/slice-early ;; \
+	    esac > $(CI_DIR)/$$step.log 2>&1; status=$$?; \
+	    tail -3 $(CI_DIR)/$$step.log; \
+	    echo "$$step: exit $$status, $$((SECONDS - start)) s"; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
 # PICTURES
-picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(KIT_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(KIT_LEFS) $(3)" PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
     openroad -no_splash -exit flow/common/picture.tcl > $(2).log 2>&1
 
 doc/layout/bank_placed.png: $(BANK_OUT)/3_4_placed.odb flow/common/picture.tcl
-	$(call picture,$(BANK_OUT)/3_4_placed.def,$(BANK_OUT)/bank_placed.png)
+	$(call picture,$(BANK_OUT)/3_4_placed.def,$(BANK_OUT)/bank_placed.png,,300)
 	cp $(BANK_OUT)/bank_placed.png $@
 
 doc/layout/slice_placed.png: $(SLICE_OUT)/3_4_placed.odb flow/common/picture.tcl
-	$(call picture,$(SLICE_OUT)/3_4_placed.def,$(SLICE_OUT)/slice_placed.png,$(BANK_OUT)/llc_bank.lef)
+	$(call picture,$(SLICE_OUT)/3_4_placed.def,$(SLICE_OUT)/slice_placed.png,$(BANK_OUT)/llc_bank.lef,400)
 	cp $(SLICE_OUT)/slice_placed.png $@
 
 pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png

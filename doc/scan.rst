@@ -24,24 +24,24 @@ Chain plan
      - length
      - lockup latches
    * - bank (each of eight)
-     - 8,420
+     - 7,411
      - 4 chains
-     - 2,105
+     - 1,852 or 1,853
      - 4, one at each chain end
    * - top
      - 2,937 (2,870 ``clk``, 67 ``pclk``)
      - 32 segments
      - 91 or 92
-     - 39, one at each bank entry and 7 at ``pclk`` to ``clk`` changes
+     - 40, one at each bank entry and 8 at ``pclk`` to ``clk`` changes
    * - slice
-     - 70,297
+     - 62,225
      - 32 chains
-     - 2,196 or 2,197
-     - 71
+     - 1,943 to 1,945
+     - 72
 
-The longest chain is 0.01% over the mean, against 10% allowed. The figures come from a
-synthesis of the bank placed through legalization and from the slice placed around that
-bank's abstract. They will move by a few flops with the RTL, and the balance will not, because the
+The longest chain is 0.02% over the mean, against 10% allowed. The figures come from the
+bank at a write-data buffer depth of 1, placed through legalization (bank-p5), and from the
+slice placed around that bank's abstract (slice-p4). They will move by a few flops with the RTL, and the balance will not, because the
 segments are cut by count.
 
 Order by placement
@@ -110,10 +110,31 @@ stage, so no chain ends on a first stage and no lockup latch or port hangs on on
 Scan enable
 -----------
 
-``scan_en`` reaches 8,439 pins in each bank (8,420 flops and 19 clock gates) and 2,944 in
-the top (2,937 flops and 7 clock gates), besides the eight banks. It must be buffered as a tree by the placement repair, and
-every ``SE`` pin is checked to hear it through repeaters alone when the chains are stitched
-and again when they are traced.
+``scan_en`` reaches 7,428 pins in each bank (7,411 flops and 17 clock gates) and 2,944 in
+the top (2,937 flops and 7 clock gates), besides the eight banks. The placement repair
+buffers it as a tree against the library's transition and capacitance limits, and every ``SE``
+pin is checked to hear it through repeaters alone when the chains are stitched and again when
+they are traced. Each level writes the tree's figures after its repair (``*.scan_enable.rpt``),
+with the slews read with the case analysis on ``scan_en`` lifted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SE pins
+     - repeaters
+     - largest fanout
+     - worst slew
+   * - bank (bank-p5)
+     - 7,428
+     - 392
+     - 46
+     - 153.6 ps
+   * - top (slice-p4)
+     - 2,944
+     - 130
+     - 47
+     - 132.7 ps
 
 Chain description
 -----------------
@@ -147,8 +168,9 @@ start state, in shift mode with ``clk`` and ``pclk`` driven by one 200 MHz clock
 TAP held in reset. Every chain shifts random bits for twice the longest chain's length. The
 check fails if any cell does not hold its expected bit after the first half, or if any scan
 output does not show the bit that entered one chain length before. A cell is seen through
-its own ``QN``, so two swapped links fail the check even though the chain keeps its length
-and inversion. Flop and latch outputs get a delay of 50 ps in the simulation, because the
+its own ``QN``, and every cell is compared after every shift from the first half on, so two
+swapped links fail the check whatever bits are shifted in, even though the chain keeps its
+length and inversion. Flop and latch outputs get a delay of 50 ps in the simulation, because the
 clock gates and tree have none there.
 
 .. list-table::

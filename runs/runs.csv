@@ -16,3 +16,32 @@ bank-g2,bank,trial global route,43188,-10.3,-78.6,not run,9598,,6093.8,61.97,ban
 slice-p2,slice,legal placement,18102,-110.3,-4861.6,not run,,,2687.1,57.24,slice_first_global_route.rst
 slice-g2,slice,global route,18102,-423.0,-407892.2,not run,433412,,2687.1,57.24,slice_first_global_route.rst
 bank-c2,bank,trial global route (no rows in the port channel before the macros),,-40.4,-650.1,not run,57623,,,,bank_first_placement.rst
+bank-s3,bank,synthesis depth 1,34573,-268 (estimate),,,,,4770.8,,bank_scan_and_routability.rst
+bank-p3,bank,legal placement with scan (83.70 um outline),42834,-10.4,-15.9,not run,,,5857.6,61.88,bank_scan_and_routability.rst
+bank-g3,bank,trial global route,42834,-47.2,-467.9,not run,15143,,5857.6,61.88,bank_scan_and_routability.rst
+bank-c3,bank,trial global route (outline for 56% placed: 88.02 um),42870,-35.6,,not run,2952,,5833.7,55.86,bank_scan_and_routability.rst
+bank-c4,bank,trial global route (byte lanes in front of the macros only),42990,-13.2,,not run,3475,,5850.1,56.02,bank_scan_and_routability.rst
+bank-c5,bank,trial global route (tag and map both flipped),43133,-11.8,,not run,4448,,5858.5,56.10,bank_scan_and_routability.rst
+bank-c6,bank,trial global route (neck 26 um and c4's pins),42760,-71.3,,not run,908,,5835.7,50.88,bank_scan_and_routability.rst
+bank-c7,bank,trial global route (neck at most 30% full),43161,-64.3,,not run,11866,,5863.2,56.14,bank_scan_and_routability.rst
+bank-c8,bank,trial global route (neck 26 um),42755,-24.3,,not run,630,,5835.8,50.88,bank_scan_and_routability.rst
+bank-c9,bank,trial global route (map flipped),42913,-52.8,,not run,1464,,5847.4,55.99,bank_scan_and_routability.rst
+bank-c10,bank,trial global route (map flipped and neck 24 um),42784,-36.9,,not run,1550,,5831.5,52.99,bank_scan_and_routability.rst
+bank-c11,bank,trial global route (map flipped and neck 26 um),,-86.5,,not run,691,,,50.80,bank_scan_and_routability.rst
+bank-c12,bank,trial global route (map flipped and neck 28 um),,-58.7,,not run,202,,,48.93,bank_scan_and_routability.rst
+bank-p5,bank,legal placement with scan (map flipped, hold strips at inputs),42793,-14.0,-25.2,not run,,,5830.7,55.83,bank_scan_and_routability.rst
+bank-g5,bank,trial global route,42793,-23.1,-48.5,not run,1193,,5830.7,55.83,bank_scan_and_routability.rst
+slice-s3,slice,synthesis (response merge chain),11581,,,,,,1938.9,,slice_second_global_route.rst
+slice-p3,slice,legal placement with scan (M6 to M8 vias over the banks),21289,-338.5,-8310.6,not run,,,2803.9,57.93,slice_second_global_route.rst
+slice-g3,slice,global route,21289,-544.9,-271323.6,not run,188339,,2803.9,57.93,slice_second_global_route.rst
+slice-p4,slice,legal placement with scan (M7 straps over the banks),21197,-331.4,-7818.8,not run,,,2808.1,58.01,slice_second_global_route.rst
+slice-g4,slice,global route,21197,-578.3,,not run,111891,,2808.1,58.01,slice_second_global_route.rst
+slice-c3,slice,global route (spine 25.38 um),21691,-396.3,-112475.2,not run,8727,,2872.4,32.97,slice_second_global_route.rst
+slice-c4,slice,global route (spine 30.78 um),,,,not run,302,,,26.47,slice_second_global_route.rst
+bank-p6,bank,legal placement with scan (constraints of every mode),42048,-1.7,-2.9,not run,,,5771.1,54.87,bank_scan_and_routability.rst
+slice-p5,slice,legal placement with scan (bank-p6 views),21080,-333.0,-7637.6,not run,,,2797.5,57.58,slice_second_global_route.rst
+slice-g5,slice,global route,21080,-529.4,-283979.4,not run,112924,,2797.5,57.58,slice_second_global_route.rst
+bank-p7,bank,legal placement with scan (clean CI build),41968,-10.0,-17.7,not run,,,5754.1,55.36,bank_scan_and_routability.rst
+bank-g7,bank,trial global route,41968,-51.2,-554.8,not run,1548,,5754.1,55.36,bank_scan_and_routability.rst
+slice-p6,slice,legal placement with scan (bank-p7 views),21408,-337.7,-8264.4,not run,,,2808.9,58.17,slice_second_global_route.rst
+slice-g6,slice,global route,21408,-704.6,-296128.2,not run,118711,,2808.9,58.17,slice_second_global_route.rst

@@ -1,6 +1,12 @@
 set here [file dirname [info script]]
 source [file join $here utilization.tcl]
 source [file join $here .. flow bank settings.tcl]
+source [file join $here .. flow slice settings.tcl]
+
+set level [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne "" ? $::env(CHECK_LEVEL) : "bank"}]
+if {$level ni {bank slice}} {
+    error "unknown level $level"
+}
 
 set failures 0
 proc rule {name ok detail} {
@@ -28,150 +34,235 @@ set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set middle [expr {$width / 2.0}]
 
-# UTILIZATION
-# The outline holds the synthesized cells at the target. Placement then adds its repair buffers,
-# and later the hold buffers: up to 6 points over the target pass.
-set below 0.01
-set above 0.06
-set figures [utilization $block]
-set util [dict get $figures utilization]
-set target $bank(utilization)
-rule utilization [expr {$util >= $target - $below && $util <= $target + $above}] \
-    [format "%.2f%% against %.0f%%, from %.0f%% to %.0f%% pass" [expr {100 * $util}] [expr {100 * $target}] \
-        [expr {100 * ($target - $below)}] [expr {100 * ($target + $above)}]]
+if {$level eq "bank"} {
+    # UTILIZATION
+    # The outline is sized so that the placed cells, scan included, fill the target. The growth from
+    # synthesis to placement is a measured factor, which came to 7.9% to 10.3% over the netlists
+    # placed so far, so a placed bank passes within one and a half points of the target. The hold
+    # buffers of the SRAM inputs, which the plan counts at about 1,100, add about one point later.
+    set below 0.015
+    set above 0.015
+    set figures [utilization $block]
+    set util [dict get $figures utilization]
+    set target $bank(utilization)
+    rule utilization [expr {$util >= $target - $below && $util <= $target + $above}] \
+        [format "%.2f%% against %.0f%%, from %.1f%% to %.1f%% pass" [expr {100 * $util}] [expr {100 * $target}] \
+            [expr {100 * ($target - $below)}] [expr {100 * ($target + $above)}]]
 
-# MACROS
-# West of the middle a macro is mirrored (MY) and east of it unturned (R0), so its pin edge faces the column.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
+    # MACROS
+    # West of the middle a macro is mirrored (MY, or R180 for the flipped map macro) and east of it
+    # unturned (R0 or MX), so its pin edge faces the column.
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
     }
-}
-set counts [dict create fakeram_256x64 0 fakeram7_64x256 0]
-set wrong {}
-foreach inst $macros {
-    set master [[$inst getMaster] getName]
-    dict incr counts $master
-    set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set want [expr {$centre < $middle ? "MY" : "R0"}]
-    if {[$inst getOrient] ne $want || ![string match *FIRM* [$inst getPlacementStatus]] && [$inst getPlacementStatus] ne "FIXED"} {
-        lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+    set counts [dict create fakeram_256x64 0 fakeram7_64x256 0]
+    set wrong {}
+    foreach inst $macros {
+        set master [[$inst getMaster] getName]
+        dict incr counts $master
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set want [expr {$centre < $middle ? {MY R180} : {R0 MX}}]
+        if {[$inst getOrient] ni $want || ![string match *FIRM* [$inst getPlacementStatus]] && [$inst getPlacementStatus] ne "FIXED"} {
+            lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+        }
+        if {$master eq "fakeram7_64x256" && [$box yMax] / double($dbu) > $bank(band_depth) + 1e-3} {
+            lappend wrong "[$inst getName] outside the port band"
+        }
     }
-    if {$master eq "fakeram7_64x256" && [$box yMax] / double($dbu) > $bank(band_depth) + 1e-3} {
-        lappend wrong "[$inst getName] outside the port band"
-    }
-}
-rule macro_count [expr {[dict get $counts fakeram_256x64] == 8 && [dict get $counts fakeram7_64x256] == 2}] \
-    "data [dict get $counts fakeram_256x64], tag and map [dict get $counts fakeram7_64x256]"
-rule macro_orientation [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] == 0 ? "every pin edge faces the central column" : [join $wrong {; }]}]
+    rule macro_count [expr {[dict get $counts fakeram_256x64] == 8 && [dict get $counts fakeram7_64x256] == 2}] \
+        "data [dict get $counts fakeram_256x64], tag and map [dict get $counts fakeram7_64x256]"
+    rule macro_orientation [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] == 0 ? "every pin edge faces the central column" : [join $wrong {; }]}]
 
-# KEEP-OUTS
-# No logic cell within a macro's halo; taps and end caps may touch it. Before legal placement
-# cells may overlap the edge of a blockage, so only a centre on a macro itself counts then.
-set row_step  [expr {round(0.27 * $dbu)}]
-set site_step [expr {round(0.054 * $dbu)}]
-set legal 1
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMin] % $row_step != 0 || [$box xMin] % $site_step != 0} {
-        set legal 0
-        break
-    }
-}
-set halo [expr {$legal ? round($bank(halo) * $dbu) - 1 : 0}]
-set intruders {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    if {!$legal} {
-        set x0 [set x1 [expr {($x0 + $x1) / 2}]]
-        set y0 [set y1 [expr {($y0 + $y1) / 2}]]
-    }
-    foreach macro $macros {
-        set keep [$macro getBBox]
-        if {$x1 > [$keep xMin] - $halo && $x0 < [$keep xMax] + $halo &&
-            $y1 > [$keep yMin] - $halo && $y0 < [$keep yMax] + $halo} {
-            lappend intruders [$inst getName]
+    # KEEP-OUTS
+    # No logic cell within a macro's halo; taps and end caps may touch it. Before legal placement
+    # cells may overlap the edge of a blockage, so only a centre on a macro itself counts then.
+    set row_step  [expr {round(0.27 * $dbu)}]
+    set site_step [expr {round(0.054 * $dbu)}]
+    set legal 1
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] % $row_step != 0 || [$box xMin] % $site_step != 0} {
+            set legal 0
             break
         }
     }
-}
-rule macro_halo [expr {[llength $intruders] == 0}] \
-    [format "%d cells %s %s" [llength $intruders] \
-        [expr {$legal ? [format "inside a halo of %.1f um" $bank(halo)] : "centred on a macro (placement not legal yet)"}] \
-        [lrange $intruders 0 4]]
-
-# PORT BAND
-set band [expr {round($bank(band_depth) * $dbu)}]
-set band_obstruction 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= 0 && [$box xMax] >= [$die xMax] &&
-        [$box yMin] <= 0 && [$box yMax] >= $band} {
-        set band_obstruction 1
-    }
-}
-set m6_power 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            set layer [$sbox getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] eq "M6" && [$sbox yMin] < $band} {
-                incr m6_power
+    set halo [expr {$legal ? round($bank(halo) * $dbu) - 1 : 0}]
+    set intruders {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {!$legal} {
+            set x0 [set x1 [expr {($x0 + $x1) / 2}]]
+            set y0 [set y1 [expr {($y0 + $y1) / 2}]]
+        }
+        foreach macro $macros {
+            set keep [$macro getBBox]
+            if {$x1 > [$keep xMin] - $halo && $x0 < [$keep xMax] + $halo &&
+                $y1 > [$keep yMin] - $halo && $y0 < [$keep yMax] + $halo} {
+                lappend intruders [$inst getName]
+                break
             }
         }
     }
-}
-rule port_band [expr {$band_obstruction && $m6_power == 0}] \
-    [format "M6 blocked over %.2f um: %s, M6 supply shapes in the band: %d" $bank(band_depth) \
-        [expr {$band_obstruction ? "yes" : "no"}] $m6_power]
+    rule macro_halo [expr {[llength $intruders] == 0}] \
+        [format "%d cells %s %s" [llength $intruders] \
+            [expr {$legal ? [format "inside a halo of %.1f um" $bank(halo)] : "centred on a macro (placement not legal yet)"}] \
+            [lrange $intruders 0 4]]
 
-# PINS
-set off_edge {}
-set clock_x {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0} {
-        lappend off_edge "[$bterm getName] unplaced"
-        continue
-    }
-    foreach box [[lindex $pins 0] getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        if {[$box yMin] != 0 || $layer ni {M3 M5}} {
-            lappend off_edge "[$bterm getName] $layer"
-        }
-        if {[$bterm getName] eq "clk"} {
-            set clock_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    # PORT BAND
+    set band [expr {round($bank(band_depth) * $dbu)}]
+    set band_obstruction 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= 0 && [$box xMax] >= [$die xMax] &&
+            [$box yMin] <= 0 && [$box yMax] >= $band} {
+            set band_obstruction 1
         }
     }
-}
-rule pin_side [expr {[llength $off_edge] == 0}] \
-    [format "%d signal pins off the south edge or off M3 and M5 %s" [llength $off_edge] [lrange $off_edge 0 4]]
-rule clock_pin [expr {$clock_x ne "" && abs($clock_x - $middle) <= 1.0}] \
-    [expr {$clock_x eq "" ? "no clock pin" : [format "clk at %.2f um, middle %.2f um" $clock_x $middle]}]
+    set m6_power 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set layer [$sbox getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "M6" && [$sbox yMin] < $band} {
+                    incr m6_power
+                }
+            }
+        }
+    }
+    rule port_band [expr {$band_obstruction && $m6_power == 0}] \
+        [format "M6 blocked over %.2f um: %s, M6 supply shapes in the band: %d" $bank(band_depth) \
+            [expr {$band_obstruction ? "yes" : "no"}] $m6_power]
 
-# ROUTING LAYERS
-lassign [split $bank(signal_layers) -] low_layer high_layer
-rule routing_layers [expr {$high_layer eq "M6"}] "signal layers $bank(signal_layers)"
+    # PINS
+    set off_edge {}
+    set clock_x {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {[llength $pins] == 0} {
+            lappend off_edge "[$bterm getName] unplaced"
+            continue
+        }
+        foreach box [[lindex $pins 0] getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box yMin] != 0 || $layer ni {M3 M5}} {
+                lappend off_edge "[$bterm getName] $layer"
+            }
+            if {[$bterm getName] eq "clk"} {
+                set clock_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    rule pin_side [expr {[llength $off_edge] == 0}] \
+        [format "%d signal pins off the south edge or off M3 and M5 %s" [llength $off_edge] [lrange $off_edge 0 4]]
+    rule clock_pin [expr {$clock_x ne "" && abs($clock_x - $middle) <= 1.0}] \
+        [expr {$clock_x eq "" ? "no clock pin" : [format "clk at %.2f um, middle %.2f um" $clock_x $middle]}]
+
+    # ROUTING LAYERS
+    lassign [split $bank(signal_layers) -] low_layer high_layer
+    rule routing_layers [expr {$high_layer eq "M6"}] "signal layers $bank(signal_layers)"
+}
+
+if {$level eq "slice"} {
+    # UTILIZATION
+    # The spine is sized by its cells at the target, then rounded up to a height that keeps the
+    # banks' supply straps on the slice's M8 tracks, which can take it below the target.
+    set figures [utilization $block]
+    set util [dict get $figures utilization]
+    rule utilization [expr {$util >= $slice(utilization) - 0.06 && $util <= $slice(utilization) + 0.04}] \
+        [format "%.2f%% of the spine against %.0f%%, from %.0f%% to %.0f%% pass" [expr {100 * $util}] \
+            [expr {100 * $slice(utilization)}] [expr {100 * ($slice(utilization) - 0.06)}] [expr {100 * ($slice(utilization) + 0.04)}]]
+
+    # BANKS
+    # Banks 0 to 3 stand unturned north of the spine, 4 to 7 mirrored south of it, and the plain
+    # channels between them are at most 10 um.
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "llc_bank"} {
+            lappend banks $inst
+        }
+    }
+    set wrong {}
+    foreach inst $banks {
+        if {![regexp {u_bank_([0-9]+)} [$inst getName] -> index]} {
+            lappend wrong "[$inst getName] unnamed"
+            continue
+        }
+        set want [expr {$index < 4 ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $want} {
+            lappend wrong "[$inst getName] [$inst getOrient]"
+        }
+    }
+    set widest 0.0
+    foreach inst $banks {
+        set box [$inst getBBox]
+        set next ""
+        foreach other $banks {
+            set obox [$other getBBox]
+            if {[$obox yMin] == [$box yMin] && [$obox xMin] > [$box xMax] && ($next eq "" || [$obox xMin] < $next)} {
+                set next [$obox xMin]
+            }
+        }
+        if {$next ne ""} {
+            set widest [expr {max($widest, ($next - [$box xMax]) / double($dbu))}]
+        }
+    }
+    rule bank_rows [expr {[llength $banks] == 8 && [llength $wrong] == 0}] \
+        [expr {[llength $wrong] == 0 ? "[llength $banks] banks, north R0 and south MX" : [join $wrong {; }]}]
+    rule channels [expr {$widest <= 10.0}] [format "widest channel %.2f um, at most 10 um" $widest]
+
+    # PINS
+    # The mesh stop's port stands on the south edge; APB, TAP, scan, clock and reset on the west.
+    set off_edge {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [$bterm getName]
+        set pins [$bterm getBPins]
+        if {[llength $pins] == 0} {
+            lappend off_edge "$name unplaced"
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        if {[string match req_* $name] || [string match rsp_* $name]} {
+            if {[$box yMin] != 0} {
+                lappend off_edge "$name off the south edge"
+            }
+        } elseif {[$box xMin] != 0} {
+            lappend off_edge "$name off the west edge"
+        }
+    }
+    rule pin_side [expr {[llength $off_edge] == 0}] \
+        [format "%d signal pins off their edge %s" [llength $off_edge] [lrange $off_edge 0 4]]
+
+    lassign [split $slice(signal_layers) -] low_layer high_layer
+    rule routing_layers [expr {$high_layer eq "M7"}] "signal layers $slice(signal_layers)"
+}
 
 # SCAN
-# The chains count as stitched once a scan_in port drives anything.
+# Chains are traced from the scan inputs through the netlist. A hardened block's chain counts with
+# the length in its own description (CHECK_BLOCK_CHAINS), and must end on a lockup latch there.
+# A lockup latch must stand wherever the clock changes along a chain, ahead of every block's scan
+# input and ahead of every scan output.
 set plain 0
 set flops 0
 foreach inst [$block getInsts] {
@@ -183,55 +274,185 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-rule scan_flops [expr {$plain == 0 && $flops > 0}] "$flops scan flops, $plain plain flops"
+rule scan_flops [expr {$flops > 0 && ($level eq "slice" || $plain == 0)}] "$flops scan flops, $plain plain flops"
+
+set block_chains [dict create]
+if {[info exists ::env(CHECK_BLOCK_CHAINS)] && $::env(CHECK_BLOCK_CHAINS) ne ""} {
+    set channel [open $::env(CHECK_BLOCK_CHAINS)]
+    set last ""
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch [lindex $words 0] {
+            chain {
+                set current [dict create in [lindex $words 2] out [lindex $words 3] length [lindex $words 5]]
+            }
+            cell -
+            lockup {
+                set last [lindex $words 0]
+            }
+            end {
+                dict set current ends_on_lockup [expr {$last eq "lockup"}]
+                dict set block_chains [dict get $current in] $current
+            }
+        }
+    }
+    close $channel
+}
+
+proc clock_root {net} {
+    if {$net eq "NULL"} {
+        return none
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                return [clock_root [[$inst findITerm CLK] getNet]]
+            }
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                return [clock_root [[$inst findITerm A] getNet]]
+            }
+            return [$inst getName]
+        }
+    }
+    return none
+}
+
+# The next element of a chain: a scan input, a lockup latch, a block's scan input or a scan
+# output, found through repeaters. Functional loads of the same net are passed over.
+proc scan_next {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                if {[string match scan_in* $pin]} {
+                    lappend found [list block $iterm]
+                }
+            } elseif {[string match SDF* [$master getName]]} {
+                if {$pin eq "SI"} {
+                    lappend found [list cell $inst]
+                }
+            } elseif {[regexp {^D[HL]L} [$master getName]]} {
+                lappend found [list lockup $inst]
+            } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
 
 set scan_inputs {}
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" &&
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] && [$bterm getNet] ne "NULL" &&
         [llength [[$bterm getNet] getITerms]] > 0} {
         lappend scan_inputs $bterm
     }
 }
+set expected [expr {$level eq "bank" ? 4 : 32}]
 if {[llength $scan_inputs] == 0} {
-    rule scan_chains 1 "not stitched yet: no scan_in port drives a cell"
+    rule scan_chains 0 "not stitched: no scan_in port drives a cell"
 } else {
     set chains {}
+    set total_own 0
+    set total_block 0
+    set missing {}
+    set faults {}
+    set seen [dict create]
     foreach bterm $scan_inputs {
+        set chain [$bterm getName]
         set length 0
         set net [$bterm getNet]
-        set seen {}
-        while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {[dict exists $seen [$inst getName]] || [$iterm isOutputSignal]} {
-                    continue
-                }
-                dict set seen [$inst getName] 1
-                if {$pin eq "SI"} {
-                    incr length
-                    set next [[$inst findITerm QN] getNet]
-                    break
-                }
-                if {[regexp {^(BUF|INV|DLL|DHL)} [[$inst getMaster] getName]]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal]} {
-                            set next [$out getNet]
-                        }
-                    }
-                    break
-                }
+        set domain ""
+        set latched 0
+        while 1 {
+            set next [scan_next $net]
+            if {[llength $next] != 1} {
+                lappend faults "$chain: [llength $next] successors after $length cells"
+                break
             }
-            set net $next
+            lassign [lindex $next 0] kind object
+            if {$kind eq "port"} {
+                if {!$latched} {
+                    lappend missing "$chain: no lockup ahead of [$object getName]"
+                }
+                break
+            }
+            if {$kind eq "block"} {
+                set inst [$object getInst]
+                set pin [[$object getMTerm] getName]
+                if {![dict exists $block_chains $pin]} {
+                    lappend faults "[$inst getName]/$pin has no chain description"
+                    break
+                }
+                if {!$latched} {
+                    lappend missing "$chain: no lockup ahead of [$inst getName]/$pin"
+                }
+                set inner [dict get $block_chains $pin]
+                if {![dict get $inner ends_on_lockup]} {
+                    lappend missing "$chain: [$inst getName] chain $pin ends on no lockup"
+                }
+                incr length [dict get $inner length]
+                incr total_block [dict get $inner length]
+                set net [[$inst findITerm [dict get $inner out]] getNet]
+                set domain clk
+                set latched 1
+                continue
+            }
+            if {[dict exists $seen [$object getName]]} {
+                lappend faults "$chain meets [$object getName] again"
+                break
+            }
+            dict set seen [$object getName] 1
+            if {$kind eq "lockup"} {
+                set latched 1
+                set net [[$object findITerm Q] getNet]
+                continue
+            }
+            set clock [clock_root [[$object findITerm CLK] getNet]]
+            if {$domain ne "" && $clock ne $domain && !$latched} {
+                lappend missing "$chain: $domain to $clock at [$object getName] without a lockup"
+            }
+            set domain $clock
+            set latched 0
+            incr length
+            incr total_own
+            set net [[$object findITerm QN] getNet]
         }
         lappend chains $length
     }
     set total [tcl::mathop::+ {*}$chains]
     set mean [expr {max(1.0, double($total) / [llength $chains])}]
     set longest [tcl::mathfunc::max {*}$chains]
-    rule scan_chains [expr {[llength $chains] == 4 && $total == $flops && $longest <= 1.1 * $mean}] \
-        [format "chains %s, %d of %d flops, longest %.1f%% over the mean" $chains $total $flops [expr {100 * $longest / $mean - 100}]]
+    rule scan_chains [expr {[llength $chains] == $expected && $total_own == $flops && [llength $faults] == 0 && $longest <= 1.1 * $mean}] \
+        [format "%d chains (%d wanted), %d of %d own flops, %d in blocks, longest %d, %.2f%% over the mean %s" \
+            [llength $chains] $expected $total_own $flops $total_block $longest [expr {100 * $longest / $mean - 100}] [lrange $faults 0 2]]
+    rule scan_lockups [expr {[llength $missing] == 0}] \
+        [expr {[llength $missing] == 0 ? "a lockup at every clock change, block entry and scan output" : "[llength $missing] missing: [lrange $missing 0 3]"}]
 }
 
 if {$failures > 0} {

@@ -198,16 +198,14 @@ foreach chain $chains {
             lappend known 0
         }
     }
-    # QN of cell k after LOADED edges: the bit of edge LOADED - 1 - k, through its parity, inverted.
-    set held {}
-    for {set k 0} {$k < $length} {incr k} {
-        lappend held [expr {!([lindex $stream [expr {$longest - 1 - $k}]] ^ [lindex $parities $k])}]
-    }
-
+    # QN of cell k after t edges: the bit of edge t - 1 - k, through its parity, inverted. Cells are
+    # compared after every edge from LOADED on, so that two swapped neighbours are caught whatever
+    # the bits shifted in.
+    set parity_bits [lreverse $parities]
     append tb "  localparam bit \[CYCLES-1:0\] STREAM_$c = $cycles'b[join [lreverse $stream] {}];\n"
     append tb "  localparam bit \[CYCLES-1:0\] EXPECT_$c = $cycles'b[join [lreverse $expect] {}];\n"
     append tb "  localparam bit \[CYCLES-1:0\] KNOWN_$c = $cycles'b[join [lreverse $known] {}];\n"
-    append tb "  localparam bit \[$length-1:0\] HELD_$c = $length'b[join [lreverse $held] {}];\n"
+    append tb "  localparam bit \[$length-1:0\] PARITY_$c = $length'b[join $parity_bits {}];\n"
     set refs {}
     foreach cell [lreverse $cells] {
         lappend refs "[escaped $cell].QN"
@@ -220,9 +218,9 @@ foreach chain $chains {
     append checks "        if (errors <= 40) \$display(\"SCAN chain $c out cycle %0d scan_out %b expected %b\", t, scan_out\[$out_bit\], EXPECT_$c\[t\]);\n"
     append checks "      end\n"
     append held_checks "    for (int k = 0; k < $length; k++) begin\n"
-    append held_checks "      if (held_$c\[k\] !== HELD_$c\[k\]) begin\n"
+    append held_checks "      if (held_$c\[k\] !== !(STREAM_$c\[t - 1 - k\] ^ PARITY_$c\[k\])) begin\n"
     append held_checks "        errors++;\n"
-    append held_checks "        if (errors <= 40) \$display(\"SCAN chain $c cell %0d holds %b expected %b\", k, held_$c\[k\], HELD_$c\[k\]);\n"
+    append held_checks "        if (errors <= 40) \$display(\"SCAN chain $c cell %0d holds %b expected %b after edge %0d\", k, held_$c\[k\], !(STREAM_$c\[t - 1 - k\] ^ PARITY_$c\[k\]), t);\n"
     append held_checks "      end\n"
     append held_checks "    end\n"
 }
@@ -230,7 +228,7 @@ foreach chain $chains {
 append tb "  always #2.5 shift_clk = ~shift_clk;\n\n"
 append tb "  initial begin\n"
 append tb "    for (int t = 0; t < CYCLES; t++) begin\n"
-append tb "      if (t == LOADED) check_held();\n"
+append tb "      if (t >= LOADED) check_held(t);\n"
 append tb $shifts
 append tb "      #2.0;\n"
 append tb $checks
@@ -239,7 +237,7 @@ append tb "    end\n"
 append tb "    \$display(\"SCAN DONE errors %0d\", errors);\n"
 append tb "    \$finish;\n"
 append tb "  end\n\n"
-append tb "  task automatic check_held();\n"
+append tb "  task automatic check_held(int t);\n"
 append tb $held_checks
 append tb "  endtask\n\n"
 append tb "endmodule\n"

@@ -26,9 +26,14 @@ The arrangement follows the data flow of the bank:
 - The port edge faces the spine. Request and response byte lanes spread along the whole edge, so
   the slice's buses drop into every bank at the same offsets.
 
-West macros are mirrored (MY) and east macros unturned (R0). The floorplan script finds the
-macros by master name, the tag macro by its instance name, and places everything from these
-numbers:
+West macros are mirrored (MY) and east macros unturned (R0), except the segment-map macro, which
+is also flipped top to bottom (R180). Each of the two row macros has its read data at one end of
+its pin edge and its write data in the middle. Alike, the read rows going up to the column and
+the row writes coming down from it met at the same height of the neck, which routes north on M3
+and M5 alone because M6 belongs to the slice in the band. Flipped, the map's read data leaves at
+the top and the tag's at the foot, and the neck's vertical wiring spreads over its whole height.
+The floorplan script finds the macros by master name, the tag macro by its instance name, and
+places everything from these numbers:
 
 ==============================  ==========  ============================================
 Item                            Value       Origin
@@ -39,15 +44,26 @@ Gap between stacked macros      1.08 um     keeps the macros' M4 supply stripes 
 Data stack pitch                43.2 um     42.0 um macro and the gap, on whole rows
 Height                          226.26 um   channel, tag row, four data macros
 Halo                            1.0 um      rows cut, placement blocked
-Width                           85.32 um    cells at 56% of the free core
-Neck between tag and map        18.8 um     width less two 33.25 um macros
-Central column                  49.9 um     width less two data macros and halos
+Width                           87.80 um    placed cells at 56% of the free core
+Neck between tag and map        21.3 um     width less two 33.25 um macros
+Central column                  52.4 um     width less two data macros and halos
 ==============================  ==========  ============================================
 
 The width is found by the floorplan script from the synthesized netlist, with each flop counted
-at the size of its scan twin, since the swap follows the floorplan. The free core is the area of
-the rows that remain after they are cut at the macro halos. Rows narrower than 14 um are dropped
+at the size of its scan twin, since the swap follows the floorplan. Placement then adds port and
+repair buffers, the scan enable tree, lockup latches and taps, which came to 10.3% of the
+synthesized cell area in the first placement with scan. The script takes that growth into
+account, so the placed bank lands near 56% (55.36% in the clean CI build). The free core is the area of the
+rows that remain after they are cut at the macro halos. Rows narrower than 14 um are dropped
 because they cannot hold a tap.
+
+The neck is the tightest part of the bank for routing. Everything that joins the tag and map
+pins to the column, and the compare logic placed between them, must go north through the neck
+on M3 and M5, since M1 to M4 are closed over the macros and M6 over the band. At 56% the neck is
+about 21.5 um wide and the trial global route still overflows by 1,200 to 1,550 tracks there and
+at its two corners in the port channel. A neck of 28 um (94.5 um outline) brought this down
+to about 200 and the utilization to 49%; zero overflow needs roughly that width or less wiring
+through the neck.
 
 Port band
 ---------
@@ -67,7 +83,7 @@ Pins
 ----
 
 All 1,213 signal pins stand on the south edge, alternating between M3 and M5 in equal slots of
-about 0.062 um, with M5 slots kept 0.072 um clear of the M5 supply straps. From west to east the
+about 0.065 um, with M5 slots kept 0.072 um clear of the M5 supply straps. From west to east the
 order is: byte lanes 0 to 31 (eight write-data bits, the mask bit, eight read-data bits each),
 the narrow request, control, MBIST and scan ports, then lanes 32 to 63. The clock pin takes the
 middle slot, within 0.25 um of the edge's middle. A mirrored bank in the south row keeps the same
@@ -97,8 +113,10 @@ Hold buffers
 ------------
 
 Every SRAM input needs about 50 ps of hold, or about five buffers. A soft placement blockage 2 um
-wide runs along each macro pin edge, just outside the halo, so that global placement leaves room
-there for the buffers that hold repair will add after the clock tree.
+wide runs along the input pins of each macro (write data, address and controls, not read data),
+just outside the halo and behind the end caps of the rows, so that global placement leaves room
+there for the buffers that hold repair will add after the clock tree. The strips start behind
+the end caps because legal placement rejects a fixed cell under any blockage (DPL-0033).
 
 Layers
 ------

@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Width for the target: the free area (outline less the keep-out of every macro) holds the cells at 56%.
+# Width for the target: the free area (outline less the keep-out of every macro) holds the placed
+# cells at 56%. Placement adds its buffers, the scan enable tree and the taps to the synthesized
+# cells, by the measured growth.
 proc keepouts {width} {
     global bank data_w data_h table_w table_h table_y data_y0 data_pitch height
     set halo $bank(halo)
@@ -86,7 +88,7 @@ proc keepouts {width} {
     lappend boxes [list [expr {$width - $table_w - $halo}] [expr {$table_y - $halo}] $width [expr {$table_y + $table_h + $halo}]]
     return [clip_boxes $boxes [list 0 0 $width $height]]
 }
-set free_needed [expr {$cell_area / $bank(utilization)}]
+set free_needed [expr {$cell_area * $bank(placed_growth) / $bank(utilization)}]
 set width [expr {2 * $table_w + $bank(min_neck)}]
 for {set pass 0} {$pass < 20} {incr pass} {
     set free [expr {$width * $height - [union_area [keepouts $width]]}]
@@ -114,7 +116,11 @@ for {set i 0} {$i < 8} {incr i} {
         place_macro -macro_name [$inst getName] -location [list [expr {$width - $data_w}] $y] -orientation R0 -exact
     }
 }
-place_macro -macro_name [$map_macro getName] -location [list 0 $table_y] -orientation MY -exact
+
+# The map macro is also flipped top to bottom (R180). Each macro has its read data at one end of
+# the pin edge and its write data in the middle. With both alike, the read rows going up and the
+# row writes coming down crowd the same height of the neck, which routes north on M3 and M5 alone.
+place_macro -macro_name [$map_macro getName] -location [list 0 $table_y] -orientation R180 -exact
 place_macro -macro_name [$tag_macro getName] -location [list [expr {$width - $table_w}] $table_y] -orientation R0 -exact
 
 foreach inst [concat $data_macros $table_macros] {
@@ -135,13 +141,24 @@ foreach inst [concat $data_macros $table_macros] {
 }
 
 # ROOM AT THE SRAM PINS
-# The strip in front of each pin edge stays free in global placement for the hold buffers that
-# every SRAM input will need. A soft blockage, since taps and end caps stand in it.
+# The strip in front of the input pins of each macro stays free in global placement for the hold
+# buffers that every SRAM input will need. It starts behind the end caps of the rows, because
+# legal placement fails on a fixed cell under a blockage.
+set end_cap [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
 foreach inst [concat $data_macros $table_macros] {
     lassign [inst_box $inst] x0 y0 x1 y1
-    set near $bank(halo)
+    set input_ys {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set box [$iterm getBBox]
+            lappend input_ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+        }
+    }
+    set y0 [tcl::mathfunc::min {*}$input_ys]
+    set y1 [tcl::mathfunc::max {*}$input_ys]
+    set near [expr {$bank(halo) + $end_cap}]
     set far  [expr {$near + $bank(hold_strip)}]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         set strip [list [expr {$x1 + $near}] $y0 [expr {$x1 + $far}] $y1]
     } else {
         set strip [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1]

@@ -22,6 +22,8 @@ switch $step {
         repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
         repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
         save_stage 3_2_repair
+        estimate_parasitics -placement
+        report_scan_enable 3_2_repair
     }
     timing {
         # SETUP REPAIR

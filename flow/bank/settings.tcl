@@ -1,5 +1,6 @@
 # OUTLINE
 set bank(utilization)  0.56
+set bank(placed_growth) 1.09   ;# placed cells over synthesized ones: port, repair and scan enable buffers, lockups, taps
 set bank(port_channel) 6.48   ;# rows between the port edge and the tag and map row
 set bank(macro_gap)    1.08   ;# between stacked macros, so their supply stripes never meet
 set bank(halo)         1.0

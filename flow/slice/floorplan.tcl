@@ -126,12 +126,12 @@ foreach inst $banks {
 # ROUTING LAYERS
 set_routing_layers -signal $slice(signal_layers) -clock $slice(clock_layers)
 
-source [file join [file dirname [info script]] pins.tcl]
-
 # SCAN FLOPS
 puts "scan flops: [swap_scan_flops $block scan_en $slice(scan_exclude)]"
 
+# The grid comes before the pins, which keep clear of its M7 straps.
 source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 
 save_stage 2_1_floorplan
 

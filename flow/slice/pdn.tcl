@@ -23,7 +23,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRIDS
+# The banks' M6 pins reach the M8 straps through short M7 straps. Vias straight from M6 to M8
+# would run along the whole length of the parallel straps and close M7 over every bank every
+# 2.7 um, and M7 is the layer on which the slice port and the band's buses cross the banks.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells llc_bank
-add_pdn_connect -grid bank -layers {M6 M8} -cut_pitch 0.078
+add_pdn_stripe -grid bank -layer M7 -width $slice(m7_width) -spacing $slice(m7_spacing) \
+    -pitch $slice(m7_pitch) -offset $slice(m7_offset)
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078
 
 pdngen

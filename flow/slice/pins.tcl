@@ -45,11 +45,49 @@ for {set lane 0} {$lane < 64} {incr lane} {
 set narrow [port_names $block {req_valid req_ready req_opcode* req_id* req_addr* rsp_valid rsp_ready rsp_opcode* rsp_id* rsp_addr*}]
 set south [concat $lanes_west $narrow $lanes_east]
 
+# The pins keep clear of the M7 supply straps over the south row, which the grid has placed
+# already, and spread evenly over the open stretches between them.
 set edge_margin 1.0
-set slot [expr {($width - 2 * $edge_margin) / [llength $south]}]
+set clearance   0.2
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M7" && [$sbox yMin] <= 0} {
+                lappend straps [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+set open_spans {}
+set x $edge_margin
+foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x0 x1
+    if {$x0 - $clearance > $x} {
+        lappend open_spans [list $x [expr {$x0 - $clearance}]]
+    }
+    set x [expr {max($x, $x1 + $clearance)}]
+}
+if {$x < $width - $edge_margin} {
+    lappend open_spans [list $x [expr {$width - $edge_margin}]]
+}
+set open_length 0.0
+foreach span $open_spans {
+    set open_length [expr {$open_length + [lindex $span 1] - [lindex $span 0]}]
+}
+set slot [expr {$open_length / [llength $south]}]
 set index 0
 foreach name $south {
-    place_on_track $name M7 [expr {$edge_margin + ($index + 0.5) * $slot}] 0 0.016 0.064 x
+    set along [expr {($index + 0.5) * $slot}]
+    foreach span $open_spans {
+        lassign $span x0 x1
+        if {$along <= $x1 - $x0} {
+            break
+        }
+        set along [expr {$along - ($x1 - $x0)}]
+    }
+    place_on_track $name M7 [expr {$x0 + $along}] 0 0.016 0.064 x
     incr index
 }
 

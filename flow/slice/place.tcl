@@ -21,6 +21,8 @@ switch $step {
         repair_design
         repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
         repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 0
         detailed_placement
         check_placement -verbose
         estimate_parasitics -placement
@@ -29,6 +31,24 @@ switch $step {
         check_power_grid -net VDD
         check_power_grid -net VSS
         report_stage 3_4_placed
+
+        # PORT PATHS
+        # The mesh stop's request and response ports against their budgets, which the constraints
+        # count from the mean clock arrival; clocks are still ideal here.
+        set base [file join $::env(FLOW_OUT) 3_4_placed]
+        set inputs [get_ports {req_valid req_opcode* req_addr* req_id* req_wdata* req_mask* rsp_ready}]
+        set outputs [get_ports {req_ready rsp_valid rsp_opcode* rsp_id* rsp_addr* rsp_data*}]
+        report_checks -path_delay max -from $inputs -group_path_count 10 -fields {slew cap fanout} > $base.port_in.rpt
+        report_checks -path_delay max -to $outputs -group_path_count 10 -fields {slew cap fanout} > $base.port_out.rpt
+        foreach side {in out} {
+            set channel [open $base.port_$side.rpt]
+            set text [read $channel]
+            close $channel
+            set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text]
+            set worst [lindex [lsort -real [lmap {line value} $slacks {set value}]] 0]
+            puts "3_4_placed: worst port $side slack $worst ps"
+        }
+        report_scan_enable 3_4_placed
     }
     route {
         # GLOBAL ROUTE

@@ -19,6 +19,10 @@ set slice(m5_spacing) 0.072
 set slice(m5_pitch)   5.4
 set slice(m5_offset)  0.3
 set slice(m8_pitch)   5.4     ;# M8 straps take width and spacing from the banks' M6 pins
+set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
+set slice(m7_spacing) 4.856   ;# VDD and VSS half a pitch apart
+set slice(m7_pitch)   10.8
+set slice(m7_offset)  2.7
 set slice(m9_width)   1.6
 set slice(m9_spacing) 0.4
 set slice(m9_pitch)   10.8
