@@ -439,17 +439,22 @@ south row, with the port registers in the spine. The clock enters at the west en
 the spine and runs along it to the eight bank clock pins and the top's registers.
 
 About 630 request and 560 response wires run east-west along the spine. Each bank
-keeps M6 free in a band about 45 um deep along its port edge and routes there on M1
-to M5, so the spine's buses run on M6 over both rows' bands and the spine is sized by
-its cells.
+keeps M6 free in a band along its port edge (54.5 um deep, the height of the tag and
+map macros) and routes there on M1 to M5, so the spine's buses run on M6 over both
+rows' bands. The plan sized the spine by its cells, but the first global routes showed
+that the spine's own wiring (the port wires dropping from M7, the climbs to the bands'
+M6 and the cells' pins) needs about 31 um while the bands' M6 stays about 60% used. The
+spine is therefore sized by its wiring, and the top's utilization falls below 56%.
 
 In the bank the data macros face a central logic column with the rotators,
 decompressor, compressor and compactor, and the tag and map macros sit in the port
 band with the compare logic between their pin edges.
 
 Layers: banks M1 to M6, top M1 to M7, M8 and M9 power. Bank grid: M1 and M2 rails, M5
-and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice, with M8
-straps over the banks' M6 pins joined by via stacks. Bumps sit on a 50 um
+and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice. The banks'
+M6 pins reach M8 through M7 straps of 0.544 um at a 10.8 um pitch, because via stacks
+along the whole length of the pins closed M7 over every bank and the port wires could
+not cross the south row. Bumps sit on a 50 um
 checkerboard over the slice.
 
 Budgets
