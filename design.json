@@ -84,7 +84,7 @@
   "bench": {
     "top": "llc_slice_tb",
     "files": [
-      "tb/llc_slice_if.sv",
+      "tb/llc_pins_pkg.sv",
       "tb/llc_ref_pkg.sv",
       "tb/llc_bench_pkg.sv",
       "tb/llc_slice_tb.sv"

@@ -62,7 +62,7 @@
       "rtl/slice/llc_slice.sv",
       "rtl/slice/llc_tap.sv",
       "rtl/slice/llc_test_control.sv",
-      "tb/llc_slice_if.sv",
+      "tb/llc_pins_pkg.sv",
       "tb/llc_ref_pkg.sv",
       "tb/llc_bench_pkg.sv",
       "tb/llc_slice_tb.sv"

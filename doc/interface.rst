@@ -363,7 +363,9 @@ APB transfers:
   ``pclk`` and 6 ``clk`` cycles.
 - A read of a clk register while the clk domain is in reset ends at once with
   ``apb_pslverr`` high and ``apb_prdata`` zero. A read in flight when ``rst_n``
-  asserts ends the same way.
+  asserts ends in one of three ways: the same way, with the value from before the
+  reset if the clk side answered first, or with the value after the reset if the clk
+  side leaves reset before the pclk side sees it.
 - Any other address, and any write to a read-only register, ends at once with
   ``apb_pslverr`` high; a write is then ignored and a read returns zero.
 - A write to CTRL or SLICE_ID changes the pclk-side register when the transfer ends
@@ -398,7 +400,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
    * - 1000
      - MBIST_CTRL
      - 1
-     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it. A change of RUN from 0 to 1 starts one BIST run.
+     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it on the rising ``tck`` edge that leaves Update-DR, since every TAP register works on rising ``tck``. A change of RUN from 0 to 1 starts one BIST run.
    * - 1001
      - MBIST_STATUS
      - 81
@@ -454,12 +456,14 @@ Resets
      - 2 ``pclk`` cycles
      - Sets CTRL and SLICE_ID to their reset values; a transfer in progress is
        abandoned and ``apb_pready`` stays low until 2 ``pclk`` cycles after the pin
-       rises. The reset values are then copied to the clk domain. Cache contents,
+       rises. The reset values are then copied to the clk domain, within 20 ``clk``
+       and 4 ``pclk`` cycles. Cache contents,
        counters and the TAP are kept; requests go on.
    * - ``trst_n``
      - 1 ``tck`` cycle
      - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on
-       to its end and its result stays readable.
+       to its end and its result stays readable. A rise of RUN that the clk side has
+       not yet seen when ``rst_n`` asserts starts its run after the clk reset ends.
 
 Resets may come in any order and overlap. A transfer in the first cycle after a port
 is ready again is served normally. During scan test (``scan_mode`` 1) resets are

@@ -1,0 +1,2389 @@
+`timescale 1ns/1ps
+
+package llc_bench_pkg;
+
+  import llc_pkg::*;
+  import llc_ref_pkg::*;
+  import llc_pins_pkg::*;
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_SLICE_ID    = 12'h008;
+  localparam logic [11:0] REG_STATUS      = 12'h00C;
+  localparam logic [11:0] REG_READ_HITS   = 12'h010;
+  localparam logic [11:0] REG_MISSES      = 12'h014;
+  localparam logic [11:0] REG_WRITES      = 12'h018;
+  localparam logic [11:0] REG_COMPACTIONS = 12'h01C;
+  localparam logic [11:0] REG_WRITEBACKS  = 12'h020;
+  localparam logic [11:0] REG_ERRORS      = 12'h024;
+
+  localparam logic [31:0] STATUS_READY = 32'h1;
+  localparam logic [31:0] STATUS_BUSY  = 32'h2;
+  localparam logic [31:0] STATUS_DONE  = 32'h4;
+  localparam logic [31:0] STATUS_FAIL  = 32'h8;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_EXTEST       = 4'b0000;
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_SAMPLE       = 4'b0010;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+
+  localparam int MBIST_LIMIT_CYCLES = 4000;
+  localparam int HIT_LATENCY_LIMIT = 12;
+
+  typedef struct {
+    logic [2:0] opcode;
+    addr_t      addr;
+    line_t      wdata;
+    mask_t      mask;
+    bit         mesh_fill;
+  } request_t;
+
+  class outstanding_request;
+    logic [7:0] id;
+    request_t   request;
+    int         set_key;
+    longint     accept_cycle;
+    response_t  expected[$];
+    bit         golden_known;
+    line_t      golden;
+  endclass
+
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  class llc_bench;
+
+    // RUN SELECTION
+    string       test_name;
+    int unsigned seed;
+    int          mbist_expect;
+    real         clk_period;
+
+    // BENCH STATE
+    llc_ref_model       model;
+    request_t           request_queue[$];
+    outstanding_request outstanding[int];
+    int                 set_order[BANKS*SETS][$];
+    bit                 id_busy[256];
+    int                 next_id;
+    bit                 driving;
+    logic [7:0]         driving_id;
+    bit                 drop_requests;
+
+    longint cycle;
+    int     errors_seen;
+    bit     checks_armed;
+    bit     apb_checks_armed;
+    longint last_progress_cycle;
+
+    // traffic shaping
+    int rsp_ready_percent;
+    int rsp_hold_low;
+    int rsp_burst_percent;
+    int rsp_burst_length;
+    bit rsp_force_low;
+    int req_gap_percent;
+    bit junk_when_idle;
+    bit random_offsets;
+
+    // statistics
+    longint accepted_requests;
+    longint data_responses;
+    longint last_latency;
+    longint last_accept_cycle;
+
+    // port history
+    bit          last_rsp_valid;
+    bit          last_rsp_taken;
+    logic [2:0]  last_rsp_opcode;
+    logic [7:0]  last_rsp_id;
+    logic [39:0] last_rsp_addr;
+    line_t       last_rsp_data;
+    bit          last_req_ready;
+    longint      ready_rise_cycle;
+    longint      ready_fall_cycle;
+    longint      rst_fall_cycle;
+    longint      rst_rise_cycle;
+    int          reset_edges;
+    bit          reset_seen;
+    bit          mbist_clear_pending;
+
+    // mesh stop
+    bit          mesh_enabled;
+    line_t       memory[line_addr_t];
+    line_t       golden[line_addr_t];
+    bit          untracked[line_addr_t];
+    longint      last_write_cycle[line_addr_t];
+
+    // +trace_line=HEX prints every request and response of one line
+    bit          trace_on;
+    line_addr_t  trace_line;
+    request_t    mesh_pending[$];
+    longint      mesh_due[$];
+    int          mesh_dropped;
+    int          mesh_fills;
+    int          mesh_delay_min;
+
+    // TAP bookkeeping
+    logic       tap_boot_tdo;
+    bit         tap_run;
+    bit         mbist_watch;
+    longint     mbist_close_cycle;
+    longint     mbist_end_cycle;
+    longint     taken_dummy;
+    int         runs_after_reset;
+    bit         reset_figure_shown;
+    int         reset_after_update;   // rst_n this many cycles after the next Update-DR
+    longint     reset_at_cycle;
+    longint     reset_release_cycle;
+    logic [3:0] bypass_codes [9] = '{IR_BYPASS, IR_EXTEST, IR_SAMPLE, 4'b0011, 4'b0100, 4'b0111, 4'b1010, 4'b1110, 4'b1100};
+
+    // REPORTING
+    function string now_text();
+      return $sformatf("%0.3f ns cycle %0d", $realtime, cycle);
+    endfunction
+
+    function void fail(string message);
+      errors_seen++;
+      if (errors_seen <= 25) $display("BENCH FAIL: %s: %s", now_text(), message);
+      if (errors_seen == 25) $display("BENCH FAIL: further failures not shown");
+    endfunction
+
+    function string opcode_name(logic [2:0] opcode);
+      case (opcode)
+        RSP_DATA: return "DATA";
+        RSP_ACK: return "ACK";
+        RSP_MISS: return "MISS";
+        RSP_WRITEBACK: return "WRITEBACK";
+        RSP_ERROR: return "ERROR";
+        default: return $sformatf("opcode %0d", opcode);
+      endcase
+    endfunction
+
+    task finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      if (errors_seen == 0) begin
+        $display("BENCH PASS test=%s", test_name);
+      end else begin
+        $display("BENCH FAIL test=%s with %0d failures", test_name, errors_seen);
+      end
+      $finish;
+    endtask
+
+    // REQUEST SIDE
+    function int allocate_id();
+      for (int i = 0; i < 256; i++) begin
+        int id;
+        id = (next_id + i) % 256;
+        if (!id_busy[id]) begin
+          id_busy[id] = 1'b1;
+          next_id = (id + 1) % 256;
+          return id;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void send(logic [2:0] opcode, addr_t addr, line_t wdata = '0, mask_t mask = '1);
+      request_t request;
+      request.opcode = opcode;
+      request.addr = addr;
+      if (random_offsets) request.addr[5:0] = 6'($urandom_range(63));
+      request.wdata = wdata;
+      request.mask = mask;
+      request.mesh_fill = 1'b0;
+      request_queue.push_back(request);
+    endfunction
+
+    function void drive_ports();
+      if (rst_n !== 1'b1) begin
+        if (driving) id_busy[driving_id] = 1'b0;
+        driving = 1'b0;
+        req_valid = 1'b0;
+        -> pins_written;
+      end
+
+      if (drop_requests) begin
+        if (driving) begin
+          request_t head;
+          head = request_queue[0];
+          request_queue.delete();
+          request_queue.push_back(head);
+        end else begin
+          request_queue.delete();
+        end
+        drop_requests = 1'b0;
+      end
+
+      if (rst_n === 1'b1 && !driving) begin
+        if (request_queue.size() > 0 && $urandom_range(99) >= req_gap_percent) begin
+          int id;
+          id = allocate_id();
+          if (id >= 0) begin
+            driving = 1'b1;
+            driving_id = 8'(id);
+            req_valid = 1'b1;
+            req_opcode = request_queue[0].opcode;
+            req_addr = request_queue[0].addr;
+            req_wdata = request_queue[0].wdata;
+            req_mask = request_queue[0].mask;
+            req_id = 8'(id);
+            -> pins_written;
+          end
+        end
+        if (!driving) begin
+          req_valid = 1'b0;
+          -> pins_written;
+          if (junk_when_idle) begin
+            req_opcode = 3'($urandom);
+            req_addr = {14'($urandom), $urandom};
+            req_id = 8'($urandom);
+            req_mask = {$urandom, $urandom};
+            req_wdata = {16{$urandom}};
+            -> pins_written;
+          end
+        end
+      end
+
+      if (rsp_hold_low == 0 && rsp_burst_percent > 0 && $urandom_range(999) < rsp_burst_percent) begin
+        rsp_hold_low = $urandom_range(rsp_burst_length, 1);
+      end
+      if (rsp_force_low || rsp_hold_low > 0) begin
+        rsp_ready = 1'b0;
+        -> pins_written;
+        if (rsp_hold_low > 0) rsp_hold_low--;
+      end else begin
+        rsp_ready = $urandom_range(99) < rsp_ready_percent;
+        -> pins_written;
+      end
+    endfunction
+
+    function int set_key_of(addr_t addr);
+      return bank_of(addr) * SETS + set_of(addr);
+    endfunction
+
+    function void flush_outstanding();
+      foreach (outstanding[id]) id_busy[id] = 1'b0;
+      outstanding.delete();
+      for (int i = 0; i < BANKS * SETS; i++) set_order[i].delete();
+      mesh_pending.delete();
+      mesh_due.delete();
+    endfunction
+
+    // MESH STOP
+    // A fill fetched before a later WRITE to its line is dropped, because the
+    // line may be written back and evicted before the fill arrives.
+    function line_t memory_value(line_addr_t line);
+      if (!memory.exists(line)) memory[line] = make_line(int'(line[8:6]) % 6, int'(line[31:0]) ^ 32'h5EED);
+      return memory[line];
+    endfunction
+
+    function void mesh_fetch(line_addr_t line);
+      request_t fill;
+      addr_t addr;
+      addr = {line, 6'd0};
+      fill.opcode = OP_FILL;
+      fill.addr = addr;
+      fill.wdata = memory_value(line);
+      fill.mask = '1;
+      fill.mesh_fill = 1'b1;
+      mesh_pending.push_back(fill);
+      mesh_due.push_back(cycle + $urandom_range(80 + mesh_delay_min, 2 + mesh_delay_min));
+      if (trace_on && line == trace_line) $display("trace %s: fetch %h", now_text(), fill.wdata[63:0]);
+    endfunction
+
+    function void mesh_drop(line_addr_t line);
+      for (int i = mesh_pending.size() - 1; i >= 0; i--) begin
+        if (mesh_pending[i].addr[45:6] == line) begin
+          mesh_pending.delete(i);
+          mesh_due.delete(i);
+          mesh_dropped++;
+        end
+      end
+      for (int i = request_queue.size() - 1; i >= 0; i--) begin
+        if (i == 0 && driving) continue;
+        if (request_queue[i].mesh_fill && request_queue[i].addr[45:6] == line) begin
+          request_queue.delete(i);
+          mesh_dropped++;
+        end
+      end
+    endfunction
+
+    function void mesh_release();
+      for (int i = mesh_pending.size() - 1; i >= 0; i--) begin
+        if (mesh_due[i] <= cycle) begin
+          request_queue.push_back(mesh_pending[i]);
+          mesh_pending.delete(i);
+          mesh_due.delete(i);
+          mesh_fills++;
+        end
+      end
+    endfunction
+
+    // ACCEPT AND CHECK
+    function void accept_request();
+      request_t request;
+      outstanding_request record;
+      response_list_t expected;
+      string problem;
+
+      request = request_queue.pop_front();
+      record = new;
+      record.id = driving_id;
+      record.request = request;
+      record.accept_cycle = cycle;
+      expected = model.apply(request.opcode, request.addr, request.wdata, request.mask, driving_id);
+      record.expected = expected;
+      if (expected[expected.size() - 1].opcode == RSP_ERROR) begin
+        record.set_key = -1;
+      end else begin
+        record.set_key = set_key_of(request.addr);
+        set_order[record.set_key].push_back(int'(driving_id));
+        problem = model.check_set(bank_of(request.addr), set_of(request.addr));
+        if (problem != "") fail({"reference model: ", problem});
+      end
+      outstanding[int'(driving_id)] = record;
+      driving = 1'b0;
+      if (trace_on && request.addr[45:6] == trace_line) begin
+        $display("trace %s: accept id %0d opcode %0d mask %h data %h fill %0d, expect %0d responses, last %s",
+                 now_text(), driving_id, request.opcode, request.mask, request.wdata[63:0], request.mesh_fill,
+                 expected.size(), opcode_name(expected[expected.size() - 1].opcode));
+      end
+      accepted_requests++;
+      last_accept_cycle = cycle;
+      last_progress_cycle = cycle;
+
+      if (mesh_enabled && record.set_key >= 0) begin
+        line_addr_t line;
+        line = request.addr[45:6];
+        if (request.opcode == OP_WRITE) begin
+          mesh_drop(line);
+          last_write_cycle[line] = cycle;
+          if (expected[expected.size() - 1].opcode == RSP_ACK) golden[line] = model.line_data(request.addr);
+        end
+        if (request.opcode == OP_FILL && !request.mesh_fill) untracked[line] = 1'b1;
+        // a READ must return the value of the last WRITE accepted before it
+        if (request.opcode == OP_READ && golden.exists(line) && !untracked.exists(line)) begin
+          record.golden_known = 1'b1;
+          record.golden = golden[line];
+        end
+      end
+    endfunction
+
+    function void retire(outstanding_request record);
+      int id;
+      id = int'(record.id);
+      outstanding.delete(id);
+      id_busy[id] = 1'b0;
+      if (record.set_key >= 0) begin
+        for (int i = 0; i < set_order[record.set_key].size(); i++) begin
+          if (set_order[record.set_key][i] == id) begin
+            set_order[record.set_key].delete(i);
+            break;
+          end
+        end
+      end
+      last_latency = cycle - record.accept_cycle;
+    endfunction
+
+    function void check_response();
+      outstanding_request record;
+      response_t expected;
+      bit is_final;
+      int id;
+
+      last_progress_cycle = cycle;
+      id = int'(rsp_id);
+      if (!outstanding.exists(id)) begin
+        fail($sformatf("%s with id %0d addr %h matches no outstanding request", opcode_name(rsp_opcode), rsp_id, rsp_addr));
+        return;
+      end
+      record = outstanding[id];
+      if (record.set_key >= 0) begin
+        if (set_order[record.set_key][0] != id) begin
+          fail($sformatf("%s for id %0d (addr %h) overtakes id %0d of the same set", opcode_name(rsp_opcode), rsp_id,
+                         record.request.addr[45:6], set_order[record.set_key][0]));
+        end
+      end
+      if (record.expected.size() == 0) begin
+        fail($sformatf("id %0d has no response left", id));
+        return;
+      end
+      expected = record.expected[0];
+      is_final = rsp_opcode != RSP_WRITEBACK;
+      if (rsp_opcode !== expected.opcode || rsp_addr !== expected.addr || rsp_data !== expected.data) begin
+        string detail;
+        detail = $sformatf("id %0d request %0d addr %h: got %s addr %h, expected %s addr %h",
+                           id, record.request.opcode, record.request.addr, opcode_name(rsp_opcode), rsp_addr,
+                           opcode_name(expected.opcode), expected.addr);
+        if (rsp_data !== expected.data) begin
+          for (int w = 0; w < 8; w++) begin
+            if (rsp_data[64*w +: 64] !== expected.data[64*w +: 64]) begin
+              detail = {detail, $sformatf(", word %0d %h against %h", w, rsp_data[64*w +: 64], expected.data[64*w +: 64])};
+              break;
+            end
+          end
+        end
+        fail(detail);
+      end
+      if (trace_on && (rsp_addr == trace_line || record.request.addr[45:6] == trace_line)) begin
+        $display("trace %s: response id %0d %s addr %h data %h", now_text(), rsp_id, opcode_name(rsp_opcode), rsp_addr, rsp_data[63:0]);
+      end
+      if (rsp_opcode == RSP_DATA) data_responses++;
+
+      if (is_final) begin
+        if (record.expected.size() > 1) fail($sformatf("id %0d: final response before %0d WRITEBACKs", id, record.expected.size() - 1));
+        retire(record);
+      end else begin
+        if (expected.opcode == RSP_WRITEBACK) void'(record.expected.pop_front());
+      end
+
+      if (mesh_enabled) begin
+        if (rsp_opcode == RSP_WRITEBACK) memory[rsp_addr] = rsp_data;
+        // a miss that a later WRITE to its line overtook fetches nothing
+        if (is_final && record.set_key >= 0 && rsp_opcode == RSP_MISS) begin
+          line_addr_t line;
+          line = record.request.addr[45:6];
+          if (!last_write_cycle.exists(line)) begin
+            mesh_fetch(line);
+          end else if (last_write_cycle[line] < record.accept_cycle) begin
+            mesh_fetch(line);
+          end
+        end
+        if (rsp_opcode == RSP_DATA && record.golden_known && rsp_data !== record.golden) begin
+          fail($sformatf("READ of %h returned data %h older than the last write %h", rsp_addr, rsp_data[63:0], record.golden[63:0]));
+        end
+      end
+    endfunction
+
+    function void sample_ports();
+      bit req_fire;
+      bit rsp_fire;
+
+      if (rst_n !== 1'b1) begin
+        if (!reset_seen) begin
+          reset_seen = 1'b1;
+          reset_edges = 0;
+          rst_fall_cycle = cycle;
+          flush_outstanding();
+          model.clear_cache();
+          model.clear_counters();
+          mbist_clear_pending = 1'b0;
+          mbist_close_cycle = -1;
+          mbist_watch = 1'b0;
+        end else begin
+          reset_edges++;
+        end
+        if (checks_armed && reset_edges >= 1) begin
+          if (req_ready !== 1'b0) fail("req_ready is not low during rst_n");
+          if (rsp_valid !== 1'b0) fail("rsp_valid is not low during rst_n");
+        end
+        last_rsp_valid = 1'b0;
+        last_rsp_taken = 1'b0;
+        last_req_ready = 1'b0;
+        return;
+      end
+      if (reset_seen) begin
+        reset_seen = 1'b0;
+        rst_rise_cycle = cycle;
+      end
+
+      if (checks_armed) begin
+        if ($isunknown({req_ready, rsp_valid})) fail("req_ready or rsp_valid unknown");
+        if (rsp_valid === 1'b1 && $isunknown({rsp_opcode, rsp_id, rsp_addr, rsp_data})) fail("response fields unknown");
+      end
+      if (last_rsp_valid && !last_rsp_taken) begin
+        if (rsp_valid !== 1'b1) begin
+          fail($sformatf("rsp_valid fell before %s id %0d was taken", opcode_name(last_rsp_opcode), last_rsp_id));
+        end else if (rsp_opcode !== last_rsp_opcode || rsp_id !== last_rsp_id || rsp_addr !== last_rsp_addr || rsp_data !== last_rsp_data) begin
+          fail($sformatf("response id %0d changed while rsp_ready was low", last_rsp_id));
+        end
+      end
+
+      if (req_ready === 1'b1 && !last_req_ready) begin
+        ready_rise_cycle = cycle;
+        if (mbist_clear_pending && mbist_close_cycle >= 0 && cycle > mbist_close_cycle) begin
+          if (outstanding.size() != 0) fail($sformatf("%0d requests still outstanding when BIST ended", outstanding.size()));
+          model.clear_cache();
+          mbist_clear_pending = 1'b0;
+          mbist_end_cycle = cycle;
+        end
+      end
+      if (req_ready !== 1'b1 && last_req_ready) ready_fall_cycle = cycle;
+
+      req_fire = driving && req_valid && req_ready === 1'b1;
+      rsp_fire = rsp_valid === 1'b1 && rsp_ready;
+      if (req_fire && mbist_clear_pending && mbist_close_cycle >= 0 && cycle > mbist_close_cycle) begin
+        fail("request accepted after the MBIST start should have closed req_ready");
+      end
+      if (req_fire) accept_request();
+      if (rsp_fire) check_response();
+
+      last_rsp_valid = rsp_valid === 1'b1;
+      last_rsp_taken = rsp_fire;
+      last_rsp_opcode = rsp_opcode;
+      last_rsp_id = rsp_id;
+      last_rsp_addr = rsp_addr;
+      last_rsp_data = rsp_data;
+      last_req_ready = req_ready === 1'b1;
+    endfunction
+
+    // CLOCK DOMAIN DRIVER
+    task driver_loop();
+      forever begin
+        @(negedge clk);
+        cycle++;
+        if (reset_at_cycle >= 0 && cycle >= reset_at_cycle) begin
+          rst_n = 1'b0;
+          -> pins_written;
+          reset_release_cycle = cycle + 2;
+          reset_at_cycle = -1;
+        end else if (reset_release_cycle >= 0 && cycle >= reset_release_cycle) begin
+          rst_n = 1'b1;
+          -> pins_written;
+          reset_release_cycle = -1;
+        end
+        if (mesh_enabled) mesh_release();
+        drive_ports();
+        #0.010;
+        sample_ports();
+      end
+    endtask
+
+    // WATCHDOG
+    longint stall_limit;
+
+    task watchdog();
+      real limit_ns;
+      limit_ns = 400000.0;
+      if (!$value$plusargs("watchdog_ns=%f", limit_ns)) limit_ns = 400000.0;
+      #(limit_ns);
+      fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+      finish_run();
+    endtask
+
+    task stall_watch();
+      forever begin
+        repeat (1000) @(negedge clk);
+        if ((outstanding.size() > 0 || request_queue.size() > 0) && cycle - last_progress_cycle > stall_limit) begin
+          fail($sformatf("no request or response for %0d cycles with %0d outstanding and %0d queued",
+                         cycle - last_progress_cycle, outstanding.size(), request_queue.size()));
+          foreach (outstanding[id]) begin
+            $display("  outstanding id %0d opcode %0d addr %h accepted in cycle %0d, %0d responses left", id,
+                     outstanding[id].request.opcode, outstanding[id].request.addr, outstanding[id].accept_cycle,
+                     outstanding[id].expected.size());
+          end
+          finish_run();
+        end
+        if (errors_seen > 25) finish_run();
+      end
+    endtask
+
+    // WAITING
+    task wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task wait_drain(int limit = 30000);
+      longint start;
+      start = cycle;
+      while (request_queue.size() > 0 || driving || outstanding.size() > 0 || mesh_pending.size() > 0) begin
+        @(negedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("traffic did not drain in %0d cycles: %0d queued, %0d outstanding", limit, request_queue.size(), outstanding.size()));
+          foreach (outstanding[id]) begin
+            $display("  outstanding id %0d opcode %0d addr %h accepted in cycle %0d, %0d responses left", id,
+                     outstanding[id].request.opcode, outstanding[id].request.addr, outstanding[id].accept_cycle,
+                     outstanding[id].expected.size());
+          end
+          finish_run();
+        end
+      end
+      @(negedge clk);
+    endtask
+
+    // Waits for req_ready after rst_n rises and returns the cycles taken.
+    task wait_ready(output longint taken, input int limit = 1000);
+      longint start;
+      start = cycle;
+      while (!(rst_n === 1'b1 && last_req_ready)) begin
+        @(negedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("req_ready did not rise within %0d cycles", limit));
+          finish_run();
+        end
+      end
+      taken = ready_rise_cycle - rst_rise_cycle;
+    endtask
+
+    // APB MASTER
+    real pclk_last_edge;
+    int  presetn_edges;
+
+    task pclk_edges();
+      forever begin
+        @(posedge pclk);
+        pclk_last_edge = $realtime;
+        if (presetn !== 1'b1) presetn_edges = 0;
+        else if (presetn_edges < 1000) presetn_edges++;
+      end
+    endtask
+
+    task apb_monitor();
+      forever begin
+        @(negedge pclk);
+        #0.010;
+        if (apb_checks_armed) begin
+          if ((presetn !== 1'b1 || presetn_edges < 2) && apb_pready !== 1'b0) fail("apb_pready is not low during presetn or the two cycles after it");
+          if (presetn === 1'b1 && presetn_edges >= 2 && $isunknown({apb_pready, apb_pslverr})) fail("apb_pready or apb_pslverr unknown");
+        end
+      end
+    endtask
+
+    real apb_answer_time;
+
+    // One transfer; starts at the next falling pclk edge unless now is set.
+    task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit error, output int waits, output bit abandoned,
+                                input bit now = 1'b0);
+      if (!now) @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = wdata;
+      -> pins_written;
+      rdata = '0;
+      error = 1'b0;
+      waits = 0;
+      abandoned = 1'b0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      -> pins_written;
+      forever begin
+        #0.010;
+        if (presetn !== 1'b1) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          apb_answer_time = pclk_last_edge;
+          if ($isunknown({apb_prdata, apb_pslverr})) fail($sformatf("APB %s of %h ends with unknown data or error", write ? "write" : "read", address));
+          break;
+        end
+        waits++;
+        if (waits > 200) begin
+          fail($sformatf("APB %s of %h never ends", write ? "write" : "read", address));
+          break;
+        end
+        @(negedge pclk);
+      end
+      if (!abandoned) begin
+        @(negedge pclk);
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      -> pins_written;
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] rdata, output bit error, output int waits);
+      bit abandoned;
+      apb_transfer(1'b0, address, '0, rdata, error, waits, abandoned);
+      if (abandoned) fail($sformatf("APB read of %h abandoned", address));
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] wdata, output bit error, output int waits);
+      bit abandoned;
+      logic [31:0] rdata;
+      apb_transfer(1'b1, address, wdata, rdata, error, waits, abandoned);
+      if (abandoned) fail($sformatf("APB write of %h abandoned", address));
+    endtask
+
+    function bit is_clk_register(logic [11:0] address);
+      return address[11:2] >= 10'd3 && address[11:2] <= 10'd9;
+    endfunction
+
+    int apb_max_waits;
+
+    // Read with its expected outcome; registers held on pclk answer with no wait state.
+    task check_read(input logic [11:0] address, input logic [31:0] expected, input bit expect_error = 1'b0,
+                              input string what = "");
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      apb_read(address, rdata, error, waits);
+      if (error !== expect_error) fail($sformatf("APB read of %h %s: pslverr %0d, expected %0d", address, what, error, expect_error));
+      if (rdata !== expected) fail($sformatf("APB read of %h %s: %h, expected %h", address, what, rdata, expected));
+      if ((expect_error || !is_clk_register(address)) && waits != 0) begin
+        fail($sformatf("APB read of %h took %0d wait states, expected none", address, waits));
+      end
+      if (!expect_error && is_clk_register(address)) begin
+        if (waits > 4) fail($sformatf("APB read of clk register %h took %0d wait states", address, waits));
+        if (waits > apb_max_waits) apb_max_waits = waits;
+      end
+    endtask
+
+    task check_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+      bit error;
+      int waits;
+      apb_write(address, value, error, waits);
+      if (error !== expect_error) fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", value, address, error, expect_error));
+      if (waits != 0) fail($sformatf("APB write of %h took %0d wait states, expected none", address, waits));
+    endtask
+
+    // Writes CTRL or SLICE_ID with no traffic in flight, then waits for the clk-side copy.
+    task write_config(input logic [11:0] address, input logic [31:0] value);
+      if (outstanding.size() != 0 || driving || request_queue.size() != 0) fail("bench: configuration written with traffic in flight");
+      check_write(address, value);
+      repeat (4) @(posedge pclk);
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      if (address == REG_CTRL) model.compress_en = value[0];
+      if (address == REG_SLICE_ID) model.slice_id = value[7:0];
+    endtask
+
+    task check_counters(input string where);
+      wait_drain();
+      check_read(REG_READ_HITS, model.read_hits, 1'b0, {"READ_HITS ", where});
+      check_read(REG_MISSES, model.misses, 1'b0, {"MISSES ", where});
+      check_read(REG_WRITES, model.writes, 1'b0, {"WRITES ", where});
+      check_read(REG_COMPACTIONS, model.compactions, 1'b0, {"COMPACTIONS ", where});
+      check_read(REG_WRITEBACKS, model.writebacks, 1'b0, {"WRITEBACKS ", where});
+      check_read(REG_ERRORS, model.errors, 1'b0, {"ERRORS ", where});
+    endtask
+
+    // TAP MASTER
+    tap_state_t tap_state;
+    longint     tap_update_enter_cycle;
+    longint     tap_update_leave_cycle;
+
+    function tap_state_t tap_next(tap_state_t state, bit tms);
+      case (state)
+        TAP_RESET: return tms ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE: return tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR: return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR: return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR: return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR: return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR: return tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR: return tms ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR: return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR: return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR: return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default: return tms ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    endfunction
+
+    // Called at a falling tck edge; returns jtag_tdo half a period after the rising edge.
+    task tap_step(input bit tms, input bit tdi, output logic tdo);
+      jtag_tms = tms;
+      jtag_tdi = tdi;
+      -> pins_written;
+      @(posedge tck);
+      if (tap_state == TAP_EXIT1_DR && tms) begin
+        tap_update_enter_cycle = cycle;
+        if (reset_after_update >= 0) begin
+          reset_at_cycle = cycle + reset_after_update;
+          reset_after_update = -1;
+        end
+      end
+      if (tap_state == TAP_UPDATE_DR) begin
+        tap_update_leave_cycle = cycle;
+        if (mbist_watch) begin
+          mbist_close_cycle = cycle + 5;
+          mbist_watch = 1'b0;
+        end
+      end
+      tap_state = trst_n === 1'b1 ? tap_next(tap_state, tms) : TAP_RESET;
+      @(negedge tck);
+      tdo = jtag_tdo;
+    endtask
+
+    task tap_idle(input int count);
+      logic tdo;
+      repeat (count) tap_step(1'b0, 1'b0, tdo);
+    endtask
+
+    task tap_reset();
+      logic tdo;
+      repeat (5) tap_step(1'b1, 1'b0, tdo);
+      if (tap_state != TAP_RESET) fail("bench: TAP model not in Test-Logic-Reset");
+      tap_step(1'b0, 1'b0, tdo);
+    endtask
+
+    task shift_ir(input logic [3:0] code, output logic [3:0] captured);
+      logic tdo;
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 3, code[i], tdo);
+        captured[i] = tdo;
+      end
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      if ($isunknown(captured)) fail($sformatf("jtag_tdo unknown while shifting IR %b", code));
+    endtask
+
+    task shift_dr(input int length, input logic [127:0] bits_in, output logic [127:0] bits_out);
+      logic tdo;
+      bits_out = '0;
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      for (int i = 0; i < length; i++) begin
+        tap_step(i == length - 1, bits_in[i], tdo);
+        bits_out[i] = tdo;
+      end
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      if ($isunknown(bits_out)) fail($sformatf("jtag_tdo unknown while shifting %0d DR bits", length));
+    endtask
+
+    task load_ir(input logic [3:0] code);
+      logic [3:0] captured;
+      shift_ir(code, captured);
+      if (captured !== 4'b0101) fail($sformatf("Capture-IR gave %b, expected 0101", captured));
+    endtask
+
+    task tap_trst();
+      @(negedge tck);
+      trst_n = 1'b0;
+      -> pins_written;
+      tap_state = TAP_RESET;
+      tap_run = 1'b0;
+      @(negedge tck);
+      trst_n = 1'b1;
+      -> pins_written;
+    endtask
+
+    // The next Update-DR of RUN = 1 sets the cycle after which req_ready must stay low.
+    function void arm_mbist();
+      mbist_clear_pending = 1'b1;
+      mbist_close_cycle = -1;
+    endfunction
+
+    // Writes RUN through MBIST_CTRL (IR already MBIST_CTRL) and checks the captured value.
+    task write_run(input bit run);
+      logic [127:0] bits_out;
+      mbist_watch = run && !tap_run;
+      if (mbist_watch) mbist_close_cycle = -1;
+      shift_dr(1, {127'd0, run}, bits_out);
+      if (bits_out[0] !== tap_run) fail($sformatf("MBIST_CTRL captured RUN %b, expected %b", bits_out[0], tap_run));
+      tap_run = run;
+    endtask
+
+    task read_mbist_status(output logic [80:0] status);
+      logic [127:0] bits_out;
+      shift_dr(81, {$urandom, $urandom, $urandom, $urandom}, bits_out);
+      status = bits_out[80:0];
+    endtask
+
+    // Starts BIST from Run-Test/Idle with IR loaded; returns after the Update-DR of RUN = 1.
+    task start_mbist();
+      load_ir(IR_MBIST_CTRL);
+      write_run(1'b0);
+      write_run(1'b1);
+    endtask
+
+    // Polls MBIST_STATUS until DONE; fail bits must read 0 before it.
+    task wait_mbist_done(output logic [80:0] status, input int limit_polls = 40);
+      int polls;
+      load_ir(IR_MBIST_STATUS);
+      polls = 0;
+      forever begin
+        read_mbist_status(status);
+        if (status[0] === 1'b1) break;
+        if (status[80:1] !== '0) fail($sformatf("fail bits %h read before DONE", status[80:1]));
+        polls++;
+        if (polls > limit_polls) begin
+          fail("MBIST DONE never read 1");
+          break;
+        end
+      end
+    endtask
+
+    // ADDRESSES AND DATA
+    function logic [TAG_BITS-1:0] tag_number(int index);
+      logic [31:0] mixed;
+      mixed = 32'(index) * 32'h0019_660D + 32'h3C6E_F35F;
+      return {mixed[31:24] ^ 8'(index), mixed[14:0]} ^ 23'(index << 3);
+    endfunction
+
+    function addr_t line_addr(int bank, int set, int index);
+      return make_addr(tag_number(index), set, bank, model.slice_id);
+    endfunction
+
+    function addr_t slice_addr(int bank, int set, int index, logic [7:0] slice);
+      return make_addr(tag_number(index), set, bank, slice);
+    endfunction
+
+    function mask_t random_mask();
+      mask_t mask;
+      case ($urandom_range(5))
+        0: mask = '0;
+        1: mask = mask_t'(1) << $urandom_range(63);
+        2: mask = {32'h0, 32'hFFFF_FFFF};
+        3: mask = ~(mask_t'(1) << $urandom_range(63));
+        default: mask = {$urandom, $urandom};
+      endcase
+      return mask;
+    endfunction
+
+    function line_t random_line();
+      return make_line($urandom_range(5), $urandom);
+    endfunction
+
+    function void set_traffic(int ready_percent, int burst_percent = 0, int burst_length = 1, int gap_percent = 0);
+      rsp_ready_percent = ready_percent;
+      rsp_burst_percent = burst_percent;
+      rsp_burst_length = burst_length;
+      req_gap_percent = gap_percent;
+    endfunction
+
+    task hold_rsp_low(input int count);
+      rsp_force_low = 1'b1;
+      wait_cycles(count);
+      rsp_force_low = 1'b0;
+    endtask
+
+    function int round_per_kcycle(longint count, longint window);
+      return int'((count * 1000 + window / 2) / window);
+    endfunction
+
+    // BOOT
+    task boot();
+      longint taken;
+      repeat (3) @(negedge tck);
+      trst_n = 1'b1;
+      -> pins_written;
+      @(negedge pclk);
+      presetn = 1'b1;
+      -> pins_written;
+      @(negedge clk);
+      rst_n = 1'b1;
+      -> pins_written;
+      apb_checks_armed = 1'b1;
+      wait_ready(taken);
+      checks_armed = 1'b1;
+      if (taken < 64) fail($sformatf("req_ready rose %0d cycles after rst_n, before the 64-cycle initialization", taken));
+      @(negedge tck);
+      tap_state = TAP_RESET;
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+    endtask
+
+    //==========================================================================
+    // TESTS
+    //==========================================================================
+
+    // WORKLOAD
+    task test_workload();
+      localparam int LINES = 16;
+      localparam int WINDOW = 4096;
+      longint accepted_start;
+      longint data_start;
+      longint accepted_in_window;
+      longint data_in_window;
+      longint worst;
+      real grow_start;
+      real grow_end;
+      int grow_writes;
+      int parity [BANKS][16][8];
+      int cursor [BANKS];
+      int reads_per_kcycle;
+      int requests_per_kcycle;
+
+      set_traffic(100);
+      for (int j = 0; j < LINES; j++) begin
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, j * 4, j), make_line((b + j) % 6, seed * 977 + j * 8 + b));
+      end
+      wait_drain();
+
+      for (int i = 0; i < WINDOW + 1536; i++) send(OP_READ, line_addr(i % BANKS, ((i / BANKS) % LINES) * 4, (i / BANKS) % LINES));
+      while (accepted_requests < LINES * BANKS + 512) @(negedge clk);
+      accepted_start = accepted_requests;
+      data_start = data_responses;
+      wait_cycles(WINDOW);
+      accepted_in_window = accepted_requests - accepted_start;
+      data_in_window = data_responses - data_start;
+      if (request_queue.size() == 0) fail("bench: read queue ran dry inside the window");
+      wait_drain();
+      reads_per_kcycle = round_per_kcycle(data_in_window, WINDOW);
+      requests_per_kcycle = round_per_kcycle(accepted_in_window, WINDOW);
+      $display("FIGURE read_hits_per_kcycle %0d", reads_per_kcycle);
+      $display("FIGURE requests_per_kcycle %0d", requests_per_kcycle);
+      if (data_in_window < WINDOW - 8) fail($sformatf("%0d read hits in %0d cycles, expected one per cycle", data_in_window, WINDOW));
+      if (accepted_in_window < WINDOW - 8) fail($sformatf("%0d requests in %0d cycles, expected one per cycle", accepted_in_window, WINDOW));
+
+      // isolated hits
+      worst = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        wait_cycles(30);
+        send(OP_READ, line_addr(b, 4 * b, b));
+        wait_drain();
+        if (last_latency > worst) worst = last_latency;
+      end
+      $display("FIGURE hit_latency_cycles %0d", worst);
+      if (worst > HIT_LATENCY_LIMIT) fail($sformatf("isolated read hit took %0d cycles, limit %0d", worst, HIT_LATENCY_LIMIT));
+
+      // growing writes
+      for (int s = 0; s < 16; s++) begin
+        for (int w = 0; w < 8; w++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            send(OP_FILL, line_addr(b, 32 + s, 100 + w), make_line(2, seed + s * 64 + w * 8 + b));
+            parity[b][s][w] = 0;
+          end
+        end
+      end
+      wait_drain();
+      for (int b = 0; b < BANKS; b++) cursor[b] = b * 5;
+      grow_writes = 0;
+      grow_start = $realtime;
+      $display("FIGURE grow_start_ns %0.1f", grow_start);
+      while ($realtime - grow_start < 3000.0) begin
+        if (request_queue.size() < 24) begin
+          for (int b = 0; b < BANKS; b++) begin
+            int s;
+            int w;
+            s = cursor[b] % 16;
+            w = (cursor[b] / 16) % 8;
+            cursor[b] = cursor[b] + 7;
+            send(OP_WRITE, line_addr(b, 32 + s, 100 + w), make_line(parity[b][s][w] == 0 ? 5 : 2, $urandom));
+            parity[b][s][w] = 1 - parity[b][s][w];
+            grow_writes++;
+          end
+        end
+        @(negedge clk);
+      end
+      wait_drain();
+      grow_end = $realtime;
+      $display("FIGURE grow_end_ns %0.1f", grow_end);
+      $display("FIGURE grow_writes %0d", grow_writes);
+      $display("FIGURE grow_compactions %0d", model.compactions);
+      check_counters("after the workload");
+    endtask
+
+    // WRITES
+    task test_writes();
+      localparam int WINDOW = 1024;
+      longint accepted_start;
+      longint accepted_in_window;
+      int rate;
+
+      $display("FIGURE write_buffer_depth %0d", WRITE_BUFFER_DEPTH);
+      set_traffic(100);
+      for (int j = 0; j < 16; j++) begin
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, seed * 31 + j * 8 + b));
+      end
+      wait_drain();
+
+      // round-robin writes that keep their length
+      for (int i = 0; i < WINDOW + 512; i++) begin
+        int b;
+        int j;
+        b = i % BANKS;
+        j = (i / BANKS) % 16;
+        if (i % 3 == 2) send(OP_WRITE, line_addr(b, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, $urandom), {$urandom, $urandom} | 64'h0101_0101_0101_0101);
+        else send(OP_WRITE, line_addr(b, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, $urandom));
+      end
+      while (accepted_requests < 128 + 128) @(negedge clk);
+      accepted_start = accepted_requests;
+      wait_cycles(WINDOW);
+      accepted_in_window = accepted_requests - accepted_start;
+      if (request_queue.size() == 0) fail("bench: write queue ran dry inside the window");
+      wait_drain();
+      rate = round_per_kcycle(accepted_in_window, WINDOW);
+      $display("FIGURE write_requests_per_kcycle %0d", rate);
+      if (accepted_in_window < WINDOW - 8) fail($sformatf("%0d round-robin writes in %0d cycles, expected one per cycle", accepted_in_window, WINDOW));
+
+      // round-robin fills of new lines, then writes and reads mixed
+      for (int i = 0; i < 256; i++) send(OP_FILL, line_addr(i % BANKS, (i / BANKS) % 64, 40 + i / 512), random_line());
+      for (int i = 0; i < 512; i++) begin
+        int b;
+        b = i % BANKS;
+        case (i % 4)
+          0: send(OP_WRITE, line_addr(b, (i / BANKS) % 64, 40), random_line());
+          1: send(OP_READ, line_addr(b, (i / BANKS) % 64, 40));
+          2: send(OP_WRITE, line_addr(b, (i / BANKS) % 64, 40), random_line(), random_mask());
+          default: send(OP_FILL, line_addr(b, (i / BANKS) % 64, 41), random_line());
+        endcase
+      end
+      wait_drain();
+
+      // one bank alone, so its write buffer fills
+      for (int i = 0; i < 96; i++) begin
+        if (i % 4 == 3) send(OP_READ, line_addr(1 + i % 7, 1, 0));
+        else send(OP_WRITE, line_addr(0, (i * 5) % 64, 50 + i % 3), random_line());
+      end
+      wait_drain();
+      for (int i = 0; i < 64; i++) send(OP_WRITE, line_addr(5, 9, 60 + i % 4), random_line(), i % 2 ? random_mask() : '1);
+      wait_drain();
+      set_traffic(60, 20, 40);
+      for (int i = 0; i < 256; i++) send(OP_WRITE, line_addr(i % BANKS, 1 + 4 * ((i / 8) % 4), (i / 8) % 4), random_line(), i % 3 == 0 ? random_mask() : '1);
+      wait_drain();
+      set_traffic(100);
+      check_counters("after the writes");
+    endtask
+
+    // HAZARDS
+    task test_hazards();
+      addr_t a;
+      addr_t b_line;
+      addr_t c_line;
+
+      set_traffic(100);
+      // one line, every opcode, back to back
+      for (int round = 0; round < 2; round++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          a = line_addr(b, (b * 7 + round) % 64, 3);
+          send(OP_FILL, a, make_line(3, b));
+          send(OP_READ, a);
+          send(OP_WRITE, a, make_line(5, b + 1), random_mask());
+          send(OP_READ, a);
+          send(OP_WRITE, a, make_line(5, b + 2));
+          send(OP_READ, a);
+          send(OP_FILL, a, make_line(1, b + 3));
+          send(OP_READ, a);
+          send(OP_FLUSH, a);
+          send(OP_READ, a);
+          send(OP_WRITE, a, make_line(2, b + 4), 64'h00FF_00FF_00FF_00FF);
+          send(OP_WRITE, a, make_line(0, 0));
+          send(OP_READ, a);
+          send(OP_WRITE, a, make_line(2, b + 5), 64'hF0F0_0000_0000_0000);
+          send(OP_READ, a);
+          send(OP_WRITE, a, make_line(1, b + 6), 64'h0000_0000_0000_00FF);
+          send(OP_READ, a);
+          send(OP_FLUSH, a);
+          send(OP_FLUSH, a);
+          send(OP_READ, a);
+        end
+        if (round == 0) wait_drain();
+      end
+      wait_drain();
+
+      // interleaved over banks, one request per cycle
+      for (int step = 0; step < 12; step++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          a = line_addr(b, 20 + b, 7);
+          case (step)
+            0: send(OP_WRITE, a, make_line(4, step * 8 + b));
+            1: send(OP_READ, a);
+            2: send(OP_WRITE, a, make_line(5, step * 8 + b), random_mask());
+            3: send(OP_FILL, a, make_line(1, b));
+            4: send(OP_READ, a);
+            5: send(OP_WRITE, a, make_line(1, step * 8 + b));
+            6: send(OP_READ, a);
+            7: send(OP_FLUSH, a);
+            8: send(OP_FILL, a, make_line(2, b));
+            9: send(OP_READ, a);
+            10: send(OP_WRITE, a, make_line(5, b));
+            default: send(OP_READ, a);
+          endcase
+        end
+      end
+      wait_drain();
+
+      // lines of one set back to back
+      for (int b = 0; b < BANKS; b += 3) begin
+        a = line_addr(b, 40, 1);
+        b_line = line_addr(b, 40, 2);
+        c_line = line_addr(b, 40, 3);
+        send(OP_FILL, a, make_line(4, 1));
+        send(OP_FILL, b_line, make_line(3, 2));
+        send(OP_READ, a);
+        send(OP_WRITE, b_line, make_line(5, 3));
+        send(OP_READ, a);
+        send(OP_READ, b_line);
+        send(OP_WRITE, a, make_line(5, 4));
+        send(OP_FILL, c_line, make_line(5, 5));
+        send(OP_READ, c_line);
+        send(OP_FLUSH, a);
+        send(OP_READ, b_line);
+        send(OP_WRITE, c_line, make_line(2, 6), 64'hFFFF_FFFF_0000_0000);
+        send(OP_READ, c_line);
+        send(OP_READ, a);
+      end
+      wait_drain();
+
+      // one bank, several sets, every cycle
+      for (int i = 0; i < 192; i++) begin
+        int set;
+        set = (i * 3) % 5;
+        a = line_addr(3, set, i % 3);
+        case ($urandom_range(4))
+          0: send(OP_READ, a);
+          1: send(OP_FILL, a, random_line());
+          2: send(OP_WRITE, a, random_line(), random_mask());
+          3: send(OP_WRITE, a, random_line());
+          default: send(OP_READ, line_addr(3, set, 0));
+        endcase
+      end
+      wait_drain();
+
+      // two banks alternating with backpressure
+      set_traffic(50, 10, 30);
+      for (int i = 0; i < 320; i++) begin
+        int b;
+        b = (i % 2) * 5;
+        a = line_addr(b, i % 3, (i / 2) % 4);
+        case ($urandom_range(5))
+          0, 1: send(OP_READ, a);
+          2: send(OP_FILL, a, random_line());
+          3: send(OP_WRITE, a, random_line(), random_mask());
+          4: send(OP_WRITE, a, random_line());
+          default: send(OP_FLUSH, a);
+        endcase
+      end
+      wait_drain();
+      set_traffic(100);
+      check_counters("after the hazards");
+    endtask
+
+    // EVICT
+    task test_evict();
+      int bank;
+      int set;
+
+      set_traffic(100);
+      // dirty RAW set, evicting fill and a read hit right behind it, rsp_ready low
+      send(OP_FILL, line_addr(2, 6, 9), make_line(3, 9));
+      for (int w = 0; w < 4; w++) send(OP_WRITE, line_addr(2, 5, w), make_line(5, w));
+      wait_drain();
+      rsp_force_low = 1'b1;
+      send(OP_FILL, line_addr(2, 5, 10), make_line(5, 10));
+      send(OP_READ, line_addr(2, 6, 9));
+      send(OP_FILL, line_addr(2, 5, 11), make_line(5, 11));
+      send(OP_READ, line_addr(2, 5, 10));
+      wait_cycles(200);
+      rsp_force_low = 1'b0;
+      wait_drain();
+
+      // dirty ZERO lines at the top ranks, then RAW fills
+      bank = 4;
+      set = 9;
+      for (int w = 0; w < 4; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(0, 0));
+      for (int w = 4; w < 8; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(5, w));
+      wait_drain();
+      rsp_force_low = 1'b1;
+      send(OP_FILL, line_addr(bank, set, 20), make_line(5, 20));
+      send(OP_FILL, line_addr(bank, set, 21), make_line(5, 21));
+      send(OP_WRITE, line_addr(bank, set, 22), make_line(5, 22));
+      send(OP_READ, line_addr(bank, set, 0));
+      wait_cycles(150);
+      rsp_force_low = 1'b0;
+      wait_drain();
+
+      // eviction chain: small dirty lines on top, one RAW line placed
+      bank = 6;
+      set = 17;
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(1, 1));
+      send(OP_WRITE, line_addr(bank, set, 1), make_line(1, 2));
+      send(OP_WRITE, line_addr(bank, set, 2), make_line(2, 3));
+      for (int w = 3; w < 8; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(4, w));
+      wait_drain();
+      rsp_force_low = 1'b1;
+      send(OP_WRITE, line_addr(bank, set, 30), make_line(5, 30));
+      send(OP_WRITE, line_addr(bank, set, 31), make_line(5, 31));
+      send(OP_FILL, line_addr(bank, set, 32), make_line(5, 32));
+      wait_cycles(300);
+      rsp_force_low = 1'b0;
+      wait_drain();
+
+      // five RAW fills to one set with COMPRESS_EN 0
+      write_config(REG_CTRL, 32'h0);
+      for (int w = 0; w < 5; w++) send(OP_FILL, line_addr(1, 33, w), make_line(w % 3, w));
+      for (int w = 0; w < 5; w++) send(OP_READ, line_addr(1, 33, w));
+      send(OP_WRITE, line_addr(1, 33, 1), make_line(0, 0));
+      send(OP_READ, line_addr(1, 33, 1));
+      wait_drain();
+      write_config(REG_CTRL, 32'h1);
+
+      // growing writes to the least recently used line
+      bank = 1;
+      set = 36;
+      send(OP_FILL, line_addr(bank, set, 0), make_line(1, 40));
+      for (int w = 1; w < 7; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(4, 40 + w));
+      wait_drain();
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(5, 50));
+      send(OP_READ, line_addr(bank, set, 0));
+      send(OP_READ, line_addr(bank, set, 1));
+      send(OP_READ, line_addr(bank, set, 2));
+      wait_drain();
+      set = 37;
+      send(OP_FILL, line_addr(bank, set, 0), make_line(2, 60));
+      for (int w = 1; w < 8; w++) send(OP_FILL, line_addr(bank, set, w), make_line(w < 4 ? 4 : 1, 60 + w));
+      wait_drain();
+      for (int round = 0; round < 6; round++) begin
+        longint tag;
+        tag = model.tag_at_rank(bank, set, model.valid_ways(bank, set) - 1);
+        if (tag >= 0) begin
+          addr_t lru;
+          lru = make_addr(23'(tag), set, bank, model.slice_id);
+          send(OP_WRITE, lru, make_line(5, 70 + round), round % 2 ? '1 : 64'hFFFF_FFFF_FFFF_FF00);
+          wait_drain();
+        end
+      end
+
+      // grow in place, shrink to ZERO, grow again from nothing
+      set = 38;
+      send(OP_FILL, line_addr(bank, set, 0), make_line(1, 80));
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(4, 81));
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(5, 82));
+      send(OP_FILL, line_addr(bank, set, 1), make_line(3, 83));
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(0, 0));
+      send(OP_WRITE, line_addr(bank, set, 0), make_line(2, 84), 64'h0000_0000_0000_FFFF);
+      send(OP_READ, line_addr(bank, set, 0));
+      send(OP_WRITE, line_addr(bank, set, 1), make_line(5, 85));
+      send(OP_READ, line_addr(bank, set, 1));
+      wait_drain();
+
+      // chains in every bank with rsp_ready low
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < 8; w++) send(OP_WRITE, line_addr(b, 50, w), make_line(w % 5, b * 8 + w));
+      end
+      wait_drain();
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          send(i % 2 ? OP_FILL : OP_WRITE, line_addr(b, 50, 10 + i), make_line(5, i));
+          send(OP_FLUSH, line_addr(b, 50, 7 - i));
+        end
+      end
+      wait_cycles(400);
+      rsp_force_low = 1'b0;
+      wait_drain();
+
+      // random chains with backpressure
+      set_traffic(40, 30, 60);
+      for (int i = 0; i < 400; i++) begin
+        addr_t a;
+        a = line_addr(i % 3, 60 + (i / 3) % 2, $urandom_range(11));
+        case ($urandom_range(5))
+          0: send(OP_FILL, a, random_line());
+          1: send(OP_WRITE, a, random_line());
+          2: send(OP_WRITE, a, make_line(5, $urandom));
+          3: send(OP_WRITE, a, random_line(), random_mask());
+          4: send(OP_READ, a);
+          default: send(OP_FLUSH, a);
+        endcase
+      end
+      wait_drain();
+      set_traffic(100);
+      check_counters("after the evictions");
+    endtask
+
+    // ERRORS
+    task test_errors();
+      logic [7:0] other;
+
+      set_traffic(100);
+      write_config(REG_SLICE_ID, 32'h5A);
+      other = 8'h00;
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_WRITE, line_addr(b, 3, 0), make_line(4, b));
+        send(OP_FILL, line_addr(b, 3, 1), make_line(5, b));
+      end
+      wait_drain();
+
+      rsp_force_low = 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        send(3'd4 + 3'(b % 4), line_addr(b, 3, 0), make_line(5, 100 + b));
+        send(3'd5, line_addr(b, 3, 1), make_line(5, 200 + b));
+        send(3'd6, line_addr(b, 3, 2), make_line(5, 300 + b));
+        send(3'd7, line_addr(b, 3, 0));
+        send(OP_WRITE, slice_addr(b, 3, 0, other), make_line(5, 400 + b));
+        send(OP_FLUSH, slice_addr(b, 3, 0, 8'h5B));
+        send(OP_READ, line_addr(b, 3, 1));
+        send(OP_FILL, slice_addr(b, 4, 5, 8'hA5), make_line(5, 500 + b));
+      end
+      wait_cycles(300);
+      rsp_force_low = 1'b0;
+      wait_drain();
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_READ, line_addr(b, 3, 0));
+        send(OP_READ, line_addr(b, 3, 1));
+        send(OP_READ, line_addr(b, 3, 2));
+        send(OP_READ, line_addr(b, 4, 5));
+        send(OP_FLUSH, line_addr(b, 3, 0));
+      end
+      wait_drain();
+
+      // the reserved opcodes leave the replacement order alone
+      for (int w = 0; w < 8; w++) send(OP_FILL, line_addr(7, 12, w), make_line(4, w));
+      wait_drain();
+      send(3'd4, line_addr(7, 12, 0));
+      send(3'd6, line_addr(7, 12, 1), make_line(4, 1));
+      send(OP_READ, slice_addr(7, 12, 2, 8'h00));
+      send(OP_FILL, line_addr(7, 12, 8), make_line(4, 8));
+      send(OP_FILL, line_addr(7, 12, 9), make_line(4, 9));
+      send(OP_READ, line_addr(7, 12, 0));
+      send(OP_READ, line_addr(7, 12, 1));
+      send(OP_READ, line_addr(7, 12, 2));
+      wait_drain();
+
+      // a long run of errors with rsp_ready low
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 0) send(3'(4 + i % 4), line_addr(i % BANKS, i, 0));
+        else if (i % 3 == 1) send(3'(i % 4), slice_addr(i % BANKS, i, 1, 8'(i)), random_line(), random_mask());
+        else send(OP_READ, line_addr(i % BANKS, 3, 1));
+      end
+      wait_cycles(200);
+      rsp_force_low = 1'b0;
+      wait_drain();
+      set_traffic(50, 20, 20);
+      for (int i = 0; i < 200; i++) begin
+        case ($urandom_range(3))
+          0: send(3'($urandom_range(7, 4)), {14'($urandom), $urandom});
+          1: send(3'($urandom_range(3)), {14'($urandom), $urandom}, random_line(), random_mask());
+          default: send(3'($urandom_range(3)), line_addr($urandom_range(7), 3, $urandom_range(2)), random_line(), random_mask());
+        endcase
+      end
+      wait_drain();
+      set_traffic(100);
+      check_counters("after the errors");
+      write_config(REG_SLICE_ID, 32'h0);
+      send(OP_READ, line_addr(0, 3, 1));
+      send(OP_READ, slice_addr(0, 3, 1, 8'h5A));
+      wait_drain();
+      check_counters("after SLICE_ID returned to 0");
+    endtask
+
+    // RANDOM
+    task test_random();
+      int hot_banks [3];
+      int sets [4];
+      int count;
+
+      hot_banks[0] = $urandom_range(7);
+      hot_banks[1] = (hot_banks[0] + 1 + $urandom_range(6)) % 8;
+      hot_banks[2] = $urandom_range(7);
+      sets[0] = 0;
+      sets[1] = 63;
+      sets[2] = $urandom_range(62, 1);
+      sets[3] = $urandom_range(62, 1);
+      write_config(REG_SLICE_ID, 32'($urandom_range(255, 1)));
+      mesh_enabled = 1'b1;
+
+      // a fill fetched for a miss must not land after a later WRITE to its line was written back
+      mesh_delay_min = 100;
+      for (int b = 0; b < BANKS; b += 2) send(OP_READ, line_addr(b, 44, 3));
+      wait_cycles(30);
+      for (int b = 0; b < BANKS; b++) begin
+        if (b % 2 == 1) send(OP_READ, line_addr(b, 44, 3));
+        send(OP_WRITE, line_addr(b, 44, 3), make_line(5, 900 + b));
+        for (int w = 0; w < 4; w++) send(OP_FILL, line_addr(b, 44, 8 + w), make_line(5, 910 + w));
+      end
+      wait_cycles(300);
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, 44, 3));
+      wait_drain();
+      mesh_delay_min = 0;
+
+      junk_when_idle = 1'b1;
+      set_traffic(75, 8, 120, 10);
+      count = 2400;
+      for (int i = 0; i < count; i++) begin
+        int bank;
+        int set;
+        int tag;
+        int roll;
+        addr_t a;
+        addr_t scratch;
+
+        while (request_queue.size() > 6) @(negedge clk);
+        bank = $urandom_range(99) < 80 ? hot_banks[$urandom_range(2)] : $urandom_range(7);
+        set = sets[$urandom_range(3)];
+        tag = $urandom_range(7);
+        a = line_addr(bank, set, tag);
+        scratch = line_addr(bank, set, 8 + $urandom_range(3));
+        roll = $urandom_range(99);
+        if (roll < 32) send(OP_READ, $urandom_range(3) == 0 ? scratch : a);
+        else if (roll < 50) send(OP_WRITE, a, random_line());
+        else if (roll < 62) send(OP_WRITE, a, random_line(), random_mask());
+        else if (roll < 74) send(OP_FILL, scratch, random_line());
+        else if (roll < 79) send(OP_WRITE, scratch, random_line(), $urandom_range(1) ? random_mask() : '1);
+        else if (roll < 89) send(OP_FLUSH, $urandom_range(1) ? scratch : a);
+        else if (roll < 95) send(3'($urandom_range(7, 4)), a, random_line(), random_mask());
+        else send(3'($urandom_range(3)), slice_addr(bank, set, tag, model.slice_id ^ 8'($urandom_range(255, 1))), random_line());
+
+        if (i == count / 2) begin
+          wait_drain();
+          write_config(REG_CTRL, 32'h0);
+        end
+        if (i == count / 2 + 300) begin
+          wait_drain();
+          write_config(REG_CTRL, 32'h1);
+        end
+      end
+      wait_drain();
+      $display("FIGURE mesh_fills %0d", mesh_fills);
+      $display("FIGURE mesh_fills_dropped %0d", mesh_dropped);
+      mesh_enabled = 1'b0;
+      junk_when_idle = 1'b0;
+      set_traffic(100);
+      check_counters("after random traffic");
+    endtask
+
+    // REGISTERS
+    task test_registers();
+      logic [127:0] bits_out;
+      logic [127:0] pattern;
+      logic [80:0] status;
+      logic [3:0] captured;
+      logic [11:0] bad_addresses [8];
+
+      // APB reset values and fields
+      check_read(REG_ID, DESIGN_ID, 1'b0, "ID");
+      check_read(REG_ID | 12'h3, DESIGN_ID, 1'b0, "ID with byte offset");
+      check_read(REG_CTRL, 32'h1, 1'b0, "CTRL reset value");
+      check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID reset value");
+      check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after reset");
+      check_read(REG_STATUS | 12'h2, STATUS_READY, 1'b0, "STATUS with byte offset");
+      for (logic [11:0] address = REG_READ_HITS; address <= REG_ERRORS; address += 4) check_read(address, 32'h0, 1'b0, "counter after reset");
+
+      check_write(REG_CTRL, 32'hFFFF_FFFE);
+      check_read(REG_CTRL, 32'h0, 1'b0, "CTRL bits 31:1");
+      check_write(REG_CTRL | 12'h1, 32'hFFFF_FFFF);
+      check_read(REG_CTRL, 32'h1, 1'b0, "CTRL written with all ones");
+      check_write(REG_SLICE_ID, 32'hFFFF_FFA5);
+      check_read(REG_SLICE_ID, 32'hA5, 1'b0, "SLICE_ID bits 31:8");
+      check_write(REG_SLICE_ID, 32'h0000_015A);
+      check_read(REG_SLICE_ID | 12'h2, 32'h5A, 1'b0, "SLICE_ID");
+      check_write(REG_SLICE_ID, 32'h0);
+      check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID cleared");
+
+      // read-only registers and unmapped addresses
+      check_write(REG_ID, 32'h1234_5678, 1'b1);
+      check_read(REG_ID, DESIGN_ID, 1'b0, "ID after a write");
+      check_write(REG_STATUS, 32'hF, 1'b1);
+      check_write(REG_READ_HITS, 32'h55, 1'b1);
+      check_write(REG_ERRORS, 32'h55, 1'b1);
+      bad_addresses[0] = 12'h028;
+      bad_addresses[1] = 12'h02C;
+      bad_addresses[2] = 12'h040;
+      bad_addresses[3] = 12'h100;
+      bad_addresses[4] = 12'h404;
+      bad_addresses[5] = 12'h80C;
+      bad_addresses[6] = 12'hFFC;
+      bad_addresses[7] = 12'h03C;
+      foreach (bad_addresses[i]) begin
+        check_read(bad_addresses[i], 32'h0, 1'b1, "unmapped");
+        check_write(bad_addresses[i], 32'hFFFF_FFFF, 1'b1);
+      end
+      check_read(REG_CTRL, 32'h1, 1'b0, "CTRL after unmapped writes");
+      check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID after unmapped writes");
+      check_read(REG_READ_HITS, 32'h0, 1'b0, "READ_HITS after a refused write");
+
+      // counters after traffic, each event kind in its own proportion
+      set_traffic(100);
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_FILL, line_addr(b, 1, 0), make_line(1, b));
+        send(OP_FILL, line_addr(b, 1, 1), make_line(5, b));
+      end
+      for (int i = 0; i < 3; i++) send(OP_READ, line_addr(i, 1, 0));
+      for (int i = 0; i < 5; i++) send(OP_READ, line_addr(i, 2, 0));
+      for (int i = 0; i < 7; i++) send(OP_WRITE, line_addr(i, 1, 0), make_line(5, i));
+      for (int i = 0; i < 2; i++) send(OP_WRITE, line_addr(i, 9, 0), make_line(5, i), 64'hFF);
+      for (int i = 0; i < 4; i++) send(3'd5, line_addr(i, 1, 0));
+      for (int i = 0; i < 6; i++) send(OP_FLUSH, line_addr(i, 1, 0));
+      wait_drain();
+      for (int w = 0; w < 8; w++) send(OP_FILL, line_addr(3, 30, w), make_line(w < 6 ? 4 : 2, w));
+      send(OP_WRITE, line_addr(3, 30, 0), make_line(5, 99));
+      wait_drain();
+      check_counters("after directed traffic");
+      $display("FIGURE apb_counter_read_waits %0d", apb_max_waits);
+
+      // TAP: IDCODE after trst_n and after five TMS ones
+      tap_trst();
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      shift_dr(32, {$urandom, $urandom, $urandom, $urandom}, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after trst_n: %h, expected %h", bits_out[31:0], JTAG_IDCODE));
+      load_ir(IR_BYPASS);
+      tap_reset();
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after Test-Logic-Reset: %h", bits_out[31:0]));
+      load_ir(IR_IDCODE);
+      shift_dr(40, {88'd0, 40'hA5_0F0F_3C3C}, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE instruction: %h", bits_out[31:0]));
+      if (bits_out[39:32] !== 8'h3C) fail($sformatf("IDCODE register does not pass TDI through: %h", bits_out[39:32]));
+
+      // BYPASS and its aliases
+      foreach (bypass_codes[i]) begin
+        pattern = {$urandom, $urandom, $urandom, $urandom};
+        load_ir(bypass_codes[i]);
+        shift_dr(24, pattern, bits_out);
+        if (bits_out[0] !== 1'b0) fail($sformatf("IR %b: bypass captured %b, expected 0", bypass_codes[i], bits_out[0]));
+        if (bits_out[23:1] !== pattern[22:0]) fail($sformatf("IR %b: bypass shifted %h, expected %h", bypass_codes[i], bits_out[23:1], pattern[22:0]));
+      end
+
+      // MBIST registers before any run
+      load_ir(IR_MBIST_CTRL);
+      shift_dr(1, '0, bits_out);
+      if (bits_out[0] !== 1'b0) fail("RUN is not 0 after reset");
+      shift_dr(3, 3'b011, bits_out);
+      if (bits_out[2:0] !== 3'b110) fail($sformatf("MBIST_CTRL is not one bit long: %b", bits_out[2:0]));
+      load_ir(IR_MBIST_STATUS);
+      read_mbist_status(status);
+      if (status !== '0) fail($sformatf("MBIST_STATUS before any run: %h", status));
+      shift_dr(90, '1, bits_out);
+      if (bits_out[80:0] !== '0 || bits_out[89:81] !== '1) fail($sformatf("MBIST_STATUS is not 81 bits long: %h", bits_out[89:0]));
+      shift_ir(IR_IDCODE, captured);
+      tap_reset();
+      check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after TAP use");
+    endtask
+
+    // MBIST
+    task run_mbist_and_check(input int expected_macro, input bit with_traffic);
+      logic [80:0] status;
+      logic [80:0] expected;
+      longint start;
+      longint taken;
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+
+      arm_mbist();
+      start_mbist();
+      start = tap_update_enter_cycle;
+      if (!with_traffic && (ready_fall_cycle < start || ready_fall_cycle > mbist_close_cycle || last_req_ready)) begin
+        fail($sformatf("req_ready did not fall within 4 cycles of the MBIST start (fell in cycle %0d, Update-DR in cycles %0d to %0d)",
+                       ready_fall_cycle, tap_update_enter_cycle, tap_update_leave_cycle));
+      end
+      apb_read(REG_STATUS, rdata, error, waits);
+      if (error || (rdata & (STATUS_READY | STATUS_BUSY | STATUS_DONE)) !== STATUS_BUSY) begin
+        fail($sformatf("STATUS during BIST: %h error %0d, expected MBIST_BUSY alone", rdata, error));
+      end
+      wait_mbist_done(status);
+      while (mbist_clear_pending) begin
+        @(negedge clk);
+        if (cycle - start > 3 * MBIST_LIMIT_CYCLES) begin
+          fail("req_ready never rose after BIST");
+          break;
+        end
+      end
+      taken = mbist_end_cycle - start;
+      $display("FIGURE mbist_cycles %0d", taken);
+      if (taken > MBIST_LIMIT_CYCLES) fail($sformatf("BIST took %0d cycles from Update-DR to req_ready, limit %0d", taken, MBIST_LIMIT_CYCLES));
+
+      expected = 81'd1;
+      if (expected_macro >= 0) expected[1 + expected_macro] = 1'b1;
+      read_mbist_status(status);
+      if (status !== expected) fail($sformatf("MBIST_STATUS %h, expected %h", status, expected));
+      check_read(REG_STATUS, STATUS_READY | STATUS_DONE | (expected_macro >= 0 ? STATUS_FAIL : 32'h0), 1'b0, "STATUS after BIST");
+      read_mbist_status(status);
+      if (status !== expected) fail($sformatf("MBIST_STATUS read again %h, expected %h", status, expected));
+    endtask
+
+    task test_mbist();
+      set_traffic(100);
+      check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS before BIST");
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_WRITE, line_addr(b, 0, 0), make_line(5, b));
+        send(OP_FILL, line_addr(b, 63, 1), make_line(2, b));
+      end
+      wait_drain();
+      run_mbist_and_check(mbist_expect, 1'b0);
+      if (mbist_expect < 0) begin
+        // BIST erased the cache, and the rewritten maps take new lines
+        for (int b = 0; b < BANKS; b++) begin
+          send(OP_READ, line_addr(b, 0, 0));
+          send(OP_READ, line_addr(b, 63, 1));
+          for (int w = 0; w < 5; w++) send(OP_FILL, line_addr(b, 63, 10 + w), make_line(5, w));
+          send(OP_READ, line_addr(b, 63, 10));
+          send(OP_READ, line_addr(b, 63, 14));
+        end
+        wait_drain();
+        check_counters("after BIST");
+      end
+    endtask
+
+    // MBIST WITH TRAFFIC
+    task test_mbist_traffic();
+      logic [80:0] status;
+      logic [127:0] bits_out;
+
+      set_traffic(70, 10, 30);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < 4; w++) send(w % 2 ? OP_FILL : OP_WRITE, line_addr(b, 5, w), make_line(w + 2, b * 4 + w));
+      end
+      wait_drain();
+      for (int i = 0; i < 400; i++) begin
+        addr_t a;
+        a = line_addr(i % BANKS, 5, $urandom_range(5));
+        case ($urandom_range(3))
+          0: send(OP_READ, a);
+          1: send(OP_WRITE, a, random_line());
+          2: send(OP_FILL, a, random_line());
+          default: send(OP_WRITE, a, random_line(), random_mask());
+        endcase
+      end
+      wait_cycles(40);
+      run_mbist_and_check(-1, 1'b1);
+      wait_drain();
+
+      // trst_n in the middle of a run: BIST goes on and the result stays readable
+      for (int i = 0; i < 200; i++) send(i % 2 ? OP_READ : OP_FILL, line_addr(i % BANKS, 8, (i / 8) % 3), random_line());
+      wait_cycles(20);
+      arm_mbist();
+      start_mbist();
+      tap_idle(8);
+      tap_trst();
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      load_ir(IR_MBIST_CTRL);
+      write_run(1'b0);
+      wait_mbist_done(status);
+      if (status !== 81'd1) fail($sformatf("MBIST_STATUS after trst_n in the run: %h", status));
+      while (mbist_clear_pending) @(negedge clk);
+      wait_drain();
+      check_read(REG_STATUS, STATUS_READY | STATUS_DONE, 1'b0, "STATUS after BIST with trst_n");
+
+      // the run started with RUN going 0 to 1 again, with presetn in its middle
+      for (int i = 0; i < 100; i++) send(OP_WRITE, line_addr(i % BANKS, 9, i % 2), random_line());
+      arm_mbist();
+      load_ir(IR_MBIST_CTRL);
+      write_run(1'b1);
+      wait_cycles(300);
+      presetn_pulse(2);
+      wait_mbist_done(status);
+      if (status !== 81'd1) fail($sformatf("MBIST_STATUS after presetn in the run: %h", status));
+      while (mbist_clear_pending) @(negedge clk);
+      wait_drain();
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_READ, line_addr(b, 9, 0));
+        for (int w = 0; w < 5; w++) send(OP_WRITE, line_addr(b, 9, w), make_line(5, w));
+        send(OP_READ, line_addr(b, 9, 0));
+        send(OP_READ, line_addr(b, 9, 4));
+      end
+      wait_drain();
+      set_traffic(100);
+      check_counters("after BIST with traffic");
+    endtask
+
+    // RESETS
+    task presetn_pulse(input int cycles);
+      @(negedge pclk);
+      presetn = 1'b0;
+      -> pins_written;
+      repeat (cycles) @(negedge pclk);
+      presetn = 1'b1;
+      -> pins_written;
+      // the port is ready again two cycles after the pin rises
+      @(posedge pclk);
+      @(posedge pclk);
+    endtask
+
+    task rst_pulse(input int cycles);
+      @(negedge clk);
+      rst_n = 1'b0;
+      -> pins_written;
+      repeat (cycles) @(negedge clk);
+      rst_n = 1'b1;
+      -> pins_written;
+    endtask
+
+    task expect_empty_after_reset(input string where);
+      longint taken;
+      wait_ready(taken);
+      if (!reset_figure_shown) $display("FIGURE reset_ready_cycles %0d", taken);
+      reset_figure_shown = 1'b1;
+      if (taken < 64) fail($sformatf("req_ready rose %0d cycles after rst_n %s", taken, where));
+      if (taken > 400) fail($sformatf("req_ready took %0d cycles after rst_n %s", taken, where));
+    endtask
+
+    task traffic_burst(input int count, input int set);
+      for (int i = 0; i < count; i++) begin
+        addr_t a;
+        a = line_addr(i % BANKS, set, $urandom_range(3));
+        case ($urandom_range(3))
+          0: send(OP_READ, a);
+          1: send(OP_WRITE, a, random_line());
+          2: send(OP_FILL, a, random_line());
+          default: send(OP_FLUSH, a);
+        endcase
+      end
+    endtask
+
+    // Four ZERO lines fit one set only when they are compressed.
+    task probe_compress(input int bank, input int set);
+      for (int w = 0; w < 5; w++) send(OP_FILL, line_addr(bank, set, 20 + w), make_line(0, 0));
+      send(OP_READ, line_addr(bank, set, 20));
+      wait_drain();
+    endtask
+
+    task test_resets();
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit abandoned;
+      longint taken;
+      logic [127:0] bits_out;
+      logic [3:0] captured;
+
+      set_traffic(80, 5, 20);
+
+      // rst_n alone in mid-traffic at its minimum length keeps SLICE_ID and CTRL
+      write_config(REG_SLICE_ID, 32'h5A);
+      write_config(REG_CTRL, 32'h0);
+      for (int b = 0; b < BANKS; b++) send(OP_WRITE, line_addr(b, 2, 0), make_line(5, b));
+      wait_drain();
+      traffic_burst(300, 2);
+      begin
+        longint start;
+        start = accepted_requests;
+        while (accepted_requests < start + 60) @(negedge clk);
+      end
+      rst_pulse(2);
+      expect_empty_after_reset("alone");
+      if (last_accept_cycle != ready_rise_cycle) fail("the request waiting at reset release was not taken in the first cycle");
+      drop_requests = 1'b1;
+      wait_cycles(2);
+      wait_drain();
+      check_counters("right after rst_n");
+      check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after rst_n");
+      check_read(REG_SLICE_ID, 32'h5A, 1'b0, "SLICE_ID after rst_n");
+      check_read(REG_CTRL, 32'h0, 1'b0, "CTRL after rst_n");
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, 2, 0));
+      send(OP_READ, slice_addr(1, 2, 0, 8'h00));
+      probe_compress(3, 11);
+      write_config(REG_CTRL, 32'h1);
+      probe_compress(4, 11);
+      check_counters("after traffic following rst_n");
+
+      // presetn alone in mid-traffic; requests go on and the cache is kept
+      write_config(REG_SLICE_ID, 32'h0);
+      for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, 7, 0), make_line(3, b));
+      wait_drain();
+      traffic_burst(300, 7);
+      wait_cycles(40);
+      fork
+        begin
+          logic [31:0] value;
+          bit err;
+          int w;
+          apb_transfer(1'b0, REG_MISSES, '0, value, err, w, abandoned);
+        end
+        begin
+          @(posedge pclk);
+          @(negedge pclk);
+          #1.0;
+          presetn = 1'b0;
+          -> pins_written;
+          #20.0;
+          @(negedge pclk);
+          presetn = 1'b1;
+          -> pins_written;
+        end
+      join
+      if (!abandoned) fail("APB read in progress during presetn was not abandoned");
+      @(posedge pclk);
+      @(posedge pclk);
+      apb_transfer(1'b0, REG_ID, '0, rdata, error, waits, abandoned);
+      if (rdata !== DESIGN_ID || error || waits != 0) fail($sformatf("first transfer after presetn: %h error %0d waits %0d", rdata, error, waits));
+      wait_drain();
+      check_counters("after presetn");
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, 7, 0));
+      wait_drain();
+
+      // presetn restores CTRL and SLICE_ID on both sides
+      write_config(REG_SLICE_ID, 32'hC3);
+      write_config(REG_CTRL, 32'h0);
+      presetn_pulse(2);
+      repeat (4) @(posedge pclk);
+      repeat (20) @(posedge clk);
+      model.slice_id = 8'h00;
+      model.compress_en = 1'b1;
+      check_read(REG_CTRL, 32'h1, 1'b0, "CTRL after presetn");
+      check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID after presetn");
+      send(OP_READ, slice_addr(2, 7, 0, 8'h00));
+      send(OP_READ, slice_addr(2, 7, 0, 8'hC3));
+      probe_compress(5, 12);
+      check_counters("after presetn with traffic");
+
+      // trst_n alone in mid-traffic and in mid-shift
+      traffic_burst(200, 13);
+      load_ir(IR_MBIST_STATUS);
+      tap_step(1'b1, 1'b0, tap_boot_tdo);
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      tap_step(1'b0, 1'b1, tap_boot_tdo);
+      tap_trst();
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after trst_n in a shift: %h", bits_out[31:0]));
+      load_ir(IR_MBIST_CTRL);
+      shift_dr(1, '0, bits_out);
+      if (bits_out[0] !== 1'b0) fail("RUN is not 0 after trst_n");
+      tap_run = 1'b0;
+      wait_drain();
+      check_counters("after trst_n");
+
+      // all three together at their minimum lengths, each port used in its first cycle
+      traffic_burst(300, 14);
+      wait_cycles(60);
+      model.slice_id = 8'h00;
+      model.compress_en = 1'b1;
+      fork
+        begin
+          rst_n = 1'b0;
+          -> pins_written;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+          expect_empty_after_reset("with presetn and trst_n");
+          if (last_accept_cycle != ready_rise_cycle) fail("the request waiting after all resets was not taken in the first cycle");
+        end
+        begin
+          presetn = 1'b0;
+          -> pins_written;
+          #20.0;
+          @(negedge pclk);
+          presetn = 1'b1;
+          -> pins_written;
+          @(posedge pclk);
+          @(posedge pclk);
+          apb_transfer(1'b0, REG_SLICE_ID, '0, rdata, error, waits, abandoned);
+          if (rdata !== 32'h0 || error || waits != 0) fail($sformatf("first transfer after all resets: %h error %0d waits %0d", rdata, error, waits));
+        end
+        begin
+          trst_n = 1'b0;
+          -> pins_written;
+          tap_state = TAP_RESET;
+          tap_run = 1'b0;
+          #40.0;
+          @(negedge tck);
+          trst_n = 1'b1;
+          -> pins_written;
+          tap_step(1'b0, 1'b0, tap_boot_tdo);
+          shift_dr(32, '0, bits_out);
+          if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE in the first cycle after all resets: %h", bits_out[31:0]));
+        end
+      join
+      drop_requests = 1'b1;
+      wait_cycles(2);
+      wait_drain();
+      check_counters("after all resets");
+      check_read(REG_CTRL, 32'h1, 1'b0, "CTRL after all resets");
+      probe_compress(6, 15);
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, 14, 0));
+      wait_drain();
+      check_counters("after traffic following all resets");
+      set_traffic(100);
+    endtask
+
+    // RESETS ACROSS CLOCK CROSSINGS
+    task crossing_counter_read(input int offset, input bit use_presetn);
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit abandoned;
+      real reset_time;
+      logic [31:0] expected;
+
+      for (int i = 0; i < 3; i++) send(OP_READ, line_addr(i, 30, 9));
+      wait_drain();
+      expected = model.misses;
+      reset_time = 0.0;
+      fork
+        apb_transfer(1'b0, REG_MISSES, '0, rdata, error, waits, abandoned);
+        begin
+          @(negedge pclk);
+          if (use_presetn) begin
+            repeat (offset) @(negedge pclk);
+            reset_time = $realtime;
+            presetn = 1'b0;
+            -> pins_written;
+            repeat (2) @(negedge pclk);
+            presetn = 1'b1;
+            -> pins_written;
+          end else begin
+            repeat (offset) @(negedge clk);
+            reset_time = $realtime;
+            rst_n = 1'b0;
+            -> pins_written;
+            repeat (2) @(negedge clk);
+            rst_n = 1'b1;
+            -> pins_written;
+          end
+        end
+      join
+      if (use_presetn) begin
+        if (!abandoned && apb_answer_time >= reset_time) fail($sformatf("read answered after presetn at offset %0d", offset));
+        if (!abandoned && (error || rdata !== expected)) fail($sformatf("read before presetn at offset %0d: %h error %0d", offset, rdata, error));
+        @(posedge pclk);
+        @(posedge pclk);
+        apb_transfer(1'b0, REG_MISSES, '0, rdata, error, waits, abandoned);
+        if (error || rdata !== expected || abandoned) fail($sformatf("counter read after presetn at offset %0d: %h error %0d", offset, rdata, error));
+      end else begin
+        if (abandoned) fail("read abandoned by rst_n");
+        if (apb_answer_time > reset_time) begin
+          // In flight at the reset: PSLVERR, or the value from before the reset, or the
+          // cleared counter once the clk side has left reset.
+          if (error && rdata !== 32'h0) fail($sformatf("read in flight at rst_n (offset %0d) ended with PSLVERR and data %h", offset, rdata));
+          if (!error && rdata !== expected && rdata !== 32'h0) fail($sformatf("read in flight at rst_n (offset %0d) ended with %h, expected %h, zero or PSLVERR", offset, rdata, expected));
+        end else begin
+          if (error || rdata !== expected) fail($sformatf("read answered before rst_n (offset %0d): %h error %0d", offset, rdata, error));
+        end
+        wait_ready(taken_dummy);
+        check_read(REG_MISSES, 32'h0, 1'b0, "MISSES after rst_n");
+      end
+    endtask
+
+    // Checks that a request of the given slice is served and one of another slice is refused.
+    task check_slice_in_force(input logic [7:0] slice, input logic [7:0] other, input string where);
+      if (model.slice_id != slice) fail({"bench: model SLICE_ID differs ", where});
+      send(OP_READ, slice_addr(3, 20, 1, slice));
+      send(OP_READ, slice_addr(3, 20, 1, other));
+      wait_drain();
+    endtask
+
+    task crossing_config_write(input int offset, input bit use_presetn, input logic [7:0] value);
+      logic [7:0] previous;
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit abandoned;
+
+      previous = model.slice_id;
+      if (use_presetn) begin
+        fork
+          apb_transfer(1'b1, REG_SLICE_ID, {24'h0, value}, rdata, error, waits, abandoned);
+          begin
+            @(negedge pclk);
+            @(negedge pclk);
+            repeat (offset) @(negedge pclk);
+            presetn = 1'b0;
+            -> pins_written;
+            repeat (2) @(negedge pclk);
+            presetn = 1'b1;
+            -> pins_written;
+          end
+        join
+        @(posedge pclk);
+        @(posedge pclk);
+        repeat (4) @(posedge pclk);
+        repeat (20) @(posedge clk);
+        model.slice_id = 8'h00;
+        check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID after presetn during its copy");
+        check_slice_in_force(8'h00, value, $sformatf("after presetn %0d cycles into a copy", offset));
+      end else begin
+        fork
+          apb_transfer(1'b1, REG_SLICE_ID, {24'h0, value}, rdata, error, waits, abandoned);
+          begin
+            @(negedge pclk);
+            @(negedge pclk);
+            repeat (offset) @(negedge clk);
+            rst_n = 1'b0;
+            -> pins_written;
+            repeat (2) @(negedge clk);
+            rst_n = 1'b1;
+            -> pins_written;
+          end
+        join
+        if (error || abandoned) fail("SLICE_ID write refused during rst_n");
+        wait_ready(taken_dummy);
+        model.slice_id = value;
+        check_read(REG_SLICE_ID, {24'h0, value}, 1'b0, "SLICE_ID after rst_n during its copy");
+        check_slice_in_force(value, previous, $sformatf("after rst_n %0d cycles into a copy", offset));
+      end
+    endtask
+
+    // CTRL copy with rst_n; five ZERO fills of one set show whether lines are compressed.
+    task crossing_ctrl_write(input int offset);
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit abandoned;
+      bit value;
+
+      value = !model.compress_en;
+      fork
+        apb_transfer(1'b1, REG_CTRL, {31'h0, value}, rdata, error, waits, abandoned);
+        begin
+          @(negedge pclk);
+          @(negedge pclk);
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          -> pins_written;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+        end
+      join
+      if (error || abandoned) fail("CTRL write refused during rst_n");
+      wait_ready(taken_dummy);
+      model.compress_en = value;
+      probe_compress(3, 40 + offset % 20);
+    endtask
+
+    // rst_n at an offset in clk cycles from the rising tck edge that enters Update-DR with RUN = 1.
+    task crossing_mbist_start(input int offset);
+      logic [80:0] status;
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit started;
+      longint reset_cycle;
+      longint taken;
+
+      load_ir(IR_MBIST_CTRL);
+      if (tap_run) write_run(1'b0);
+      arm_mbist();
+      reset_after_update = offset;
+      write_run(1'b1);
+      while (reset_after_update >= 0 || reset_at_cycle >= 0 || reset_release_cycle >= 0) @(negedge clk);
+      reset_cycle = rst_fall_cycle;
+      started = ready_fall_cycle > tap_update_enter_cycle && ready_fall_cycle < reset_cycle;
+      wait_ready(taken, 3 * MBIST_LIMIT_CYCLES);
+      wait_cycles(60);
+      if (taken > 400 || !last_req_ready) begin
+        // only a start that the clk side had not yet seen may run after the reset
+        if (started) fail($sformatf("BIST ran again after rst_n %0d cycles after Update-DR aborted it", offset));
+        while (!last_req_ready && cycle - reset_cycle < 3 * MBIST_LIMIT_CYCLES) @(negedge clk);
+        apb_read(REG_STATUS, rdata, error, waits);
+        if (error || rdata !== (STATUS_READY | STATUS_DONE)) fail($sformatf("STATUS after BIST: %h error %0d", rdata, error));
+        load_ir(IR_MBIST_STATUS);
+        read_mbist_status(status);
+        if (status !== 81'd1) fail($sformatf("MBIST_STATUS after a run started behind rst_n at offset %0d: %h", offset, status));
+        runs_after_reset++;
+        $display("note: BIST ran after rst_n %0d cycles after Update-DR (port closed before the reset: %0d)", offset, started);
+      end else begin
+        apb_read(REG_STATUS, rdata, error, waits);
+        if (error || rdata !== STATUS_READY) fail($sformatf("STATUS after rst_n aborted BIST at offset %0d: %h error %0d", offset, rdata, error));
+        load_ir(IR_MBIST_STATUS);
+        read_mbist_status(status);
+        if (status !== '0) fail($sformatf("MBIST_STATUS after a run aborted at offset %0d: %h", offset, status));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        send(OP_FILL, line_addr(b, 21, 7), make_line(5, b));
+        send(OP_READ, line_addr(b, 21, 7));
+      end
+      wait_drain();
+    endtask
+
+    task test_crossings();
+      set_traffic(100);
+      $display("counter reads with rst_n");
+      for (int offset = 0; offset < 48; offset++) crossing_counter_read(offset, 1'b0);
+      $display("counter reads with presetn");
+      for (int offset = 0; offset < 6; offset++) crossing_counter_read(offset, 1'b1);
+      $display("SLICE_ID copies with rst_n");
+      for (int offset = 0; offset < 64; offset++) crossing_config_write(offset, 1'b0, offset % 2 ? 8'h5A : 8'hA5);
+      $display("CTRL copies with rst_n");
+      for (int offset = 0; offset < 64; offset += 3) crossing_ctrl_write(offset);
+      if (model.compress_en == 1'b0) write_config(REG_CTRL, 32'h1);
+      $display("SLICE_ID copies with presetn");
+      for (int offset = 0; offset < 8; offset++) crossing_config_write(offset, 1'b1, 8'h3C);
+      $display("MBIST starts with rst_n");
+      for (int offset = 0; offset < 60; offset += 4) crossing_mbist_start(offset);
+      for (int offset = 41; offset < 50; offset += 2) crossing_mbist_start(offset);
+      crossing_mbist_start(60);
+      crossing_mbist_start(1500);
+      $display("FIGURE mbist_runs_after_reset %0d", runs_after_reset);
+      check_counters("after the crossing resets");
+    endtask
+
+    // FOUR-STATE RESET CHECK
+    task check_outputs_known(input string where);
+      if ($isunknown({req_ready, rsp_valid})) fail({"req_ready or rsp_valid unknown ", where});
+      if ($isunknown({apb_pready, apb_pslverr})) fail({"apb_pready or apb_pslverr unknown ", where});
+      if (rsp_valid === 1'b1 && $isunknown({rsp_opcode, rsp_id, rsp_addr, rsp_data})) fail({"response fields unknown ", where});
+    endtask
+
+    task test_reset_check();
+      logic [127:0] bits_out;
+
+      check_outputs_known("after the first reset");
+      set_traffic(100);
+      for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, b, 0), make_line(b % 6, b));
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, b, 0));
+      wait_drain();
+      check_read(REG_ID, DESIGN_ID, 1'b0, "ID");
+      check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS");
+      load_ir(IR_IDCODE);
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE %h", bits_out[31:0]));
+
+      traffic_burst(64, 3);
+      wait_cycles(20);
+      fork
+        begin
+          rst_n = 1'b0;
+          -> pins_written;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+        end
+        begin
+          presetn = 1'b0;
+          -> pins_written;
+          #20.0;
+          @(negedge pclk);
+          presetn = 1'b1;
+          -> pins_written;
+        end
+        begin
+          trst_n = 1'b0;
+          -> pins_written;
+          tap_state = TAP_RESET;
+          tap_run = 1'b0;
+          #40.0;
+          @(negedge tck);
+          trst_n = 1'b1;
+          -> pins_written;
+        end
+      join
+      wait_ready(taken_dummy);
+      drop_requests = 1'b1;
+      wait_cycles(2);
+      wait_drain();
+      check_outputs_known("after all resets");
+      tap_step(1'b0, 1'b0, tap_boot_tdo);
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after trst_n %h", bits_out[31:0]));
+      for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, b, 0));
+      for (int b = 0; b < BANKS; b++) send(OP_WRITE, line_addr(b, b, 1), make_line(5, b));
+      wait_drain();
+      check_counters("after all resets");
+    endtask
+
+    function new();
+      clk_period = 0.943;
+      if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.943;
+      test_name = "registers";
+      if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+      seed = 1;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      mbist_expect = -1;
+      if (!$value$plusargs("mbist_expect=%d", mbist_expect)) mbist_expect = -1;
+      trace_line = '0;
+      trace_on = $value$plusargs("trace_line=%h", trace_line);
+      model = new();
+      cycle = 0;
+      errors_seen = 0;
+      checks_armed = 1'b0;
+      apb_checks_armed = 1'b0;
+      driving = 1'b0;
+      drop_requests = 1'b0;
+      next_id = 0;
+      foreach (id_busy[i]) id_busy[i] = 1'b0;
+      rsp_ready_percent = 100;
+      rsp_hold_low = 0;
+      rsp_burst_percent = 0;
+      rsp_burst_length = 1;
+      rsp_force_low = 1'b0;
+      req_gap_percent = 0;
+      junk_when_idle = 1'b0;
+      random_offsets = 1'b1;
+      accepted_requests = 0;
+      data_responses = 0;
+      last_latency = 0;
+      last_accept_cycle = -1;
+      last_rsp_valid = 1'b0;
+      last_rsp_taken = 1'b0;
+      last_req_ready = 1'b0;
+      ready_rise_cycle = 0;
+      ready_fall_cycle = 0;
+      rst_fall_cycle = 0;
+      rst_rise_cycle = 0;
+      reset_edges = 0;
+      reset_seen = 1'b0;
+      mbist_clear_pending = 1'b0;
+      mesh_enabled = 1'b0;
+      mesh_dropped = 0;
+      mesh_fills = 0;
+      mesh_delay_min = 0;
+      last_progress_cycle = 0;
+      stall_limit = 20000;
+      apb_max_waits = 0;
+      apb_answer_time = 0.0;
+      pclk_last_edge = 0.0;
+      presetn_edges = 0;
+      tap_state = TAP_RESET;
+      tap_update_enter_cycle = 0;
+      tap_update_leave_cycle = 0;
+      tap_run = 1'b0;
+      mbist_watch = 1'b0;
+      mbist_close_cycle = -1;
+      mbist_end_cycle = 0;
+      runs_after_reset = 0;
+      reset_figure_shown = 1'b0;
+      reset_after_update = -1;
+      reset_at_cycle = -1;
+      reset_release_cycle = -1;
+
+      // ports
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      trst_n = 1'b0;
+      req_valid = 1'b0;
+      req_opcode = '0;
+      req_addr = '0;
+      req_id = '0;
+      req_wdata = '0;
+      req_mask = '0;
+      rsp_ready = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = '0;
+      apb_pwdata = '0;
+      jtag_tms = 1'b1;
+      jtag_tdi = 1'b0;
+      scan_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      -> pins_written;
+
+    endfunction
+
+    task run();
+      void'($urandom(seed));
+      fork
+        driver_loop();
+        watchdog();
+        stall_watch();
+        pclk_edges();
+        apb_monitor();
+      join_none
+      // the top module copies the inputs to the slice on this event
+      #0.002;
+      -> pins_written;
+      $display("test=%s seed=%0d period_ns=%0.3f", test_name, seed, clk_period);
+      boot();
+
+      case (test_name)
+        "workload": test_workload();
+        "writes": test_writes();
+        "hazards": test_hazards();
+        "evict": test_evict();
+        "errors": test_errors();
+        "random": test_random();
+        "registers": test_registers();
+        "mbist": test_mbist();
+        "mbist_fault": test_mbist();
+        "mbist_traffic": test_mbist_traffic();
+        "resets": test_resets();
+        "crossings": test_crossings();
+        "reset_check": test_reset_check();
+        default: fail({"unknown test ", test_name});
+      endcase
+      wait_drain();
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage

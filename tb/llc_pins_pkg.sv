@@ -1,0 +1,42 @@
+`timescale 1ns/1ps
+
+package llc_pins_pkg;
+
+  event pins_written;
+
+  logic         clk;
+  logic         rst_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [2:0]   req_opcode;
+  logic [45:0]  req_addr;
+  logic [7:0]   req_id;
+  logic [511:0] req_wdata;
+  logic [63:0]  req_mask;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [2:0]   rsp_opcode;
+  logic [7:0]   rsp_id;
+  logic [39:0]  rsp_addr;
+  logic [511:0] rsp_data;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         tck;
+  logic         trst_n;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+endpackage
