@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Usage: sim_reset_check.sh FOLDER FILES...
-# Runs the slice testbench in the four-state simulator, once from unknown
-# registers and once with the slice started from a random two-state value.
 set -uo pipefail
 folder=$1
 shift
@@ -23,7 +20,7 @@ run() {
         printf '%-36s PASS %6d s\n' "four_state:$name" $((SECONDS - start))
     else
         printf '%-36s FAIL %6d s (exit %d)\n' "four_state:$name" $((SECONDS - start)) "$code"
-        grep -m 5 -e 'BENCH FAIL' -e 'rror' "$log" | sed 's/^/    /'
+        grep -m 6 -i -e 'BENCH FAIL' -e 'error' "$log" | sed 's/^/    /'
         status=1
     fi
 }
