@@ -167,10 +167,11 @@ package llc_bench_pkg;
 
     task finish_run();
       $display("FIGURE cycles %0d", cycle);
+      $display("test=%s ends with %0d failures", test_name, errors_seen);
       if (errors_seen == 0) begin
-        $display("BENCH PASS test=%s", test_name);
+        $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL test=%s with %0d failures", test_name, errors_seen);
+        $display("BENCH FAIL");
       end
       $finish;
     endtask
