@@ -313,7 +313,7 @@ Top
   A full ERROR register holds only a request at the head of the input buffer that
   needs it; the buffer fills behind it and ``req_ready`` falls once it is full.
 - Response crossbar: a registered round-robin grant over nine sources (eight banks and
-  the ERROR register), an AND-OR merge along the spine and a two-entry output skid
+  the ERROR register), an AND-OR merge along the spine and a three-entry output skid
   buffer. The merge is a chain in physical order. One stage
   (``llc_response_merge_stage``) beside each bank column ORs its north and south bank
   onto the partial bus under their grants, and the chains run from both ends of the
@@ -321,12 +321,19 @@ Top
   spine then carries one partial response bus (552 wires) besides the request
   broadcast, and the path from a bank's output register into the skid crosses half the
   spine and three AND-OR levels. Synthesis must keep the four stages as modules, or it
-  may rebuild the chain as a tree. A grant is given only when a skid entry is free, counting the response in
-  flight, so a bank pops on its registered grant and ``rsp_ready`` never reaches a
-  bank. ``rsp_ready`` enters the skid-room test behind the grant register, since two
-  entries cannot otherwise sustain a response every cycle. The crossbar rebuilds
-  addresses from tag, set, bank and ``SLICE_ID`` and forces ``rsp_data`` to zero for
-  ACK and MISS.
+  may rebuild the chain as a tree. A grant is given only when the skid can take it
+  even if the port takes nothing before it lands, counting the response in flight, so a
+  bank pops on its registered grant and the grant sees registers alone. Three entries
+  (the out entry on the port and two spares) then still pass one response a cycle.
+  The crossbar rebuilds addresses from tag, set, bank and ``SLICE_ID`` and forces
+  ``rsp_data`` to zero for ACK and MISS.
+- ``rsp_ready`` arrives too late from the south edge for any logic behind its wire. It
+  goes into a register of its own and, through an inverter and one gate each, into the out entry's
+  valid bit and clock gate, and it never reaches the grant or a bank. The out entry
+  loads whenever ``rsp_ready`` is high, since that keeps its gate enable a plain OR.
+  The spares load whenever the out entry is full. Their count and read pointer are
+  registered for both outcomes of the handshake, and the registered handshake picks
+  one after the edge.
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -340,7 +347,8 @@ Top
 
 Hit latency, from port handshake to port handshake: head register, B0 to B6
 (eight stages with the two-stage decompressor), grant, skid. That is 11 cycles of
-the 12 allowed.
+the 12 allowed. A response goes straight into a free out entry, so the third skid
+entry adds no cycle.
 
 MBIST
 -----

@@ -1,4 +1,4 @@
-// Response crossbar: registered round-robin grant, the last merge step and the two-entry output skid.
+// Response crossbar: registered round-robin grant, the last merge step and the three-entry output skid.
 module llc_response_xbar
   import llc_pkg::*;
 #(
@@ -50,18 +50,18 @@ module llc_response_xbar
   logic [SOURCES-1:1] above_next;
   logic               skid_room;
 
-  logic                     out_valid;
-  logic                     spare_valid;
-  logic                     incoming;
-  logic                     pop;
-  logic                     out_free;
-  logic                     out_load;
-  logic                     spare_load;
-  logic                     out_clk;
-  logic                     spare_clk;
-  logic [RESPONSE_BITS-1:0] merged;
-  logic [RESPONSE_BITS-1:0] out_entry;
-  logic [RESPONSE_BITS-1:0] spare_entry;
+  logic                          out_valid;
+  logic [1:0]                    spare_count;
+  logic                          spare_held;
+  logic                          spare_read;     // spare entry that moves out next
+  logic                          spare_write;    // spare entry that takes the next response
+  logic                          incoming;
+  logic                          out_load;
+  logic [1:0]                    spare_load;
+  logic                          out_clk;
+  logic [RESPONSE_BITS-1:0]      merged;
+  logic [RESPONSE_BITS-1:0]      out_entry;
+  logic [1:0][RESPONSE_BITS-1:0] spare_entry;
 
   // GRANT
   // A granted source still shows the entry that its grant pops, so it sits out the next cycle.
@@ -81,7 +81,7 @@ module llc_response_xbar
     end
   end
 
-  // The pick comes from registers alone. rsp_ready joins only at the end, through skid_room.
+  // The pick and the skid room come from registers alone, so rsp_ready never reaches the grant.
   assign pick = (|preferred) ? pick_preferred : pick_any;
   assign grant_next = skid_room ? pick : '0;
 
@@ -143,17 +143,78 @@ module llc_response_xbar
   assign merged = {merged_opcode, merged_id, merged_tag, merged_middle, merged_set, merged_low, merged_data};
 
   // SKID
-  // The out entry drives the port. The spare takes the response in flight while the port stalls.
+  // The out entry drives the port and two spare entries queue behind it. A grant lands one edge
+  // after it is given, and the room test does not know whether the port takes a response in
+  // between, so it assumes that none leaves. Three entries then still take one response a cycle.
+  logic       available;
+  logic       port_took;
+  logic       ready_q;
+  logic       shown_q;
+  logic       valid_on_take;
+  logic       valid_on_hold;
+  logic [1:0] count_on_take;
+  logic [1:0] count_on_hold;
+  logic       read_on_take;
+  logic [1:0] count_on_take_q;
+  logic [1:0] count_on_hold_q;
+  logic       read_on_take_q;
+  logic       read_on_hold_q;
+
   assign incoming = |grant;
   assign rsp_valid = out_valid & port_enable;
-  assign pop = rsp_valid & rsp_ready;
-  assign out_free = !out_valid | pop;
-  assign out_load = out_free & (spare_valid | incoming);
-  assign spare_load = incoming & (spare_valid | !out_free);
+  assign available = spare_held | incoming;
+  assign skid_room = (spare_count == 2'd0) | ((spare_count == 2'd1) & !incoming);
 
-  // A grant now lands in the skid one edge after the response in flight.
-  assign skid_room = !out_valid | pop | (!spare_valid & !incoming);
+  // PORT
+  // rsp_ready arrives late from the south edge, so it reaches only the out entry's clock gate and
+  // valid bit, each through one gate, and its own register. The spare state is registered for both
+  // outcomes and the registered handshake picks one after the edge.
+  // The out entry also loads whenever rsp_ready is high, which keeps its gate enable a plain OR.
+  // Without a handshake it then loads the next response or an empty one. The port closes only for
+  // a clk reset, which drops the response that such a load overwrites.
+  assign out_load = rsp_ready | (!out_valid & available);
 
+  // The reset sits in both arms, so that rsp_ready stays the last select.
+  assign valid_on_take = reset_n & (available | (out_valid & !port_enable));
+  assign valid_on_hold = reset_n & (out_valid | incoming);
+
+  always_ff @(posedge clk) begin
+    ready_q <= rsp_ready;
+    out_valid <= rsp_ready ? valid_on_take : valid_on_hold;
+  end
+
+  // SPARE STATE
+  // A spare entry loads whenever the out entry is full, and counts only when the port keeps it.
+  assign port_took = ready_q & shown_q;
+  assign spare_count = port_took ? count_on_take_q : count_on_hold_q;
+  assign spare_read = port_took ? read_on_take_q : read_on_hold_q;
+  assign spare_held = spare_count != 2'd0;
+  assign spare_write = spare_read ^ spare_count[0];
+
+  assign count_on_take = spare_count - 2'(spare_held & !incoming);
+  assign count_on_hold = spare_count + 2'(out_valid & incoming);
+  assign read_on_take = spare_read ^ spare_held;
+
+  assign spare_load[0] = incoming & out_valid & (spare_write == 1'b0);
+  assign spare_load[1] = incoming & out_valid & (spare_write == 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      shown_q <= 1'b0;
+      count_on_take_q <= 2'd0;
+      count_on_hold_q <= 2'd0;
+      read_on_take_q <= 1'b0;
+      read_on_hold_q <= 1'b0;
+    end else begin
+      shown_q <= rsp_valid;
+      count_on_take_q <= count_on_take;
+      count_on_hold_q <= count_on_hold;
+      read_on_take_q <= read_on_take;
+      read_on_hold_q <= spare_read;
+    end
+  end
+
+  // ENTRIES
   llc_clock_gate u_out_gate (
     .clk      (clk),
     .enable   (out_load),
@@ -161,40 +222,39 @@ module llc_response_xbar
     .gated_clk(out_clk)
   );
 
-  llc_clock_gate u_spare_gate (
-    .clk      (clk),
-    .enable   (spare_load),
-    .scan_en  (scan_en),
-    .gated_clk(spare_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    out_entry <= spare_valid ? spare_entry : merged;
+    out_entry <= spare_held ? spare_entry[spare_read] : merged;
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_entry <= merged;
-  end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_spare
+    logic                     spare_clk;
+    logic [RESPONSE_BITS-1:0] entry;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= spare_valid | incoming;
-      spare_valid <= spare_valid & incoming;
-    end else begin
-      spare_valid <= spare_valid | incoming;
+    llc_clock_gate u_spare_gate (
+      .clk      (clk),
+      .enable   (spare_load[slot]),
+      .scan_en  (scan_en),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      entry <= merged;
     end
+
+    assign spare_entry[slot] = entry;
   end
 
   assign {rsp_opcode, rsp_id, rsp_addr, rsp_data} = out_entry;
 
-  assign empty = !out_valid & !spare_valid & !incoming;
+  assign empty = !out_valid & !spare_held & !incoming;
 
   // ASSERTIONS
   a_skid_overflow: assert property (@(posedge clk) disable iff (!reset_n)
-    incoming && !out_free |-> !spare_valid);
+    incoming |-> spare_count != 2'd2);
+  a_spare_count_range: assert property (@(posedge clk) disable iff (!reset_n)
+    spare_count != 2'd3);
+  a_spare_behind_out: assert property (@(posedge clk) disable iff (!reset_n)
+    spare_held |-> out_valid);
   a_grant_onehot: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(grant));
   a_pop_once: assert property (@(posedge clk) disable iff (!reset_n)
