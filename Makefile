@@ -23,7 +23,7 @@ SLICE_FLOW  := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
 
 export FLOW_HOME THREADS PNR_HOOKS
 
-.PHONY: all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
+.PHONY: ci all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci
@@ -235,33 +235,10 @@ ci-flow: $(BANK_OUT)/3_4_placed.odb
 	$(MAKE) scan-shift-bank
 	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
 
-# Every step runs, also after one has failed, and the target fails if any did. The slice is
-# judged early on its synthesized netlist, which needs the placed bank's timing models at the
-# three corners.
-CI_DIR := $(BUILD)/ci
-SIGNOFF_RUN = signoff run -j $(THREADS)
-CI_STEPS := lock slice-bench bank-bench flow bank-early slice-early
-
+# Landing checks: the bench and mutants of both levels, the bank flow with its checks and
+# equivalence, and early sign-off of both levels, in three lanes (scripts/ci.sh).
 ci:
-	@mkdir -p $(CI_DIR)
-	@set +e; failed=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; start=$$SECONDS; \
-	    case $$step in \
-	        lock)        signoff lock ;; \
-	        slice-bench) $(SIGNOFF_RUN) signoff/slice.toml --only lock,design,bench --out $(CI_DIR)/slice-bench ;; \
-	        bank-bench)  $(SIGNOFF_RUN) signoff/bank.toml --only lock,design,bench --out $(CI_DIR)/bank-bench ;; \
-	        flow)        $(MAKE) ci-flow ;; \
-	        bank-early)  $(SIGNOFF_RUN) signoff/bank.toml --early $(BANK_OUT)/3_4_placed.def --out $(CI_DIR)/bank-early ;; \
-	        slice-early) $(MAKE) synth-slice $(BANK_LIBS) && \
-	                     $(SIGNOFF_RUN) signoff/slice.toml --early $(SYNTH_DIR)/slice/netlist.v --out $(CI_DIR)/slice-early ;; \
-	    esac > $(CI_DIR)/$$step.log 2>&1; status=$$?; \
-	    tail -3 $(CI_DIR)/$$step.log; \
-	    echo "$$step: exit $$status, $$((SECONDS - start)) s"; \
-	    if [ $$status -ne 0 ]; then failed="$$failed $$step"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
-	echo "CI PASS"
+	bash scripts/ci.sh
 
 # PICTURES
 picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(KIT_LEFS) $(3)" PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
