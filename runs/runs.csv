@@ -45,3 +45,20 @@ bank-p7,bank,legal placement with scan (clean CI build),41968,-10.0,-17.7,not ru
 bank-g7,bank,trial global route,41968,-51.2,-554.8,not run,1548,,5754.1,55.36,bank_scan_and_routability.rst
 slice-p6,slice,legal placement with scan (bank-p7 views),21408,-337.7,-8264.4,not run,,,2808.9,58.17,slice_second_global_route.rst
 slice-g6,slice,global route,21408,-704.6,-296128.2,not run,118711,,2808.9,58.17,slice_second_global_route.rst
+slice-c5,slice,global route (spine 30.78 um),22725,-200.0,-33490.0,not run,140,,3088.9,29.08,slice_spine.rst
+slice-c6,slice,global route (slice-c5 with 100 rounds),22725,-191.0,-35902.8,not run,26,,3088.9,29.08,slice_spine.rst
+slice-c7,slice,global route (spine 25.38 um),22797,-320.5,-87490.7,not run,11556,,3082.2,35.46,slice_spine.rst
+slice-c8,slice,global route (spine 30.78 um; M7 straps stop at the bands),22695,-137.2,-5665.2,not run,76,,3060.4,28.81,slice_spine.rst
+slice-c9,slice,global route (spine 36.18 um),23368,-74.9,-2653.8,not run,831,,3167.6,25.23,slice_spine.rst
+slice-c10,slice,global route (spine 41.58 um),23730,-95.8,-1815.3,not run,22,,3151.5,21.75,slice_spine.rst
+slice-c11,slice,global route (slice-c8 with 100 rounds),22695,-137.1,-5663.5,not run,28,,3060.4,28.81,slice_spine.rst
+slice-c18,slice,global route (slice-c11 with pins 0.6 um clear of the M7 straps),22689,-120.2,-4670.3,not run,197,,3061.5,28.82,slice_spine.rst
+slice-s4,slice,synthesis (rsp_ready registered; three-entry skid),12875,,,,,,1940.0,,slice_spine.rst
+slice-c12,slice,global route (spine 30.78 um; density 0.66),22312,-322.6,-188083.9,not run,1001,,3066.3,28.86,slice_spine.rst
+slice-c13,slice,global route (spine 36.18 um; density 0.66),22681,-69.3,-1132.1,not run,765,,3073.5,24.48,slice_spine.rst
+slice-c14,slice,global route (spine 41.58 um; density 0.66),23282,-74.6,-480.7,not run,68,,3105.0,21.43,slice_spine.rst
+slice-c15,slice,global route (spine 46.98 um; density 0.66),23535,-126.4,-1274.2,not run,82,,3158.3,19.24,slice_spine.rst
+slice-p7,slice,legal placement with scan (spine 30.78 um; uniform density),22723,-66.2,-190.8,not run,,,3051.7,28.73,slice_spine.rst
+slice-g7,slice,global route,22723,-154.2,-11174.5,not run,28,,3051.7,28.73,slice_spine.rst
+slice-c16,slice,global route (spine 36.18 um; uniform density),23086,-58.9,-568.3,not run,18,,3071.0,24.46,slice_spine.rst
+slice-c17,slice,global route (slice-g7 with a 15% reserve on M7),22723,-170.2,-10785.4,not run,12,,3051.7,28.73,slice_spine.rst

@@ -182,14 +182,44 @@ if {$level eq "bank"} {
 }
 
 if {$level eq "slice"} {
-    # UTILIZATION
-    # The spine is sized by its cells at the target, then rounded up to a height that keeps the
-    # banks' supply straps on the slice's M8 tracks, which can take it below the target.
+    # SPINE
+    # The spine's own horizontal tracks, less the router's reserve, must hold one wire for each
+    # signal pin of a bank, and two halos come on top. The top's cells then fill far less than the
+    # target, so utilization fails only when the spine is too full.
+    set bank_master [[$block getDataBase] findMaster llc_bank]
+    set bus_wires 0
+    foreach mterm [$bank_master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr bus_wires
+        }
+    }
+    set tracks_per_um 0.0
+    foreach name $slice(spine_layers) {
+        set tracks_per_um [expr {$tracks_per_um + $dbu / double([[[$block getTech] findLayer $name] getPitchY])}]
+    }
+    set spine_needed [expr {$bus_wires / ($tracks_per_um * (1.0 - $slice(route_reserve))) + 2 * $slice(bank_halo)}]
+    set south_top 0.0
+    set north_bottom $height
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "llc_bank"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] == 0} {
+            set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+        } else {
+            set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+        }
+    }
+    set spine [expr {$north_bottom - $south_top}]
+    rule spine_height [expr {$spine >= $spine_needed - 1e-6}] \
+        [format "spine %.2f um, %d bus wires need %.2f um" $spine $bus_wires $spine_needed]
+
     set figures [utilization $block]
     set util [dict get $figures utilization]
-    rule utilization [expr {$util >= $slice(utilization) - 0.06 && $util <= $slice(utilization) + 0.04}] \
-        [format "%.2f%% of the spine against %.0f%%, from %.0f%% to %.0f%% pass" [expr {100 * $util}] \
-            [expr {100 * $slice(utilization)}] [expr {100 * ($slice(utilization) - 0.06)}] [expr {100 * ($slice(utilization) + 0.04)}]]
+    rule utilization [expr {$util <= $slice(utilization) + 0.04}] \
+        [format "%.2f%% of the spine against a target of %.0f%%, at most %.0f%% passes" [expr {100 * $util}] \
+            [expr {100 * $slice(utilization)}] [expr {100 * ($slice(utilization) + 0.04)}]]
 
     # BANKS
     # Banks 0 to 3 stand unturned north of the spine, 4 to 7 mirrored south of it, and the plain

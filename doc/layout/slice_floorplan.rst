@@ -17,36 +17,63 @@ Item                    Value and origin
 Bank                    87.80 x 226.26 um, from the bank's abstract
 Channel between banks   2.16 um, spacing of the banks' edge shapes only
 Width                   four banks and three channels: 357.70 um
-Spine                   14.58 um
-Height                  two banks and the spine: 467.10 um
-Top utilization         40% at floorplan, 58% placed (port and repair buffers)
+Spine                   30.78 um, sized by its wiring (below)
+Height                  two banks and the spine: 483.30 um
+Top utilization         21% at floorplan, 29% placed (port and repair buffers)
 ======================  ===========================================================
 
-The floorplan script sizes the spine from the top's cells at 56% of its rows, then rounds it up
-to the next height that keeps the supply alignment below. Rows in the channels are narrower than
-14 um and are dropped, so no cell stands between the banks.
+Rows in the channels are narrower than 14 um and are dropped, so no cell stands between the
+banks.
+
+Spine height
+------------
+
+The spine is sized by the wires that run along it, not by the top's cells. Every signal pin of a
+bank is one wire of the request broadcast or of the response chain, and the spine's own
+horizontal tracks must carry all of them:
+
+   spine >= N / ((1/p2 + 1/p4 + 1/p6) x (1 - r)) + 2 h
+
+where N is the bank's signal pin count (1,213), p2, p4 and p6 the track pitches of M2, M4 and M6
+(0.036, 0.048 and 0.064 um, 64.2 tracks per um), r the router's reserve (25%) and h the bank
+halo (0.54 um). This gives 26.3 um. The supply alignment below rounds it up to 30.78 um. The
+port wires that drop in from M7, the cells' own wiring and the climbs to the bands' M6 fill what
+the rounding adds. The script reads N and the pitches from the bank's view and the technology.
+
+The top's cells at 56% would need only 11 um, so the top's utilization falls to 21% at floorplan
+and 29% placed. This misses the 56% target, and it is the price of the wiring. A spine sized by
+the cells (14.58 um) overflowed the global route by 112,000 tracks, and one of 25.38 um still by
+8,700 to 11,600.
+
+With so much room the placer spreads the cells evenly over the spine (uniform density). At a
+fixed target density it packed them against the south edge, where the port buffers then stood
+beside their pins rather than above them.
 
 Supply grid
 -----------
 
 Each bank's supply pins are its M6 straps, VDD and VSS half a pitch apart (see the bank
-floorplan). The slice's M8 straps have the same width and pitch and land on them by via stacks.
+floorplan). The slice's M8 straps have the same width and pitch and lie right above them.
 A mirrored bank's strap at height y in its own frame stands at H - y - w in the slice, so the
 two rows share the M8 tracks only if
 
    spine = k x 5.4 um - (2 y0 + w)   (modulo the 5.4 um pitch),
 
 where y0 is the lower edge of the bank's first VDD strap and w its width. The script reads y0
-and w from the bank's pins and picks the smallest such spine that holds the cells: 3.78 um plus
+and w from the bank's pins and picks the smallest such spine that holds the wiring: 3.78 um plus
 whole pitches. M9 straps (1.6 um, 10.8 um pitch) cross the M8 straps and carry the slice's
 supply pins. In the spine, M1 and M2 rails join M5 straps, which reach M8 by via stacks.
 
 The banks' M6 pins and the M8 straps above them are parallel, so vias straight from one to the
 other would run along their whole length. The first slice layouts did that, and the M7 pads of
-those vias closed M7 over every bank every 2.7 um: the south port's wires could not climb over the
-south row, and the global route overflowed by 90,000 tracks on M7 alone. Over each bank the grid
-therefore has M7 straps (0.544 um, VDD and VSS 5.4 um apart, 10.8 um pitch), which take M6 up
-to M8 at their crossings and leave 95% of M7 free.
+those vias closed M7 over every bank every 2.7 um. The south port's wires could not climb over
+the south row, and the global route overflowed by 90,000 tracks on M7 alone. Over each bank the
+grid therefore has M7 straps (0.544 um, VDD and VSS 5.4 um apart, 10.8 um pitch), which take M6
+up to M8 at their crossings and leave 95% of M7 free.
+
+The M7 straps and their vias to M8 stop where the port band begins. The band holds no M6 supply
+pins, and its M7 is the only layer on which wires cross a bank's port edge: the port wires over
+the south row and every climb between the spine and the band's M6.
 
 Pins
 ----
@@ -67,11 +94,10 @@ closed and M6 is open only over the port band, where the spine's east-west buses
 Spine routing
 -------------
 
-With the response merge built as a chain, the global route of the slice overflows by 112,000 to
-119,000 tracks (slice-g4 to slice-g6), against 433,000 with the merge as a tree. All of it lies in the spine
-and at its two edges: the spine's own cells at 58%, the 1,200 port wires that come down from M7
-into it, and the climbs to the bands' M6 share 14.6 um of height. The bands' M6 has room left
-(59% used). A spine of 25.4 um cut the overflow to 8,700 (33% utilization). The spine must
-therefore be sized by its wiring, about 30 um, rather than by its cells, unless the port
-registers and their buffers move out of it.
-
+With the spine at 30.78 um, uniform placement, the M7 straps stopped at the bands and 100 rounds of
+the router, the global route overflows by 28 tracks (slice-g7), against 112,000 to 119,000 with the
+spine sized by its cells. About half of the rest lies at the south pins, where a pin and its port
+buffer fall in neighbouring routing cells and the hop between them finds no track in the spine's
+lowest row. The other half is one track over on single edges in the spine and at the south banks'
+port edge. Taller spines (36.18 to 46.98 um) left 18 to 82 tracks, so height alone does not clear
+them.

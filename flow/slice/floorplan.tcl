@@ -33,8 +33,7 @@ set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 
 # OUTLINE
-# Four banks a row with plain channels, and a spine between the rows that holds the top's cells
-# at the target utilization.
+# Four banks a row with plain channels, and a spine between the rows that is sized by its wiring.
 set row_h  0.270
 set site_w 0.054
 set width [expr {4 * $bank_w + 3 * $slice(channel)}]
@@ -51,10 +50,31 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-# The spine holds the top's cells at the target. Its height is then rounded up to one that puts
-# the mirrored south row's M6 straps on the same M8 tracks as the north row's: with the bank's
-# VDD straps at y0 + k p (lower edges) and width w, and VSS half a pitch above, the spine must
-# be a whole number of pitches less (2 y0 + w). The straps are read from the bank's own pins.
+
+# SPINE HEIGHT
+# The spine is sized by its wiring, not by its cells. It carries the banks' buses along its
+# length, one wire for each signal pin of a bank (request broadcast, response chain), and its own
+# horizontal tracks on M2, M4 and M6, less the router's reserve, must hold all of them. The port
+# wires that drop into it from M7, the cells' own wiring and the climbs to the bands' M6 take the
+# height that the strap alignment below adds. The top's cells at the target utilization need far
+# less and only bound the height from below.
+set bus_wires 0
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr bus_wires
+    }
+}
+set tracks_per_um 0.0
+foreach name $slice(spine_layers) {
+    set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $name] getPitchY])}]
+}
+set spine_wiring [expr {$bus_wires / ($tracks_per_um * (1.0 - $slice(route_reserve)))}]
+set spine_cells [expr {$cell_area / $slice(utilization) / $width}]
+
+# The height is then rounded up to one that puts the mirrored south row's M6 straps on the same
+# M8 tracks as the north row's: with the bank's VDD straps at y0 + k p (lower edges) and width w,
+# and VSS half a pitch above, the spine must be a whole number of pitches less (2 y0 + w). The
+# straps are read from the bank's own pins.
 set strap_y0 {}
 foreach mterm [$bank_master getMTerms] {
     if {[$mterm getName] ne "VDD"} {
@@ -77,7 +97,7 @@ if {$strap_y0 eq ""} {
 }
 set strap_pitch $slice(m8_pitch)
 set strap_shift [expr {fmod(2 * $strap_y0 + $strap_w, $strap_pitch)}]
-set spine_needed [expr {max($slice(min_spine), $cell_area / $slice(utilization) / $width) + 2 * $slice(bank_halo)}]
+set spine_needed [expr {max($slice(min_spine), $spine_cells, $spine_wiring) + 2 * $slice(bank_halo)}]
 set whole_rows [expr {abs($strap_shift / $row_h - round($strap_shift / $row_h)) < 1e-6}]
 if {!$whole_rows} {
     error "bank M6 straps at $strap_y0 um give no spine of whole rows; move the bank's M6 offset"
@@ -93,6 +113,8 @@ set height [expr {$spine_y1 + $bank_h}]
 # The strap offset counts to the middle of the first strap.
 set m8_offset [expr {fmod($spine_y1 + $strap_y0 + $strap_w / 2.0, $strap_pitch)}]
 puts [format "slice outline %.3f x %.3f um, spine %.3f um, top cells %.1f um2" $width $height $spine $cell_area]
+puts [format "spine needs %.2f um for %d bus wires, %.2f um for the cells at %.0f%%" \
+    $spine_wiring $bus_wires $spine_cells [expr {100 * $slice(utilization)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source [file join $platform openRoad make_tracks.tcl]

@@ -33,3 +33,42 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
+
+# BANDS
+# The M7 straps stop where the port bands begin, with their vias to M8. The bands hold no M6
+# supply pins, and at the banks' port edges M7 is the only layer on which the port wires and the
+# climbs between the spine and the bands' M6 can cross.
+set band_low  [expr {round(($spine_y0 - $slice(band_depth)) * $dbu)}]
+set band_high [expr {round(($spine_y1 + $slice(band_depth)) * $dbu)}]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set y0 [$sbox yMin]
+            set y1 [$sbox yMax]
+            if {$y1 <= $band_low || $y0 >= $band_high} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via ne "NULL" && [string match via7_8* [$via getName]]} {
+                    odb::dbSBox_destroy $sbox
+                }
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] ne "M7"} {
+                continue
+            }
+            set x0 [$sbox xMin]
+            set x1 [$sbox xMax]
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            if {$y0 < $band_low} {
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $band_low $shape
+            }
+            if {$y1 > $band_high} {
+                odb::dbSBox_create $swire $layer $x0 $band_high $x1 $y1 $shape
+            }
+        }
+    }
+}

@@ -52,12 +52,14 @@ switch $step {
     }
     route {
         # GLOBAL ROUTE
-        # The spine's buses have to fit on M6 over the two port bands; the route reports each
-        # layer's use and overflow, which is the test of the band depth.
-        set_global_routing_layer_adjustment M2-M7 0.25
+        # The route reports each layer's use and overflow, which is the test of the spine height.
+        # The router's default of 50 rounds stopped with a hundred tracks or more still over at the
+        # port pins and the banks' port edges, so it gets twice as many.
+        set_global_routing_layer_adjustment $slice(signal_layers) $slice(route_reserve)
         set_routing_layers -signal $slice(signal_layers) -clock $slice(clock_layers)
         set out $::env(FLOW_OUT)
-        global_route -allow_congestion -verbose -congestion_report_file [file join $out 5_1_congestion.rpt]
+        global_route -congestion_iterations $slice(route_rounds) -allow_congestion -verbose \
+            -congestion_report_file [file join $out 5_1_congestion.rpt]
         save_stage 5_1_groute
         estimate_parasitics -global_routing
         report_stage 5_1_groute

@@ -12,6 +12,7 @@ set slice(row_min_width) 14.0
 set slice(signal_layers) M2-M7
 set slice(clock_layers)  M4-M7
 set slice(band_depth)    54.54  ;# the banks' port band, free on M6 for the spine's buses
+set slice(spine_layers)  {M2 M4 M6}   ;# horizontal layers that carry the buses along the spine
 
 # POWER GRID
 set slice(m5_width)   0.12
@@ -29,9 +30,16 @@ set slice(m9_pitch)   10.8
 set slice(m9_offset)  2.0
 
 # PLACEMENT
-set slice(place_density) 0.66
+# The spine is sized by its wiring and holds its cells at about a quarter of its rows. At a
+# fixed target density the placer packed them against the south edge, where the port wires come
+# in, and left the north half empty. Uniform density spreads them over the whole spine.
+set slice(place_density) uniform
 
 # SCAN
 # The TAP stays out of the chains, and so do the reset synchronizers, whose flops clear
 # asynchronously and have no scan twin.
 set slice(scan_exclude) {u_tap.* u_reset_ctrl.*_reset_sync.stage_*}
+
+# GLOBAL ROUTE
+set slice(route_reserve) 0.25   ;# share of every layer's tracks kept back for detailed routing
+set slice(route_rounds)  100
