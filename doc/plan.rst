@@ -475,9 +475,18 @@ Budgets
   periods, counted from the mean clock arrival at the port registers.
 - Spine: one cycle from the port register to the bank input register, and from the
   bank output register to the crossbar skid.
-- Cells: bank about 27,000, top about 14,000 of its own. SLVT at most 32% of cells.
+- Cells: the plan counted about 27,000 for the bank and 14,000 for the top. The first
+  syntheses gave 35,082 for the bank at write-buffer depth 1 (the depth nearest the
+  plan; depths 2 and 3 add about 500 registers each) and 12,875 for the top. The bank's
+  7,411 registers hold its wide words: two request entries, the write-data buffer, two
+  row copies, the 512-bit read and write pipeline stages and three response entries.
+  Placement adds taps, scan-enable buffers and repair cells, about 7,300 a bank, so the
+  slice holds about 361,500 placed instances against the 230,000 first planned. SLVT at
+  most 32% of cells.
 - Utilization 56% at both levels: standard-cell area over the core less macros,
-  banks and their halos.
+  banks and their halos. The bank meets it (55.9% placed). The top cannot, because its
+  spine is sized by the buses that run along it (30.78 um, against about 11 um for its
+  cells), so the top is about 29% utilized.
 - Static IR drop 3% per rail at 1.25 times the power of sustained line-growing writes
   across all banks. At the workload's own power the levels share 2.4%: 0.6% inside
   the bank from its pins and 1.8% in the top grid from the bumps. Each data macro

@@ -62,3 +62,5 @@ slice-p7,slice,legal placement with scan (spine 30.78 um; uniform density),22723
 slice-g7,slice,global route,22723,-154.2,-11174.5,not run,28,,3051.7,28.73,slice_spine.rst
 slice-c16,slice,global route (spine 36.18 um; uniform density),23086,-58.9,-568.3,not run,18,,3071.0,24.46,slice_spine.rst
 slice-c17,slice,global route (slice-g7 with a 15% reserve on M7),22723,-170.2,-10785.4,not run,12,,3051.7,28.73,slice_spine.rst
+bank-s4,bank,synthesis depth 1 (shortened long paths),35082,+1 (estimate),,,,,4807.3,,bank_long_paths.rst
+bank-p8,bank,legal placement with scan (bank-s4),42349,71.7,0.0,not run,,,5806.2,55.86,bank_long_paths.rst
