@@ -71,7 +71,7 @@ case S1.
      - The reset is stretched to at least 16 cycles and reaches top and banks through
        equal pipeline depth; ``req_ready`` is gated by the synchronizer output; the
        reset is ORed into clock-gate enables; minimum lengths are specified.
-     - ``test=resets``
+     - ``test=resets``, ``test=crossings``
    * - L3
      - Opcodes 4 to 7 reach a bank that decodes only their low bits, so opcode 5 acts
        as a WRITE.
@@ -86,7 +86,7 @@ case S1.
      - major
      - After its reset the clk side fetches a fresh copy and ``req_ready`` waits for
        it; APB reads of clk registers end at once with PSLVERR during the clk reset.
-     - ``test=resets``
+     - ``test=resets``, ``test=crossings``
    * - L5
      - At MBIST start the collars switch with credits and queues live; at exit every
        map row reads zero, so the first fill evicts without end.
@@ -98,27 +98,31 @@ case S1.
      - The top's cells fill only a spine of about 8.5 um at 56%, but about 1,196
        east-west wires need 25 to 30 um of M2, M4 and M6.
      - blocker
-     - Each bank keeps M6 free in a band about 45 um deep along its port edge; the
-       spine's buses run on M6 over the bands and the spine is sized by its cells.
-     - slice global route (runs/)
+     - Each bank keeps M6 free in a 54.5 um band along its port edge and the spine's
+       buses run on M6 over the bands. The first global routes showed the spine's own
+       wiring still needs about 31 um, so the spine is sized by its buses (30.78 um)
+       and the top's utilization (28.7%) stands as a miss of 56%.
+     - slice-g7: 28 tracks over, listed miss (overflow was 433,412 in slice-g2)
    * - B2
      - Slice outputs were counted from the clk pin and missed 425 ps.
      - none
      - Not a fault: sign-off counts port budgets from the mean clock arrival at the
        port registers, which leaves about 488 ps.
-     - slice placed timing of the port paths (runs/)
+     - slice-p7: ``rsp_ready`` +114 ps, ``req_wdata`` +6 ps, ``req_valid`` -7 ps,
+       ``rsp_data`` -66 ps, listed miss
    * - B3
      - The first bank outline of 90 x 220 um cannot hold its arrangement and gives 42%.
      - major
-     - The outline is sized from the first synthesis at 56%, counting the port band.
-     - bank floorplan run (runs/)
+     - The outline is sized from the synthesis at 56% with the measured placement
+       growth, counting the port band.
+     - bank-p8: 55.9% placed, 88 um wide
    * - B4
      - SRAM inputs need about 50 ps of hold from their typical view, about 1,100 pins
        a bank, unbudgeted.
      - minor
      - About 1,100 hold buffers a bank are counted in its cells and in the B1, B3 and
        write budgets.
-     - bank placement with hold repair (runs/)
+     - not run yet: hold repair comes with the clock tree, listed miss
    * - S1
      - A READ misses and the mesh stop fetches the old value; a full-mask WRITE then
        stores new data, the line is evicted and written back, and the late FILL
