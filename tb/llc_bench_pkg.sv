@@ -31,6 +31,8 @@ package llc_bench_pkg;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
 
   localparam int MBIST_LIMIT_CYCLES = 4000;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam int LENGTHS [5] = '{1, 2, 3, 5, 8};
   localparam int HIT_LATENCY_LIMIT = 12;
 
   typedef struct {
@@ -39,6 +41,8 @@ package llc_bench_pkg;
     line_t      wdata;
     mask_t      mask;
     bit         mesh_fill;
+    int         spacing;      // cycles after the previous acceptance
+    longint     not_before;   // first cycle it may be driven
   } request_t;
 
   class outstanding_request;
@@ -190,7 +194,8 @@ package llc_bench_pkg;
       return -1;
     endfunction
 
-    function void send(logic [2:0] opcode, addr_t addr, line_t wdata = '0, mask_t mask = '1);
+    function void send(logic [2:0] opcode, addr_t addr, line_t wdata = '0, mask_t mask = '1, int spacing = 0,
+                       longint not_before = 0);
       request_t request;
       request.opcode = opcode;
       request.addr = addr;
@@ -198,6 +203,8 @@ package llc_bench_pkg;
       request.wdata = wdata;
       request.mask = mask;
       request.mesh_fill = 1'b0;
+      request.spacing = spacing;
+      request.not_before = not_before;
       request_queue.push_back(request);
     endfunction
 
@@ -222,7 +229,7 @@ package llc_bench_pkg;
       end
 
       if (rst_n === 1'b1 && !driving) begin
-        if (request_queue.size() > 0 && $urandom_range(99) >= req_gap_percent) begin
+        if (request_queue.size() > 0 && may_drive(request_queue[0]) && $urandom_range(99) >= req_gap_percent) begin
           int id;
           id = allocate_id();
           if (id >= 0) begin
@@ -264,6 +271,10 @@ package llc_bench_pkg;
       end
     endfunction
 
+    function bit may_drive(request_t request);
+      return cycle >= request.not_before && cycle - last_accept_cycle >= request.spacing;
+    endfunction
+
     function int set_key_of(addr_t addr);
       return bank_of(addr) * SETS + set_of(addr);
     endfunction
@@ -293,6 +304,8 @@ package llc_bench_pkg;
       fill.wdata = memory_value(line);
       fill.mask = '1;
       fill.mesh_fill = 1'b1;
+      fill.spacing = 0;
+      fill.not_before = 0;
       mesh_pending.push_back(fill);
       mesh_due.push_back(cycle + $urandom_range(80 + mesh_delay_min, 2 + mesh_delay_min));
       if (trace_on && line == trace_line) $display("trace %s: fetch %h", now_text(), fill.wdata[63:0]);
@@ -1250,7 +1263,65 @@ package llc_bench_pkg;
       end
       wait_drain();
       set_traffic(100);
+      request_pairs(1'b0);
+      request_pairs(1'b1);
       check_counters("after the hazards");
+    endtask
+
+    // REQUEST PAIRS
+    // Two requests to one bank, the second sent 1 to 13 cycles after the first, so that
+    // it issues beside each stage of the first. The second goes to another set, to
+    // another line of the same set or to the same line. Each round sends one pair to
+    // every bank, one bank after the other.
+    task request_pairs(input bit hold_responses);
+      int round;
+
+      round = 0;
+      for (int spacing = 1; spacing <= 13; spacing++) begin
+        for (int first = 0; first < 5; first++) begin
+          for (int second = 0; second < 4; second++) begin
+            for (int place = 0; place < (hold_responses ? 1 : 3); place++) begin
+              longint start;
+
+              start = accepted_requests;
+              if (hold_responses) rsp_force_low = 1'b1;
+              for (int bank = 0; bank < BANKS; bank++) begin
+                int index;
+                addr_t older;
+                addr_t younger;
+
+                index = (round + bank) % 4;
+                older = line_addr(bank, 56, index);
+                case (place)
+                  0: younger = line_addr(bank, 57, index);
+                  1: younger = line_addr(bank, 56, (index + 1) % 4);
+                  default: younger = older;
+                endcase
+                case (first)
+                  0: send(OP_READ, older);
+                  1: send(OP_WRITE, older, random_line());
+                  2: send(OP_WRITE, older, random_line(), random_mask());
+                  3: send(OP_FILL, older, random_line());
+                  default: send(OP_FLUSH, older);
+                endcase
+                case (second)
+                  0: send(OP_READ, younger, '0, '1, spacing);
+                  1: send(OP_WRITE, younger, random_line(), (round + bank) % 2 ? random_mask() : '1, spacing);
+                  2: send(OP_FILL, younger, random_line(), '1, spacing);
+                  default: send(OP_FLUSH, younger, '0, '1, spacing);
+                endcase
+              end
+              if (hold_responses) begin
+                while (accepted_requests < start + 2 * BANKS) @(negedge clk);
+                wait_cycles(24);
+                rsp_force_low = 1'b0;
+              end
+              wait_drain();
+              round++;
+            end
+          end
+        end
+      end
     endtask
 
     // EVICT
@@ -1383,7 +1454,149 @@ package llc_bench_pkg;
       end
       wait_drain();
       set_traffic(100);
+
+      // way 0 placed after its neighbour, then another way evicted around it
+      for (int b = 0; b < BANKS; b++) begin
+        int lengths [3];
+        int kinds [3];
+        set = 24 + b;
+        case (b)
+          0: lengths = '{1, 2, 3};
+          1: lengths = '{2, 3, 3};
+          2: lengths = '{2, 5, 3};
+          3: lengths = '{1, 8, 2};
+          4: lengths = '{3, 8, 5};
+          5: lengths = '{5, 8, 8};
+          6: lengths = '{3, 2, 5};
+          default: lengths = '{1, 5, 2};
+        endcase
+        foreach (lengths[i]) kinds[i] = lengths[i] == 8 ? 5 : (lengths[i] == 5 ? 4 : lengths[i]);
+        send(OP_FILL, line_addr(b, set, 0), make_line(kinds[0], 300 + b));
+        send(b % 2 ? OP_WRITE : OP_FILL, line_addr(b, set, 1), make_line(kinds[1], 310 + b));
+        send(OP_FLUSH, line_addr(b, set, 0));
+        send(OP_WRITE, line_addr(b, set, 2), make_line(kinds[2], 320 + b));
+        for (int w = 3; w < 9; w++) send(OP_FILL, line_addr(b, set, w), make_line(1, 330 + w));
+        send(OP_READ, line_addr(b, set, 2));
+        send(OP_FILL, line_addr(b, set, 9), make_line(b % 3 + 1, 340 + b));
+        send(OP_READ, line_addr(b, set, 2));
+        send(OP_WRITE, line_addr(b, set, 10), make_line(5, 350 + b));
+        for (int w = 2; w < 11; w++) send(OP_READ, line_addr(b, set, w));
+      end
+      wait_drain();
+      free_runs(62);
+      encoding_edges(63);
       check_counters("after the evictions");
+    endtask
+
+    function int kind_of_length(int length);
+      case (length)
+        0: return 0;
+        1: return 1;
+        2: return 2;
+        3: return 3;
+        5: return 4;
+        default: return 5;
+      endcase
+    endfunction
+
+    // Lengths of lines, longest first, that add up to the given number of segments.
+    function void split_segments(int count, ref int lengths[$]);
+      lengths.delete();
+      while (count > 0) begin
+        int length;
+        length = count >= 8 ? 8 : (count >= 5 ? 5 : (count >= 3 ? 3 : count));
+        lengths.push_back(length);
+        count -= length;
+      end
+    endfunction
+
+    // FREE RUNS
+    // Lines fill segments 0 to s-1 of a set in every bank, then a line of each length
+    // goes in at s and more lines fill the segments above it exactly. A line placed
+    // anywhere but at s splits the free segments, and a compaction follows.
+    task free_runs(input int set);
+      int prefix[$];
+      int rest[$];
+
+      for (int start = 0; start < 32; start++) begin
+        split_segments(start, prefix);
+        foreach (prefix[i]) begin
+          for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, i), make_line(kind_of_length(prefix[i]), start * 64 + i * 8 + b));
+        end
+        foreach (LENGTHS[n]) begin
+          if (start + LENGTHS[n] > 32) continue;
+          split_segments(32 - start - LENGTHS[n], rest);
+          for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, 10), make_line(kind_of_length(LENGTHS[n]), start * 8 + n + b));
+          foreach (rest[i]) begin
+            for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, 11 + i), make_line(kind_of_length(rest[i]), start * 16 + i + b));
+          end
+          for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, set, 10));
+          for (int i = 0; i <= rest.size(); i++) begin
+            for (int b = 0; b < BANKS; b++) send(OP_FLUSH, line_addr(b, set, 10 + i));
+          end
+        end
+        foreach (prefix[i]) begin
+          for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, set, i));
+        end
+        foreach (prefix[i]) begin
+          for (int b = 0; b < BANKS; b++) send(OP_FLUSH, line_addr(b, set, i));
+        end
+      end
+      wait_drain();
+    endtask
+
+    // ENCODING EDGES
+    // Lines whose deltas carry or borrow across whole words or sit at the edge of an
+    // encoding. Each goes first into an empty set and is followed by lines that fill
+    // the set exactly, so an encoding that is too long evicts it and its READ misses.
+    task encoding_edges(input int set);
+      line_t lines[$];
+      line_t line;
+      logic [63:0] base;
+      longint deltas [12] = '{127, 128, -128, -129, 32767, 32768, -32768, -32769, 64'h7FFF_FFFF, 64'h8000_0000,
+                              -64'sh8000_0000, -64'sh8000_0001};
+      int widths [7] = '{7, 8, 15, 16, 31, 32, 63};
+
+      // whole-word carries and borrows
+      foreach (widths[k]) begin
+        base = 64'd1 << widths[k];
+        for (int i = 0; i < 8; i++) line[64*i +: 64] = i == 0 ? base : base - 64'd1;
+        lines.push_back(line);
+        for (int i = 0; i < 8; i++) line[64*i +: 64] = i == 0 ? base - 64'd1 : base;
+        lines.push_back(line);
+      end
+      for (int i = 0; i < 8; i++) line[64*i +: 64] = i == 0 ? 64'd0 : '1;
+      lines.push_back(line);
+      for (int i = 0; i < 8; i++) line[64*i +: 64] = i == 0 ? '1 : 64'd0;
+      lines.push_back(line);
+
+      // each delta at and past an edge, one word at a time, the other words one apart
+      foreach (deltas[d]) begin
+        for (int k = 1; k < 8; k++) begin
+          base = {1'b1, 63'd0} - 64'(k);
+          for (int i = 0; i < 8; i++) line[64*i +: 64] = i == 0 ? base : base - 64'd1;
+          line[64*k +: 64] = base + 64'(deltas[d]);
+          lines.push_back(line);
+        end
+      end
+
+      foreach (lines[n]) begin
+        logic [2:0] encoding;
+        int length;
+        int fillers[$];
+
+        choose_encoding(lines[n], 1'b1, encoding, length);
+        split_segments(32 - length, fillers);
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, 0), lines[n]);
+        foreach (fillers[i]) begin
+          for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, 1 + i), make_line(kind_of_length(fillers[i]), n * 8 + i + b));
+        end
+        for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, set, 0));
+        for (int i = 0; i <= fillers.size(); i++) begin
+          for (int b = 0; b < BANKS; b++) send(OP_FLUSH, line_addr(b, set, i));
+        end
+      end
+      wait_drain();
     endtask
 
     // ERRORS
@@ -1644,6 +1857,33 @@ package llc_bench_pkg;
       shift_ir(IR_IDCODE, captured);
       tap_reset();
       check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after TAP use");
+
+      // SLICE_ID written at every phase of the copy handshake
+      for (int delay = 0; delay < 12; delay++) slice_id_deadline(delay, delay % 2 ? 8'hC3 : 8'h3C);
+      write_config(REG_SLICE_ID, 32'h0);
+      check_counters("after the SLICE_ID copies");
+    endtask
+
+    // The request accepted at the first clk edge 4 pclk and 20 clk cycles after the
+    // write's end must already see the new SLICE_ID, and one of the old slice then fails.
+    task slice_id_deadline(input int delay, input logic [7:0] value);
+      logic [7:0] previous;
+      real deadline;
+      int cycles;
+      longint target;
+
+      previous = model.slice_id;
+      repeat (delay) @(negedge pclk);
+      check_write(REG_SLICE_ID, {24'h0, value});
+      deadline = apb_answer_time + 5 * PCLK_PERIOD + 20 * clk_period;
+      @(posedge clk);
+      cycles = int'($ceil((deadline - $realtime) / clk_period));
+      if ($realtime + cycles * clk_period < deadline + 0.001) cycles++;
+      target = cycle + cycles;
+      model.slice_id = value;
+      send(OP_READ, slice_addr(3, 20 + delay, 1, value), '0, '1, 0, target);
+      send(OP_READ, slice_addr(3, 20 + delay, 1, previous));
+      wait_drain();
     endtask
 
     // MBIST
