@@ -85,7 +85,7 @@ set_output_delay {*}$at_tck -min 0 [get_ports jtag_tdo]
 # ends still toggle but nothing strobes them, so they keep only a bound of one cycle from the
 # lockup latch that ends each chain. Test inputs at speed get the request port's budget.
 set test_budget [expr {$mode eq "shift" ? 0.5 * $clk_period : $mesh_budget}]
-set scan_output [expr {$mode eq "shift" ? 0.5 * $clk_period : 0}]
+set scan_output [expr {$mode eq "shift" ? 0.5 * $clk_period : 50}]
 
 set test_in [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay {*}$at_clk -max $test_budget $test_in

@@ -107,7 +107,7 @@ row.
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
      - 2500 in shift, 425 otherwise / 0
-     - 2500 in shift, 0 otherwise / 0
+     - 2500 in shift, 50 otherwise / 0
      - ``BUFx2_ASAP7_75t_R``
      - 10 fF
 
@@ -117,7 +117,7 @@ to the same budgets, and names the driver of the clock and reset pins.
 
 The tester strobes ``scan_out`` only in shift, at half the shift period. At speed the
 chain ends still toggle but nothing strobes them, so they keep only a bound of one
-cycle. Each chain ends on a lockup latch that opens on the falling edge, up to 390 um
+cycle less 50 ps. Each chain ends on a lockup latch that opens on the falling edge, up to 390 um
 from the west edge, which the request port's budget could not hold (-333 ps in the
 placed run slice-p5). The bank's ``scan_out`` is bounded the same way at speed. The clock ports have the same driver.
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous and have no input delay (see

@@ -31,11 +31,11 @@ sdc = ["constraints/bank.sdc"]
 # PORT BUDGETS
 # Spine register to bank input register, and bank output register to crossbar skid, in
 # one clk cycle each.
-# At speed the chain ends are not strobed: they keep a bound of one cycle.
+# At speed the chain ends are not strobed: they keep a bound of one cycle less 50 ps.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "capture", "mbist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
