@@ -2,3 +2,26 @@
 proc pnr_extra_report {base} {
     report_failing_paths -format tsv -max_count 200 -file $base.failing.tsv
 }
+
+# Options of the router's own for a flow command. The clock tree builder spends skew on data
+# paths unless it has a bound, and the detailed router gets a time limit.
+proc pnr_options {command args} {
+    switch $command {
+        clock_tree_synthesis {
+            lassign $args skew slew
+            return [list -max_skew $skew -max_slew $slew]
+        }
+        detailed_route {
+            lassign $args seconds
+            return [list -droute_time_limit $seconds]
+        }
+    }
+    return {}
+}
+
+# Repair on extracted wires: this router repairs, routes and extracts again in rounds and takes
+# back a round that loses.
+proc pnr_routed_repair {rules setup_margin hold_margin seconds} {
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $seconds]
+}
