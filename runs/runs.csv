@@ -64,3 +64,7 @@ slice-c16,slice,global route (spine 36.18 um; uniform density),23086,-58.9,-568.
 slice-c17,slice,global route (slice-g7 with a 15% reserve on M7),22723,-170.2,-10785.4,not run,12,,3051.7,28.73,slice_spine.rst
 bank-s4,bank,synthesis depth 1 (shortened long paths),35082,+1 (estimate),,,,,4807.3,,bank_long_paths.rst
 bank-p8,bank,legal placement with scan (bank-s4),42349,71.7,0.0,not run,,,5806.2,55.86,bank_long_paths.rst
+bank-g8,bank,trial global route (neck 28 um),41857,-17.9,-53.3,not run,528,,5774.6,48.49,bank_route.rst
+bank-t1,bank,clock tree and hold repair (SS and FF),44262,47.4,0.0,9.4,,,6010.4,50.48,bank_route.rst
+bank-g9,bank,global route after the tree,45507,-4.6,-4.6,7.8,166,,6127.6,51.46,bank_route.rst
+bank-r1,bank,detailed route and repair on extracted wires,45512,39.3,0.0,8.2,,0,6127.9,51.46,bank_route.rst

@@ -44,26 +44,29 @@ Gap between stacked macros      1.08 um     keeps the macros' M4 supply stripes 
 Data stack pitch                43.2 um     42.0 um macro and the gap, on whole rows
 Height                          226.26 um   channel, tag row, four data macros
 Halo                            1.0 um      rows cut, placement blocked
-Width                           87.80 um    placed cells at 56% of the free core
-Neck between tag and map        21.3 um     width less two 33.25 um macros
-Central column                  52.4 um     width less two data macros and halos
+Width                           94.50 um    neck of 28 um, set by its wiring
+Neck between tag and map        28.0 um     width less two 33.25 um macros
+Central column                  59.1 um     width less two data macros and halos
 ==============================  ==========  ============================================
 
-The width is found by the floorplan script from the synthesized netlist, with each flop counted
-at the size of its scan twin, since the swap follows the floorplan. Placement then adds port and
-repair buffers, the scan enable tree, lockup latches and taps, which came to 10.3% of the
-synthesized cell area in the first placement with scan. The script takes that growth into
-account, so the placed bank lands near 56% (55.36% in the clean CI build). The free core is the area of the
-rows that remain after they are cut at the macro halos. Rows narrower than 14 um are dropped
-because they cannot hold a tap.
+The width is the larger of two: the width at which the free core holds the placed cells at 56%,
+and the width that leaves a neck of 28 um between the tag and map macros. The first is found from
+the synthesized netlist, with each flop counted at the size of its scan twin and a growth of 9%
+for port and repair buffers, the scan enable tree, lockup latches and taps; it gives about
+88 um. The second binds. The free core is the area of the rows that remain after they are cut at
+the macro halos; rows narrower than 14 um are dropped because they cannot hold a tap.
 
 The neck is the tightest part of the bank for routing. Everything that joins the tag and map
 pins to the column, and the compare logic placed between them, must go north through the neck
-on M3 and M5, since M1 to M4 are closed over the macros and M6 over the band. At 56% the neck is
-about 21.5 um wide and the trial global route still overflows by 1,200 to 1,550 tracks there and
-at its two corners in the port channel. A neck of 28 um (94.5 um outline) brought this down
-to about 200 and the utilization to 49%; zero overflow needs roughly that width or less wiring
-through the neck.
+on M3 and M5, since M1 to M4 are closed over the macros and M6 over the band. A neck of 21.5 um
+(the 56% outline) overflowed by 1,200 to 1,550 tracks at the trial global route; at 28 um the
+trial route overflowed by 528, and the route after the clock tree by 166, which detailed
+routing cleared (Bank clock tree and routing, runs). The bank is then placed at 48.5% and
+routed at 51.5%.
+
+Every macro is moved after its placement by less than one track, up and toward the neck, so
+that the middles of its M4 pin squares lie on the M4 and M5 tracks. Off the tracks, the
+detailed router finds no access point on them.
 
 Port band
 ---------

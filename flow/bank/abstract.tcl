@@ -32,7 +32,14 @@ if {$view eq "lef"} {
     # The constraints are read without their driving cells, whose delay the model would
     # otherwise count into every arc.
     set ::env(SDC_DRIVERS) 0
+    set ::clock_tree_built 1
     read_constraints
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    set spef [env_or FLOW_SPEF {}]
+    if {$spef ne ""} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -library_name llc_bank_[string tolower $corner] -cell_name llc_bank $::env(FLOW_VIEW_OUT)
 }

@@ -123,7 +123,12 @@ for {set i 0} {$i < 8} {incr i} {
 place_macro -macro_name [$map_macro getName] -location [list 0 $table_y] -orientation R180 -exact
 place_macro -macro_name [$tag_macro getName] -location [list [expr {$width - $table_w}] $table_y] -orientation R0 -exact
 
+# The SRAM pins are M4 squares on the pin edge: each macro moves up by less than a track, and
+# toward the neck, until they lie on M4 and M5 tracks.
 foreach inst [concat $data_macros $table_macros] {
+    set toward [expr {[[$inst getBBox] xMin] < [[$block getDieArea] xMax] / 2 ? 1 : -1}]
+    align_pins_to_tracks $inst M4 M4 $toward 1
+    align_pins_to_tracks $inst M4 M5 $toward 1
     $inst setPlacementStatus FIRM
 }
 

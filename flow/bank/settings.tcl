@@ -4,7 +4,7 @@ set bank(placed_growth) 1.09   ;# placed cells over synthesized ones: port, repa
 set bank(port_channel) 6.48   ;# rows between the port edge and the tag and map row
 set bank(macro_gap)    1.08   ;# between stacked macros, so their supply stripes never meet
 set bank(halo)         1.0
-set bank(min_neck)     6.0    ;# compare logic between the tag and map pin edges
+set bank(min_neck)     28.0   ;# the neck between the tag and map pin edges: its wiring, not its cells, sets it
 
 # ROWS
 set bank(tap_distance)  25
@@ -34,3 +34,22 @@ set bank(m6_width)   0.288
 set bank(m6_spacing) 2.412
 set bank(m6_pitch)   5.4
 set bank(m6_offset)  0.27
+
+# CLOCK TREE
+set bank(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set bank(clock_root)    BUFx16f_ASAP7_75t_L
+set bank(clock_skew)    20    ;# ps; registers on port paths must stay within 30 ps of the mean
+set bank(clock_slew)    50    ;# ps at SS, which keeps the typical corner under 60
+
+# REPAIR
+# Hold inside the bank reads a few picoseconds worse in flat timing than alone.
+set bank(setup_margin)        10
+set bank(hold_margin)         10
+set bank(routed_setup_margin) 5
+set bank(routed_hold_margin)  8
+
+# ROUTE
+set bank(route_reserve) 0.25
+set bank(route_rounds)  100
+set bank(route_time)    3600
+set bank(fillers)       {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

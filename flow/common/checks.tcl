@@ -10,13 +10,30 @@ proc check_constraint_log {log} {
     }
 }
 
+# An input port that drives nothing is listed too; it has no path to time and is passed over.
 proc check_endpoints {report} {
     check_setup -verbose -unconstrained_endpoints > $report
     set channel [open $report]
-    set text [read $channel]
+    set lines [split [read $channel] \n]
     close $channel
-    if {[regexp {There are ([0-9]+) unconstrained endpoints} $text -> count] && $count > 0} {
-        error "$count unconstrained endpoints, listed in $report"
+    set block [ord::get_db_block]
+    set faults {}
+    foreach line [lrange $lines 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+                continue
+            }
+        }
+        lappend faults $name
+    }
+    if {[llength $faults] > 0} {
+        error "[llength $faults] unconstrained endpoints, listed in $report"
     }
 }
 

@@ -76,3 +76,51 @@ proc union_area {boxes} {
     }
     return $area
 }
+
+# Moves a placed macro by less than a track pitch, so that the middles of its pins on one layer
+# lie on the tracks of a layer: the detailed router finds no access point on a pin between
+# tracks. dx and dy give the direction (1 or -1) in which the macro may move along each axis.
+proc align_pins_to_tracks {inst layer_name track_layer_name dx dy} {
+    set block [$inst getBlock]
+    set layer [[$block getTech] findLayer $layer_name]
+    set track_layer [[$block getTech] findLayer $track_layer_name]
+    set grid [$block findTrackGrid $track_layer]
+    set pin_box ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq $layer} {
+                        set pin_box [$iterm getBBox]
+                        break
+                    }
+                }
+                if {$pin_box ne ""} break
+            }
+        }
+        if {$pin_box ne ""} break
+    }
+    if {$pin_box eq ""} {
+        error "[$inst getName] has no pin on $layer_name"
+    }
+    lassign [$inst getOrigin] x y
+    set center_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set center_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set shift_x 0
+    set shift_y 0
+    if {[$track_layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridY] origin next
+        set pitch [expr {$next - $origin}]
+        set off [expr {($center_y - $origin) % $pitch}]
+        set shift_y [expr {$dy > 0 ? ($pitch - $off) % $pitch : -$off}]
+    } else {
+        lassign [$grid getGridX] origin next
+        set pitch [expr {$next - $origin}]
+        set off [expr {($center_x - $origin) % $pitch}]
+        set shift_x [expr {$dx > 0 ? ($pitch - $off) % $pitch : -$off}]
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrigin [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    $inst setPlacementStatus $status
+}

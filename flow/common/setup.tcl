@@ -30,20 +30,43 @@ set threads  [env_or THREADS 8]
 set_thread_count $threads
 
 # LIBRARIES
-proc read_libraries {} {
-    global lib_dir vt_list macros corner
+# One corner by default. Clock tree, hold repair and routing load the slow and the fast corner
+# together (FLOW_CORNERS), and a block's view of each corner is named by the corner in its path
+# (%corner in FLOW_EXTRA_LIBS).
+set corners [env_or FLOW_CORNERS $corner]
+
+proc corner_libraries {name} {
+    global lib_dir vt_list macros
+    set libs {}
     foreach vt $vt_list {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            foreach lib [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] {
-                read_liberty $lib
-            }
+            # Some groups ship two dates of one library at FF: the first date is the one of SS and TT.
+            set found [lsort [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_${name}_nldm_2*.lib*]]]
+            lappend libs {*}[lrange $found 0 0]
         }
     }
     foreach macro $macros {
-        read_liberty [file join $lib_dir $macro.lib]
+        lappend libs [file join $lib_dir $macro.lib]
     }
     foreach lib [env_or FLOW_EXTRA_LIBS {}] {
-        read_liberty $lib
+        lappend libs [string map [list %corner [string tolower $name]] $lib]
+    }
+    return $libs
+}
+
+proc read_libraries {} {
+    global corners
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libraries [lindex $corners 0]] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach lib [corner_libraries $name] {
+            read_liberty -corner $name $lib
+        }
     }
 }
 

@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] .. bank settings.tcl]
+set level $::env(FLOW_LEVEL)
+if {$level ne "bank"} {
+    source [file join [file dirname [info script]] .. $level settings.tcl]
+}
+upvar #0 $level cfg
+
+# The flow times shift paths at the functional period, so that hold repair pads them: scan_en
+# is left free, where each sign-off mode holds it by case analysis.
+proc flow_constraints {} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_wire_rc -clock -layer M5
+}
+
+# Options that only some routers take come from the hooks.
+proc router_options {command args} {
+    if {[llength [info commands pnr_options]] == 0} {
+        return {}
+    }
+    return [pnr_options $command {*}$args]
+}
+
+proc route_layers {} {
+    upvar #0 $::level cfg
+    set_global_routing_layer_adjustment $cfg(signal_layers) $cfg(route_reserve)
+    set_routing_layers -signal $cfg(signal_layers) -clock $cfg(clock_layers)
+}
+
+# Setup and hold of every loaded corner, into FLOW_OUT/NAME.*.rpt.
+proc report_corners {name} {
+    set base [file join $::env(FLOW_OUT) $name]
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $base.hold.rpt
+    report_clock_skew > $base.skew.rpt
+    report_clock_skew -hold >> $base.skew.rpt
+    set summary [open $base.summary.rpt a]
+    puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+    puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+    close $summary
+    puts [format "%s: hold WNS %.1f ps" $name [sta::worst_slack -min]]
+}
+
+set step $::env(FLOW_STEP)
+load_stage $::env(FLOW_INPUT)
+set_wire_rc -clock -layer M5
+pnr_hooks
+
+switch $step {
+    cts {
+        # CLOCK TREE
+        # Clock wires are estimated on M5, where the tree is routed, and skew is bounded, or the
+        # builder spends it on data paths. The port budgets count from the mean arrival at the
+        # registers, so the constraints are read again once the tree stands.
+        unset_case_analysis [get_ports scan_en]
+        estimate_parasitics -placement
+        clock_tree_synthesis -buf_list $cfg(clock_buffers) -root_buf $cfg(clock_root) \
+            {*}[router_options clock_tree_synthesis $cfg(clock_skew) $cfg(clock_slew)]
+        set ::clock_tree_built 1
+        flow_constraints
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        report_clock_skew
+
+        # REPAIR BEHIND THE TREE
+        repair_design
+        repair_timing -setup -setup_margin $cfg(setup_margin)
+        repair_timing -hold -hold_margin $cfg(hold_margin)
+        detailed_placement
+        check_placement -verbose
+        estimate_parasitics -placement
+        save_stage 4_1_cts
+        check_stage 4_1_cts
+        report_stage 4_1_cts
+        report_corners 4_1_cts
+    }
+    groute {
+        # GLOBAL ROUTE
+        set ::clock_tree_built 1
+        flow_constraints
+        set_propagated_clock [all_clocks]
+        route_layers
+        set out $::env(FLOW_OUT)
+        global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose \
+            -congestion_report_file [file join $out 5_1_congestion.rpt]
+        estimate_parasitics -global_routing
+        report_stage 5_1_before_repair
+
+        # REPAIR ON ROUTED ESTIMATES
+        repair_design
+        repair_timing -setup -setup_margin $cfg(setup_margin)
+        repair_timing -hold -hold_margin $cfg(hold_margin)
+        detailed_placement
+        check_placement -verbose
+        global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose
+        estimate_parasitics -global_routing
+        save_stage 5_1_groute
+        report_stage 5_1_groute
+        report_corners 5_1_groute
+    }
+    droute {
+        # DETAILED ROUTE
+        set ::clock_tree_built 1
+        flow_constraints
+        set_propagated_clock [all_clocks]
+        route_layers
+        set out $::env(FLOW_OUT)
+        detailed_route -output_drc [file join $out 5_2_route.drc.rpt] -verbose 1 \
+            {*}[router_options detailed_route $cfg(route_time)]
+        save_stage 5_2_route
+
+        # REPAIR ON EXTRACTED WIRES
+        set rules [file join $platform rcx_patterns.rules]
+        set_extraction_rules_file $rules
+        if {[llength [info commands pnr_routed_repair]] > 0} {
+            pnr_routed_repair $rules $cfg(routed_setup_margin) $cfg(routed_hold_margin) $cfg(route_time)
+        } else {
+            extract_parasitics -ext_model_file $rules
+            repair_timing -setup -setup_margin $cfg(routed_setup_margin)
+            repair_timing -hold -hold_margin $cfg(routed_hold_margin)
+            detailed_placement
+            detailed_route -output_drc [file join $out 5_3_repair.drc.rpt]
+        }
+        save_stage 5_3_repair
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $out 5_3_repair.spef]
+        read_spef [file join $out 5_3_repair.spef]
+        report_stage 5_3_repair
+        report_corners 5_3_repair
+    }
+    final {
+        # FILL
+        # Plain fillers only: decaps placed after routing can break spacing to the wires.
+        set ::clock_tree_built 1
+        flow_constraints
+        set_propagated_clock [all_clocks]
+        filler_placement $cfg(fillers)
+        global_connect
+        check_placement -verbose
+
+        # DATABASE, NETLIST AND PARASITICS
+        # The database is written before extraction, which drops the router's patches.
+        set out $::env(FLOW_OUT)
+        save_stage 6_final
+        set block [ord::get_db_block]
+        set physical {}
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+                lappend physical $name
+            }
+        }
+        write_verilog -remove_cells [lsort -unique $physical] [file join $out 6_final.v]
+        set rules [file join $platform rcx_patterns.rules]
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $out 6_final.spef]
+        read_spef [file join $out 6_final.spef]
+        check_stage 6_final
+        report_stage 6_final
+        report_corners 6_final
+    }
+    default {
+        error "unknown route step $step"
+    }
+}
