@@ -146,6 +146,9 @@ package llc_bench_pkg;
     longint     reset_at_cycle;
     longint     reset_release_cycle;
     logic [3:0] bypass_codes [9] = '{IR_BYPASS, IR_EXTEST, IR_SAMPLE, 4'b0011, 4'b0100, 4'b0111, 4'b1010, 4'b1110, 4'b1100};
+    bit         tms_path_capture_dr [5] = '{1, 0, 1, 1, 0};      // Idle, Capture-DR, Exit1-DR, Update-DR, Idle
+    bit         tms_path_capture_ir [6] = '{1, 1, 0, 1, 1, 0};   // Idle, Capture-IR, Exit1-IR, Update-IR, Idle
+    bit         tms_path_select_ir [4] = '{1, 1, 1, 0};          // Idle, Select-IR, Test-Logic-Reset, Idle
 
     // REPORTING
     function string now_text();
@@ -865,6 +868,33 @@ package llc_bench_pkg;
       tap_step(1'b1, 1'b0, tdo);
       tap_step(1'b0, 1'b0, tdo);
       if ($isunknown(bits_out)) fail($sformatf("jtag_tdo unknown while shifting %0d DR bits", length));
+    endtask
+
+    // Shifts IR (ir = 1) or DR through Pause after bit pause_after and after the last bit, then
+    // leaves Exit2 for Update-IR or Update-DR.
+    task shift_paused(input bit ir, input int length, input int pause_after, input logic [127:0] bits_in,
+                      output logic [127:0] bits_out);
+      logic tdo;
+      bits_out = '0;
+      tap_step(1'b1, 1'b0, tdo);
+      if (ir) tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      for (int i = 0; i < length; i++) begin
+        bit leave;
+        leave = i == pause_after || i == length - 1;
+        tap_step(leave, bits_in[i], tdo);
+        bits_out[i] = tdo;
+        if (leave) begin
+          tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(i == length - 1, 1'b0, tdo);
+        end
+      end
+      tap_step(1'b0, 1'b0, tdo);
+      if (tap_state != TAP_IDLE) fail("bench: TAP model not in Run-Test/Idle after a paused shift");
+      if ($isunknown(bits_out)) fail($sformatf("jtag_tdo unknown in a paused shift of %0d bits", length));
     endtask
 
     task load_ir(input logic [3:0] code);
@@ -1854,6 +1884,33 @@ package llc_bench_pkg;
       if (status !== '0) fail($sformatf("MBIST_STATUS before any run: %h", status));
       shift_dr(90, '1, bits_out);
       if (bits_out[80:0] !== '0 || bits_out[89:81] !== '1) fail($sformatf("MBIST_STATUS is not 81 bits long: %h", bits_out[89:0]));
+
+      // Pause states: IR and DR shifts stopped in Pause go on from Exit2
+      load_ir(IR_BYPASS);
+      shift_paused(1'b1, 4, 1, {124'd0, IR_IDCODE}, bits_out);
+      if (bits_out[3:0] !== 4'b0101) fail($sformatf("Capture-IR through Pause-IR gave %b, expected 0101", bits_out[3:0]));
+      pattern = {$urandom, $urandom, $urandom, $urandom};
+      shift_paused(1'b0, 40, 12, pattern, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE through Pause-DR: %h", bits_out[31:0]));
+      if (bits_out[39:32] !== pattern[7:0]) fail($sformatf("IDCODE through Pause-DR passed %h, expected %h", bits_out[39:32], pattern[7:0]));
+
+      // Capture-DR straight to Exit1-DR leaves IDCODE selected
+      foreach (tms_path_capture_dr[i]) tap_step(tms_path_capture_dr[i], 1'b0, tap_boot_tdo);
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after Capture-DR to Exit1-DR: %h", bits_out[31:0]));
+
+      // Update-IR straight from Capture-IR loads 0101, which selects BYPASS
+      foreach (tms_path_capture_ir[i]) tap_step(tms_path_capture_ir[i], 1'b0, tap_boot_tdo);
+      pattern = {$urandom, $urandom, $urandom, $urandom};
+      shift_dr(24, pattern, bits_out);
+      if (bits_out[0] !== 1'b0 || bits_out[23:1] !== pattern[22:0]) fail($sformatf("IR 0101 from Capture-IR: shifted %h", bits_out[23:0]));
+
+      // Select-IR with TMS 1 enters Test-Logic-Reset, which selects IDCODE again
+      foreach (tms_path_select_ir[i]) tap_step(tms_path_select_ir[i], 1'b0, tap_boot_tdo);
+      if (tap_state != TAP_IDLE) fail("bench: TAP model not in Run-Test/Idle after Select-IR to Test-Logic-Reset");
+      shift_dr(32, '0, bits_out);
+      if (bits_out[31:0] !== JTAG_IDCODE) fail($sformatf("IDCODE after Select-IR to Test-Logic-Reset: %h", bits_out[31:0]));
+
       shift_ir(IR_IDCODE, captured);
       tap_reset();
       check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after TAP use");
@@ -1954,7 +2011,12 @@ package llc_bench_pkg;
     // MBIST WITH TRAFFIC
     task test_mbist_traffic();
       logic [80:0] status;
+      logic [80:0] expected;
       logic [127:0] bits_out;
+
+      // A stuck bit that function never sees (+mbist_fault) fails every run in its one macro.
+      expected = 81'd1;
+      if (mbist_expect >= 0) expected[1 + mbist_expect] = 1'b1;
 
       set_traffic(70, 10, 30);
       for (int b = 0; b < BANKS; b++) begin
@@ -1972,7 +2034,7 @@ package llc_bench_pkg;
         endcase
       end
       wait_cycles(40);
-      run_mbist_and_check(-1, 1'b1);
+      run_mbist_and_check(mbist_expect, 1'b1);
       wait_drain();
 
       // trst_n in the middle of a run: BIST goes on and the result stays readable
@@ -1986,10 +2048,11 @@ package llc_bench_pkg;
       load_ir(IR_MBIST_CTRL);
       write_run(1'b0);
       wait_mbist_done(status);
-      if (status !== 81'd1) fail($sformatf("MBIST_STATUS after trst_n in the run: %h", status));
+      if (status !== expected) fail($sformatf("MBIST_STATUS after trst_n in the run: %h, expected %h", status, expected));
       while (mbist_clear_pending) @(negedge clk);
       wait_drain();
-      check_read(REG_STATUS, STATUS_READY | STATUS_DONE, 1'b0, "STATUS after BIST with trst_n");
+      check_read(REG_STATUS, STATUS_READY | STATUS_DONE | (mbist_expect >= 0 ? STATUS_FAIL : 32'h0), 1'b0,
+                 "STATUS after BIST with trst_n");
 
       // the run started with RUN going 0 to 1 again, with presetn in its middle
       for (int i = 0; i < 100; i++) send(OP_WRITE, line_addr(i % BANKS, 9, i % 2), random_line());
@@ -1999,7 +2062,7 @@ package llc_bench_pkg;
       wait_cycles(300);
       presetn_pulse(2);
       wait_mbist_done(status);
-      if (status !== 81'd1) fail($sformatf("MBIST_STATUS after presetn in the run: %h", status));
+      if (status !== expected) fail($sformatf("MBIST_STATUS after presetn in the run: %h, expected %h", status, expected));
       while (mbist_clear_pending) @(negedge clk);
       wait_drain();
       for (int b = 0; b < BANKS; b++) begin
