@@ -61,3 +61,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+# Lockup latches (DLLx1) on the sending side of each chain's change of clock or level, open
+# while the clock is low, so that the next stage may be clocked up to half a period late.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, added by the chain stitching after global placement"
