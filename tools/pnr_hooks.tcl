@@ -9,7 +9,7 @@ proc pnr_options {command args} {
     switch $command {
         clock_tree_synthesis {
             lassign $args skew slew
-            return [list -max_skew $skew -max_slew $slew]
+            return [list -max_skew $skew -max_slew $slew -clone_clock_gates]
         }
         detailed_route {
             lassign $args seconds
@@ -24,4 +24,10 @@ proc pnr_options {command args} {
 proc pnr_routed_repair {rules setup_margin hold_margin seconds} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $seconds]
+}
+
+# A standing tree evened out again on global routes. Rounds are judged by skew: the top's
+# registers must meet the banks' own insertion, which the data paths alone do not ask for.
+proc pnr_clock_repair {skew slew} {
+    repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew -rounds 4 -more_rounds
 }
