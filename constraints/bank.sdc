@@ -83,7 +83,8 @@ set_input_delay {*}$outside -max $spine_input $scan
 set_input_delay {*}$outside -min 0 $scan
 
 # Chain ends are read only while shifting. At speed they toggle but nothing strobes them, so
-# they keep only a bound of one cycle from the lockup latch that ends each chain.
+# they keep only a bound of one cycle from the lockup latch that ends each chain. The latch opens
+# in the low phase, so the ends are timed from the falling edge.
 set scan_output [expr {$mode eq "shift" ? $spine_output : 50}]
-set_output_delay {*}$outside -max $scan_output [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -max $scan_output [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]

@@ -84,14 +84,16 @@ set_output_delay {*}$at_tck -min 0 [get_ports jtag_tdo]
 # The tester strobes scan_out only in shift, at half the shift period. At speed the chain
 # ends still toggle but nothing strobes them, so they keep only a bound of one cycle from the
 # lockup latch that ends each chain. Test inputs at speed get the request port's budget.
+# Every chain ends on a bank's lockup latch, which opens in the low phase, so scan_out is timed
+# from the falling edge: the tester strobes it half a period later than a flop's output.
 set test_budget [expr {$mode eq "shift" ? 0.5 * $clk_period : $mesh_budget}]
 set scan_output [expr {$mode eq "shift" ? 0.5 * $clk_period : 50}]
 
 set test_in [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay {*}$at_clk -max $test_budget $test_in
 set_input_delay {*}$at_clk -min 0 $test_in
-set_output_delay {*}$at_clk -max $scan_output [get_ports scan_out*]
-set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
+set_output_delay {*}$at_clk -clock_fall -max $scan_output [get_ports scan_out*]
+set_output_delay {*}$at_clk -clock_fall -min 0 [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
 # Each reset pin is bounded by one period of its clock and has no hold check, because it is

@@ -119,7 +119,10 @@ The tester strobes ``scan_out`` only in shift, at half the shift period. At spee
 chain ends still toggle but nothing strobes them, so they keep only a bound of one
 cycle less 50 ps. Each chain ends on a lockup latch that opens on the falling edge, up to 390 um
 from the west edge, which the request port's budget could not hold (-333 ps in the
-placed run slice-p5). The bank's ``scan_out`` is bounded the same way at speed. The clock ports have the same driver.
+placed run slice-p5). Both budgets of ``scan_out`` therefore count from the falling edge,
+where the latch launches: the tester strobes a chain end half a period later than a flop's
+output, and a bound counted from the rising edge left the latch no time at all in shift. The
+bank's ``scan_out`` is bounded the same way. The clock ports have the same driver.
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous and have no input delay (see
 below).
 

@@ -76,7 +76,7 @@ that flop's old value through the high phase and the receiving flop has half a p
 margin against any skew between the two trees. Within a segment the flops of one clock are
 kept together in placement order, and the clock of the segment's last flop goes last, so a
 segment changes clock at most once. Note that a lockup latch at a chain end launches on the
-falling edge, which leaves ``scan_out`` half a period in shift.
+falling edge, so the constraints time ``scan_out`` from that edge.
 
 Inversion
 ---------
