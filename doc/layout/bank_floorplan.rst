@@ -85,12 +85,15 @@ and their outputs cross the band on M3 and M5. Placed timing meets with that arr
 Pins
 ----
 
-All 1,213 signal pins stand on the south edge, alternating between M3 and M5 in equal slots of
-about 0.065 um, with M5 slots kept 0.072 um clear of the M5 supply straps. From west to east the
-order is: byte lanes 0 to 31 (eight write-data bits, the mask bit, eight read-data bits each),
-the narrow request, control, MBIST and scan ports, then lanes 32 to 63. The clock pin takes the
-middle slot, within 0.25 um of the edge's middle. A mirrored bank in the south row keeps the same
-west-to-east order.
+All 1,213 signal pins stand on the south edge in pairs of one layer (M5, M5, M3, M3), each on
+its layer's tracks, about 0.07 um a pin, with M5 pins kept 0.072 um clear of the M5 supply straps.
+An M3 pin stands at least 0.048 um (one M5 pitch) from every M5 pin, because the slice may reach
+it through a via whose M5 pad lands on it. With pins interleaved one by one, snapping to the two
+track grids put them as little as 0.021 um apart, and the slice's detailed route left about 40
+spacing faults at each row of port edges. From west to east the order is: byte lanes 0 to 31
+(eight write-data bits, the mask bit, eight read-data bits each), the narrow request, control,
+MBIST and scan ports, then lanes 32 to 63. The clock pin takes the middle slot, within 0.25 um
+of the edge's middle. A mirrored bank in the south row keeps the same west-to-east order.
 
 Power grid
 ----------

@@ -93,19 +93,72 @@ proc slot_x {offset_along} {
     error "slot beyond the port edge"
 }
 
-set pin_layers {M3 M5}
+# Pins go in pairs of one layer, M5 M5 M3 M3, each on its layer's tracks and in order. An M3 pin
+# stands at least one M5 pitch from every M5 pin, since the slice may reach it through a via whose
+# M5 pad lands on it; interleaved one by one, snapping put them 0.02 um apart.
+set pin_layers {M5 M5 M3 M3}
 set track(M3) {0.009 0.036}
 set track(M5) {0.012 0.048}
-set index 0
-foreach name $port_order {
-    set layer [lindex $pin_layers [expr {$index % 2}]]
-    lassign $track($layer) offset pitch
-    set x [slot_x [expr {($index + 0.5) * $slot}]]
-    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+set clear_between 0.048
+
+proc span_at {x width} {
+    global open_spans
+    foreach span $open_spans {
+        lassign $span x0 x1
+        if {$x + $width / 2 <= $x1 && $x >= $x0 + $width / 2} {
+            return $x
+        }
+        if {$x < $x0 + $width / 2} {
+            return [expr {$x0 + $width / 2}]
+        }
+    }
+    error "no room left on the port edge at x $x"
+}
+
+# The spread about the middle is narrowed a little at a time until the pushed pins still end
+# inside the edge. The clock keeps the middle slot.
+proc pin_positions {spread} {
+    global port_order pin_layers track clear_between slot open_length
+    set last(M3) -1.0
+    set last(M5) -1.0
+    set positions {}
+    set index 0
+    foreach name $port_order {
+        set layer [lindex $pin_layers [expr {$index % 4}]]
+        set other [expr {$layer eq "M3" ? "M5" : "M3"}]
+        lassign $track($layer) offset pitch
+        set along [expr {$open_length / 2 + ($index + 0.5 - [llength $port_order] / 2.0) * $slot * $spread}]
+        set x [expr {max([slot_x $along], $last($layer) + $pitch, $last($other) + $clear_between)}]
+        while 1 {
+            set x [expr {$offset + ceil(($x - $offset) / $pitch - 1e-6) * $pitch}]
+            if {[catch {span_at $x 0.024} moved]} {
+                return {}
+            }
+            if {abs($moved - $x) < 1e-6} {
+                break
+            }
+            set x $moved
+        }
+        set last($layer) $x
+        lappend positions [list $name $layer $x]
+        incr index
+    }
+    return $positions
+}
+
+set spread 1.0
+while {[set positions [pin_positions $spread]] eq {} || [lindex $positions end 2] > $width - $edge_margin} {
+    set spread [expr {$spread - 0.01}]
+    if {$spread < 0.8} {
+        error "the port pins do not fit on the south edge"
+    }
+}
+foreach item $positions {
+    lassign $item name layer x
     place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
     if {$name eq "clk"} {
         puts [format "clock pin at x %.3f of %.3f um" $x $width]
     }
-    incr index
 }
-puts [format "placed %d pins on the south edge, %.3f um a pin" [llength $port_order] $slot]
+puts [format "placed %d pins on the south edge, %.3f um a pin at a spread of %.2f, the last at %.3f um" \
+    [llength $port_order] $slot $spread [lindex $positions end 2]]
