@@ -11,19 +11,40 @@ module fakeram_256x64 (
   logic [63:0] memory [256];
 
   // FAULT INJECTION
-  // +mbist_fault=PATTERN picks every instance whose path contains PATTERN,
-  // +mbist_fault_bit=N the stuck bit and +mbist_fault_value=V its value.
+  // +mbist_fault=PATTERN picks every instance whose path holds the dot-separated parts of
+  // PATTERN in order, +mbist_fault_bit=N the stuck bit and +mbist_fault_value=V its value.
+  // Parts rather than the whole text, since a flattened netlist renames the levels between
+  // them (u_bank_3.u_u_data_5.u_ram for u_bank_3.u_data_5.u_ram).
   bit          fault_on;
   int unsigned fault_bit;
   bit          fault_value;
 
-  function automatic bit path_contains(string path, string pattern);
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+  function automatic int find_from(string path, string part, int start);
+    for (int i = start; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return i + part.len();
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit path_contains(string path, string pattern);
+    int at;
+    int first;
+    at = 0;
+    first = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == ".") begin
+        if (i > first) begin
+          at = find_from(path, pattern.substr(first, i - 1), at);
+          if (at < 0) begin
+            return 1'b0;
+          end
+        end
+        first = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin : fault_setup
