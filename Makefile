@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD     := build
+PYTHON_EXE ?= python3
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
@@ -26,7 +27,8 @@ export FLOW_HOME THREADS PNR_HOOKS
 .PHONY: ci all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
-        scan-shift-bank check-floorplan-slice ci
+        scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
+        trial-route-bank cts-slice trial-route-slice
 
 all: place-bank
 
@@ -55,6 +57,12 @@ bank-depths: $(foreach depth,$(BANK_DEPTHS),$(SYNTH_DIR)/bank_depth$(depth)/netl
 
 # BANK LAYOUT
 BANK_OUT := $(FLOW_DIR)/bank
+
+# Views, chain description and shift come from the routed bank. CI takes them from the placed
+# one (BANK_STAGE=3_4_placed), which leaves the clock tree and routing out of a landing check.
+BANK_STAGE ?= 6_final
+BANK_STAGE_NETLIST = $(if $(filter 6_final,$(BANK_STAGE)),$(BANK_OUT)/6_final.v,$(BANK_OUT)/llc_bank_placed.v)
+BANK_STAGE_SPEF = $(if $(filter 6_final,$(BANK_STAGE)),$(BANK_OUT)/6_final.spef)
 bank_env = FLOW_OUT=$(BANK_OUT) FLOW_SDC=constraints/bank.sdc SIGNOFF_MODE=func
 
 $(BANK_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/bank/netlist.v $(BANK_FLOW)
@@ -96,13 +104,30 @@ equivalence-flow: $(BANK_OUT)/eq/job.yaml
 	cd $(BANK_EQ) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@grep -m1 'Verdict' $(BANK_EQ)/run.log
 
-$(BANK_OUT)/5_1_groute.odb: $(BANK_OUT)/3_4_placed.odb flow/bank/place.tcl
-	$(bank_env) FLOW_STEP=route FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/5_1_groute.log 2>&1
+# Trial global route of the placed bank, before the clock tree: the floorplan's test.
+$(BANK_OUT)/trial/5_1_groute.odb: $(BANK_OUT)/3_4_placed.odb flow/bank/place.tcl
+	@mkdir -p $(@D)
+	$(bank_env) FLOW_OUT=$(@D) FLOW_STEP=route FLOW_INPUT=$< $(PNR_RUN) flow/bank/place.tcl > $(@D)/5_1_groute.log 2>&1
+
+# CLOCK TREE AND ROUTING
+# The slow and the fast corner are loaded together from the clock tree on, so that hold is
+# repaired at both.
+bank_route_env = $(bank_env) FLOW_LEVEL=bank FLOW_CORNERS="SS FF"
+ROUTE_FLOW := flow/common/route.tcl flow/common/setup.tcl flow/common/report.tcl flow/bank/settings.tcl
+
+$(BANK_OUT)/4_1_cts.odb: $(BANK_OUT)/3_4_placed.odb $(ROUTE_FLOW)
+	$(bank_route_env) FLOW_STEP=cts FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/4_1_cts.log 2>&1
+
+$(BANK_OUT)/5_1_groute.odb: $(BANK_OUT)/4_1_cts.odb $(ROUTE_FLOW)
+	$(bank_route_env) FLOW_STEP=groute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_1_groute.log 2>&1
+
+$(BANK_OUT)/5_3_repair.odb: $(BANK_OUT)/5_1_groute.odb $(ROUTE_FLOW)
+	$(bank_route_env) FLOW_STEP=droute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_2_route.log 2>&1
 
 # SCAN CHAINS
 # Each level's description is traced from its placed database; the slice's reads the bank's for
 # every bank instance.
-$(BANK_OUT)/llc_bank.chains: $(BANK_OUT)/3_4_placed.odb scripts/scan_chains.tcl
+$(BANK_OUT)/llc_bank.chains: $(BANK_OUT)/$(BANK_STAGE).odb scripts/scan_chains.tcl
 	FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
 
 $(BANK_OUT)/llc_bank_placed.v: $(BANK_OUT)/3_4_placed.odb flow/common/write_netlist.tcl
@@ -111,11 +136,11 @@ $(BANK_OUT)/llc_bank_placed.v: $(BANK_OUT)/3_4_placed.odb flow/common/write_netl
 # Shift through every chain of the placed bank, then the same with two links swapped, which must
 # fail on exactly those two cells.
 SHIFT_DIR := $(BANK_OUT)/shift
-scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_OUT)/llc_bank_placed.v scripts/scan_shift.tcl
+scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_STAGE_NETLIST) scripts/scan_shift.tcl
 	@mkdir -p $(SHIFT_DIR)
-	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/placed \
-	    $(BANK_OUT)/llc_bank_placed.v | tee $(SHIFT_DIR)/placed.out
-	tclsh tests/cases/scan_swapped_links.tcl $(BANK_OUT)/llc_bank.chains $(BANK_OUT)/llc_bank_placed.v $(SHIFT_DIR)/swapped.v
+	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/$(BANK_STAGE) \
+	    $(BANK_STAGE_NETLIST) | tee $(SHIFT_DIR)/$(BANK_STAGE).out
+	tclsh tests/cases/scan_swapped_links.tcl $(BANK_OUT)/llc_bank.chains $(BANK_STAGE_NETLIST) $(SHIFT_DIR)/swapped.v
 	! SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/swapped \
 	    $(SHIFT_DIR)/swapped.v > $(SHIFT_DIR)/swapped.out 2>&1
 	cat $(SHIFT_DIR)/swapped.out
@@ -125,15 +150,32 @@ scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_OUT)/llc_bank_placed.v scrip
 
 floorplan-bank: $(BANK_OUT)/2_1_floorplan.odb
 place-bank: $(BANK_OUT)/3_4_placed.odb
-route-bank: $(BANK_OUT)/5_1_groute.odb
+route-bank: $(BANK_OUT)/5_3_repair.odb
+cts-bank: $(BANK_OUT)/4_1_cts.odb
+groute-bank: $(BANK_OUT)/5_1_groute.odb
+trial-route-bank: $(BANK_OUT)/trial/5_1_groute.odb
+
+$(BANK_OUT)/6_final.odb: $(BANK_OUT)/5_3_repair.odb $(ROUTE_FLOW)
+	$(bank_route_env) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
+
+# GDS
+# The routed DEF with the library cells' layouts; the SRAMs have none and stay empty.
+GDS_LIBS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BANK_OUT)/6_final.gds: $(BANK_OUT)/6_final.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(BANK_OUT)/6_final.def \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(GDS_LIBS)) --allow-empty '^fakeram' --out $@
+
+$(BANK_OUT)/6_final.v $(BANK_OUT)/6_final.spef: $(BANK_OUT)/6_final.odb ;
+
+final-bank: $(BANK_OUT)/6_final.gds
 
 # BANK VIEWS
 # One session for each view, and the timing model from constraints without driving cells.
-$(BANK_OUT)/llc_bank.lef: $(BANK_OUT)/3_4_placed.odb flow/bank/abstract.tcl
+$(BANK_OUT)/llc_bank.lef: $(BANK_OUT)/$(BANK_STAGE).odb flow/bank/abstract.tcl
 	FLOW_INPUT=$< FLOW_VIEW=lef FLOW_VIEW_OUT=$@ $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_lef.log 2>&1
 
-$(BANK_OUT)/llc_bank_%.lib: $(BANK_OUT)/3_4_placed.odb flow/bank/abstract.tcl constraints/bank.sdc
-	$(bank_env) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_VIEW=lib FLOW_VIEW_OUT=$@ \
+$(BANK_OUT)/llc_bank_%.lib: $(BANK_OUT)/$(BANK_STAGE).odb flow/bank/abstract.tcl constraints/bank.sdc
+	$(bank_env) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_SPEF=$(BANK_STAGE_SPEF) FLOW_VIEW=lib FLOW_VIEW_OUT=$@ \
 	    $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_$*.log 2>&1
 
 BANK_LIBS := $(foreach corner,ss tt ff,$(BANK_OUT)/llc_bank_$(corner).lib)
@@ -168,17 +210,51 @@ $(SLICE_OUT)/3_1_scan.odb: $(SLICE_OUT)/3_1_global.odb flow/common/scan_stitch.t
 $(SLICE_OUT)/3_4_placed.odb: $(SLICE_OUT)/3_1_scan.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=detail FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_4_placed.log 2>&1
 
-$(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/3_4_placed.odb flow/slice/place.tcl
-	$(slice_env) FLOW_STEP=route FLOW_INPUT=$< \
+$(SLICE_OUT)/trial/5_1_groute.odb: $(SLICE_OUT)/3_4_placed.odb flow/slice/place.tcl
+	@mkdir -p $(@D)
+	$(slice_env) FLOW_OUT=$(@D) FLOW_STEP=route FLOW_INPUT=$< \
 	    $(PNR_RUN) flow/slice/place.tcl > $(@D)/5_1_groute.log 2>&1
 
-$(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
+# CLOCK TREE AND ROUTING
+# The banks' views of both corners are loaded with the cells of each.
+slice_route_env = FLOW_OUT=$(SLICE_OUT) FLOW_SDC=constraints/slice.sdc SIGNOFF_MODE=func FLOW_LEVEL=slice \
+    FLOW_CORNERS="SS FF" FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_%corner.lib
+SLICE_ROUTE_FLOW := $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_OUT)/llc_bank_ff.lib
+
+$(SLICE_OUT)/4_1_cts.odb: $(SLICE_OUT)/3_4_placed.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=cts FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/4_1_cts.log 2>&1
+
+$(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/4_1_cts.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=groute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_1_groute.log 2>&1
+
+$(SLICE_OUT)/5_3_repair.odb: $(SLICE_OUT)/5_1_groute.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=droute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_2_route.log 2>&1
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
+
+# The banks' GDS goes in last, so that the slice's cells and the banks' are one set.
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/6_final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(SLICE_OUT)/6_final.def \
+	    $(addprefix --lef ,$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef) $(addprefix --gds ,$(GDS_LIBS) $(BANK_OUT)/6_final.gds) \
+	    --allow-empty '^fakeram' --out $@
+
+$(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef: $(SLICE_OUT)/6_final.odb ;
+
+final-slice: $(SLICE_OUT)/6_final.gds
+
+$(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
 	SCAN_BLOCK_CHAINS="llc_bank $(BANK_OUT)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
 
 floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_4_placed.odb
-route-slice: $(SLICE_OUT)/5_1_groute.odb
+route-slice: $(SLICE_OUT)/5_3_repair.odb
+cts-slice: $(SLICE_OUT)/4_1_cts.odb
+trial-route-slice: $(SLICE_OUT)/trial/5_1_groute.odb
+
+include scripts/netlist_sims.mk
+include scripts/timing_scripts.mk
 
 # CHECKS
 KIT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -234,6 +310,11 @@ ci-flow: $(BANK_OUT)/3_4_placed.odb
 	$(MAKE) check-flow-cases
 	$(MAKE) scan-shift-bank
 	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
+
+# Release: both levels to GDS, sign-off of each, and the checks on the final netlists and
+# layouts (scripts/signoff.sh).
+signoff:
+	bash scripts/signoff.sh
 
 # Landing checks: the bench and mutants of both levels, the bank flow with its checks and
 # equivalence, and early sign-off of both levels, in three lanes (scripts/ci.sh).

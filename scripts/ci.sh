@@ -22,15 +22,15 @@ step() {
 # LANES
 (
     step lock signoff lock
-    step slice-bench signoff run -j 4 signoff/slice.toml --only lock,design,bench,mutants --out "$out/slice-bench"
+    step slice-bench signoff run -j 4 signoff/slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice-bench"
 ) &
 (
     step bank-bench signoff run -j 4 signoff/bank.toml --only lock,design,bench,mutants --out "$out/bank-bench"
 ) &
 (
-    step flow make ci-flow THREADS=6 &&
+    step flow make ci-flow BANK_STAGE=3_4_placed THREADS=6 &&
     step bank-early signoff run -j 6 signoff/bank.toml --early build/flow/bank/3_4_placed.def --out "$out/bank-early"
-    step slice-early bash -c "make abstract-bank synth-slice THREADS=6 && signoff run -j 6 signoff/slice.toml --early build/synth/slice/netlist.v --out $out/slice-early"
+    step slice-early bash -c "make abstract-bank synth-slice BANK_STAGE=3_4_placed THREADS=6 && signoff run -j 6 signoff/slice.toml --early build/synth/slice/netlist.v --out $out/slice-early"
 ) &
 wait
 

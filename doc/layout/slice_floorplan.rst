@@ -14,16 +14,26 @@ Outline
 ======================  ===========================================================
 Item                    Value and origin
 ======================  ===========================================================
-Bank                    87.80 x 226.26 um, from the bank's abstract
-Channel between banks   2.16 um, spacing of the banks' edge shapes only
-Width                   four banks and three channels: 357.70 um
-Spine                   30.78 um, sized by its wiring (below)
-Height                  two banks and the spine: 483.30 um
+Bank                    94.50 x 226.26 um, from the bank's abstract
+Channel between banks   2.16 um at least, spacing of the banks' edge shapes only
+Bank origins            multiples of 0.144 um, so the bank's port pins lie on the slice's
+                        M3 and M5 tracks
+Width                   four banks and three channels: 384.59 um
+South edge rows         2.70 um below the south row, for the port buffers beside their pins
+Spine                   36.18 um, sized by its wiring (below)
+Height                  the edge rows, two banks and the spine: 491.40 um
 Top utilization         21% at floorplan, 29% placed (port and repair buffers)
 ======================  ===========================================================
 
 Rows in the channels are narrower than 14 um and are dropped, so no cell stands between the
 banks.
+
+The south row first stood on the south edge. The port's pins on M7 then had the banks' M6
+closure right under them, and the first detailed route left about 150 shorts on M6 beside the
+pins. The inputs' own wires also ran 230 um over the south row from the tester's driver, with
+slews up to 540 ps at the port buffers in the spine on estimated wires (limit 320 ps). Ten rows
+along the south edge now hold the port buffers beside their pins and give the router room on
+M6 there.
 
 Spine height
 ------------
@@ -35,10 +45,14 @@ horizontal tracks must carry all of them:
    spine >= N / ((1/p2 + 1/p4 + 1/p6) x (1 - r)) + 2 h
 
 where N is the bank's signal pin count (1,213), p2, p4 and p6 the track pitches of M2, M4 and M6
-(0.036, 0.048 and 0.064 um, 64.2 tracks per um), r the router's reserve (25%) and h the bank
-halo (0.54 um). This gives 26.3 um. The supply alignment below rounds it up to 30.78 um. The
-port wires that drop in from M7, the cells' own wiring and the climbs to the bands' M6 fill what
-the rounding adds. The script reads N and the pitches from the bank's view and the technology.
+(0.036, 0.048 and 0.064 um, 64.2 tracks per um), r the share of tracks that the buses may not
+count on (40%) and h the bank halo (0.54 um). This gives 32.6 um, and the supply alignment below
+rounds it up to 36.18 um. The share covers the router's own reserve (25%), the supply stacks
+from M5 to M8 in the spine, whose M6 and M7 pads close tracks at every strap crossing, and the
+port wires that drop in from M7. With the router's reserve alone the spine came to 30.78 um, and
+once the clock tree and the hold and repair buffers stood, the global route left 4,700 tracks
+over along the whole spine. The script reads N and the pitches from the bank's view and the
+technology.
 
 The top's cells at 56% would need only 11 um, so the top's utilization falls to 21% at floorplan
 and 29% placed. This misses the 56% target, and it is the price of the wiring. A spine sized by
@@ -61,8 +75,8 @@ two rows share the M8 tracks only if
 
 where y0 is the lower edge of the bank's first VDD strap and w its width. The script reads y0
 and w from the bank's pins and picks the smallest such spine that holds the wiring: 3.78 um plus
-whole pitches. M9 straps (1.6 um, 10.8 um pitch) cross the M8 straps and carry the slice's
-supply pins. In the spine, M1 and M2 rails join M5 straps, which reach M8 by via stacks.
+whole pitches. M9 straps (1.6 um, 10.8 um pitch, 1.0 um apart, the spacing that straps the full height of the
+die need) cross the M8 straps and carry the slice's supply pins. In the spine, M1 and M2 rails join M5 straps, which reach M8 by via stacks.
 
 The banks' M6 pins and the M8 straps above them are parallel, so vias straight from one to the
 other would run along their whole length. The first slice layouts did that, and the M7 pads of

@@ -58,19 +58,20 @@ foreach bterm [$block getBTerms] {
 }
 
 # PIN SLOTS
-# Slots alternate between M3 and M5 and keep clear of the corners and of the M5 supply straps,
-# which run down to the port edge.
+# Slots keep clear of the corners and of the M5 supply straps, which run down to the port edge
+# and stand out of it by their end cap. The grid's offset gives the middle of each VDD strap.
 set edge_margin 1.0
 set clearance   0.072
 set strap_pair  [expr {2 * $bank(m5_width) + $bank(m5_spacing)}]
 set open_spans {}
 set x $edge_margin
 for {set strap $bank(m5_offset)} {$strap < $width} {set strap [expr {$strap + $bank(m5_pitch)}]} {
-    set stop [expr {min($strap - $clearance, $width - $edge_margin)}]
+    set strap_left [expr {$strap - $bank(m5_width) / 2}]
+    set stop [expr {min($strap_left - $clearance, $width - $edge_margin)}]
     if {$stop > $x} {
         lappend open_spans [list $x $stop]
     }
-    set x [expr {max($x, $strap + $strap_pair + $clearance)}]
+    set x [expr {max($x, $strap_left + $strap_pair + $clearance)}]
 }
 if {$x < $width - $edge_margin} {
     lappend open_spans [list $x [expr {$width - $edge_margin}]]

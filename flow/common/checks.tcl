@@ -10,7 +10,8 @@ proc check_constraint_log {log} {
     }
 }
 
-# An input port that drives nothing is listed too; it has no path to time and is passed over.
+# An input port that drives nothing is listed too; it has no path to time and is passed over, as
+# are the pins that a stage's own exceptions leave untimed (endpoint_exempt).
 proc check_endpoints {report} {
     check_setup -verbose -unconstrained_endpoints > $report
     set channel [open $report]
@@ -18,9 +19,17 @@ proc check_endpoints {report} {
     close $channel
     set block [ord::get_db_block]
     set faults {}
-    foreach line [lrange $lines 1 end] {
-        set name [string trim $line]
-        if {$name eq ""} {
+    foreach line $lines {
+        if {![regexp {^  (\S+)$} $line -> name]} {
+            continue
+        }
+        set exempt 0
+        foreach pattern [expr {[info exists ::endpoint_exempt] ? $::endpoint_exempt : {}}] {
+            if {[string match $pattern $name]} {
+                set exempt 1
+            }
+        }
+        if {$exempt} {
             continue
         }
         set bterm [$block findBTerm $name]

@@ -8,11 +8,19 @@ if {$level ne "bank"} {
 }
 upvar #0 $level cfg
 
-# The flow times shift paths at the functional period, so that hold repair pads them: scan_en
-# is left free, where each sign-off mode holds it by case analysis.
+# The flow leaves scan_en free, so that hold repair pads the shift paths too, where each sign-off
+# mode holds it by case analysis. Setup of the shift paths belongs to the shift period, and
+# scan_en itself is static in every mode, so neither is timed for setup here.
 proc flow_constraints {} {
     read_constraints
     unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    set ::endpoint_exempt {*/SE}
+    set_false_path -setup -to [get_pins -hierarchical */SI]
+    set block_scan_inputs [get_pins -quiet */scan_in*]
+    if {[llength $block_scan_inputs] > 0} {
+        set_false_path -setup -to $block_scan_inputs
+    }
     set_wire_rc -clock -layer M5
 }
 
@@ -54,7 +62,7 @@ switch $step {
         # Clock wires are estimated on M5, where the tree is routed, and skew is bounded, or the
         # builder spends it on data paths. The port budgets count from the mean arrival at the
         # registers, so the constraints are read again once the tree stands.
-        unset_case_analysis [get_ports scan_en]
+        flow_constraints
         estimate_parasitics -placement
         clock_tree_synthesis -buf_list $cfg(clock_buffers) -root_buf $cfg(clock_root) \
             {*}[router_options clock_tree_synthesis $cfg(clock_skew) $cfg(clock_slew)]
@@ -87,6 +95,14 @@ switch $step {
             -congestion_report_file [file join $out 5_1_congestion.rpt]
         estimate_parasitics -global_routing
         report_stage 5_1_before_repair
+
+        # The tree was balanced on estimated wires. Routed, a deep tree comes out slower than the
+        # blocks' own insertion that it was balanced against, so it is evened out again.
+        if {[llength [info commands pnr_clock_repair]] > 0} {
+            pnr_clock_repair $cfg(clock_skew) $cfg(clock_slew)
+            estimate_parasitics -global_routing
+            report_clock_skew
+        }
 
         # REPAIR ON ROUTED ESTIMATES
         repair_design

@@ -36,7 +36,14 @@ set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 # Four banks a row with plain channels, and a spine between the rows that is sized by its wiring.
 set row_h  0.270
 set site_w 0.054
-set width [expr {4 * $bank_w + 3 * $slice(channel)}]
+# Each bank's origin sits on a multiple of both the M3 and the M5 track pitch (0.144 um), so that
+# its port pins, on those tracks inside the bank, lie on the slice's tracks too.
+set bank_grid 0.144
+set bank_x {}
+for {set i 0} {$i < 4} {incr i} {
+    lappend bank_x [snap_up [expr {$i * ($bank_w + $slice(channel))}] $bank_grid]
+}
+set width [snap_up [expr {[lindex $bank_x 3] + $bank_w}] [expr {2 * $site_w}]]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -68,7 +75,7 @@ set tracks_per_um 0.0
 foreach name $slice(spine_layers) {
     set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $name] getPitchY])}]
 }
-set spine_wiring [expr {$bus_wires / ($tracks_per_um * (1.0 - $slice(route_reserve)))}]
+set spine_wiring [expr {$bus_wires / ($tracks_per_um * (1.0 - $slice(spine_reserve)))}]
 set spine_cells [expr {$cell_area / $slice(utilization) / $width}]
 
 # The height is then rounded up to one that puts the mirrored south row's M6 straps on the same
@@ -106,7 +113,7 @@ set spine [expr {$strap_pitch - $strap_shift}]
 while {$spine < $spine_needed - 1e-6} {
     set spine [expr {$spine + $strap_pitch}]
 }
-set spine_y0 $bank_h
+set spine_y0 [expr {$slice(edge_gap) + $bank_h}]
 set spine_y1 [expr {$spine_y0 + $spine}]
 set height [expr {$spine_y1 + $bank_h}]
 
@@ -124,11 +131,11 @@ source [file join $platform openRoad make_tracks.tcl]
 # edge faces the spine.
 for {set i 0} {$i < 8} {incr i} {
     set inst [lindex $banks $i]
-    set x [expr {($i % 4) * ($bank_w + $slice(channel))}]
+    set x [lindex $bank_x [expr {$i % 4}]]
     if {$i < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+        place_macro -macro_name [$inst getName] -location [list $x $slice(edge_gap)] -orientation MX -exact
     }
     $inst setPlacementStatus FIRM
 }

@@ -40,12 +40,18 @@ pdngen
 # climbs between the spine and the bands' M6 can cross.
 set band_low  [expr {round(($spine_y0 - $slice(band_depth)) * $dbu)}]
 set band_high [expr {round(($spine_y1 + $slice(band_depth)) * $dbu)}]
+set spine_low  [expr {round($spine_y0 * $dbu)}]
+set spine_high [expr {round($spine_y1 * $dbu)}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             set y0 [$sbox yMin]
             set y1 [$sbox yMax]
             if {$y1 <= $band_low || $y0 >= $band_high} {
+                continue
+            }
+            # The spine's own stacks from M5 to M8 stay.
+            if {$y0 >= $spine_low && $y1 <= $spine_high} {
                 continue
             }
             if {[$sbox isVia]} {

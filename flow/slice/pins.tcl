@@ -45,16 +45,27 @@ for {set lane 0} {$lane < 64} {incr lane} {
 set narrow [port_names $block {req_valid req_ready req_opcode* req_id* req_addr* rsp_valid rsp_ready rsp_opcode* rsp_id* rsp_addr*}]
 set south [concat $lanes_west $narrow $lanes_east]
 
-# The pins keep clear of the M7 supply straps over the south row, which the grid has placed
-# already, and spread evenly over the open stretches between them.
+# The pins keep clear of the M7 supply shapes that their wires must pass on the way north: the
+# straps over the south row and the via stacks in the rows along the edge. The grid has placed
+# both already, and the pins spread evenly over the open stretches between them.
 set edge_margin 1.0
 set clearance   0.2
 set straps {}
+set reach [expr {round(($slice(edge_gap) + 1.0) * $dbu)}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            set layer [$sbox getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] eq "M7" && [$sbox yMin] <= 0} {
+            if {[$sbox yMin] > $reach} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                set on_m7 [expr {$via ne "NULL" && [string match {via[67]_[78]*} [$via getName]]}]
+            } else {
+                set layer [$sbox getTechLayer]
+                set on_m7 [expr {$layer ne "NULL" && [$layer getName] eq "M7"}]
+            }
+            if {$on_m7} {
                 lappend straps [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
             }
         }

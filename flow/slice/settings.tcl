@@ -2,7 +2,12 @@
 set slice(utilization) 0.56
 set slice(channel)     2.16   ;# between banks of a row: spacing of the banks' edge shapes only
 set slice(min_spine)   5.40   ;# at least one strap pitch of rows
+# Share of the spine's horizontal tracks that its buses may not count on: the router's reserve,
+# the supply stacks from M5 to M8 and the port wires that drop in from M7. At 25% (the router's
+# reserve alone) the routed clock tree and the repair left 4,700 tracks over in the spine.
+set slice(spine_reserve) 0.40
 set slice(bank_halo)   0.54
+set slice(edge_gap)    2.70   ;# rows along the south edge for the port buffers, beside their pins
 
 # ROWS
 set slice(tap_distance)  25
@@ -23,9 +28,9 @@ set slice(m8_pitch)   5.4     ;# M8 straps take width and spacing from the banks
 set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
 set slice(m7_spacing) 4.856   ;# VDD and VSS half a pitch apart
 set slice(m7_pitch)   10.8
-set slice(m7_offset)  2.7
+set slice(m7_offset)  1.5     ;# the last VSS strap ends 0.66 um inside a 94.50 um bank
 set slice(m9_width)   1.6
-set slice(m9_spacing) 0.4
+set slice(m9_spacing) 1.0    ;# the rule for wide straps the full height of the die
 set slice(m9_pitch)   10.8
 set slice(m9_offset)  2.0
 
@@ -43,3 +48,21 @@ set slice(scan_exclude) {u_tap.* u_reset_ctrl.*_reset_sync.stage_*}
 # GLOBAL ROUTE
 set slice(route_reserve) 0.25   ;# share of every layer's tracks kept back for detailed routing
 set slice(route_rounds)  100
+
+# CLOCK TREE
+# The banks' clock pins are sinks whose insertion delay comes from their timing views, so the
+# tree reaches the top's registers about as late as the banks' own.
+set slice(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set slice(clock_root)    BUFx16f_ASAP7_75t_L
+set slice(clock_skew)    20
+set slice(clock_slew)    50
+
+# REPAIR
+set slice(setup_margin)        10
+set slice(hold_margin)         10
+set slice(routed_setup_margin) 5
+set slice(routed_hold_margin)  8
+
+# ROUTE
+set slice(route_time) 3600
+set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Release build: both levels from the committed files to GDS, the sign-off command at each level,
+# then the project's own checks on the final netlists and layouts. Every step runs, and the script
+# fails if any step did.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/release
+mkdir -p "$out"
+rm -f "$out"/*.status
+threads=${THREADS:-8}
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    echo "$name $status $((SECONDS - start))" > "$out/$name.status"
+    tail -3 "$out/$name.log" | sed 's/^/    /'
+    return $status
+}
+
+# LAYOUT
+step bank-layout make final-bank abstract-bank THREADS="$threads" &&
+step slice-layout make final-slice THREADS="$threads"
+
+# SIGN-OFF
+# One whole run at a time: the bank's passing run is what the slice's levels check reads.
+step signoff-bank signoff run --record -j 6 signoff/bank.toml
+step signoff-slice signoff run --record -j 4 signoff/slice.toml
+
+# OWN CHECKS
+step scan-shift-bank make scan-shift-bank
+step netlist-sims make netlist-sims
+step flat-timing make flat-timing
+step clock-levels make clock-levels
+step vt-share make vt-share
+
+# SUMMARY
+passed=0
+failed=0
+for name in bank-layout slice-layout signoff-bank signoff-slice scan-shift-bank netlist-sims flat-timing clock-levels vt-share; do
+    if [ ! -f "$out/$name.status" ]; then
+        echo "$name: did not run"
+        failed=$((failed + 1))
+        continue
+    fi
+    read -r _ status seconds < "$out/$name.status"
+    echo "$name: exit $status, $seconds s"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "release: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
