@@ -9,7 +9,7 @@ proc pnr_options {command args} {
     switch $command {
         clock_tree_synthesis {
             lassign $args skew slew
-            return [list -max_skew $skew -max_slew $slew -clone_clock_gates]
+            return [list -max_skew $skew -max_slew $slew]
         }
         detailed_route {
             lassign $args seconds
