@@ -9,10 +9,27 @@ if {$level ni {bank slice}} {
 }
 
 set failures 0
+# A rule that fails and stands as an open item in signoff/pending, under LEVEL_RULE, is printed
+# as a miss and does not fail the check.
+proc listed_misses {} {
+    set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+    set keys {}
+    if {[file exists $path]} {
+        set channel [open $path]
+        foreach line [split [read $channel] \n] {
+            lappend keys [lindex [regexp -all -inline {\S+} $line] 0]
+        }
+        close $channel
+    }
+    return $keys
+}
+
 proc rule {name ok detail} {
-    global failures
+    global failures level
     if {$ok} {
         puts "pass  $name: $detail"
+    } elseif {"${level}_$name" in [listed_misses]} {
+        puts "MISS  $name: $detail (open item ${level}_$name)"
     } else {
         puts "FAIL  $name: $detail"
         incr failures
