@@ -451,12 +451,17 @@ keeps M6 free in a band along its port edge (54.5 um deep, the height of the tag
 map macros) and routes there on M1 to M5, so the spine's buses run on M6 over both
 rows' bands. The plan sized the spine by its cells, but the first global routes showed
 that the spine's own wiring (the port wires dropping from M7, the climbs to the bands'
-M6 and the cells' pins) needs about 31 um while the bands' M6 stays about 60% used. The
-spine is therefore sized by its wiring, and the top's utilization falls below 56%.
+M6, the supply stacks from M5 to M8 and the cells' pins) needs about 36 um while the bands'
+M6 stays about 60% used. The spine is therefore sized by its wiring (36.18 um), and the
+top's utilization falls below 56%. Ten rows along the south edge, below the south row,
+hold the port buffers beside their pins, so that each input's long M7 wire is driven from
+inside the slice.
 
 In the bank the data macros face a central logic column with the rotators,
 decompressor, compressor and compactor, and the tag and map macros sit in the port
-band with the compare logic between their pin edges.
+band with the compare logic between their pin edges. That neck carries every wire between
+the tag and map pins and the column on M3 and M5, and is 28 um wide, which sets the bank's
+width (94.50 um) above the one that 56% would give (about 88 um).
 
 Layers: banks M1 to M6, top M1 to M7, M8 and M9 power. Bank grid: M1 and M2 rails, M5
 and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice. The banks'
@@ -484,14 +489,28 @@ Budgets
   slice holds about 361,500 placed instances against the 230,000 first planned. SLVT at
   most 32% of cells.
 - Utilization 56% at both levels: standard-cell area over the core less macros,
-  banks and their halos. The bank meets it (55.9% placed). The top cannot, because its
-  spine is sized by the buses that run along it (30.78 um, against about 11 um for its
-  cells), so the top is about 29% utilized.
+  banks and their halos. Neither level meets it. The bank is sized by its neck and is
+  placed at 48.6% and routed at 51.9%. The top's spine is sized by the buses that run
+  along it (36.18 um, against about 11 um for its cells), so the top stays near 30%.
 - Static IR drop 3% per rail at 1.25 times the power of sustained line-growing writes
   across all banks. At the workload's own power the levels share 2.4%: 0.6% inside
   the bank from its pins and 1.8% in the top grid from the bumps. Each data macro
   counts 5 mW and each tag or map macro 7 mW when accessed every cycle.
 - Every SRAM input needs about 50 ps of hold at every corner from the kit's
-  typical-only view, so about 1,100 hold buffers a bank are counted in its cells.
+  typical-only view. Hold repair at SS and FF together put about 3,900 buffers into a
+  bank, most of them on scan paths (a flop's output straight into the next scan input)
+  and at the SRAM inputs.
+- The port band's cells are fed over 54 um of M5 straps from the bank's M6 grid, since
+  the band keeps no M6. The bank's static drop there (10.5% on VDD in the first routed
+  bank) is far over its 0.6% share; the band needs supply of its own, such as M6 straps
+  fed from the slice, which the band's buses now use.
 
 Figures that rest on the SRAMs' typical-only view are estimates.
+
+RTL freeze
+----------
+
+The RTL under rtl/ is frozen at commit 2d16b54, its last change, after both levels were
+routed to GDS and signed off whole. A later change to rtl/ needs a reason from a sign-off
+report, a review finding or a failing test, written in its commit message and in a record
+under runs/. Sign-off's coverage check runs in CI from the freeze on.

@@ -68,3 +68,9 @@ bank-g8,bank,trial global route (neck 28 um),41857,-17.9,-53.3,not run,528,,5774
 bank-t1,bank,clock tree and hold repair (SS and FF),44262,47.4,0.0,9.4,,,6010.4,50.48,bank_route.rst
 bank-g9,bank,global route after the tree,45507,-4.6,-4.6,7.8,166,,6127.6,51.46,bank_route.rst
 bank-r1,bank,detailed route and repair on extracted wires,45512,39.3,0.0,8.2,,0,6127.9,51.46,bank_route.rst
+bank-r2,bank,release: synthesis to GDS from commit 388e665,46184,38.1,0.0,8.0,665,0,6178.6,51.89,bank_route.rst
+slice-g8,slice,global route after the tree (spine 30.78 um; gate copies),29696,-82.1,-3678.0,6.5,4700,,3794.6,33.22,slice_route.rst
+slice-t2,slice,clock tree (spine 36.18 um),26842,-101.9,-549.9,4.4,,,3407.1,23.78,slice_route.rst
+slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,1433,,3784.1,26.41,slice_route.rst
+slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
+slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
