@@ -9,19 +9,56 @@ if {$level ne "bank"} {
 upvar #0 $level cfg
 
 # The flow leaves scan_en free, so that hold repair pads the shift paths too, where each sign-off
-# mode holds it by case analysis. Setup of the shift paths belongs to the shift period, and
-# scan_en itself is static in every mode, so neither is timed for setup here.
+# mode holds it by case analysis. scan_en itself is static in every mode and is not timed here.
+# The scan inputs keep their setup checks, which sign-off times at speed as well.
 proc flow_constraints {} {
     read_constraints
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
     set ::endpoint_exempt {*/SE}
-    set_false_path -setup -to [get_pins -hierarchical */SI]
-    set block_scan_inputs [get_pins -quiet */scan_in*]
-    if {[llength $block_scan_inputs] > 0} {
-        set_false_path -setup -to $block_scan_inputs
-    }
     set_wire_rc -clock -layer M5
+}
+
+# In shift mode the tester drives two clocks as one, and their crossings are timed as plain
+# paths. The follower's tree is delayed at its root, a buffer at a time, until its registers'
+# mean arrival at SS is within one buffer of the leader's.
+proc follow_clock {follower leader cell} {
+    set block [ord::get_db_block]
+    set gap [expr {[mean_clock_arrival $leader SS] - [mean_clock_arrival $follower SS]}]
+    set count 0
+    while {$gap > 25 && $count < 40} {
+        set root [[$block findBTerm $follower] getNet]
+        insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name ${follower}_delay -net_name ${follower}_delay
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival $leader SS] - [mean_clock_arrival $follower SS]}]
+        incr count
+    }
+    puts [format "%s follows %s: %d delay buffers, %.1f ps apart at SS" $follower $leader $count $gap]
+}
+
+# Long nets, such as the port's wires over the south row, are routed at twice the width, since no
+# repeater can stand over a bank and their far ends broke the slew limit at sign-off.
+proc widen_long_nets {span_um ndr} {
+    set block [ord::get_db_block]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lappend ys [lindex [[$iterm getInst] getLocation] 1]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ys [[$bterm getBBox] yMin]
+        }
+        if {[llength $ys] > 1 && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span_um * $dbu} {
+            assign_ndr -ndr $ndr -net [$net getName]
+            incr count
+        }
+    }
+    return $count
 }
 
 # Options that only some routers take come from the hooks.
@@ -70,6 +107,11 @@ switch $step {
         flow_constraints
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
+        if {[info exists cfg(clock_follow)]} {
+            follow_clock {*}$cfg(clock_follow)
+            detailed_placement
+            estimate_parasitics -placement
+        }
         report_clock_skew
 
         # REPAIR BEHIND THE TREE
@@ -90,6 +132,10 @@ switch $step {
         flow_constraints
         set_propagated_clock [all_clocks]
         route_layers
+        if {[info exists cfg(wide_span)]} {
+            create_ndr -name wide_long -width {M7 *2} -spacing {M7 *2}
+            puts "long nets at twice the width: [widen_long_nets $cfg(wide_span) wide_long]"
+        }
         set out $::env(FLOW_OUT)
         global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose \
             -congestion_report_file [file join $out 5_1_congestion.rpt]
