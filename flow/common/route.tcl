@@ -48,7 +48,7 @@ proc widen_long_nets {span_um ndr} {
         }
         set ys {}
         foreach iterm [$net getITerms] {
-            lappend ys [lindex [[$iterm getInst] getLocation] 1]
+            lappend ys [[$iterm getBBox] yMin]
         }
         foreach bterm [$net getBTerms] {
             lappend ys [[$bterm getBBox] yMin]
