@@ -36,58 +36,6 @@ proc follow_clock {follower leader cell} {
     puts [format "%s follows %s: %d delay buffers, %.1f ps apart at SS" $follower $leader $count $gap]
 }
 
-# Long nets, such as the port's wires over the south row, are routed at twice the width, since no
-# repeater can stand over a bank and their far ends broke the slew limit at sign-off.
-proc widen_long_nets {span_um ndr} {
-    set block [ord::get_db_block]
-    set dbu [[$block getTech] getDbUnitsPerMicron]
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lappend ys [[$iterm getBBox] yMin]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend ys [[$bterm getBBox] yMin]
-        }
-        if {[llength $ys] > 1 && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span_um * $dbu} {
-            assign_ndr -ndr $ndr -net [$net getName]
-            incr count
-        }
-    }
-    return $count
-}
-
-# Options that only some routers take come from the hooks.
-proc router_options {command args} {
-    if {[llength [info commands pnr_options]] == 0} {
-        return {}
-    }
-    return [pnr_options $command {*}$args]
-}
-
-proc route_layers {} {
-    upvar #0 $::level cfg
-    set_global_routing_layer_adjustment $cfg(signal_layers) $cfg(route_reserve)
-    set_routing_layers -signal $cfg(signal_layers) -clock $cfg(clock_layers)
-}
-
-# Setup and hold of every loaded corner, into FLOW_OUT/NAME.*.rpt.
-proc report_corners {name} {
-    set base [file join $::env(FLOW_OUT) $name]
-    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $base.hold.rpt
-    report_clock_skew > $base.skew.rpt
-    report_clock_skew -hold >> $base.skew.rpt
-    set summary [open $base.summary.rpt a]
-    puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
-    puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
-    close $summary
-    puts [format "%s: hold WNS %.1f ps" $name [sta::worst_slack -min]]
-}
-
 set step $::env(FLOW_STEP)
 load_stage $::env(FLOW_INPUT)
 set_wire_rc -clock -layer M5
@@ -132,10 +80,6 @@ switch $step {
         flow_constraints
         set_propagated_clock [all_clocks]
         route_layers
-        if {[info exists cfg(wide_span)]} {
-            create_ndr -name wide_long -width {M7 *2} -spacing {M7 *2}
-            puts "long nets at twice the width: [widen_long_nets $cfg(wide_span) wide_long]"
-        }
         set out $::env(FLOW_OUT)
         global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose \
             -congestion_report_file [file join $out 5_1_congestion.rpt]

@@ -67,7 +67,6 @@ set slice(routed_hold_margin)  8
 set slice(route_time) 3600
 set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
-# CLOCK BALANCE AND LONG NETS
+# CLOCK BALANCE
 # pclk is delayed to clk's insertion, since shift times their crossings as one clock.
 set slice(clock_follow) {pclk clk BUFx4_ASAP7_75t_L}
-set slice(wide_span)    150   ;# um: the port's wires over the south row
