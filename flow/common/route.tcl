@@ -36,6 +36,33 @@ proc follow_clock {follower leader cell} {
     puts [format "%s follows %s: %d delay buffers, %.1f ps apart at SS" $follower $leader $count $gap]
 }
 
+# Options that only some routers take come from the hooks.
+proc router_options {command args} {
+    if {[llength [info commands pnr_options]] == 0} {
+        return {}
+    }
+    return [pnr_options $command {*}$args]
+}
+
+proc route_layers {} {
+    upvar #0 $::level cfg
+    set_global_routing_layer_adjustment $cfg(signal_layers) $cfg(route_reserve)
+    set_routing_layers -signal $cfg(signal_layers) -clock $cfg(clock_layers)
+}
+
+# Setup and hold of every loaded corner, into FLOW_OUT/NAME.*.rpt.
+proc report_corners {name} {
+    set base [file join $::env(FLOW_OUT) $name]
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $base.hold.rpt
+    report_clock_skew > $base.skew.rpt
+    report_clock_skew -hold >> $base.skew.rpt
+    set summary [open $base.summary.rpt a]
+    puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+    puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+    close $summary
+    puts [format "%s: hold WNS %.1f ps" $name [sta::worst_slack -min]]
+}
+
 set step $::env(FLOW_STEP)
 load_stage $::env(FLOW_INPUT)
 set_wire_rc -clock -layer M5
