@@ -444,7 +444,11 @@ every bank faces the spine. Channels between banks are at most 10 um. The APB bl
 TAP, MBIST sequencer and test control sit at the spine's west end beside their pins.
 The slice port pins spread along the south edge and reach the spine on M7 over the
 south row, with the port registers in the spine. The clock enters at the west end of
-the spine and runs along it to the eight bank clock pins and the top's registers.
+the spine and runs along it to the eight bank clock pins and the top's registers. The
+tree reaches the bank pins early by the banks' own insertion (233 to 265 ps at SS), so
+that the top's registers and the banks' are clocked together. pclk's tree is delayed at
+its root to clk's insertion, because shift mode times the crossings between the two as
+paths of one clock.
 
 About 630 request and 560 response wires run east-west along the spine. Each bank
 keeps M6 free in a band along its port edge (54.5 um deep, the height of the tag and

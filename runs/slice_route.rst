@@ -82,6 +82,27 @@ extracted wires two ends still missed by the flow's own timing, both requests in
 head address takes twelve gates ahead of the pin, and bank 5's clock pin is reached early (159
 ps against 466 at the head register).
 
+A sign-off of slice-r2 with only slack, electrical and clocks found what the flow's own
+timing had not:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.24599 ns (at least 0), scan_in[31] to u_request_steer.spill_wdata[425]$_DFF_P_/SI
+   fail hold/shift/SS: -0.25972 ns (at least 0), u_apb_regs.config_request$_DFFE_PP_/QN to
+        u_config_copy.u_config_request_sync.stage_1$_DFF_P_/D; 39 of 12277 endpoints miss
+   fail slew/func/SS: 32 pins over; worst _16780_/A 0.4448 ns (at most 0.32)
+
+- The flow had left the scan inputs untimed for setup, but sign-off times them at speed too,
+  and the first flop of a chain may stand 380 um from its scan input. The flow now times them.
+- Shift times clk and pclk as one clock, and pclk's registers were clocked about 300 ps ahead
+  of clk's. The flow now delays pclk's root, a BUFx4 at a time, until the two means are within
+  one buffer (13 buffers, 17.7 ps apart at SS).
+- The port's wires over the south row reach their far ends with slews up to 445 ps by
+  sign-off's extraction, where the flow's own read under the limit. No repeater can stand over
+  a bank. Routed at twice the width and spacing on M7 (slice-g10), their jogs into the pins
+  filled the rows along the south edge: 5,191 tracks over, against 606. They went back to
+  single width, and the slews stay open.
+
 After the repair on global routes (slice-g9) 13 ends missed: the output register's and the
 head register's clock gates (-36.4 and -13.7 ps), nine bits of the output register from the
 response merge (-24.9 ps at worst), and one write-data bit into bank 0 (-0.4 ps).
