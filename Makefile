@@ -333,7 +333,15 @@ doc/layout/slice_placed.png: $(SLICE_OUT)/3_4_placed.odb flow/common/picture.tcl
 	$(call picture,$(SLICE_OUT)/3_4_placed.def,$(SLICE_OUT)/slice_placed.png,$(BANK_OUT)/llc_bank.lef,400)
 	cp $(SLICE_OUT)/slice_placed.png $@
 
-pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png
+doc/layout/bank_final.png: $(BANK_OUT)/6_final.odb flow/common/picture.tcl
+	$(call picture,$(BANK_OUT)/6_final.def,$(BANK_OUT)/bank_final.png,,400)
+	cp $(BANK_OUT)/bank_final.png $@
+
+doc/layout/slice_final.png: $(SLICE_OUT)/6_final.odb flow/common/picture.tcl
+	$(call picture,$(SLICE_OUT)/6_final.def,$(SLICE_OUT)/slice_final.png,$(BANK_OUT)/llc_bank.lef,600)
+	cp $(SLICE_OUT)/slice_final.png $@
+
+pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png doc/layout/bank_final.png doc/layout/slice_final.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
