@@ -154,3 +154,20 @@ Not checked
 - Each reset alone, and resets during traffic or BIST. The RTL bench covers these, in four states
   for the reset run alone.
 - MBIST with requests outstanding, and faults other than a single stuck bit.
+
+Final netlists
+--------------
+
+``make netlist-sims`` on the final netlists (``6_final.v``) of bank-r2 and slice-r3, with the
+slice's chain description from its final layout, in 3 minutes 6 seconds on 4 threads:
+
+- ``mbist-netlist``: all 80 macros pass in 2,677 cycles (limit 4,000); the stuck bit in
+  ``u_bank_5.u_data_2`` is reported as macro 52 alone, and the unexpected one in
+  ``u_bank_6.u_map`` fails the run on macro 69 alone.
+- ``reset-check-netlist``: every control output of the slice and of the bank is known after
+  the resets, and each of the four runs without one reset fails.
+- ``scan-shift-slice``: all 32 chains shift (1,961 to 1,963 cells each through their bank),
+  and the swapped pair and the crossed bank inputs fail.
+
+``make scan-shift-bank`` on the bank's final netlist: 4 of 4 chains pass, and the swapped
+pair fails on exactly those two cells.
