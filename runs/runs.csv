@@ -74,3 +74,4 @@ slice-t2,slice,clock tree (spine 36.18 um),26842,-101.9,-549.9,4.4,,,3407.1,23.7
 slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,1433,,3784.1,26.41,slice_route.rst
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
+slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst

@@ -6,7 +6,8 @@ and repair on extracted wires, with the routed bank's views (make final-slice). 
 the flow loads SS and FF together from the tree on and times shift paths for hold only. Figures
 are from the flow's own reports: setup at SS, hold at SS and FF, 30 ps of setup uncertainty.
 slice-g8 to slice-r1 were made in a scratch build; slice-r2 is the release build (make
-signoff) of commit 388e665.
+signoff) of commit 388e665, and slice-r3 the same slice from its clock tree on with the flow
+of commit 8d41176 (the fixes below), on the bank of bank-r2.
 
 The tree and the banks
 ----------------------
@@ -73,6 +74,7 @@ slice-t2   clock tree, spine 36.18 um                    26,842    -101.9    +4.
 slice-g9   global route after the tree, repair           30,496    -36.4     +3.1      1,433
 slice-r1   detailed route of slice-g9                                                  30 DRC
 slice-r2   release, routed and repaired on extracted     31,997    -12.1     +11.2     606, 0 DRC
+slice-r3   slice-r2 with the fixes below, from the tree  31,676    +0.9      +11.5     1,606, 0 DRC
 =========  ============================================  ========  ========  ========  =========
 
 The release build (slice-r2) routed clean: the global route after the tree left 606 tracks
@@ -102,6 +104,10 @@ timing had not:
   a bank. Routed at twice the width and spacing on M7 (slice-g10), their jogs into the pins
   filled the rows along the south edge: 5,191 tracks over, against 606. They went back to
   single width, and the slews stay open.
+
+slice-r3 took the first two fixes from its clock tree on. Its detailed route ended clean after
+19 iterations, and the repair on extracted wires left setup at +0.9 ps and hold at +11.5 ps
+by the flow's timing, at 27.58% utilization.
 
 After the repair on global routes (slice-g9) 13 ends missed: the output register's and the
 head register's clock gates (-36.4 and -13.7 ps), nine bits of the output register from the

@@ -8,6 +8,7 @@ stream unless its name matches --allow-empty; such a cell is written empty.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -39,7 +40,8 @@ def main():
     tech = db.Technology()
     tech.load(args.lyt)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes relative LEF paths from the technology file's folder.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_path, options)

@@ -15,7 +15,7 @@ Outline
 Item                    Value and origin
 ======================  ===========================================================
 Bank                    94.50 x 226.26 um, from the bank's abstract
-Channel between banks   2.16 um at least, spacing of the banks' edge shapes only
+Channel between banks   2.12 to 2.27 um, about the spacing of the banks' edge shapes
 Bank origins            multiples of 0.144 um, so the bank's port pins lie on the slice's
                         M3 and M5 tracks
 Width                   four banks and three channels: 384.59 um
@@ -26,7 +26,9 @@ Top utilization         21% at floorplan, 29% placed (port and repair buffers)
 ======================  ===========================================================
 
 Rows in the channels are narrower than 14 um and are dropped, so no cell stands between the
-banks.
+banks. Each bank's origin is snapped up to the 0.144 um grid from its own unsnapped place, so the
+middle channel of each row came out 2.12 um, 0.04 um under the 2.16 um asked for; snapping from
+the previous bank's edge would keep every channel at 2.16 um or more.
 
 The south row first stood on the south edge. The port's pins on M7 then had the banks' M6
 closure right under them, and the first detailed route left about 150 shorts on M6 beside the
