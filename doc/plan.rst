@@ -515,6 +515,6 @@ RTL freeze
 ----------
 
 The RTL under rtl/ is frozen at commit 2d16b54, its last change, after both levels were
-routed to GDS and signed off whole. A later change to rtl/ needs a reason from a sign-off
+routed to GDS and run through sign-off whole. A later change to rtl/ needs a reason from a sign-off
 report, a review finding or a failing test, written in its commit message and in a record
 under runs/. Sign-off's coverage check runs in CI from the freeze on.
