@@ -27,3 +27,32 @@ bank,setup_slack_ns,0.050104
 bank,synth_cells,35072
 bank,timed_endpoints,66144
 bank,wire_length_um,490042
+slice,bench_apb_counter_read_waits,3
+slice,bench_cycles,11329
+slice,bench_grow_compactions,116
+slice,bench_grow_end_ns,10324.2
+slice,bench_grow_start_ns,7244.3
+slice,bench_grow_writes,1656
+slice,bench_hit_latency_cycles,11
+slice,bench_mbist_cycles,2678
+slice,bench_mbist_runs_after_reset,6
+slice,bench_mesh_fills,387
+slice,bench_mesh_fills_dropped,18
+slice,bench_read_hits_per_kcycle,1000
+slice,bench_requests_per_kcycle,1000
+slice,bench_reset_ready_cycles,86
+slice,bench_write_buffer_depth,1
+slice,bench_write_requests_per_kcycle,1000
+slice,cell_area_um2,3912.48
+slice,core_area_um2,101762
+slice,die_area_um2,188987
+slice,excepted_endpoints,1300
+slice,exceptions,17
+slice,hold_slack_ns,-0.047907
+slice,max_delays_ns,55.943
+slice,period_ns,0.943
+slice,power_mw,729.905
+slice,setup_slack_ns,-0.009346
+slice,synth_cells,12719
+slice,timed_endpoints,51716
+slice,wire_length_um,1.02953e+06
