@@ -2,10 +2,13 @@ Scan chains
 ===========
 
 The slice has 32 scan chains at its boundary, one for each tester channel. Chain ``c``
-enters at ``scan_in[c]``, runs through a segment of the top's own flops that ends near bank
-``c / 4``, passes through that bank's chain ``c % 4`` and leaves at ``scan_out[c]``. Each
-bank carries four chains of equal length, and the top's flops form 32 segments of equal
-length, so every chain holds the same share of the slice's scan flops to within one flop.
+enters at ``scan_in[c]``, runs first through bank ``c / 4``'s chain ``c % 4``, then through a
+segment of the top's own flops that starts near that bank's scan output, and leaves at
+``scan_out[c]``. The RTL connects each bank's scan inputs to the slice's scan inputs, and the
+stitching orders only the top's own flops, so the netlist keeps the RTL's bank connections and
+every chain starts on a ``clk`` flop inside a bank. Each bank carries four chains of equal
+length, and the top's flops form 32 segments of equal length, so every chain holds the same
+share of the slice's scan flops to within one flop.
 
 Every flop of the design is replaced by its scan twin after the floorplan (``SDFHx1`` to
 ``SDFHx3``), and the chains are stitched once the first global placement has given each
@@ -29,19 +32,19 @@ Chain plan
      - 1,852 or 1,853
      - 4, one at each chain end
    * - top
-     - 2,937 (2,870 ``clk``, 67 ``pclk``)
+     - 3,507
      - 32 segments
-     - 91 or 92
-     - 40, one at each bank entry and 8 at ``pclk`` to ``clk`` changes
+     - 109 or 110
+     - 36, one at each segment end and 4 at changes from ``clk`` to ``pclk`` or ``tck``
    * - slice
-     - 62,225
+     - 62,795
      - 32 chains
-     - 1,943 to 1,945
-     - 72
+     - 1,962 or 1,963
+     - 68
 
-The longest chain is 0.02% over the mean, against 10% allowed. The figures come from the
-bank at a write-data buffer depth of 1, placed through legalization (bank-p5), and from the
-slice placed around that bank's abstract (slice-p4). They will move by a few flops with the RTL, and the balance will not, because the
+The longest chain is 0.03% over the mean, against 10% allowed. The top's figures come from
+stitching the globally placed slice of slice-r3 with the stitching of this order, the bank's
+from bank-p5. They will move by a few flops with the RTL, and the balance will not, because the
 segments are cut by count.
 
 Order by placement
@@ -56,10 +59,11 @@ links of a bank chain add up to 3.2 to 3.8 mm, about 1.7 um a flop.
 
 In the top the flops are walked along the spine, west to east on its north side and back east
 to west on its south side, with the same serpentine across the spine's height. This path is
-cut into 32 pieces of equal count, and the banks' scan inputs are ranked along the same
-path, so each piece lies by the bank that it feeds. A piece is entered at the end away from
-its bank. The west end of the spine, where the APB block and the MBIST sequencer sit, falls
-to the chains of banks 0 and 4.
+cut into 32 pieces of equal count, and the banks' scan outputs are ranked along the same
+path, so each piece lies by the bank that it follows. A piece is entered at the end nearest
+its bank. Within a piece the ``clk`` flops come first, so a chain changes clock only where its
+piece also holds ``pclk`` or ``tck`` flops. The west end of the spine, where the APB block and
+the MBIST sequencer sit, falls to the chains of banks 0 and 4.
 
 Lockup latches
 --------------
@@ -67,15 +71,19 @@ Lockup latches
 A lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is low) sits on the
 sending side of every crossing:
 
-- at the end of each top segment, before the bank's scan input,
 - at the end of each bank chain, before the bank's scan output,
-- wherever a segment changes from ``pclk`` flops to ``clk`` flops.
+- wherever a segment changes clock,
+- at the end of each top segment, before the slice's scan output.
+
+A scan input port drives its bank's scan input with no latch, since no flop of the slice sends
+to it and the bank's first flop is on ``clk``, the clock that the tester's inputs are timed
+against.
 
 The latch takes the clock net of the flop that drives it, clock gate included, so it holds
 that flop's old value through the high phase and the receiving flop has half a period of hold
 margin against any skew between the two trees. Within a segment the flops of one clock are
-kept together in placement order, and the clock of the segment's last flop goes last, so a
-segment changes clock at most once. Note that a lockup latch at a chain end launches on the
+kept together in placement order, ``clk`` first and the clock of the segment's last flop
+last, so a segment changes clock at most twice. Note that a lockup latch at a chain end launches on the
 falling edge, so the constraints time ``scan_out`` from that edge.
 
 Inversion

@@ -222,7 +222,7 @@ if {$level eq "slice"} {
             continue
         }
         set box [$inst getBBox]
-        if {[$box yMin] == 0} {
+        if {[$box yMin] + [$box yMax] < $height * $dbu} {
             set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
         } else {
             set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
@@ -309,7 +309,8 @@ if {$level eq "slice"} {
 # Chains are traced from the scan inputs through the netlist. A hardened block's chain counts with
 # the length in its own description (CHECK_BLOCK_CHAINS), and must end on a lockup latch there.
 # A lockup latch must stand wherever the clock changes along a chain, ahead of every block's scan
-# input and ahead of every scan output.
+# input that a flop of this level feeds, and ahead of every scan output. A scan input port that
+# drives a block's scan input directly needs none, since no flop of this level sends to it.
 set plain 0
 set flops 0
 foreach inst [$block getInsts] {
@@ -435,7 +436,7 @@ if {[llength $scan_inputs] == 0} {
         set length 0
         set net [$bterm getNet]
         set domain ""
-        set latched 0
+        set latched 1
         while 1 {
             set next [scan_next $net]
             if {[llength $next] != 1} {

@@ -160,8 +160,9 @@ set seconds [dict values $partner]
 
 # CHAINS AND THEIR ANCHORS
 # Chain c runs from scan_in[c] to scan_out[c]. Where the scan input reaches a hardened block's
-# scan_in pin, the chain passes through that block, and the level's own flops form a segment ahead
-# of it that ends near the pin. Elsewhere the chain is the level's own and ends at the port.
+# scan_in pin, the chain starts in that block as the RTL connects it, and the level's own flops
+# form a segment behind the block's scan_out pin that starts near the pin. Elsewhere the chain is
+# the level's own and ends at the port.
 proc bterm_xy {bterm} {
     global dbu
     set box [$bterm getBBox]
@@ -216,8 +217,13 @@ foreach c $chains {
     }
     if {[llength $pins] == 1} {
         set pin [lindex $pins 0]
-        dict set block_pins $c $pin
-        dict set anchors $c [iterm_xy $pin]
+        set pin_inst [$pin getInst]
+        set pin_out [$pin_inst findITerm [string map {scan_in scan_out} [[$pin getMTerm] getName]]]
+        if {$pin_out eq "NULL"} {
+            error "[$pin_inst getName] has no scan output beside [[$pin getMTerm] getName]"
+        }
+        dict set block_pins $c $pin_out
+        dict set anchors $c [iterm_xy $pin_out]
     } else {
         lassign [bterm_xy $in_port] x0 y0
         lassign [bterm_xy $out_port] x1 y1
@@ -407,13 +413,16 @@ if {$through_blocks} {
 # DOMAINS
 # Within a segment the flops of one clock stay together in placement order, and the domain that
 # ends the segment goes last.
-proc group_domains {piece} {
+proc group_domains {piece {first ""}} {
     global flops
     if {[llength $piece] == 0} {
         return {}
     }
     set last [dict get $flops [lindex $piece end] domain]
     set domains {}
+    if {$first ne "" && $first ne $last} {
+        lappend domains $first
+    }
     foreach name $piece {
         set domain [dict get $flops $name domain]
         if {$domain ne $last && [lsearch -exact $domains $domain] < 0} {
@@ -435,6 +444,7 @@ proc group_domains {piece} {
 # STITCHING
 proc add_lockup {c k sender input_net {output NULL}} {
     global block lockup_master flops
+    set clock_net [dict get $flops $sender clock_net]
     set name "scan_lockup_${c}_${k}"
     set inst [odb::dbInst_create $block $lockup_master $name]
     set flop [dict get $flops $sender inst]
@@ -451,7 +461,7 @@ proc add_lockup {c k sender input_net {output NULL}} {
         }
     }
     [$inst findITerm D] connect $input_net
-    [$inst findITerm CLK] connect [dict get $flops $sender clock_net]
+    [$inst findITerm CLK] connect $clock_net
     [$inst findITerm Q] connect $output
     return $output
 }
@@ -487,21 +497,36 @@ proc free_output {bterm} {
 
 set report {}
 foreach c $chains {
+    set first_domain ""
+    if {$through_blocks} {
+        set pin_out [dict get $block_pins $c]
+        set pin_inst [$pin_out getInst]
+        set block_clock [[$pin_inst findITerm clk] getNet]
+        set first_domain [clock_root $block_clock]
+    }
     set cells {}
-    foreach name [group_domains [dict get $pieces $c]] {
+    foreach name [group_domains [dict get $pieces $c] $first_domain] {
         lappend cells $name
         if {[dict exists $partner $name]} {
             lappend cells [dict get $partner $name]
         }
     }
-
-    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
-    if {$through_blocks} {
-        set pin [dict get $block_pins $c]
-        detach $pin
+    if {[llength $cells] == 0} {
+        error "chain $c holds no scan flop of this level"
     }
 
+    # The block's own chain ends on a lockup latch, so the level's first flop follows it directly.
     set lockups 0
+    if {$through_blocks} {
+        detach $pin_out
+        set net [odb::dbNet_create $block "scan_chain_${c}_from_block"]
+        $pin_out connect $net
+        set through "[$pin_inst getName]/[[$pin_out getMTerm] getName]"
+    } else {
+        set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+        set through "-"
+    }
+
     set previous ""
     foreach name $cells {
         set domain [dict get $flops $name domain]
@@ -518,24 +543,8 @@ foreach c $chains {
     }
 
     # The chain leaves the level through a lockup latch clocked by its last flop.
-    if {$previous eq ""} {
-        error "chain $c holds no scan flop of this level"
-    }
     set out_net [free_output [$block findBTerm "scan_out\[$c\]"]]
-    if {$through_blocks} {
-        $pin connect [add_lockup $c $lockups $previous $net]
-        set pin_inst [$pin getInst]
-        set pin_out [$pin_inst findITerm [string map {scan_in scan_out} [[$pin getMTerm] getName]]]
-        if {$pin_out eq "NULL"} {
-            error "[$pin_inst getName] has no scan output beside [[$pin getMTerm] getName]"
-        }
-        detach $pin_out
-        $pin_out connect $out_net
-        set through "[$pin_inst getName]/[[$pin getMTerm] getName]"
-    } else {
-        add_lockup $c $lockups $previous $net $out_net
-        set through "-"
-    }
+    add_lockup $c $lockups $previous $net $out_net
     incr lockups
     lappend report [list $c [llength $cells] $lockups $through]
 }
