@@ -28,7 +28,7 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice
+        trial-route-bank cts-slice trial-route-slice cell-breakdown
 
 all: place-bank
 
@@ -342,6 +342,25 @@ doc/layout/slice_final.png: $(SLICE_OUT)/6_final.odb flow/common/picture.tcl
 	cp $(SLICE_OUT)/slice_final.png $@
 
 pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png doc/layout/bank_final.png doc/layout/slice_final.png
+
+# CELL BREAKDOWN
+# Cells of each level by kind at every stage from synthesis to the final layout.
+BREAKDOWN_STAGES := 3_1_scan 3_4_placed 4_1_cts 5_1_groute 6_final
+breakdown = BREAKDOWN_LEFS="$(KIT_LEFS) $(2)" BREAKDOWN_STAGE=$(3) $(1) \
+    openroad -no_splash -exit scripts/cell_breakdown.tcl 2>&1 | grep '^BREAKDOWN' | sed 's/^BREAKDOWN //'
+
+$(BUILD)/reports/cell_breakdown.txt: scripts/cell_breakdown.tcl $(BANK_OUT)/6_final.odb $(SLICE_OUT)/6_final.odb
+	@mkdir -p $(@D)
+	echo "level stage kind=count/area_um2" > $@.part
+	$(call breakdown,BREAKDOWN_VERILOG=$(SYNTH_DIR)/bank/netlist.v BREAKDOWN_TOP=llc_bank,,synth) | sed 's/^/bank /' >> $@.part
+	$(foreach stage,$(BREAKDOWN_STAGES),$(call breakdown,BREAKDOWN_DEF=$(BANK_OUT)/$(stage).def,,$(stage)) | sed 's/^/bank /' >> $@.part;)
+	$(call breakdown,BREAKDOWN_VERILOG=$(SYNTH_DIR)/slice/netlist.v BREAKDOWN_TOP=llc_slice,$(BANK_OUT)/llc_bank.lef,synth) | sed 's/^/slice /' >> $@.part
+	$(foreach stage,$(BREAKDOWN_STAGES),$(call breakdown,BREAKDOWN_DEF=$(SLICE_OUT)/$(stage).def,$(BANK_OUT)/llc_bank.lef,$(stage)) | sed 's/^/slice /' >> $@.part;)
+	test $$(wc -l < $@.part) -eq 13
+	mv $@.part $@
+	cat $@
+
+cell-breakdown: $(BUILD)/reports/cell_breakdown.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)

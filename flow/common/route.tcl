@@ -63,6 +63,36 @@ proc report_corners {name} {
     puts [format "%s: hold WNS %.1f ps" $name [sta::worst_slack -min]]
 }
 
+# Shift drives clk and pclk as one clock, which the flow's own constraints keep apart. At the
+# end of the final step the routed level is timed once more in shift mode alone, each corner a
+# scene of its own on the routed parasitics, so the flow sees their crossings before sign-off.
+# Reading a second mode drops the first mode's constraints, so nothing may follow it.
+proc report_shift_mode {name spef} {
+    global corners
+    set mode $::env(SIGNOFF_MODE)
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc -mode shift $::env(FLOW_SDC)
+    set ::env(SIGNOFF_MODE) $mode
+    read_spef -name routed $spef
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] -spef routed
+    }
+    set_propagated_clock [all_clocks]
+    set base [file join $::env(FLOW_OUT) $name]
+    file delete $base.shift.rpt
+    set summary [open $base.summary.rpt a]
+    foreach corner $corners {
+        set hold [sta::worst_slack -min -scene shift_$corner]
+        set setup [sta::worst_slack -max -scene shift_$corner]
+        puts $summary [format "shift_%s_hold_wns_ps %.1f" $corner $hold]
+        puts $summary [format "shift_%s_setup_wns_ps %.1f" $corner $setup]
+        puts [format "%s in shift at %s: hold WNS %.1f ps, setup WNS %.1f ps" $name $corner $hold $setup]
+        report_checks -path_delay min -scenes shift_$corner -group_path_count 10 -endpoint_path_count 1 \
+            -digits 1 -format end >> $base.shift.rpt
+    }
+    close $summary
+}
+
 set step $::env(FLOW_STEP)
 load_stage $::env(FLOW_INPUT)
 set_wire_rc -clock -layer M5
@@ -193,6 +223,9 @@ switch $step {
         check_stage 6_final
         report_stage 6_final
         report_corners 6_final
+        if {[info exists cfg(shift_crossings)]} {
+            report_shift_mode 6_final [file join $out 6_final.spef]
+        }
     }
     default {
         error "unknown route step $step"

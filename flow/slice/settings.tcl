@@ -70,3 +70,4 @@ set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 # CLOCK BALANCE
 # pclk is delayed to clk's insertion, since shift times their crossings as one clock.
 set slice(clock_follow) {pclk clk BUFx4_ASAP7_75t_L}
+set slice(shift_crossings) 1   ;# time the routed slice in shift mode too
