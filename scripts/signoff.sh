@@ -22,26 +22,29 @@ step() {
     return $status
 }
 
-# LAYOUT
-step bank-layout make final-bank abstract-bank THREADS="$threads" &&
+# LAYOUT AND SIGN-OFF
+# The slice is laid out while the bank is signed off. One whole sign-off runs at a time, the
+# bank's first, because its passing run is what the slice's levels check reads.
+step bank-layout make final-bank abstract-bank THREADS="$threads"
+step signoff-bank signoff run --record -j 6 signoff/bank.toml &
+bank_signoff=$!
 step slice-layout make final-slice THREADS="$threads"
-
-# SIGN-OFF
-# One whole run at a time: the bank's passing run is what the slice's levels check reads.
-step signoff-bank signoff run --record -j 6 signoff/bank.toml
+wait $bank_signoff
 step signoff-slice signoff run --record -j 4 signoff/slice.toml
 
 # OWN CHECKS
+step check-floorplan make check-floorplan check-floorplan-slice
 step scan-shift-bank make scan-shift-bank
 step netlist-sims make netlist-sims
 step flat-timing make flat-timing
 step clock-levels make clock-levels
 step vt-share make vt-share
+step cell-breakdown make cell-breakdown
 
 # SUMMARY
 passed=0
 failed=0
-for name in bank-layout slice-layout signoff-bank signoff-slice scan-shift-bank netlist-sims flat-timing clock-levels vt-share; do
+for name in bank-layout slice-layout signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels vt-share cell-breakdown; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
