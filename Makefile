@@ -255,6 +255,7 @@ trial-route-slice: $(SLICE_OUT)/trial/5_1_groute.odb
 
 include scripts/netlist_sims.mk
 include scripts/timing_scripts.mk
+include scripts/handoff.mk
 
 # CHECKS
 KIT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

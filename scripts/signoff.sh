@@ -24,10 +24,12 @@ step() {
 
 # LAYOUT
 step bank-layout make final-bank abstract-bank THREADS="$threads" &&
-step slice-layout make final-slice THREADS="$threads"
+step slice-layout make final-slice THREADS="$threads" &&
+step handoff make handoff THREADS="$threads"
 
 # SIGN-OFF
-# One whole run at a time: the bank's passing run is what the slice's levels check reads.
+# One whole run at a time: the bank's passing run is what the slice's levels check reads. The
+# slice's run compares the committed hand-off views with those built just before.
 step signoff-bank signoff run --record -j 6 signoff/bank.toml
 step signoff-slice signoff run --record -j 4 signoff/slice.toml
 
@@ -41,7 +43,7 @@ step vt-share make vt-share
 # SUMMARY
 passed=0
 failed=0
-for name in bank-layout slice-layout signoff-bank signoff-slice scan-shift-bank netlist-sims flat-timing clock-levels vt-share; do
+for name in bank-layout slice-layout handoff signoff-bank signoff-slice scan-shift-bank netlist-sims flat-timing clock-levels vt-share; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
