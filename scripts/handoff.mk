@@ -56,14 +56,22 @@ $(HANDOFF_COPIES):
 HANDOFF_VIEWS := $(HANDOFF_DIR)/llc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/llc_slice_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/llc_slice_$(mode).sdc)
 
+# MBIST ACCESS
+# The pattern and the document's tables come from one script, and the gate-level MBIST run
+# reads the pattern.
+$(HANDOFF_DIR)/llc_slice_mbist.pat $(HANDOFF_DIR)/mbist_sequence.inc &: scripts/mbist_pattern.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/mbist_pattern.tcl $(HANDOFF_DIR)/llc_slice_mbist.pat $(HANDOFF_DIR)/mbist_sequence.inc
+
 $(HANDOFF_DIR)/README.rst: handoff/README.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/README.rst
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/llc_slice_mbist.pat $(HANDOFF_DIR)/README.rst
 	@ls -l $(HANDOFF_DIR) | grep -v '\.log$$'
 
 # The committed views follow the last build: run after a layout change, then commit them.
 handoff-update: $(HANDOFF_DIR)/llc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/llc_slice_$(corner).lib) \
-                $(HANDOFF_DIR)/llc_slice.chains $(HANDOFF_DIR)/llc_bank.chains
+                $(HANDOFF_DIR)/llc_slice.chains $(HANDOFF_DIR)/llc_bank.chains $(HANDOFF_DIR)/llc_slice_mbist.pat
 	cp $^ handoff/
+	cp $(HANDOFF_DIR)/mbist_sequence.inc doc/

@@ -7,6 +7,7 @@ NETSIM_SLICE_NETLIST ?= $(SLICE_OUT)/6_final.v
 NETSIM_SLICE_CHAINS  ?= $(SLICE_OUT)/llc_slice.chains
 NETSIM_SIM           ?= tools/sim_netlist_run.sh
 NETSIM_TIMEOUT       ?= 1800
+NETSIM_MBIST_PATTERN ?= $(BUILD)/handoff/llc_slice_mbist.pat
 
 .PHONY: mbist-netlist reset-check-netlist scan-shift-slice netlist-sims
 
@@ -27,18 +28,19 @@ $(NETSIM_DIR)/slice_placed.v: $(SLICE_OUT)/3_4_placed.odb flow/common/write_netl
 	FLOW_INPUT=$< FLOW_NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl > $(@D)/slice_placed.log 2>&1
 
 # MBIST
-# March C- on all 80 macros through the TAP pins, then with a stuck bit in one data macro, which
-# must be the only one to fail, and in one map macro without telling the testbench, which must
-# fail the run on that macro alone.
-mbist-netlist: $(NETSIM_SLICE_FILES)
+# The hand-off pattern on the TAP pins, March C- on all 80 macros: clean, then with a stuck bit
+# in one data macro, which must be the only one to fail, and in one map macro without telling
+# the testbench, which must fail the run on that macro alone.
+mbist_run = $(netsim_run) $(NETSIM_DIR)/mbist/$(1).log $(NETSIM_DIR)/mbist/files.f llc_slice_netlist_tb +test=mbist \
+    +mbist_pattern=$(NETSIM_MBIST_PATTERN)
+
+mbist-netlist: $(NETSIM_SLICE_FILES) $(NETSIM_MBIST_PATTERN)
 	@mkdir -p $(NETSIM_DIR)/mbist
 	printf '%s\n' $(NETSIM_SLICE_FILES) > $(NETSIM_DIR)/mbist/files.f
-	$(netsim_run) $(NETSIM_DIR)/mbist/clean.log $(NETSIM_DIR)/mbist/files.f llc_slice_netlist_tb +test=mbist
-	$(netsim_run) $(NETSIM_DIR)/mbist/fault_52.log $(NETSIM_DIR)/mbist/files.f llc_slice_netlist_tb +test=mbist \
-	    +mbist_fault=u_bank_5.u_data_2 +mbist_expect=52
+	$(call mbist_run,clean)
+	$(call mbist_run,fault_52) +mbist_fault=u_bank_5.u_data_2 +mbist_expect=52
 	grep -qx 'NETSIM MBIST failing macros: 52' $(NETSIM_DIR)/mbist/fault_52.log
-	! $(netsim_run) $(NETSIM_DIR)/mbist/fault_69_unexpected.log $(NETSIM_DIR)/mbist/files.f llc_slice_netlist_tb \
-	    +test=mbist +mbist_fault=u_bank_6.u_map
+	! $(call mbist_run,fault_69_unexpected) +mbist_fault=u_bank_6.u_map
 	grep -qx 'NETSIM MBIST failing macros: 69' $(NETSIM_DIR)/mbist/fault_69_unexpected.log
 	grep -q 'macro 69 (u_bank_6 u_map) reads 1, expected 0' $(NETSIM_DIR)/mbist/fault_69_unexpected.log
 	@echo "mbist-netlist: 80 macros passed, and both faults were found in their macro alone"

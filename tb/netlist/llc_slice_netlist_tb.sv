@@ -1,4 +1,4 @@
-// Slice netlist from unknown registers: MBIST through the TAP pins, or the outputs after reset.
+// Slice netlist from unknown registers: the MBIST pattern on the TAP pins, or the outputs after reset.
 `timescale 1ns/1ps
 
 module llc_slice_netlist_tb;
@@ -9,8 +9,6 @@ module llc_slice_netlist_tb;
   localparam int  READY_LIMIT_CYCLES = 1000;
   localparam int  MACROS = 80;
   localparam int  BANKS = 8;
-  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
   // PINS
   logic         clk = 1'b0;
@@ -140,47 +138,9 @@ module llc_slice_netlist_tb;
     tdo = jtag_tdo;
   endtask
 
-  task automatic tap_idle(input int count);
-    logic tdo;
-    repeat (count) tap_step(1'b0, 1'b0, tdo);
-  endtask
-
   task automatic tap_to_idle();
     logic tdo;
     repeat (5) tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
-
-  task automatic load_ir(input logic [3:0] code);
-    logic       tdo;
-    logic [3:0] captured;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], tdo);
-      captured[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    if (captured !== 4'b0101) fail($sformatf("Capture-IR gave %b loading %b, expected 0101", captured, code));
-  endtask
-
-  // Ends in Run-Test/Idle, with the cycle of the edge that entered Update-DR in entered_update.
-  task automatic shift_dr(input int length, input logic [127:0] bits_in, output logic [127:0] bits_out,
-                          output longint entered_update);
-    logic tdo;
-    bits_out = '0;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, bits_in[i], tdo);
-      bits_out[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    entered_update = update_cycle;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
@@ -200,40 +160,101 @@ module llc_slice_netlist_tb;
     return $sformatf("u_bank_%0d %s", m / 10, macro);
   endfunction
 
+  // The pattern gives one tck cycle a line: jtag_tms, jtag_tdi, the expected jtag_tdo (x for
+  // none) and a label. Labels done and fail_N mark the MBIST_STATUS bits, and start the cycle
+  // that enters Update-DR with RUN = 1.
   task automatic run_mbist();
-    logic [127:0] bits_out;
-    logic [80:0]  status;
-    logic [80:0]  expected;
-    longint       start;
-    longint       leave;
-    longint       ignored;
-    longint       taken;
-    int           expect_macro;
-    int           polls;
-    string        failing;
-    string        row;
+    logic [80:0] status;
+    logic [80:0] expected;
+    logic        tdo;
+    logic        want;
+    longint      start;
+    longint      leave;
+    longint      taken;
+    int          expect_macro;
+    int          file;
+    int          line_number;
+    int          vectors;
+    int          strobes;
+    int          tms;
+    int          tdi;
+    int          macro;
+    bit          after_start;
+    string       path;
+    string       line;
+    string       strobe;
+    string       label;
+    string       failing;
+    string       row;
 
     expect_macro = -1;
     void'($value$plusargs("mbist_expect=%d", expect_macro));
+    expected = 81'd1;
+    if (expect_macro >= 0) expected[1 + expect_macro] = 1'b1;
+    status = 'x;
+    start = -1;
+    leave = -1;
+    after_start = 1'b0;
+    vectors = 0;
+    strobes = 0;
+    line_number = 0;
 
-    // Steps 1 and 2: Run-Test/Idle, MBIST_CTRL, RUN = 0 then RUN = 1
-    tap_to_idle();
-    load_ir(IR_MBIST_CTRL);
-    shift_dr(1, 128'd0, bits_out, ignored);
-    if (bits_out[0] !== 1'b0) fail($sformatf("MBIST_CTRL captured RUN %b before the run, expected 0", bits_out[0]));
-    watching = 1'b1;
-    shift_dr(1, 128'd1, bits_out, start);
-    leave = update_cycle;
+    if (!$value$plusargs("mbist_pattern=%s", path)) begin
+      fail("no +mbist_pattern file given");
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read the pattern ", path});
+      return;
+    end
+
+    // VECTORS
+    while ($fgets(line, file)) begin
+      line_number++;
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %d %s %s", tms, tdi, strobe, label) != 4) begin
+        fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+        continue;
+      end
+      tap_step(tms[0], tdi[0], tdo);
+      vectors++;
+      if (after_start) begin
+        leave = update_cycle;
+        after_start = 1'b0;
+      end
+      if (label == "start") begin
+        start = update_cycle;
+        after_start = 1'b1;
+        watching = 1'b1;
+      end
+      if (strobe == "x") continue;
+      strobes++;
+
+      // The fail bits are judged below against the expected faults, the rest here.
+      if ($sscanf(label, "fail_%d", macro) == 1) begin
+        status[1 + macro] = tdo;
+        continue;
+      end
+      if (label == "done") status[0] = tdo;
+      want = strobe == "1";
+      if (tdo !== want) fail($sformatf("%s line %0d (%s): jtag_tdo %b, expected %b", path, line_number, label, tdo, want));
+    end
+    $fclose(file);
+    $display("NETSIM MBIST pattern: %0d tck cycles, %0d strobes", vectors, strobes);
+    if (start < 0) begin
+      fail("the pattern has no start line");
+      return;
+    end
     $display("NETSIM MBIST started: Update-DR from cycle %0d to %0d", start, leave);
 
-    // The TAP idles until req_ready rises again, which ends the run.
-    while (ready_rise < 0 && cycle - start <= 2 * MBIST_LIMIT_CYCLES) tap_idle(1);
+    // RUN LENGTH
     if (ready_fall < 0 || ready_fall > leave + 5) begin
       fail($sformatf("req_ready did not fall within 4 cycles of the start (fell in cycle %0d, Update-DR left in cycle %0d)",
                      ready_fall, leave));
     end
     if (ready_rise < 0) begin
-      fail($sformatf("req_ready did not rise within %0d cycles of the start", 2 * MBIST_LIMIT_CYCLES));
+      fail("req_ready did not rise again before the pattern ended");
       taken = cycle - start;
     end else begin
       taken = ready_rise - start;
@@ -241,19 +262,7 @@ module llc_slice_netlist_tb;
     $display("NETSIM MBIST cycles %0d (limit %0d)", taken, MBIST_LIMIT_CYCLES);
     if (taken > MBIST_LIMIT_CYCLES) fail($sformatf("BIST took %0d cycles, limit %0d", taken, MBIST_LIMIT_CYCLES));
 
-    // Step 3: MBIST_STATUS until DONE
-    load_ir(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      shift_dr(81, {$urandom, $urandom, $urandom, $urandom}, bits_out, ignored);
-      status = bits_out[80:0];
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 4);
-    if (status[0] !== 1'b1) fail($sformatf("DONE reads %b after %0d polls", status[0], polls));
-
     // RESULTS
-    expected = 81'd1;
-    if (expect_macro >= 0) expected[1 + expect_macro] = 1'b1;
     failing = "";
     for (int b = 0; b < BANKS; b++) begin
       row = $sformatf("NETSIM bank %0d", b);
