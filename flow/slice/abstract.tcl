@@ -104,7 +104,7 @@ switch $view {
     sdc {
         # CONSTRAINTS OF ONE MODE
         # Written from the final layout, so that each port budget names the register that the
-        # mean clock arrival picks, and the file needs no helper of the sign-off tools. The
+        # mean clock arrival picks, and the file sources nothing from the sign-off command. The
         # compatible form keeps the case analysis and derates, which the usual one leaves out.
         set ::clock_tree_built 1
         read_constraints
