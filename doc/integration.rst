@@ -51,7 +51,10 @@ Views
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
 constraints. The SS model gives ``clk`` a minimum period of 938.1 ps against the 943 ps
-clock, ``pclk`` 689.8 ps and ``tck`` 345.1 ps (slice-r3).
+clock, ``pclk`` 689.8 ps and ``tck`` 345.1 ps (slice-r3). In func mode ``scan_mode`` and
+``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
+(``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
+bound of one period of their clock as a setup arc.
 
 Outline and layers
 ------------------
