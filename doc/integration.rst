@@ -51,7 +51,7 @@ Views
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
 constraints. The SS model gives ``clk`` a minimum period of 938.1 ps against the 943 ps
-clock, ``pclk`` 689.8 ps and ``tck`` 345.1 ps (slice-r3). In func mode ``scan_mode`` and
+clock, ``pclk`` 689.8 ps and ``tck`` 1,917.8 ps (slice-r3). In func mode ``scan_mode`` and
 ``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
 (``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
 bound of one period of their clock as a setup arc.
@@ -61,8 +61,9 @@ Outline and layers
 
 The abstract closes M1 to M7 over the whole slice except a 0.5 um strip along the south and
 west edges, where it gives the real shapes beside the pins. M8 holds straps only and is given
-shape by shape. VDD and VSS are pins on the M9 straps alone, and M9 has no other shape. The
-chip must not route signals over the slice on any layer. The M9 straps end 9 nm outside the
+shape by shape. VDD and VSS are pins on the M9 straps alone, and M9 has no other shape. Signals
+cannot cross the slice on M1 to M7, and M8 and M9 over it belong to the supply, so the chip
+should keep its signals off them as well. The M9 straps end 9 nm outside the
 die at the north and south edges, as drawn in the layout.
 
 The banks stand in two rows of four about an east-west spine, the north row in R0 and the south
@@ -123,8 +124,8 @@ request and response signals in the middle.
 Budgets count from the mean clock arrival at the registers behind the ports, which the
 constraints take as their reference pin. Every input is timed with a ``BUFx2_ASAP7_75t_R``
 driver. The mesh stop abuts the south edge, so its 425 ps include its own wire to the pin.
-``req_ready`` comes straight from a register and ``rsp_ready`` goes straight into one, so
-neither handshake has a combinational path through the slice.
+``req_ready`` comes from a register and ``rsp_ready`` reaches only registers and their clock
+gate, and the timing model has no combinational arc from any input to any output.
 
 Clocks
 ------
@@ -243,11 +244,11 @@ slice's IR drop is computed with its bumps there. A slice placed at another offs
 bump grid needs the IR check run again with the chip's bump points.
 
 The specification allows 3% static drop per rail at 1.25 times the power of sustained
-line-growing writes. We split it between the levels: 0.6% in the bank from its M6 pins and
-1.8% in the slice's grid from the bumps. The slice therefore takes the whole 3% from the bump
-to the cell, and the chip must keep its own drop up to the bump outside it. The slice draws
-730 mW at the growing-write workload (sign-off of slice-r3), an estimate since the SRAMs have a
-typical-only model. Sign-off of slice-r3 reads 8.71% on VDD and 10.62% on VSS, against the
+line-growing writes, which is 2.4% at the workload's own power. We split that between the
+levels: 0.6% in the bank from its M6 pins and 1.8% in the slice's grid from the bumps. The slice
+therefore takes the whole budget from the bump to the cell, and the chip must keep its own drop
+up to the bump outside it. The slice draws 730 mW at the growing-write workload (sign-off of
+slice-r3), an estimate because the SRAMs' power rests on their typical-only model. Sign-off of slice-r3 reads 8.71% on VDD and 10.62% on VSS, against the
 1.8% of the top, with the banks' own drop counted in (Open items).
 
 Scan
