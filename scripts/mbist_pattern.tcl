@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: mbist_pattern.tcl PATTERN TABLE
-
 if {$argc != 2} {
     puts stderr "usage: mbist_pattern.tcl PATTERN TABLE"
     exit 2
@@ -37,7 +35,7 @@ proc shift_order {code} {
     return [lreverse [split $code ""]]
 }
 
-proc load_ir {code name} {
+proc load_ir {code} {
     set first [llength $::vectors]
     cycle 1 0 x select_dr
     cycle 1 0 x select_ir
@@ -76,7 +74,7 @@ cycle 0 0 x idle
 lappend steps [list "TAP reset: TMS 1 for five cycles, then 0" "" "" "" "" 6]
 
 # 2. MBIST_CTRL, RUN = 0 then RUN = 1
-set cycles [load_ir $ir_ctrl ir]
+set cycles [load_ir $ir_ctrl]
 lappend steps [list "load IR" "MBIST_CTRL ($ir_ctrl)" $ir_length [join [shift_order $ir_ctrl] ""] \
     "[join [shift_order $ir_capture] ""] (Capture-IR)" $cycles]
 set cycles [shift_dr 0 0 run update_dr]
@@ -91,7 +89,7 @@ for {set index 0} {$index < $wait_tck} {incr index} {
 lappend steps [list "wait in Run-Test/Idle for at least $wait_limit clk cycles" "" "" "" "" $wait_tck]
 
 # 4. MBIST_STATUS
-set cycles [load_ir $ir_status ir]
+set cycles [load_ir $ir_status]
 lappend steps [list "load IR" "MBIST_STATUS ($ir_status)" $ir_length [join [shift_order $ir_status] ""] \
     "[join [shift_order $ir_capture] ""] (Capture-IR)" $cycles]
 set bits_in [lrepeat $status_length 0]
