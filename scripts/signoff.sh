@@ -28,8 +28,11 @@ step() {
 step bank-layout make final-bank abstract-bank THREADS="$threads"
 step signoff-bank signoff run --record -j 6 signoff/bank.toml &
 bank_signoff=$!
-step slice-layout make final-slice THREADS="$threads"
+step slice-layout make final-slice THREADS="$threads" &&
+step handoff make handoff THREADS="$threads"
 wait $bank_signoff
+
+# The slice's run compares the committed hand-off views with those built just before.
 step signoff-slice signoff run --record -j 4 signoff/slice.toml
 
 # OWN CHECKS
@@ -44,7 +47,7 @@ step cell-breakdown make cell-breakdown
 # SUMMARY
 passed=0
 failed=0
-for name in bank-layout slice-layout signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels vt-share cell-breakdown; do
+for name in bank-layout slice-layout handoff signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels vt-share cell-breakdown; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
