@@ -35,16 +35,16 @@ Chain plan
      - 3,507
      - 32 segments
      - 109 or 110
-     - 36, one at each segment end and 4 at changes from ``clk`` to ``pclk`` or ``tck``
+     - 38, one at each segment end and 6 at changes from ``clk`` to ``pclk``
    * - slice
      - 62,795
      - 32 chains
-     - 1,962 or 1,963
-     - 68
+     - 1,961 to 1,963
+     - 70
 
-The longest chain is 0.03% over the mean, against 10% allowed. The top's figures come from
-stitching the globally placed slice of slice-r3 with the stitching of this order, the bank's
-from bank-p5. They will move by a few flops with the RTL, and the balance will not, because the
+The longest chain is 0.05% over the mean, against 10% allowed. The top's figures come from
+the slice routed around the bank of this order (main1 build, commit 27a08ed), the bank's from
+bank-p5. They will move by a few flops with the RTL, and the balance will not, because the
 segments are cut by count.
 
 Order by placement
@@ -92,7 +92,7 @@ Inversion
 ``SDFH`` has only ``QN``, and every link takes ``QN`` to the next ``SI``, so each cell
 inverts. The chain description gives for every cell whether it holds the bit shifted in or
 its complement, and for every chain whether ``scan_out`` shows the complement of
-``scan_in``. Of the 32 slice chains, 25 invert.
+``scan_in``. Of the 32 slice chains, 15 invert (main1 build).
 
 Flops left out
 --------------

@@ -75,3 +75,4 @@ slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,143
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
+main1,slice,release flow of commit 27a08ed (scan order: banks first),31447,13.4,0.0,11.0,,,3901.7,27.23,slice_scan_order.rst
