@@ -527,6 +527,7 @@ module llc_bank
   // MACROS
   llc_sram_row u_tag (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (tag_ce),
     .we          (tag_we),
     .addr        (tag_addr),
@@ -544,6 +545,7 @@ module llc_bank
 
   llc_sram_row u_map (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (map_ce),
     .we          (map_we),
     .addr        (map_addr),
@@ -561,6 +563,7 @@ module llc_bank
 
   llc_sram_data u_data_0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[0]),
     .we          (data_we),
     .addr        (data_addr[0]),
@@ -578,6 +581,7 @@ module llc_bank
 
   llc_sram_data u_data_1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[1]),
     .we          (data_we),
     .addr        (data_addr[1]),
@@ -595,6 +599,7 @@ module llc_bank
 
   llc_sram_data u_data_2 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[2]),
     .we          (data_we),
     .addr        (data_addr[2]),
@@ -612,6 +617,7 @@ module llc_bank
 
   llc_sram_data u_data_3 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[3]),
     .we          (data_we),
     .addr        (data_addr[3]),
@@ -629,6 +635,7 @@ module llc_bank
 
   llc_sram_data u_data_4 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[4]),
     .we          (data_we),
     .addr        (data_addr[4]),
@@ -646,6 +653,7 @@ module llc_bank
 
   llc_sram_data u_data_5 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[5]),
     .we          (data_we),
     .addr        (data_addr[5]),
@@ -663,6 +671,7 @@ module llc_bank
 
   llc_sram_data u_data_6 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[6]),
     .we          (data_we),
     .addr        (data_addr[6]),
@@ -680,6 +689,7 @@ module llc_bank
 
   llc_sram_data u_data_7 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (data_ce[7]),
     .we          (data_we),
     .addr        (data_addr[7]),

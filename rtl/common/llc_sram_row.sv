@@ -1,6 +1,7 @@
 // Tag or segment-map SRAM of 64 x 256 bits with its BIST collar.
 module llc_sram_row (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -31,11 +32,20 @@ module llc_sram_row (
   assign ram_addr = mbist_mode ? mbist_addr[5:0] : addr;
   assign ram_wdata = mbist_mode ? {256{mbist_data}} : wdata;
 
+  // SHIFT GATE
+  // The enables are forced off after the collar mux while scan_en is 1, because the collar and
+  // input registers hold shifting scan data then. The address path into the macro keeps its one mux.
+  logic macro_ce;
+  logic macro_we;
+
+  assign macro_ce = ram_ce & !scan_en;
+  assign macro_we = ram_we & !scan_en;
+
   // MACRO
   fakeram7_64x256 u_ram (
     .clk     (clk),
-    .ce_in   (ram_ce),
-    .we_in   (ram_we),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
     .addr_in (ram_addr),
     .wd_in   (ram_wdata),
     .rd_out  (rdata)

@@ -42,6 +42,7 @@ module llc_unit_bank (
   // functional checks see which macro answered.
   llc_sram_data u_data_0 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -59,6 +60,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_1 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -76,6 +78,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_2 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -93,6 +96,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_3 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -110,6 +114,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_4 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -127,6 +132,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_5 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -144,6 +150,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_6 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -161,6 +168,7 @@ module llc_unit_bank (
 
   llc_sram_data u_data_7 (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr),
@@ -179,6 +187,7 @@ module llc_unit_bank (
   // TAG AND MAP MACROS
   llc_sram_row u_tag (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr[5:0]),
@@ -196,6 +205,7 @@ module llc_unit_bank (
 
   llc_sram_row u_map (
     .clk         (clk),
+    .scan_en     (1'b0),
     .ce          (ce),
     .we          (we),
     .addr        (addr[5:0]),
