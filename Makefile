@@ -133,13 +133,15 @@ $(BANK_OUT)/llc_bank.chains: $(BANK_OUT)/$(BANK_STAGE).odb scripts/scan_chains.t
 $(BANK_OUT)/llc_bank_placed.v: $(BANK_OUT)/3_4_placed.odb flow/common/write_netlist.tcl
 	FLOW_INPUT=$< FLOW_NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl > $(@D)/netlist_placed.log 2>&1
 
-# Shift through every chain of the placed bank, then the same with two links swapped, which must
-# fail on exactly those two cells.
+# Shift through every chain of the placed bank with all ten macros held off, then the same with
+# two links swapped, which must fail on exactly those two cells, and with one macro's enables tied
+# to scan_en, which must fail on that macro alone.
 SHIFT_DIR := $(BANK_OUT)/shift
 scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_STAGE_NETLIST) scripts/scan_shift.tcl
 	@mkdir -p $(SHIFT_DIR)
 	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/$(BANK_STAGE) \
 	    $(BANK_STAGE_NETLIST) | tee $(SHIFT_DIR)/$(BANK_STAGE).out
+	grep -qx '10 macros quiet, 0 enabled in shift' $(SHIFT_DIR)/$(BANK_STAGE).out
 	tclsh tests/cases/scan_swapped_links.tcl $(BANK_OUT)/llc_bank.chains $(BANK_STAGE_NETLIST) $(SHIFT_DIR)/swapped.v
 	! SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/swapped \
 	    $(SHIFT_DIR)/swapped.v > $(SHIFT_DIR)/swapped.out 2>&1
@@ -147,6 +149,12 @@ scan-shift-bank: $(BANK_OUT)/llc_bank.chains $(BANK_STAGE_NETLIST) scripts/scan_
 	grep -q '^chain 0 cell 10 ' $(SHIFT_DIR)/swapped.out
 	grep -q '^chain 0 cell 11 ' $(SHIFT_DIR)/swapped.out
 	grep -q '^3 passed, 1 failed' $(SHIFT_DIR)/swapped.out
+	tclsh tests/cases/scan_macro_enabled.tcl $(BANK_STAGE_NETLIST) $(SHIFT_DIR)/enabled.v u_data_3.u_ram
+	! SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_OUT)/llc_bank.chains llc_bank $(SHIFT_DIR)/enabled \
+	    $(SHIFT_DIR)/enabled.v > $(SHIFT_DIR)/enabled.out 2>&1
+	cat $(SHIFT_DIR)/enabled.out
+	grep -q '^macro u_data_3.u_ram first enabled at edge 0' $(SHIFT_DIR)/enabled.out
+	grep -qx '9 macros quiet, 1 enabled in shift' $(SHIFT_DIR)/enabled.out
 
 floorplan-bank: $(BANK_OUT)/2_1_floorplan.odb
 place-bank: $(BANK_OUT)/3_4_placed.odb

@@ -67,7 +67,7 @@ reset-check-netlist: $(NETSIM_SLICE_FILES) $(NETSIM_BANK_FILES)
 	@echo "reset-check-netlist: every control output known at both levels, and unknown without its reset"
 
 # SLICE SCAN SHIFT
-# Every chain of the slice through its banks, then two links swapped in the top (chain 0, cells
+# Every chain of the slice through its banks with all 80 macros held off, then two links swapped in the top (chain 0, cells
 # 10 and 11), then the inputs of bank 1's chains 0 and 1 crossed, which keeps every length. The
 # crossing breaks slice chains 4 and 5, but the summary line counts failed chains among the first
 # 40 messages alone, which all name chain 4.
@@ -77,6 +77,7 @@ scan-shift-slice: $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_BANK_N
 	@mkdir -p $(NETSIM_DIR)/shift
 	$(NETSIM_SHIFT) $(NETSIM_DIR)/shift/good $(NETSIM_SLICE_NETLIST) $(NETSIM_BANK_NETLIST) | tee $(NETSIM_DIR)/shift/good.out
 	grep -qx '32 passed, 0 failed' $(NETSIM_DIR)/shift/good.out
+	grep -qx '80 macros quiet, 0 enabled in shift' $(NETSIM_DIR)/shift/good.out
 	tclsh tests/cases/scan_swapped_links.tcl $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_DIR)/shift/swapped.v
 	! $(NETSIM_SHIFT) $(NETSIM_DIR)/shift/swapped $(NETSIM_DIR)/shift/swapped.v $(NETSIM_BANK_NETLIST) \
 	    > $(NETSIM_DIR)/shift/swapped.out 2>&1

@@ -128,10 +128,63 @@ if {[llength $ports] == 0} {
     exit 1
 }
 
+# MACROS
+# Instances of the SRAM models' modules, found through every level of the netlists from the top.
+set macro_types {}
+foreach model [glob [file join $repo tb models *.sv]] {
+    foreach {-> name} [regexp -all -inline -line {^module\s+(\w+)} [read_text $model]] {
+        lappend macro_types $name
+    }
+}
+set modules {}
+foreach netlist $netlists {
+    foreach {-> name} [regexp -all -inline -line {^module\s+(\w+)} [read_text $netlist]] {
+        lappend modules $name
+    }
+}
+set children [dict create]
+foreach netlist $netlists {
+    set module ""
+    set in [open $netlist]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^module\s+(\w+)} $line -> name]} {
+            set module $name
+        } elseif {[regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\(} $line -> type name]} {
+            if {$type in $macro_types || $type in $modules} {
+                dict lappend children $module [list $type [string trimleft $name \\]]
+            }
+        }
+    }
+    close $in
+}
+
+proc macro_paths {module prefix} {
+    global children macro_types
+    set paths {}
+    if {![dict exists $children $module]} {
+        return $paths
+    }
+    foreach child [dict get $children $module] {
+        lassign $child type name
+        if {$type in $macro_types} {
+            lappend paths "$prefix$name"
+        } else {
+            lappend paths {*}[macro_paths $type "$prefix$name/"]
+        }
+    }
+    return $paths
+}
+set macros [macro_paths $top ""]
+if {[llength $macros] == 0} {
+    puts stderr "scan_shift: no macro found under $top"
+    exit 1
+}
+
 # TESTBENCH
 # Every chain shifts in 2 x the longest length of random bits at once. After the first half each
 # cell must hold its bit, and from its own length on each scan output must show the bit that
-# entered that many cycles before. Resets stay released and the TAP held in reset.
+# entered that many cycles before. At every edge each macro must see ce_in and we_in at 0. Resets
+# stay released and the TAP held in reset.
 expr {srand($seed)}
 set tb "`timescale 1ns/10ps\n"
 append tb "module scan_shift_tb;\n\n"
@@ -225,6 +278,29 @@ foreach chain $chains {
     append held_checks "    end\n"
 }
 
+set macro_checks ""
+set m 0
+foreach macro $macros {
+    set pins "{[escaped $macro].ce_in, [escaped $macro].we_in}"
+    append macro_checks "    if ($pins !== 2'b00 && !macro_seen\[$m\]) begin\n"
+    append macro_checks "      macro_seen\[$m\] = 1'b1;\n"
+    append macro_checks "      macros_enabled++;\n"
+    append macro_checks "      \$display(\"SCAN macro $macro ce_in, we_in %b at edge %0d\", $pins, edges);\n"
+    append macro_checks "    end\n"
+    append macro_checks "    if ([escaped $macro].ce_in === 1'b1 && !macro_active\[$m\]) begin\n"
+    append macro_checks "      macro_active\[$m\] = 1'b1;\n"
+    append macro_checks "      \$display(\"SCAN macro $macro first enabled at edge %0d, we_in %b\", edges, [escaped $macro].we_in);\n"
+    append macro_checks "    end\n"
+    incr m
+}
+append tb "  bit macro_seen \[$m\];\n"
+append tb "  bit macro_active \[$m\];\n"
+append tb "  int macros_enabled = 0;\n"
+append tb "  int edges = 0;\n\n"
+append tb "  always @(posedge shift_clk) begin\n"
+append tb $macro_checks
+append tb "    edges++;\n"
+append tb "  end\n\n"
 append tb "  always #2.5 shift_clk = ~shift_clk;\n\n"
 append tb "  initial begin\n"
 append tb "    for (int t = 0; t < CYCLES; t++) begin\n"
@@ -234,7 +310,7 @@ append tb "      #2.0;\n"
 append tb $checks
 append tb "      @(negedge shift_clk);\n"
 append tb "    end\n"
-append tb "    \$display(\"SCAN DONE errors %0d\", errors);\n"
+append tb "    \$display(\"SCAN DONE errors %0d macros %0d\", errors, macros_enabled);\n"
 append tb "    \$finish;\n"
 append tb "  end\n\n"
 append tb "  task automatic check_held(int t);\n"
@@ -270,13 +346,16 @@ foreach line [split $text "\n"] {
     } elseif {[regexp {^SCAN chain (\d+) out (.*)$} $line -> c rest]} {
         puts "chain $c $rest"
         dict set failed $c 1
+    } elseif {[regexp {^SCAN macro (.*)$} $line -> rest]} {
+        puts "macro $rest"
     }
 }
-set done [regexp {SCAN DONE errors (\d+)} $text -> errors]
+set done [regexp {SCAN DONE errors (\d+) macros (\d+)} $text -> errors enabled]
 if {$status != 0 || !$done} {
     puts [join [lrange [split [string trim $text] "\n"] end-20 end] "\n"]
     puts "scan shift did not finish (see $log)"
     exit 1
 }
 puts "[expr {[llength $chains] - [dict size $failed]}] passed, [dict size $failed] failed"
-exit [expr {$errors > 0 || [dict size $failed] > 0}]
+puts "[expr {[llength $macros] - $enabled}] macros quiet, $enabled enabled in shift"
+exit [expr {$errors > 0 || [dict size $failed] > 0 || $enabled > 0}]
