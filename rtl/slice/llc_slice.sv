@@ -76,6 +76,8 @@ module llc_slice
   logic        compress_en;
   logic [7:0]  slice_id;
   logic        config_valid;
+  logic        steer_drained;
+  logic        bist_mode;
   logic        read_request;
   logic [3:0]  read_select;
   logic        read_acknowledge;
@@ -109,6 +111,8 @@ module llc_slice
     .config_request    (config_request),
     .config_hold       (config_hold),
     .config_acknowledge(config_acknowledge),
+    .requests_idle     (steer_drained),
+    .bist_mode         (bist_mode),
     .compress_en       (compress_en),
     .slice_id          (slice_id),
     .config_valid      (config_valid)
@@ -142,7 +146,6 @@ module llc_slice
   // STEERING
   logic                 open;
   logic                 accepting;
-  logic                 steer_drained;
   logic                 error_load;
   logic [ADDR_BITS-1:6] error_load_addr;
   logic [ID_BITS-1:0]   error_load_id;
@@ -292,7 +295,6 @@ module llc_slice
   logic       sequencer_close;
   logic       sequencer_busy;
   logic       sequencer_done;
-  logic       bist_mode;
   logic       bank_bist_mode;
   logic       bist_ce;
   logic       bist_we;
