@@ -756,7 +756,8 @@ package llc_bench_pkg;
       if (waits != 0) fail($sformatf("APB write of %h took %0d wait states, expected none", address, waits));
     endtask
 
-    // Writes CTRL or SLICE_ID with no traffic in flight, then waits for the clk-side copy.
+    // Writes CTRL or SLICE_ID with no traffic in flight, then waits for the clk-side copy. A new
+    // SLICE_ID goes into force only with the cache empty.
     task write_config(input logic [11:0] address, input logic [31:0] value);
       if (outstanding.size() != 0 || driving || request_queue.size() != 0) fail("bench: configuration written with traffic in flight");
       check_write(address, value);
@@ -764,7 +765,7 @@ package llc_bench_pkg;
       repeat (20) @(posedge clk);
       @(negedge clk);
       if (address == REG_CTRL) model.compress_en = value[0];
-      if (address == REG_SLICE_ID) model.slice_id = value[7:0];
+      if (address == REG_SLICE_ID) model.write_slice_id(value[7:0]);
     endtask
 
     task check_counters(input string where);
@@ -1915,8 +1916,14 @@ package llc_bench_pkg;
       tap_reset();
       check_read(REG_STATUS, STATUS_READY, 1'b0, "STATUS after TAP use");
 
-      // SLICE_ID written at every phase of the copy handshake
-      for (int delay = 0; delay < 12; delay++) slice_id_deadline(delay, delay % 2 ? 8'hC3 : 8'h3C);
+      // SLICE_ID written at every phase of the copy handshake, each time into an empty cache
+      for (int delay = 0; delay < 12; delay++) begin
+        rst_pulse(2);
+        wait_ready(taken_dummy);
+        slice_id_deadline(delay, delay % 2 ? 8'hC3 : 8'h3C);
+      end
+      rst_pulse(2);
+      wait_ready(taken_dummy);
       write_config(REG_SLICE_ID, 32'h0);
       check_counters("after the SLICE_ID copies");
     endtask
@@ -1937,7 +1944,7 @@ package llc_bench_pkg;
       cycles = int'($ceil((deadline - $realtime) / clk_period));
       if ($realtime + cycles * clk_period < deadline + 0.001) cycles++;
       target = cycle + cycles;
-      model.slice_id = value;
+      model.write_slice_id(value);
       send(OP_READ, slice_addr(3, 20 + delay, 1, value), '0, '1, 0, target);
       send(OP_READ, slice_addr(3, 20 + delay, 1, previous));
       wait_drain();
@@ -1993,9 +2000,12 @@ package llc_bench_pkg;
         send(OP_FILL, line_addr(b, 63, 1), make_line(2, b));
       end
       wait_drain();
+      if (mbist_expect < 0) slice_id_write_held(8'h77);
       run_mbist_and_check(mbist_expect, 1'b0);
       if (mbist_expect < 0) begin
-        // BIST erased the cache, and the rewritten maps take new lines
+        // BIST erased the cache and put the written SLICE_ID into force, and the rewritten maps
+        // take new lines
+        check_slice_in_force(8'h77, 8'h00, "after BIST");
         for (int b = 0; b < BANKS; b++) begin
           send(OP_READ, line_addr(b, 0, 0));
           send(OP_READ, line_addr(b, 63, 1));
@@ -2084,6 +2094,7 @@ package llc_bench_pkg;
       repeat (cycles) @(negedge pclk);
       presetn = 1'b1;
       -> pins_written;
+      model.apb_reset();
       // the port is ready again two cycles after the pin rises
       @(posedge pclk);
       @(posedge pclk);
@@ -2127,6 +2138,67 @@ package llc_bench_pkg;
       wait_drain();
     endtask
 
+    // SLICE_ID WITH LINES HELD
+    // Four RAW lines fill a set, so four more FILLs to it evict all of them.
+    task fill_dirty(input int set);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < 4; w++) send(OP_WRITE, line_addr(b, set, w), make_line(5, 16 * b + w));
+      end
+      wait_drain();
+    endtask
+
+    task evict_dirty(input int set, input string where);
+      int unsigned writebacks_before;
+      writebacks_before = model.writebacks;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 4; w < 8; w++) send(OP_FILL, line_addr(b, set, w), make_line(5, 16 * b + w));
+      end
+      wait_drain();
+      if (model.writebacks - writebacks_before != BANKS * 4) begin
+        fail($sformatf("bench: %0d WRITEBACKs %s, expected %0d", model.writebacks - writebacks_before, where, BANKS * 4));
+      end
+    endtask
+
+    // DIRTY lines stored under SLICE_ID 5, then presetn alone while they are read and FILLs of
+    // slice 0 press on their sets. The register returns to 0, slice 5 stays in force, and every
+    // WRITEBACK keeps its own address. rst_n at the end empties the cache again.
+    task slice_id_over_presetn();
+      longint start;
+
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+      write_config(REG_SLICE_ID, 32'h5);
+      fill_dirty(44);
+      for (int i = 0; i < 192; i++) begin
+        if (i % 2) send(OP_FILL, slice_addr(i % BANKS, 44, 4 + (i / 16) % 4, 8'h00), make_line(5, i));
+        else send(OP_READ, line_addr(i % BANKS, 44, (i / 16) % 4));
+      end
+      start = accepted_requests;
+      while (accepted_requests < start + 40) @(negedge clk);
+      presetn_pulse(2);
+      wait_drain();
+      if (model.slice_id != 8'h05) fail("bench: SLICE_ID in force left 5 at presetn");
+      check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID register after presetn with lines held");
+      evict_dirty(44, "after presetn");
+      check_slice_in_force(8'h05, 8'h00, "after presetn with lines held");
+      check_counters("after presetn with DIRTY lines");
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+    endtask
+
+    // A SLICE_ID write with lines held changes the register alone until the cache is erased.
+    task slice_id_write_held(input logic [7:0] value);
+      logic [7:0] in_force;
+
+      in_force = model.slice_id;
+      fill_dirty(44);
+      write_config(REG_SLICE_ID, {24'h0, value});
+      if (model.slice_id != in_force) fail("bench: SLICE_ID in force changed with lines held");
+      check_read(REG_SLICE_ID, {24'h0, value}, 1'b0, "SLICE_ID register written with lines held");
+      evict_dirty(44, "after a SLICE_ID write");
+      check_slice_in_force(in_force, value, "after a SLICE_ID write with lines held");
+    endtask
+
     task test_resets();
       logic [31:0] rdata;
       bit error;
@@ -2137,6 +2209,7 @@ package llc_bench_pkg;
       logic [3:0] captured;
 
       set_traffic(80, 5, 20);
+      slice_id_over_presetn();
 
       // rst_n alone in mid-traffic at its minimum length keeps SLICE_ID and CTRL
       write_config(REG_SLICE_ID, 32'h5A);
@@ -2201,18 +2274,18 @@ package llc_bench_pkg;
       for (int b = 0; b < BANKS; b++) send(OP_READ, line_addr(b, 7, 0));
       wait_drain();
 
-      // presetn restores CTRL and SLICE_ID on both sides
+      // presetn restores CTRL on both sides and the SLICE_ID register, while the SLICE_ID in
+      // force stays with the lines held
       write_config(REG_SLICE_ID, 32'hC3);
       write_config(REG_CTRL, 32'h0);
       presetn_pulse(2);
       repeat (4) @(posedge pclk);
       repeat (20) @(posedge clk);
-      model.slice_id = 8'h00;
-      model.compress_en = 1'b1;
       check_read(REG_CTRL, 32'h1, 1'b0, "CTRL after presetn");
       check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID after presetn");
       send(OP_READ, slice_addr(2, 7, 0, 8'h00));
       send(OP_READ, slice_addr(2, 7, 0, 8'hC3));
+      send(OP_READ, slice_addr(2, 7, 0, model.slice_id));
       probe_compress(5, 12);
       check_counters("after presetn with traffic");
 
@@ -2237,8 +2310,7 @@ package llc_bench_pkg;
       // all three together at their minimum lengths, each port used in its first cycle
       traffic_burst(300, 14);
       wait_cycles(60);
-      model.slice_id = 8'h00;
-      model.compress_en = 1'b1;
+      model.apb_reset();
       fork
         begin
           rst_n = 1'b0;
@@ -2379,9 +2451,9 @@ package llc_bench_pkg;
         @(posedge pclk);
         repeat (4) @(posedge pclk);
         repeat (20) @(posedge clk);
-        model.slice_id = 8'h00;
+        model.apb_reset();
         check_read(REG_SLICE_ID, 32'h0, 1'b0, "SLICE_ID after presetn during its copy");
-        check_slice_in_force(8'h00, value, $sformatf("after presetn %0d cycles into a copy", offset));
+        check_slice_in_force(previous, value, $sformatf("after presetn %0d cycles into a copy", offset));
       end else begin
         fork
           apb_transfer(1'b1, REG_SLICE_ID, {24'h0, value}, rdata, error, waits, abandoned);
@@ -2398,7 +2470,7 @@ package llc_bench_pkg;
         join
         if (error || abandoned) fail("SLICE_ID write refused during rst_n");
         wait_ready(taken_dummy);
-        model.slice_id = value;
+        model.write_slice_id(value);
         check_read(REG_SLICE_ID, {24'h0, value}, 1'b0, "SLICE_ID after rst_n during its copy");
         check_slice_in_force(value, previous, $sformatf("after rst_n %0d cycles into a copy", offset));
       end

@@ -176,7 +176,9 @@ package llc_ref_pkg;
     bit [31:0] free_map [BANKS][SETS];
 
     bit          compress_en;
-    logic [7:0]  slice_id;
+    logic [7:0]  slice_id;            // in force: slice check and rebuilt addresses
+    logic [7:0]  slice_id_register;   // APB SLICE_ID
+    bit          lines_held;          // a request accepted since rst_n or BIST
 
     response_t   pending[$];   // responses of the request being applied
 
@@ -190,6 +192,7 @@ package llc_ref_pkg;
     function new();
       compress_en = 1'b1;
       slice_id = 8'h00;
+      slice_id_register = 8'h00;
       clear_counters();
       clear_cache();
     endfunction
@@ -203,7 +206,22 @@ package llc_ref_pkg;
       errors = 0;
     endfunction
 
+    // SLICE_ID
+    // A new SLICE_ID goes into force only while the cache is empty, from rst_n or the end of a
+    // BIST run until the first request is accepted.
+    function void write_slice_id(logic [7:0] value);
+      slice_id_register = value;
+      if (!lines_held) slice_id = value;
+    endfunction
+
+    function void apb_reset();
+      compress_en = 1'b1;
+      write_slice_id(8'h00);
+    endfunction
+
     function void clear_cache();
+      lines_held = 1'b0;
+      slice_id = slice_id_register;
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < SETS; s++) begin
           free_map[b][s] = '1;
@@ -320,9 +338,7 @@ package llc_ref_pkg;
     endfunction
 
     function line_addr_t victim_addr(int bank, int set, int way);
-      addr_t addr;
-      addr = make_addr(ways[bank][set][way].tag, set, bank, slice_id);
-      return addr[45:6];
+      return ways[bank][set][way].addr;
     endfunction
 
     function void evict(int bank, int set, int way, logic [7:0] id);
@@ -492,6 +508,7 @@ package llc_ref_pkg;
       int way;
 
       pending.delete();
+      lines_held = 1'b1;
       bank = bank_of(addr);
       set = set_of(addr);
       final_response.id = id;
