@@ -50,7 +50,8 @@ Crossings
      - synchroniser
      -
    * - ``u_apb_regs.config_hold[8:0]`` (pclk)
-     - ``u_config_copy.compress_en``, ``u_config_copy.slice_id[7:0]`` (clk)
+     - ``u_config_copy.compress_en``, ``u_config_copy.slice_id_copy[7:0]``,
+       ``u_config_copy.slice_id[7:0]`` (clk)
      - qualified
      - load enable from ``u_config_copy.u_config_request_sync``
    * - ``u_config_copy.config_acknowledge`` (clk)

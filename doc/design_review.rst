@@ -6,7 +6,7 @@ requirements and the plan. Each finding below has the case that fails, its
 severity, the fix now in the Thelxinoe slice plan and the bench run, model or flow
 run that covers it. Bench runs are named by their plusargs (``test=evict``); the
 runs table in runs/ gives the flow runs. A second reading of the plan added the
-case S1.
+case S1. The cases L6 and T1 were found after RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,26 @@ case S1.
      - major
      - The mesh stop rule in the Thelxinoe slice interface (section Mesh stop rules).
      - message model, with the rule off (counterexample) and on (passes)
+   * - L6
+     - SLICE_ID is 5 and the cache holds DIRTY lines. ``presetn`` alone resets
+       SLICE_ID, and its copy reaches the clk side while requests go on. Requests of
+       slice 5 now get ERROR, requests of slice 0 are accepted into the same sets, and
+       their evictions write the slice-5 lines back with ``addr[22:15]`` rebuilt from
+       0, to other lines' addresses. An APB write of SLICE_ID with lines held does
+       the same.
+     - blocker
+     - The clk side puts a new SLICE_ID into force only while the cache is empty,
+       from ``rst_n`` or BIST until the steering first holds a request. Otherwise
+       only the APB register changes, and the value goes into force at the next
+       ``rst_n`` or BIST run. The slice check uses the value in force.
+     - ``test=resets`` (DIRTY lines under SLICE_ID 5, ``presetn`` in mid-traffic,
+       evictions), ``test=mbist`` (write with lines held, then BIST), ``test=crossings``
+   * - T1
+     - In scan shift the collars stay functional and nothing disables the macros, so
+       every shift edge writes the SRAMs from the shifting input registers, and
+       capture reads unknown data.
+     - major
+     - Each SRAM wrapper ANDs ``ce_in`` and ``we_in`` with ``!scan_en`` after the
+       collar mux. The address is not gated, so the B1 path keeps its one mux.
+     - ``scan-shift-bank`` and ``scan-shift-slice``: every macro's enables 0 at every
+       shift edge, with one macro's enables tied to ``scan_en`` as the failing case

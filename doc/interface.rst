@@ -196,7 +196,7 @@ Opcodes
 A request whose address belongs to another slice also gets ERROR and touches no
 bank. The slice of an address is
 ``addr[22:15] ^ addr[30:23] ^ addr[38:31] ^ {1'b0, addr[45:39]}``, compared with
-``SLICE_ID``. Allocating a line can evict other lines of its set. Each evicted DIRTY
+the SLICE_ID in force (section SLICE_ID in force). Allocating a line can evict other lines of its set. Each evicted DIRTY
 line leaves as a WRITEBACK with its own address and data; a CLEAN one leaves
 silently. Which lines are evicted follows from the replacement and allocation rules
 of the Thelxinoe slice plan (section Allocation, compaction and eviction), which a
@@ -251,8 +251,8 @@ Order and meeting requests
      - every bank stops when its three-entry response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
    * - ``CTRL`` written while requests are outstanding
      - each request sees the old or the new value; the new value is in force for every request accepted after the clk side has taken the copy (within 20 ``clk`` and 4 ``pclk`` cycles of the write's end)
-   * - ``SLICE_ID`` written while the slice holds lines or requests
-     - not allowed. Responses and WRITEBACKs rebuild ``addr[22:15]`` from the current ``SLICE_ID``, so it is written once after reset or BIST, before traffic
+   * - ``SLICE_ID`` written, or ``presetn``, after a request was accepted
+     - only the register changes; the SLICE_ID in force stays until the next ``rst_n`` or BIST run (section SLICE_ID in force)
    * - MBIST started with requests outstanding
      - ``req_ready`` falls within 4 ``clk`` cycles of the start; every accepted request still completes, including its responses, before BIST touches a macro
 
@@ -313,7 +313,7 @@ clk domain and read through a handshake, which adds wait states.
      - SLICE_ID
      - RW
      - 0x00000000
-     - bits 7:0, this slice's number in the address hash. Bits 31:8 read 0.
+     - bits 7:0, this slice's number in the address hash. Bits 31:8 read 0. A read returns the register, which can differ from the SLICE_ID in force.
    * - 0x00C
      - STATUS
      - RO, clk
@@ -370,6 +370,29 @@ APB transfers:
   ``apb_pslverr`` high; a write is then ignored and a read returns zero.
 - A write to CTRL or SLICE_ID changes the pclk-side register when the transfer ends
   and is then copied to the clk domain.
+
+SLICE_ID in force
+-----------------
+
+The slice check of every request and every address that the slice rebuilds use the
+SLICE_ID in force, which is not always the register. Lines keep no ``addr[22:15]``, so
+``rsp_addr`` of DATA, ACK, MISS and WRITEBACK is rebuilt from the line's tag, set and
+bank and the SLICE_ID in force. The value in force therefore changes only while the
+cache is empty:
+
+- After ``rst_n``, and after a BIST run, the value in force follows the register
+  until the first request is accepted.
+- From the first accepted request on, neither a write of SLICE_ID nor ``presetn``
+  changes the value in force. The register takes the new value, reads it back, and the
+  value goes into force at the next ``rst_n`` or BIST run.
+
+A write or ``presetn`` that ends at least 20 ``clk`` and 4 ``pclk`` cycles before the
+first request is accepted is in force for that request. One that ends later may come
+into force either before that request or at the next ``rst_n`` or BIST run. Requests of
+any opcode, ERRORs included, count as accepted.
+
+Every response therefore carries the address of its request, and every WRITEBACK the
+address of its own line.
 
 TAP
 ---
@@ -457,8 +480,10 @@ Resets
      - Sets CTRL and SLICE_ID to their reset values; a transfer in progress is
        abandoned and ``apb_pready`` stays low until 2 ``pclk`` cycles after the pin
        rises. The reset values are then copied to the clk domain, within 20 ``clk``
-       and 4 ``pclk`` cycles. Cache contents,
-       counters and the TAP are kept; requests go on.
+       and 4 ``pclk`` cycles. CTRL takes effect then. SLICE_ID's reset value comes
+       into force only as a write would (section SLICE_ID in force), so after any
+       accepted request the SLICE_ID in force is kept. Cache contents, counters and
+       the TAP are kept; requests go on.
    * - ``trst_n``
      - 1 ``tck`` cycle
      - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on

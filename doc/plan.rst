@@ -89,6 +89,21 @@ and set, the bank number and ``SLICE_ID``:
 ``addr[22:15] = SLICE_ID ^ addr[30:23] ^ addr[38:31] ^ {1'b0, addr[45:39]}`` and
 ``addr[8:6] = bank ^ addr[11:9] ^ addr[14:12]``.
 
+A line's address is therefore correct only while the clk side keeps the ``SLICE_ID``
+that the line was accepted under. The clk side holds two copies: the last value sent
+from the APB side, and the value in force, which the slice check and the crossbar use.
+A new value goes into force only while the cache is empty:
+
+- from ``rst_n`` until the steering first holds a request, and
+- from the cycle the collars enter BIST until the steering first holds a request after
+  the run. On entering BIST the last value sent goes into force.
+
+The value in force is never loaded in a cycle in which the head register holds a
+request, because that request is checked against it in the same cycle. A ``presetn``
+or an APB write of ``SLICE_ID`` while lines may be held changes only the APB register
+and the clk side's last value sent, and the value in force follows at the next BIST run
+or ``rst_n``. CTRL takes effect from every copy.
+
 Storage
 -------
 
@@ -416,7 +431,9 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
   chains.
 - After ``rst_n`` the clk side asks the APB side for a fresh copy of CTRL and
   SLICE_ID, and ``req_ready`` waits for it and for the initialization. After
-  ``presetn`` the APB side sends its reset values.
+  ``presetn`` the APB side sends its reset values. CTRL's takes effect, and SLICE_ID's
+  only while the cache is empty (section Address map), so lines stored before the
+  ``presetn`` keep their addresses.
 - While the clk domain is in reset, APB reads of clk registers end at once with
   ``apb_pslverr``.
 
@@ -434,6 +451,15 @@ Test
   synchronizers (their asynchronous flops have no scan twin). No chain ends on a
   synchronizer's first stage.
 - Clock gates are ``ICGx1`` behind a wrapper with SE on ``scan_en``.
+- The macros are kept quiet while ``scan_en`` is 1. In shift the collars stay
+  functional and their input registers hold shifting data, so each SRAM wrapper ANDs
+  ``ce_in`` and ``we_in`` with ``!scan_en`` between the collar mux and the macro pins.
+  The address is not gated, because the macro address comes from a register through
+  the collar mux on the B1 path and must not gain a gate. In MBIST ``scan_en`` is 0.
+  In capture the macros work from their input registers, so one load can set up a row
+  write and the next capture can read the row at speed. The scan shift simulation on
+  the netlist fails if any macro sees ``ce_in`` or ``we_in`` other than 0 at a shift
+  edge.
 
 Floorplan and clocking
 ----------------------

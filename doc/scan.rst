@@ -171,7 +171,9 @@ output does not show the bit that entered one chain length before. A cell is see
 its own ``QN``, and every cell is compared after every shift from the first half on, so two
 swapped links fail the check whatever bits are shifted in, even though the chain keeps its
 length and inversion. Flop and latch outputs get a delay of 50 ps in the simulation, because the
-clock gates and tree have none there.
+clock gates and tree have none there. At every shift edge the check also reads ``ce_in`` and
+``we_in`` of every SRAM macro, found through the netlists' hierarchy, and fails on any value
+other than 0.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,12 @@ clock gates and tree have none there.
    * - bank, legalized, cells 10 and 11 of chain 0 swapped (the check's failing case)
      - 4
      - failed, naming cells 10 and 11 of chain 0
+   * - bank, placed, before the SRAM wrappers gated their enables
+     - 4
+     - chains passed, failed on all ten macros enabled in shift
+   * - bank, placed, with the gated enables
+     - 4
+     - passed, 10 macros quiet
+   * - the same, ``u_data_3``'s enables tied to ``scan_en`` (the macro check's failing case)
+     - 4
+     - failed, naming ``u_data_3.u_ram`` alone
