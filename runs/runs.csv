@@ -75,3 +75,5 @@ slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,143
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
+bank-p9,bank,legal placement with scan (frozen RTL of 001c58a),42187,41.5,0.0,not run,,,5783.6,48.57,scan_memories.rst
+bank-p10,bank,legal placement with scan (SRAM enables off in shift),41930,54.4,0.0,not run,,,5775.3,48.50,scan_memories.rst
