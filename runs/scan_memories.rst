@@ -79,8 +79,9 @@ equivalence-flow``, with ``scan_en`` held at 0) passed.
 Not run
 -------
 
-- The slice shift check (``make scan-shift-slice``), because no slice netlist was built on
-  the new bank. Its summary line was checked only by the make rule's text.
+- The slice shift check on the new bank, because no slice netlist was built on it. On the
+  release's final slice (slice-r3 with bank-r2) scripts/scan_shift.tcl found all 80 macros
+  through the bank instances and failed: 32 of 32 chains passed, 0 of 80 macros quiet.
 - Clock tree, routing and the bank's views. The routed bank of the release build (bank-r2)
   still has ungated enables, and the new check on its netlist reports 0 of 10 macros quiet.
 - Any capture pattern that writes and reads a macro. No ATPG runs in this project.
