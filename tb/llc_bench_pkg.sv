@@ -2003,9 +2003,11 @@ package llc_bench_pkg;
       if (mbist_expect < 0) slice_id_write_held(8'h77);
       run_mbist_and_check(mbist_expect, 1'b0);
       if (mbist_expect < 0) begin
-        // BIST erased the cache and put the written SLICE_ID into force, and the rewritten maps
-        // take new lines
-        check_slice_in_force(8'h77, 8'h00, "after BIST");
+        // BIST erased the cache and put the written SLICE_ID into force, a write before the
+        // first request still takes effect, and the rewritten maps take new lines
+        check_read(REG_SLICE_ID, 32'h77, 1'b0, "SLICE_ID register after BIST");
+        write_config(REG_SLICE_ID, 32'h78);
+        check_slice_in_force(8'h78, 8'h77, "after BIST");
         for (int b = 0; b < BANKS; b++) begin
           send(OP_READ, line_addr(b, 0, 0));
           send(OP_READ, line_addr(b, 63, 1));
@@ -2170,8 +2172,8 @@ package llc_bench_pkg;
       write_config(REG_SLICE_ID, 32'h5);
       fill_dirty(44);
       for (int i = 0; i < 192; i++) begin
-        if (i % 2) send(OP_FILL, slice_addr(i % BANKS, 44, 4 + (i / 16) % 4, 8'h00), make_line(5, i));
-        else send(OP_READ, line_addr(i % BANKS, 44, (i / 16) % 4));
+        if (i % 2) send(OP_FILL, slice_addr((i / 2) % BANKS, 44, 4 + (i / 16) % 4, 8'h00), make_line(5, i));
+        else send(OP_READ, line_addr((i / 2) % BANKS, 44, (i / 16) % 4));
       end
       start = accepted_requests;
       while (accepted_requests < start + 40) @(negedge clk);
