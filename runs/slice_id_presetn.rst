@@ -18,19 +18,20 @@ bench and reference model:
   FILLs of slice-0 addresses into the same sets) with ``presetn`` at its minimum length
   after the 40th, then four FILLs of slice 5 to each set, which must evict all 32 lines.
 - ``slice_id_write_held``, in ``test=mbist``: the same DIRTY lines, an APB write of
-  SLICE_ID 0x77, the evictions, then BIST, after which 0x77 must be in force.
+  SLICE_ID 0x77, the evictions, then BIST, after which 0x77 must be in force. A write of
+  0x78 before the first request after BIST must then take effect.
 
-The resets run ended with 127 failures. The first lines show all three effects: a
+The resets run ended with 116 failures. The first lines show all three effects: a
 READ of a slice-5 line answered with another address, slice-5 requests refused, and
 slice-0 FILLs accepted into the sets, whose evictions send the slice-5 lines to
 addresses with ``addr[22:15]`` rebuilt from 0::
 
-    cycle 819: id 98 request 0 addr 0f39af9bd8c0: got DATA addr 3ce6be6563, expected DATA addr 3ce6be6f63
-    cycle 821: id 104 request 0 addr 0f39af9bd849: got ERROR addr 3ce6be6f61, expected DATA addr 3ce6be6f61
-    cycle 834: id 103 request 2 addr 0e05d9d25987: got WRITEBACK addr 3ce6be6566, expected ERROR addr 3817674966
-    cycle 836: id 105 request 2 addr 0e05d9d25803: got WRITEBACK addr 3ce6be6560, expected ERROR addr 3817674960
+    cycle 840: id 104 request 0 addr 0f39af9bd949: got DATA addr 3ce6be6565, expected DATA addr 3ce6be6f65
+    cycle 844: id 112 request 0 addr 0f6cb2535850: got ERROR addr 3db2c94d61, expected DATA addr 3db2c94d61
+    cycle 858: id 113 request 2 addr 0e78c432d841: got WRITEBACK addr 3db2c94761, expected ERROR addr 39e310cb61
+    cycle 859: id 111 request 2 addr 0e05d9d259b1: got WRITEBACK addr 3db2c94766, expected ERROR addr 3817674966
 
-The WRITEBACK of line ``3ce6be6f66`` went to ``3ce6be6566``, a line of another slice,
+The WRITEBACK of line ``3db2c94d61`` went to ``3db2c94761``, a line of another slice,
 with no error. The mbist run failed with 66 mismatches for the write with lines held,
 ``test=crossings`` with 8, and ``test=registers`` passed.
 
@@ -57,16 +58,15 @@ Result
 =======================  ===========================  ============================
 bench run                RTL of 001c58a               with the fix (1a612fb)
 =======================  ===========================  ============================
-``test=resets``          127 failures                 pass, 11,106 cycles
-``test=mbist``           66 failures                  pass, 18,074 cycles
+``test=resets``          116 failures                 pass, 11,064 cycles
+``test=mbist``           66 failures                  pass, 18,190 cycles
 ``test=crossings``       8 failures                   pass, 159,622 cycles
 ``test=registers``       pass                         pass, 45,560 cycles
-all twelve runs          not run                      pass, 21.3 s, both four-state
+all twelve runs          not run                      pass, 22.9 s, both four-state
                                                       reset runs pass
 =======================  ===========================  ============================
 
-The right column is scripts/run_bench.sh on commit 133ba9e. Sign-off's bench, coverage
-and mutant checks on the same commit are in the record of both cases below.
+The right column is scripts/run_bench.sh on commit d7e1770.
 
 Not checked
 -----------
@@ -74,5 +74,8 @@ Not checked
 - The race that the head register guard covers (a copy arriving in the cycle in which
   the first request is checked) is not reached by any bench run. It is argued from the
   RTL, and the interface leaves a write that ends within the window undecided.
-- The slice was not synthesized or placed with the change. The new logic is nine
-  registers and their enables beside the APB block.
+- The slice was synthesized with the change (12,838 cells of its own, with the bank of
+  bank-p10 as a block) and early sign-off on that netlist passed its lock, constraint,
+  exception and SDC checks (``signoff run signoff/slice.toml --early``). It was not
+  placed. The new logic is nine registers (``slice_id_copy`` and ``lines_held``) and
+  their enables beside the APB block.
