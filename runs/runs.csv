@@ -77,3 +77,4 @@ slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,1
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
 bank-p9,bank,legal placement with scan (frozen RTL of 001c58a),42187,41.5,0.0,not run,,,5783.6,48.57,scan_memories.rst
 bank-p10,bank,legal placement with scan (SRAM enables off in shift),41930,54.4,0.0,not run,,,5775.3,48.50,scan_memories.rst
+slice-s5,slice,synthesis (SLICE_ID held in force; on bank-p10),12838,,,,,,,,slice_id_presetn.rst

@@ -74,7 +74,7 @@ Not checked
 - The race that the head register guard covers (a copy arriving in the cycle in which
   the first request is checked) is not reached by any bench run. It is argued from the
   RTL, and the interface leaves a write that ends within the window undecided.
-- The slice was synthesized with the change (12,838 cells of its own, with the bank of
+- The slice was synthesized with the change (slice-s5: 12,838 cells of its own, with the bank of
   bank-p10 as a block) and early sign-off on that netlist passed its lock, constraint,
   exception and SDC checks (``signoff run signoff/slice.toml --early``). It was not
   placed. The new logic is nine registers (``slice_id_copy`` and ``lines_held``) and
