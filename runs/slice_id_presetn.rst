@@ -68,6 +68,31 @@ all twelve runs          not run                      pass, 22.9 s, both four-st
 
 The right column is scripts/run_bench.sh on commit d7e1770.
 
+Sign-off
+--------
+
+Both configurations ran on commit d7e1770, each in its own folder:
+``signoff run -j 4 signoff/slice.toml --only lock,design,bench,coverage,mutants`` and
+``signoff run -j 4 signoff/bank.toml --only lock,design,bench,mutants``. Both passed every
+check they ran.
+
+=========================  ==========================  ==========================
+check                      slice                       bank
+=========================  ==========================  ==========================
+bench                      17 of 17 items              15 of 15 items
+coverage                   3 of 3 items, same three    not run in this
+                           uncovered branches          configuration
+mutants, all               28 of 30 caught (bar 26)    27 of 30 caught (bar 26)
+mutants, control           17 of 20 caught (bar 14)    19 of 20 caught (bar 14)
+=========================  ==========================  ==========================
+
+The draws put one mutant on each new gate (the bank's ``u_map.macro_ce`` stuck at 0, the
+slice's ``u_data_5.macro_we`` inverted in bank 5), and both were caught. None fell on the new
+SLICE_ID registers. The slice's control survivors are ``prdata_load`` stuck at 1 and
+``word == WORD_CTRL`` stuck at 1 in ``config_changed`` (APB block), and a row copy flag in
+bank 4. The second one only adds a copy after a write that ends without error, and only CTRL
+and SLICE_ID writes do, so no test can tell it apart.
+
 Not checked
 -----------
 
