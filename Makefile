@@ -323,24 +323,28 @@ ci:
 	bash scripts/ci.sh
 
 # PICTURES
-picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(KIT_LEFS) $(3)" PICTURE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
-    openroad -no_splash -exit flow/common/picture.tcl > $(2).log 2>&1
+# PICTURE_BANK and PICTURE_SLICE may name the flow folders of another build, whose databases are
+# then only read. The bank's straps are drawn over its cells, the slice's under them, since the
+# M8 straps stand only a few pixels apart at this size.
+PICTURE_BANK  ?= $(BANK_OUT)
+PICTURE_SLICE ?= $(SLICE_OUT)
+PICTURE_LOGS  := $(BUILD)/pictures
+BANK_PICTURE  := --straps M5 --straps M6 --straps-on-top --block-label "SRAM macros" --width 400
+SLICE_PICTURE := --straps M8 --straps M9 --block-label "bank partitions" --width 500
+picture = mkdir -p $(PICTURE_LOGS) && $(PYTHON_EXE) flow/common/picture.py --def $(1) \
+    $(addprefix --lef ,$(KIT_LEFS) $(2)) $(3) --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
 
-doc/layout/bank_placed.png: $(BANK_OUT)/3_4_placed.odb flow/common/picture.tcl
-	$(call picture,$(BANK_OUT)/3_4_placed.def,$(BANK_OUT)/bank_placed.png,,300)
-	cp $(BANK_OUT)/bank_placed.png $@
+doc/layout/bank_placed.png: $(PICTURE_BANK)/3_4_placed.odb flow/common/picture.py
+	$(call picture,$(PICTURE_BANK)/3_4_placed.def,,$(BANK_PICTURE))
 
-doc/layout/slice_placed.png: $(SLICE_OUT)/3_4_placed.odb flow/common/picture.tcl
-	$(call picture,$(SLICE_OUT)/3_4_placed.def,$(SLICE_OUT)/slice_placed.png,$(BANK_OUT)/llc_bank.lef,400)
-	cp $(SLICE_OUT)/slice_placed.png $@
+doc/layout/bank_final.png: $(PICTURE_BANK)/6_final.odb flow/common/picture.py
+	$(call picture,$(PICTURE_BANK)/6_final.def,,$(BANK_PICTURE))
 
-doc/layout/bank_final.png: $(BANK_OUT)/6_final.odb flow/common/picture.tcl
-	$(call picture,$(BANK_OUT)/6_final.def,$(BANK_OUT)/bank_final.png,,400)
-	cp $(BANK_OUT)/bank_final.png $@
+doc/layout/slice_placed.png: $(PICTURE_SLICE)/3_4_placed.odb $(PICTURE_BANK)/llc_bank.lef flow/common/picture.py
+	$(call picture,$(PICTURE_SLICE)/3_4_placed.def,$(PICTURE_BANK)/llc_bank.lef,$(SLICE_PICTURE))
 
-doc/layout/slice_final.png: $(SLICE_OUT)/6_final.odb flow/common/picture.tcl
-	$(call picture,$(SLICE_OUT)/6_final.def,$(SLICE_OUT)/slice_final.png,$(BANK_OUT)/llc_bank.lef,600)
-	cp $(SLICE_OUT)/slice_final.png $@
+doc/layout/slice_final.png: $(PICTURE_SLICE)/6_final.odb $(PICTURE_BANK)/llc_bank.lef flow/common/picture.py
+	$(call picture,$(PICTURE_SLICE)/6_final.def,$(PICTURE_BANK)/llc_bank.lef,$(SLICE_PICTURE) --wires M7)
 
 pictures: doc/layout/bank_placed.png doc/layout/slice_placed.png doc/layout/bank_final.png doc/layout/slice_final.png
 

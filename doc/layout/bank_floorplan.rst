@@ -8,7 +8,7 @@ with their pin edges facing each other across a narrow neck that holds the tag c
 a channel of rows runs the full width along the port edge.
 
 .. image:: bank_placed.png
-   :width: 300
+   :width: 400
 
 Arrangement
 -----------

@@ -6,7 +6,7 @@ the north row unturned (R0), banks 4 to 7 the south row mirrored about the x axi
 bank's port edge and port band face the spine. The top's own cells all stand in the spine.
 
 .. image:: slice_placed.png
-   :width: 400
+   :width: 500
 
 Outline
 -------
