@@ -71,10 +71,10 @@ detailed router finds no access point on them.
 Port band
 ---------
 
-The band is 54.54 um deep: the port channel, the tag and map row and one gap. It carries no M6 at
-all. A routing blockage on M6 keeps the bank's router out, and the grid has no M6 strap below the
-band's top. The abstract removes that blockage again and closes M1 to M5 over the whole bank and
-M6 above the band only, so the slice sees the band free on M6 for its east-west buses.
+The band is 54.54 um deep: the port channel, the tag and map row and one gap. The bank routes no
+signal on M6 in it: a routing blockage on M6 keeps the bank's router out. The abstract removes
+that blockage again and closes M1 to M5 over the whole bank and M6 above the band only, so the
+slice sees the band's M6 free for its east-west buses but for the supply pins (Supply grid).
 
 The band is deeper than the 45 um first planned because the tag row alone is 46.8 um tall. Its
 free area is about 1,350 um2 (channel and neck), less than the input stage, write-data buffer and
@@ -95,23 +95,124 @@ spacing faults at each row of port edges. From west to east the order is: byte l
 MBIST and scan ports, then lanes 32 to 63. The clock pin takes the middle slot, within 0.25 um
 of the edge's middle. A mirrored bank in the south row keeps the same west-to-east order.
 
-Power grid
-----------
+Supply grid
+-----------
 
-========  ==============================  ==========================================
-Layer     Shape                           Purpose
-========  ==============================  ==========================================
-M1, M2    rails on every row              cell supply
-M5        0.12 um pairs, 5.4 um pitch     full height, feeds the band from above
-M6        0.288 um straps, 5.4 um pitch   above the band only; the bank's supply pins
-M4 to M5  vias over each macro            SRAM supply stripes to the M5 straps
-========  ==============================  ==========================================
+The bank's share of the static drop is 0.6% of the supply from its M6 pins (the plan, section
+Budgets), or 4.2 mV on each rail at the 0.7 V of the power corner. The grid is sized from the
+current that sign-off measured on bank-r2 (89.35 mW in the line-growing write workload) and from
+the sheet and cut resistances that sign-off uses:
+
+================  =======  ========  ==========  ====================================
+Load              Power    Current   Density     Place
+================  =======  ========  ==========  ====================================
+Data macro        8.0 mW   11.5 mA   11.4 W/mm2  four a side, above the band
+Tag or map macro  10.0 mW  14.4 mA   6.5 W/mm2   in the port band
+Cells, column     3.7 mW   5.3 mA    0.35 W/mm2  above the band
+Cells, band       0.6 mW   0.9 mA    0.42 W/mm2  neck and the halos' edges
+Cells, channel    0.8 mW   1.2 mA    1.3 W/mm2   port channel, under the band
+================  =======  ========  ==========  ====================================
+
+=========  ================  =========  =================
+Layer      Sheet resistance  Cut        Resistance a cut
+=========  ================  =========  =================
+M2         0.832 ohm/sq      V1 to V3   17.2 ohm
+M5         0.463 ohm/sq      V4, V5     11.8 ohm
+M6         0.380 ohm/sq      V6         8.2 ohm
+=========  ================  =========  =================
+
+Macros take 94% of the current, so the grid is sized at the macros. Sign-off treats each macro's
+M4 supply stripes as one node. The current of a macro therefore leaves it at every crossing of an
+M5 strap with an M6 strap of its net (a junction), through the V4 cuts next to the junction, a
+short piece of M5 and the V5 cuts into the M6 pin. A junction on a 0.12 um M5 strap has two V5
+cuts (5.9 ohm) and two-cut V4 vias onto the stripes (about 2.6 ohm in parallel), about 8.5 ohm
+in all. A data macro in bank-r2 sits under 3 or 4 M5 straps and 8 M6 straps of each net, so
+8.5 ohm over 28 junctions at 11.5 mA gives 3.5 mV. Sign-off read 3.1 to 3.8 mV at the data
+macros, so that this model holds to about 10%. That is nearly the bank's whole share before any
+cell is counted.
+
+The tag and map macros had no junction at all, because the band had no M6. Their 14.4 mA each
+climbed the 0.12 um M5 straps to the first M6 strap above the band (57.51 um), and the cells of
+the channel under them were fed through the macros' supply. Sign-off read 10.44% (73.1 mV) on VDD
+and 7.91% on VSS at the port edge under the tag macro in bank-r2, and at most 0.47% in cells
+more than 5 um above the band.
+
+Band supply
+~~~~~~~~~~~
+
+We measured the slice's use of M6 over the bands in the routed slice-r3. In the lowest 12 um of
+every band the spine's buses take 11% to 58% of the M6 length (banks 1, 2, 5 and 6 the most),
+and they thin out up to about 13 um. From 13.5 um to the band's top they take under 0.5% of the
+length in every bank (at most 97 short pieces), and no bank touches more than 290 of the band's
+852 M6 tracks. The band therefore carries M6 straps of the bank's pattern from 13.5 um upward,
+which take about 90 tracks, and the lowest 13.5 um stays free of M6 for the buses.
+
+The slice must reach these pins through M7 straps, which today stop at the band's top. Over the
+north row its M7 carries at most about 40 wires above 12 um of the band (bank 0, at the west
+end), and over the south row the slice port's M7 wires (250 to 400 a bank) cross the whole band
+as they already cross the M7 straps above it. The slice can therefore run its M7 straps down to
+13.5 um from each port edge and land on the band's pins as it does above the band. The lowest
+13.5 um keeps M7 free for the climbs between the spine and the bands' M6.
+
+Feeding the band from both ends was not taken. The second end is the port edge, where M5 ends
+between the signal pins, and the spine's M5 straps do not line up with every bank (bank origins
+are 96.768 um apart, not a multiple of 5.4 um). Even so, a feed there would only add a second
+set of paths as long as those to the band's top and at best halve the 73 mV, because the tag and
+map current would still have no junction and would still run along 0.12 um M5.
+
+Layers
+~~~~~~
+
+============  ===============================  ==============================================
+Layer         Shape                            Purpose
+============  ===============================  ==============================================
+M1, M2        rails on every row               cell supply
+M5, outer     0.312 um pairs, 5.4 um pitch     over the data stacks and the outer tag and map
+M5, middle    0.216 um pairs, 5.4 um pitch     central column, neck, inner tag and map
+M6            0.288 um straps, 5.4 um pitch    from 13.5 um to the top; the bank's supply pins
+M4 to M5      five-cut vias over each macro    SRAM stripes to the M5 straps
+============  ===============================  ==============================================
+
+The outer straps are those within 17.7 um of the west and east edges, which covers both data
+stacks and their halos. The middle straps are narrower because they cross the neck, whose M3
+and M5 carry every wire between the tag and map pins and the column: 0.216 um pairs take about
+20 more of its 540 M5 tracks than the 0.12 um pairs did, 0.312 um pairs would take 40. The M2
+to M5 stacks keep two cuts a level on every strap, so that the wider straps close no more M3
+than before.
 
 VDD and VSS straps on M6 stand half a pitch (2.7 um) apart rather than side by side. A bank
 mirrored about the x axis then has its VDD straps on the same tracks as an unturned bank's, so
-one set of M8 straps in the slice lands on the pins of both rows. The first strap's middle is
-0.27 um above the band, which keeps strap middles on multiples of half a row; the slice needs
-that to find a spine of whole rows that keeps the alignment.
+one set of M8 straps in the slice lands on the pins of both rows. The first strap's middle above
+the band is 0.27 um above it, which keeps strap middles on multiples of half a row; the slice
+needs that to find a spine of whole rows that keeps the alignment. The band's straps continue
+the same pattern downward, so VDD's lowest strap is at 14.31 um and VSS's at 17.01 um.
+
+Drop by layer
+~~~~~~~~~~~~~
+
+A 0.312 um strap has five V5 cuts (2.4 ohm) and five-cut V4 vias onto the macro stripes, about
+3.8 ohm a junction. A 0.216 um strap has four V5 cuts and two-cut V4 vias, about 5.7 ohm.
+
+==================  ===========================  =====================  ===========
+Load                Junctions of a net           Path                   Drop
+==================  ===========================  =====================  ===========
+Data macro          3 wide M5 x 8 M6 (VDD)       V4, M5, V5             1.8 mV
+Tag macro           3 wide and 3 middle x 8 M6   V4, M5, V5             1.4 mV
+Map macro           4 wide and 3 middle x 8 M6   V4, M5, V5             1.1 mV
+Channel, neck       5 middle straps              M5 from 17.01 um, V5   2.1 mV
+Cells, column       rails 2.7 um each side       M2, V1 to V4 stack     0.1 mV
+==================  ===========================  =====================  ===========
+
+Cells beside a macro share its straps and see its drop. The worst load is the channel in front
+of the neck, whose 0.32 mA runs down the five middle VSS straps from 17.01 um (2.14 ohm/um over
+10.5 um, and half the channel's depth). Under the tag and
+map macros the channel's straps join the macro stripes at the band's foot and sit at the macro's
+drop. The estimate is therefore 2.1 mV, or 0.30%, against the 0.6% share, which leaves room for
+the request credits and response storage still to come.
+
+The drop along the M6 pins themselves counts in the slice's share, because the slice feeds them
+through its M7 straps every 10.8 um on each net. Over a data macro an M6 strap carries about
+1.4 mA, which gives about 1.7 mV between two M7 straps.
 
 Taps stand every 25 um in each row, with end caps at both ends of every row piece.
 
