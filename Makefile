@@ -273,6 +273,7 @@ check-floorplan-case: $(BANK_OUT)/$(CHECK_STAGE).odb
 	grep -q '^FAIL  macro_orientation' $(BANK_OUT)/check_floorplan_case.log
 	grep -q '^FAIL  pin_side' $(BANK_OUT)/check_floorplan_case.log
 	grep -q '^FAIL  clock_pin' $(BANK_OUT)/check_floorplan_case.log
+	grep -q '^FAIL  port_band' $(BANK_OUT)/check_floorplan_case.log
 	grep -q '^CHECK FAIL' $(BANK_OUT)/check_floorplan_case.log
 	CHECK_DEF=$(BANK_OUT)/$(CHECK_STAGE).def CHECK_LEFS="$(KIT_LEFS)" CHECK_CASE=tests/cases/scan_lockup_removed.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BANK_OUT)/check_scan_case.log 2>&1 || true

@@ -451,9 +451,10 @@ its root to clk's insertion, because shift mode times the crossings between the 
 paths of one clock.
 
 About 630 request and 560 response wires run east-west along the spine. Each bank
-keeps M6 free in a band along its port edge (54.5 um deep, the height of the tag and
-map macros) and routes there on M1 to M5, so the spine's buses run on M6 over both
-rows' bands. The plan sized the spine by its cells, but the first global routes showed
+routes on M1 to M5 in a band along its port edge (54.5 um deep, the height of the tag and
+map macros), so the spine's buses run on M6 over both rows' bands. The lowest 13.5 um of
+each band is free of M6; above it the band carries the bank's M6 supply pins, which the
+slice reaches through M7 straps as it does above the band. The plan sized the spine by its cells, but the first global routes showed
 that the spine's own wiring (the port wires dropping from M7, the climbs to the bands'
 M6, the supply stacks from M5 to M8 and the cells' pins) needs about 36 um while the bands'
 M6 stays about 60% used. The spine is therefore sized by its wiring (36.18 um), and the
@@ -504,10 +505,11 @@ Budgets
   typical-only view. Hold repair at SS and FF together put about 3,900 buffers into a
   bank, most of them on scan paths (a flop's output straight into the next scan input)
   and at the SRAM inputs.
-- The port band's cells are fed over 54 um of M5 straps from the bank's M6 grid, since
-  the band keeps no M6. The bank's static drop there (10.5% on VDD in the first routed
-  bank) is far over its 0.6% share; the band needs supply of its own, such as M6 straps
-  fed from the slice, which the band's buses now use.
+- The bank's grid is sized for its share from the measured current: M6 supply pins on
+  the whole bank but the lowest 13.5 um of the port band, where the spine's buses run,
+  and M5 straps of 0.312 um over the data macros and 0.216 um elsewhere. Without M6 in
+  the band its cells and the tag and map macros were fed over 54 um of 0.12 um M5, and
+  the drop there was 10.44% on VDD.
 
 Figures that rest on the SRAMs' typical-only view are estimates.
 

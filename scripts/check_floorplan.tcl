@@ -148,7 +148,9 @@ if {$level eq "bank"} {
             set band_obstruction 1
         }
     }
-    set m6_power 0
+    set clear [expr {round($bank(band_clear) * $dbu)}]
+    set m6_low 0
+    set m6_band 0
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             continue
@@ -156,15 +158,20 @@ if {$level eq "bank"} {
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
                 set layer [$sbox getTechLayer]
-                if {$layer ne "NULL" && [$layer getName] eq "M6" && [$sbox yMin] < $band} {
-                    incr m6_power
+                if {$layer eq "NULL" || [$layer getName] ne "M6"} {
+                    continue
+                }
+                if {[$sbox yMin] < $clear} {
+                    incr m6_low
+                } elseif {[$sbox yMax] <= $band} {
+                    incr m6_band
                 }
             }
         }
     }
-    rule port_band [expr {$band_obstruction && $m6_power == 0}] \
-        [format "M6 blocked over %.2f um: %s, M6 supply shapes in the band: %d" $bank(band_depth) \
-            [expr {$band_obstruction ? "yes" : "no"}] $m6_power]
+    rule port_band [expr {$band_obstruction && $m6_low == 0 && $m6_band > 0}] \
+        [format "M6 blocked over %.2f um: %s, M6 supply shapes below %.2f um: %d, above it in the band: %d" \
+            $bank(band_depth) [expr {$band_obstruction ? "yes" : "no"}] $bank(band_clear) $m6_low $m6_band]
 
     # PINS
     set off_edge {}

@@ -174,10 +174,12 @@ foreach inst [concat $data_macros $table_macros] {
 # ROUTING LAYERS
 set_routing_layers -signal $bank(signal_layers) -clock $bank(clock_layers)
 
-# The port band keeps M6 for the slice's east-west buses.
+# The port band keeps M6 for the slice's east-west buses. The grid sees the blockage at the
+# band's foot only and puts supply pins above it; the bank's router is kept out of the whole band.
 set band_top [snap_up $bank(band_depth) $row_h]
 set m6 [$tech findLayer M6]
-odb::dbObstruction_create $block $m6 0 0 [expr {round($width * $dbu)}] [expr {round($band_top * $dbu)}]
+set band_foot [odb::dbObstruction_create $block $m6 0 0 [expr {round($width * $dbu)}] \
+    [expr {round($bank(band_clear) * $dbu)}]]
 
 source [file join [file dirname [info script]] pins.tcl]
 
@@ -185,6 +187,8 @@ source [file join [file dirname [info script]] pins.tcl]
 puts "scan flops: [swap_scan_flops $block scan_en]"
 
 source [file join [file dirname [info script]] pdn.tcl]
+odb::dbObstruction_destroy $band_foot
+odb::dbObstruction_create $block $m6 0 0 [expr {round($width * $dbu)}] [expr {round($band_top * $dbu)}]
 
 save_stage 2_1_floorplan
 

@@ -5,17 +5,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M5 straps run the full height and feed the port band, which has no M6. M6 straps and the
-# bank's supply pins lie above the band only, where the slice's M8 reaches them by via stacks.
+# M6 straps and the bank's supply pins cover the bank but the foot of the port band, where an M6
+# blockage stops them. The pattern starts below the band so that its straps above the band
+# keep the places that the slice's M8 straps follow.
+set m5_count   [expr {int(floor(($bank(m5_outer) - $bank(m5_offset)) / $bank(m5_pitch))) + 1}]
+set m5_east    [expr {int(ceil(($width - $bank(m5_outer) - $bank(m5_offset)) / $bank(m5_pitch)))}]
+set m5_middle  [expr {$bank(m5_offset) + $m5_count * $bank(m5_pitch)}]
+set m6_start   [expr {$band_top + $bank(m6_offset)}]
+set m6_start   [expr {$m6_start - floor($m6_start / $bank(m6_pitch)) * $bank(m6_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $bank(m5_width) -spacing $bank(m5_spacing) \
-    -pitch $bank(m5_pitch) -offset $bank(m5_offset)
+    -pitch $bank(m5_pitch) -offset $bank(m5_offset) -number_of_straps $m5_count
+add_pdn_stripe -grid core -layer M5 -width $bank(m5_middle_width) -spacing $bank(m5_spacing) \
+    -pitch $bank(m5_pitch) -offset $m5_middle -number_of_straps [expr {$m5_east - $m5_count}]
+add_pdn_stripe -grid core -layer M5 -width $bank(m5_width) -spacing $bank(m5_spacing) \
+    -pitch $bank(m5_pitch) -offset [expr {$bank(m5_offset) + $m5_east * $bank(m5_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $bank(m6_width) -spacing $bank(m6_spacing) \
-    -pitch $bank(m6_pitch) -offset [expr {$band_top + $bank(m6_offset)}]
+    -pitch $bank(m6_pitch) -offset $m6_start
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
@@ -26,18 +37,27 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Nothing of the grid may stand on M6 inside the band.
-set m6_in_band 0
+# BAND CHECK
+# Nothing of the grid may stand on M6 at the foot of the band, and each net needs M6 above it.
+set clear [expr {round($bank(band_clear) * $dbu)}]
+set band  [expr {round($band_top * $dbu)}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set low 0
+    set fed 0
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             set layer [$sbox getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] eq "M6" && [$sbox yMin] < round($band_top * $dbu)} {
-                incr m6_in_band
+            if {$layer eq "NULL" || [$layer getName] ne "M6"} {
+                continue
+            }
+            if {[$sbox yMin] < $clear} {
+                incr low
+            } elseif {[$sbox yMax] <= $band} {
+                incr fed
             }
         }
     }
-}
-if {$m6_in_band > 0} {
-    error "$m6_in_band supply shapes on M6 inside the port band"
+    if {$low > 0 || $fed == 0} {
+        error "[$net getName]: $low M6 shapes below $bank(band_clear) um, $fed M6 straps in the band above it"
+    }
 }
