@@ -104,9 +104,10 @@ foreach name $south {
 
 # WEST EDGE
 # Clock and reset enter at the middle of the spine on M4; APB, TAP and scan spread on M6 over
-# the spine and the two port bands, which are free on M6.
-set west_low  [expr {$spine_y0 - $slice(band_depth) + $edge_margin}]
-set west_high [expr {$spine_y1 + $slice(band_depth) - $edge_margin}]
+# the spine and the feet of the two port bands. Higher in the bands the banks' M6 supply pins
+# reach the west edge.
+set west_low  [expr {$spine_y0 - $bank(band_clear) + $edge_margin}]
+set west_high [expr {$spine_y1 + $bank(band_clear) - $edge_margin}]
 set south_group [port_names $block {jtag_* tck trst_n apb_* pclk presetn}]
 set north_group [port_names $block {scan_mode scan_en scan_in* scan_out*}]
 set west [concat $south_group $north_group]
