@@ -507,9 +507,8 @@ Budgets
   and at the SRAM inputs.
 - The bank's grid is sized for its share from the measured current: M6 supply pins on
   the whole bank but the lowest 13.5 um of the port band, where the spine's buses run,
-  and M5 straps of 0.312 um over the data macros and 0.216 um elsewhere. Without M6 in
-  the band its cells and the tag and map macros were fed over 54 um of 0.12 um M5, and
-  the drop there was 10.44% on VDD.
+  and M5 straps of 0.312 um. Without M6 in the band its cells and the tag and map
+  macros were fed over 54 um of 0.12 um M5, and the drop there was 10.44% on VDD.
 
 Figures that rest on the SRAMs' typical-only view are estimates.
 

@@ -167,18 +167,14 @@ Layers
 Layer         Shape                            Purpose
 ============  ===============================  ==============================================
 M1, M2        rails on every row               cell supply
-M5, outer     0.312 um pairs, 5.4 um pitch     over the data stacks and the outer tag and map
-M5, middle    0.216 um pairs, 5.4 um pitch     central column, neck, inner tag and map
+M5            0.312 um pairs, 5.4 um pitch     full height, from the port edge to the top
 M6            0.288 um straps, 5.4 um pitch    from 13.5 um to the top; the bank's supply pins
 M4 to M5      five-cut vias over each macro    SRAM stripes to the M5 straps
 ============  ===============================  ==============================================
 
-The outer straps are those within 17.7 um of the west and east edges, which covers both data
-stacks and their halos. The middle straps are narrower because they cross the neck, whose M3
-and M5 carry every wire between the tag and map pins and the column: 0.216 um pairs take about
-20 more of its 540 M5 tracks than the 0.12 um pairs did, 0.312 um pairs would take 40. The M2
-to M5 stacks keep two cuts a level on every strap, so that the wider straps close no more M3
-than before.
+The M2 to M5 stacks keep two cuts a level on every strap, so that the wide straps close no more
+M3 than the 0.12 um straps did. The wide straps still take about 40 of the neck's 540 M5 tracks
+more than before, which the routes below show.
 
 VDD and VSS straps on M6 stand half a pitch (2.7 um) apart rather than side by side. A bank
 mirrored about the x axis then has its VDD straps on the same tracks as an unturned bank's, so
@@ -191,24 +187,30 @@ Drop by layer
 ~~~~~~~~~~~~~
 
 A 0.312 um strap has five V5 cuts (2.4 ohm) and five-cut V4 vias onto the macro stripes, about
-3.8 ohm a junction. A 0.216 um strap has four V5 cuts and two-cut V4 vias, about 5.7 ohm.
+3.8 ohm a junction. The estimates below were made before the grid was built; the measured drops
+are sign-off's on the routed bank-r6 (the run record Bank supply grid):
 
-==================  ===========================  =====================  ===========
-Load                Junctions of a net           Path                   Drop
-==================  ===========================  =====================  ===========
-Data macro          3 wide M5 x 8 M6 (VDD)       V4, M5, V5             1.8 mV
-Tag macro           3 wide and 3 middle x 8 M6   V4, M5, V5             1.4 mV
-Map macro           4 wide and 3 middle x 8 M6   V4, M5, V5             1.1 mV
-Channel, neck       5 middle straps              M5 from 17.01 um, V5   2.1 mV
-Cells, column       rails 2.7 um each side       M2, V1 to V4 stack     0.1 mV
-==================  ===========================  =====================  ===========
+==================  ===========================  =====================  ========  ========
+Load                Junctions of a net           Path                   Estimate  Measured
+==================  ===========================  =====================  ========  ========
+Data macro          3 M5 x 8 M6 (VDD)            V4, M5, V5             1.8 mV    2.2 mV
+Tag macro           6 M5 x 8 M6                  V4, M5, V5             1.1 mV    2.7 mV
+Map macro           7 M5 x 8 M6                  V4, M5, V5             1.0 mV    1.5 mV
+Channel, neck       5 straps                     M5 from 17.01 um, V5   1.4 mV    2.3 mV
+Channel, worst      under the map macro          macro, M5, M2          not made  3.6 mV
+Cells, column       rails 2.7 um each side       M2, V1 to V4 stack     0.1 mV    0.3 mV
+==================  ===========================  =====================  ========  ========
 
-Cells beside a macro share its straps and see its drop. The worst load is the channel in front
-of the neck, whose 0.32 mA runs down the five middle VSS straps from 17.01 um (2.14 ohm/um over
-10.5 um, and half the channel's depth). Under the tag and
-map macros the channel's straps join the macro stripes at the band's foot and sit at the macro's
-drop. The estimate is therefore 2.1 mV, or 0.30%, against the 0.6% share, which leaves room for
-the request credits and response storage still to come.
+Cells beside a macro share its straps and see its drop. The estimate took the whole port
+channel at its average density and fed the neck's part over five straps from 17.01 um. The
+routed bank draws 0.42 mA in front of the neck (not 0.32 mA), the neck's own 0.75 mA shares the
+same straps down to the first band strap, and the clock root, the port buffers and the response
+queue's first entry gather in the channel where the drop is worst. The worst point is therefore
+3.6 mV (0.51%) on VSS and 3.4 mV (0.49%) on VDD, against the share of 4.2 mV. That leaves about
+0.6 mV for the request credits and response storage still to come.
+
+A first build with 0.216 um straps over the central column and the neck (bank-r4) read 0.57%,
+and 4.0 mV at the neck's foot. The wider straps took that to 2.3 mV and the whole bank to 0.51%.
 
 The drop along the M6 pins themselves counts in the slice's share, because the slice feeds them
 through its M7 straps every 10.8 um on each net. Over a data macro an M6 strap carries about

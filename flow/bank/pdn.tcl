@@ -8,21 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 straps and the bank's supply pins cover the bank but the foot of the port band, where an M6
 # blockage stops them. The pattern starts below the band so that its straps above the band
 # keep the places that the slice's M8 straps follow.
-set m5_count   [expr {int(floor(($bank(m5_outer) - $bank(m5_offset)) / $bank(m5_pitch))) + 1}]
-set m5_east    [expr {int(ceil(($width - $bank(m5_outer) - $bank(m5_offset)) / $bank(m5_pitch)))}]
-set m5_middle  [expr {$bank(m5_offset) + $m5_count * $bank(m5_pitch)}]
-set m6_start   [expr {$band_top + $bank(m6_offset)}]
-set m6_start   [expr {$m6_start - floor($m6_start / $bank(m6_pitch)) * $bank(m6_pitch)}]
+set m6_start [expr {$band_top + $bank(m6_offset)}]
+set m6_start [expr {$m6_start - floor($m6_start / $bank(m6_pitch)) * $bank(m6_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $bank(m5_width) -spacing $bank(m5_spacing) \
-    -pitch $bank(m5_pitch) -offset $bank(m5_offset) -number_of_straps $m5_count
-add_pdn_stripe -grid core -layer M5 -width $bank(m5_middle_width) -spacing $bank(m5_spacing) \
-    -pitch $bank(m5_pitch) -offset $m5_middle -number_of_straps [expr {$m5_east - $m5_count}]
-add_pdn_stripe -grid core -layer M5 -width $bank(m5_width) -spacing $bank(m5_spacing) \
-    -pitch $bank(m5_pitch) -offset [expr {$bank(m5_offset) + $m5_east * $bank(m5_pitch)}]
+    -pitch $bank(m5_pitch) -offset $bank(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width $bank(m6_width) -spacing $bank(m6_spacing) \
     -pitch $bank(m6_pitch) -offset $m6_start
 add_pdn_connect -grid core -layers {M1 M2}

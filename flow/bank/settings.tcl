@@ -22,15 +22,11 @@ set bank(band_depth)    54.54  ;# port channel, tag and map row, and one gap: M6
 set bank(place_density) 0.64
 
 # POWER GRID
-# M5 pairs are wide over the data stacks, where the SRAM current enters the grid, and narrower
-# over the central column and the neck, whose wiring needs the tracks.
-set bank(m5_width)        0.312   ;# outer straps; the port edge keeps this clear of every strap
-set bank(m5_middle_width) 0.216
-set bank(m5_outer)        17.7    ;# outer straps lie within this of the west and east edges
-set bank(m5_spacing)      0.072
-set bank(m5_pitch)        5.4
-set bank(m5_offset)       0.3
-set bank(band_clear)      13.5    ;# foot of the port band, free of M6 for the slice's buses
+set bank(m5_width)   0.312
+set bank(m5_spacing) 0.072
+set bank(m5_pitch)   5.4
+set bank(m5_offset)  0.3
+set bank(band_clear) 13.5   ;# foot of the port band, free of M6 for the slice's buses
 # VDD and VSS straps on M6 stand half a pitch apart, so a mirrored bank's straps fall on the same
 # tracks as an unturned one's and the slice's M8 straps land on both rows. The offset (to the
 # middle of the first strap, counted from the band) keeps the strap middles on multiples of half
