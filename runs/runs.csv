@@ -75,3 +75,14 @@ slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,143
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
+bank-r3,bank,synthesis to GDS from commit 001c58a (grid of bank-r2),46244,34.2,0.0,8.1,,0,6172.9,51.84,bank_ir.rst
+bank-r4,bank,synthesis to GDS (band M6; M5 0.312 and 0.216 um),45501,32.3,0.0,8.1,682,0,6123.5,51.43,bank_ir.rst
+bank-g10,bank,trial global route (bank-r4 placement; 94.50 um),41317,-18.1,-18.1,not run,267,,5732.9,48.15,bank_outline.rst
+bank-c13,bank,trial global route (stacks packed; 92.34 x 221.94 um),41412,-12.1,-12.1,not run,695,,5742.4,51.39,bank_outline.rst
+bank-c14,bank,trial global route (bank-c13 and band M6 to the bank),41513,-11.7,-11.7,not run,253,,5736.9,51.35,bank_outline.rst
+bank-c15,bank,trial global route (band M6 to the bank; neck 24.1 um),41898,-8.6,-8.6,not run,308,,5859.4,53.13,bank_outline.rst
+bank-r5,bank,clock tree to GDS of bank-c14 (20494 um2),46287,30.1,0.0,8.2,221,0,6186.0,55.36,bank_outline.rst
+bank-r6,bank,synthesis to GDS (band M6; M5 0.312 um),46448,58.6,0.0,8.2,1498,0,6180.1,51.90,bank_ir.rst
+bank-g11,bank,trial global route (bank-r6 placement; 94.50 um),41619,23.7,0.0,not run,905,,5748.8,48.28,bank_outline.rst
+bank-c16,bank,trial global route (bank-c14 with M5 0.312 um),42091,37.6,0.0,not run,213,,5874.6,52.58,bank_outline.rst
+bank-r7,bank,clock tree to GDS of bank-c16 (20494 um2),46537,23.2,0.0,9.3,391,0,6241.0,55.86,bank_outline.rst
