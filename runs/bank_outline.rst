@@ -75,7 +75,7 @@ neck (bank-g11 against bank-g10), but nothing at the smaller outline with band M
 whose neck has the M6 relief.
 
 Routing the nearest attempts
----------------------------
+----------------------------
 
 bank-c14 and bank-c16 came nearest, so they were also taken through the clock tree, global and
 detailed routing and repair (bank-r5 and bank-r7), and through sign-off's power and IR checks.
