@@ -474,6 +474,122 @@ along the whole length of the pins closed M7 over every bank and the port wires 
 not cross the south row. Bumps sit on a 50 um
 checkerboard over the slice.
 
+Power grid
+----------
+
+The top grid carries the whole slice's supply from the bumps to the banks' M6 supply pins and
+to the top's own rails. In the growing-write workload the slice draws 729.9 mW at the typical
+corner (slice-r3, sign-off's power check): 89.35 mW in each bank and 15.1 mW in the top. At
+0.70 V that is 1.043 A on each rail, fed by the 40 bumps of each net, or about 26 mA a bump.
+The top's share of the static drop is 1.8% of the supply (12.6 mV) on each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 16 50
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - extent
+   * - M9
+     - vertical
+     - 1.7 um
+     - 5.4 um
+     - whole slice; carries the slice's supply pins and the bumps
+   * - M8
+     - horizontal
+     - 1.7 um
+     - 5.4 um
+     - whole slice, each strap centred on a bank M6 pin of its net
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um south row, 2.7 um north row
+     - over the banks, outside their port bands
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - between the banks, joining the rails to M8
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails of the top's rows
+
+VDD and VSS straps on M8 and M9 stand half a pitch (2.7 um) apart. The kit allows at most
+2.0 um of width on M8 and M9 and wants 1.0 um between straps wider than 1 um, so 1.7 um is the
+widest pair that fits into 5.4 um. M8 must keep the banks' pin pitch, because each M8 strap lies
+over a pin of its net, and the flow reads that pitch and the pins' places from the bank's
+abstract.
+
+Every bank supply pin is joined to M8 by a via stack (M6 to M7 to M8) at each M7 strap of its
+net that crosses it: 17 or 18 stacks a pin in the south row and 35 in the north row. The cut
+pitches are 0.078 um between M6, M7 and M8 and from M5 to M8, and 0.114 um between M8 and M9.
+In the south row the straps leave the port wires about 65% of the M7 tracks (3,900 of 6,000)
+against the 1,189 tracks that those wires took in slice-r3. Nothing crosses the north row on
+M7, so its straps are twice as dense. The M7 straps stop at the port bands as before.
+
+Each bump is taken as a 24 um square pad and is fed at points on every M9 strap of its net
+under the pad, 4 um apart along the strap. The checkerboard starts at (25, 25) um from the
+slice's origin, with VDD where row and column add up to an even number. The chip's floorplan
+must place every slice on the bump grid at that phase. At other phases the estimate below
+reads up to 2.2%, so a different phase needs the grid to be judged again.
+
+The drop of the M8 and M9 mesh is estimated with a resistive sheet model. Each layer's straps
+become a sheet of resistance rho x pitch / width along their direction (sign-off's 0.401 ohm a
+square on M7 to M9 and 0.38 on M6), the banks' current is spread over the area of their pins,
+the top's over the rest of the slice, and each pad holds its net at the supply. On slice-r3's
+grid the model reads 68.7 mV on VDD and 74.3 mV on VSS, against 61.0 and 74.3 mV measured, so
+we take it as right to about 13% and on the safe side. The worst points are the corners that
+lie farthest from a bump of their net (southwest for VSS, northwest for VDD).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 14 20
+
+   * - level
+     - current
+     - budget
+     - estimate
+   * - pads into M9, and the M8 and M9 mesh
+     - 26 mA a bump
+     - 10.5 mV
+     - 8.0 VDD, 10.0 VSS
+   * - stack from M8 to a bank pin
+     - 0.24 mA a stack (south row)
+     - 0.5 mV
+     - 0.1 mV
+   * - bank M6 pin from its nearest stack
+     - 4.0 mA a pin, 2.7 um at most
+     - 0.5 mV
+     - 0.2 mV
+   * - top rails from M5
+     - 21 mA in all
+     - 0.5 mV
+     - 0.2 mV
+   * - margin
+     -
+     - 0.6 mV
+     -
+   * - total
+     -
+     - 12.6 mV (1.8%)
+     - 10.5 mV (1.50%)
+
+- A pin carries the bank's 127.6 mA over its 32 pins of each net, about 42 uA per um. With a
+  stack every 5.4 um the farthest point of a pin is 2.7 um away, which gives 0.2 mV on the
+  pin's 1.32 ohm per um.
+- A stack holds about 28 cuts from M6 to M7 at 8.2 ohm a cut, so 0.24 mA costs under 0.1 mV. The M8
+  to M9 crossings hold about 200 cuts each.
+- With 16 um pads the mesh reads 10.3 mV on VDD and 12.6 mV on VSS, and the top misses its
+  share. slice-r3 lost most of its drop in its 0.288 um M8 straps (7.5 ohm a square against
+  1.27 now) and in its single feed point a bump.
+- In the slice's run the banks are current sinks at their M6 pins, whose own resistance
+  counts in the slice's figure. The bank's grid inside is judged in the bank's own run, and
+  its 0.6% adds to the top's figure.
+
 Budgets
 -------
 
