@@ -41,3 +41,39 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 if {$m6_in_band > 0} {
     error "$m6_in_band supply shapes on M6 inside the port band"
 }
+
+# SRAM PIN EDGES
+# Where a core M5 strap crosses an SRAM's pin edge, pdngen puts a narrow M4 to M5 via on the very
+# end of the macro's M4 supply strip, 25 nm from the wires that reach the signal pins there. The
+# deck wants 40 nm between M4 line ends (M4.S.2), so those vias are removed. The strips keep the
+# vias of the straps that cross them inside the macro.
+set pin_keepout [expr {round(0.064 * $dbu)}]   ;# pin depth 0.024 plus the 0.040 end spacing
+set edge_vias 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]
+                    || [$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} {
+                    continue
+                }
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                if {[$sbox xMax] > [$box xMax] - $pin_keepout || [$sbox xMin] < [$box xMin] + $pin_keepout} {
+                    odb::dbSBox_destroy $sbox
+                    incr edge_vias
+                }
+            }
+        }
+    }
+}
+puts "supply vias removed at SRAM pin edges: $edge_vias"
