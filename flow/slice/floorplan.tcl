@@ -39,9 +39,11 @@ set site_w 0.054
 # Each bank's origin sits on a multiple of both the M3 and the M5 track pitch (0.144 um), so that
 # its port pins, on those tracks inside the bank, lie on the slice's tracks too.
 set bank_grid 0.144
-set bank_x {}
-for {set i 0} {$i < 4} {incr i} {
-    lappend bank_x [snap_up [expr {$i * ($bank_w + $slice(channel))}] $bank_grid]
+# Each origin is snapped from the edge of the bank before it, so no channel is narrower than
+# asked for.
+set bank_x [list 0.0]
+for {set i 1} {$i < 4} {incr i} {
+    lappend bank_x [snap_up [expr {[lindex $bank_x end] + $bank_w + $slice(channel)}] $bank_grid]
 }
 set width [snap_up [expr {[lindex $bank_x 3] + $bank_w}] [expr {2 * $site_w}]]
 
