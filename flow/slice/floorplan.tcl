@@ -85,6 +85,7 @@ set spine_cells [expr {$cell_area / $slice(utilization) / $width}]
 # and VSS half a pitch above, the spine must be a whole number of pitches less (2 y0 + w). The
 # straps are read from the bank's own pins.
 set strap_y0 {}
+set strap_ys {}
 foreach mterm [$bank_master getMTerms] {
     if {[$mterm getName] ne "VDD"} {
         continue
@@ -94,6 +95,7 @@ foreach mterm [$bank_master getMTerms] {
             if {[[$box getTechLayer] getName] eq "M6" && [$box dx] > [$bank_master getWidth] / 2} {
                 set y [expr {[$box yMin] / double($dbu)}]
                 set strap_w [expr {[$box dy] / double($dbu)}]
+                lappend strap_ys $y
                 if {$strap_y0 eq "" || $y < $strap_y0} {
                     set strap_y0 $y
                 }
@@ -101,10 +103,20 @@ foreach mterm [$bank_master getMTerms] {
         }
     }
 }
-if {$strap_y0 eq ""} {
-    error "the bank has no VDD strap on M6"
+if {[llength [lsort -unique $strap_ys]] < 2} {
+    error "the bank has fewer than two VDD straps on M6"
 }
-set strap_pitch $slice(m8_pitch)
+
+# The M8 straps take the pins' pitch, the nearest distance between two of them.
+set strap_ys [lsort -real -unique $strap_ys]
+set strap_pitch {}
+for {set i 1} {$i < [llength $strap_ys]} {incr i} {
+    set step [expr {[lindex $strap_ys $i] - [lindex $strap_ys [expr {$i - 1}]]}]
+    if {$strap_pitch eq "" || $step < $strap_pitch} {
+        set strap_pitch $step
+    }
+}
+set strap_pitch [expr {round($strap_pitch * $dbu) / double($dbu)}]
 set strap_shift [expr {fmod(2 * $strap_y0 + $strap_w, $strap_pitch)}]
 set spine_needed [expr {max($slice(min_spine), $spine_cells, $spine_wiring) + 2 * $slice(bank_halo)}]
 set whole_rows [expr {abs($strap_shift / $row_h - round($strap_shift / $row_h)) < 1e-6}]

@@ -5,17 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 straps follow the banks' M6 pins in both rows (see the spine height above); M9 crosses
-# them and carries the slice's supply pins under the bumps. In the spine, M5 straps join the
+# M9 crosses the slice and carries its supply pins under the bumps. M8 straps lie over the
+# banks' M6 pins in both rows (see the spine height). Between the banks, M5 straps join the
 # rails to M8.
+set m8_spacing [expr {$strap_pitch / 2.0 - $slice(m8_width)}]
+set m9_spacing [expr {$slice(m9_pitch) / 2.0 - $slice(m9_width)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $slice(m5_width) -spacing $slice(m5_spacing) \
     -pitch $slice(m5_pitch) -offset $slice(m5_offset)
-add_pdn_stripe -grid core -layer M8 -width $bank(m6_width) -spacing $bank(m6_spacing) \
-    -pitch $slice(m8_pitch) -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $slice(m9_width) -spacing $slice(m9_spacing) \
+add_pdn_stripe -grid core -layer M8 -width $slice(m8_width) -spacing $m8_spacing \
+    -pitch $strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $slice(m9_width) -spacing $m9_spacing \
     -pitch $slice(m9_pitch) -offset $slice(m9_offset) -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -23,14 +25,25 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRIDS
-# The banks' M6 pins reach the M8 straps through short M7 straps. Vias straight from M6 to M8
-# would run along the whole length of the parallel straps and close M7 over every bank every
-# 2.7 um, and M7 is the layer on which the slice port and the band's buses cross the banks.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells llc_bank
-add_pdn_stripe -grid bank -layer M7 -width $slice(m7_width) -spacing $slice(m7_spacing) \
-    -pitch $slice(m7_pitch) -offset $slice(m7_offset)
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078
+# Each M7 strap over a bank stacks vias onto every M6 pin of its net that it crosses, up to
+# the M8 strap right above the pin. The south row keeps M7 open between its straps for the
+# port wires. Nothing else crosses the north row on M7, so its straps stand twice as dense.
+set rows [dict create south {} north {}]
+foreach inst $banks {
+    if {[[$inst getTransform] getOrient] eq "MX"} {
+        dict lappend rows south [$inst getName]
+    } else {
+        dict lappend rows north [$inst getName]
+    }
+}
+foreach row {south north} {
+    set pitch $slice(m7_pitch_$row)
+    define_pdn_grid -name bank_$row -voltage_domains CORE -macro -instances [dict get $rows $row]
+    add_pdn_stripe -grid bank_$row -layer M7 -width $slice(m7_width) \
+        -spacing [expr {$pitch / 2.0 - $slice(m7_width)}] -pitch $pitch -offset [expr {$pitch / 4.0}]
+    add_pdn_connect -grid bank_$row -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid bank_$row -layers {M7 M8} -cut_pitch 0.078
+}
 
 pdngen
 
@@ -54,9 +67,13 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             if {$y0 >= $spine_low && $y1 <= $spine_high} {
                 continue
             }
+            # A via whose middle lies outside the band stays: the M8 strap over a bank's last pin
+            # before the band reaches into it.
             if {[$sbox isVia]} {
                 set via [$sbox getBlockVia]
-                if {$via ne "NULL" && [string match via7_8* [$via getName]]} {
+                set middle [expr {($y0 + $y1) / 2}]
+                if {$via ne "NULL" && [string match via7_8* [$via getName]]
+                    && $middle > $band_low && $middle < $band_high} {
                     odb::dbSBox_destroy $sbox
                 }
                 continue

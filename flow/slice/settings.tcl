@@ -24,15 +24,17 @@ set slice(m5_width)   0.12
 set slice(m5_spacing) 0.072
 set slice(m5_pitch)   5.4
 set slice(m5_offset)  0.3
-set slice(m8_pitch)   5.4     ;# M8 straps take width and spacing from the banks' M6 pins
-set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
-set slice(m7_spacing) 4.856   ;# VDD and VSS half a pitch apart
-set slice(m7_pitch)   10.8
-set slice(m7_offset)  1.5     ;# the last VSS strap ends 0.66 um inside a 94.50 um bank
-set slice(m9_width)   1.6
-set slice(m9_spacing) 1.0    ;# the rule for wide straps the full height of the die
-set slice(m9_pitch)   10.8
+# M8 and M9 straps are 1.7 um, the widest pair that fits a 5.4 um pitch with the 1.0 um gap
+# that straps over 1 um wide need (the kit caps both layers at 2.0 um). M8 takes its pitch and
+# places from the banks' M6 pins.
+set slice(m8_width)   1.7
+set slice(m9_width)   1.7
+set slice(m9_pitch)   5.4
 set slice(m9_offset)  2.0
+set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
+set slice(m7_pitch_south) 5.4 ;# leaves the port wires about 65% of M7 over the south row
+set slice(m7_pitch_north) 2.7 ;# nothing else runs on M7 over the north row
+set slice(pad_size)   24      ;# bump pad, for the sources of the IR analysis
 
 # PLACEMENT
 # The spine is sized by its wiring and holds its cells at about a quarter of its rows. At a
