@@ -285,6 +285,11 @@ check-floorplan-slice: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef" \
 	    CHECK_BLOCK_CHAINS=$(BANK_OUT)/llc_bank.chains \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(SLICE_OUT)/check_floorplan.log
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef" \
+	    CHECK_BLOCK_CHAINS=$(BANK_OUT)/llc_bank.chains CHECK_CASE=tests/cases/slice_narrow_spine.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_OUT)/check_floorplan_case.log 2>&1 || true
+	grep -q '^FAIL  spine_height' $(SLICE_OUT)/check_floorplan_case.log
+	grep -q '^CHECK FAIL' $(SLICE_OUT)/check_floorplan_case.log
 
 # Each stage stops on a constraint that matches nothing and on an unconstrained endpoint; these
 # two cases must stop it.

@@ -221,8 +221,9 @@ if {$level eq "slice"} {
         if {[[$inst getMaster] getName] ne "llc_bank"} {
             continue
         }
+        # The south row stands above the edge rows, so rows are told apart by the die's middle.
         set box [$inst getBBox]
-        if {[$box yMin] == 0} {
+        if {[$box yMin] + [$box yMax] < $height * $dbu} {
             set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
         } else {
             set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
