@@ -15,10 +15,10 @@ Outline
 Item                    Value and origin
 ======================  ===========================================================
 Bank                    94.50 x 226.26 um, from the bank's abstract
-Channel between banks   2.12 to 2.27 um, about the spacing of the banks' edge shapes
+Channel between banks   2.27 um, at least 2.16 um, about the spacing of the banks' edge shapes
 Bank origins            multiples of 0.144 um, so the bank's port pins lie on the slice's
                         M3 and M5 tracks
-Width                   four banks and three channels: 384.59 um
+Width                   four banks and three channels: 384.80 um
 South edge rows         2.70 um below the south row, for the port buffers beside their pins
 Spine                   36.18 um, sized by its wiring (below)
 Height                  the edge rows, two banks and the spine: 491.40 um
@@ -26,9 +26,10 @@ Top utilization         21% at floorplan, 29% placed (port and repair buffers)
 ======================  ===========================================================
 
 Rows in the channels are narrower than 14 um and are dropped, so no cell stands between the
-banks. Each bank's origin is snapped up to the 0.144 um grid from its own unsnapped place, so the
-middle channel of each row came out 2.12 um, 0.04 um under the 2.16 um asked for; snapping from
-the previous bank's edge would keep every channel at 2.16 um or more.
+banks. Each bank's origin is snapped up to the 0.144 um grid from the east edge of the bank
+before it plus 2.16 um. The bank is 656.25 grid steps wide, so every channel comes out 2.268 um.
+Snapping each origin from its own unsnapped place, as the first layouts did, left the middle
+channel of each row at 2.124 um.
 
 The south row first stood on the south edge. The port's pins on M7 then had the banks' M6
 closure right under them, and the first detailed route left about 150 shorts on M6 beside the
@@ -68,28 +69,33 @@ beside their pins rather than above them.
 Supply grid
 -----------
 
-Each bank's supply pins are its M6 straps, VDD and VSS half a pitch apart (see the bank
-floorplan). The slice's M8 straps have the same width and pitch and lie right above them.
-A mirrored bank's strap at height y in its own frame stands at H - y - w in the slice, so the
-two rows share the M8 tracks only if
+The grid's widths, pitches and drop budget are derived in the specification, section Power
+grid. Each bank's supply pins are its M6 straps, VDD and VSS half a pitch apart (see the bank
+floorplan). The slice's M8 straps (1.7 um) have the pins' pitch and are centred right above
+them. A mirrored bank's strap at height y in its own frame stands at H - y - w in the slice, so
+the two rows share the M8 tracks only if
 
-   spine = k x 5.4 um - (2 y0 + w)   (modulo the 5.4 um pitch),
+   spine = k x p - (2 y0 + w)   (modulo the pitch p),
 
-where y0 is the lower edge of the bank's first VDD strap and w its width. The script reads y0
-and w from the bank's pins and picks the smallest such spine that holds the wiring: 3.78 um plus
-whole pitches. M9 straps (1.6 um, 10.8 um pitch, 1.0 um apart, the spacing that straps the full height of the
-die need) cross the M8 straps and carry the slice's supply pins. In the spine, M1 and M2 rails join M5 straps, which reach M8 by via stacks.
+where y0 is the lower edge of the bank's first VDD strap, w its width and p the pins' pitch
+(5.4 um). The script reads y0, w and p from the bank's pins and picks the smallest such spine
+that holds the wiring: 3.78 um plus whole pitches. M9 straps (1.7 um, 5.4 um pitch, 1.0 um
+apart) cross the M8 straps and carry the slice's supply pins. Between the banks, M1 and M2
+rails join M5 straps, which reach M8 by via stacks.
 
 The banks' M6 pins and the M8 straps above them are parallel, so vias straight from one to the
 other would run along their whole length. The first slice layouts did that, and the M7 pads of
 those vias closed M7 over every bank every 2.7 um. The south port's wires could not climb over
 the south row, and the global route overflowed by 90,000 tracks on M7 alone. Over each bank the
-grid therefore has M7 straps (0.544 um, VDD and VSS 5.4 um apart, 10.8 um pitch), which take M6
-up to M8 at their crossings and leave 95% of M7 free.
+grid therefore has M7 straps (0.544 um) which stack vias from every pin of their net up to the
+M8 strap above it. Over the south row they stand 5.4 um apart for each net and leave about 65%
+of M7 to the port wires. Over the north row, where no other wire runs on M7, they stand 2.7 um
+apart.
 
-The M7 straps and their vias to M8 stop where the port band begins. The band holds no M6 supply
-pins, and its M7 is the only layer on which wires cross a bank's port edge: the port wires over
-the south row and every climb between the spine and the band's M6.
+The M7 straps stop where the port band begins. A via to M8 stays where its middle lies outside
+the band, which keeps the stacks on the last pin before the band, whose M8 strap reaches into it.
+The band holds no M6 supply pins, and its M7 is the only layer on which wires cross a bank's port
+edge: the port wires over the south row and every climb between the spine and the band's M6.
 
 Pins
 ----
@@ -97,7 +103,7 @@ Pins
 The slice port stands on the south edge, on M7, which crosses the south row: byte lanes of write
 data, mask and read data from west to east, with the narrow request and response ports in the
 middle, as on the banks. The grid is built before the pins, and the pins keep 0.2 um clear of its
-M7 straps, which leaves a slot of about 0.25 um a pin. Clock and reset enter at the middle of the spine on the west edge, on
+M7 straps, which leaves a slot of about 0.23 um a pin. Clock and reset enter at the middle of the spine on the west edge, on
 M4. APB, TAP and scan pins spread on M6 along the west edge over the spine and the two port bands,
 which are free on M6.
 
