@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer M9 -width $slice(m9_width) -spacing $m9_spacing
     -pitch $slice(m9_pitch) -offset $slice(m9_offset) -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Four rows of cuts keep the stacks' M6 pads as tall as a bank pin. Under the full 1.7 um of M8
+# they close most of the spine's M6 bus tracks and the channels' crossings from the bands.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRIDS
