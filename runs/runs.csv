@@ -75,3 +75,7 @@ slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,143
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
+bank-d1,bank,synthesis to GDS with no supply via at the SRAMs' pin edge,45787,35.9,0.0,8.2,406,0,6129.4,51.48,slice_drc.rst
+slice-b1,slice,floorplan to final: channel snapping with the old grid on bank-d1 (scratch copy),30721,-89.7,-262.3,10.9,1568,0,3813.1,26.59,slice_ir.rst
+slice-p1,slice,synthesis to GDS with the new grid on bank-d1,30637,-65.9,-164.2,5.5,2145,0,3827.5,26.69,slice_ir.rst
+slice-o1,slice,global route after the tree: spine 30.78 um and half the spine stacks (scratch copy),30678,-206.0,-2488.1,10.0,477,,3877.0,31.62,slice_outline.rst
