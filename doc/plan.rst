@@ -468,11 +468,10 @@ the tag and map pins and the column on M3 and M5, and is 28 um wide, which sets 
 width (94.50 um) above the one that 56% would give (about 88 um).
 
 Layers: banks M1 to M6, top M1 to M7, M8 and M9 power. Bank grid: M1 and M2 rails, M5
-and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice. The banks'
-M6 pins reach M8 through M7 straps of 0.544 um at a 10.8 um pitch, because via stacks
-along the whole length of the pins closed M7 over every bank and the port wires could
-not cross the south row. Bumps sit on a 50 um
-checkerboard over the slice.
+and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice, and M7 straps
+over the banks that stack vias onto the banks' pins (see Power grid). Via stacks along
+the whole length of the pins would close M7 over every bank, and the port wires could
+not cross the south row. Bumps sit on a 50 um checkerboard over the slice.
 
 Power grid
 ----------
