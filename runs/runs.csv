@@ -90,3 +90,7 @@ bank-r6,bank,synthesis to GDS (band M6; M5 0.312 um),46448,58.6,0.0,8.2,1498,0,6
 bank-g11,bank,trial global route (bank-r6 placement; 94.50 um),41619,23.7,0.0,not run,905,,5748.8,48.28,bank_outline.rst
 bank-c16,bank,trial global route (bank-c14 with M5 0.312 um),42091,37.6,0.0,not run,213,,5874.6,52.58,bank_outline.rst
 bank-r7,bank,clock tree to GDS of bank-c16 (20494 um2),46537,23.2,0.0,9.3,391,0,6241.0,55.86,bank_outline.rst
+bank-d1,bank,synthesis to GDS with no supply via at the SRAMs' pin edge,45787,35.9,0.0,8.2,406,0,6129.4,51.48,slice_drc.rst
+slice-b1,slice,floorplan to final: channel snapping with the old grid on bank-d1 (scratch copy),30721,-89.7,-262.3,10.9,1568,0,3813.1,26.59,slice_ir.rst
+slice-p1,slice,synthesis to GDS with the new grid on bank-d1,30637,-65.9,-164.2,5.5,2145,0,3827.5,26.69,slice_ir.rst
+slice-o1,slice,global route after the tree: spine 30.78 um and half the spine stacks (scratch copy),30678,-206.0,-2488.1,10.0,477,,3877.0,31.62,slice_outline.rst
