@@ -127,6 +127,9 @@ set interlock lets it go, and none of these holds:
    * - three data responses queued or reserved
      - a read
      - its DATA would find no data entry in cycle 6
+   * - a write, fill or flush in B1
+     - a write, fill or flush
+     - writes that issue back to back put their C1 and A cycles on both phases
    * - a drop in progress
      - every request
      - dropped requests issue again first, once B1 to B5b are empty

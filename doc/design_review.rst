@@ -130,3 +130,17 @@ case S1.
      - major
      - The mesh stop rule in the Thelxinoe slice interface (section Mesh stop rules).
      - message model, with the rule off (counterexample) and on (passes)
+   * - 5
+     - Writes that keep their length, sent to different sets of one bank at
+       ``WRITE_BUFFER_DEPTH`` = 1 with ``rsp_ready`` high, are taken one every seventh
+       cycle, against one every other cycle in the requirements. Two request credits
+       held 13 cycles each, one holding register behind the buffer and a write credit
+       returned only after B2 each bind before that rate.
+     - major
+     - Seven request credits and 40-bit contexts, three holding entries behind the
+       buffer with the write credit returned as the data arrives when a holding entry
+       is sure to be free, four row copy slots, drop and replay of writes that meet C1
+       blocked behind the stall path, eight response headers beside three data
+       entries, and writes issued at least two cycles apart.
+     - ``test=writes`` (``bank_writes_per_kcycle``: 143 before, 500 after at depths
+       1, 2 and 3), ``test=workload`` and ``test=random`` (drops)

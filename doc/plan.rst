@@ -333,7 +333,10 @@ time.
 
 The write pipeline and the slot schedule allow one write issue every other cycle, since
 a write's C1 and A cycles, which block issue, lie an odd number of cycles after its
-B0. One bank alone then takes a WRITE that keeps its length every other cycle at
+B0. A write, fill or flush in B1 therefore holds back the next one. Without that
+rule two writes that arrive in consecutive cycles at a depth of 2 or 3 issue back to
+back, and the C1 and A cycles of the pair then block both phases, which cut the rate
+to three writes in eight cycles in the first trial. One bank alone then takes a WRITE that keeps its length every other cycle at
 every write-buffer depth, with ``rsp_ready`` high. Round robin over the banks gives
 one request per cycle, and one read and one write every eight cycles in each bank.
 
@@ -620,7 +623,9 @@ Budgets
        - 5,888
 
   The bank gains about 2,280 registers (31% of 7,411) and the selects in front of the
-  merge and the allocation, which we estimate at 7% more cell area before layout.
+  merge and the allocation. Synthesis of the changed bank gave 42,194 cells, 9,818
+  registers and 9.4% more cell area than the 35,082 cells before, more than the 7% we
+  estimated, because the allocator searches each of the four row copies for victims.
   The four 576-bit lines between the port and the merge are the least that a write
   every other cycle needs, since a write's data is held from its arrival to its merge
   in B5b, cycles 0 to 6, which at that rate overlaps three later writes.

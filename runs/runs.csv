@@ -75,3 +75,5 @@ slice-g9,slice,global route after the tree and repair,30496,-36.4,-148.1,3.1,143
 slice-r1,slice,detailed route of slice-g9,,,,,,30,,,slice_route.rst
 slice-r2,slice,release: synthesis to GDS from commit 388e665,31997,-12.1,-14.5,11.2,606,0,3941.8,27.51,slice_route.rst
 slice-r3,slice,release: clock tree to GDS from commit 8d41176 on bank-r2,31676,0.9,0.0,11.5,1606,0,3951.6,27.58,slice_route.rst
+bank-s2,bank,synthesis depth 1 before the write-rate change,35082,-42.9 (estimate),-1267 (estimate),,,,13345.9,,bank_write_rate.rst
+bank-s3,bank,synthesis depth 1 with the write-rate change,42194,-110.6 (estimate),-28483 (estimate),,,,14594.3,,bank_write_rate.rst
