@@ -94,3 +94,5 @@ bank-d1,bank,synthesis to GDS with no supply via at the SRAMs' pin edge,45787,35
 slice-b1,slice,floorplan to final: channel snapping with the old grid on bank-d1 (scratch copy),30721,-89.7,-262.3,10.9,1568,0,3813.1,26.59,slice_ir.rst
 slice-p1,slice,synthesis to GDS with the new grid on bank-d1,30637,-65.9,-164.2,5.5,2145,0,3827.5,26.69,slice_ir.rst
 slice-o1,slice,global route after the tree: spine 30.78 um and half the spine stacks (scratch copy),30678,-206.0,-2488.1,10.0,477,,3877.0,31.62,slice_outline.rst
+bank-s2,bank,synthesis depth 1 before the write-rate change,35082,-42.9 (estimate),-1267 (estimate),,,,13345.9,,bank_write_rate.rst
+bank-s3,bank,synthesis depth 1 with the write-rate change,42194,-110.6 (estimate),-28483 (estimate),,,,14594.3,,bank_write_rate.rst
