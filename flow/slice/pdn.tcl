@@ -50,11 +50,12 @@ foreach row {south north} {
 pdngen
 
 # BANDS
-# The M7 straps stop where the port bands begin, with their vias to M8. The bands hold no M6
-# supply pins, and at the banks' port edges M7 is the only layer on which the port wires and the
-# climbs between the spine and the bands' M6 can cross.
-set band_low  [expr {round(($spine_y0 - $slice(band_depth)) * $dbu)}]
-set band_high [expr {round(($spine_y1 + $slice(band_depth)) * $dbu)}]
+# The M7 straps run into the port bands down to the band's foot, so the banks' supply pins in
+# the band are fed like the others, and stop there with their vias to M8. The foot holds no M6
+# supply pins, and there M7 is the only layer on which the port wires and the climbs between
+# the spine and the bands' M6 can cross.
+set band_low  [expr {round(($spine_y0 - $bank(band_clear)) * $dbu)}]
+set band_high [expr {round(($spine_y1 + $bank(band_clear)) * $dbu)}]
 set spine_low  [expr {round($spine_y0 * $dbu)}]
 set spine_high [expr {round($spine_y1 * $dbu)}]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
@@ -69,8 +70,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
             if {$y0 >= $spine_low && $y1 <= $spine_high} {
                 continue
             }
-            # A via whose middle lies outside the band stays: the M8 strap over a bank's last pin
-            # before the band reaches into it.
+            # A via whose middle lies outside the foot stays: the M8 strap over a bank's last pin
+            # before the foot reaches into it.
             if {[$sbox isVia]} {
                 set via [$sbox getBlockVia]
                 set middle [expr {($y0 + $y1) / 2}]
