@@ -1,0 +1,179 @@
+Slice port crossing over the south row
+======================================
+
+This attempt was not adopted. Its RTL (a request port stage, hit latency 12) and its placement
+of the stage in the edge rows left the slice unroutable, so the design keeps the request's
+registers in the spine and the setup miss and the slews stay open. The commits named below
+are those of the attempt, not of the design's history.
+
+The slice port stands on the south edge, and every one of its wires crosses the south bank row
+on M7 (about 230 um) to reach the spine. The whole sign-off of slice-r3 failed on both ends of
+that crossing. This record covers the port stage that moved the request's registers to the
+edge, the layouts built with it (port-p1 to port-p4) and the two ways of spacing the wires
+that were tried.
+
+Before: slice-r3
+----------------
+
+Sign-off of the release build (commit 8d41176 from its clock tree on):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.009346 ns (at least 0), req_wdata[419] to
+        u_request_steer.g_head_word[6].wdata[35]$_DFF_P_/D; 5 of 12287 endpoints miss
+   fail slew/func/SS: 34 pins over; worst output9663/A 0.4336 ns (at most 0.32),
+        _16825_/A 0.4336 ns (at most 0.32)
+
+The same setup miss stood in capture and mbist, and the same slews in every mode (34 pins at
+SS, 27 at TT, 25 at FF). The worst setup path spent its 518 ps after the input budget as
+follows: 80 ps in two buffers at the pin, 202 ps on the wire over the south row into a buffer
+in the spine, 42 ps in the head's select and 70 ps in two hold buffers behind it.
+
+Of the 34 slow pins, 20 are at the spine ends of request wires (``load_slew``, ``rebuffer`` and
+the spill and head selects, all driven by BUFx10 to BUFx24 at the edge) and 14 at the edge ends
+of response wires (the output buffers of ``rsp_data`` and inverters in front of them, driven
+from the spine). Stronger drivers do not help. The worst net (``rebuffer1153`` to
+``rebuffer15356``) has 2,851 ohm of M7 and 59.5 fF, of which 27.8 and 25.0 fF are coupling to
+the wires on the two next tracks, and sign-off's extraction puts that charge at the far end.
+
+Diagnosis
+---------
+
+- Setup: the request had to cross the row inside the input budget. One more stage on the
+  request side moves the crossing into a cycle of its own, and the one spare cycle of hit
+  latency (11 of 12) pays for it. The response side meets its output budget and keeps its
+  registers in the spine.
+- Slews: the crossing's RC is set by the row's height and the neighbours' coupling, so a
+  register stage alone does not remove them on either side. Only more room beside each wire
+  (or repeaters over the row, for which the floorplan has no sites) lowers them.
+
+Fix
+---
+
+- RTL (``llc_request_steer``): a port stage (``port_*``) registers every request field in
+  front of the head and spill registers. It loads whenever ``ready_q`` is high and moves on
+  whenever the spill register is free. Since ``ready_q`` is high only in such cycles, it
+  keeps its former rule, and ``req_valid`` never reaches the spine. The assertion
+  ``a_port_free_on_accept`` checks that a transfer always finds the stage empty or leaving;
+  with ``ready_q`` tied to ``open`` it fails in every bench run (the first time in workload at
+  6106 ns).
+- Placement (flow/slice/place.tcl): the 628 port registers are placed at the x of their own
+  pins in rows 2 to 7 of the edge rows and fixed before global placement.
+
+Layouts
+-------
+
+port-p1
+    Port stage behind a clock gate, kept in the edge rows by a region. The legalizer moved
+    every other cell out of the region, the port buffers too, and placement ended at WNS
+    -595 ps.
+port-p2
+    Registers fixed at their pins (commit e614caf) with the clock gate, and every second M7
+    track blocked over the row. Legal placement met (+1.3 ps), and the trial global route
+    overflowed by 2,138 tracks, against 1,363 with the blockages taken off the same
+    placement. The clock tree then reached the stage 75 ps after the mean arrival (536 against
+    462 ps at SS), because the gate stood at the edge and the builder hung its whole branch
+    below it. Hold at the pins missed by 63 ps, repair added 3,436 hold buffers, and the
+    global route overflowed by 22,001 tracks. Stopped before detailed routing.
+port-p3
+    The stage without a clock gate (commit fc4b542), blockages kept. Placed WNS -42.3 ps, clock
+    tree WNS -120.8 ps and hold -49.5 ps (FF). The global route overflowed by 8,303 tracks
+    after the tree and by 20,884 after repair, and the detailed route had 69,619 violations in
+    its fifth iteration. Stopped.
+port-p4
+    The stage without a clock gate and without blockages (commit 60bfc42). Placed WNS
+    -44.3 ps with the port inputs at +159.9 ps and outputs at +58.1 ps. The global route
+    overflowed by 10,531 tracks after the tree and by 28,198 after repair, and the detailed
+    route stopped after 14 rounds with 44,828 violations, so no extraction and no sign-off
+    could follow.
+
+A routing rule of twice the M7 spacing on the 1,199 port wires was tried on slice-r3's clock
+tree database: the global route gave the rule up on 912 nets, because its cost counts on
+every layer and the port wires also run along the spine.
+
+Clock at the edge
+-----------------
+
+In every layout with the stage, the clock reaches the edge through one branch that crosses the
+south row near its middle (x 193 um) and then runs along the edge rows through four more
+buffers. In port-p3 after global routing the stage's east end was clocked at 626 ps against
+the 462 ps mean, so hold from the pins (minimum input delay 0 from the mean) missed by up to
+97 ps and hold repair ran out of room in the edge rows (RSZ-9481). A tree that crosses the row
+in several places, or buffers in the channels between the south banks, would shorten this, and
+sign-off's clocks check also holds port registers to within 30 ps of the mean.
+
+Edge rows
+---------
+
+The edge rows of port-p4 after the repair on global routes were 99% full (3,054 of 3,077 um
+of row):
+
+==========================  ======  =========
+Cells                       Count   Row, um
+==========================  ======  =========
+port registers              628     848
+load selects (AO32)         627     271
+port buffers                1,193   322
+hold buffers                2,315   661
+other repair and logic      2,035   915
+clock tree, taps            131     37
+==========================  ======  =========
+
+Most of the hold buffers pad the pin-to-register paths against the late clock above. With the
+rows full, hold repair could not finish, and every wire of these cells has to find its way on
+M2 to M6 in a band 2.7 um high, which is where the route overflowed. The rows were sized for
+the port buffers alone.
+
+Results
+-------
+
+Figures from the flow's own reports at SS (hold at SS and FF), and sign-off where it says so.
+
+=========  ==========================================  ========  ========  ========  ==========
+Run        Stage                                       WNS ps    Hold ps   Overflow  Note
+=========  ==========================================  ========  ========  ========  ==========
+slice-r3   release, routed, sign-off                   -9.3      -47.9     1,606     34 slews
+port-p1   legal placement, region                     -595.3
+port-p2   legal placement, registers at pins          +1.3
+port-p2   trial global route, blocked tracks          -157.1              2,138
+port-p2   global route after the tree                                     22,001    stopped
+port-p3   clock tree                                  -120.8    -49.5
+port-p3   global route after the tree and repair      -145.0    -97.0     20,884    stopped
+port-p4   legal placement                             -44.3
+port-p4   clock tree                                  -125.9    -40.2
+port-p4   global route after the tree and repair      -171.5    -52.5     28,198
+port-p4   detailed route                                                            44,828 DRC
+=========  ==========================================  ========  ========  ========  ==========
+
+The setup miss of slice-r3 is gone at placement (port inputs +159.9 ps in port-p4, where
+slice-r3's placement read +11.5 ps), but no layout with the stage has routed, so neither the
+setup miss nor the slews can be judged at sign-off yet. The worst ends after global routing
+in port-p3 and port-p4 are scan paths into the banks' scan inputs and APB scan inputs, whose
+chains now also pass through the edge rows.
+
+Next steps
+----------
+
+- Bring the clock to the edge at the mean arrival, so that the pins need no hold padding:
+  a tree that crosses the row in several places, or clock buffers in the channels between
+  the south banks (the channels are another branch's work).
+- Size the edge rows for the stage: with the clock fixed, the registers, selects and port
+  buffers need about 1,450 um of row, half of the eight rows.
+- Keep the stage's registers out of the scan chains' long hops, or stitch them as a segment
+  of their own along the edge.
+- The slews then still need free tracks beside the port wires, which the edge rows must have
+  room to jog into.
+
+Bench
+-----
+
+Sign-off's lock, design, bench, coverage and mutants checks pass on the RTL of commit
+fc4b542 (5 of 5): hit latency 12 cycles, 1000 requests and read hits per kcycle, and none of
+the six surviving mutants lies in ``llc_request_steer``.
+
+Not checked
+-----------
+
+No whole sign-off was run. Equivalence, scan shift, the gate-level simulations, IR drop, DRC,
+LVS, flat timing and the clocks check were not run on any of these layouts. The change of hit
+latency and the port stage have not been through the design review.
