@@ -6,7 +6,9 @@ requirements and the plan. Each finding below has the case that fails, its
 severity, the fix now in the Thelxinoe slice plan and the bench run, model or flow
 run that covers it. Bench runs are named by their plusargs (``test=evict``); the
 runs table in runs/ gives the flow runs. A second reading of the plan added the
-case S1. The cases L6 and T1 were found after RTL freeze.
+case S1. The cases L6 and T1 were found after RTL freeze. The rows W, G and P come from
+fresh readers who had only the requirements and the changed sections of the plan for the
+write rate of one bank (W), the bank's supply grid (G) and the top's supply grid (P).
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +169,53 @@ case S1. The cases L6 and T1 were found after RTL freeze.
        entries, and writes issued at least two cycles apart.
      - ``test=writes`` (``bank_writes_per_kcycle``: 143 before, 500 after at depths
        1, 2 and 3), ``test=workload`` and ``test=random`` (drops)
+   * - W1
+     - At depth 2 or 3, writes offered every cycle issue in consecutive cycles, so their C1 and A cycles fall on both parities and close the bank: 375 and 307 writes per kcycle.
+     - major
+     - A write, fill or flush issues at least two cycles after the previous one.
+     - ``bench-depths`` (500 per kcycle at depths 1, 2 and 3)
+   * - W2
+     - At depth 1 one disturbance (a READ in the stream, a growing write, ``rsp_ready`` low for 2 to 5 cycles) shifts the stream by a cycle; each write then waits a cycle, three holding entries cover only six cycles, and the rate settles near 350 to 400 per kcycle for the rest of the stream.
+     - major
+     - None yet. A fourth holding entry (576 bits) or depth 2 with W1's rule restores 500 in the reader's model; listed as open.
+     - not covered: ``test=writes`` measures a stream from idle
+   * - W3
+     - Three data entries reserved at issue for nine cycles limit reads to one bank to one every third cycle, which the interface did not state.
+     - minor
+     - Stated in the interface (sustained rates).
+     - trial bench run, 333 reads per kcycle to one bank
+   * - W4
+     - The early write credit's wording allowed two returns in one cycle at depth 2 or more, losing a credit.
+     - minor
+     - The plan states the strict reading: the early return only when the buffer is empty at the start of the arrival cycle. The bench's assertions check that no entry is overwritten; no assertion yet counts returns owed per cycle.
+     - bench assertions in every run
+   * - G1
+     - The bank's sign-off feeds every M6 pin as an ideal source and the slice sees each bank pin as one node, so the drop along the bank's M6 pins between the top's M7 straps (about 1.7 mV, 0.24%, at the worst phase) is measured at neither level.
+     - major
+     - None yet: the bank's sources could be placed at the top's M7 landing points. Listed as open.
+     - not covered
+   * - G2
+     - An M6 blockage over the whole band, present when the grid is built, would cut the band's new supply straps away and bring back bank-r2's 10.4% drop.
+     - major
+     - The grid sees a blockage at the band's foot only; the router's blockage over the band is made after the grid. The floorplan check counts M6 supply shapes in the band.
+     - ``check-floorplan`` and its failing case, bank-r6
+   * - G3
+     - The hold-buffer strips beside the tag and map macros (2 um) cannot hold about 1,300 buffers a macro.
+     - minor
+     - None yet; hold repair places the rest in the neck.
+     - bank-r6 routed clean
+   * - P1
+     - The top's M7 straps stopped at the port bands, so the bank's 15 band supply pins of each net (30.9 mA a bank and rail) had no feed from the top, which neither level's analysis shows.
+     - blocker
+     - M7 straps run into the bands down to their foot (13.5 um), with stacks on every band pin.
+     - int1 build; not yet judged by sign-off's IR check
+   * - P2
+     - The drop budget holds only for bumps at (25, 25) um from the slice's corner; at other bump phases the top alone reads up to 2.2%.
+     - major
+     - The bump phase and the 24 um pad are hand-off constraints in the integration notes; a second set of sources at the worst phase is not run.
+     - slice-p1 at (25, 25) only
+   * - P3
+     - Pin ends of the south row's M6 pins lie up to 4.45 um beyond the outermost M7 stack, about 0.55 to 1.16 mV more than the budget's line.
+     - minor
+     - None yet.
+     - not covered

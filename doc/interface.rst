@@ -262,7 +262,9 @@ cycle. One bank alone accepts a WRITE that keeps its length every other cycle, a
 any ``WRITE_BUFFER_DEPTH``, as long as each WRITE goes to another set than the four
 before it. A bank is also limited by its seven request credits (a WRITE holds one for
 13 cycles) and by the crossbar, which takes at most one response every other cycle
-from one bank. With requests spread round robin, a bank accepts one WRITE every
+from one bank. READs to one bank alone return one every third cycle, because each READ
+holds one of the bank's three data entries for nine cycles. With requests spread round
+robin, a bank accepts one WRITE every
 eight cycles while other banks take the cycles between. A WRITE that grows a line past its free neighbours stalls
 its bank while the set is compacted or lines are evicted.
 

@@ -313,13 +313,14 @@ time.
   in progress and C1, C2 and A are not all full). WRITE and FILL use the buffer, READ
   and FLUSH do not.
 - Write credit: the bank pulses ``wbuf_free`` once for every WRITE or FILL, in one of
-  two ways. If, in the cycle the request arrives, the buffer holds no data that has
-  not moved and the registers show that the move condition will hold in the next
+  two ways. If the buffer is empty at the start of the cycle the request arrives
+  and the registers show that the move condition will hold in the next
   cycle, the pulse follows in the next cycle and the data moves at the end of that
   cycle. Otherwise the bank pulses ``wbuf_free`` in the cycle after the data moves.
   The first way returns the credit before the entry is free. It is safe because the
   top's next data arrives two cycles after the pulse at the earliest, one cycle after
-  the move. An assertion checks that no buffer or holding entry is written while full.
+  the move. An assertion checks that no buffer or holding entry is written while full and not
+  freed at the same edge.
 - Row copies: four slots, loaded in B2 by a write, fill or flush and held until the
   request leaves A. A write, fill or flush issues only if the writes, fills and flushes
   in B1 to C1, one in C2 whose decision names a step, and itself number at most four.
