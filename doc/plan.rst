@@ -354,7 +354,7 @@ rule two writes that arrive in consecutive cycles at a depth of 2 or 3 issue bac
 back, and the C1 and A cycles of the pair then block both phases, which cut the rate
 to three writes in eight cycles in the first trial. One bank alone then takes a WRITE that keeps its length every other cycle at
 every write-buffer depth, with ``rsp_ready`` high. Round robin over the banks gives
-one request per cycle, and one read and one write every eight cycles in each bank.
+one request per cycle, and one read or one write every eight cycles in each bank.
 
 Write rate of one bank
 ~~~~~~~~~~~~~~~~~~~~~~
