@@ -1,0 +1,40 @@
+Cell breakdown from synthesis to route
+======================================
+
+The bank's cells grow by about a quarter and the top's by about half again after synthesis, so
+we counted both levels by kind at every stage. ``make cell-breakdown`` (scripts/cell_breakdown.tcl)
+reads the synthesized netlist and each stage's DEF and sorts every cell: sequential (flops,
+latches, clock gates), hold (named by the flow's hold repair), clock tree (named by the tree
+builder and the pclk delay chain), buffers and inverters (the rest of them, mostly port,
+repair and scan-enable buffers) and logic. Taps and fillers are left out. Areas are in um2.
+
+Build int1 (commit 291003b, both levels from synthesis, 8 threads):
+
+=====  ==========  ============  ============  ============  ==========  ==========  =============
+level  stage       sequential    logic         buffers       hold        clock tree  all
+=====  ==========  ============  ============  ============  ==========  ==========  =============
+bank   synthesis   9,852 / 2872  23,152 / 2745  9,146 / 428  0           0           42,150 / 6045
+bank   scan        9,856 / 3593  23,152 / 2750  12,887 / 678  0           0           45,895 / 7021
+bank   placed      9,856 / 3597  23,141 / 2753  13,965 / 768  0           0           46,962 / 7117
+bank   tree        9,856 / 3595  23,190 / 2759  13,957 / 772  3,886 / 291  610 / 124  51,499 / 7541
+bank   final       9,856 / 3598  23,195 / 2760  14,139 / 795  4,956 / 383  610 / 124  52,756 / 7661
+slice  synthesis   3,668 / 1071  5,581 / 718     3,813 / 169   0           0           13,062 / 1959
+slice  scan        3,706 / 1342  5,581 / 720     11,987 / 992  0           0           21,274 / 3054
+slice  placed      3,706 / 1346  6,704 / 770     12,873 / 1070 0           0           23,283 / 3187
+slice  tree        3,706 / 1346  6,710 / 771     12,985 / 1082 1,851 / 143 303 / 60    25,555 / 3402
+slice  final       3,706 / 1357  6,710 / 784     14,563 / 1272 5,630 / 477 303 / 59    30,912 / 3948
+=====  ==========  ============  ============  ============  ==========  ==========  =============
+
+(The slice's rows are the top's own cells, banks aside.)
+
+- Bank, +27% in area from synthesis to the final layout. Scan costs most of it: the scan twins
+  are 25% larger than the plain flops (+721 um2), and the stitching and placement repair add
+  about 4,800 buffers (+340 um2). Hold repair adds 4,956 cells (383 um2), mostly on scan paths
+  and at the SRAM inputs, and the clock tree 124 um2.
+- Top, +102%. The port and spine buffers come in at the first global placement (8,174 cells,
+  +823 um2): every port wire and every bus into a bank is buffered along the spine. Hold repair
+  then adds 5,630 cells (477 um2), most of them on the bank inputs, whose hold the banks'
+  views ask for against the top's earlier clock.
+- The figures of bank-r2 and slice-r3 (before the write-rate change, same script) were
+  4,807 to 6,108 um2 for the bank and 1,934 to 3,913 um2 for the top. The write-rate change
+  moved the bank's routed cell area from 6,108 to 7,661 um2 (+25%).
