@@ -18,6 +18,21 @@ switch $step {
         # ELECTRICAL REPAIR
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
+
+        # Setup repair may take a port's buffer out again and leave the pin on logic, which
+        # sign-off's port check fails (req_mask[39] and [55] in int1), so the buffers stay.
+        set port_buffers {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                lappend port_buffers [[$iterm getInst] getName]
+            }
+        }
+        set_dont_touch [get_cells $port_buffers]
+        puts "port buffers kept: [llength $port_buffers]"
         repair_design
         repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
         repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
