@@ -69,8 +69,8 @@ reset-check-netlist: $(NETSIM_SLICE_FILES) $(NETSIM_BANK_FILES)
 	@echo "reset-check-netlist: every control output known at both levels, and unknown without its reset"
 
 # SLICE SCAN SHIFT
-# Every chain of the slice through its banks with all 80 macros held off, then two links swapped in the top (chain 0, cells
-# 10 and 11), then the inputs of bank 1's chains 0 and 1 crossed, which keeps every length. The
+# Every chain of the slice through its banks with all 80 macros held off, then two links swapped in
+# the top's segment of chain 0 (the sixth and seventh cells behind bank 0's chain), then the inputs of bank 1's chains 0 and 1 crossed, which keeps every length. The
 # crossing breaks slice chains 4 and 5, but the summary line counts failed chains among the first
 # 40 messages alone, which all name chain 4.
 NETSIM_SHIFT = SCAN_SIM="timeout $(NETSIM_TIMEOUT) $(NETSIM_SIM)" tclsh scripts/scan_shift.tcl $(NETSIM_SLICE_CHAINS) llc_slice
@@ -80,12 +80,12 @@ scan-shift-slice: $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_BANK_N
 	$(NETSIM_SHIFT) $(NETSIM_DIR)/shift/good $(NETSIM_SLICE_NETLIST) $(NETSIM_BANK_NETLIST) | tee $(NETSIM_DIR)/shift/good.out
 	grep -qx '32 passed, 0 failed' $(NETSIM_DIR)/shift/good.out
 	grep -qx '80 macros quiet, 0 enabled in shift' $(NETSIM_DIR)/shift/good.out
-	tclsh tests/cases/scan_swapped_links.tcl $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_DIR)/shift/swapped.v
+	tclsh tests/cases/scan_swapped_links.tcl $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_DIR)/shift/swapped.v own | tee $(NETSIM_DIR)/shift/swapped_cells.txt
 	! $(NETSIM_SHIFT) $(NETSIM_DIR)/shift/swapped $(NETSIM_DIR)/shift/swapped.v $(NETSIM_BANK_NETLIST) \
 	    > $(NETSIM_DIR)/shift/swapped.out 2>&1
 	head -4 $(NETSIM_DIR)/shift/swapped.out; tail -1 $(NETSIM_DIR)/shift/swapped.out
-	grep -q '^chain 0 cell 10 ' $(NETSIM_DIR)/shift/swapped.out
-	grep -q '^chain 0 cell 11 ' $(NETSIM_DIR)/shift/swapped.out
+	grep -q "^chain 0 cell $$(awk '/^swapped links/{print $$4}' $(NETSIM_DIR)/shift/swapped_cells.txt) " $(NETSIM_DIR)/shift/swapped.out
+	grep -q "^chain 0 cell $$(awk '/^swapped links/{print $$6}' $(NETSIM_DIR)/shift/swapped_cells.txt) " $(NETSIM_DIR)/shift/swapped.out
 	grep -qx '31 passed, 1 failed' $(NETSIM_DIR)/shift/swapped.out
 	tclsh scripts/scan_crossed_bank_inputs.tcl $(NETSIM_SLICE_NETLIST) $(NETSIM_DIR)/shift/crossed.v u_bank_1
 	! $(NETSIM_SHIFT) $(NETSIM_DIR)/shift/crossed $(NETSIM_DIR)/shift/crossed.v $(NETSIM_BANK_NETLIST) \

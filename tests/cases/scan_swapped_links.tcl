@@ -1,10 +1,13 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: scan_swapped_links.tcl CHAINS GOOD_NETLIST BAD_NETLIST"
+if {[llength $argv] ni {3 4}} {
+    puts stderr "usage: scan_swapped_links.tcl CHAINS GOOD_NETLIST BAD_NETLIST ?FIRST_INDEX?"
     exit 2
 }
-lassign $argv chains_file good bad
+lassign $argv chains_file good bad start
+if {$start eq ""} {
+    set start 9
+}
 
 set cells {}
 set in [open $chains_file]
@@ -18,9 +21,18 @@ while {[gets $in line] >= 0} {
     }
 }
 close $in
-lassign [lrange $cells 9 12] before first second after
+# At the slice the chain starts in its bank, so "own" takes the first cells of the top's segment.
+if {$start eq "own"} {
+    set start 0
+    while {$start < [llength $cells] && [string first / [lindex $cells $start]] >= 0} {
+        incr start
+    }
+    incr start 4
+    puts "swapped links: cells [expr {$start + 1}] and [expr {$start + 2}] of chain 0"
+}
+lassign [lrange $cells $start [expr {$start + 3}]] before first second after
 if {[string first / "$before$first$second$after"] >= 0} {
-    error "cells 9 to 12 of chain 0 must belong to the netlist's own module"
+    error "cells $start to [expr {$start + 3}] of chain 0 must belong to the netlist's own module"
 }
 
 set in [open $good]
