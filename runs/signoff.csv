@@ -1,32 +1,33 @@
 name,figure,value
 bank,bench_apb_counter_read_waits,3
-bank,bench_cycles,11329
+bank,bench_bank_writes_per_kcycle,500
+bank,bench_cycles,11244
 bank,bench_grow_compactions,116
-bank,bench_grow_end_ns,10324.2
-bank,bench_grow_start_ns,7244.3
-bank,bench_grow_writes,1656
+bank,bench_grow_end_ns,10249.7
+bank,bench_grow_start_ns,7180.2
+bank,bench_grow_writes,2024
 bank,bench_hit_latency_cycles,11
 bank,bench_mbist_cycles,2678
 bank,bench_mbist_runs_after_reset,6
-bank,bench_mesh_fills,387
+bank,bench_mesh_fills,378
 bank,bench_mesh_fills_dropped,18
 bank,bench_read_hits_per_kcycle,1000
 bank,bench_requests_per_kcycle,1000
 bank,bench_reset_ready_cycles,86
 bank,bench_write_buffer_depth,1
 bank,bench_write_requests_per_kcycle,1000
-bank,cell_area_um2,6107.49
-bank,core_area_um2,21381.6
-bank,die_area_um2,21381.6
+bank,cell_area_um2,7660.57
+bank,core_area_um2,22603.4
+bank,die_area_um2,22603.4
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.008276
+bank,hold_slack_ns,0.00455
 bank,period_ns,0.943
-bank,power_mw,89.3465
-bank,setup_slack_ns,0.050104
-bank,synth_cells,35072
-bank,timed_endpoints,66144
-bank,wire_length_um,490042
+bank,power_mw,90.6383
+bank,setup_slack_ns,0.050407
+bank,synth_cells,42150
+bank,timed_endpoints,85448
+bank,wire_length_um,568997
 slice,bench_apb_counter_read_waits,3
 slice,bench_cycles,11329
 slice,bench_grow_compactions,116
