@@ -798,3 +798,9 @@ The RTL under rtl/ is frozen at commit 2d16b54, its last change, after both leve
 routed to GDS and run through sign-off whole. A later change to rtl/ needs a reason from a sign-off
 report, a review finding or a failing test, written in its commit message and in a record
 under runs/. Sign-off's coverage check runs in CI from the freeze on.
+
+Three review findings changed the RTL after the freeze, each with its record under runs/:
+SLICE_ID in force only while the cache is empty (review L6, record of the SLICE_ID after a
+pclk reset), the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the scan
+memories) and the write rate of one bank (review case 5, record of the bank write rate). The
+last grew the bank's routed cells from 6,108 to 7,661 um2 (bank-r2 to int1).
