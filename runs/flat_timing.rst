@@ -251,3 +251,31 @@ bank's 7,411 registers lie within 3.4 ps of it (433.1 to 438.1 ps); the SRAM clo
 
 SLVT share: the bank's own cells 1.01% (443 of 43,746), the top's own cells 20.73% (6,288 of
 30,335), the whole slice with eight banks 2.59% (9,832 of 380,303), against at most 32%.
+
+Build int1
+----------
+
+The same scripts on int1 (commit 291003b: the write-rate change, the bank-first scan order and
+both new grids), worst slack in ps:
+
+=============  ===========  ===========  ===========  =========  ==========  ============
+corner, mode   setup bank   setup cross  setup top    hold bank  hold cross  hold top
+=============  ===========  ===========  ===========  =========  ==========  ============
+SS func        33.8         -73.4        -101.0       31.1       110.1       17.1
+SS shift       2349.0       2008.6       1692.3       31.1       110.1       -8.2
+SS capture     33.8         -73.4        -101.0       31.1       110.1       17.1
+SS mbist       33.8         -73.4        -101.0       31.1       110.1       17.1
+FF func        323.1        217.0        117.3        8.0        35.3        10.9
+FF shift       2422.2       2199.0       2058.4       8.0        35.3        -57.5
+FF capture     323.1        217.0        117.3        8.0        35.3        10.9
+FF mbist       323.1        217.0        117.3        8.0        35.3        10.9
+=============  ===========  ===========  ===========  =========  ==========  ============
+
+Flat timing now misses by far more than the slice's sign-off on the banks' views (-19.9 ps).
+214 paths into the banks miss at SS, the worst into ``u_bank_0/u_request_queue.issued[4]``,
+and paths out of the banks into ``u_mbist_glue.fail_any`` miss by 73 ps. The top's tree grew
+with the wider banks: its registers' mean arrival is 639.6 ps at SS, and four banks are
+clocked 36 to 46 ps before it, which the clock-levels check fails (limit 30 ps). The banks'
+registers ahead of the top's lose that time on every path into them. The hold misses in shift
+are the crossings from clk into the APB read register that sign-off also reports. Inside the
+banks hold keeps 8.0 ps at FF, within the 4 to 6 ps margin asked for.
