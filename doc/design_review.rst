@@ -170,7 +170,7 @@ against one in two) stays open with that change.
    * - W3
      - Three data entries reserved at issue for nine cycles limit reads to one bank to one every third cycle, which the interface did not state.
      - minor
-     - Stated in the interface (sustained rates).
+     - To be stated in the interface with the change.
      - trial bench run, 333 reads per kcycle to one bank
    * - W4
      - The early write credit's wording allowed two returns in one cycle at depth 2 or more, losing a credit.
