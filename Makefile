@@ -238,7 +238,12 @@ $(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/4_1_cts.odb $(SLICE_ROUTE_FLOW)
 $(SLICE_OUT)/5_3_repair.odb: $(SLICE_OUT)/5_1_groute.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=droute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_2_route.log 2>&1
 
-$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
+# Hold in shift mode, where clk and pclk are one clock, is repaired on the routed slice with the
+# shift constraints alone.
+$(SLICE_OUT)/5_4_shift.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) SIGNOFF_MODE=shift FLOW_STEP=shift FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_4_shift.log 2>&1
+
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_4_shift.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
 
 # The banks' GDS goes in last, so that the slice's cells and the banks' are one set.

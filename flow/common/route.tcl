@@ -193,6 +193,32 @@ switch $step {
         report_stage 5_3_repair
         report_corners 5_3_repair
     }
+    shift {
+        # HOLD IN SHIFT
+        # The tester drives clk and pclk as one clock in shift, so their crossings get a hold
+        # check there that the other modes leave out. This step loads the shift constraints
+        # alone and repairs hold on the routed wires.
+        set ::clock_tree_built 1
+        read_constraints
+        set_propagated_clock [all_clocks]
+        route_layers
+        set out $::env(FLOW_OUT)
+        set rules [file join $platform rcx_patterns.rules]
+        set_extraction_rules_file $rules
+        if {[llength [info commands pnr_routed_repair]] > 0} {
+            pnr_routed_repair $rules 0 $cfg(routed_hold_margin) $cfg(route_time)
+        } else {
+            extract_parasitics -ext_model_file $rules
+            repair_timing -hold -hold_margin $cfg(routed_hold_margin)
+            detailed_placement
+            detailed_route -output_drc [file join $out 5_4_shift.drc.rpt]
+        }
+        save_stage 5_4_shift
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $out 5_4_shift.spef]
+        read_spef [file join $out 5_4_shift.spef]
+        report_corners 5_4_shift
+    }
     final {
         # FILL
         # Plain fillers only: decaps placed after routing can break spacing to the wires.
