@@ -41,13 +41,14 @@ step scan-shift-bank make scan-shift-bank
 step netlist-sims make netlist-sims
 step flat-timing make flat-timing
 step clock-levels make clock-levels
+step slew-check make slew-check slew-check-case
 step vt-share make vt-share
 step cell-breakdown make cell-breakdown
 
 # SUMMARY
 passed=0
 failed=0
-for name in bank-layout slice-layout handoff signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels vt-share cell-breakdown; do
+for name in bank-layout slice-layout handoff signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels slew-check vt-share cell-breakdown; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))

@@ -29,7 +29,7 @@ sta_mode   = $(word 2,$(subst _, ,$(1)))
 STA_RUNS := $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),$(STA_DIR)/flat_$(corner)_$(mode).txt))
 STA_LEVELS := $(foreach corner,$(STA_CORNERS),$(STA_DIR)/clock_levels_$(corner)_func.log)
 
-.PHONY: flat-timing clock-levels vt-share sta-rerun
+.PHONY: flat-timing clock-levels vt-share slew-check slew-check-case sta-rerun
 sta-rerun:
 
 # Every run is made again, since the inputs are chosen by variables. The scripts check that the
@@ -81,5 +81,28 @@ vt-share:
 	    $(PNR_RUN) scripts/vt_share.tcl > $(STA_DIR)/vt_share_slice.log 2>&1 \
 	    || { tail -3 $(STA_DIR)/vt_share_slice.log; exit 1; }
 	grep -h '^VT \|^counted' $(STA_DIR)/vt_share_bank.log $(STA_DIR)/vt_share_slice.log | tee $(STA_DIR)/vt_share.txt
+
+# SLEWS ON THE ROUTER'S EXTRACTION
+# Both levels flat in func mode, at SS and FF. The failing case tightens the limit to 250 ps,
+# under the slowest port wire's slew, and must fail.
+STA_SLEWS := $(foreach corner,$(STA_CORNERS),$(STA_DIR)/slew_$(corner)_func.log)
+SLEW_LIMIT_PS ?=
+
+$(STA_DIR)/slew_%.log: THREADS = $(STA_THREADS)
+$(STA_DIR)/slew_%.log: sta-rerun
+	@mkdir -p $(@D)
+	FLOW_CORNER=$(call sta_corner,$*) SIGNOFF_MODE=$(call sta_mode,$*) SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) $(sta_env) \
+	    taskset -c $(STA_CPUS_$(call sta_corner,$*)) $(PNR_RUN) scripts/slew_check.tcl > $@.part 2>&1 \
+	    || { grep '^SLEW \|Error' $@.part || tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+slew-check:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j2 $(STA_SLEWS)
+	grep -h '^SLEW ' $(STA_SLEWS)
+
+slew-check-case:
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory STA_DIR=$(STA_DIR)/slew_case \
+	    SLEW_LIMIT_PS=250 $(STA_DIR)/slew_case/slew_SS_func.log
+	grep '^SLEW FAIL SS func' $(STA_DIR)/slew_case/slew_SS_func.log.part
 
 .DEFAULT_GOAL := $(sta_goal)
