@@ -28,7 +28,7 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice cell-breakdown
+        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths
 
 all: place-bank
 
@@ -53,6 +53,17 @@ $(SYNTH_DIR)/bank_depth%/netlist.v: $(BANK_RTL) constraints/bank.sdc $(SYNTH_SCR
 bank-depths: $(foreach depth,$(BANK_DEPTHS),$(SYNTH_DIR)/bank_depth$(depth)/netlist.v)
 	@for depth in $(BANK_DEPTHS); do \
 	    printf 'depth %s: ' $$depth; grep -E '^(cells|area)' $(SYNTH_DIR)/bank_depth$$depth/results.txt | paste -sd' '; \
+	done
+
+# The writes run at each depth, with the same copies of the package.
+bench-depths:
+	@for depth in $(BANK_DEPTHS); do \
+	    mkdir -p $(BUILD)/tb_depth$$depth; \
+	    sed 's/\(WRITE_BUFFER_DEPTH *= *\)[0-9]*/\1'$$depth'/' rtl/common/llc_pkg.sv > $(BUILD)/tb_depth$$depth/llc_pkg.sv; \
+	    echo '+test=writes' > $(BUILD)/tb_depth$$depth/runs.txt; \
+	    echo "depth $$depth"; \
+	    BENCH_PACKAGE=$(BUILD)/tb_depth$$depth/llc_pkg.sv BENCH_BUILD=$(BUILD)/tb_depth$$depth \
+	        BENCH_RUNS=$(BUILD)/tb_depth$$depth/runs.txt BENCH_FOUR_STATE=0 scripts/run_bench.sh || true; \
 	done
 
 # BANK LAYOUT

@@ -29,7 +29,7 @@ saves a cycle of every write's latency.
      - B1: tag and map row read
    * - 2
      - B2: compare, hit way, touched ranks
-     - B2: compare, row copy taken, write data into the holding register
+     - B2: compare, row copy taken
    * - 3
      - B3: data read, tag row write of the ranks
      - B3: data read of the old line (write hits only), own segments freed in the copy
@@ -58,8 +58,8 @@ saves a cycle of every write's latency.
 A read's response is on ``rsp_valid`` from cycle 7, eight cycles after
 ``req_valid``. A write's final response is on ``rsp_valid`` in its W cycle. It
 enters the queue with the row write registers rather than after them, because
-the request credit loop then takes 14 cycles and round-robin writes need at most
-16. A later request to the same set still waits for W through the set interlock.
+the request credit loop then takes 13 cycles, which seven credits cover at one
+write every other cycle (Thelxinoe slice plan, section Write rate of one bank). A later request to the same set still waits for W through the set interlock.
 
 Macro uses
 ----------
@@ -121,15 +121,26 @@ set interlock lets it go, and none of these holds:
    * - a write, fill or flush in B3
      - a read
      - both responses would enter the queue at the end of cycle 6
-   * - a write or fill in B1, B2 or B3
-     - a write or fill
-     - the holding register is taken in the new B2 before the merge of the older one
+   * - four writes, fills or flushes in B1 to C1, counting one in C2 whose decision names a step
+     - a write, fill or flush
+     - no row copy slot would be free for the new B2
+   * - three data responses queued or reserved
+     - a read
+     - its DATA would find no data entry in cycle 6
+   * - a write, fill or flush in B1
+     - a write, fill or flush
+     - writes that issue back to back put their C1 and A cycles on both phases
+   * - a drop in progress
+     - every request
+     - dropped requests issue again first, once B1 to B5b are empty
 
-The set interlock holds a request while the other request of the bank has the
+The set interlock holds a request while another request of the bank has the
 same set and is between issue and its row write: a read until it leaves B2, a
-write, fill or flush until it leaves A. Requests issue in arrival order. With two
-request credits at most two requests are in the bank, and the conditions above
-never hold a request for more than one cycle in steady traffic.
+write, fill or flush until it leaves A. Requests issue in arrival order, and a
+dropped request counts by its arrival. With seven request credits up to seven
+requests are in the bank. Writes that issue every other cycle meet none of the
+conditions above, since the C1 and A cycles of the writes before them fall on the
+other cycles.
 
 Stall path
 ----------
@@ -162,10 +173,12 @@ the step that follows waits for that decision.
      - rows and data registers loaded in s, W in s + 1, final response at the end of s
      - none
 
-A dirty eviction also waits until the response queue holds no WRITEBACK. Two
-entries must stay free for the final responses of the two request credits, also
-while a popped credit is on its way back to the top, so the queue holds one
-WRITEBACK at a time.
+A dirty eviction also waits until the response queue holds no WRITEBACK and a
+data entry is neither full nor reserved by a read. Seven of the eight headers must
+stay free for the final responses of the seven request credits, also while a popped
+credit is on its way back to the top, so the queue holds one WRITEBACK at a time.
+The data entry is always found, because a step waits until B1 to B5b are empty, when
+no read holds a reservation.
 
 Initialization
 --------------

@@ -8,9 +8,7 @@ run that covers it. Bench runs are named by their plusargs (``test=evict``); the
 runs table in runs/ gives the flow runs. A second reading of the plan added the
 case S1. The cases L6 and T1 were found after RTL freeze. The rows W, G and P come from
 fresh readers who had only the requirements and the changed sections of the plan for the
-write rate of one bank (W, a change that is held out of the RTL for now), the bank's supply
-grid (G) and the top's supply grid (P). Case 5 itself (one write in seven cycles to one bank
-against one in two) stays open with that change.
+write rate of one bank (W), the bank's supply grid (G) and the top's supply grid (P).
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +155,20 @@ against one in two) stays open with that change.
        collar mux. The address is not gated, so the B1 path keeps its one mux.
      - ``scan-shift-bank`` and ``scan-shift-slice``: every macro's enables 0 at every
        shift edge, with one macro's enables tied to ``scan_en`` as the failing case
+   * - 5
+     - Writes that keep their length, sent to different sets of one bank at
+       ``WRITE_BUFFER_DEPTH`` = 1 with ``rsp_ready`` high, are taken one every seventh
+       cycle, against one every other cycle in the requirements. Two request credits
+       held 13 cycles each, one holding register behind the buffer and a write credit
+       returned only after B2 each bind before that rate.
+     - major
+     - Seven request credits and 40-bit contexts, three holding entries behind the
+       buffer with the write credit returned as the data arrives when a holding entry
+       is sure to be free, four row copy slots, drop and replay of writes that meet C1
+       blocked behind the stall path, eight response headers beside three data
+       entries, and writes issued at least two cycles apart.
+     - ``test=writes`` (``bank_writes_per_kcycle``: 143 before, 500 after at depths
+       1, 2 and 3), ``test=workload`` and ``test=random`` (drops)
    * - W1
      - At depth 2 or 3, writes offered every cycle issue in consecutive cycles, so their C1 and A cycles fall on both parities and close the bank: 375 and 307 writes per kcycle.
      - major

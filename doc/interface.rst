@@ -248,7 +248,7 @@ Order and meeting requests
    * - a bank's write-data buffer full
      - ``req_ready`` can stay low while the port register holds a WRITE or FILL for that bank; requests are never lost or reordered within a set
    * - ``rsp_ready`` held low
-     - every bank stops when its three-entry response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
+     - every bank stops when its response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
    * - ``CTRL`` written while requests are outstanding
      - each request sees the old or the new value; the new value is in force for every request accepted after the clk side has taken the copy (within 20 ``clk`` and 4 ``pclk`` cycles of the write's end)
    * - ``SLICE_ID`` written, or ``presetn``, after a request was accepted
@@ -258,10 +258,14 @@ Order and meeting requests
 
 Sustained rates: with requests spread round robin over the eight banks and
 ``rsp_ready`` high, the slice accepts one request and returns one read hit each
-cycle. One bank alone is limited by its two request credits to about two
-requests in 11 to 15 cycles. At any
-``WRITE_BUFFER_DEPTH`` a bank accepts one WRITE every eight cycles while other banks
-take the cycles between. A WRITE that grows a line past its free neighbours stalls
+cycle. One bank alone accepts a WRITE that keeps its length every other cycle, at
+any ``WRITE_BUFFER_DEPTH``, as long as each WRITE goes to another set than the four
+before it. A bank is also limited by its seven request credits (a WRITE holds one for
+13 cycles) and by the crossbar, which takes at most one response every other cycle
+from one bank. READs to one bank alone return one every third cycle, because each READ
+holds one of the bank's three data entries for nine cycles. With requests spread round
+robin, a bank accepts one WRITE every
+eight cycles while other banks take the cycles between. A WRITE that grows a line past its free neighbours stalls
 its bank while the set is compacted or lines are evicted.
 
 Hit latency: a READ hit accepted on edge ``n`` with no other traffic returns

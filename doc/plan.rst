@@ -265,7 +265,7 @@ macros.
    * - stage
      - read hit
    * - B0
-     - bank input queue (two entries, one per request credit); write data into the write-data buffer
+     - bank input queue (seven contexts, one per request credit); write data and mask into the write-data buffer
    * - B1
      - tag and map row read; the row address comes from a B0 register through the collar
    * - B2
@@ -299,18 +299,116 @@ time.
 - Slot schedule: all ten macros are single port. A request issues into B1 only when
   its B1 cycle (tag and map), its B3 cycle (data, and tag for a read hit) and its W
   cycle (data, tag and map) are all free of earlier requests' uses.
-- The write-data buffer has ``WRITE_BUFFER_DEPTH`` entries (``llc_pkg``, 1 to 3). An
-  entry frees when its data moves into the write pipeline after B2, and the bank then
-  pulses ``wbuf_free``.
-- The response queue has three entries. Two are kept for final responses, one for
-  each request credit, so at most one WRITEBACK is queued at a time. Counting only
-  the requests in the bank is not enough: a credit popped but still on its way back
-  to the top lets a new request in that also needs an entry.
+- Input queue: one context for each request credit, seven in all. A context holds
+  the opcode, tag, set, id and one bit for a full mask (40 bits), from the cycle the
+  request arrives until its final response enters the response queue. The byte mask
+  travels with the write data. Requests issue in arrival order: the head is the oldest
+  context that has not issued, and nothing behind it issues while it waits.
+- Write-data buffer: ``WRITE_BUFFER_DEPTH`` entries (``llc_pkg``, 1 to 3) of 576 bits
+  (data and mask), filled in arrival order. Behind it the write pipeline keeps three
+  holding entries of 576 bits, also in arrival order. The merge in B5b reads the
+  oldest holding entry, which frees as the write enters C1. The oldest buffer entry
+  moves into a holding entry at the end of a cycle in which fewer than three holding
+  entries are full, or in which a write or fill in B5b is sure to enter C1 (no drop is
+  in progress and C1, C2 and A are not all full). WRITE and FILL use the buffer, READ
+  and FLUSH do not.
+- Write credit: the bank pulses ``wbuf_free`` once for every WRITE or FILL, in one of
+  two ways. If the buffer is empty at the start of the cycle the request arrives
+  and the registers show that the move condition will hold in the next
+  cycle, the pulse follows in the next cycle and the data moves at the end of that
+  cycle. Otherwise the bank pulses ``wbuf_free`` in the cycle after the data moves.
+  The first way returns the credit before the entry is free. It is safe because the
+  top's next data arrives two cycles after the pulse at the earliest, one cycle after
+  the move. An assertion checks that no buffer or holding entry is written while full and not
+  freed at the same edge.
+- Row copies: four slots, loaded in B2 by a write, fill or flush and held until the
+  request leaves A. A write, fill or flush issues only if the writes, fills and flushes
+  in B1 to C1, one in C2 whose decision names a step, and itself number at most four.
+  A request in A blocks every issue, so the one in C2 enters A in the next cycle and,
+  with a decision that finishes, frees its slot before the new request's B2 ends.
+- Drop and replay: a write, fill or flush in B5b that cannot enter C1 (C1, C2 and A
+  full, and the request in A does not leave in that cycle) is dropped. Its context
+  returns to waiting, its row copy slot frees, and its data stays where it is, the
+  oldest that has not been merged. From then
+  until B1 to B5b are empty, every write, fill or flush that reaches B5b is dropped
+  too, and no request issues. Dropped requests issue again in arrival order, ahead of
+  every request that arrived after them. Nothing outside the bank has seen a dropped
+  request: before C1 a write, fill or flush only reads macros and fills its own row
+  copy. Reads are never dropped, since they leave from B5b.
+- Response queue: eight header entries (opcode, id, tag and set, 40 bits) and three
+  data entries of 512 bits, each in arrival order, with the head of both driving the
+  bank outputs. DATA and WRITEBACK take a header and a data entry, ACK and MISS a
+  header alone. Seven headers are kept for final responses, one for each request
+  credit, so at most one WRITEBACK is queued at a time. A read reserves a data entry
+  when it issues and issues only when the queued and reserved data responses are
+  fewer than three. A read that misses releases its reservation as it pushes its
+  MISS. A dirty eviction waits until no WRITEBACK is queued and a data entry is
+  neither full nor reserved. Counting only the requests in the bank is not enough: a
+  credit popped but still on its way back to the top lets a new request in that also
+  needs a header.
 
-One bank alone is limited by its two request credits to about two requests in 11
-(reads) to 15 (writes) cycles. Round robin over the banks gives one request per
-cycle, and one read and one write every eight cycles in each bank at every
-write-buffer depth.
+The write pipeline and the slot schedule allow one write issue every other cycle, since
+a write's C1 and A cycles, which block issue, lie an odd number of cycles after its
+B0. A write, fill or flush in B1 therefore holds back the next one. Without that
+rule two writes that arrive in consecutive cycles at a depth of 2 or 3 issue back to
+back, and the C1 and A cycles of the pair then block both phases, which cut the rate
+to three writes in eight cycles in the first trial. One bank alone then takes a WRITE that keeps its length every other cycle at
+every write-buffer depth, with ``rsp_ready`` high. Round robin over the banks gives
+one request per cycle, and one read or one write every eight cycles in each bank.
+
+Write rate of one bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted as in the Bank slot schedule: a write's B0 is cycle 0, so the
+steering drives it in cycle -1 and its data lands at the end of cycle -1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - request credit
+     - write credit and data
+   * - -1
+     - steering sends, the count drops
+     - steering sends, data lands at the end of the cycle
+   * - 0
+     - B0, issue
+     - ``wbuf_free`` pulse at the bank output, data moves into a holding entry at the end of the cycle
+   * - 1
+     -
+     - steering's return register is set, the next write may be sent
+   * - 6
+     -
+     - merge in B5b, the holding entry frees at the end of the cycle
+   * - 9
+     - A, final ACK enters the response queue at the end of the cycle
+     -
+   * - 10
+     - ``rsp_valid`` of the bank
+     -
+   * - 11
+     - crossbar grant pops the ACK, ``final_popped``
+     -
+   * - 12
+     - steering's credit register shows the credit, a request may be sent
+     -
+
+A request credit is therefore held for 13 cycles, from cycle -1 to cycle 11. Writes
+sent every other cycle need seven credits (cycles -1, 1, ..., 11), and the eighth
+write, sent in cycle 13, takes the credit freed in cycle 12, one cycle to spare. The
+crossbar pops one bank at most every other cycle, which is the same rate.
+
+A write credit comes back two cycles after the write was sent, which is exactly the
+spacing asked for at a depth of 1. In steady state a write arriving in cycle -1 finds
+the three holding entries full with the writes sent in cycles -3, -5 and -7, and
+the oldest of these in B5a, so it gets the credit back at once. A holding entry is
+full from the cycle after its data moves (cycle 1) to its merge (cycle 6), six cycles,
+which is three writes at the rate of one every other cycle. Row copy slots are full
+from B3 to A, seven cycles: in the cycle a write issues, the writes issued two, four
+and six cycles before are in B2, B4 and B5b, and the one issued eight cycles before
+is in C2 and frees its slot in cycle 1, so four slots are needed. A write in the
+input queue from cycle 0 to cycle 9 and in the response queue from cycle 10 to cycle
+11 is covered by its credit alone.
 
 Top
 ---
@@ -321,10 +419,12 @@ Top
   from the spill register while that is full, under a copy of the select for each data
   word. Behind the head come the bank hash, opcode decode, the slice check and the
   per-bank credits. A request goes to its bank only when the bank has a request
-  credit (``REQUEST_CREDITS`` = 2) and, for WRITE and FILL, a write credit
+  credit (``REQUEST_CREDITS`` = 7) and, for WRITE and FILL, a write credit
   (``WRITE_BUFFER_DEPTH``). A request credit comes back when the crossbar pops the
-  bank's final response, a write credit with ``wbuf_free``. No ready signal crosses
-  the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register.
+  bank's final response and can be used from the next cycle. A write credit comes
+  back with ``wbuf_free``, which is registered as it arrives, and can be used in the
+  cycle that register is set, so that the loop through the bank takes two cycles. No
+  ready signal crosses the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register.
   A full ERROR register holds only a request at the head of the input buffer that
   needs it; the buffer fills behind it and ``req_ready`` falls once it is full.
 - Response crossbar: a registered round-robin grant over nine sources (eight banks and
@@ -634,6 +734,44 @@ Budgets
   Placement adds taps, scan-enable buffers and repair cells, about 7,300 a bank, so the
   slice holds about 361,500 placed instances against the 230,000 first planned. SLVT at
   most 32% of cells.
+- Write rate of one bank: the storage that one write every other cycle needs, against
+  the two-credit bank whose figures are above.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - storage
+       - before
+       - after
+     * - contexts
+       - 2 x 103 bits
+       - 7 x 40 bits
+     * - write-data buffer at depth 1
+       - 1 x 512
+       - 1 x 576
+     * - holding entries
+       - 1 x 512
+       - 3 x 576
+     * - row copies
+       - 2 x 362
+       - 4 x 362
+     * - response headers
+       - 3 x 40
+       - 8 x 40
+     * - response data
+       - 3 x 512
+       - 3 x 512
+     * - total
+       - 3,610
+       - 5,888
+
+  The bank gains about 2,280 registers (31% of 7,411) and the selects in front of the
+  merge and the allocation. Synthesis of the changed bank gave 42,194 cells, 9,818
+  registers and 9.4% more cell area than the 35,082 cells before, more than the 7% we
+  estimated, because the allocator searches each of the four row copies for victims.
+  The four 576-bit lines between the port and the merge are the least that a write
+  every other cycle needs, since a write's data is held from its arrival to its merge
+  in B5b, cycles 0 to 6, which at that rate overlaps three later writes.
 - Utilization 56% at both levels: standard-cell area over the core less macros,
   banks and their halos. Neither level meets it. The bank is sized by its neck and is
   placed at 48.6% and routed at 51.9%. The top's spine is sized by the buses that run
@@ -661,8 +799,8 @@ routed to GDS and run through sign-off whole. A later change to rtl/ needs a rea
 report, a review finding or a failing test, written in its commit message and in a record
 under runs/. Sign-off's coverage check runs in CI from the freeze on.
 
-Two review findings changed the RTL after the freeze, each with its record under runs/:
+Three review findings changed the RTL after the freeze, each with its record under runs/:
 SLICE_ID in force only while the cache is empty (review L6, record of the SLICE_ID after a
-pclk reset) and the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the
-scan memories). A third change, for the write rate of one bank (review case 5), was built in
-int1 and is held out until its equivalence is shown (record of the bank write rate).
+pclk reset), the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the scan
+memories) and the write rate of one bank (review case 5, record of the bank write rate). The
+last grew the bank's routed cells from 6,108 to 7,661 um2 (bank-r2 to int1).

@@ -1,16 +1,6 @@
 Write rate of one bank at write-buffer depth 1
 ==============================================
 
-This change is held out of the RTL for now. It was merged and built (int1, commit 291003b:
-bank and slice from synthesis to GDS, the bank's sign-off whole and the slice's by items), but
-the landing's equivalence step could not prove the placed bank equal to its RTL: four runs
-ended INCONCLUSIVE (modes replace, settled, reset with ``rst_n``, and reset with coupled unset
-registers, the longer ones over their 1,200 s budget), with the tag macro's ``ce_in`` and ``u_macro_inputs.tag_ce`` among
-the suspects and the write buffer's constant pointers left without partner. Sign-off's own
-equivalence check passed on the routed bank of int1. The merge (9e64f98) and its revert stay
-in the history, so the change can return once its equivalence is shown. What follows is the
-record of the change as built.
-
 The requirements ask that a bank take a write every other cycle at a write-data buffer
 depth of 1. The bench's writes run now sends WRITEs that keep their length to the 16
 sets of one bank and counts them over 1,024 steady cycles (``FIGURE

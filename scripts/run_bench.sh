@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb
+BUILD=${BENCH_BUILD:-build/tb}
 THREADS=4
 PERIOD_NS=0.943
 RUNS=${BENCH_RUNS:-tb/runs.txt}
@@ -17,6 +17,11 @@ else
   done
 fi
 BENCH=(tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/llc_pins_pkg.sv tb/llc_ref_pkg.sv tb/llc_bench_pkg.sv tb/llc_slice_tb.sv)
+
+# A trial package, such as another write-data buffer depth, replaces the package.
+if [[ -n ${BENCH_PACKAGE:-} ]]; then
+  RTL=("${RTL[@]/rtl\/common\/llc_pkg.sv/$BENCH_PACKAGE}")
+fi
 
 # BUILD
 # The kit's clock-gate model times its inputs through specify blocks, which

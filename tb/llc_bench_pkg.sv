@@ -1154,6 +1154,35 @@ package llc_bench_pkg;
       $display("FIGURE write_requests_per_kcycle %0d", rate);
       if (accepted_in_window < WINDOW - 8) fail($sformatf("%0d round-robin writes in %0d cycles, expected one per cycle", accepted_in_window, WINDOW));
 
+      // one bank alone, writes that keep their length, each to the next of 16 sets
+      accepted_start = accepted_requests;
+      for (int i = 0; i < WINDOW + 512; i++) begin
+        int j;
+        j = i % 16;
+        send(OP_WRITE, line_addr(0, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, $urandom));
+      end
+      while (accepted_requests < accepted_start + 128) @(negedge clk);
+      accepted_start = accepted_requests;
+      wait_cycles(WINDOW);
+      accepted_in_window = accepted_requests - accepted_start;
+      if (request_queue.size() == 0) fail("bench: one-bank write queue ran dry inside the window");
+      wait_drain();
+      rate = round_per_kcycle(accepted_in_window, WINDOW);
+      $display("FIGURE bank_writes_per_kcycle %0d", rate);
+      if (2 * accepted_in_window < WINDOW) fail($sformatf("%0d writes to one bank in %0d cycles, expected one every other cycle", accepted_in_window, WINDOW));
+
+      // the same rate in every other bank, over a shorter window
+      for (int b = 1; b < BANKS; b++) begin
+        accepted_start = accepted_requests;
+        for (int i = 0; i < 384; i++) send(OP_WRITE, line_addr(b, (i % 16) * 4 + 1, i % 16), make_line((i % 16) % 2 == 0 ? 5 : 4, $urandom));
+        while (accepted_requests < accepted_start + 64) @(negedge clk);
+        accepted_start = accepted_requests;
+        wait_cycles(256);
+        accepted_in_window = accepted_requests - accepted_start;
+        wait_drain();
+        if (2 * accepted_in_window < 256) fail($sformatf("%0d writes to bank %0d alone in 256 cycles, expected one every other cycle", accepted_in_window, b));
+      end
+
       // round-robin fills of new lines, then writes and reads mixed
       for (int i = 0; i < 256; i++) send(OP_FILL, line_addr(i % BANKS, (i / BANKS) % 64, 40 + i / 512), random_line());
       for (int i = 0; i < 512; i++) begin

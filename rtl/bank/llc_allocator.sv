@@ -5,31 +5,34 @@ module llc_allocator
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           a_valid,
-  input  logic                           a_ptr,
+  input  logic [CONTEXT_BITS-1:0]        a_ptr,
+  input  logic [1:0]                     a_slot,
   input  logic                           a_enter,
   input  logic [3:0]                     a_length,
   input  logic [2:0]                     a_encoding,
   input  logic [LINE_BITS-1:0]           a_payload,
-  input  logic                           c2_ptr,
+  input  logic [CONTEXT_BITS-1:0]        c2_ptr,
+  input  logic [1:0]                     c2_slot,
   input  logic [3:0]                     c2_length,
-  input  logic [1:0][1:0]                ctx_opcode,
-  input  logic [1:0][MASK_BITS-1:0]      ctx_mask,
-  input  logic [1:0][TAG_BITS-1:0]       ctx_tag,
-  input  logic [1:0]                     copy_hit,
-  input  logic [1:0][7:0]                copy_hit_way,
-  input  logic [1:0]                     copy_own_nonzero,
-  input  logic [1:0][8*TAG_BITS-1:0]     copy_tags,
-  input  logic [1:0][15:0]               copy_states,
-  input  logic [1:0][23:0]               copy_ranks,
-  input  logic [1:0][39:0]               copy_starts,
-  input  logic [1:0][31:0]               copy_lengths,
-  input  logic [1:0][23:0]               copy_encodings,
-  input  logic [1:0][31:0]               copy_bitmap,
+  input  logic [REQUEST_CREDITS-1:0][1:0] ctx_opcode,
+  input  logic [REQUEST_CREDITS-1:0]     ctx_mask_full,
+  input  logic [REQUEST_CREDITS-1:0][TAG_BITS-1:0] ctx_tag,
+  input  logic [ROW_COPIES-1:0] copy_hit,
+  input  logic [ROW_COPIES-1:0][7:0] copy_hit_way,
+  input  logic [ROW_COPIES-1:0] copy_own_nonzero,
+  input  logic [ROW_COPIES-1:0][8*TAG_BITS-1:0] copy_tags,
+  input  logic [ROW_COPIES-1:0][15:0] copy_states,
+  input  logic [ROW_COPIES-1:0][23:0] copy_ranks,
+  input  logic [ROW_COPIES-1:0][39:0] copy_starts,
+  input  logic [ROW_COPIES-1:0][31:0] copy_lengths,
+  input  logic [ROW_COPIES-1:0][23:0] copy_encodings,
+  input  logic [ROW_COPIES-1:0][31:0] copy_bitmap,
   input  logic                           front_empty,
   input  logic                           writeback_room,
   input  logic                           move_valid,
   input  logic [LINE_BITS-1:0]           move_line,
   output logic                           a_release,
+  output logic                           c2_step,        // the decision for C2 names a step
   output logic                           final_push,
   output logic                           final_miss,
   output logic                           update,
@@ -61,14 +64,14 @@ module llc_allocator
   // decision selects one context late, so that the copy select does not sit
   // in front of the rank search. The oldest holder is the one that no other
   // holder outranks.
-  logic [1:0]      all_valid;
-  logic [1:0][7:0] last_way;
-  logic [1:0][7:0] oldest_way;
-  logic [1:0]      last_dirty;
-  logic [1:0]      oldest_dirty;
-  logic [1:0]      hit_dirty;
+  logic [ROW_COPIES-1:0]      all_valid;
+  logic [ROW_COPIES-1:0][7:0] last_way;
+  logic [ROW_COPIES-1:0][7:0] oldest_way;
+  logic [ROW_COPIES-1:0]      last_dirty;
+  logic [ROW_COPIES-1:0]      oldest_dirty;
+  logic [ROW_COPIES-1:0]      hit_dirty;
 
-  for (genvar c = 0; c < 2; c++) begin : g_candidates
+  for (genvar c = 0; c < ROW_COPIES; c++) begin : g_candidates
     logic [7:0] valid;
     logic [7:0] dirty;
     logic [7:0] holds;
@@ -102,7 +105,8 @@ module llc_allocator
   // The first decision of a request is made in C2, so that A only acts on
   // it. A request held in A decides again after each step of the stall path.
   logic       decide_in_a;
-  logic       decide_ptr;
+  logic [CONTEXT_BITS-1:0] decide_ptr;
+  logic [1:0] decide_slot;
   logic       decide_first;
   logic [3:0] decide_length;
   logic       stalled;
@@ -114,6 +118,7 @@ module llc_allocator
   logic       do_done;
 
   assign decide_ptr = decide_in_a ? a_ptr : c2_ptr;
+  assign decide_slot = decide_in_a ? a_slot : c2_slot;
   assign decide_first = !(decide_in_a && stalled);
   assign decide_length = decide_in_a ? a_length : c2_length;
 
@@ -134,20 +139,20 @@ module llc_allocator
 
   llc_alloc_decide u_decide (
     .opcode       (ctx_opcode[decide_ptr]),
-    .hit          (copy_hit[decide_ptr]),
-    .hit_way      (copy_hit_way[decide_ptr]),
-    .mask_full    (&ctx_mask[decide_ptr]),
+    .hit          (copy_hit[decide_slot]),
+    .hit_way      (copy_hit_way[decide_slot]),
+    .mask_full    (ctx_mask_full[decide_ptr]),
     .first        (decide_first),
-    .own_nonzero  (copy_own_nonzero[decide_ptr]),
+    .own_nonzero  (copy_own_nonzero[decide_slot]),
     .length       (decide_length),
-    .all_valid    (all_valid[decide_ptr]),
-    .last_way     (last_way[decide_ptr]),
-    .oldest_way   (oldest_way[decide_ptr]),
-    .last_dirty   (last_dirty[decide_ptr]),
-    .oldest_dirty (oldest_dirty[decide_ptr]),
-    .hit_dirty    (hit_dirty[decide_ptr]),
-    .starts       (copy_starts[decide_ptr]),
-    .bitmap       (copy_bitmap[decide_ptr]),
+    .all_valid    (all_valid[decide_slot]),
+    .last_way     (last_way[decide_slot]),
+    .oldest_way   (oldest_way[decide_slot]),
+    .last_dirty   (last_dirty[decide_slot]),
+    .oldest_dirty (oldest_dirty[decide_slot]),
+    .hit_dirty    (hit_dirty[decide_slot]),
+    .starts       (copy_starts[decide_slot]),
+    .bitmap       (copy_bitmap[decide_slot]),
     .done         (next_done),
     .evict        (next_evict),
     .compact      (next_compact),
@@ -163,6 +168,8 @@ module llc_allocator
     .victim       (next_victim),
     .victim_dirty (next_victim_dirty)
   );
+
+  assign c2_step = decide_in_a || !next_done;
 
   // DECISION REGISTER
   logic       dec_done;
@@ -259,13 +266,13 @@ module llc_allocator
   logic [23:0]           encodings;
   logic [31:0]           bitmap;
 
-  assign tags = copy_tags[a_ptr];
-  assign states = copy_states[a_ptr];
-  assign ranks = copy_ranks[a_ptr];
-  assign starts = copy_starts[a_ptr];
-  assign lengths = copy_lengths[a_ptr];
-  assign encodings = copy_encodings[a_ptr];
-  assign bitmap = copy_bitmap[a_ptr];
+  assign tags = copy_tags[a_slot];
+  assign states = copy_states[a_slot];
+  assign ranks = copy_ranks[a_slot];
+  assign starts = copy_starts[a_slot];
+  assign lengths = copy_lengths[a_slot];
+  assign encodings = copy_encodings[a_slot];
+  assign bitmap = copy_bitmap[a_slot];
 
   // VICTIM
   logic [TAG_BITS-1:0] victim_tag;

@@ -94,29 +94,39 @@ module llc_bank
   );
 
   // B0: REQUEST QUEUE AND WRITE-DATA BUFFER
-  logic [1:0]                ctx_valid;
-  logic [1:0][1:0]           ctx_opcode;
-  logic [1:0][TAG_BITS-1:0]  ctx_tag;
-  logic [1:0][SET_BITS-1:0]  ctx_set;
-  logic [1:0][ID_BITS-1:0]   ctx_id;
-  logic [1:0][MASK_BITS-1:0] ctx_mask;
+  logic [REQUEST_CREDITS-1:0]                ctx_valid;
+  logic [REQUEST_CREDITS-1:0][1:0]           ctx_opcode;
+  logic [REQUEST_CREDITS-1:0][TAG_BITS-1:0]  ctx_tag;
+  logic [REQUEST_CREDITS-1:0][SET_BITS-1:0]  ctx_set;
+  logic [REQUEST_CREDITS-1:0][ID_BITS-1:0]   ctx_id;
+  logic [REQUEST_CREDITS-1:0]                ctx_mask_full;
   logic                      head_ready;
-  logic                      head_ptr;
+  logic [CONTEXT_BITS-1:0]   head_ptr;
   logic [1:0]                head_opcode;
   logic [TAG_BITS-1:0]       lookup_tag;
   logic                      issue;
   logic                      retire;
-  logic                      retire_ptr;
+  logic [CONTEXT_BITS-1:0]   retire_ptr;
   logic                      a_release;
-  logic                      a_ptr;
+  logic [CONTEXT_BITS-1:0]   a_ptr;
   logic                      b1_valid;
-  logic                      b1_ptr;
+  logic [CONTEXT_BITS-1:0]   b1_ptr;
+  logic [1:0]                b1_opcode;
   logic                      b2_valid;
-  logic                      b2_ptr;
+  logic [CONTEXT_BITS-1:0]   b2_ptr;
   logic [1:0]                b2_opcode;
   logic                      b2_read;
   logic                      b2_data;
   logic [LINE_BITS-1:0]      holding;
+  logic [MASK_BITS-1:0]      holding_mask;
+  logic                      holding_empty;
+  logic                      drop;
+  logic                      dropping;
+  logic                      merge_pop;
+  logic                      pop_sure;
+  logic                      pop_sure_next;
+  logic                      copy_room;
+  logic                      data_room;
 
   assign b2_read = b2_opcode == OP_READ[1:0];
   assign b2_data = (b2_opcode == OP_WRITE[1:0]) || (b2_opcode == OP_FILL[1:0]);
@@ -130,7 +140,7 @@ module llc_bank
     .req_tag         (req_tag),
     .req_set         (req_set),
     .req_id          (req_id),
-    .req_mask        (req_mask),
+    .req_mask_full   (&req_mask),
     .issue           (issue),
     .b1_valid        (b1_valid),
     .b1_ptr          (b1_ptr),
@@ -138,6 +148,8 @@ module llc_bank
     .read_rows_ptr   (b2_ptr),
     .write_rows_done (a_release),
     .write_rows_ptr  (a_ptr),
+    .drop            (drop),
+    .drop_ptr        (b5b_ptr),
     .retire          (retire),
     .retire_ptr      (retire_ptr),
     .ctx_valid       (ctx_valid),
@@ -145,7 +157,7 @@ module llc_bank
     .ctx_tag         (ctx_tag),
     .ctx_set         (ctx_set),
     .ctx_id          (ctx_id),
-    .ctx_mask        (ctx_mask),
+    .ctx_mask_full   (ctx_mask_full),
     .head_ready      (head_ready),
     .head_ptr        (head_ptr),
     .head_opcode     (head_opcode),
@@ -157,22 +169,28 @@ module llc_bank
     .reset     (reset),
     .scan_en   (scan_en),
     .push      (req_valid && ((req_opcode == OP_WRITE[1:0]) || (req_opcode == OP_FILL[1:0]))),
-    .push_data (req_wdata),
-    .take      (b2_valid && b2_data),
-    .holding   (holding),
-    .wbuf_free (wbuf_free)
+    .push_data     (req_wdata),
+    .push_mask     (req_mask),
+    .merge_pop     (merge_pop),
+    .pop_sure      (pop_sure),
+    .pop_sure_next (pop_sure_next),
+    .holding       (holding),
+    .holding_mask  (holding_mask),
+    .holding_empty (holding_empty),
+    .wbuf_free     (wbuf_free)
   );
 
   // SLOT SCHEDULER, B1 AND B2
   logic       b3_valid;
   logic       b3_request;
-  logic       b3_ptr;
+  logic [CONTEXT_BITS-1:0] b3_ptr;
   logic [1:0] b3_opcode;
   logic       b3_hit;
   logic [4:0] b3_start;
   logic [3:0] b3_length;
   logic       b4_valid;
   logic       c1_valid;
+  logic       c2_valid;
   logic       a_valid;
 
   llc_slot_scheduler u_scheduler (
@@ -182,6 +200,9 @@ module llc_bank
     .head_ready  (head_ready),
     .head_ptr    (head_ptr),
     .head_opcode (head_opcode),
+    .copy_room   (copy_room),
+    .data_room   (data_room),
+    .dropping    (dropping),
     .b3_valid    (b3_valid),
     .b3_request  (b3_request),
     .b3_opcode   (b3_opcode),
@@ -190,6 +211,7 @@ module llc_bank
     .issue       (issue),
     .b1_valid    (b1_valid),
     .b1_ptr      (b1_ptr),
+    .b1_opcode   (b1_opcode),
     .b2_valid    (b2_valid),
     .b2_ptr      (b2_ptr),
     .b2_opcode   (b2_opcode)
@@ -241,16 +263,26 @@ module llc_bank
   assign need_line = hit && (b2_read || (b2_opcode == OP_WRITE[1:0]));
 
   // WORKING COPIES
-  logic [1:0]                       copy_hit;
-  logic [1:0][7:0]                  copy_hit_way;
-  logic [1:0]                       copy_own_nonzero;
-  logic [1:0][8*TAG_BITS-1:0]       copy_tags;
-  logic [1:0][15:0]                 copy_states;
-  logic [1:0][23:0]                 copy_ranks;
-  logic [1:0][39:0]                 copy_starts;
-  logic [1:0][31:0]                 copy_lengths;
-  logic [1:0][23:0]                 copy_encodings;
-  logic [1:0][31:0]                 copy_bitmap;
+  logic [ROW_COPIES-1:0]                 copy_hit;
+  logic [ROW_COPIES-1:0][7:0]            copy_hit_way;
+  logic [ROW_COPIES-1:0]                 copy_own_nonzero;
+  logic [ROW_COPIES-1:0][8*TAG_BITS-1:0] copy_tags;
+  logic [ROW_COPIES-1:0][15:0]           copy_states;
+  logic [ROW_COPIES-1:0][23:0]           copy_ranks;
+  logic [ROW_COPIES-1:0][39:0]           copy_starts;
+  logic [ROW_COPIES-1:0][31:0]           copy_lengths;
+  logic [ROW_COPIES-1:0][23:0]           copy_encodings;
+  logic [ROW_COPIES-1:0][31:0]           copy_bitmap;
+  logic [ROW_COPIES-1:0]                 slot_busy;
+  logic [REQUEST_CREDITS-1:0][1:0]       ctx_slot;     // row copy slot of each context
+  logic                                  slot_load;
+  logic [1:0]                            load_slot;
+  logic                                  c2_step;
+  logic [CONTEXT_BITS-1:0]               c2_ptr;
+  logic [1:0]                            c2_slot;
+  logic [1:0]                            a_slot;
+  logic [1:0]                            b3_slot;
+  logic [2:0]                            copy_users;
   logic                             update;
   logic [15:0]                      update_states;
   logic [23:0]                      update_ranks;
@@ -263,8 +295,8 @@ module llc_bank
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .load             (b2_valid && !b2_read),
-    .load_ptr         (b2_ptr),
+    .load             (slot_load),
+    .load_slot        (load_slot),
     .load_hit         (hit),
     .load_hit_way     (hit_way),
     .load_tags        (row_tags),
@@ -275,11 +307,11 @@ module llc_bank
     .load_encodings   (row_encodings),
     .load_bitmap      (row_bitmap),
     .free             (b3_valid && b3_request && (b3_opcode == OP_WRITE[1:0]) && b3_hit),
-    .free_ptr         (b3_ptr),
+    .free_slot        (b3_slot),
     .free_start       (b3_start),
     .free_length      (b3_length),
     .update           (update),
-    .update_ptr       (a_ptr),
+    .update_slot      (a_slot),
     .update_states    (update_states),
     .update_ranks     (update_ranks),
     .update_starts    (update_starts),
@@ -298,6 +330,59 @@ module llc_bank
     .copy_bitmap      (copy_bitmap)
   );
 
+  // ROW COPY SLOTS
+  // A write, fill or flush takes the lowest free slot in B2 and gives it back
+  // as it leaves A or is dropped in B5b.
+  assign slot_load = b2_valid && !b2_read;
+
+  always_comb begin
+    load_slot = '0;
+    for (int slot = ROW_COPIES - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot]) begin
+        load_slot = 2'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_busy <= '0;
+    end else begin
+      for (int slot = 0; slot < ROW_COPIES; slot++) begin
+        if (slot_load && load_slot == 2'(slot)) begin
+          slot_busy[slot] <= 1'b1;
+        end else if ((a_release && a_slot == 2'(slot)) || (drop && ctx_slot[b5b_ptr] == 2'(slot))) begin
+          slot_busy[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The slot also follows the request down both pipelines, so that B3, C2
+  // and A select their copy from a register.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < REQUEST_CREDITS; c++) begin
+      if (slot_load && b2_ptr == CONTEXT_BITS'(c)) begin
+        ctx_slot[c] <= load_slot;
+      end
+    end
+    b3_slot <= load_slot;
+  end
+
+  // Slots held or about to be loaded, less the one in C2 that leaves A in the
+  // next cycle. A request in A blocks every issue.
+  always_comb begin
+    copy_users = 3'(b1_valid && b1_opcode != OP_READ[1:0]) + 3'(b2_valid && !b2_read);
+    for (int slot = 0; slot < ROW_COPIES; slot++) begin
+      copy_users = copy_users + 3'(slot_busy[slot]);
+    end
+    if (c2_valid && !c2_step) begin
+      copy_users = copy_users - 3'd1;
+    end
+  end
+
+  assign copy_room = copy_users < 3'(ROW_COPIES);
+
   // B3 TO B5B: READ PIPELINE
   logic                 stall_read;
   logic                 stall_move;
@@ -308,10 +393,11 @@ module llc_bank
   logic [LINE_BITS-1:0] data_rdata;
   logic                 b5a_valid;
   logic                 b5a_move;
+  logic                 b5a_data;
   logic [LINE_BITS-1:0] b5a_line;
   logic                 b5b_valid;
   logic                 b5b_stall;
-  logic                 b5b_ptr;
+  logic [CONTEXT_BITS-1:0] b5b_ptr;
   logic [1:0]           b5b_opcode;
   logic                 b5b_hit;
   logic [LINE_BITS-1:0] b5b_line;
@@ -340,6 +426,7 @@ module llc_bank
     .b4_valid      (b4_valid),
     .b5a_valid     (b5a_valid),
     .b5a_move      (b5a_move),
+    .b5a_data      (b5a_data),
     .b5a_line      (b5a_line),
     .b5b_valid     (b5b_valid),
     .b5b_stall     (b5b_stall),
@@ -350,15 +437,41 @@ module llc_bank
   );
 
   // C1 TO A: WRITE PIPELINE
-  logic                 c2_ptr;
   logic [3:0]           c2_length;
   logic                 a_enter;
   logic [3:0]           a_length;
   logic [2:0]           a_encoding;
   logic [LINE_BITS-1:0] a_payload;
+  logic                 old_request;
+  logic                 old_data;
   logic                 old_valid;
+  logic                 write_full;
+  logic                 write_full_next;
+  logic                 dropping_next;
 
-  assign old_valid = b5b_valid && !b5b_stall && (b5b_opcode != OP_READ[1:0]);
+  // DROP AND REPLAY
+  // B5b cannot wait. A write, fill or flush that finds C1 blocked behind the
+  // stall path is dropped and issues again later, and so is every one behind
+  // it until B1 to B5b are empty, so that the holding entries stay in order.
+  assign old_request = b5b_valid && !b5b_stall && (b5b_opcode != OP_READ[1:0]);
+  assign old_data = old_request && (b5b_opcode != OP_FLUSH[1:0]);
+  assign drop = old_request && (dropping || (write_full && !a_release));
+  assign old_valid = old_request && !drop;
+  assign merge_pop = old_data && !drop;
+  assign dropping_next = drop || (dropping && !front_empty);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropping <= 1'b0;
+    end else begin
+      dropping <= dropping_next;
+    end
+  end
+
+  // The holding entry of the write in B5b frees for certain when nothing can
+  // drop it, which the write credit may count on one cycle ahead.
+  assign pop_sure = old_data && !dropping && !write_full;
+  assign pop_sure_next = b5a_data && !dropping_next && !write_full_next;
 
   llc_write_pipeline u_write_pipeline (
     .clk         (clk),
@@ -367,16 +480,22 @@ module llc_bank
     .compress_en (compress_en),
     .old_valid   (old_valid),
     .old_ptr     (b5b_ptr),
+    .old_slot    (ctx_slot[b5b_ptr]),
     .old_line    (b5b_line),
     .holding     (holding),
+    .holding_mask(holding_mask),
     .ctx_opcode  (ctx_opcode),
-    .ctx_mask    (ctx_mask),
     .a_release   (a_release),
     .c1_valid    (c1_valid),
+    .c2_valid    (c2_valid),
     .c2_ptr      (c2_ptr),
+    .c2_slot     (c2_slot),
     .c2_length   (c2_length),
     .a_valid     (a_valid),
     .a_ptr       (a_ptr),
+    .a_slot      (a_slot),
+    .full        (write_full),
+    .full_next   (write_full_next),
     .a_enter     (a_enter),
     .a_length    (a_length),
     .a_encoding  (a_encoding),
@@ -386,7 +505,7 @@ module llc_bank
   // A: ALLOCATION AND STALL PATH
   logic                 front_empty;
   logic                 writeback_room;
-  logic [3:1]           queue_filled;
+  logic                 queue_full;
   logic                 final_push;
   logic                 final_miss;
   logic [TAG_BITS-1:0]  writeback_tag;
@@ -401,26 +520,21 @@ module llc_bank
 
   assign front_empty = !(b1_valid || b2_valid || b3_valid || b4_valid || b5a_valid || b5b_valid);
 
-  // Two entries stay free for the final responses of the two request
-  // credits, also while a credit is on its way back to the top, so the queue
-  // holds one writeback at a time.
-  logic writeback_held;
-
-  assign writeback_room = !writeback_held;
-
   llc_allocator u_allocator (
     .clk              (clk),
     .reset            (reset),
     .a_valid          (a_valid),
     .a_ptr            (a_ptr),
+    .a_slot           (a_slot),
     .a_enter          (a_enter),
     .a_length         (a_length),
     .a_encoding       (a_encoding),
     .a_payload        (a_payload),
     .c2_ptr           (c2_ptr),
+    .c2_slot          (c2_slot),
     .c2_length        (c2_length),
     .ctx_opcode       (ctx_opcode),
-    .ctx_mask         (ctx_mask),
+    .ctx_mask_full    (ctx_mask_full),
     .ctx_tag          (ctx_tag),
     .copy_hit         (copy_hit),
     .copy_hit_way     (copy_hit_way),
@@ -437,6 +551,7 @@ module llc_bank
     .move_valid       (b5a_move),
     .move_line        (b5a_line),
     .a_release        (a_release),
+    .c2_step          (c2_step),
     .final_push       (final_push),
     .final_miss       (final_miss),
     .update           (update),
@@ -708,7 +823,7 @@ module llc_bank
   // B6: RESPONSE QUEUE
   logic                 read_push;
   logic                 push;
-  logic                 push_ptr;
+  logic [CONTEXT_BITS-1:0] push_ptr;
   logic [2:0]           push_opcode;
   logic [TAG_BITS-1:0]  push_tag;
   logic [LINE_BITS-1:0] push_data;
@@ -742,9 +857,12 @@ module llc_bank
     .push_tag    (push_tag),
     .push_set    (ctx_set[push_ptr]),
     .push_data   (push_data),
-    .pop         (rsp_pop),
-    .filled         (queue_filled),
-    .writeback_held (writeback_held),
+    .pop            (rsp_pop),
+    .reserve        (issue && head_opcode == OP_READ[1:0]),
+    .release_read   (read_push && !b5b_stall),
+    .full           (queue_full),
+    .data_room      (data_room),
+    .writeback_room (writeback_room),
     .rsp_valid   (rsp_valid),
     .rsp_opcode  (rsp_opcode),
     .rsp_id      (rsp_id),
@@ -789,7 +907,9 @@ module llc_bank
       // The response queue never overflows, and a writeback leaves an entry
       // for every final response still to come.
       assert (!(read_push && final_push));
-      assert (!push || !queue_filled[3] || rsp_pop);
+      assert (!push || !queue_full || rsp_pop);
+      assert (!slot_load || !(&slot_busy));
+      assert (!old_data || !holding_empty);
       assert (!(read_push && b5b_stall) || writeback_room);
 
       // Requests come only with a free context, and never during BIST or

@@ -8,7 +8,7 @@ module llc_read_pipeline
   input  logic                 load,
   input  logic                 load_stall,
   input  logic                 load_move,
-  input  logic                 load_ptr,
+  input  logic [CONTEXT_BITS-1:0]      load_ptr,
   input  logic [1:0]           load_opcode,
   input  logic                 load_hit,
   input  logic [4:0]           load_start,
@@ -17,7 +17,7 @@ module llc_read_pipeline
   input  logic [LINE_BITS-1:0] macro_rdata,
   output logic                 b3_valid,
   output logic                 b3_request,
-  output logic                 b3_ptr,
+  output logic [CONTEXT_BITS-1:0]      b3_ptr,
   output logic [1:0]           b3_opcode,
   output logic                 b3_hit,
   output logic [4:0]           b3_start,
@@ -25,10 +25,11 @@ module llc_read_pipeline
   output logic                 b4_valid,
   output logic                 b5a_valid,
   output logic                 b5a_move,
+  output logic                 b5a_data,
   output logic [LINE_BITS-1:0] b5a_line,
   output logic                 b5b_valid,
   output logic                 b5b_stall,
-  output logic                 b5b_ptr,
+  output logic [CONTEXT_BITS-1:0]      b5b_ptr,
   output logic [1:0]           b5b_opcode,
   output logic                 b5b_hit,
   output logic [LINE_BITS-1:0] b5b_line
@@ -42,18 +43,20 @@ module llc_read_pipeline
   logic [2:0] b3_encoding;
   logic       b4_stall;
   logic       b4_move;
-  logic       b4_ptr;
+  logic [CONTEXT_BITS-1:0] b4_ptr;
   logic [1:0] b4_opcode;
   logic       b4_hit;
   logic [4:0] b4_start;
   logic [2:0] b4_encoding;
   logic       b5a_stall;
-  logic       b5a_ptr;
+  logic [CONTEXT_BITS-1:0] b5a_ptr;
   logic [1:0] b5a_opcode;
   logic       b5a_hit;
   logic [2:0] b5a_encoding;
 
   assign b3_request = !b3_stall;
+  assign b5a_data = b5a_valid && !b5a_move && !b5a_stall
+                 && ((b5a_opcode == OP_WRITE[1:0]) || (b5a_opcode == OP_FILL[1:0]));
 
   // CONTROL
   always_ff @(posedge clk) begin

@@ -2,46 +2,60 @@
 module llc_request_queue
   import llc_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      reset,
-  input  logic                      scan_en,
-  input  logic                      req_valid,
-  input  logic [1:0]                req_opcode,
-  input  logic [TAG_BITS-1:0]       req_tag,
-  input  logic [SET_BITS-1:0]       req_set,
-  input  logic [ID_BITS-1:0]        req_id,
-  input  logic [MASK_BITS-1:0]      req_mask,
-  input  logic                      issue,
-  input  logic                      b1_valid,
-  input  logic                      b1_ptr,
-  input  logic                      read_rows_done,
-  input  logic                      read_rows_ptr,
-  input  logic                      write_rows_done,
-  input  logic                      write_rows_ptr,
-  input  logic                      retire,
-  input  logic                      retire_ptr,
-  output logic [1:0]                ctx_valid,
-  output logic [1:0][1:0]           ctx_opcode,
-  output logic [1:0][TAG_BITS-1:0]  ctx_tag,
-  output logic [1:0][SET_BITS-1:0]  ctx_set,
-  output logic [1:0][ID_BITS-1:0]   ctx_id,
-  output logic [1:0][MASK_BITS-1:0] ctx_mask,
-  output logic                      head_ready,
-  output logic                      head_ptr,
-  output logic [1:0]                head_opcode,
-  output logic [TAG_BITS-1:0]       lookup_tag
+  input  logic                                      clk,
+  input  logic                                      reset,
+  input  logic                                      scan_en,
+  input  logic                                      req_valid,
+  input  logic [1:0]                                req_opcode,
+  input  logic [TAG_BITS-1:0]                       req_tag,
+  input  logic [SET_BITS-1:0]                       req_set,
+  input  logic [ID_BITS-1:0]                        req_id,
+  input  logic                                      req_mask_full,
+  input  logic                                      issue,
+  input  logic                                      b1_valid,
+  input  logic [CONTEXT_BITS-1:0]                   b1_ptr,
+  input  logic                                      read_rows_done,
+  input  logic [CONTEXT_BITS-1:0]                   read_rows_ptr,
+  input  logic                                      write_rows_done,
+  input  logic [CONTEXT_BITS-1:0]                   write_rows_ptr,
+  input  logic                                      drop,
+  input  logic [CONTEXT_BITS-1:0]                   drop_ptr,
+  input  logic                                      retire,
+  input  logic [CONTEXT_BITS-1:0]                   retire_ptr,
+  output logic [REQUEST_CREDITS-1:0]                ctx_valid,
+  output logic [REQUEST_CREDITS-1:0][1:0]           ctx_opcode,
+  output logic [REQUEST_CREDITS-1:0][TAG_BITS-1:0]  ctx_tag,
+  output logic [REQUEST_CREDITS-1:0][SET_BITS-1:0]  ctx_set,
+  output logic [REQUEST_CREDITS-1:0][ID_BITS-1:0]   ctx_id,
+  output logic [REQUEST_CREDITS-1:0]                ctx_mask_full,
+  output logic                                      head_ready,
+  output logic [CONTEXT_BITS-1:0]                   head_ptr,
+  output logic [1:0]                                head_opcode,
+  output logic [TAG_BITS-1:0]                       lookup_tag
 );
 
-  logic [1:0] issued;
-  logic [1:0] pending;   // issued, rows not yet written
-  logic       older;     // entry that arrived first while both are held
-  logic       arrive_ptr;
-  logic [1:0] waiting;
-  logic       other;
-  logic       interlock;
+  localparam int CONTEXTS = REQUEST_CREDITS;
+
+  logic [CONTEXTS-1:0]               issued;
+  logic [CONTEXTS-1:0]               pending;   // issued, rows not yet written
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] arrived_before;    // [i][j]: i arrived before j
+  logic [CONTEXTS-1:0]               arrive;
+  logic [CONTEXTS-1:0]               waiting;
+  logic [CONTEXTS-1:0]               head;
+  logic [CONTEXTS-1:0]               same_set;
+  logic [SET_BITS-1:0]               head_set;
+  logic                              interlock;
 
   // ARRIVAL
-  assign arrive_ptr = ctx_valid[0];
+  // A new request takes the lowest free context.
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      arrive[c] = req_valid && !ctx_valid[c] && !taken;
+      taken = taken || !ctx_valid[c];
+    end
+  end
 
   // FLAGS
   always_ff @(posedge clk) begin
@@ -49,60 +63,70 @@ module llc_request_queue
       ctx_valid <= '0;
       issued <= '0;
       pending <= '0;
-      older <= 1'b0;
     end else begin
-      for (int c = 0; c < 2; c++) begin
-        if (req_valid && arrive_ptr == c[0]) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (arrive[c]) begin
           ctx_valid[c] <= 1'b1;
           issued[c] <= 1'b0;
-        end else if (retire && retire_ptr == c[0]) begin
+        end else if (retire && retire_ptr == CONTEXT_BITS'(c)) begin
           ctx_valid[c] <= 1'b0;
         end
 
-        if (issue && head_ptr == c[0]) begin
+        if (issue && head_ptr == CONTEXT_BITS'(c)) begin
           issued[c] <= 1'b1;
           pending[c] <= 1'b1;
-        end else if ((read_rows_done && read_rows_ptr == c[0]) || (write_rows_done && write_rows_ptr == c[0])) begin
+        end else if (drop && drop_ptr == CONTEXT_BITS'(c)) begin
+          issued[c] <= 1'b0;
+          pending[c] <= 1'b0;
+        end else if ((read_rows_done && read_rows_ptr == CONTEXT_BITS'(c)) || (write_rows_done && write_rows_ptr == CONTEXT_BITS'(c))) begin
           pending[c] <= 1'b0;
         end
       end
+    end
+  end
 
-      if (req_valid) begin
-        older <= !arrive_ptr;
+  // ARRIVAL ORDER
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (arrive[c]) begin
+        for (int other = 0; other < CONTEXTS; other++) begin
+          arrived_before[c][other] <= 1'b0;
+          arrived_before[other][c] <= other != c;
+        end
       end
     end
   end
 
   // FIELDS
-  for (genvar c = 0; c < 2; c++) begin : g_context
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic gated_clk;
 
     llc_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((req_valid && arrive_ptr == c[0]) || reset),
+      .enable    (arrive[c] || reset),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
-    logic [1:0]           opcode;
-    logic [TAG_BITS-1:0]  tag;
-    logic [SET_BITS-1:0]  set;
-    logic [ID_BITS-1:0]   id;
-    logic [MASK_BITS-1:0] mask;
+    logic [1:0]          opcode;
+    logic [TAG_BITS-1:0] tag;
+    logic [SET_BITS-1:0] set;
+    logic [ID_BITS-1:0]  id;
+    logic                mask_full;
 
     always_ff @(posedge gated_clk) begin
       opcode <= req_opcode;
       tag <= req_tag;
       set <= req_set;
       id <= req_id;
-      mask <= req_mask;
+      mask_full <= req_mask_full;
     end
 
     assign ctx_opcode[c] = opcode;
     assign ctx_tag[c] = tag;
     assign ctx_set[c] = set;
     assign ctx_id[c] = id;
-    assign ctx_mask[c] = mask;
+    assign ctx_mask_full[c] = mask_full;
   end
 
   // B2 compares against a register of its own, because the tag macro's
@@ -114,21 +138,46 @@ module llc_request_queue
   end
 
   // ISSUE ORDER
-  // Requests issue in arrival order, and a request waits while the other one
-  // holds the same set between its row read and its row write.
+  // The head is the oldest context that has not issued. It waits while another
+  // request holds the same set between its row read and its row write.
   assign waiting = ctx_valid & ~issued;
-  assign head_ptr = (waiting[0] && waiting[1]) ? older : waiting[1];
-  assign other = !head_ptr;
-  assign interlock = pending[other] && (ctx_set[other] == ctx_set[head_ptr]);
-  assign head_ready = waiting[head_ptr] && !interlock;
+
+  always_comb begin
+    head_ptr = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic older_waiting;
+      older_waiting = 1'b0;
+      for (int other = 0; other < CONTEXTS; other++) begin
+        if (other != c) begin
+          older_waiting = older_waiting || (waiting[other] && arrived_before[other][c]);
+        end
+      end
+      head[c] = waiting[c] && !older_waiting;
+      if (head[c]) begin
+        head_ptr = CONTEXT_BITS'(c);
+      end
+    end
+  end
+
+  assign head_set = ctx_set[head_ptr];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_interlock
+    assign same_set[c] = pending[c] && (ctx_set[c] == head_set);
+  end
+
+  assign interlock = |same_set;
+  assign head_ready = (|head) && !interlock;
   assign head_opcode = ctx_opcode[head_ptr];
 
   // ASSERTIONS
-  // No request reads the rows of a set that another one is about to write.
+  // One head at most, no request reads the rows of a set that another one is
+  // about to write, and a request always finds a free context.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!issue || !(pending[other] && (ctx_set[other] == ctx_set[head_ptr])));
+      assert ($onehot0(head));
+      assert (!issue || !interlock);
       assert (!req_valid || !(&ctx_valid));
+      assert (!drop || (ctx_valid[drop_ptr] && issued[drop_ptr]));
     end
   end
 

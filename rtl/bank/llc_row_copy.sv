@@ -1,4 +1,4 @@
-// Working copies of the tag and segment-map rows, one for each context.
+// Working copies of the tag and segment-map rows, in slots that writes, fills and flushes take in B2.
 module llc_row_copy
   import llc_pkg::*;
 (
@@ -6,7 +6,7 @@ module llc_row_copy
   input  logic                           reset,
   input  logic                           scan_en,
   input  logic                           load,
-  input  logic                           load_ptr,
+  input  logic [1:0]                     load_slot,
   input  logic                           load_hit,
   input  logic [7:0]                     load_hit_way,
   input  logic [8*TAG_BITS-1:0]          load_tags,
@@ -17,27 +17,27 @@ module llc_row_copy
   input  logic [23:0]                    load_encodings,
   input  logic [31:0]                    load_bitmap,
   input  logic                           free,
-  input  logic                           free_ptr,
+  input  logic [1:0]                     free_slot,
   input  logic [4:0]                     free_start,
   input  logic [3:0]                     free_length,
   input  logic                           update,
-  input  logic                           update_ptr,
+  input  logic [1:0]                     update_slot,
   input  logic [15:0]                    update_states,
   input  logic [23:0]                    update_ranks,
   input  logic [39:0]                    update_starts,
   input  logic [31:0]                    update_lengths,
   input  logic [23:0]                    update_encodings,
   input  logic [31:0]                    update_bitmap,
-  output logic [1:0]                     copy_hit,
-  output logic [1:0][7:0]                copy_hit_way,
-  output logic [1:0]                     copy_own_nonzero,
-  output logic [1:0][8*TAG_BITS-1:0]     copy_tags,
-  output logic [1:0][15:0]               copy_states,
-  output logic [1:0][23:0]               copy_ranks,
-  output logic [1:0][39:0]               copy_starts,
-  output logic [1:0][31:0]               copy_lengths,
-  output logic [1:0][23:0]               copy_encodings,
-  output logic [1:0][31:0]               copy_bitmap
+  output logic [ROW_COPIES-1:0]            copy_hit,
+  output logic [ROW_COPIES-1:0][7:0]       copy_hit_way,
+  output logic [ROW_COPIES-1:0]            copy_own_nonzero,
+  output logic [ROW_COPIES-1:0][8*TAG_BITS-1:0] copy_tags,
+  output logic [ROW_COPIES-1:0][15:0]      copy_states,
+  output logic [ROW_COPIES-1:0][23:0]      copy_ranks,
+  output logic [ROW_COPIES-1:0][39:0]      copy_starts,
+  output logic [ROW_COPIES-1:0][31:0]      copy_lengths,
+  output logic [ROW_COPIES-1:0][23:0]      copy_encodings,
+  output logic [ROW_COPIES-1:0][31:0]      copy_bitmap
 );
 
   // OWN SEGMENTS
@@ -51,15 +51,15 @@ module llc_row_copy
     .mask   (free_mask)
   );
 
-  for (genvar c = 0; c < 2; c++) begin : g_context
+  for (genvar c = 0; c < ROW_COPIES; c++) begin : g_slot
     logic load_here;
     logic free_here;
     logic update_here;
     logic gated_clk;
 
-    assign load_here = load && load_ptr == c[0];
-    assign free_here = free && free_ptr == c[0];
-    assign update_here = update && update_ptr == c[0];
+    assign load_here = load && load_slot == 2'(c);
+    assign free_here = free && free_slot == 2'(c);
+    assign update_here = update && update_slot == 2'(c);
 
     llc_clock_gate u_gate (
       .clk       (clk),

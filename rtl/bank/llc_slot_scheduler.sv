@@ -6,8 +6,11 @@ module llc_slot_scheduler
   input  logic       reset,
   input  logic       enable,
   input  logic       head_ready,
-  input  logic       head_ptr,
+  input  logic [CONTEXT_BITS-1:0] head_ptr,
   input  logic [1:0] head_opcode,
+  input  logic       copy_room,    // a row copy slot is free for a new write, fill or flush
+  input  logic       data_room,    // a data entry is free for a new read
+  input  logic       dropping,
   input  logic       b3_valid,
   input  logic       b3_request,
   input  logic [1:0] b3_opcode,
@@ -15,9 +18,10 @@ module llc_slot_scheduler
   input  logic       a_valid,
   output logic       issue,
   output logic       b1_valid,
-  output logic       b1_ptr,
+  output logic [CONTEXT_BITS-1:0] b1_ptr,
+  output logic [1:0] b1_opcode,
   output logic       b2_valid,
-  output logic       b2_ptr,
+  output logic [CONTEXT_BITS-1:0] b2_ptr,
   output logic [1:0] b2_opcode
 );
 
@@ -25,32 +29,27 @@ module llc_slot_scheduler
   // Offsets are cycles after issue: B1 at 1, B3 at 3, a read's response at 6,
   // a write's response at 9 and its row write at 10.
   logic head_read;
-  logic head_data;
-  logic b1_data;
-  logic b2_data;
-  logic b3_data;
   logic b3_write;
   logic rank_write_next;
   logic slot_free;
-  logic [1:0] b1_opcode;
 
   assign head_read = head_opcode == OP_READ[1:0];
-  assign head_data = (head_opcode == OP_WRITE[1:0]) || (head_opcode == OP_FILL[1:0]);
-  assign b1_data = b1_valid && ((b1_opcode == OP_WRITE[1:0]) || (b1_opcode == OP_FILL[1:0]));
-  assign b2_data = b2_valid && ((b2_opcode == OP_WRITE[1:0]) || (b2_opcode == OP_FILL[1:0]));
-  assign b3_data = b3_valid && b3_request && ((b3_opcode == OP_WRITE[1:0]) || (b3_opcode == OP_FILL[1:0]));
   assign b3_write = b3_valid && b3_request && (b3_opcode != OP_READ[1:0]);
   assign rank_write_next = b2_valid && (b2_opcode == OP_READ[1:0]);
 
   // A request in A writes its rows next cycle, or holds the stall path. One in
   // C1 writes the data macros in the new request's B3 cycle. A write in B3
-  // answers in the cycle a new read would. The holding register is taken by a
-  // write's B2 and freed by its merge in B5b.
+  // answers in the cycle a new read would. A read needs a data entry of the
+  // response queue, and a write, fill or flush a row copy slot for its B2.
+  // Writes, fills and flushes issue at least two cycles apart, which keeps
+  // them clear of the C1 and A cycles of the ones before.
   assign slot_free = !rank_write_next
                   && !a_valid
                   && !c1_valid
+                  && !dropping
                   && !(head_read && b3_write)
-                  && !(head_data && (b1_data || b2_data || b3_data));
+                  && !(!head_read && b1_valid && (b1_opcode != OP_READ[1:0]))
+                  && (head_read ? data_room : copy_room);
 
   assign issue = enable && head_ready && slot_free;
 

@@ -1,4 +1,4 @@
-// Write-data buffer and the register that takes a write's data into the write pipeline.
+// Write-data buffer, the holding entries behind it and the write credit return.
 module llc_write_buffer
   import llc_pkg::*;
 (
@@ -7,35 +7,68 @@ module llc_write_buffer
   input  logic                 scan_en,
   input  logic                 push,
   input  logic [LINE_BITS-1:0] push_data,
-  input  logic                 take,
+  input  logic [MASK_BITS-1:0] push_mask,
+  input  logic                 merge_pop,       // the write or fill in B5b enters C1
+  input  logic                 pop_sure,        // ... and is sure to in this cycle
+  input  logic                 pop_sure_next,   // ... and will be sure to in the next cycle
   output logic [LINE_BITS-1:0] holding,
+  output logic [MASK_BITS-1:0] holding_mask,
+  output logic                 holding_empty,
   output logic                 wbuf_free
 );
 
   localparam int DEPTH = WRITE_BUFFER_DEPTH;
+  localparam int HOLD = HOLDING_ENTRIES;
+  localparam int ENTRY_BITS = LINE_BITS + MASK_BITS;
 
   logic [1:0] write_ptr;
   logic [1:0] read_ptr;
-  logic [LINE_BITS-1:0] entry_data [DEPTH];
+  logic [1:0] buffered;
+  logic [1:0] hold_write_ptr;
+  logic [1:0] hold_read_ptr;
+  logic [1:0] held;
+  logic [DEPTH-1:0] echoed;
+  logic       move;
+  logic       echo;
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [ENTRY_BITS-1:0] hold_entry [HOLD];
+  logic [ENTRY_BITS-1:0] head_entry;
 
-  // POINTERS
+  // MOVE AND CREDIT
+  // The credit of a write that finds the buffer empty and a holding entry
+  // sure to be free goes back as it arrives, before its entry frees. The top's
+  // next data lands two cycles after the pulse, one after the move.
+  assign move = (buffered != 2'd0) && ((held != 2'(HOLD)) || pop_sure);
+  assign echo = push && (buffered == 2'd0) && ((held != 2'(HOLD)) || pop_sure_next);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      buffered <= '0;
+      hold_write_ptr <= '0;
+      hold_read_ptr <= '0;
+      held <= '0;
       wbuf_free <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+        echoed[write_ptr] <= echo;
       end
-      if (take) begin
+      if (move) begin
         read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        hold_write_ptr <= (hold_write_ptr == 2'(HOLD - 1)) ? 2'd0 : hold_write_ptr + 2'd1;
       end
-      wbuf_free <= take;
+      if (merge_pop) begin
+        hold_read_ptr <= (hold_read_ptr == 2'(HOLD - 1)) ? 2'd0 : hold_read_ptr + 2'd1;
+      end
+      buffered <= buffered + 2'(push) - 2'(move);
+      held <= held + 2'(move) - 2'(merge_pop);
+      wbuf_free <= echo || (move && !echoed[read_ptr]);
     end
   end
 
-  // ENTRIES
+  // BUFFER ENTRIES
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic gated_clk;
 
@@ -46,38 +79,65 @@ module llc_write_buffer
       .gated_clk (gated_clk)
     );
 
-    logic [LINE_BITS-1:0] data;
+    logic [ENTRY_BITS-1:0] data;
 
     always_ff @(posedge gated_clk) begin
-      data <= push_data;
+      data <= {push_mask, push_data};
     end
 
-    assign entry_data[e] = data;
+    assign entry[e] = data;
   end
 
-  // HOLDING REGISTER
-  logic holding_clk;
-
-  llc_clock_gate u_holding_gate (
-    .clk       (clk),
-    .enable    (take || reset),
-    .scan_en   (scan_en),
-    .gated_clk (holding_clk)
-  );
-
-  logic [LINE_BITS-1:0] head_data;
-
   always_comb begin
-    head_data = entry_data[0];
+    head_entry = entry[0];
     for (int e = 1; e < DEPTH; e++) begin
       if (read_ptr == 2'(e)) begin
-        head_data = entry_data[e];
+        head_entry = entry[e];
       end
     end
   end
 
-  always_ff @(posedge holding_clk) begin
-    holding <= head_data;
+  // HOLDING ENTRIES
+  for (genvar e = 0; e < HOLD; e++) begin : g_hold
+    logic gated_clk;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((move && hold_write_ptr == 2'(e)) || reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    logic [ENTRY_BITS-1:0] data;
+
+    always_ff @(posedge gated_clk) begin
+      data <= head_entry;
+    end
+
+    assign hold_entry[e] = data;
+  end
+
+  always_comb begin
+    {holding_mask, holding} = hold_entry[0];
+    for (int e = 1; e < HOLD; e++) begin
+      if (hold_read_ptr == 2'(e)) begin
+        {holding_mask, holding} = hold_entry[e];
+      end
+    end
+  end
+
+  assign holding_empty = held == 2'd0;
+
+  // ASSERTIONS
+  // No entry is written while it holds data that has not moved on, and a
+  // merge always finds its data.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!push || buffered != 2'(DEPTH));
+      assert (!move || held != 2'(HOLD) || merge_pop);
+      assert (!merge_pop || held != 2'd0);
+      assert (!pop_sure || merge_pop);
+    end
   end
 
 endmodule

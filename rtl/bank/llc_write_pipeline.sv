@@ -7,32 +7,46 @@ module llc_write_pipeline
   input  logic                      scan_en,
   input  logic                      compress_en,
   input  logic                      old_valid,
-  input  logic                      old_ptr,
+  input  logic [CONTEXT_BITS-1:0]   old_ptr,
+  input  logic [1:0]                old_slot,
   input  logic [LINE_BITS-1:0]      old_line,
   input  logic [LINE_BITS-1:0]      holding,
-  input  logic [1:0][1:0]           ctx_opcode,
-  input  logic [1:0][MASK_BITS-1:0] ctx_mask,
+  input  logic [MASK_BITS-1:0]      holding_mask,
+  input  logic [REQUEST_CREDITS-1:0][1:0] ctx_opcode,
   input  logic                      a_release,
   output logic                      c1_valid,
-  output logic                      c2_ptr,
+  output logic                      c2_valid,
+  output logic [CONTEXT_BITS-1:0]   c2_ptr,
+  output logic [1:0]                c2_slot,
   output logic [3:0]                c2_length,
   output logic                      a_valid,
-  output logic                      a_ptr,
+  output logic [CONTEXT_BITS-1:0]   a_ptr,
+  output logic [1:0]                a_slot,
+  output logic                      full,        // C1, C2 and A all hold a request
+  output logic                      full_next,   // ... and will in the next cycle
   output logic                      a_enter,
   output logic [3:0]                a_length,
   output logic [2:0]                a_encoding,
   output logic [LINE_BITS-1:0]      a_payload
 );
 
-  logic c1_ptr;
-  logic c2_valid;
+  logic [CONTEXT_BITS-1:0] c1_ptr;
+  logic [1:0]              c1_slot;
   logic c2_move;
+  logic c1_next;
+  logic c2_next;
+  logic a_next;
 
   // STAGE MOVES
-  // Only a request held in A by the stall path stops this pipeline, and the
-  // credits leave room behind it for the one other request.
+  // Only a request held in A by the stall path stops this pipeline. A write,
+  // fill or flush in B5b that finds C1 blocked is dropped before it gets here.
   assign a_enter = c2_valid && (!a_valid || a_release);
   assign c2_move = c1_valid && (!c2_valid || a_enter);
+  assign c1_next = old_valid || (c1_valid && !c2_move);
+  assign c2_next = c2_move || (c2_valid && !a_enter);
+  assign a_next = a_enter || (a_valid && !a_release);
+  assign full = c1_valid && c2_valid && a_valid;
+  assign full_next = c1_next && c2_next && a_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -40,9 +54,9 @@ module llc_write_pipeline
       c2_valid <= 1'b0;
       a_valid <= 1'b0;
     end else begin
-      c1_valid <= old_valid || (c1_valid && !c2_move);
-      c2_valid <= c2_move || (c2_valid && !a_enter);
-      a_valid <= a_enter || (a_valid && !a_release);
+      c1_valid <= c1_next;
+      c2_valid <= c2_next;
+      a_valid <= a_next;
     end
   end
 
@@ -56,12 +70,15 @@ module llc_write_pipeline
   always_ff @(posedge clk) begin
     if (old_valid) begin
       c1_ptr <= old_ptr;
+      c1_slot <= old_slot;
     end
     if (c2_move) begin
       c2_ptr <= c1_ptr;
+      c2_slot <= c1_slot;
     end
     if (a_enter) begin
       a_ptr <= c2_ptr;
+      a_slot <= c2_slot;
     end
   end
 
@@ -75,7 +92,7 @@ module llc_write_pipeline
   assign fill = ctx_opcode[old_ptr] == OP_FILL[1:0];
 
   for (genvar k = 0; k < MASK_BITS; k++) begin : g_byte
-    assign merged[8*k +: 8] = (fill || ctx_mask[old_ptr][k]) ? holding[8*k +: 8] : old_line[8*k +: 8];
+    assign merged[8*k +: 8] = (fill || holding_mask[k]) ? holding[8*k +: 8] : old_line[8*k +: 8];
   end
 
   // C1: ENCODING

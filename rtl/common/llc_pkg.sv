@@ -15,8 +15,12 @@ package llc_pkg;
 
   // CREDITS AND QUEUES
   localparam int WRITE_BUFFER_DEPTH = 1;  // 1 to 3; 1 comes nearest the planned size
-  localparam int REQUEST_CREDITS = 2;
-  localparam int RESPONSE_QUEUE_DEPTH = 3;
+  localparam int REQUEST_CREDITS = 7;
+  localparam int CONTEXT_BITS = $clog2(REQUEST_CREDITS);
+  localparam int HOLDING_ENTRIES = 3;
+  localparam int ROW_COPIES = 4;
+  localparam int RESPONSE_HEADERS = REQUEST_CREDITS + 1;
+  localparam int RESPONSE_DATA_ENTRIES = 3;
 
   // REQUEST OPCODES
   localparam logic [2:0] OP_READ = 3'd0;

@@ -183,8 +183,11 @@ module llc_request_steer
     logic [REQUEST_CREDIT_BITS-1:0] request_next;
     logic [WRITE_CREDIT_BITS-1:0]   write_next;
 
+    // A returned write credit is used in the cycle its register is set, so the loop through
+    // the bank takes two cycles. The bank returns it early only when the data will have moved
+    // by the time the next write lands.
     assign bank_req_valid[bank] = head_valid & !head_error & head_target[bank] & request_credit_free[bank]
-                                  & (!head_writes | write_credit_free[bank]);
+                                  & (!head_writes | write_credit_free[bank] | write_returned[bank]);
     assign send_write[bank] = bank_req_valid[bank] & head_writes;
 
     always_comb begin
@@ -235,7 +238,7 @@ module llc_request_steer
     a_write_credit_return: assert property (@(posedge clk) disable iff (!reset_n)
       write_returned[bank] |-> write_credits[bank] != WRITE_CREDIT_BITS'(WRITE_BUFFER_DEPTH));
     a_send_with_credit: assert property (@(posedge clk) disable iff (!reset_n)
-      bank_req_valid[bank] |-> request_credits[bank] != '0 && (!head_writes || write_credits[bank] != '0));
+      bank_req_valid[bank] |-> request_credits[bank] != '0 && (!head_writes || write_credits[bank] != '0 || write_returned[bank]));
   end
 
   // SEND
