@@ -95,11 +95,11 @@ module llc_bank
 
   // B0: REQUEST QUEUE AND WRITE-DATA BUFFER
   logic [REQUEST_CREDITS-1:0]                ctx_valid;
-  logic [REQUEST_CREDITS-1:0][1:0]           ctx_opcode;
-  logic [REQUEST_CREDITS-1:0][TAG_BITS-1:0]  ctx_tag;
-  logic [REQUEST_CREDITS-1:0][SET_BITS-1:0]  ctx_set;
-  logic [REQUEST_CREDITS-1:0][ID_BITS-1:0]   ctx_id;
-  logic [REQUEST_CREDITS-1:0]                ctx_mask_full;
+  logic [CONTEXT_SLOTS-1:0]  [1:0]           ctx_opcode;
+  logic [CONTEXT_SLOTS-1:0]  [TAG_BITS-1:0]  ctx_tag;
+  logic [CONTEXT_SLOTS-1:0]  [SET_BITS-1:0]  ctx_set;
+  logic [CONTEXT_SLOTS-1:0]  [ID_BITS-1:0]   ctx_id;
+  logic [CONTEXT_SLOTS-1:0]                  ctx_mask_full;
   logic                      head_ready;
   logic [CONTEXT_BITS-1:0]   head_ptr;
   logic [1:0]                head_opcode;
@@ -275,6 +275,7 @@ module llc_bank
   logic [ROW_COPIES-1:0][31:0]           copy_bitmap;
   logic [ROW_COPIES-1:0]                 slot_busy;
   logic [REQUEST_CREDITS-1:0][1:0]       ctx_slot;     // row copy slot of each context
+  logic [CONTEXT_SLOTS-1:0][1:0]         ctx_slot_at;  // the same, zero past the contexts
   logic                                  slot_load;
   logic [1:0]                            load_slot;
   logic                                  c2_step;
@@ -351,7 +352,7 @@ module llc_bank
       for (int slot = 0; slot < ROW_COPIES; slot++) begin
         if (slot_load && load_slot == 2'(slot)) begin
           slot_busy[slot] <= 1'b1;
-        end else if ((a_release && a_slot == 2'(slot)) || (drop && ctx_slot[b5b_ptr] == 2'(slot))) begin
+        end else if ((a_release && a_slot == 2'(slot)) || (drop && ctx_slot_at[b5b_ptr] == 2'(slot))) begin
           slot_busy[slot] <= 1'b0;
         end
       end
@@ -368,6 +369,8 @@ module llc_bank
     end
     b3_slot <= load_slot;
   end
+
+  assign ctx_slot_at = (2 * CONTEXT_SLOTS)'(ctx_slot);
 
   // Slots held or about to be loaded, less the one in C2 that leaves A in the
   // next cycle. A request in A blocks every issue.
@@ -480,7 +483,7 @@ module llc_bank
     .compress_en (compress_en),
     .old_valid   (old_valid),
     .old_ptr     (b5b_ptr),
-    .old_slot    (ctx_slot[b5b_ptr]),
+    .old_slot    (ctx_slot_at[b5b_ptr]),
     .old_line    (b5b_line),
     .holding     (holding),
     .holding_mask(holding_mask),

@@ -23,11 +23,11 @@ module llc_request_queue
   input  logic                                      retire,
   input  logic [CONTEXT_BITS-1:0]                   retire_ptr,
   output logic [REQUEST_CREDITS-1:0]                ctx_valid,
-  output logic [REQUEST_CREDITS-1:0][1:0]           ctx_opcode,
-  output logic [REQUEST_CREDITS-1:0][TAG_BITS-1:0]  ctx_tag,
-  output logic [REQUEST_CREDITS-1:0][SET_BITS-1:0]  ctx_set,
-  output logic [REQUEST_CREDITS-1:0][ID_BITS-1:0]   ctx_id,
-  output logic [REQUEST_CREDITS-1:0]                ctx_mask_full,
+  output logic [CONTEXT_SLOTS-1:0]  [1:0]           ctx_opcode,
+  output logic [CONTEXT_SLOTS-1:0]  [TAG_BITS-1:0]  ctx_tag,
+  output logic [CONTEXT_SLOTS-1:0]  [SET_BITS-1:0]  ctx_set,
+  output logic [CONTEXT_SLOTS-1:0]  [ID_BITS-1:0]   ctx_id,
+  output logic [CONTEXT_SLOTS-1:0]                  ctx_mask_full,
   output logic                                      head_ready,
   output logic [CONTEXT_BITS-1:0]                   head_ptr,
   output logic [1:0]                                head_opcode,
@@ -127,6 +127,14 @@ module llc_request_queue
     assign ctx_set[c] = set;
     assign ctx_id[c] = id;
     assign ctx_mask_full[c] = mask_full;
+  end
+
+  for (genvar c = CONTEXTS; c < CONTEXT_SLOTS; c++) begin : g_no_context
+    assign ctx_opcode[c] = '0;
+    assign ctx_tag[c] = '0;
+    assign ctx_set[c] = '0;
+    assign ctx_id[c] = '0;
+    assign ctx_mask_full[c] = 1'b0;
   end
 
   // B2 compares against a register of its own, because the tag macro's

@@ -28,6 +28,7 @@ module llc_write_buffer
   logic [1:0] hold_read_ptr;
   logic [1:0] held;
   logic [DEPTH-1:0] echoed;
+  logic [3:0]       echoed_at;   // zero past the entries, so that no read passes the end
   logic       move;
   logic       echo;
   logic [ENTRY_BITS-1:0] entry [DEPTH];
@@ -41,10 +42,32 @@ module llc_write_buffer
   assign move = (buffered != 2'd0) && ((held != 2'(HOLD)) || pop_sure);
   assign echo = push && (buffered == 2'd0) && ((held != 2'(HOLD)) || pop_sure_next);
 
+  // BUFFER POINTERS
+  // With one entry both pointers stay at it from reset on, so they are
+  // written as constants rather than kept as registers.
+  if (DEPTH == 1) begin : g_single
+    assign write_ptr = 2'd0;
+    assign read_ptr = 2'd0;
+  end else begin : g_ring
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_ptr <= '0;
+        read_ptr <= '0;
+      end else begin
+        if (push) begin
+          write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+        end
+        if (move) begin
+          read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign echoed_at = 4'(echoed);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       buffered <= '0;
       hold_write_ptr <= '0;
       hold_read_ptr <= '0;
@@ -52,11 +75,9 @@ module llc_write_buffer
       wbuf_free <= 1'b0;
     end else begin
       if (push) begin
-        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
         echoed[write_ptr] <= echo;
       end
       if (move) begin
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
         hold_write_ptr <= (hold_write_ptr == 2'(HOLD - 1)) ? 2'd0 : hold_write_ptr + 2'd1;
       end
       if (merge_pop) begin
@@ -64,7 +85,7 @@ module llc_write_buffer
       end
       buffered <= buffered + 2'(push) - 2'(move);
       held <= held + 2'(move) - 2'(merge_pop);
-      wbuf_free <= echo || (move && !echoed[read_ptr]);
+      wbuf_free <= echo || (move && !echoed_at[read_ptr]);
     end
   end
 

@@ -12,7 +12,7 @@ module llc_write_pipeline
   input  logic [LINE_BITS-1:0]      old_line,
   input  logic [LINE_BITS-1:0]      holding,
   input  logic [MASK_BITS-1:0]      holding_mask,
-  input  logic [REQUEST_CREDITS-1:0][1:0] ctx_opcode,
+  input  logic [CONTEXT_SLOTS-1:0][1:0]   ctx_opcode,
   input  logic                      a_release,
   output logic                      c1_valid,
   output logic                      c2_valid,

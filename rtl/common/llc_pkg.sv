@@ -17,6 +17,9 @@ package llc_pkg;
   localparam int WRITE_BUFFER_DEPTH = 1;  // 1 to 3; 1 comes nearest the planned size
   localparam int REQUEST_CREDITS = 7;
   localparam int CONTEXT_BITS = $clog2(REQUEST_CREDITS);
+  // Every value of a context pointer names an entry of the context fields; the
+  // entries past REQUEST_CREDITS read as zero, so that no read passes the end.
+  localparam int CONTEXT_SLOTS = 2 ** CONTEXT_BITS;
   localparam int HOLDING_ENTRIES = 3;
   localparam int ROW_COPIES = 4;
   localparam int RESPONSE_HEADERS = REQUEST_CREDITS + 1;
