@@ -1212,6 +1212,53 @@ package llc_bench_pkg;
       check_counters("after the writes");
     endtask
 
+    // WRITES AFTER ONE DISTURBANCE
+    // One bank's stream of writes that keep their length, as in the writes run,
+    // with one disturbance after the first window: rsp_ready low for some cycles
+    // (+disturb=ready +disturb_cycles=N), one READ in the stream (+disturb=read) or
+    // one write that grows its line (+disturb=grow).
+    // It gives figures only and is not one of the bench's runs.
+    task test_writes_disturbed();
+      localparam int WINDOW = 1024;
+      string kind;
+      int hold;
+      longint accepted_start;
+      longint window_start;
+      longint count_before;
+      longint count_after;
+
+      if (!$value$plusargs("disturb=%s", kind)) kind = "ready";
+      if (!$value$plusargs("disturb_cycles=%d", hold)) hold = 3;
+      $display("FIGURE write_buffer_depth %0d", WRITE_BUFFER_DEPTH);
+      set_traffic(100);
+      for (int j = 0; j < 16; j++) begin
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, seed * 31 + j * 8 + b));
+      end
+      wait_drain();
+
+      accepted_start = accepted_requests;
+      for (int i = 0; i < 2 * WINDOW + 512; i++) begin
+        int j;
+        j = i % 16;
+        if (kind == "read" && i == 256) send(OP_READ, line_addr(0, j * 4 + 1, j));
+        else if (kind == "grow" && i == 257) send(OP_WRITE, line_addr(0, j * 4 + 1, j), make_line(5, $urandom));
+        else send(OP_WRITE, line_addr(0, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, $urandom));
+      end
+      while (accepted_requests < accepted_start + 128) @(negedge clk);
+      window_start = accepted_requests;
+      wait_cycles(WINDOW / 4);
+      count_before = accepted_requests - window_start;
+      if (kind == "ready") hold_rsp_low(hold);
+      while (accepted_requests < accepted_start + 300) @(negedge clk);
+      window_start = accepted_requests;
+      wait_cycles(WINDOW);
+      count_after = accepted_requests - window_start;
+      if (request_queue.size() == 0) fail("bench: disturbed write queue ran dry inside the window");
+      wait_drain();
+      $display("FIGURE disturbed_writes_before_per_kcycle %0d", round_per_kcycle(count_before, WINDOW / 4));
+      $display("FIGURE disturbed_writes_after_per_kcycle %0d", round_per_kcycle(count_after, WINDOW));
+    endtask
+
     // HAZARDS
     task test_hazards();
       addr_t a;
@@ -2774,6 +2821,7 @@ package llc_bench_pkg;
       case (test_name)
         "workload": test_workload();
         "writes": test_writes();
+        "writes_disturbed": test_writes_disturbed();
         "hazards": test_hazards();
         "evict": test_evict();
         "errors": test_errors();
