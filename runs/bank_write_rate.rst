@@ -1,6 +1,16 @@
 Write rate of one bank at write-buffer depth 1
 ==============================================
 
+The change is back in the RTL, and the placed bank is now proved equal to its RTL: ``make
+equivalence-flow THREADS=8`` (placed stage ``3_4_placed``, ``scan_en`` held at 0) ended
+EQUIVALENT, exit 0, in 19 s on commit c197752. On 549a767, the change as
+restored, the same command ended INCONCLUSIVE (exit 2) after 813 s, like the four earlier
+attempts. The cause lay in the RTL: reads that could pass the end of an array. The seven
+context fields were read with three-bit pointers, and the one-entry write buffer's echo flag
+with a two-bit pointer. The reference written from the RTL held x for a pointer value with
+no entry, synthesis put some value there, and the proof had to hold for every value of
+that x. Section Equivalence below gives the details.
+
 The requirements ask that a bank take a write every other cycle at a write-data buffer
 depth of 1. The bench's writes run now sends WRITEs that keep their length to the 16
 sets of one bank and counts them over 1,024 steady cycles (``FIGURE
@@ -115,12 +125,124 @@ and the copy update:
   Endpoint u_response_queue.g_header[2].u_gate.u_icg/ENA, slack -110.6084
   Endpoint u_row_copy.g_slot[3].bitmap[14]$_DFFE_PP_/D, slack -104.8347
 
+Equivalence
+-----------
+
+Runs of ``make equivalence-flow THREADS=8`` on this machine, each from synthesis through
+legal placement (``3_4_placed``), the netlist without its scan outputs and ``scan_en`` held
+at 0, budget 1,200 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 549a767 (bank-s4)
+     - c197752 (bank-s5, bank-p11)
+   * - verdict
+     - INCONCLUSIVE, exit 2, after 813 s
+     - EQUIVALENT, exit 0, in 19 s
+   * - reads past an array's end (synthesis warnings)
+     - 11
+     - 0
+   * - cells, synthesis
+     - 42,160
+     - 42,658
+   * - registers
+     - 9,818
+     - 9,816
+   * - area, synthesis
+     - 14,583.8 um2
+     - 14,616.2 um2
+   * - legal placement
+     - not kept
+     - 50,295 cells, 55.12%, worst slack +40.3 ps
+
+The failing run found no relation between the registers. It named the tag macro's
+``ce_in`` and ``addr_in`` pins among 7,629 points that differ once paired registers
+differ, with ``u_macro_inputs.tag_ce`` as a suspect that might hold the complement; the
+write buffer's ``read_ptr`` (two bits) as registers without partner, constant; and the
+seven diagonal bits of ``arrived_before`` with six others as registers on which no port
+rests. None of these was the fault:
+
+- ``read_ptr`` never leaves 0 after reset at depth 1 and was read only by
+  ``echoed[read_ptr]``, where ``echoed`` has one bit. Synthesis dropped it, and the
+  reference kept an x for its other three values.
+- The context fields (``ctx_tag``, ``ctx_set``, ``ctx_opcode``, ``ctx_id``,
+  ``ctx_mask_full`` and ``ctx_slot``) have seven entries and are read with three-bit
+  pointers, which gives x at 7 in the reference (ten such reads in all).
+- The diagonal of ``arrived_before`` is never read, so dropping it changes nothing.
+  ``tag_ce`` sits in a scan flop with only an inverted output (SDFHx1), which stores
+  the value itself; the passing run takes both as they are.
+
+The fix (c197752) gives the context fields eight entries, the eighth reading zero
+(``CONTEXT_SLOTS``), reads the echo flags through a zero-extended copy, and writes both
+buffer pointers as constants at depth 1. No state reached from reset behaves
+differently.
+
+Each half alone, checked the same way on four threads in a scratch copy (not kept):
+
+- contexts fixed, write buffer as in 549a767: INCONCLUSIVE, exit 2, after 820 s,
+  with ``read_ptr`` again without partner;
+- write buffer fixed, contexts as in 549a767: INCONCLUSIVE, exit 2, budget used up at
+  1,046 s, no register without partner but the unread diagonal, and the tag macro's
+  ``we_in`` named as suspect in place of ``ce_in``.
+
+So both kinds of read kept the proof from closing, and the tag macro's enables were
+where the difference showed, not where it came from.
+
+Bench after the fix (``scripts/run_bench.sh``: 13 passed, 0 failed; ``make bench-depths``:
+1 passed, 0 failed at each depth): ``bank_writes_per_kcycle`` 500 at depths 1, 2 and 3,
+``write_requests_per_kcycle`` 1000, ``read_hits_per_kcycle`` 1000,
+``hit_latency_cycles`` 11.
+
+Sign-off's equivalence items on the placed DEF (``signoff run signoff/bank.toml --only
+equiv,rtl -j 4 -D def=build/flow/bank/3_4_placed.def``, c197752): equiv 6 of 6 passed,
+rtl 7 of 7 passed, with the note that 2 of 31,148 compare points
+(``u_allocator.dec_compact``, ``u_allocator.dec_evict``) rest on 20,000 random cycles
+rather than a proof.
+
+Not checked: the synthesized netlist on its own, the routed bank (``6_final``) and the
+slice with this bank.
+
+Rate after one disturbance (review row W2)
+------------------------------------------
+
+``test=writes_disturbed`` sends one bank a stream of writes like the writes run, adds one
+disturbance after a first window of 256 cycles and counts the writes over the next 1,024
+cycles (bench build of 6ec4b75 with c197752, depth 1; figures only, not among the bench's
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - disturbance
+     - writes per kcycle before
+     - after
+   * - none (``rsp_ready`` low 0 cycles)
+     - 500
+     - 500
+   * - ``rsp_ready`` low 2, 3, 4, 5, 6, 8, 10, 12, 16, 20 or 40 cycles
+     - 500
+     - 500
+   * - one READ in the stream
+     - 500
+     - 500
+   * - one write that grows its line
+     - 500
+     - 500
+
+The run with a growing write and those with ``rsp_ready`` low for up to 4 cycles ended in
+the same cycle as the undisturbed one, so these left the bank's stream unchanged; longer
+lows and the READ moved the end by 1 to 36 cycles, and the rate came back to 500. The drop
+to 350 to 400 was not seen. Depths 2 and 3 and disturbances inside the bank, such as a
+compaction, were not tried. A fourth holding entry was not built.
+
 Open
 ----
 
-- The bank has not been placed or routed with this RTL, so the outline, timing after
-  repair and the spine's use of ``wbuf_free`` in one gate of ``bank_req_valid`` are
-  unchecked.
+- The bank is placed (bank-p11: 50,295 cells, 55.12% utilization, worst slack +40.3 ps
+  before the clock tree) but not routed with this RTL, so timing after routing and the
+  spine's use of ``wbuf_free`` in one gate of ``bank_req_valid`` are unchecked.
 - The pipeline Murphi model still has two request credits, one holding register and
   a three-entry queue. It was not updated or run for this change, so drop and replay
   and the early write credit are covered by the bench alone.

@@ -96,6 +96,9 @@ slice-p1,slice,synthesis to GDS with the new grid on bank-d1,30637,-65.9,-164.2,
 slice-o1,slice,global route after the tree: spine 30.78 um and half the spine stacks (scratch copy),30678,-206.0,-2488.1,10.0,477,,3877.0,31.62,slice_outline.rst
 bank-s2,bank,synthesis depth 1 before the write-rate change,35082,-42.9 (estimate),-1267 (estimate),,,,13345.9,,bank_write_rate.rst
 bank-s3,bank,synthesis depth 1 with the write-rate change,42194,-110.6 (estimate),-28483 (estimate),,,,14594.3,,bank_write_rate.rst
+bank-s4,bank,synthesis depth 1 with the write-rate change (549a767),42160,-202.5 (estimate),-30311 (estimate),,,,14583.8,,bank_write_rate.rst
+bank-s5,bank,synthesis depth 1 with no read past an array's end (c197752),42658,-207.8 (estimate),-30115 (estimate),,,,14616.2,,bank_write_rate.rst
+bank-p11,bank,legal placement of bank-s5 (equivalence: EQUIVALENT),50295,40.3,0.0,not run,,,7276.7,55.12,bank_write_rate.rst
 port-p1,slice,legal placement (port stage in a region of the edge rows; attempt not adopted),,-595.3,-124537.6,not run,,,,,slice_port_crossing.rst
 port-p2,slice,trial global route (port registers at their pins; blocked M7 tracks; attempt not adopted),,-157.1,-8288.4,not run,2138,,,,slice_port_crossing.rst
 port-p3,slice,global route after the tree and repair (no clock gate; blocked M7 tracks; attempt not adopted),,-145.0,-1121.0,-97.0,20884,,,,slice_port_crossing.rst
