@@ -177,3 +177,51 @@ Not checked
 No whole sign-off was run. Equivalence, scan shift, the gate-level simulations, IR drop, DRC,
 LVS, flat timing and the clocks check were not run on any of these layouts. The change of hit
 latency and the port stage have not been through the design review.
+
+Second look: main2
+------------------
+
+Build main2 (commit e4539e4) missed setup by -9.0 ps at SS on one request path (``req_wdata[421]``
+into ``u_request_steer.g_head_word[6].wdata[37]``) and left 42 slews at SS, 454 ps at worst.
+
+Extraction. Sign-off writes each wire across the south row as one resistor of about 2.9 kohm.
+It splits the wire's ground capacitance between the resistor's two nodes but puts the whole of
+its coupling, about 53 fF to the wires on the next tracks, on one of them. For
+``rebuffer1658`` to ``_17050_/A`` that node is the load's:
+
+.. code-block:: text
+
+   router's extraction   67 resistors, 3,194 ohm, 61.2 fF   slew at _17050_/A 267 ps
+   sign-off's            8 resistors, 3,200 ohm, 64.4 fF    slew at _17050_/A 454 ps
+
+The same reading makes the setup miss. On the failing path sign-off gives the wire 211 ps,
+and the router's extraction gives it 132 ps. The router then reads +57.8 ps there, so its
+repair never looks at the path. Two hold buffers (72 ps at SS) sat behind the head's select,
+where the spill register's hold had needed them before routing. At FF the spill path's hold
+read +44.2 ps with them.
+
+Attempts:
+
+port-p5
+    The routing rule of twice the M7 spacing was tried again on main2's clock tree, on M5 and
+    M7 (1,194 nets of 200 um or more) and then on M7 alone. The global route gave the rule up
+    on 938 nets and still ended 1,903 tracks over. The placed WNS fell to -150 ps, and
+    detailed routing stood at 343 violations (341 M7 shorts) when it was stopped.
+slice-h2
+    A routed setup margin of 25 ps (instead of 5) reached +18.5 ps in the flow and -8.1 ps
+    at sign-off. The repair never reached the port path, which it read as met.
+slice-h3
+    The request ports' input budget was tightened by 80 ps for repair only. The routed repair
+    read -64.9 ps and undid its round for too little gain.
+slice-h4
+    After the routed repair, the flow now removes the hold buffers on request port paths that
+    miss an 80 ps margin (``port_hold_buffers``, ``port_margin`` in the slice's settings). The
+    shift step's hold repair then puts back whatever the clk paths need. On main2's global
+    route it removed 11 buffers, and the shift step added 104. Sign-off's slack on slice-h4
+    (main2's bank): every item passes, setup +9.2 ps and hold +11.3 ps.
+
+The slews are a reading of the extraction, and the wires themselves cannot change. No site for
+a repeater lies over the row, and neither a port stage nor double spacing has routed. They stay
+open with a reason that starts with ``tool:``. ``make slew-check`` stands in for them: both
+levels flat on the router's extraction, with no pin over the limit on main2 (worst 307 ps at
+SS) and 146 pins over a limit tightened to 250 ps.

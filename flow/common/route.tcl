@@ -63,6 +63,28 @@ proc report_corners {name} {
     puts [format "%s: hold WNS %.1f ps" $name [sta::worst_slack -min]]
 }
 
+# Hold buffers on the request port's paths that miss the given margin. Sign-off's extraction reads
+# the port's wires across the south bank row up to 80 ps slower than the router's, so such a
+# path can fail at sign-off while the flow reads slack. Their buffers stand behind the select
+# that the spill register shares, where the spill path's hold asked for them before routing.
+proc port_hold_buffers {ports margin} {
+    set names {}
+    foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $end points] {
+            set instance [get_property [$point pin] instance]
+            if {$instance eq ""} {
+                continue
+            }
+            set name [get_full_name $instance]
+            if {[string match hold* $name] && [string match BUF* [get_property $instance ref_name]]} {
+                lappend names $name
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # Shift drives clk and pclk as one clock, which the flow's own constraints keep apart. At the
 # end of the final step the routed level is timed once more in shift mode alone, each corner a
 # scene of its own on the routed parasitics, so the flow sees their crossings before sign-off.
@@ -173,10 +195,10 @@ switch $step {
         detailed_route -output_drc [file join $out 5_2_route.drc.rpt] -verbose 1 \
             {*}[router_options detailed_route $cfg(route_time)]
         save_stage 5_2_route
-
-        # REPAIR ON EXTRACTED WIRES
         set rules [file join $platform rcx_patterns.rules]
         set_extraction_rules_file $rules
+
+        # REPAIR ON EXTRACTED WIRES
         if {[llength [info commands pnr_routed_repair]] > 0} {
             pnr_routed_repair $rules $cfg(routed_setup_margin) $cfg(routed_hold_margin) $cfg(route_time)
         } else {
@@ -186,6 +208,23 @@ switch $step {
             detailed_placement
             detailed_route -output_drc [file join $out 5_3_repair.drc.rpt]
         }
+
+        # PORT PATHS
+        # Their hold buffers go where the path misses the port margin. The shift step's hold
+        # repair puts back whatever the clk paths then need, since shift times them alike.
+        if {[info exists cfg(port_margin)]} {
+            extract_parasitics -ext_model_file $rules
+            set names [port_hold_buffers $cfg(port_margin_ports) $cfg(port_margin)]
+            puts "port paths: [llength $names] hold buffers removed"
+            if {[llength $names]} {
+                global_route -start_incremental
+                remove_buffers {*}$names
+                global_route -end_incremental
+                detailed_route -output_drc [file join $out 5_2_port.drc.rpt] \
+                    {*}[router_options detailed_route $cfg(route_time)]
+            }
+        }
+
         save_stage 5_3_repair
         extract_parasitics -ext_model_file $rules
         write_spef [file join $out 5_3_repair.spef]

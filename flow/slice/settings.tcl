@@ -65,6 +65,9 @@ set slice(hold_margin)         10
 set slice(routed_setup_margin) 5
 set slice(routed_hold_margin)  8
 
+set slice(port_margin)         80   ;# sign-off's reading of the crossing, see port_hold_buffers
+set slice(port_margin_ports)   {req_valid req_opcode* req_addr* req_id* req_wdata* req_mask* rsp_ready}
+
 # ROUTE
 set slice(route_time) 3600
 set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
