@@ -100,3 +100,7 @@ port-p1,slice,legal placement (port stage in a region of the edge rows; attempt 
 port-p2,slice,trial global route (port registers at their pins; blocked M7 tracks; attempt not adopted),,-157.1,-8288.4,not run,2138,,,,slice_port_crossing.rst
 port-p3,slice,global route after the tree and repair (no clock gate; blocked M7 tracks; attempt not adopted),,-145.0,-1121.0,-97.0,20884,,,,slice_port_crossing.rst
 port-p4,slice,detailed route (no clock gate; no blocked tracks; attempt not adopted),31617,-171.5,-1695.1,-52.5,28198,44828,4048.9,28.26,slice_port_crossing.rst
+slice-e1,slice,detailed route and repair of main2's global route (bank M1 to M5 closed to the port edge; route only),30988,10.6,0.0,11.3,,0,3829.1,26.71,slice_pin_ends.rst
+slice-e2,slice,floorplan to routed repair (bank M1 to M5 closed to the port edge),33017,-33.9,-216.5,12.7,2133,0,4057.9,28.30,slice_pin_ends.rst
+slice-e3,slice,floorplan to routed repair (main2's bank LEF; control),30972,10.9,0.0,11.3,236,32,3827.7,26.70,slice_pin_ends.rst
+slice-e4,slice,floorplan to routed repair (bank M3 closed to the port edge; adopted),30853,17.0,0.0,11.6,151,0,3939.2,27.47,slice_pin_ends.rst

@@ -17,13 +17,17 @@ if {$view eq "lef"} {
     # The bank routes on M1 to M6, so each is closed over the whole bank, but M6 in the port
     # band, where the slice runs its buses. The band's own M6 blockage keeps the bank's router
     # out and must not reach the abstract.
+    # M3 is closed right down to the port edge, over its pins. The bank's own wires at the
+    # pins, merged into the obstruction, otherwise leave steps a few nm past a 38 nm pin's inner
+    # end, which the slice's router reports as end-of-line spacing that it cannot mend.
     foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
     set pin_depth [expr {round(0.5 * $dbu)}]
     foreach name {M1 M2 M3 M4 M5} {
+        set from [expr {$name eq "M3" ? [$die yMin] : $pin_depth}]
         odb::dbObstruction_create $block [$tech findLayer $name] \
-            [$die xMin] $pin_depth [$die xMax] [$die yMax]
+            [$die xMin] $from [$die xMax] [$die yMax]
     }
     odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $band [$die xMax] [$die yMax]
     write_abstract_lef $::env(FLOW_VIEW_OUT)
