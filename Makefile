@@ -19,7 +19,7 @@ BANK_RTL  := $(if $(wildcard designs/bank.json),$(call json_files,designs/bank.j
 SLICE_RTL := $(if $(wildcard design.json),$(call json_files,design.json),$(call default_files,rtl/bank) $(wildcard rtl/slice/*.sv))
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) scripts/utilization.tcl
-BANK_FLOW   := $(FLOW_COMMON) $(wildcard flow/bank/*.tcl)
+BANK_FLOW   := $(FLOW_COMMON) $(filter-out flow/bank/abstract.tcl,$(wildcard flow/bank/*.tcl))
 SLICE_FLOW  := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
 
 export FLOW_HOME THREADS PNR_HOOKS
