@@ -177,8 +177,8 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
    * - W2
      - At depth 1 one disturbance (a READ in the stream, a growing write, ``rsp_ready`` low for 2 to 5 cycles) shifts the stream by a cycle; each write then waits a cycle, three holding entries cover only six cycles, and the rate settles near 350 to 400 per kcycle for the rest of the stream.
      - major
-     - None yet. A fourth holding entry (576 bits) or depth 2 with W1's rule restores 500 in the reader's model; listed as open.
-     - not covered: ``test=writes`` measures a stream from idle
+     - None. The drop was not reproduced: the rate stayed at 500 after every disturbance tried at depth 1. A fourth holding entry (576 bits) was not built.
+     - ``test=writes_disturbed`` at depth 1 (``rsp_ready`` low 2 to 40 cycles, one READ, one growing write: 500 before and after, record of the bank write rate); depths 2 and 3 and disturbances inside the bank not tried
    * - W3
      - Three data entries reserved at issue for nine cycles limit reads to one bank to one every third cycle, which the interface did not state.
      - minor
