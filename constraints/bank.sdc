@@ -46,11 +46,13 @@ set outside [at_mean_arrival clk]
 
 set spine_input  300   ;# spine register, 260 um of M6 and the skew between levels
 set spine_output 360   ;# 260 um of M6, crossbar merge, skid setup and the skew between levels
+set spine_valid  400   ;# the spine decodes req_valid from the head's address before the wire
 
 # Request from the steering registers
 set request [get_ports {req_valid req_opcode* req_tag* req_set* req_id* req_mask* req_wdata*}]
 set_input_delay {*}$outside -max $spine_input $request
 set_input_delay {*}$outside -min 0 $request
+set_input_delay {*}$outside -max $spine_valid [get_ports req_valid]
 
 # Response to the crossbar
 set response [get_ports {rsp_valid rsp_opcode* rsp_id* rsp_tag* rsp_set* rsp_data*}]

@@ -173,7 +173,13 @@ The bank then has 613 ps from an input pin to its register, setup included, and
 registers and registered outputs, and the spine keeps the larger share because its
 wires are longer and less certain.
 
-Every bank port has these budgets, including ``rst_n``, ``compress_en``, ``rsp_pop``,
+``req_valid`` is the exception, with 400 ps at the bank. The steering decodes each bank's
+``req_valid`` from the head register's address in the spine, which the shares above do not
+include: in int2 the decode took 232 ps of XOR and AND gates and the path missed by 15 ps
+into the request queue's issue logic. The bank then has 513 ps from that pin to its
+registers, and its flow sizes the queue's input logic for it.
+
+Every other bank port has these budgets, including ``rst_n``, ``compress_en``, ``rsp_pop``,
 the MBIST ports and the scan ports, because every one of them comes from or goes to a
 spine register. The minimum delays are 0 in both directions. The spine register's
 clock-to-output at FF (25 ps) is left as margin against the skew between the levels

@@ -40,6 +40,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "req_valid"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.360]
