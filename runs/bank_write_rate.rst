@@ -237,12 +237,41 @@ lows and the READ moved the end by 1 to 36 cycles, and the rate came back to 500
 to 350 to 400 was not seen. Depths 2 and 3 and disturbances inside the bank, such as a
 compaction, were not tried. A fourth holding entry was not built.
 
+Routed: int2 and int3
+---------------------
+
+Build int2 (the change with the equivalence fix, both levels from synthesis to GDS, 8
+threads) routed the bank at +16.0 ps and 8,025 um2 of cells (main2 without the change:
+6,272 um2, +28%). The floorplan widened the bank to 100.22 um. The slice's flow missed setup
+by -15.1 ps on four paths from the head register into the banks' ``req_valid``:
+
+.. code-block:: text
+
+   u_bank_7/req_valid  from u_request_steer.head_addr[23]  setup -15.1 ps at SS
+   clock-to-output 66.1, logic 231.8, buffers 45.3, wire 49.6 ps; setup at the pin 216.4 ps
+
+The steering decodes each bank's ``req_valid`` from the head's address in the spine (ten
+XOR, XNOR and AND gates), which the bank's input budget of 300 ps did not count, and the
+change's issue logic behind the pin asked 216 ps of setup in the bank's timing view. The
+bank's constraints now give ``req_valid`` 400 ps, so its flow sizes that logic for the
+shorter share (commit 1707841). Clock levels passed on int2 (every bank within 15.2 ps of
+the top at SS).
+
+Build int3 (commit 1707841):
+
+==================================  ==============  ==============
+Figure                              int2            int3
+==================================  ==============  ==============
+bank routed WNS, hold               +16.0, +9.5     +47.1, +9.4
+bank cells, cell area               58,463, 8,025   56,642, 7,926
+bank outline                        100.22 x 226.26 99.79 x 226.26
+setup at the bank's req_valid (SS)  216 ps          136 ps
+slice routed WNS, hold (flow)       -15.1, +10.6    +5.3, +11.7
+==================================  ==============  ==============
+
 Open
 ----
 
-- The bank is placed (bank-p11: 50,295 cells, 55.12% utilization, worst slack +40.3 ps
-  before the clock tree) but not routed with this RTL, so timing after routing and the
-  spine's use of ``wbuf_free`` in one gate of ``bank_req_valid`` are unchecked.
 - The pipeline Murphi model still has two request credits, one holding register and
   a three-entry queue. It was not updated or run for this change, so drop and replay
   and the early write credit are covered by the bench alone.

@@ -107,3 +107,14 @@ slice-e1,slice,detailed route and repair of main2's global route (bank M1 to M5 
 slice-e2,slice,floorplan to routed repair (bank M1 to M5 closed to the port edge),33017,-33.9,-216.5,12.7,2133,0,4057.9,28.30,slice_pin_ends.rst
 slice-e3,slice,floorplan to routed repair (main2's bank LEF; control),30972,10.9,0.0,11.3,236,32,3827.7,26.70,slice_pin_ends.rst
 slice-e4,slice,floorplan to routed repair (bank M3 closed to the port edge; adopted),30853,17.0,0.0,11.6,151,0,3939.2,27.47,slice_pin_ends.rst
+main2,bank,final (commit e4539e4; without the write-rate change),47101,28.7,0.0,8.1,,0,6271.8,52.67,slice_shift_hold.rst
+main2,slice,final (commit e4539e4),30972,10.9,0.0,11.3,236,32,3827.7,26.70,slice_shift_hold.rst
+port-p5,slice,global route of main2's tree with double M7 spacing on 1194 port wires (attempt not adopted),,-150.3,-4463.5,-9.0,1903,343 (stopped),3746.3,26.13,slice_port_crossing.rst
+slice-h1,slice,main2's routed slice through the shift hold step,31071,10.9,0.0,11.3,,,3835.8,26.75,slice_shift_hold.rst
+slice-h2,slice,routed repair of main2's global route at a 25 ps setup margin,31071,18.5,0.0,11.3,,,3836.1,26.76,slice_port_crossing.rst
+slice-h3,slice,routed repair of main2's global route with the request ports 80 ps tighter (attempt not adopted),,-64.9 (flow),-325.9 (flow),9.5,,,,,slice_port_crossing.rst
+slice-h4,slice,routed repair of main2's global route with the port paths' hold buffers removed,31065,10.9,0.0,11.3,,,3835.3,26.75,slice_port_crossing.rst
+int2,bank,final (write-rate change),58463,16.0,0.0,9.5,,0,8025.3,60.79,bank_write_rate.rst
+int2,slice,final (write-rate change; 300 ps for req_valid),31506,-15.1,-39.3,10.6,,0,3923.0,25.85,bank_write_rate.rst
+int3,bank,final (commit 1707841; req_valid 400 ps),56642,47.1,0.0,9.4,1568,0,7926.0,60.48,bank_write_rate.rst
+int3,slice,final (commit 1707841),30762,5.3,0.0,11.7,2795,0,3834.8,25.37,bank_write_rate.rst
