@@ -259,15 +259,15 @@ the top at SS).
 
 Build int3 (commit 1707841):
 
-==================================  ==============  ==============
-Figure                              int2            int3
-==================================  ==============  ==============
-bank routed WNS, hold               +16.0, +9.5     +47.1, +9.4
-bank cells, cell area               58,463, 8,025   56,642, 7,926
-bank outline                        100.22 x 226.26 99.79 x 226.26
-setup at the bank's req_valid (SS)  216 ps          136 ps
-slice routed WNS, hold (flow)       -15.1, +10.6    +5.3, +11.7
-==================================  ==============  ==============
+==================================  ================  ================
+Figure                              int2              int3
+==================================  ================  ================
+bank routed WNS, hold               +16.0, +9.5       +47.1, +9.4
+bank cells, cell area               58,463, 8,025     56,642, 7,926
+bank outline                        100.22 x 226.26   99.79 x 226.26
+setup at the bank's req_valid (SS)  216 ps            136 ps
+slice routed WNS, hold (flow)       -15.1, +10.6      +5.3, +11.7
+==================================  ================  ================
 
 Open
 ----

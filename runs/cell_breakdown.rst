@@ -10,22 +10,41 @@ repair and scan-enable buffers) and logic. Taps and fillers are left out. Areas 
 
 Build int1 (commit 291003b, both levels from synthesis, 8 threads):
 
-=====  ==========  ============  ============  ============  ==========  ==========  =============
-level  stage       sequential    logic         buffers       hold        clock tree  all
-=====  ==========  ============  ============  ============  ==========  ==========  =============
-bank   synthesis   9,852 / 2872  23,152 / 2745  9,146 / 428  0           0           42,150 / 6045
-bank   scan        9,856 / 3593  23,152 / 2750  12,887 / 678  0           0           45,895 / 7021
-bank   placed      9,856 / 3597  23,141 / 2753  13,965 / 768  0           0           46,962 / 7117
-bank   tree        9,856 / 3595  23,190 / 2759  13,957 / 772  3,886 / 291  610 / 124  51,499 / 7541
-bank   final       9,856 / 3598  23,195 / 2760  14,139 / 795  4,956 / 383  610 / 124  52,756 / 7661
-slice  synthesis   3,668 / 1071  5,581 / 718     3,813 / 169   0           0           13,062 / 1959
-slice  scan        3,706 / 1342  5,581 / 720     11,987 / 992  0           0           21,274 / 3054
-slice  placed      3,706 / 1346  6,704 / 770     12,873 / 1070 0           0           23,283 / 3187
-slice  tree        3,706 / 1346  6,710 / 771     12,985 / 1082 1,851 / 143 303 / 60    25,555 / 3402
-slice  final       3,706 / 1357  6,710 / 784     14,563 / 1272 5,630 / 477 303 / 59    30,912 / 3948
-=====  ==========  ============  ============  ============  ==========  ==========  =============
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+level  stage       sequential     logic          buffers        hold         clock tree   all
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+bank   synthesis   9,852 / 2872   23,152 / 2745  9,146 / 428    0            0            42,150 / 6045
+bank   scan        9,856 / 3593   23,152 / 2750  12,887 / 678   0            0            45,895 / 7021
+bank   placed      9,856 / 3597   23,141 / 2753  13,965 / 768   0            0            46,962 / 7117
+bank   tree        9,856 / 3595   23,190 / 2759  13,957 / 772   3,886 / 291  610 / 124    51,499 / 7541
+bank   final       9,856 / 3598   23,195 / 2760  14,139 / 795   4,956 / 383  610 / 124    52,756 / 7661
+slice  synthesis   3,668 / 1071   5,581 / 718    3,813 / 169    0            0            13,062 / 1959
+slice  scan        3,706 / 1342   5,581 / 720    11,987 / 992   0            0            21,274 / 3054
+slice  placed      3,706 / 1346   6,704 / 770    12,873 / 1070  0            0            23,283 / 3187
+slice  tree        3,706 / 1346   6,710 / 771    12,985 / 1082  1,851 / 143  303 / 60     25,555 / 3402
+slice  final       3,706 / 1357   6,710 / 784    14,563 / 1272  5,630 / 477  303 / 59     30,912 / 3948
+=====  ==========  =============  =============  =============  ===========  ===========  =============
 
 (The slice's rows are the top's own cells, banks aside.)
+
+Build int3 (commit 1707841, with the write-rate change and the bank's ``req_valid`` budget,
+both levels from synthesis, 8 and 6 threads):
+
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+level  stage       sequential     logic          buffers        hold         clock tree   all
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+bank   synthesis   9,850 / 2872   22,905 / 2727  9,150 / 430    0            0            41,905 / 6028
+bank   scan        9,854 / 3597   22,905 / 2735  12,855 / 682   0            0            45,614 / 7013
+bank   placed      9,854 / 3598   22,905 / 2735  14,478 / 825   0            0            47,237 / 7157
+bank   tree        9,854 / 3595   22,985 / 2744  14,239 / 816   5,308 / 409  649 / 149    53,035 / 7713
+bank   final       9,854 / 3598   22,985 / 2747  14,311 / 840   6,405 / 520  649 / 149    54,204 / 7855
+slice  synthesis   3,668 / 1071   5,585 / 718    3,597 / 160    0            0            12,850 / 1949
+slice  scan        3,705 / 1338   5,585 / 720    11,751 / 987   0            0            21,041 / 3044
+slice  placed      3,705 / 1338   6,708 / 769    12,606 / 1057  0            0            23,019 / 3163
+slice  tree        3,705 / 1340   6,715 / 770    12,702 / 1068  1,666 / 126  297 / 65     25,085 / 3368
+slice  final       3,705 / 1350   6,726 / 779    14,534 / 1249  4,088 / 351  297 / 64     29,350 / 3794
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+
 
 - Bank, +27% in area from synthesis to the final layout. Scan costs most of it: the scan twins
   are 25% larger than the plain flops (+721 um2), and the stitching and placement repair add

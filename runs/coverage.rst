@@ -10,12 +10,12 @@ no coverage exclusions.
 Result
 ------
 
-============================  ====================  ======================
-Bench                         Lines                 Branches
-============================  ====================  ======================
+============================  =====================  ======================
+Bench                         Lines                  Branches
+============================  =====================  ======================
 Before (bench-first-pass)     99.5% (1,096 / 1,101)  96.4% (456 / 473)
-After (this record)           100%                  99.4% (470 / 473)
-============================  ====================  ======================
+After (this record)           100%                   99.4% (470 / 473)
+============================  =====================  ======================
 
 Both rows are sign-off's coverage check on the slice configuration, run on a copy of
 the tree with the run list of its time.

@@ -45,16 +45,16 @@ flop copied for each group of bits) so that only the spine wire remains in that 
 Global route
 ------------
 
-=====  ========  ========  =======
-Layer  Resource  Demand    Use
-=====  ========  ========  =======
-M2     201,850   146,800   72.7%
-M3     287,962   200,800   69.7%
-M4     209,477   177,048   84.5%
-M5     194,782   161,304   82.8%
-M6     826,878   750,148   90.7%
-M7     2,381,364 961,363   40.4%
-=====  ========  ========  =======
+=====  =========  ========  =======
+Layer  Resource   Demand    Use
+=====  =========  ========  =======
+M2     201,850    146,800   72.7%
+M3     287,962    200,800   69.7%
+M4     209,477    177,048   84.5%
+M5     194,782    161,304   82.8%
+M6     826,878    750,148   90.7%
+M7     2,381,364  961,363   40.4%
+=====  =========  ========  =======
 
 Total overflow 433,412 (slice-1: 434,667), 14.7% of the die over capacity. The M6 band does not
 hold the spine's buses yet. Horizontal overflow sits in the spine, worst at its middle; vertical

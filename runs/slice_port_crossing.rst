@@ -133,16 +133,16 @@ Figures from the flow's own reports at SS (hold at SS and FF), and sign-off wher
 Run        Stage                                       WNS ps    Hold ps   Overflow  Note
 =========  ==========================================  ========  ========  ========  ==========
 slice-r3   release, routed, sign-off                   -9.3      -47.9     1,606     34 slews
-port-p1   legal placement, region                     -595.3
-port-p2   legal placement, registers at pins          +1.3
-port-p2   trial global route, blocked tracks          -157.1              2,138
-port-p2   global route after the tree                                     22,001    stopped
-port-p3   clock tree                                  -120.8    -49.5
-port-p3   global route after the tree and repair      -145.0    -97.0     20,884    stopped
-port-p4   legal placement                             -44.3
-port-p4   clock tree                                  -125.9    -40.2
-port-p4   global route after the tree and repair      -171.5    -52.5     28,198
-port-p4   detailed route                                                            44,828 DRC
+port-p1    legal placement, region                     -595.3
+port-p2    legal placement, registers at pins          +1.3
+port-p2    trial global route, blocked tracks          -157.1              2,138
+port-p2    global route after the tree                                     22,001    stopped
+port-p3    clock tree                                  -120.8    -49.5
+port-p3    global route after the tree and repair      -145.0    -97.0     20,884    stopped
+port-p4    legal placement                             -44.3
+port-p4    clock tree                                  -125.9    -40.2
+port-p4    global route after the tree and repair      -171.5    -52.5     28,198
+port-p4    detailed route                                                            44,828 DRC
 =========  ==========================================  ========  ========  ========  ==========
 
 The setup miss of slice-r3 is gone at placement (port inputs +159.9 ps in port-p4, where
