@@ -1,15 +1,18 @@
 Thelxinoe slice integration notes
 =================================
 
-The slice ``llc_slice`` is a hard macro of 384.59 x 491.40 um (slice-r3) that the chip places
-256 times. It holds eight ``llc_bank`` partitions, 80 SRAM macros and the top's own cells,
-routes its signals on M1 to M7 and carries its supply on M8 and M9. The chip connects to it
-through the slice port on the south edge, APB, TAP and scan on the west edge, and the bumps on
-its M9 straps. What the ports and registers do is in the Thelxinoe slice interface. These notes
-give what the chip team needs to place, feed, time and test it.
+The slice ``llc_slice`` is a hard macro of 405.65 x 491.40 um (int3) that the chip places 256
+times. It holds eight ``llc_bank`` partitions of 99.79 x 226.26 um (int3), 80 SRAM macros and
+the top's own cells, routes its signals on M1 to M7 and carries its supply on M8 and M9. The
+chip connects to it through the slice port on the south edge, APB, TAP and scan on the west
+edge, and the bumps on its M9 straps. What the ports and registers do is in the Thelxinoe slice
+interface. These notes give what the chip team needs to place, feed, time and test it.
 
-Every figure names the build that made it. bank-r2 and slice-r3 are the release builds of the
-runs table. The outline, IR drop and slews will move with the closure runs now under way.
+Every figure names the build that made it. Build int3 (commit 1707841) took both levels from
+synthesis to GDS, and the committed hand-off views come from it. Two figures keep older builds
+because int3 did not measure them. The slice's supply current and its drop at that current come
+from int1, since int3's slice run counted the banks without their power. The slice's DRC
+markers come from slice-r3, since the DRC run of int3 had not finished.
 
 Views
 -----
@@ -50,31 +53,99 @@ Views
 
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
-constraints. The SS model gives ``clk`` a minimum period of 938.1 ps against the 943 ps
-clock, ``pclk`` 689.8 ps and ``tck`` 1,917.8 ps (slice-r3). In func mode ``scan_mode`` and
+constraints. The SS model gives ``clk`` a minimum period of 937.7 ps against the 943 ps
+clock, ``pclk`` 714.4 ps and ``tck`` 1,787.7 ps (int3). In func mode ``scan_mode`` and
 ``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
 (``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
 bound of one period of their clock as a setup arc.
 
+The worst port arcs of the int3 models, counted from the clock's edge at the slice's pin with
+20 ps slews, 5 fF on the slice port's outputs and 10 fF on the APB and TAP outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - pins
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - clock to output, SS latest (ps)
+     - clock to output, FF earliest (ps)
+   * - ``req_wdata``, ``req_mask``
+     - -88.7
+     - 227.2
+     -
+     -
+   * - ``req_valid``, ``req_opcode``, ``req_id``, ``req_addr``
+     - -59.7
+     - 224.2
+     -
+     -
+   * - ``rsp_ready``
+     - -35.7
+     - 215.6
+     -
+     -
+   * - ``rsp_data``
+     -
+     -
+     - 830.7
+     - 408.6
+   * - ``rsp_valid``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr``
+     -
+     -
+     - 811.3
+     - 411.8
+   * - ``req_ready``
+     -
+     -
+     - 790.5
+     - 436.5
+   * - APB inputs
+     - 281.1
+     - 219.2
+     -
+     -
+   * - APB outputs
+     -
+     -
+     - 811.9
+     - 347.5
+   * - ``jtag_tdi``, ``jtag_tms``
+     - 85.8
+     - 105.8
+     -
+     -
+   * - ``jtag_tdo``
+     -
+     -
+     - 518.8
+     - 264.8
+
+The models are timed on the router's extraction, on which the flow meets setup by 5.3 ps, and
+not on sign-off's, which misses on ``rsp_ready`` (Open items).
+
 Outline and layers
 ------------------
 
-The abstract closes M1 to M7 over the whole slice except a 0.5 um strip along the south and
-west edges, where it gives the real shapes beside the pins. M8 holds straps only and is given
-shape by shape. VDD and VSS are pins on the M9 straps alone, and M9 has no other shape. Signals
-cannot cross the slice on M1 to M7, and M8 and M9 over it belong to the supply, so the chip
-should keep its signals off them as well. The M9 straps end 9 nm outside the
-die at the north and south edges, as drawn in the layout.
+The abstract closes M1 to M7 over the whole slice except a 0.5 um strip along the south and west
+edges, where it gives the real shapes beside the pins. M8 holds supply shapes only, and the
+abstract closes it from y 3.20 to 490.90 um and from 0.22 to 1.13 um (int3). VDD and VSS are
+pins on the M9 straps alone, and M9 has no other shape. Signals cannot cross the slice on M1 to
+M7, and M8 and M9 over it belong to the supply, so the chip should keep its signals off them as
+well. The M9 straps end 9 nm outside the die at the north and south edges, as drawn in the
+layout.
 
 The banks stand in two rows of four about an east-west spine, the north row in R0 and the south
-row mirrored (MX), each bank's port edge facing the spine.
+row mirrored (MX), each bank's port edge facing the spine. In int3 the spine is 36.18 um high
+and the channels between the banks are 2.16 um wide.
 
 Pins
 ----
 
-All signal pins are 32 nm wide and stand on the die edge. The slice port's pins are spread
-in byte lanes of write data, mask and read data across the whole south edge, with the narrow
-request and response signals in the middle.
+The signal pins stand on the die edge and are 32 nm wide on M6 and M7 and 24 nm on M4. The slice
+port's pins are spread in byte lanes of write data, mask and read data across the whole south
+edge, with the narrow request and response signals in the middle.
 
 .. list-table::
    :header-rows: 1
@@ -83,22 +154,22 @@ request and response signals in the middle.
    * - pins
      - edge
      - layer
-     - position (um)
+     - position (um, int3)
      - budget and load
    * - ``req_wdata``, ``req_mask``, ``rsp_data`` (1,088)
      - south
      - M7
-     - x 1.15 to 383.30
+     - x 1.09 to 404.93
      - 425 ps in and out against ``clk``, 5 fF on outputs
    * - ``req_valid``, ``req_ready``, ``req_opcode``, ``req_id``, ``req_addr`` (59)
      - south
      - M7
-     - x 174.14 to 193.54
+     - x 184.90 to 203.65
      - as above
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr`` (53)
      - south
      - M7
-     - x 193.79 to 210.18
+     - x 203.84 to 221.12
      - as above
    * - ``clk``, ``rst_n``
      - west
@@ -108,17 +179,17 @@ request and response signals in the middle.
    * - ``jtag_tdi``, ``jtag_tdo``, ``jtag_tms``, ``tck``, ``trst_n``
      - west
      - M6
-     - y 175.87 to 179.46
+     - y 216.64 to 218.18
      - 20 ns (half of ``tck``) in and out, 10 fF on ``jtag_tdo``
    * - ``apb_*`` (81), ``pclk``, ``presetn``
      - west
      - M6
-     - y 180.42 to 254.72
+     - y 218.56 to 250.30
      - 5 ns (half of ``pclk``) in and out, 10 fF on outputs
    * - ``scan_mode``, ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
      - west
      - M6
-     - y 259.26 to 318.21
+     - y 252.29 to 277.44
      - 2.5 ns in shift (below), 10 fF on ``scan_out``
 
 Budgets count from the mean clock arrival at the registers behind the ports, which the
@@ -137,7 +208,7 @@ registers and the banks' are clocked together, and ``pclk``'s tree is delayed at
 ``clk``'s insertion.
 
 Insertion delay from the pin to the registers, on a rising edge with a 20 ps input slew, as the
-timing models of slice-r3 give it:
+timing models of int3 give it:
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +217,20 @@ timing models of slice-r3 give it:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 397.7 to 457.9
-     - 244.8 to 290.0
+     - 443.2 to 506.4
+     - 268.7 to 318.6
    * - ``pclk``
-     - 413.4 to 438.8
-     - 243.1 to 257.9
+     - 442.6 to 470.0
+     - 259.7 to 274.3
    * - ``tck``
-     - 219.4 to 239.5
-     - 137.4 to 147.3
+     - 221.3 to 249.2
+     - 143.1 to 155.1
 
-Our clock-levels run on slice-r3 with bank-r2 puts the mean arrival at the top's ``clk``
-registers at 434.7 ps at SS and 259.5 ps at FF, with every bank's mean within 3.4 ps of it at
-SS. Skew between the chip's clock at the slice's pin and at the mesh stop comes out of the mesh
-stop's share of the port budget.
+Our clock-levels run on int3 puts the mean arrival at the top's ``clk`` registers at 474.3 ps at
+SS and 285.6 ps at FF. Each bank's mean lies between 3.8 ps before and 6.2 ps after the top's at
+SS, and 5.4 to 18.3 ps after it at FF, against the 30 ps that the check allows. Skew between the
+chip's clock at the slice's pin and at the mesh stop comes out of the mesh stop's share of the
+port budget.
 
 Resets
 ------
@@ -178,7 +250,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on the final netlists)
+     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on int3's final netlists)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -208,13 +280,13 @@ Supply and bumps
 The slice's grid ends on M9 straps that run the full height of the die. The chip's bumps land
 on them on a 50 um checkerboard, from (25, 25) um in the slice's own coordinates, with VDD
 where the bump's row and column add up to an even number. That gives 8 columns and 10 rows, 40
-bumps on each rail. Each bump connects to the M9 strap of its own net nearest to it, which is
-never more than 5.4 um away in x.
+bumps on each rail. Each bump's 24 um pad covers four or five M9 straps of its own net, and
+sign-off feeds it at points 4 um apart along each of them (960 points on VDD and 1,020 on VSS).
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
+   * - layer (int3)
      - net
      - width
      - pitch
@@ -222,22 +294,22 @@ never more than 5.4 um away in x.
      - straps
    * - M9
      - VDD
-     - 1.6 um
-     - 10.8 um
-     - 1.2 to 2.8
-     - 36
+     - 1.7 um
+     - 5.4 um
+     - 1.15 to 2.85
+     - 75
    * - M9
      - VSS
-     - 1.6 um
-     - 10.8 um
-     - 3.8 to 5.4
-     - 36
+     - 1.7 um
+     - 5.4 um
+     - 3.85 to 5.55
+     - 75
    * - M8
      - VDD, VSS
-     - 0.288 um
+     - 1.7 um
      - 5.4 um
      - horizontal, no pins
-     -
+     - 91 and 90
 
 The chip must place each slice so that its bump grid falls on these points, because the
 slice's IR drop is computed with its bumps there. A slice placed at another offset to the
@@ -247,15 +319,43 @@ The specification allows 3% static drop per rail at 1.25 times the power of sust
 line-growing writes, which is 2.4% at the workload's own power. We split that between the
 levels: 0.6% in the bank from its M6 pins and 1.8% in the slice's grid from the bumps. The slice
 therefore takes the whole budget from the bump to the cell, and the chip must keep its own drop
-up to the bump outside it. The slice draws 730 mW at the growing-write workload (sign-off of
-slice-r3), an estimate because the SRAMs' power rests on their typical-only model. Sign-off of slice-r3 reads 8.71% on VDD and 10.62% on VSS, against the
-1.8% of the top, with the banks' own drop counted in (Open items).
+up to the bump outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - power
+     - VDD
+     - VSS
+     - limit
+   * - bank, from its M6 pins (sign-off of int3)
+     - 90.9 mW
+     - 0.53%
+     - 1.09%
+     - 0.6%
+   * - slice top, from the bumps (sign-off of int1)
+     - 744 mW
+     - 1.49%
+     - 0.94%
+     - 1.8%
+   * - slice top, from the bumps (sign-off of int3)
+     - 17.7 mW
+     - 0.59%
+     - 0.82%
+     - 1.8%
+
+The power is sign-off's, at the growing-write workload and the typical corner, and an estimate
+because the SRAMs' power rests on their typical-only model. The slice's run of int3 counted each
+bank only with what its timing view states, so its 17.7 mW leave out the banks and its drop does
+not judge the grid at the slice's power. The last run at full power is int1's, on the same M9
+straps. The bank's VSS drop of int3 is over its share (Open items).
 
 Scan
 ----
 
 The slice has 32 chains at its boundary, one for each tester channel. Chain ``c`` runs from
-``scan_in[c]`` through a top segment, then bank ``c / 4``'s chain ``c % 4``, to
+``scan_in[c]`` through bank ``c / 4``'s chain ``c % 4``, then a top segment, to
 ``scan_out[c]``. The chain descriptions list every cell in shift order with its clock and
 parity.
 
@@ -263,14 +363,14 @@ parity.
    :header-rows: 1
 
    * - item
-     - value (slice-r3 with bank-r2)
+     - value (int3)
    * - chains
-     - 32, of 1,961 to 1,963 cells (mean 1,962.3)
+     - 32, of 2,564 to 2,565 cells (mean 2,564.1), of which 2,454 in the bank's chain
    * - lockup latches
-     - 68: one at each bank entry and exit, and one in each of the 4 chains that change from
-       ``pclk`` to ``clk`` cells
+     - 69: one at the end of each bank chain, one before each ``scan_out``, and one in each of
+       the 5 chains that change from ``pclk`` to ``clk`` cells
    * - inversion
-     - 15 chains show the complement of their input at ``scan_out``, because ``SDFH`` has only
+     - 4 chains show the complement of their input at ``scan_out``, because ``SDFH`` has only
        ``QN``
    * - cells left out
      - 136: the TAP (130) and the reset synchronizers (6)
@@ -286,10 +386,10 @@ parity.
      - changes after the falling ``clk`` edge and is strobed at the next rising edge
 
 A lockup latch ends every chain and is open while ``clk`` is low, so ``scan_out`` follows the
-falling edge, half a period later than a flop's output. A full load takes 1,963 shift cycles.
-Our shift simulation passed on all 32 chains of the final netlists of slice-r3 and bank-r2. The
-resets are driven by the tester during scan and pass through the same synchronizers as in
-function.
+falling edge, half a period later than a flop's output. A full load takes 2,565 shift cycles.
+Our shift simulation passed on all 32 chains of int3's final netlists with every SRAM held off,
+and on the bank's 4 chains. The resets are driven by the tester during scan and pass through the
+same synchronizers as in function.
 
 MBIST and TAP access
 --------------------
@@ -314,7 +414,7 @@ rewritten their tag and map rows.
 .. list-table::
    :header-rows: 1
 
-   * - gate-level run (bank-r2 and slice-r3 netlists)
+   * - gate-level run (int3 netlists)
      - failing macros
      - result
    * - no fault
@@ -337,25 +437,26 @@ SLVT share
      - cells
      - SLVT cells
      - share
-   * - bank (bank-r2)
-     - 43,746
-     - 443
-     - 1.01%
-   * - top alone (slice-r3)
-     - 30,335
-     - 6,288
-     - 20.73%
-   * - slice with its eight banks
-     - 380,303
-     - 9,832
-     - 2.59%
+   * - bank (int3)
+     - 54,204
+     - 2,470
+     - 4.56%
+   * - top alone (int3)
+     - 29,350
+     - 7,642
+     - 26.04%
+   * - slice with its eight banks (int3)
+     - 462,982
+     - 27,402
+     - 5.92%
 
 The limit is 32% of cells. The figures are from our own count on the final databases.
 
 Open items
 ----------
 
-The slice is not signed off. These items stand open with the figures of slice-r3 and bank-r2:
+The slice is not signed off. These items stand open after the sign-off and our own checks of
+int3:
 
 .. list-table::
    :header-rows: 1
@@ -364,32 +465,43 @@ The slice is not signed off. These items stand open with the figures of slice-r3
    * - item
      - figure and cause
    * - bank IR drop
-     - 10.44% on VDD and 7.91% on VSS against 0.6%: the port band carries no M6, so its
-       cells are fed over 54 um of M5 straps
+     - 1.09% (7.6 mV) on VSS against 0.6%, at the port edge 94.18 um from the bank's west edge
+       (int3), not yet traced. VDD passes at 0.53%.
    * - slice IR drop
-     - 8.71% on VDD and 10.62% on VSS against 1.8%, worst at the banks' far ends, with the
-       banks' own drop counted in
+     - not judged at the slice's power on int3, since its run counted the banks without their
+       power. The last run at full power, on int1, passed at 744 mW.
    * - slice setup
-     - -9.3 ps at SS in func, capture and mbist on five paths from ``req_wdata`` to the head
-       register, whose wires run 230 um over the south row
-   * - slice hold in shift
-     - -47.9 ps at SS on three chains whose first cell is an APB register
+     - -6.4 ps at SS in func, capture and mbist on three paths from ``rsp_ready`` across the
+       south bank row into the response crossbar's output clock gate (int3). The flow reads
+       +5.3 ps on its own extraction, and flat timing +7.9 ps. Hold is met in every mode and
+       corner, by 11.5 ps at worst.
    * - slice slews
-     - 34 pins over 320 ps at SS, 434 ps at worst, at the far ends of the port's wires
+     - 42 pins over 320 ps at SS, 447 ps at worst, on the port's wires across the south bank row
+       (int3). Sign-off's extraction puts the whole coupling of each such wire on one node, and
+       it stays open with a reason that starts with ``tool:``. ``make slew-check``, both levels
+       flat on the router's extraction, passes on int3 (290.8 ps at worst at SS).
+   * - slice LVS
+     - one short of VDD, VSS and two signal nets on M5 at (400.00, 260.55) um, where the
+       database has no metal (int3), not yet traced
    * - slice DRC
-     - 40 M4 spacing markers (M4.S.2) in the slice top at y 5.18 um, not yet traced
+     - 40 M4 spacing markers (M4.S.2) from the banks' supply vias at the SRAMs' pin edge
+       (slice-r3). The bank's grid no longer places those vias, and the DRC run of int3 had
+       not finished.
    * - slice levels
-     - open while the bank's sign-off is open
+     - open while the bank's sign-off is not PASS, and the bank's run of int3 fails on its
+       VSS drop
+   * - outline
+     - bank 22,579 um2 against 20,510 um2, slice 199,335 um2 against 174,700 um2 (int3)
    * - utilization
-     - bank 48.6% placed and 51.9% routed, top 27.6% routed, against 56%
-   * - channels
-     - the middle channel of each bank row is 2.12 um, 0.04 um under the 2.16 um asked for
+     - bank 55.2% placed and 60.5% routed, top 21.2% placed and 25.4% routed, against 56%
+       (int3)
 
-For the chip, the setup and slew items narrow the mesh stop's share of the port budget on
-``req_wdata`` until they are closed, and the IR items mean that the supply figures above are
-not yet met.
+For the chip, the setup item narrows the mesh stop's share of the port budget on ``rsp_ready``
+until it is closed, and the IR items mean that the supply figures above are not yet met.
 
-What was not run: the views were built from the release databases of bank-r2 and slice-r3,
-not from a fresh ``make handoff`` of the whole flow. No chip-level tool has read the abstract
-or placed the slice, the timing models have not been compared with flat timing, and the three
-SPEF files of each level are the same single-corner extraction.
+The committed views of int3 (the slice's abstract, its three timing models, both chain
+descriptions and the MBIST pattern) were written by ``make handoff-update`` from int3's final
+databases, and the slice's sign-off compared them with freshly built ones. What was not run:
+``make handoff`` on int3, which collects the GDS, netlists, SPEF and constraints, any chip-level
+tool reading the abstract or placing the slice, and a comparison of the timing models with flat
+timing. The three SPEF files of each level are the same single-corner extraction.
