@@ -51,7 +51,8 @@ def main():
     # CELL LAYOUTS
     # The DEF reader draws each cell from its LEF. Those cells are emptied and filled from the
     # GDS files, whose cells overwrite same-named ones, so a block's own copies of the library
-    # cells do not double them.
+    # cells do not double them. The DEF's own vias take the top's name first: a block's GDS
+    # holds vias of the same names with other enclosures, which would replace them.
     macros = lef_macros(args.lef)
     used = {}
     for index in top.called_cells():
@@ -59,6 +60,8 @@ def main():
         if cell.name in macros:
             used[cell.name] = index
             cell.clear()
+        else:
+            cell.name = top_name + "_" + cell.name
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in args.gds:
