@@ -16,18 +16,18 @@ bank,bench_requests_per_kcycle,1000
 bank,bench_reset_ready_cycles,86
 bank,bench_write_buffer_depth,1
 bank,bench_write_requests_per_kcycle,1000
-bank,cell_area_um2,7660.57
-bank,core_area_um2,22603.4
-bank,die_area_um2,22603.4
+bank,cell_area_um2,7854.93
+bank,core_area_um2,22578.9
+bank,die_area_um2,22578.9
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.00455
+bank,hold_slack_ns,0.007812
 bank,period_ns,0.943
-bank,power_mw,90.6383
-bank,setup_slack_ns,0.050407
-bank,synth_cells,42150
-bank,timed_endpoints,85448
-bank,wire_length_um,568997
+bank,power_mw,90.8886
+bank,setup_slack_ns,0.053592
+bank,synth_cells,41905
+bank,timed_endpoints,85432
+bank,wire_length_um,574698
 slice,bench_apb_counter_read_waits,3
 slice,bench_cycles,11329
 slice,bench_grow_compactions,116
