@@ -766,7 +766,7 @@ Budgets
        - 5,888
 
   The bank gains about 2,280 registers (31% of 7,411) and the selects in front of the
-  merge and the allocation. Synthesis of the changed bank gave 42,194 cells, 9,818
+  merge and the allocation. Synthesis of the changed bank gave 42,194 cells (41,905 in int3), 9,818
   registers and 9.4% more cell area than the 35,082 cells before, more than the 7% we
   estimated, because the allocator searches each of the four row copies for victims.
   The four 576-bit lines between the port and the merge are the least that a write
@@ -803,4 +803,4 @@ Three review findings changed the RTL after the freeze, each with its record und
 SLICE_ID in force only while the cache is empty (review L6, record of the SLICE_ID after a
 pclk reset), the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the scan
 memories) and the write rate of one bank (review case 5, record of the bank write rate). The
-last grew the bank's routed cells from 6,108 to 7,661 um2 (bank-r2 to int1).
+last grew the bank's routed cells from 6,272 um2 (main2, without it) to 7,926 um2 (int3).
