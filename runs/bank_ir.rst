@@ -100,3 +100,27 @@ Not checked
 - The figures rest on the SRAMs' typical-only views and on sign-off's fixed macro power, and
   are estimates.
 - Only power and IR were run on these builds; timing figures are the flow's own.
+
+Port edge rail
+--------------
+
+Build int3 (commit 1707841) read 1.09% on VSS, 7.6 mV at x 94.2 um on the port edge's VSS
+rail, against 0.53% on VDD. The edge row's ground rail lies on the edge itself, and only the M2 to
+M5 stacks under the VSS straps feed it. Six of the 19 VSS straps (x 27.1, 37.9, 81.1, 86.5, 91.9
+and 97.3 um) began at 0.517 um, above the edge rail, so the row's east end was fed along M1 and
+M2 from x 75.7 um. Each of them had an M5 signal pin 0.072 or 0.096 um to its west; every strap
+with 0.12 um or more reached the edge. The grid generator cuts a strap's foot back past such a
+pin although the layer's spacing is 0.072 um.
+
+Fix (flow/bank/pins.tcl): pin slots keep 0.12 um from the straps. The grid script now stops
+the floorplan when an M5 strap of the edge rail's net stops short of it; with the old clearance
+it stopped with ``VSS: M5 straps that stop short of the port edge's rail, at x 97.344, 91.944,
+86.544, 81.144, 37.944, 27.144 um``. With the fix, all 19 straps reach the rail.
+
+``signoff run -j 4 signoff/bank.toml --only power,ir`` on the routed bank of build int4 (the fix,
+before the output budget change), 90.9 mW:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 3.49e-03 V   Percentage drop  : 0.50 %
+   VSS  Worstcase IR drop: 3.84e-03 V   Percentage drop  : 0.55 %

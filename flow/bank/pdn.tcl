@@ -55,6 +55,45 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 }
 
+# EDGE ROW FEED
+# The row on the port edge has its ground rail on the edge itself, and nothing but the M5 straps'
+# stacks feeds it there: every M5 strap of that rail's net must reach down onto it.
+set edge_rail_top 0
+set edge_net ""
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M2"
+                && [$sbox yMin] <= 0 && [$sbox yMax] > 0} {
+                set edge_net $net
+                set edge_rail_top [$sbox yMax]
+            }
+        }
+    }
+}
+if {$edge_net eq ""} {
+    error "no M2 rail on the port edge"
+}
+set short_straps {}
+set edge_straps 0
+foreach swire [$edge_net getSWires] {
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+            continue
+        }
+        if {[$sbox yMin] < [expr {round($bank(band_clear) * $dbu)}]} {
+            incr edge_straps
+            if {[$sbox yMin] >= $edge_rail_top} {
+                lappend short_straps [format %.3f [expr {[$sbox xMin] / double($dbu)}]]
+            }
+        }
+    }
+}
+if {[llength $short_straps] > 0} {
+    error "[$edge_net getName]: M5 straps that stop short of the port edge's rail, at x [join $short_straps {, }] um"
+}
+puts "port edge rail [$edge_net getName]: $edge_straps M5 straps reach it"
+
 # SRAM PIN EDGES
 # Where a core M5 strap crosses an SRAM's pin edge, pdngen puts a narrow M4 to M5 via on the very
 # end of the macro's M4 supply strip, 25 nm from the wires that reach the signal pins there. The

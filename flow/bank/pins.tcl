@@ -59,9 +59,13 @@ foreach bterm [$block getBTerms] {
 
 # PIN SLOTS
 # Slots keep clear of the corners and of the M5 supply straps, which run down to the port edge
-# and stand out of it by their end cap. The grid's offset gives the middle of each VDD strap.
+# and stand out of it by their end cap. The grid's offset gives the middle of the pair's first
+# (VSS) strap. The grid generator cuts a strap's foot back to the second rail where an M5 pin
+# stands 0.096 um or less beside it, at the layer's 0.072 um spacing too: in build int3 five VSS
+# straps lost their stacks onto the edge row's VSS rail, which then fed 24 um of that row along
+# M1 and M2 and read 1.09% of drop. At 0.12 um every foot stays.
 set edge_margin 1.0
-set clearance   0.072
+set clearance   0.12
 set strap_pair  [expr {2 * $bank(m5_width) + $bank(m5_spacing)}]
 set open_spans {}
 set x $edge_margin
