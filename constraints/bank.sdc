@@ -45,7 +45,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set spine_input  300   ;# spine register, 260 um of M6 and the skew between levels
-set spine_output 360   ;# 260 um of M6, crossbar merge, skid setup and the skew between levels
+# The spine's share of a bank output's cycle: 260 um of M6, the response merge and crossbar select,
+# skid setup and the skew between the levels. The routed slice of build int4 took 454 ps from a
+# bank's pin to the skid with the bank's register clocked 108 ps after the skid's, so the
+# bank keeps 383 ps from its mean clock arrival to its pins.
+set spine_output 560
 set spine_valid  400   ;# the spine decodes req_valid from the head's address before the wire
 
 # Request from the steering registers

@@ -165,13 +165,23 @@ scan flop (``SDFHx1``), ``BUFx8`` repeaters every 87 um on M6 and the kit's M6 R
      - 37
    * - skew between the levels
      - 50
-   * - output delay at the bank, rounded up
+   * - output delay at the bank, rounded up (plan; 560 in the constraints, below)
      - 360
 
 The bank then has 613 ps from an input pin to its register, setup included, and
 553 ps from its clock to an output pin. Both are ample for the bank's input
 registers and registered outputs, and the spine keeps the larger share because its
 wires are longer and less certain.
+
+The routed slice took more than this share. In build int4, with the output delay at 360 ps, the
+worst path from a bank's ``rsp_opcode`` pin to the crossbar's out entry took 454 ps of merge,
+select, wire and one hold buffer, and the bank's launching register (a response queue header
+field) was clocked 108 ps after the out entry: 51 ps after the bank's own mean arrival, which lay
+28 ps after the top's mean in flat timing, whose out entry register was early again. The slice
+missed by 51.7 ps on 502 such endpoints, while the bank met its 360 ps with 104 ps to spare on
+that path: its outputs left registers through chains of INVx1 with slews of 200 to 250 ps.
+The output delay at the bank is therefore 560 ps. The bank keeps 383 ps from its mean clock
+arrival to its pins, for up to 51 ps of its own skew, clock to output and one strong buffer.
 
 ``req_valid`` is the exception, with 400 ps at the bank. The steering decodes each bank's
 ``req_valid`` from the head register's address in the spine, which the shares above do not

@@ -48,7 +48,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
