@@ -85,6 +85,58 @@ proc port_hold_buffers {ports margin} {
     return [lsort -unique $names]
 }
 
+# Wide wires for the given ports: a rule of twice the width and twice the spacing on M4 to M7,
+# on the port's net and on every net behind a buffer or inverter that drives it on. A port whose
+# single net crosses the south bank row, where no repeater can stand, then has half the wire's
+# resistance and less coupling. Nets that repair adds later get the rule when this runs again.
+proc wide_port_wires {ports} {
+    set block [ord::get_db_block]
+    if {[[ord::get_db_tech] findNonDefaultRule port_wide] eq "NULL" && [$block findNonDefaultRule port_wide] eq "NULL"} {
+        create_ndr -name port_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+    }
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $ports {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set queue [list [$bterm getNet]]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[lsearch -exact $names [$net getName]] >= 0} {
+                continue
+            }
+            lappend names [$net getName]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set instance [$iterm getInst]
+                set master [[$instance getMaster] getName]
+                if {![string match BUF* $master] && ![string match INV* $master]} {
+                    continue
+                }
+                foreach out [$instance getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach name $names {
+        assign_ndr -ndr port_wide -net $name
+    }
+    puts "wide port wires: [llength $names] nets ([join $names {, }])"
+    return $names
+}
+
 # Shift drives clk and pclk as one clock, which the flow's own constraints keep apart. At the
 # end of the final step the routed level is timed once more in shift mode alone, each corner a
 # scene of its own on the routed parasitics, so the flow sees their crossings before sign-off.
@@ -160,6 +212,9 @@ switch $step {
         set_propagated_clock [all_clocks]
         route_layers
         set out $::env(FLOW_OUT)
+        if {[info exists cfg(wide_ports)]} {
+            wide_port_wires $cfg(wide_ports)
+        }
         global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose \
             -congestion_report_file [file join $out 5_1_congestion.rpt]
         estimate_parasitics -global_routing
@@ -179,6 +234,9 @@ switch $step {
         repair_timing -hold -hold_margin $cfg(hold_margin)
         detailed_placement
         check_placement -verbose
+        if {[info exists cfg(wide_ports)]} {
+            wide_port_wires $cfg(wide_ports)
+        }
         global_route -congestion_iterations $cfg(route_rounds) -allow_congestion -verbose
         estimate_parasitics -global_routing
         save_stage 5_1_groute

@@ -68,6 +68,11 @@ set slice(routed_hold_margin)  8
 set slice(port_margin)         80   ;# sign-off's reading of the crossing, see port_hold_buffers
 set slice(port_margin_ports)   {req_valid req_opcode* req_addr* req_id* req_wdata* req_mask* rsp_ready}
 
+# rsp_ready reaches the response crossbar's output clock gate across the south bank row on one
+# wire, and read -6.4 ps at sign-off in build int3 while the flow read +5.3 ps (Slice port
+# crossing record). It alone gets wires of twice the width and spacing (wide_port_wires).
+set slice(wide_ports)          {rsp_ready}
+
 # ROUTE
 set slice(route_time) 3600
 set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
