@@ -62,9 +62,23 @@ if {$level eq "bank"} {
     set figures [utilization $block]
     set util [dict get $figures utilization]
     set target $bank(utilization)
+    # An outline at the narrowest width that the neck allows (two tag or map macros and the neck)
+    # cannot shrink for its cells, so there only the upper bound holds.
+    set table_w 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+            set table_w [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        }
+    }
+    set neck_width [expr {2 * $table_w + $bank(min_neck)}]
+    set at_neck [expr {$width - $neck_width < 0.108 + 1e-6}]
+    if {$at_neck} {
+        set below 1.0
+    }
     rule utilization [expr {$util >= $target - $below && $util <= $target + $above}] \
-        [format "%.2f%% against %.0f%%, from %.1f%% to %.1f%% pass" [expr {100 * $util}] [expr {100 * $target}] \
-            [expr {100 * ($target - $below)}] [expr {100 * ($target + $above)}]]
+        [format "%.2f%% against %.1f%%, from %.1f%% to %.1f%% pass%s" [expr {100 * $util}] [expr {100 * $target}] \
+            [expr {100 * max(0, $target - $below)}] [expr {100 * ($target + $above)}] \
+            [expr {$at_neck ? [format " (outline at the neck's minimum width, %.2f um)" $neck_width] : ""}]]
 
     # MACROS
     # West of the middle a macro is mirrored (MY, or R180 for the flipped map macro) and east of it
