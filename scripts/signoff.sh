@@ -26,14 +26,14 @@ step() {
 # The slice is laid out while the bank is signed off. One whole sign-off runs at a time, the
 # bank's first, because its passing run is what the slice's levels check reads.
 step bank-layout make final-bank abstract-bank THREADS="$threads"
-step signoff-bank signoff run --record -j 6 signoff/bank.toml &
+step signoff-bank signoff run --record -j 8 signoff/bank.toml &
 bank_signoff=$!
 step slice-layout make final-slice THREADS="$threads" &&
 step handoff make handoff THREADS="$threads"
 wait $bank_signoff
 
 # The slice's run compares the committed hand-off views with those built just before.
-step signoff-slice signoff run --record -j 4 signoff/slice.toml
+step signoff-slice signoff run --record -j 10 signoff/slice.toml
 
 # OWN CHECKS
 step check-floorplan make check-floorplan check-floorplan-slice
