@@ -124,3 +124,34 @@ Not done
 - The slice was not floorplanned or routed with any of these outlines.
 - bank-c13 to bank-c15 use the grid of commit 8a1645b, whose middle M5 straps were 0.216 um.
 - Only power and IR of sign-off were run on bank-r5 and bank-r7; their timing is the flow's.
+
+After the write-rate change
+---------------------------
+
+The write-rate change of review case 5 grew the bank's routed cells by 26% (6,272 um2 in main2
+to 7,971 um2 in int4), and the floorplan, which sized the outline for the placed cells at 56%,
+widened the bank to 99.79 um (22,579 um2 in int3). Two outlines were built from the same
+synthesis (commit 6911d43 with the bank output budget of 560 ps), through detailed routing,
+with 8 threads unless noted:
+
+=========  ===========================================  ========  ============  =========  ========  ======
+Run        Outline                                      um2       Global route  Detailed   WNS ps    Hold
+=========  ===========================================  ========  ============  =========  ========  ======
+int4       99.79 x 226.26, cells at 56%                 22,579    861 over      clean      +34.6     +8.2
+bank-o1    94.50 x 226.26, narrowest the neck allows    21,382    2,005 over    clean      +45.6     +8.2
+bank-o2    90.61 x 226.26, the locked outline           20,502    8,177 over    79 shorts  -2.3 (GR)
+=========  ===========================================  ========  ============  =========  ========  ======
+
+bank-o1 and bank-o2 ran on 4 threads. bank-o1's setting (the cells at 66.5%, which the
+neck's minimum width of 94.50 um overrides) was rebuilt on 8 threads as int5: WNS +6.5 ps and
+hold +8.9 ps in the flow, 67.6% routed; sign-off (``--only slack,electrical``) setup +37.8 ps
+and hold +5.6 ps with every item passed. The slice built on it passed sign-off's slack too, but
+its banks' registers came 28 to 36 ps after the top's in flat timing, over the 30 ps of the
+clock levels check, and flat timing missed by 24 ps on three request-port paths (Slice port
+crossing record), so int5 was not adopted. bank-o2's detailed route stopped at 79 violations
+after its rounds (M2 to M4 shorts in the neck) and extraction refused the layout. Taken with the
+attempts before the change (bank-c13 to bank-c16), the locked outline stands as a listed miss
+with int4a's 22,579 um2, and bank-o1's 21,382 um2 as the nearest that routed. The floorplan
+check's utilization rule now passes an outline at the neck's minimum width below its target,
+since such a bank cannot shrink for its cells; on int4's bank with a 66.5% target it reported
+the miss (55.30% against 66.5%).

@@ -225,3 +225,52 @@ a repeater lies over the row, and neither a port stage nor double spacing has ro
 open with a reason that starts with ``tool:``. ``make slew-check`` stands in for them: both
 levels flat on the router's extraction, with no pin over the limit on main2 (worst 307 ps at
 SS) and 146 pins over a limit tightened to 250 ps.
+
+Third look: int4 and int5
+-------------------------
+
+All slice builds below are the routed flow on 8 threads (7 or 5 where noted) from commit
+6911d43 with the changes named; sign-off is ``--only slack`` or ``--only slack,electrical``
+with its own ``--out``.
+
+int4, bank output budget 360 ps
+    The rebuilt bank (pin clearance fix) moved the slice's response paths: the flow read
+    -51.7 ps on 502 endpoints from the banks' ``rsp_*`` pins into the crossbar's out entry.
+    The worst path spent 454 ps between the bank pin and the out entry, and its launching
+    register in the bank (a response queue header field) was clocked 108 ps after the out
+    entry. The bank met its 360 ps output delay with 104 ps to spare through INVx1 chains with
+    200 to 250 ps slews. The bank's output delay became 560 ps (Constraints, bank budgets).
+int4a, output budget 560 ps, rsp_ready on a wide wire
+    ``wide_port_wires`` gives rsp_ready's nets a rule of twice the M4 to M7 width and spacing.
+    Flow +9.0 ps, flat timing met in every mode (top +2.8 ps, across the banks' pins +48.7 ps).
+    Sign-off: setup -19.6 ps on the one path rsp_ready to the out gate's ENA, hold +11.6 ps.
+    The out gate's clock arrives 277 ps before the port registers' mean: it sits at the root of
+    a five-level subtree over 563 registers.
+int4c and ndr-1, SLVT out gate (7 threads)
+    The three clock gates whose enables come from request ports were swapped to
+    ICGx1_ASAP7_75t_SL, whose setup at SS is 28 to 34 ps against 49 to 57. Without the wide
+    wire the flow read -19.8 ps and sign-off -41.6 ps; with it the flow read -4.6 ps and sign-off
+    -26.8 ps on two ``req_wdata`` paths. The gate's clock came 24 ps earlier and its enable's
+    wire 31 ps longer than in int4a: the gain was lost to the placement.
+split-1 and split-2, eight out gates (5 and 8 threads)
+    The out entry behind eight gates of about 71 registers each. The gates were clocked at 276
+    to 396 ps instead of 219 ps (flat, SS), but the request paths fell to -154 ps in the flow:
+    ``req_mask[34]`` crossed the row through BUFx2 to BUFx5 repair buffers with slews up to
+    311 ps. Not adopted; the RTL is unchanged.
+int4d, held port drivers
+    A BUFx8 at each of the 629 read request inputs, with the buffer and both nets held from
+    repair. The flow fell to -219.8 ps with misses all over the top (scan inputs into the
+    banks, head registers into the banks); the cause was not traced. Not adopted.
+int5, bank at the neck's minimum width
+    The bank 94.50 um wide (Bank outline record) and the slice with it 384.80 um: the flow read
+    +10.2 ps (rsp_ready +26.3 ps). Sign-off: setup +6.0 ps and hold +11.8 ps, every slack item
+    passed in every mode and corner, the slews as before (51 pins at SS, worst 437 ps). But the
+    project's flat timing put the banks' registers 28 to 36 ps after the top's (the clock levels
+    check allows 30) and read -24.0 ps at SS on the three request-port paths into clock gates,
+    whose budgets flat timing counts from a mean that the banks then pull later. Not adopted.
+
+int4a rebuilt on 8 threads gave the same DEF byte for byte, so the builds repeat; but changes
+that do not touch the port paths moved them by 20 to 40 ps, and the rsp_ready path at
+sign-off stays within a few tens of picoseconds of its limit. int4a is the configuration of
+the release build, with its one sign-off miss listed (slice:slack:setup/*); the own checks
+(flat timing, clock levels) pass on it.
