@@ -19,6 +19,7 @@ STRAP_COLOURS = ["#f0b468", "#c8a4e0", "#90c8a0"]
 
 def lef_classes(paths):
     classes = {}
+    sizes = {}
     for path in paths:
         macro = None
         with open(path) as lef:
@@ -28,8 +29,11 @@ def lef_classes(paths):
                     macro = words[1]
                 elif macro and len(words) >= 2 and words[0] == "CLASS":
                     classes[macro] = " ".join(words[1:])
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
                     macro = None
-    return classes
+    return classes, sizes
 
 
 def supply_pins(def_path):
@@ -95,11 +99,19 @@ def main():
         return canvas.shapes(picture.layer(numbers[name], 0))
 
     # CELLS AND BLOCKS
-    classes = lef_classes(args.lef)
+    classes, sizes = lef_classes(args.lef)
     blocks = []
     for instance in top.each_inst():
         kind = classes.get(instance.cell.name, "CORE")
         box = instance.bbox()
+        if box.empty() and instance.cell.name in sizes:
+            # A block read without its geometry has no extent of its own: its LEF size gives it.
+            width, height = sizes[instance.cell.name]
+            # DEF places the turned outline's lower left corner at the instance's point.
+            trans = instance.trans
+            turned = db.Trans(trans.rot, trans.is_mirror(), 0, 0) * \
+                db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
+            box = turned.moved(trans.disp - turned.p1.to_v())
         if kind.startswith("BLOCK"):
             blocks.append((instance.property(1), box))
             shapes("blocks").insert(box)
@@ -122,7 +134,29 @@ def main():
         if name + ".SPNET" not in layers:
             print("picture: no supply shapes on " + name, file=sys.stderr)
             return 1
-        shapes("straps " + name).insert(top.shapes(layers[name + ".SPNET"]))
+        # Each strap is drawn as a line one pixel wide along its middle, so that the straps show
+        # their pitch and direction without hiding the blocks and cells under them.
+        # Via pads and short stubs are left out: at the slice's scale the pads at every crossing
+        # would cover it.
+        # Where straps stand closer than eight pixels, only the first of each such group is drawn.
+        drawn = {True: [], False: []}
+        for shape in sorted(top.shapes(layers[name + ".SPNET"]).each(),
+                            key=lambda shape: (shape.bbox().center().x, shape.bbox().center().y)):
+            box = shape.bbox()
+            if max(box.width(), box.height()) < 20 * pixel:
+                continue
+            across = box.width() >= box.height()
+            middle = box.center().y if across else box.center().x
+            start, end = (box.left, box.right) if across else (box.bottom, box.top)
+            if any(abs(middle - other) < 8 * pixel and start < other_end and other_start < end
+                   for other, other_start, other_end in drawn[across]):
+                continue
+            drawn[across].append((middle, start, end))
+            if across:
+                line = db.Box(start, middle - int(pixel / 2), end, middle + int(pixel / 2))
+            else:
+                line = db.Box(middle - int(pixel / 2), start, middle + int(pixel / 2), end)
+            shapes("straps " + name).insert(line)
 
     # SIGNAL PINS
     # Pins are a few tens of nanometres wide, so each is drawn at least four pixels square.
@@ -154,7 +188,7 @@ def main():
     # LEGEND
     legend = [("logic", "standard cells"), ("physical", "fill, decap and taps"),
               ("blocks", args.block_label), ("pins", "signal pins")]
-    legend += [("straps " + name, name + " supply straps") for name in args.straps]
+    legend += [("straps " + name, name + " straps, thinned") for name in args.straps]
     legend += [("wires", "signal wires on " + ", ".join(args.wires))] if args.wires else []
     legend = [(name, text) for name, text in legend if name in numbers]
     columns = 2
@@ -190,6 +224,8 @@ def main():
         node.source = "%d/0@1" % numbers[name]
         node.fill_color = node.frame_color = int(colours.get(name, "#000000")[1:], 16)
         node.dither_pattern = 1 if name == "edges" else 0
+        if name == "edges":
+            node.width = 2
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     height = int(args.width * area.height() / area.width())
