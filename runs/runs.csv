@@ -118,3 +118,16 @@ int2,bank,final (write-rate change),58463,16.0,0.0,9.5,,0,8025.3,60.79,bank_writ
 int2,slice,final (write-rate change; 300 ps for req_valid),31506,-15.1,-39.3,10.6,,0,3923.0,25.85,bank_write_rate.rst
 int3,bank,final (commit 1707841; req_valid 400 ps),56642,47.1,0.0,9.4,1568,0,7926.0,60.48,bank_write_rate.rst
 int3,slice,final (commit 1707841),30762,5.3,0.0,11.7,2795,0,3834.8,25.37,bank_write_rate.rst
+int4,bank,final (commit 6911d43; pins 0.12 um from the straps),57378,36.5,0.0,8.3,861,0,7971.0,60.83,bank_ir.rst
+int4,slice,final (bank outputs at 360 ps),31774,-51.7,-6886.2,11.5,2795,0,3949.5,26.13,slice_port_crossing.rst
+int4a,bank,final (commit 687ebaa; outputs at 560 ps),58073,34.6,0.0,8.2,688,0,8026.8,60.91,slice_port_crossing.rst
+int4a,slice,final (commit 687ebaa; rsp_ready on a wide wire),31728,9.0,0.0,11.9,1883,0,4029.6,26.55,slice_port_crossing.rst
+int4c,slice,final (SLVT port clock gates; 7 threads),33941,-19.8,-19.8,10.7,,0,4114.2,27.11,slice_port_crossing.rst
+ndr-1,slice,final (SLVT port clock gates and wide rsp_ready; 7 threads),35335,-4.6,-4.6,10.5,,0,4268.4,28.13,slice_port_crossing.rst
+split-1,slice,final (eight out gates; 5 threads),32304,-154.1,-1261.5,8.2,,0,3982.6,26.24,slice_port_crossing.rst
+split-2,slice,final (eight out gates and held port drivers),33324,-202.2,-1033.7,8.2,,0,4036.2,26.60,slice_port_crossing.rst
+int4d,slice,final (held port drivers),33471,-219.8,-7606.1,12.2,,0,3997.9,26.35,slice_port_crossing.rst
+bank-o1,bank,final (94.50 um wide; 4 threads),57472,45.6,0.0,8.2,2005,0,7947.9,66.75,bank_outline.rst
+bank-o2,bank,global route (90.61 um wide; 4 threads),57017,-2.3,-2.3,6.7,8177,79 (detailed route),7948.6,72.08,bank_outline.rst
+int5,bank,final (94.50 um wide),58492,6.5,0.0,8.9,,0,8045.5,67.57,bank_outline.rst
+int5,slice,final (on int5's bank),30419,10.2,0.0,11.9,,0,4051.0,28.25,slice_port_crossing.rst
