@@ -61,9 +61,8 @@ list, ``signoff run signoff/slice.toml --only design,bench`` passed 14 of 14 and
 After the write-rate change
 ---------------------------
 
-The write-rate change of review case 5 raised the request credits from two to seven. With them
-both contexts of a pair can wait at once, and the request queue's arm that picks the older one is
-taken in the bench. The CI lane on commit 367c84c (sign-off's coverage check on the slice
+The write-rate change of review case 5 raised the request credits from two to seven. Since then the
+request queue's arm that picks the older context is taken in the bench. The CI lane on commit 367c84c (sign-off's coverage check on the slice
 bench) left no line or branch uncovered: its list of uncovered points is empty, and three points
 in constant functions are not counted. The weakness listed above no longer stands. Which three
 points sign-off left out was not read.
