@@ -725,7 +725,11 @@ Budgets
 - Port budgets: request and response 425 ps in and out, APB and TAP 50% of their
   periods, counted from the mean clock arrival at the port registers.
 - Spine: one cycle from the port register to the bank input register, and from the
-  bank output register to the crossbar skid.
+  bank output register to the crossbar skid. The bank's pins take 300 ps of input delay
+  (400 ps on ``req_valid``) and 560 ps of output delay, so the spine keeps the larger
+  share of both. The output share was 360 ps until the routed slice of int4 showed the
+  spine's part to be 454 ps with up to 108 ps of skew between the levels (Thelxinoe
+  constraints, Bank port budgets).
 - Cells: the plan counted about 27,000 for the bank and 14,000 for the top. The first
   syntheses gave 35,082 for the bank at write-buffer depth 1 (the depth nearest the
   plan; depths 2 and 3 add about 500 registers each) and 12,875 for the top. The bank's

@@ -239,7 +239,7 @@ int4, bank output budget 360 ps
     The worst path spent 454 ps between the bank pin and the out entry, and its launching
     register in the bank (a response queue header field) was clocked 108 ps after the out
     entry. The bank met its 360 ps output delay with 104 ps to spare through INVx1 chains with
-    200 to 250 ps slews. The bank's output delay became 560 ps (Constraints, bank budgets).
+    200 to 250 ps slews. The bank's output delay became 560 ps (Thelxinoe constraints, Bank port budgets).
 int4a, output budget 560 ps, rsp_ready on a wide wire
     ``wide_port_wires`` gives rsp_ready's nets a rule of twice the M4 to M7 width and spacing.
     Flow +9.0 ps, flat timing met in every mode (top +2.8 ps, across the banks' pins +48.7 ps).
