@@ -1,18 +1,19 @@
 Thelxinoe slice integration notes
 =================================
 
-The slice ``llc_slice`` is a hard macro of 405.65 x 491.40 um (int3) that the chip places 256
-times. It holds eight ``llc_bank`` partitions of 99.79 x 226.26 um (int3), 80 SRAM macros and
+The slice ``llc_slice`` is a hard macro of 407.27 x 491.40 um (int4a) that the chip places 256
+times. It holds eight ``llc_bank`` partitions of 100.12 x 226.26 um (int4a), 80 SRAM macros and
 the top's own cells, routes its signals on M1 to M7 and carries its supply on M8 and M9. The
 chip connects to it through the slice port on the south edge, APB, TAP and scan on the west
 edge, and the bumps on its M9 straps. What the ports and registers do is in the Thelxinoe slice
 interface. These notes give what the chip team needs to place, feed, time and test it.
 
-Every figure names the build that made it. Build int3 (commit 1707841) took both levels from
-synthesis to GDS, and the committed hand-off views come from it. Two figures keep older builds
-because int3 did not measure them. The slice's supply current and its drop at that current come
-from int1, since int3's slice run counted the banks without their power. The slice's DRC
-markers come from slice-r3, since the DRC run of int3 had not finished.
+Every figure names the build that made it. Build int4a (commit 687ebaa) took both levels from
+synthesis to GDS, and the committed hand-off views come from it. Sign-off and the gate-level
+simulations are quoted from build int3 (commit 1707841), except two figures that int3 did not
+measure. The slice's supply current and its drop at that current come from int1, since int3's
+slice run counted the banks without their power. The slice's DRC markers come from slice-r3,
+since the DRC run of int3 had not finished.
 
 Views
 -----
@@ -53,13 +54,13 @@ Views
 
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
-constraints. The SS model gives ``clk`` a minimum period of 937.7 ps against the 943 ps
-clock, ``pclk`` 714.4 ps and ``tck`` 1,787.7 ps (int3). In func mode ``scan_mode`` and
+constraints. The SS model gives ``clk`` a minimum period of 887.2 ps against the 943 ps
+clock, ``pclk`` 683.8 ps and ``tck`` 1,746.3 ps (int4a). In func mode ``scan_mode`` and
 ``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
 (``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
 bound of one period of their clock as a setup arc.
 
-The worst port arcs of the int3 models, counted from the clock's edge at the slice's pin with
+The worst port arcs of the int4a models, counted from the clock's edge at the slice's pin with
 20 ps slews, 5 fF on the slice port's outputs and 10 fF on the APB and TAP outputs:
 
 .. list-table::
@@ -72,73 +73,73 @@ The worst port arcs of the int3 models, counted from the clock's edge at the sli
      - clock to output, SS latest (ps)
      - clock to output, FF earliest (ps)
    * - ``req_wdata``, ``req_mask``
-     - -88.7
-     - 227.2
+     - -61.6
+     - 216.2
      -
      -
    * - ``req_valid``, ``req_opcode``, ``req_id``, ``req_addr``
-     - -59.7
-     - 224.2
+     - -19.2
+     - 213.8
      -
      -
    * - ``rsp_ready``
-     - -35.7
-     - 215.6
+     - -11.3
+     - 208.1
      -
      -
    * - ``rsp_data``
      -
      -
-     - 830.7
-     - 408.6
+     - 811.1
+     - 346.2
    * - ``rsp_valid``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr``
      -
      -
-     - 811.3
-     - 411.8
+     - 806.0
+     - 395.0
    * - ``req_ready``
      -
      -
-     - 790.5
-     - 436.5
+     - 758.0
+     - 402.9
    * - APB inputs
-     - 281.1
-     - 219.2
+     - 250.4
+     - 232.8
      -
      -
    * - APB outputs
      -
      -
-     - 811.9
-     - 347.5
+     - 797.5
+     - 345.8
    * - ``jtag_tdi``, ``jtag_tms``
-     - 85.8
-     - 105.8
+     - 180.6
+     - 129.5
      -
      -
    * - ``jtag_tdo``
      -
      -
-     - 518.8
-     - 264.8
+     - 516.8
+     - 272.1
 
-The models are timed on the router's extraction, on which the flow meets setup by 5.3 ps, and
-not on sign-off's, which misses on ``rsp_ready`` (Open items).
+The models are timed on the router's extraction, on which the flow meets setup by 9.0 ps
+(int4a), and not on sign-off's, which misses on ``rsp_ready`` (Open items).
 
 Outline and layers
 ------------------
 
 The abstract closes M1 to M7 over the whole slice except a 0.5 um strip along the south and west
 edges, where it gives the real shapes beside the pins. M8 holds supply shapes only, and the
-abstract closes it from y 3.20 to 490.90 um and from 0.22 to 1.13 um (int3). VDD and VSS are
+abstract closes it from y 3.20 to 490.90 um and from 0.22 to 1.13 um (int4a). VDD and VSS are
 pins on the M9 straps alone, and M9 has no other shape. Signals cannot cross the slice on M1 to
 M7, and M8 and M9 over it belong to the supply, so the chip should keep its signals off them as
 well. The M9 straps end 9 nm outside the die at the north and south edges, as drawn in the
 layout.
 
 The banks stand in two rows of four about an east-west spine, the north row in R0 and the south
-row mirrored (MX), each bank's port edge facing the spine. In int3 the spine is 36.18 um high
-and the channels between the banks are 2.16 um wide.
+row mirrored (MX), each bank's port edge facing the spine. In int4a the spine is 36.18 um high
+and the channels between the banks are 2.27 um wide.
 
 Pins
 ----
@@ -154,22 +155,22 @@ edge, with the narrow request and response signals in the middle.
    * - pins
      - edge
      - layer
-     - position (um, int3)
+     - position (um, int4a)
      - budget and load
    * - ``req_wdata``, ``req_mask``, ``rsp_data`` (1,088)
      - south
      - M7
-     - x 1.09 to 404.93
+     - x 1.09 to 406.14
      - 425 ps in and out against ``clk``, 5 fF on outputs
    * - ``req_valid``, ``req_ready``, ``req_opcode``, ``req_id``, ``req_addr`` (59)
      - south
      - M7
-     - x 184.90 to 203.65
+     - x 185.15 to 203.90
      - as above
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr`` (53)
      - south
      - M7
-     - x 203.84 to 221.12
+     - x 204.16 to 221.44
      - as above
    * - ``clk``, ``rst_n``
      - west
@@ -208,7 +209,7 @@ registers and the banks' are clocked together, and ``pclk``'s tree is delayed at
 ``clk``'s insertion.
 
 Insertion delay from the pin to the registers, on a rising edge with a 20 ps input slew, as the
-timing models of int3 give it:
+timing models of int4a give it:
 
 .. list-table::
    :header-rows: 1
@@ -217,20 +218,20 @@ timing models of int3 give it:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 443.2 to 506.4
-     - 268.7 to 318.6
+     - 425.5 to 493.3
+     - 258.5 to 310.7
    * - ``pclk``
-     - 442.6 to 470.0
-     - 259.7 to 274.3
+     - 438.8 to 479.1
+     - 255.2 to 281.7
    * - ``tck``
-     - 221.3 to 249.2
-     - 143.1 to 155.1
+     - 271.1 to 306.4
+     - 171.2 to 184.3
 
-Our clock-levels run on int3 puts the mean arrival at the top's ``clk`` registers at 474.3 ps at
-SS and 285.6 ps at FF. Each bank's mean lies between 3.8 ps before and 6.2 ps after the top's at
-SS, and 5.4 to 18.3 ps after it at FF, against the 30 ps that the check allows. Skew between the
-chip's clock at the slice's pin and at the mesh stop comes out of the mesh stop's share of the
-port budget.
+Our clock-levels run on int4a puts the mean arrival at the top's ``clk`` registers at 456.8 ps
+at SS and 277.1 ps at FF. Each bank's mean lies between 3.1 ps before and 10.6 ps after the
+top's at SS, and 5.2 to 18.2 ps after it at FF, against the 30 ps that the check allows. Skew
+between the chip's clock at the slice's pin and at the mesh stop comes out of the mesh stop's
+share of the port budget.
 
 Resets
 ------
@@ -286,7 +287,7 @@ sign-off feeds it at points 4 um apart along each of them (960 points on VDD and
 .. list-table::
    :header-rows: 1
 
-   * - layer (int3)
+   * - layer (int4a)
      - net
      - width
      - pitch
@@ -363,7 +364,7 @@ parity.
    :header-rows: 1
 
    * - item
-     - value (int3)
+     - value (int4a)
    * - chains
      - 32, of 2,564 to 2,565 cells (mean 2,564.1), of which 2,454 in the bank's chain
    * - lockup latches
@@ -437,18 +438,18 @@ SLVT share
      - cells
      - SLVT cells
      - share
-   * - bank (int3)
-     - 54,204
-     - 2,470
-     - 4.56%
-   * - top alone (int3)
-     - 29,350
-     - 7,642
-     - 26.04%
-   * - slice with its eight banks (int3)
-     - 462,982
-     - 27,402
-     - 5.92%
+   * - bank (int4a)
+     - 55,624
+     - 4,182
+     - 7.52%
+   * - top alone (int4a)
+     - 30,316
+     - 7,345
+     - 24.23%
+   * - slice with its eight banks (int4a)
+     - 475,308
+     - 40,801
+     - 8.58%
 
 The limit is 32% of cells. The figures are from our own count on the final databases.
 

@@ -137,7 +137,7 @@ with 8 threads unless noted:
 =========  ===========================================  ========  ============  =========  ========  ======
 Run        Outline                                      um2       Global route  Detailed   WNS ps    Hold
 =========  ===========================================  ========  ============  =========  ========  ======
-int4       99.79 x 226.26, cells at 56%                 22,579    861 over      clean      +34.6     +8.2
+int4a      100.12 x 226.26, cells at 56%                22,652    688 over      clean      +34.6     +8.2
 bank-o1    94.50 x 226.26, narrowest the neck allows    21,382    2,005 over    clean      +45.6     +8.2
 bank-o2    90.61 x 226.26, the locked outline           20,502    8,177 over    79 shorts  -2.3 (GR)
 =========  ===========================================  ========  ============  =========  ========  ======
@@ -151,7 +151,7 @@ clock levels check, and flat timing missed by 24 ps on three request-port paths 
 crossing record), so int5 was not adopted. bank-o2's detailed route stopped at 79 violations
 after its rounds (M2 to M4 shorts in the neck) and extraction refused the layout. Taken with the
 attempts before the change (bank-c13 to bank-c16), the locked outline stands as a listed miss
-with int4a's 22,579 um2, and bank-o1's 21,382 um2 as the nearest that routed. The floorplan
+with int4a's 22,652 um2, and bank-o1's 21,382 um2 as the nearest that routed. The floorplan
 check's utilization rule now passes an outline at the neck's minimum width below its target,
 since such a bank cannot shrink for its cells; on int4's bank with a 66.5% target it reported
 the miss (55.30% against 66.5%).
