@@ -124,6 +124,11 @@ package llc_bench_pkg;
     bit          untracked[line_addr_t];
     longint      last_write_cycle[line_addr_t];
 
+    // responses logged by the replay after rst_n
+    bit          replay_on;
+    longint      replay_start;
+    string       replay_log[$];
+
     // +trace_line=HEX prints every request and response of one line
     bit          trace_on;
     line_addr_t  trace_line;
@@ -452,6 +457,7 @@ package llc_bench_pkg;
         $display("trace %s: response id %0d %s addr %h data %h", now_text(), rsp_id, opcode_name(rsp_opcode), rsp_addr, rsp_data[63:0]);
       end
       if (rsp_opcode == RSP_DATA) data_responses++;
+      if (replay_on) replay_log.push_back($sformatf("cycle %0d %s %h", cycle - replay_start, opcode_name(rsp_opcode), rsp_addr));
 
       if (is_final) begin
         if (record.expected.size() > 1) fail($sformatf("id %0d: final response before %0d WRITEBACKs", id, record.expected.size() - 1));
@@ -2277,6 +2283,58 @@ package llc_bench_pkg;
       check_slice_in_force(in_force, value, "after a SLICE_ID write with lines held");
     endtask
 
+    // REPLAY AFTER RST_N
+    // rst_n clears all clk-domain state, so requests sent a fixed number of cycles after
+    // req_ready rises come back in the same order and cycles whatever ran before the reset.
+    // A READ miss and an ERROR are timed to reach the response crossbar together, so that its
+    // first grant after the reset has two sources to choose from. Before one reset the last
+    // grant went to bank 7, before the other to the ERROR register.
+    task replay_after_reset(input int history, input int spacing, output string log[$]);
+      if (history == 0) send(OP_READ, line_addr(7, 50, 1));
+      else send(3'd5, line_addr(7, 50, 1));
+      wait_drain();
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+      replay_start = cycle;
+      replay_log.delete();
+      replay_on = 1'b1;
+      send(OP_READ, line_addr(2, 51, 1), '0, '1, 0, replay_start + 4);
+      send(3'd6, line_addr(5, 52, 1), '0, '1, spacing, replay_start + 4 + spacing);
+      wait_drain();
+      replay_on = 1'b0;
+      log = replay_log;
+    endtask
+
+    task reset_replay();
+      longint read_latency;
+      longint error_latency;
+      int spacing;
+      string first_log[$];
+      string second_log[$];
+
+      // latencies of the two requests alone
+      send(OP_READ, line_addr(2, 51, 1));
+      wait_drain();
+      read_latency = last_latency;
+      send(3'd6, line_addr(5, 52, 1));
+      wait_drain();
+      error_latency = last_latency;
+      spacing = int'(read_latency - error_latency);
+      if (spacing < 1) begin
+        fail($sformatf("bench: READ miss takes %0d cycles and ERROR %0d, no spacing meets them", read_latency, error_latency));
+        return;
+      end
+
+      replay_after_reset(0, spacing, first_log);
+      replay_after_reset(1, spacing, second_log);
+      if (first_log.size() != 2) fail($sformatf("replay after rst_n gave %0d responses, expected 2", first_log.size()));
+      if (first_log != second_log) begin
+        fail("the same requests after two rst_n pulses came back differently");
+        foreach (first_log[i]) $display("  after bank 7: %s", first_log[i]);
+        foreach (second_log[i]) $display("  after ERROR: %s", second_log[i]);
+      end
+    endtask
+
     task test_resets();
       logic [31:0] rdata;
       bit error;
@@ -2435,6 +2493,7 @@ package llc_bench_pkg;
       wait_drain();
       check_counters("after traffic following all resets");
       set_traffic(100);
+      reset_replay();
     endtask
 
     // RESETS ACROSS CLOCK CROSSINGS
