@@ -1215,7 +1215,37 @@ package llc_bench_pkg;
       for (int i = 0; i < 256; i++) send(OP_WRITE, line_addr(i % BANKS, 1 + 4 * ((i / 8) % 4), (i / 8) % 4), random_line(), i % 3 == 0 ? random_mask() : '1);
       wait_drain();
       set_traffic(100);
+      for (int a = 1; a <= 4; a++) begin
+        for (int b = 1; b <= 4; b++) begin
+          for (int c = 1; c <= 4; c++) full_pipeline_credit(0, a, b, c);
+        end
+      end
       check_counters("after the writes");
+    endtask
+
+    // FULL WRITE PIPELINE
+    // A WRITE that evicts a DIRTY line holds A, two FLUSHes fill C2 and C1 behind it, and WRITEs
+    // follow into the holding entries. A WRITE that arrives with all three holding entries full
+    // must not get its write credit back while the one in B5a is about to be dropped, or the next
+    // WRITE lands on its data. The gaps before the last WRITEs move their arrival over that cycle.
+    task full_pipeline_credit(input int bank, input int gap_a, input int gap_b, input int gap_c);
+      for (int w = 0; w < 4; w++) send(OP_WRITE, line_addr(bank, 40, 200 + w), make_line(5, w));
+      wait_drain();
+      send(OP_WRITE, line_addr(bank, 40, 204), make_line(5, 4));
+      send(OP_FLUSH, line_addr(bank, 41, 200));
+      send(OP_FLUSH, line_addr(bank, 42, 200));
+      send(OP_WRITE, line_addr(bank, 43, 200), make_line(5, 10));
+      send(OP_WRITE, line_addr(bank, 44, 200), make_line(5, 11), '1, gap_a);
+      send(OP_WRITE, line_addr(bank, 45, 200), make_line(5, 12), '1, gap_b);
+      send(OP_WRITE, line_addr(bank, 46, 200), make_line(5, 13), '1, gap_c);
+      send(OP_WRITE, line_addr(bank, 47, 200), make_line(5, 14));
+      wait_drain();
+      for (int s = 43; s < 48; s++) send(OP_READ, line_addr(bank, s, 200));
+
+      // the next try starts from empty sets
+      for (int w = 1; w < 5; w++) send(OP_FLUSH, line_addr(bank, 40, 200 + w));
+      for (int s = 43; s < 48; s++) send(OP_FLUSH, line_addr(bank, s, 200));
+      wait_drain();
     endtask
 
     // WRITES AFTER ONE DISTURBANCE
