@@ -1,0 +1,182 @@
+Surviving mutants of the sign-off draw
+======================================
+
+Sign-off's mutant check on commit 367c84c (``signoff run -j 4 signoff/slice.toml --only
+lock,design,bench,coverage,mutants`` and the same on signoff/bank.toml) passed its bars
+with ten survivors, five in the slice bench and five in the bank bench. This record takes
+each one, says why the bench let it through, and what now catches it or why nothing at
+the pins can. The design and the draw are unchanged.
+
+Each mutation was applied by hand to a copy of its RTL file in a scratch copy of the tree
+under the build folder, and the bench was built there with scripts/run_bench.sh. Sign-off
+runs its mutants on the RTL as read for synthesis, without the RTL's assertions. A new
+check therefore has to fail in the bench itself, so m104 was built with ``--no-assert``.
+m13 fails on the bench's own check with the assertions in, and the sign-off runs at the
+end confirm both without them.
+
+==========  ==============================================================================
+run         what ran
+==========  ==============================================================================
+m13         resets run alone, the crossbar's ``above_last`` without its reset
+m13-real    resets run alone, a copy of the tree with the real RTL
+m104        writes run alone, ``full_next`` of the write pipeline held at 0, no assertions
+m104-a      as m104, with the RTL's assertions
+m104-real   writes run alone, real RTL
+probes      all twelve runs with mutants 18 and 28 in every bank and mutant 101, plus
+            counters that report how often each fault is excited
+probes-2    all twelve runs with mutants 21 and 26 in every bank, each beside a copy of
+            the real register, and a counter on the condition that mutant 96 changes
+proof-2     a SAT proof on the data expander (Yosys ``sat -prove``)
+bench-base  scripts/run_bench.sh on commit d8bd744, real RTL
+bench-wt    scripts/run_bench.sh on this branch, real RTL
+==========  ==============================================================================
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - mutant
+     - why it survived
+     - test or reason
+     - result
+   * - 2, word 0 of the decompressor's adder, a propagate term inverted
+     - Word 0 is the base plus a zero offset, or a zero base plus the offset, so the
+       adder never generates a carry and its propagate terms reach nothing.
+     - None can. proof-2 shows that the expander never gives word 0 a base and an offset
+       with a common one, and with no generate bit the sum is ``a ^ b`` whatever the
+       propagate terms hold.
+     - proof-2 passed. The same proof on word 1 failed, as it must. probes counted
+       65,366 lines in B5b and no overlap in word 0.
+   * - 13, the response crossbar's round-robin pointer kept over ``rst_n``
+     - No run compared the order of responses from two sources after a reset, and that
+       order is free in normal traffic.
+     - The resets run now replays a READ miss and an ERROR that reach the crossbar in the
+       same cycle, after one reset that followed a lone bank 7 response and one that
+       followed a lone ERROR. ``rst_n`` clears all clk-domain state (Thelxinoe slice
+       interface, section Resets), so both replays must match.
+     - m13 failed, m13-real passed.
+   * - 18, way 7's enable of data macro 1 held at 1 in bank 5's read enable
+     - The extra read lands in a segment past the line's length, which the rotate puts
+       after the last segment that the expander reads.
+     - None can. The fault only reads macro 1 once more, and the read data's word there
+       is never used.
+     - probes passed all twelve runs with 115 such extra reads.
+   * - 28, bit 0 of the touched way's rank held at 1 in the row write
+     - The ranks of a set are a permutation of 0 to 7 (Thelxinoe slice plan, section
+       Replacement). An odd target rank only adds the target's own rank to the ways that
+       move up, and the target itself takes rank 0 first.
+     - None can while the ranks stay a permutation, which every row write keeps.
+     - probes passed, with 10,535 touches at an even target rank and no way sharing the
+       target's rank.
+   * - 90, the APB read data register loaded every ``pclk`` cycle
+     - ``apb_prdata`` then falls to zero after each transfer. It is still right in every
+       cycle with ``apb_pready`` high.
+     - Not forced. The interface gives ``apb_prdata`` only as valid with ``apb_pready``,
+       so a check in other cycles would pin down behaviour that it leaves free.
+     - Unchanged, survives.
+   * - 101, ``word == WORD_CTRL`` held at 1 in ``config_changed``
+     - A write ends without an error only at CTRL or SLICE_ID, so the term was already 1
+       whenever it counted.
+     - None can while the address holds through the transfer, as APB3 requires.
+     - probes passed, with 127 writes ending without error and none at another word.
+   * - 21, bank B2 valid bit without its reset
+     - Its input, the B1 valid bit, is reset. The bank's reset lasts at least 16 cycles
+       (Thelxinoe slice plan, section Resets), so the bit is clear from the second reset
+       cycle on, and every register it reaches in the first is reset or rewritten by the
+       tag and map initialization.
+     - None can from the slice's pins. Only a bank reset of one cycle, which the slice
+       never gives, would show it.
+     - probes-2 passed. The bit differed from the real one in 2 reset cycles of the
+       resets run and never out of reset.
+   * - 26, bank compaction event without its reset
+     - ``compaction`` needs ``a_valid`` and ``dec_valid``, both reset, so the event bit
+       copies a zero from the second reset cycle on. The counters at the top enter reset
+       on the same edge as the bank and never see the one stale pulse.
+     - None can from the slice's pins, for the same reason as 21.
+     - probes-2 passed. No reset fell during a compaction, so the fault was never
+       excited.
+   * - 96, a write in B5b dropped also when A leaves in that cycle
+     - The case cannot occur. A request that A releases while B1 to B5b still hold work
+       has finished its first decision, and such a request leaves A in its first cycle
+       there. C1 and C2 are then both full only if writes reached B5b in two
+       consecutive cycles, and writes, fills and flushes issue at least two cycles apart.
+     - None can. Even a full replay would change only the cycles of the responses.
+     - probes-2 passed, with 298 writes in B5b that met a full pipeline, all dropped
+       with A held and none with A leaving.
+   * - 104, ``full_next`` of the write pipeline never rising
+     - The early write credit needs a WRITE that arrives with all three holding entries
+       full while the WRITE in B5a is about to be dropped. No run filled C1, C2 and A
+       behind a stall with WRITEs close behind.
+     - The writes run now ends with a WRITE that evicts a DIRTY line and holds A, two
+       FLUSHes into C2 and C1, and WRITEs whose arrival is swept over 64 spacings. The
+       READs after each try check the written data.
+     - m104 and m104-a failed, m104-real passed.
+
+Failures with the mutations
+---------------------------
+
+m13, resets run::
+
+    BENCH FAIL: 10261.000 ns cycle 10880: the same requests after two rst_n pulses came back differently
+      after bank 7: cycle 15 ERROR 3db2c947a7
+      after bank 7: cycle 16 MISS 3db2c9479f
+      after ERROR: cycle 15 MISS 3db2c9479f
+      after ERROR: cycle 16 ERROR 3db2c947a7
+
+The READ miss takes 11 cycles and the ERROR 4, so the ERROR goes 7 cycles after the
+READ. With the real crossbar both replays give the MISS first.
+
+m104, writes run, at the spacings 1, 4 and 4::
+
+    BENCH FAIL: 15240.050 ns cycle 16161: id 53 request 0 addr 2615e3d05ce7: got DATA addr 98578f4173, expected DATA addr 98578f4173, word 0 2653243383f62b3c against 881baa7a2dbea575
+    BENCH FAIL: 34891.217 ns cycle 36999: no request or response for 20728 cycles with 2 outstanding and 2 queued
+
+m104-a stopped earlier on the write buffer's assertion that no entry is written while
+full (``llc_write_buffer.sv:157``, 15,202 ns).
+
+Sign-off before and after
+-------------------------
+
+The same commands on commit 2f974d6 of this branch, each with ``--out`` in
+the build folder. The draw is fixed, so the mutants are the same as on commit 367c84c.
+
+=============  ===========  ==========  ==========  ======================
+configuration  commit       all         control     survivors
+=============  ===========  ==========  ==========  ======================
+slice          367c84c      27 of 30    18 of 20    2, 13, 18, 90, 101
+slice          2f974d6      28 of 30    18 of 20    2, 18, 90, 101
+bank           367c84c      27 of 30    18 of 20    21, 26, 28, 96, 104
+bank           2f974d6      27 of 30    19 of 20    21, 26, 28, 96
+=============  ===========  ==========  ==========  ======================
+
+From the two reports::
+
+    PASS  mutants      2 of 2 items passed, 886 s
+    all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+    PASS  mutants      2 of 2 items passed, 289 s
+    all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 13 is caught by the resets run and mutant 104 by the writes run. lock, design and
+bench passed in both runs, and coverage in the slice's (3 of 3 items). Both ended SIGNOFF
+PARTIAL, as ``--only`` leaves the other checks out.
+
+Cost and what stays open
+------------------------
+
+On bench-wt all twelve runs and both four-state runs passed. The runs took 24.9 s
+together, against 21.0 s on bench-base, both beside a layout build on the same machine.
+The writes run grew from 13,068 to 27,310 cycles and the resets run from 10,629 to
+10,881.
+
+Mutant 90 still survives and is listed as a miss. Mutants 2, 18, 21, 26, 28, 96 and 101
+are argued equivalent at the pins, and the probes and the proof support the arguments
+without proving them for every input, proof-2 aside. Mutant 26 was never excited. Mutant
+18 was applied to all eight banks rather than to bank 5 alone, and mutants 21, 26 and 28
+to all eight rather than to bank 0. Sign-off keeps the equivalent ones as survivors
+because its own proof on the whole slice or bank left them undecided.
