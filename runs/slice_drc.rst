@@ -60,3 +60,30 @@ Sign-off's DRC of the slice was started on slice-p1
 shared machine it checked about one window a minute, so the 390 windows did not finish in the
 session. Its result stands in build/so-drc when it ends, and the pending row stays until a
 sign-off run confirms it.
+
+M4 width at the SRAM supply vias
+--------------------------------
+
+The first whole sign-off of the slice since the bank grid's five-cut V4 vias (the release build
+of commit ce2672f, layouts identical to int4a) failed DRC on one rule that stock blocks do not
+break:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1969 s
+        fail rule/M4.W.3: 8598 of 'M4 vertical width may not be an even integer multiple of
+        its minimum width' at (307.68, 5.18) in llc_slice, (307.61, 5.57) in llc_slice, ...
+        note: the deck ran on 410 of the die's 2050 windows
+
+Every marker is 0.096 um tall. At the two places probed in the merged GDS the shape is the M4
+pad of the bank's ``VIA45_1_5_58_58``, 0.312 x 0.096 um: pdngen makes the M4 pad of each via onto
+an SRAM's supply stripe as tall as the stripe (0.096 um, four times the minimum width). The
+bank's 4,386 such vias and 62 of ``VIA45_1_4_58_58`` all have it. The bank's own sign-off
+treats the SRAMs as black boxes and did not report the rule.
+
+Fix (flow/common/route.tcl, ``thin_via_pads``): in the bank's final step the M4 pads of these
+vias are cut to 0.024 um, as on the ``VIA45_1_2_58_58`` of the grid's own stacks, which the same
+deck passes. It runs after routing, so no wire comes nearer than the router allowed. The
+rebuilt bank had the same netlist and abstract; its SPEF differed in the sixth digit on a few
+couplings to the pads, and the slice built on it gave the same DEF byte for byte. Sign-off's DRC
+on the result is in the release record.

@@ -53,4 +53,5 @@ set bank(routed_hold_margin)  8
 set bank(route_reserve) 0.25
 set bank(route_rounds)  100
 set bank(route_time)    3600
+set bank(thin_via_layer) M4   ;# supply via pads on the SRAM stripes, see thin_via_pads
 set bank(fillers)       {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -137,6 +137,63 @@ proc wide_port_wires {ports} {
     return $names
 }
 
+# Supply via pads cut to one track's width. pdngen sizes the M4 pad of a via onto an SRAM's
+# supply stripe to the stripe, 0.096 um tall, and the deck forbids horizontal M4 of an even
+# multiple of the 0.024 um minimum width (M4.W.3, about 43,000 markers in the slice of int4a).
+# The pads are cut to 0.024 um, as on the stacks' own VIA45, after routing, so no wire comes
+# nearer than the router allowed.
+proc thin_via_pads {layer_name} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set replaced 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                    continue
+                }
+                set via [$sbox getBlockVia]
+                if {[[$via getBottomLayer] getName] ne $layer_name} {
+                    continue
+                }
+                set tall 0
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $layer && [$box getDY] > 2 * $half} {
+                        set tall 1
+                    }
+                }
+                if {!$tall} {
+                    continue
+                }
+                set name "[$via getName]_THIN"
+                set thin [$block findVia $name]
+                if {$thin eq "NULL"} {
+                    set thin [odb::dbVia_create $block $name]
+                    foreach box [$via getBoxes] {
+                        set low [$box yMin]
+                        set high [$box yMax]
+                        if {[$box getTechLayer] eq $layer} {
+                            set low [expr {max($low, -$half)}]
+                            set high [expr {min($high, $half)}]
+                        }
+                        odb::dbBox_create $thin [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+                    }
+                }
+                lassign [$sbox getViaXY] x y
+                odb::dbSBox_create $swire $thin $x $y [$sbox getWireShapeType]
+                odb::dbSBox_destroy $sbox
+                incr replaced
+            }
+        }
+    }
+    puts "supply vias with thin $layer_name pads: $replaced"
+}
+
 # Shift drives clk and pclk as one clock, which the flow's own constraints keep apart. At the
 # end of the final step the routed level is timed once more in shift mode alone, each corner a
 # scene of its own on the routed parasitics, so the flow sees their crossings before sign-off.
@@ -329,6 +386,9 @@ switch $step {
         # DATABASE, NETLIST AND PARASITICS
         # The database is written before extraction, which drops the router's patches.
         set out $::env(FLOW_OUT)
+        if {[info exists cfg(thin_via_layer)]} {
+            thin_via_pads $cfg(thin_via_layer)
+        }
         save_stage 6_final
         set block [ord::get_db_block]
         set physical {}
