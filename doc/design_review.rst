@@ -208,7 +208,7 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - The top's M7 straps stopped at the port bands, so the bank's 15 band supply pins of each net (30.9 mA a bank and rail) had no feed from the top, which neither level's analysis shows.
      - blocker
      - M7 straps run into the bands down to their foot (13.5 um), with stacks on every band pin.
-     - int3: sign-off's ir check of the slice passes with each bank at its own run's power (1.50% VDD, 1.00% VSS)
+     - int3: sign-off's ir check of the slice passes with each bank at its own run's power (1.50% VDD, 1.00% VSS); rel2: 1.46% VDD, 0.98% VSS at 746.4 mW
    * - P2
      - The drop budget holds only for bumps at (25, 25) um from the slice's corner; at other bump phases the top alone reads up to 2.2%.
      - major

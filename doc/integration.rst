@@ -9,11 +9,10 @@ edge, and the bumps on its M9 straps. What the ports and registers do is in the 
 interface. These notes give what the chip team needs to place, feed, time and test it.
 
 Every figure names the build that made it. Build int4a (commit 687ebaa) took both levels from
-synthesis to GDS, and the committed hand-off views come from it. Sign-off and the gate-level
-simulations are quoted from build int3 (commit 1707841), except two figures that int3 did not
-measure. The slice's supply current and its drop at that current come from int1, since int3's
-slice run counted the banks without their power. The slice's DRC markers come from slice-r3,
-since the DRC run of int3 had not finished.
+synthesis to GDS, and the committed hand-off views come from it. The release build rel2
+(``make signoff`` from a clean checkout of commit d689e74) rebuilt both levels with the same
+layouts, the bank's SRAM supply vias cut to one M4 width, and ran sign-off and the gate-level
+checks on them.
 
 Views
 -----
@@ -251,7 +250,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on int3's final netlists)
+     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel2's final netlists)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -330,27 +329,20 @@ up to the bump outside it.
      - VDD
      - VSS
      - limit
-   * - bank, from its M6 pins (sign-off of int3)
-     - 90.9 mW
-     - 0.53%
-     - 1.09%
+   * - bank, from its M6 pins (sign-off of rel2)
+     - 91.0 mW
+     - 0.55%
+     - 0.56%
      - 0.6%
-   * - slice top, from the bumps (sign-off of int1)
-     - 744 mW
-     - 1.49%
-     - 0.94%
-     - 1.8%
-   * - slice top, from the bumps (sign-off of int3)
-     - 17.7 mW
-     - 0.59%
-     - 0.82%
+   * - slice top, from the bumps (sign-off of rel2)
+     - 746.4 mW
+     - 1.46%
+     - 0.98%
      - 1.8%
 
 The power is sign-off's, at the growing-write workload and the typical corner, and an estimate
-because the SRAMs' power rests on their typical-only model. The slice's run of int3 counted each
-bank only with what its timing view states, so its 17.7 mW leave out the banks and its drop does
-not judge the grid at the slice's power. The last run at full power is int1's, on the same M9
-straps. The bank's VSS drop of int3 is over its share (Open items).
+because the SRAMs' power rests on their typical-only model. The slice's run counts each bank
+with the 90.99 mW of the bank's own run, after that run.
 
 Scan
 ----
@@ -388,7 +380,7 @@ parity.
 
 A lockup latch ends every chain and is open while ``clk`` is low, so ``scan_out`` follows the
 falling edge, half a period later than a flop's output. A full load takes 2,565 shift cycles.
-Our shift simulation passed on all 32 chains of int3's final netlists with every SRAM held off,
+Our shift simulation passed on all 32 chains of rel2's final netlists with every SRAM held off,
 and on the bank's 4 chains. The resets are driven by the tester during scan and pass through the
 same synchronizers as in function.
 
@@ -415,7 +407,7 @@ rewritten their tag and map rows.
 .. list-table::
    :header-rows: 1
 
-   * - gate-level run (int3 netlists)
+   * - gate-level run (rel2 netlists)
      - failing macros
      - result
    * - no fault
@@ -457,7 +449,7 @@ Open items
 ----------
 
 The slice is not signed off. These items stand open after the sign-off and our own checks of
-int3:
+rel2:
 
 .. list-table::
    :header-rows: 1
@@ -465,44 +457,30 @@ int3:
 
    * - item
      - figure and cause
-   * - bank IR drop
-     - 1.09% (7.6 mV) on VSS against 0.6%, at the port edge 94.18 um from the bank's west edge
-       (int3), not yet traced. VDD passes at 0.53%.
-   * - slice IR drop
-     - not judged at the slice's power on int3, since its run counted the banks without their
-       power. The last run at full power, on int1, passed at 744 mW.
    * - slice setup
-     - -6.4 ps at SS in func, capture and mbist on three paths from ``rsp_ready`` across the
-       south bank row into the response crossbar's output clock gate (int3). The flow reads
-       +5.3 ps on its own extraction, and flat timing +7.9 ps. Hold is met in every mode and
-       corner, by 11.5 ps at worst.
+     - -19.6 ps at SS in func, capture and mbist on the one path from ``rsp_ready`` across the
+       south bank row into the response crossbar's out gate, whose clock comes 277 ps before
+       the port registers' mean (rel2). The flow reads +9.0 ps on its own extraction, and flat
+       timing meets it. Hold is met in every mode and corner, by 11.6 ps at worst.
    * - slice slews
-     - 42 pins over 320 ps at SS, 447 ps at worst, on the port's wires across the south bank row
-       (int3). Sign-off's extraction puts the whole coupling of each such wire on one node, and
-       it stays open with a reason that starts with ``tool:``. ``make slew-check``, both levels
-       flat on the router's extraction, passes on int3 (290.8 ps at worst at SS).
-   * - slice LVS
-     - one short of VDD, VSS and two signal nets on M5 at (400.00, 260.55) um, where the
-       database has no metal (int3), not yet traced
-   * - slice DRC
-     - 40 M4 spacing markers (M4.S.2) from the banks' supply vias at the SRAMs' pin edge
-       (slice-r3). The bank's grid no longer places those vias, and the DRC run of int3 had
-       not finished.
+     - 53 pins over 320 ps at SS, 446 ps at worst, on the port's wires across the south bank
+       row (rel2). Sign-off's extraction puts the whole coupling of each such wire on one node,
+       and it stays open with a reason that starts with ``tool:``. ``make slew-check``, both
+       levels flat on the router's extraction, passes on rel2 (294.3 ps at worst at SS).
    * - slice levels
-     - open while the bank's sign-off is not PASS, and the bank's run of int3 fails on its
-       VSS drop
+     - open while the bank's sign-off is not PASS; the bank's run of rel2 is OPEN on its
+       outline alone
    * - outline
-     - bank 22,579 um2 against 20,510 um2, slice 199,335 um2 against 174,700 um2 (int3)
+     - bank 22,652 um2 against 20,510 um2, slice 200,132 um2 against 174,700 um2 (rel2)
    * - utilization
-     - bank 55.2% placed and 60.5% routed, top 21.2% placed and 25.4% routed, against 56%
-       (int3)
+     - bank 55.3% placed and 60.9% routed, top 26.6% routed, against 56% (rel2)
 
 For the chip, the setup item narrows the mesh stop's share of the port budget on ``rsp_ready``
-until it is closed, and the IR items mean that the supply figures above are not yet met.
+until it is closed.
 
-The committed views of int3 (the slice's abstract, its three timing models, both chain
-descriptions and the MBIST pattern) were written by ``make handoff-update`` from int3's final
-databases, and the slice's sign-off compared them with freshly built ones. What was not run:
-``make handoff`` on int3, which collects the GDS, netlists, SPEF and constraints, any chip-level
-tool reading the abstract or placing the slice, and a comparison of the timing models with flat
-timing. The three SPEF files of each level are the same single-corner extraction.
+The committed views of int4a (the slice's abstract, its three timing models, both chain
+descriptions and the MBIST pattern) were written by ``make handoff-update``, and rel2's
+sign-off compared them with the ones it built. rel2 also ran ``make handoff``, which collects
+the GDS, netlists, SPEF and constraints. What was not run: any chip-level tool reading the
+abstract or placing the slice, and a comparison of the timing models with flat timing. The
+three SPEF files of each level are the same single-corner extraction.

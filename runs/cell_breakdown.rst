@@ -46,6 +46,29 @@ slice  final       3,705 / 1350   6,726 / 779    14,534 / 1249  4,088 / 351  297
 =====  ==========  =============  =============  =============  ===========  ===========  =============
 
 
+Release build rel2 (commit d689e74, layouts of int4a with the bank's outputs at 560 ps, from a
+clean checkout, 8 threads):
+
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+level  stage       sequential     logic          buffers        hold         clock tree   all
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+bank   synthesis   9,850 / 2872   23,432 / 2769  9,221 / 432    0            0            42,503 / 6073
+bank   scan        9,854 / 3594   23,432 / 2776  12,886 / 674   0            0            46,172 / 7045
+bank   placed      9,854 / 3595   23,512 / 2785  14,339 / 836   0            0            47,705 / 7216
+bank   tree        9,854 / 3599   23,449 / 2784  14,060 / 808   6,133 / 477  622 / 141    54,118 / 7809
+bank   final       9,854 / 3601   23,449 / 2784  14,283 / 835   7,416 / 593  622 / 141    55,624 / 7955
+slice  synthesis   3,668 / 1071   5,603 / 722    3,757 / 167    0            0            13,028 / 1960
+slice  scan        3,705 / 1338   5,603 / 724    11,802 / 974   0            0            21,110 / 3035
+slice  placed      3,705 / 1338   6,727 / 776    12,707 / 1053  0            0            23,139 / 3168
+slice  tree        3,705 / 1341   6,732 / 776    12,870 / 1060  1,747 / 135  316 / 66     25,370 / 3378
+slice  final       3,705 / 1355   6,730 / 804    14,176 / 1307  5,389 / 459  316 / 64     30,316 / 3988
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+
+From int3 to rel2 the bank gained about 1,000 hold cells (593 against 520 um2) and the top 966
+cells. The changes between them are the bank's output delay of 560 ps, its pins' new clearance
+from the M5 straps and the wide ``rsp_ready`` wire; which of them added the cells was not
+separated.
+
 - Bank, +27% in area from synthesis to the final layout. Scan costs most of it: the scan twins
   are 25% larger than the plain flops (+721 um2), and the stitching and placement repair add
   about 4,800 buffers (+340 um2). Hold repair adds 4,956 cells (383 um2), mostly on scan paths

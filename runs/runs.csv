@@ -131,3 +131,5 @@ bank-o1,bank,final (94.50 um wide; 4 threads),57472,45.6,0.0,8.2,2005,0,7947.9,6
 bank-o2,bank,global route (90.61 um wide; 4 threads),57017,-2.3,-2.3,6.7,8177,79 (detailed route),7948.6,72.08,bank_outline.rst
 int5,bank,final (94.50 um wide),58492,6.5,0.0,8.9,,0,8045.5,67.57,bank_outline.rst
 int5,slice,final (on int5's bank),30419,10.2,0.0,11.9,,0,4051.0,28.25,slice_port_crossing.rst
+rel2,bank,release build (commit d689e74; layouts of int4a and thin SRAM via pads),58073,34.6,0.0,8.2,688,0,8026.8,60.91,slice_drc.rst
+rel2,slice,release build (commit d689e74; same DEF as int4a),31728,9.0,0.0,11.9,1883,0,4029.6,26.55,slice_drc.rst

@@ -16,44 +16,45 @@ bank,bench_requests_per_kcycle,1000
 bank,bench_reset_ready_cycles,86
 bank,bench_write_buffer_depth,1
 bank,bench_write_requests_per_kcycle,1000
-bank,cell_area_um2,7854.93
-bank,core_area_um2,22578.9
-bank,die_area_um2,22578.9
+bank,cell_area_um2,7955.36
+bank,core_area_um2,22652.2
+bank,die_area_um2,22652.2
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.007812
+bank,hold_slack_ns,0.007911
 bank,period_ns,0.943
-bank,power_mw,90.8886
-bank,setup_slack_ns,0.053592
-bank,synth_cells,41905
+bank,power_mw,90.9893
+bank,setup_slack_ns,0.044778
+bank,synth_cells,42503
 bank,timed_endpoints,85432
-bank,wire_length_um,574698
+bank,wire_length_um,569562
 slice,bench_apb_counter_read_waits,3
-slice,bench_cycles,11329
+slice,bench_bank_writes_per_kcycle,500
+slice,bench_cycles,11244
 slice,bench_grow_compactions,116
-slice,bench_grow_end_ns,10324.2
-slice,bench_grow_start_ns,7244.3
-slice,bench_grow_writes,1656
+slice,bench_grow_end_ns,10249.7
+slice,bench_grow_start_ns,7180.2
+slice,bench_grow_writes,2024
 slice,bench_hit_latency_cycles,11
 slice,bench_mbist_cycles,2678
 slice,bench_mbist_runs_after_reset,6
-slice,bench_mesh_fills,387
+slice,bench_mesh_fills,378
 slice,bench_mesh_fills_dropped,18
 slice,bench_read_hits_per_kcycle,1000
 slice,bench_requests_per_kcycle,1000
 slice,bench_reset_ready_cycles,86
 slice,bench_write_buffer_depth,1
 slice,bench_write_requests_per_kcycle,1000
-slice,cell_area_um2,3912.48
-slice,core_area_um2,101762
-slice,die_area_um2,188987
-slice,excepted_endpoints,1300
+slice,cell_area_um2,3988.42
+slice,core_area_um2,107763
+slice,die_area_um2,200131
+slice,excepted_endpoints,1360
 slice,exceptions,17
-slice,hold_slack_ns,-0.047907
+slice,hold_slack_ns,0.011566
 slice,max_delays_ns,55.943
 slice,period_ns,0.943
-slice,power_mw,729.905
-slice,setup_slack_ns,-0.009346
-slice,synth_cells,12719
-slice,timed_endpoints,51716
-slice,wire_length_um,1.02953e+06
+slice,power_mw,746.422
+slice,setup_slack_ns,-0.019614
+slice,synth_cells,13028
+slice,timed_endpoints,51856
+slice,wire_length_um,1.05652e+06

@@ -86,4 +86,11 @@ vias are cut to 0.024 um, as on the ``VIA45_1_2_58_58`` of the grid's own stacks
 deck passes. It runs after routing, so no wire comes nearer than the router allowed. The
 rebuilt bank had the same netlist and abstract; its SPEF differed in the sixth digit on a few
 couplings to the pads, and the slice built on it gave the same DEF byte for byte. Sign-off's DRC
-on the result is in the release record.
+on the result, in the release build of commit d689e74 (rel2):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1952 s
+        note: the deck ran on 410 of the die's 2050 windows; --seed draws others
+
+Only 410 of the 2,050 windows were drawn. The other windows were not checked.
