@@ -417,7 +417,12 @@ Top
   register behind it, so that ``req_ready`` comes from a register and one request a
   cycle still flows. No select sits between the head and the banks. The head loads
   from the spill register while that is full, under a copy of the select for each data
-  word. Behind the head come the bank hash, opcode decode, the slice check and the
+  word. Both registers capture the port's fields whenever the registered ready is high
+  (the head when it is free, the spill when it is not), whether or not ``req_valid`` is
+  high, so their clock gates are enabled from registers alone. ``req_valid`` reaches only
+  the valid, select and ready flops, which are clocked at the leaves of the tree.
+  A head or spill entry that loaded without ``req_valid`` stays invalid and is
+  overwritten. Behind the head come the bank hash, opcode decode, the slice check and the
   per-bank credits. A request goes to its bank only when the bank has a request
   credit (``REQUEST_CREDITS`` = 7) and, for WRITE and FILL, a write credit
   (``WRITE_BUFFER_DEPTH``). A request credit comes back when the crossbar pops the
@@ -442,13 +447,15 @@ Top
   (the out entry on the port and two spares) then still pass one response a cycle.
   The crossbar rebuilds addresses from tag, set, bank and ``SLICE_ID`` and forces
   ``rsp_data`` to zero for ACK and MISS.
-- ``rsp_ready`` arrives too late from the south edge for any logic behind its wire. It
-  goes into a register of its own and, through an inverter and one gate each, into the out entry's
-  valid bit and clock gate, and it never reaches the grant or a bank. The out entry
-  loads whenever ``rsp_ready`` is high, since that keeps its gate enable a plain OR.
-  The spares load whenever the out entry is full. Their count and read pointer are
-  registered for both outcomes of the handshake, and the registered handshake picks
-  one after the edge.
+- ``rsp_ready`` arrives too late from the south edge for any logic behind its wire, and
+  above all for a clock gate, which is clocked near the root of its tree. It reaches only
+  flops clocked at the leaves: its own register, the out entry's valid bit and the out
+  entry's data flops, where it is buffered to a select on their D inputs that holds the
+  entry while the port does not take it. The out entry's clock gate is enabled from
+  registers (a valid out entry, a full spare or a response in flight), and it never
+  reaches the grant or a bank. The spares load whenever the out entry is full. Their
+  count and read pointer are registered for both outcomes of the handshake, and the
+  registered handshake picks one after the edge.
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -564,9 +571,13 @@ Test
 Floorplan and clocking
 ----------------------
 
-The slice is two rows of four banks about an east-west spine. Banks 0 to 3 form the
+The slice is two rows of four banks about an east-west spine, in an outline of 400 x 500 um.
+That is eight by ten bump pitches, so that every slice of an abutted array meets the bump
+grid at the same phase and on the same nets (see Power grid). Banks 0 to 3 form the
 north row (R0, port edge south), banks 4 to 7 the south row (MX, port edge north), so
-every bank faces the spine. Channels between banks are at most 10 um. The APB block,
+every bank faces the spine. The bank is 98.28 um wide, the most that four banks and three
+channels leave in 400 um, and the spine takes whole strap pitches of the height that the
+two bank rows and the south edge rows leave. Channels between banks are at most 10 um. The APB block,
 TAP, MBIST sequencer and test control sit at the spine's west end beside their pins.
 The slice port pins spread along the south edge and reach the spine on M7 over the
 south row, with the port registers in the spine. The clock enters at the west end of
@@ -659,9 +670,11 @@ M7, so its straps are twice as dense. The M7 straps stop at the port bands as be
 
 Each bump is taken as a 24 um square pad and is fed at points on every M9 strap of its net
 under the pad, 4 um apart along the strap. The checkerboard starts at (25, 25) um from the
-slice's origin, with VDD where row and column add up to an even number. The chip's floorplan
-must place every slice on the bump grid at that phase. At other phases the estimate below
-reads up to 2.2%, so a different phase needs the grid to be judged again.
+slice's origin, with VDD where row and column add up to an even number. The outline is an
+even number of pitches in both directions, so in an array of abutted slices every slice has a
+VDD bump 25 um from its west and south edges, and no other phase occurs. The integration notes
+state that alignment. At other phases the top alone read up to 2.2%, so a slice placed off the
+grid needs its grid judged again.
 
 The drop of the M8 and M9 mesh is estimated with a resistive sheet model. Each layer's straps
 become a sheet of resistance rho x pitch / width along their direction (sign-off's 0.401 ohm a
