@@ -99,6 +99,15 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set width [expr {max($next, 2 * $table_w + $bank(min_neck))}]
 }
 set width [snap_up $width [expr {2 * $site_w}]]
+
+# The slice's outline of whole bump pitches fixes the width. Cells beyond the target then raise
+# the utilization rather than the outline.
+set width_for_target $width
+set width [snap_down $bank(width) [expr {2 * $site_w}]]
+if {$width < 2 * $table_w + $bank(min_neck)} {
+    error [format "bank width %.3f um leaves the neck under %.2f um" $width $bank(min_neck)]
+}
+puts [format "bank width %.3f um, %.3f um for the target utilization" $width $width_for_target]
 puts [format "bank outline %.3f x %.3f um, cells %.1f um2, free area for %.0f%%: %.1f um2" \
     $width $height $cell_area [expr {100 * $bank(utilization)}] $free_needed]
 

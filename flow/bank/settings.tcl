@@ -5,6 +5,7 @@ set bank(port_channel) 6.48   ;# rows between the port edge and the tag and map 
 set bank(macro_gap)    1.08   ;# between stacked macros, so their supply stripes never meet
 set bank(halo)         1.0
 set bank(min_neck)     28.0   ;# the neck between the tag and map pin edges: its wiring, not its cells, sets it
+set bank(width)        98.064 ;# four banks at a pitch of 100.224 um (232 x 0.432) fit the slice's 400 um
 
 # ROWS
 set bank(tap_distance)  25

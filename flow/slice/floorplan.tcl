@@ -36,16 +36,20 @@ set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 # Four banks a row with plain channels, and a spine between the rows that is sized by its wiring.
 set row_h  0.270
 set site_w 0.054
-# Each bank's origin sits on a multiple of both the M3 and the M5 track pitch (0.144 um), so that
-# its port pins, on those tracks inside the bank, lie on the slice's tracks too.
-set bank_grid 0.144
+# Each bank's origin sits on a multiple of the M3 and M5 track pitches and of the site width
+# (0.432 um), so that its port pins lie on the slice's tracks and its rows on the slice's sites.
+set bank_grid 0.432
 # Each origin is snapped from the edge of the bank before it, so no channel is narrower than
 # asked for.
 set bank_x [list 0.0]
 for {set i 1} {$i < 4} {incr i} {
     lappend bank_x [snap_up [expr {[lindex $bank_x end] + $bank_w + $slice(channel)}] $bank_grid]
 }
-set width [snap_up [expr {[lindex $bank_x 3] + $bank_w}] [expr {2 * $site_w}]]
+lassign $slice(outline) width height
+if {[lindex $bank_x 3] + $bank_w > $width} {
+    error [format "four banks of %.3f um need %.3f um, more than the outline's %.1f um" \
+        $bank_w [expr {[lindex $bank_x 3] + $bank_w}] $width]
+}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -123,13 +127,18 @@ set whole_rows [expr {abs($strap_shift / $row_h - round($strap_shift / $row_h)) 
 if {!$whole_rows} {
     error "bank M6 straps at $strap_y0 um give no spine of whole rows; move the bank's M6 offset"
 }
+# The spine takes every whole pitch that the outline leaves above the two rows and the south
+# edge rows. The rest, under a pitch, stays free along the north edge.
 set spine [expr {$strap_pitch - $strap_shift}]
-while {$spine < $spine_needed - 1e-6} {
+set spine_room [expr {$height - $slice(edge_gap) - 2 * $bank_h}]
+while {$spine + $strap_pitch <= $spine_room + 1e-6} {
     set spine [expr {$spine + $strap_pitch}]
+}
+if {$spine < $spine_needed - 1e-6 || $spine > $spine_room + 1e-6} {
+    error [format "the outline leaves %.3f um for a spine that needs %.3f um" $spine_room $spine_needed]
 }
 set spine_y0 [expr {$slice(edge_gap) + $bank_h}]
 set spine_y1 [expr {$spine_y0 + $spine}]
-set height [expr {$spine_y1 + $bank_h}]
 
 # The strap offset counts to the middle of the first strap.
 set m8_offset [expr {fmod($spine_y1 + $strap_y0 + $strap_w / 2.0, $strap_pitch)}]

@@ -1,4 +1,7 @@
 # OUTLINE
+# Eight by ten bump pitches, even in both directions, so that every slice of an abutted array
+# meets the bump grid at one phase and on the same nets.
+set slice(outline)     {400.0 500.0}
 set slice(utilization) 0.56
 set slice(channel)     2.16   ;# between banks of a row: spacing of the banks' edge shapes only
 set slice(min_spine)   5.40   ;# at least one strap pitch of rows
@@ -7,7 +10,7 @@ set slice(min_spine)   5.40   ;# at least one strap pitch of rows
 # reserve alone) the routed clock tree and the repair left 4,700 tracks over in the spine.
 set slice(spine_reserve) 0.40
 set slice(bank_halo)   0.54
-set slice(edge_gap)    2.70   ;# rows along the south edge for the port buffers, beside their pins
+set slice(edge_gap)    5.67   ;# rows along the south edge for the port buffers, beside their pins
 
 # ROWS
 set slice(tap_distance)  25
@@ -32,7 +35,7 @@ set slice(m9_width)   1.7
 set slice(m9_pitch)   5.4
 set slice(m9_offset)  2.0
 set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
-set slice(m7_pitch_south) 5.4 ;# leaves the port wires about 65% of M7 over the south row
+set slice(m7_pitch_south) 2.7 ;# the bank pins' drop between stacks counts in the bank's sign-off
 set slice(m7_pitch_north) 2.7 ;# nothing else runs on M7 over the north row
 set slice(pad_size)   24      ;# bump pad, for the sources of the IR analysis
 
