@@ -8,6 +8,10 @@ parser.add_argument("def_file")
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each row and column, um")
 parser.add_argument("--pad", type=float, default=24.0, help="side of a bump's square pad, um")
 parser.add_argument("--step", type=float, default=4.0, help="distance of the points along a strap, um")
+parser.add_argument("--first", type=float, nargs=2, default=None, metavar=("X", "Y"),
+                    help="middle of the first bump from the slice's corner, um (default half a pitch)")
+parser.add_argument("--vdd-odd", action="store_true",
+                    help="VDD where row and column add up to an odd number, as in a mirrored slice")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -27,14 +31,16 @@ for block in re.split(r"\n    - ", special)[1:]:
 # POINTS UNDER EACH PAD
 # Bumps sit on a checkerboard from (pitch/2, pitch/2), VDD where row and column add up to an
 # even number. Every strap of the pad's net that lies wholly under the pad gets points along it.
+first_x, first_y = args.first if args.first else (args.pitch / 2, args.pitch / 2)
+vdd_parity = 1 if args.vdd_odd else 0
 points = {"VDD": [], "VSS": []}
 half = args.pad / 2
 column = 0
-while (column + 0.5) * args.pitch < width:
+while first_x + column * args.pitch < width:
     row = 0
-    while (row + 0.5) * args.pitch < height:
-        x, y = (column + 0.5) * args.pitch, (row + 0.5) * args.pitch
-        net = "VDD" if (column + row) % 2 == 0 else "VSS"
+    while first_y + row * args.pitch < height:
+        x, y = first_x + column * args.pitch, first_y + row * args.pitch
+        net = "VDD" if (column + row) % 2 == vdd_parity else "VSS"
         under = [(sx, sw) for sx, sw in straps[net] if abs(sx - x) + sw / 2 <= half]
         if not under:
             raise SystemExit(f"no {net} strap under the pad at ({x}, {y})")
