@@ -110,6 +110,32 @@ set west_low  [expr {$spine_y0 - $bank(band_clear) + $edge_margin}]
 set west_high [expr {$spine_y1 + $bank(band_clear) - $edge_margin}]
 set south_group [port_names $block {jtag_* tck trst_n apb_* pclk presetn}]
 set north_group [port_names $block {scan_mode scan_en scan_in* scan_out*}]
+
+# EAST EDGE
+# A chain's scan input leads straight into its bank's chain, and at speed it keeps only the
+# request port's budget: from the west edge the east banks lay 360 um away and missed it. Chains
+# that start in a bank of the east half have both their pins on the east edge.
+set east {}
+foreach name [port_names $block {scan_in*}] {
+    set bank_x ""
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "llc_bank"} {
+            lassign [inst_box [$iterm getInst]] x0 y0 x1 y1
+            set bank_x [expr {($x0 + $x1) / 2.0}]
+        }
+    }
+    if {$bank_x ne "" && $bank_x > $width / 2.0} {
+        regsub {^scan_in} $name scan_out partner
+        lappend east $name $partner
+    }
+}
+set west_scan {}
+foreach name $north_group {
+    if {$name ni $east} {
+        lappend west_scan $name
+    }
+}
+set north_group $west_scan
 set west [concat $south_group $north_group]
 set clock_y [expr {($spine_y0 + $spine_y1) / 2.0}]
 place_on_track clk M4 0 $clock_y 0.012 0.048 y
@@ -126,8 +152,15 @@ foreach name $west {
     incr index
 }
 
+set east_slot [expr {($west_high - $west_low) / max(1, [llength $east])}]
+set index 0
+foreach name $east {
+    place_on_track $name M6 $width [expr {$west_low + ($index + 0.5) * $east_slot}] 0.016 0.064 y
+    incr index
+}
+
 set placed [dict create]
-foreach name [concat $south $west clk rst_n] {
+foreach name [concat $south $west $east clk rst_n] {
     dict set placed $name 1
 }
 foreach bterm [$block getBTerms] {
@@ -135,5 +168,5 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no place on the slice edge"
     }
 }
-puts [format "placed %d south pins at %.3f um and %d west pins at %.3f um" \
-    [llength $south] $slot [llength $west] $west_slot]
+puts [format "placed %d south pins at %.3f um, %d west pins at %.3f um and %d east pins" \
+    [llength $south] $slot [llength $west] $west_slot [llength $east]]
