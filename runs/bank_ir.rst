@@ -124,3 +124,37 @@ before the output budget change), 90.9 mW:
 
    VDD  Worstcase IR drop: 3.49e-03 V   Percentage drop  : 0.50 %
    VSS  Worstcase IR drop: 3.84e-03 V   Percentage drop  : 0.55 %
+
+Feed at the slice's stacks
+--------------------------
+
+Until rel2 the bank's sign-off fed every M6 supply pin along its whole length, and the slice
+took each bank pin as one node, so the drop along a pin between the slice's M7 stacks, and
+beyond the last stack at its ends, counted at neither level (review G1 and P3). The bank's
+``[power]`` sources are now the points where the slice's M6 to M7 vias land on its pins,
+written by scripts/bank_sources.py from the slice's floorplan DEF and turned into the bank's
+coordinates. Mirrored and unturned banks get the same points, and ``make check-floorplan-slice``
+fails when the committed points differ from the generator's.
+
+With the south row's M7 straps at 5.4 um a net, the rel2 bank read 0.604% on VSS, over the
+0.6% share. The south row's straps now stand 2.7 um apart, as over the north row, so every
+pin has a stack each 2.7 um and its ends lie within 2.1 um of one. The port wires keep about
+half of M7 over the south row, against the 1,200 tracks they take.
+
+=======================================  ==================  ==================  ==================
+``signoff run``, power and ir            rel2 (pins fed)     so-bank-pts         outline3
+=======================================  ==================  ==================  ==================
+bank                                     100.12 um, rel2     100.12 um, rel2     98.064 um
+sources                                  237 pin shapes      720 / 741 points    1,440 / 1,443
+south M7 pitch a net                     5.4 um              5.4 um              2.7 um
+power (TT)                               91.0 mW             91.0 mW             91.0 mW
+VDD                                      0.545%              0.557%              0.552%
+VSS                                      0.555%              0.604%              0.593%
+=======================================  ==================  ==================  ==================
+
+The worst point stays in the foot of the port band (VSS at 35.6, 1.08 um in outline3), whose
+rows lie under no M6 and are fed along M5 from the first pin 14.3 um up. The share is met with
+0.007% to spare, so any growth of the bank's power or a thinner M5 there breaks it.
+
+Not run: a mirrored slice (its M7 straps fall on the same bank points, which the generator
+confirms for all eight banks of outline3), and the bank at its release layout.

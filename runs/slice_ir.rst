@@ -84,3 +84,33 @@ Not run
 - The bump phase: only (25, 25) um was judged. The estimate reads up to 2.2% at other phases.
 - The bank's new grid from the parallel bank work, which may move its pins. The flow reads the
   pins' places and pitch from the abstract, and the M7 stacks follow them.
+
+Whole bump pitches
+------------------
+
+A chip abuts 256 slices. At 407.27 x 491.40 um each slice met the bump grid at another phase,
+and the sheet model read up to 2.2% for the top alone away from the one phase judged, (25, 25)
+um (review P2). The slice is now 400 x 500 um, eight by ten pitches. Translation by a whole
+slice keeps the phase and the nets, so an array whose corner sits on the bump lattice at (25, 25)
+um from a VDD bump presents one phase. A slice mirrored in x or y, or shifted by an odd number of
+pitches, sees the other parity of the checkerboard (VDD where row and column add up to an odd
+number). Those are the only two cases on the lattice, and both were run on the same layout
+(outline3: the 400 x 500 um floorplan with the RTL of rel2) with each bank at the 90.97 mW of
+its own run:
+
+=========================  ===================  ===================  ===================
+static drop at 747.4 mW    rel2, (25, 25) even  outline3, even       outline3, odd
+=========================  ===================  ===================  ===================
+VDD                        1.463%               1.543%               1.114%
+VSS                        0.977%               1.071%               1.109%
+worst VDD point            (402.6, 0.8)         (399.7, 0.3)         (399.7, 0.3)
+=========================  ===================  ===================  ===================
+
+The even parity is the worse one, and it is what signoff/slice.toml feeds; the odd parity is
+generated with ``scripts/bump_sources.py --vdd-odd``. The worst point of both is the south-east
+corner of the south edge rows, whose nearest VDD bumps at even parity are two, 50 um away.
+With the bank's own 0.552% (VDD) and 0.593% (VSS), now fed where the stacks land, the two
+levels read 2.10% on VDD and 1.70% on VSS against 2.4%, or 2.62% against 3% at 1.25 times the
+power.
+
+Not run: a slice placed off the lattice. The integration notes require the lattice.
