@@ -47,6 +47,9 @@ module llc_request_steer
   // The head register alone drives the bank broadcast, so no select sits between it and the
   // spine. A request that arrives while the head waits goes to the spill register, which lets
   // req_ready come from a register and still take a request every cycle.
+  // Both capture the port's fields whenever ready_q is high, whether or not req_valid is, so
+  // that their clock gates are enabled from registers alone. req_valid arrives late from the
+  // south edge and reaches only the valid, select and ready flops.
   logic                 head_valid;
   logic                 spill_valid;
   logic                 head_valid_next;
@@ -75,10 +78,11 @@ module llc_request_steer
   assign accepting = ready_q;
   assign accept = req_valid & req_ready;
 
-  // A full spill register always has a full head in front of it, and req_ready is low then.
+  // A full spill register always has a full head in front of it, and ready_q is low then, so a
+  // capture never overwrites a held request.
   assign head_free = !head_valid | send;
-  assign head_load = head_free & (spill_valid | accept);
-  assign spill_load = accept & !head_free;
+  assign head_load = head_free & (spill_valid | ready_q);
+  assign spill_load = ready_q & !head_free;
   assign head_valid_next = !head_free | spill_valid | accept;
   assign spill_valid_next = !head_free & (spill_valid | accept);
 
@@ -260,6 +264,10 @@ module llc_request_steer
   // ASSERTIONS
   a_spill_free_on_accept: assert property (@(posedge clk) disable iff (!reset_n)
     accept |-> !spill_valid);
+  a_head_kept: assert property (@(posedge clk) disable iff (!reset_n)
+    (head_valid && !send) |-> !head_load);
+  a_spill_kept: assert property (@(posedge clk) disable iff (!reset_n)
+    spill_valid |-> !spill_load);
   a_spill_behind_head: assert property (@(posedge clk) disable iff (!reset_n)
     spill_valid |-> head_valid);
   a_select_copies: assert property (@(posedge clk) disable iff (!reset_n)

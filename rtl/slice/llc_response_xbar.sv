@@ -56,7 +56,7 @@ module llc_response_xbar
   logic                          spare_read;     // spare entry that moves out next
   logic                          spare_write;    // spare entry that takes the next response
   logic                          incoming;
-  logic                          out_load;
+  logic                          out_enable;
   logic [1:0]                    spare_load;
   logic                          out_clk;
   logic [RESPONSE_BITS-1:0]      merged;
@@ -166,15 +166,10 @@ module llc_response_xbar
   assign skid_room = (spare_count == 2'd0) | ((spare_count == 2'd1) & !incoming);
 
   // PORT
-  // rsp_ready arrives late from the south edge, so it reaches only the out entry's clock gate and
-  // valid bit, each through one gate, and its own register. The spare state is registered for both
-  // outcomes and the registered handshake picks one after the edge.
-  // The out entry also loads whenever rsp_ready is high, which keeps its gate enable a plain OR.
-  // Without a handshake it then loads the next response or an empty one. The port closes only for
-  // a clk reset, which drops the response that such a load overwrites.
-  assign out_load = rsp_ready | (!out_valid & available);
-
-  // The reset sits in both arms, so that rsp_ready stays the last select.
+  // rsp_ready arrives late from the south edge, so it reaches only flops clocked at the leaves:
+  // its own register, the out entry's valid bit and the selects on the out entry's data inputs.
+  // The spare state is registered for both outcomes and the registered handshake picks one after
+  // the edge. The reset sits in both arms, so that rsp_ready stays the last select.
   assign valid_on_take = reset_n & (available | (out_valid & !port_enable));
   assign valid_on_hold = reset_n & (out_valid | incoming);
 
@@ -215,15 +210,32 @@ module llc_response_xbar
   end
 
   // ENTRIES
+  // The out entry's gate opens from registers alone, and a select on its data inputs keeps a
+  // response that the port does not take. The select is one AND-OR level for the held entry, the
+  // spare and the merged response, since both rsp_ready and the merge from the spine come late.
+  // With rsp_ready high the entry loads the next response, or an empty one, also while the port
+  // is closed. The port closes only for a clk reset, which drops the response that such a load
+  // overwrites.
+  logic out_hold;
+  logic out_from_spare;
+  logic out_from_merged;
+
+  assign out_enable = out_valid | incoming;
+  assign out_hold = out_valid & !rsp_ready;
+  assign out_from_spare = !out_hold & spare_held;
+  assign out_from_merged = !out_hold & !spare_held;
+
   llc_clock_gate u_out_gate (
     .clk      (clk),
-    .enable   (out_load),
+    .enable   (out_enable),
     .scan_en  (scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_entry <= spare_held ? spare_entry[spare_read] : merged;
+    out_entry <= ({RESPONSE_BITS{out_hold}} & out_entry)
+                 | ({RESPONSE_BITS{out_from_spare}} & spare_entry[spare_read])
+                 | ({RESPONSE_BITS{out_from_merged}} & merged);
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_spare
@@ -255,6 +267,12 @@ module llc_response_xbar
     spare_count != 2'd3);
   a_spare_behind_out: assert property (@(posedge clk) disable iff (!reset_n)
     spare_held |-> out_valid);
+  a_out_kept: assert property (@(posedge clk) disable iff (!reset_n)
+    (out_valid && !rsp_ready) |=> out_valid && $stable(out_entry));
+  a_out_loaded: assert property (@(posedge clk) disable iff (!reset_n)
+    (out_valid && rsp_ready && available) |=> out_valid && out_entry == $past(spare_held ? spare_entry[spare_read] : merged));
+  a_out_filled: assert property (@(posedge clk) disable iff (!reset_n)
+    (!out_valid && incoming) |=> out_valid && out_entry == $past(merged));
   a_grant_onehot: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(grant));
   a_pop_once: assert property (@(posedge clk) disable iff (!reset_n)
