@@ -93,11 +93,15 @@ package llc_bench_pkg;
     bit rsp_force_low;
     int req_gap_percent;
     bit junk_when_idle;
+    int rsp_period;         // rsp_ready high in one cycle of each period, 0 for off
+    int rsp_phase;
+    bit valid_when_ready;   // req_valid rises only with req_ready high, for one cycle
     bit random_offsets;
 
     // statistics
     longint accepted_requests;
     longint data_responses;
+    longint final_responses;
     longint last_latency;
     longint last_accept_cycle;
 
@@ -109,6 +113,8 @@ package llc_bench_pkg;
     logic [39:0] last_rsp_addr;
     line_t       last_rsp_data;
     bit          last_req_ready;
+    bit          order_on;
+    logic [7:0]  order_ids[$];  // accepted ids of a stream whose responses keep its order
     longint      ready_rise_cycle;
     longint      ready_fall_cycle;
     longint      rst_fall_cycle;
@@ -237,7 +243,8 @@ package llc_bench_pkg;
       end
 
       if (rst_n === 1'b1 && !driving) begin
-        if (request_queue.size() > 0 && may_drive(request_queue[0]) && $urandom_range(99) >= req_gap_percent) begin
+        if (request_queue.size() > 0 && may_drive(request_queue[0]) && $urandom_range(99) >= req_gap_percent
+            && (!valid_when_ready || req_ready === 1'b1)) begin
           int id;
           id = allocate_id();
           if (id >= 0) begin
@@ -273,6 +280,9 @@ package llc_bench_pkg;
         rsp_ready = 1'b0;
         -> pins_written;
         if (rsp_hold_low > 0) rsp_hold_low--;
+      end else if (rsp_period > 0) begin
+        rsp_ready = cycle % rsp_period == rsp_phase;
+        -> pins_written;
       end else begin
         rsp_ready = $urandom_range(99) < rsp_ready_percent;
         -> pins_written;
@@ -370,6 +380,7 @@ package llc_bench_pkg;
         if (problem != "") fail({"reference model: ", problem});
       end
       outstanding[int'(driving_id)] = record;
+      if (order_on) order_ids.push_back(driving_id);
       driving = 1'b0;
       if (trace_on && request.addr[45:6] == trace_line) begin
         $display("trace %s: accept id %0d opcode %0d mask %h data %h fill %0d, expect %0d responses, last %s",
@@ -461,6 +472,8 @@ package llc_bench_pkg;
 
       if (is_final) begin
         if (record.expected.size() > 1) fail($sformatf("id %0d: final response before %0d WRITEBACKs", id, record.expected.size() - 1));
+        final_responses++;
+        if (order_on) check_order(rsp_id);
         retire(record);
       end else begin
         if (expected.opcode == RSP_WRITEBACK) void'(record.expected.pop_front());
@@ -481,6 +494,27 @@ package llc_bench_pkg;
         if (rsp_opcode == RSP_DATA && record.golden_known && rsp_data !== record.golden) begin
           fail($sformatf("READ of %h returned data %h older than the last write %h", rsp_addr, rsp_data[63:0], record.golden[63:0]));
         end
+      end
+    endfunction
+
+    // A response out of order is struck from the stream, so that a lost one stays behind and a
+    // second copy finds nothing.
+    function void check_order(logic [7:0] id);
+      int position;
+      position = -1;
+      foreach (order_ids[i]) begin
+        if (order_ids[i] == id) begin
+          position = i;
+          break;
+        end
+      end
+      if (position < 0) begin
+        fail($sformatf("response order: id %0d answered again, or never sent in this stream", id));
+      end else if (position > 0) begin
+        fail($sformatf("response order: id %0d answered ahead of id %0d", id, order_ids[0]));
+        order_ids.delete(position);
+      end else begin
+        void'(order_ids.pop_front());
       end
     endfunction
 
@@ -558,9 +592,12 @@ package llc_bench_pkg;
 
     // CLOCK DOMAIN DRIVER
     task driver_loop();
+      logic reset_before;
+      logic ready_before;
       forever begin
         @(negedge clk);
         cycle++;
+        reset_before = rst_n;
         if (reset_at_cycle >= 0 && cycle >= reset_at_cycle) begin
           rst_n = 1'b0;
           -> pins_written;
@@ -572,8 +609,13 @@ package llc_bench_pkg;
           reset_release_cycle = -1;
         end
         if (mesh_enabled) mesh_release();
+        ready_before = req_ready;
         drive_ports();
         #0.010;
+        // req_ready comes from a register, so no change of the request inputs may move it
+        if (checks_armed && reset_before === 1'b1 && rst_n === 1'b1 && req_ready !== ready_before) begin
+          fail($sformatf("req_ready went from %b to %b with the request inputs (req_valid %b)", ready_before, req_ready, req_valid));
+        end
         sample_ports();
       end
     endtask
@@ -1891,7 +1933,112 @@ package llc_bench_pkg;
       mesh_enabled = 1'b0;
       junk_when_idle = 1'b0;
       set_traffic(100);
+      port_handshakes();
       check_counters("after random traffic");
+    endtask
+
+    // PORT HANDSHAKES
+    // Read hits spread round robin over the banks come back in the order they were accepted,
+    // since every bank answers in order, the grant is round robin and the skid is first in,
+    // first out. A stream is sent under one pattern of rsp_ready and req_valid, and every
+    // request of it must be answered once, in order.
+    task hit_stream(input string name, input int count, input int spacing);
+      longint accepted_before;
+      longint finals_before;
+      accepted_before = accepted_requests;
+      finals_before = final_responses;
+      order_ids.delete();
+      order_on = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        send(OP_READ, line_addr(i % BANKS, 48 + (i / BANKS) % 4, 24 + (i / BANKS) % 4), '0, '1, spacing);
+      end
+      end_stream(name, count, accepted_before, finals_before);
+      order_on = 1'b0;
+    endtask
+
+    // Every request of a stream is answered within STREAM_LIMIT cycles of the last one sent, or
+    // the run ends here.
+    task end_stream(input string name, input int count, input longint accepted_before, input longint finals_before);
+      localparam int STREAM_LIMIT = 4000;
+      longint accepted;
+      longint finals;
+      longint start;
+      while (request_queue.size() > 0 || driving) @(negedge clk);
+      start = cycle;
+      while (outstanding.size() > 0 && cycle - start < STREAM_LIMIT) @(negedge clk);
+      accepted = accepted_requests - accepted_before;
+      finals = final_responses - finals_before;
+      $display("stream %s: %0d requests accepted, %0d final responses", name, accepted, finals);
+      if (accepted != count) fail($sformatf("stream %s: %0d of %0d requests accepted", name, accepted, count));
+      if (finals != accepted || outstanding.size() > 0) begin
+        fail($sformatf("stream %s: %0d final responses for %0d requests, %0d unanswered after %0d cycles",
+                       name, finals, accepted, outstanding.size(), STREAM_LIMIT));
+        foreach (outstanding[id]) begin
+          $display("  unanswered id %0d opcode %0d addr %h accepted in cycle %0d", id, outstanding[id].request.opcode,
+                   outstanding[id].request.addr, outstanding[id].accept_cycle);
+        end
+        finish_run();
+      end
+      @(negedge clk);
+    endtask
+
+    task port_handshakes();
+      localparam int HELD_REQUESTS = 96;
+      longint accepted_before;
+      longint finals_before;
+
+      for (int j = 0; j < 4; j++) begin
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, 48 + j, 24 + j), make_line((b + j) % 5, 700 + j * 8 + b));
+      end
+      wait_drain();
+
+      // rsp_ready at random, then every other cycle in both phases
+      set_traffic(50);
+      hit_stream("ready_random", 256, 0);
+      set_traffic(100);
+      rsp_period = 2;
+      rsp_phase = 0;
+      hit_stream("ready_even", 256, 0);
+      rsp_phase = 1;
+      hit_stream("ready_odd", 256, 0);
+
+      // req_valid high for one cycle with req_ready high, dropped for a cycle between requests
+      // or at random, with other values on the request inputs while it is low
+      junk_when_idle = 1'b1;
+      valid_when_ready = 1'b1;
+      hit_stream("valid_pulse_ready_odd", 256, 2);
+      rsp_period = 0;
+      hit_stream("valid_pulse", 256, 0);
+      set_traffic(50, 0, 1, 50);
+      hit_stream("valid_random_ready_random", 256, 0);
+
+      // the head held by a bank without credits, so that the spill register captures the inputs
+      // while req_valid is low, and takes a request between them
+      accepted_before = accepted_requests;
+      finals_before = final_responses;
+      set_traffic(100, 0, 1, 50);
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < HELD_REQUESTS; i++) begin
+        int bank;
+        bank = i % 3 == 0 ? $urandom_range(7) : 3;
+        case ($urandom_range(5))
+          0, 1: send(OP_READ, line_addr(bank, 48 + i % 4, 24 + i % 4));
+          2: send(OP_WRITE, line_addr(bank, 48 + i % 4, 24 + i % 4), make_line(i % 5, 800 + i));
+          3: send(OP_FILL, line_addr(bank, 52 + i % 2, 30 + i % 3), random_line());
+          4: send(3'($urandom_range(7, 4)), line_addr(bank, 48, 24), random_line(), random_mask());
+          default: send(OP_FLUSH, line_addr(bank, 52 + i % 2, 30 + i % 3));
+        endcase
+      end
+      wait_cycles(300);
+      rsp_force_low = 1'b0;
+      rsp_period = 2;
+      rsp_phase = 1;
+      end_stream("head_held", HELD_REQUESTS, accepted_before, finals_before);
+
+      rsp_period = 0;
+      valid_when_ready = 1'b0;
+      junk_when_idle = 1'b0;
+      set_traffic(100);
     endtask
 
     // REGISTERS
@@ -2829,9 +2976,14 @@ package llc_bench_pkg;
       rsp_force_low = 1'b0;
       req_gap_percent = 0;
       junk_when_idle = 1'b0;
+      rsp_period = 0;
+      rsp_phase = 0;
+      valid_when_ready = 1'b0;
+      order_on = 1'b0;
       random_offsets = 1'b1;
       accepted_requests = 0;
       data_responses = 0;
+      final_responses = 0;
       last_latency = 0;
       last_accept_cycle = -1;
       last_rsp_valid = 1'b0;
@@ -2922,6 +3074,7 @@ package llc_bench_pkg;
         "resets": test_resets();
         "crossings": test_crossings();
         "reset_check": test_reset_check();
+        "ports": port_handshakes();
         default: fail({"unknown test ", test_name});
       endcase
       wait_drain();
