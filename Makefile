@@ -28,7 +28,8 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths
+        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths check-port-endpoints \
+        check-port-endpoints-case
 
 all: place-bank
 
@@ -271,6 +272,35 @@ final-slice: $(SLICE_OUT)/6_final.gds
 $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
 	SCAN_BLOCK_CHAINS="llc_bank $(BANK_OUT)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
+
+# PORT ENDPOINTS
+# Every pin that the request inputs and rsp_ready reach in the synthesized slice. Any end other
+# than a register's data pin fails: a clock gate's enable, a bank pin or an output. The steering
+# and crossbar of commit f26b634 fed the head, spill and out gates from req_valid and rsp_ready,
+# and the check must fail on exactly those three.
+PORT_CHECK = FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib $(PNR_RUN) scripts/port_endpoints.tcl
+PORT_CASE_DIR := $(SYNTH_DIR)/slice_port_case
+PORT_CASE_FILES := rtl/slice/llc_request_steer.sv rtl/slice/llc_response_xbar.sv
+
+check-port-endpoints: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) scripts/port_endpoints.tcl
+	PORT_CHECK_NETLIST=$< PORT_CHECK_REPORT=$(SYNTH_DIR)/slice/port_endpoints.txt $(PORT_CHECK) \
+	    > $(SYNTH_DIR)/slice/port_endpoints.log 2>&1 || { grep -E '^(FAIL|PORT|Error)' $(SYNTH_DIR)/slice/port_endpoints.log; exit 1; }
+	grep -E '^(FAIL|PORT)' $(SYNTH_DIR)/slice/port_endpoints.log
+
+$(PORT_CASE_DIR)/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(BANK_OUT)/llc_bank_ss.lib
+	@mkdir -p $(@D)/rtl
+	for file in $(PORT_CASE_FILES); do git show f26b634:$$file > $(@D)/rtl/$$(basename $$file); done
+	SYNTH_TOP=llc_slice SYNTH_FILES="$(foreach file,$(SLICE_TOP_RTL),$(if $(filter $(PORT_CASE_FILES),$(file)),$(@D)/rtl/$(notdir $(file)),$(file)))" \
+	    SYNTH_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc \
+	    SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+
+check-port-endpoints-case: $(PORT_CASE_DIR)/netlist.v $(BANK_VIEWS) scripts/port_endpoints.tcl
+	! PORT_CHECK_NETLIST=$< PORT_CHECK_REPORT=$(PORT_CASE_DIR)/port_endpoints.txt $(PORT_CHECK) > $(PORT_CASE_DIR)/port_endpoints.log 2>&1
+	grep -E '^(FAIL|PORT)' $(PORT_CASE_DIR)/port_endpoints.log
+	grep -q '^FAIL  rsp_ready u_response_xbar.u_out_gate.u_icg/ENA ' $(PORT_CASE_DIR)/port_endpoints.log
+	grep -q '^FAIL  req_valid u_request_steer.u_head_gate.u_icg/ENA ' $(PORT_CASE_DIR)/port_endpoints.log
+	grep -q '^FAIL  req_valid u_request_steer.u_spill_gate.u_icg/ENA ' $(PORT_CASE_DIR)/port_endpoints.log
+	test $$(grep -c '^FAIL ' $(PORT_CASE_DIR)/port_endpoints.log) -eq 3
 
 floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_4_placed.odb

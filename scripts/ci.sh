@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks in three lanes side by side: the slice's bench and mutants, the bank's,
-# and the bank flow with early sign-off of both levels. Every step runs, and the script
-# fails if any step did.
+# and the bank flow with early sign-off of both levels and the port check of the synthesized
+# slice. Every step runs, and the script fails if any step did.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,20 +31,21 @@ step() {
     step flow make ci-flow BANK_STAGE=3_4_placed THREADS=6 &&
     step bank-early signoff run -j 6 signoff/bank.toml --early build/flow/bank/3_4_placed.def --out "$out/bank-early"
     step slice-early bash -c "make abstract-bank synth-slice BANK_STAGE=3_4_placed THREADS=6 && signoff run -j 6 signoff/slice.toml --early build/synth/slice/netlist.v --out $out/slice-early"
+    step ports make check-port-endpoints check-port-endpoints-case BANK_STAGE=3_4_placed THREADS=6
 ) &
 wait
 
 # SUMMARY
 passed=0
 failed=0
-for name in lock slice-bench bank-bench flow bank-early slice-early; do
+for name in lock slice-bench bank-bench flow bank-early slice-early ports; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
         continue
     fi
     read -r _ status seconds < "$out/$name.status"
-    grep -E '^(PASS|FAIL|SIGNOFF|CHECK|CI)' "$out/$name.log" | tail -4 | sed 's/^/    /'
+    grep -E '^(PASS|FAIL|SIGNOFF|CHECK|CI|PORT CHECK)' "$out/$name.log" | tail -4 | sed 's/^/    /'
     echo "$name: exit $status, $seconds s"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
