@@ -114,7 +114,8 @@ package llc_bench_pkg;
     line_t       last_rsp_data;
     bit          last_req_ready;
     bit          order_on;
-    logic [7:0]  order_ids[$];  // accepted ids of a stream whose responses keep its order
+    logic [7:0]  order_ids[$];      // accepted ids of a stream whose responses keep its order
+    logic [7:0]  order_skipped[$];  // ids that a later response overtook
     longint      ready_rise_cycle;
     longint      ready_fall_cycle;
     longint      rst_fall_cycle;
@@ -497,8 +498,8 @@ package llc_bench_pkg;
       end
     endfunction
 
-    // A response out of order is struck from the stream, so that a lost one stays behind and a
-    // second copy finds nothing.
+    // The requests that a response overtakes are set aside: one that comes later was
+    // overtaken, and one that never comes was lost, which the end of the stream reports.
     function void check_order(logic [7:0] id);
       int position;
       position = -1;
@@ -508,13 +509,22 @@ package llc_bench_pkg;
           break;
         end
       end
-      if (position < 0) begin
-        fail($sformatf("response order: id %0d answered again, or never sent in this stream", id));
-      end else if (position > 0) begin
-        fail($sformatf("response order: id %0d answered ahead of id %0d", id, order_ids[0]));
-        order_ids.delete(position);
+      if (position >= 0) begin
+        for (int i = 0; i < position; i++) order_skipped.push_back(order_ids[i]);
+        order_ids = order_ids[position + 1:$];
+        return;
+      end
+      foreach (order_skipped[i]) begin
+        if (order_skipped[i] == id) begin
+          position = i;
+          break;
+        end
+      end
+      if (position >= 0) begin
+        fail($sformatf("response order: id %0d answered after requests accepted behind it", id));
+        order_skipped.delete(position);
       end else begin
-        void'(order_ids.pop_front());
+        fail($sformatf("response order: id %0d answered twice, or never sent in this stream", id));
       end
     endfunction
 
@@ -1941,16 +1951,18 @@ package llc_bench_pkg;
     // Read hits spread round robin over the banks come back in the order they were accepted,
     // since every bank answers in order, the grant is round robin and the skid is first in,
     // first out. A stream is sent under one pattern of rsp_ready and req_valid, and every
-    // request of it must be answered once, in order.
+    // request of it must be answered once, in order. Each read of a stream goes to a set of its
+    // own, so that only these checks, and not the order within a set, see a lost response.
     task hit_stream(input string name, input int count, input int spacing);
       longint accepted_before;
       longint finals_before;
       accepted_before = accepted_requests;
       finals_before = final_responses;
       order_ids.delete();
+      order_skipped.delete();
       order_on = 1'b1;
       for (int i = 0; i < count; i++) begin
-        send(OP_READ, line_addr(i % BANKS, 48 + (i / BANKS) % 4, 24 + (i / BANKS) % 4), '0, '1, spacing);
+        send(OP_READ, line_addr(i % BANKS, 8 + (i / BANKS) % 32, 24), '0, '1, spacing);
       end
       end_stream(name, count, accepted_before, finals_before);
       order_on = 1'b0;
@@ -1987,8 +1999,8 @@ package llc_bench_pkg;
       longint accepted_before;
       longint finals_before;
 
-      for (int j = 0; j < 4; j++) begin
-        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, 48 + j, 24 + j), make_line((b + j) % 5, 700 + j * 8 + b));
+      for (int set = 8; set < 40; set++) begin
+        for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, set, 24), make_line((b + set) % 5, 700 + set * 8 + b));
       end
       wait_drain();
 
@@ -2022,10 +2034,10 @@ package llc_bench_pkg;
         int bank;
         bank = i % 3 == 0 ? $urandom_range(7) : 3;
         case ($urandom_range(5))
-          0, 1: send(OP_READ, line_addr(bank, 48 + i % 4, 24 + i % 4));
-          2: send(OP_WRITE, line_addr(bank, 48 + i % 4, 24 + i % 4), make_line(i % 5, 800 + i));
+          0, 1: send(OP_READ, line_addr(bank, 8 + i % 4, 24));
+          2: send(OP_WRITE, line_addr(bank, 8 + i % 4, 24), make_line(i % 5, 800 + i));
           3: send(OP_FILL, line_addr(bank, 52 + i % 2, 30 + i % 3), random_line());
-          4: send(3'($urandom_range(7, 4)), line_addr(bank, 48, 24), random_line(), random_mask());
+          4: send(3'($urandom_range(7, 4)), line_addr(bank, 8, 24), random_line(), random_mask());
           default: send(OP_FLUSH, line_addr(bank, 52 + i % 2, 30 + i % 3));
         endcase
       end
