@@ -24,12 +24,6 @@ switch $step {
         estimate_parasitics -placement
         repair_timing -setup -setup_margin 0
         detailed_placement
-
-        # PORT CROSSINGS
-        # Repair leaves its repeaters over the banks until they are legal, so the crossings are
-        # read from a legal placement.
-        source [file join [file dirname [info script]] crossings.tcl]
-        detailed_placement
         check_placement -verbose
         estimate_parasitics -placement
         save_stage 3_4_placed

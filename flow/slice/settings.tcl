@@ -42,14 +42,6 @@ set slice(pad_size)   24      ;# bump pad, for the sources of the IR analysis
 # in, and left the north half empty. Uniform density spreads them over the whole spine.
 set slice(place_density) uniform
 
-# PORT CROSSINGS
-# M7 takes widths of 0.032 and 0.16 um and wider steps only (the kit's width table), and wires wider
-# than 0.032 um keep 0.072 um apart. The router writes a wire of any other width at the least one.
-set slice(crossing_width)   0.16
-set slice(crossing_spacing) 0.072
-set slice(crossing_reach)   2.7   ;# deepest cell in the spine that may end a crossing
-set slice(crossing_buffer)  BUFx4_ASAP7_75t_R
-
 # SCAN
 # The TAP stays out of the chains, and so do the reset synchronizers, whose flops clear
 # asynchronously and have no scan twin.
@@ -75,6 +67,11 @@ set slice(routed_hold_margin)  8
 
 set slice(port_margin)         80   ;# sign-off's reading of the crossing, see port_hold_buffers
 set slice(port_margin_ports)   {req_valid req_opcode* req_addr* req_id* req_wdata* req_mask* rsp_ready}
+
+# rsp_ready reaches the response crossbar's output clock gate across the south bank row on one
+# wire, and read -6.4 ps at sign-off in build int3 while the flow read +5.3 ps (Slice port
+# crossing record). It alone gets wires of twice the width and spacing (wide_port_wires).
+set slice(wide_ports)          {rsp_ready}
 
 # ROUTE
 set slice(route_time) 3600
