@@ -45,62 +45,103 @@ for {set lane 0} {$lane < 64} {incr lane} {
 set narrow [port_names $block {req_valid req_ready req_opcode* req_id* req_addr* rsp_valid rsp_ready rsp_opcode* rsp_id* rsp_addr*}]
 set south [concat $lanes_west $narrow $lanes_east]
 
-# The pins keep clear of the M7 supply shapes that their wires must pass on the way north: the
-# straps over the south row and the via stacks in the rows along the edge. The grid has placed
-# both already, and the pins spread evenly over the open stretches between them.
-set edge_margin 1.0
-set clearance   0.2
-set straps {}
+# CROSSING TRACKS
+# Over the south row M7 carries the port wires alone, from the banks' south edge up to the foot of
+# the port band, where the spine's climbs need M7 as well. Between two supply shapes every second
+# track is closed there, counted from the tracks next to the shapes, so that each crossing has a
+# free track or a strap on either side and no other crossing on the next track.
+set m7 [$tech findLayer M7]
+set half_width [expr {[$m7 getWidth] / 2}]
+set wide_gap [expr {round($slice(m7_wide_spacing) * $dbu)}]
+set closed_low [expr {round($slice(edge_gap) * $dbu)}]
+set closed_high [expr {round(($spine_y0 - $bank(band_clear)) * $dbu)}]
 set reach [expr {round(($slice(edge_gap) + 1.0) * $dbu)}]
+set over_row {}
+set near_edge {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            if {[$sbox yMin] > $reach} {
-                continue
-            }
             if {[$sbox isVia]} {
                 set via [$sbox getBlockVia]
                 set on_m7 [expr {$via ne "NULL" && [string match {via[67]_[78]*} [$via getName]]}]
             } else {
-                set layer [$sbox getTechLayer]
-                set on_m7 [expr {$layer ne "NULL" && [$layer getName] eq "M7"}]
+                set on_m7 [expr {[$sbox getTechLayer] eq $m7}]
             }
-            if {$on_m7} {
-                lappend straps [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
+            if {!$on_m7} {
+                continue
+            }
+            if {[$sbox yMax] > $closed_low && [$sbox yMin] < $closed_high} {
+                lappend over_row [list [$sbox xMin] [$sbox xMax]]
+            }
+            if {[$sbox yMin] <= $reach} {
+                lappend near_edge [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
             }
         }
     }
 }
-set open_spans {}
-set x $edge_margin
-foreach strap [lsort -real -index 0 $straps] {
-    lassign $strap x0 x1
-    if {$x0 - $clearance > $x} {
-        lappend open_spans [list $x [expr {$x0 - $clearance}]]
+set die_right [expr {round($width * $dbu)}]
+lappend over_row [list [expr {$die_right + $wide_gap}] [expr {$die_right + $wide_gap}]]
+
+set tracks [[$block findTrackGrid $m7] getGridX]
+set open_tracks {}
+set closed 0
+set left [expr {-$wide_gap}]
+foreach shape [lsort -integer -index 0 $over_row] {
+    lassign $shape x0 x1
+    set legal {}
+    foreach x $tracks {
+        if {$x - $half_width >= $left + $wide_gap && $x + $half_width <= $x0 - $wide_gap} {
+            lappend legal $x
+        }
     }
-    set x [expr {max($x, $x1 + $clearance)}]
+    set count [llength $legal]
+    for {set i 0} {$i < $count} {incr i} {
+        set x [lindex $legal $i]
+        if {($i % 2 == 0 && $i != $count - 2) || $i == $count - 1} {
+            lappend open_tracks $x
+        } else {
+            odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] $closed_low \
+                [expr {$x + $half_width}] $closed_high
+            incr closed
+        }
+    }
+    set left [expr {max($left, $x1)}]
 }
-if {$x < $width - $edge_margin} {
-    lappend open_spans [list $x [expr {$width - $edge_margin}]]
-}
-set open_length 0.0
-foreach span $open_spans {
-    set open_length [expr {$open_length + [lindex $span 1] - [lindex $span 0]}]
-}
-set slot [expr {$open_length / [llength $south]}]
-set index 0
-foreach name $south {
-    set along [expr {($index + 0.5) * $slot}]
-    foreach span $open_spans {
-        lassign $span x0 x1
-        if {$along <= $x1 - $x0} {
+
+# The pins stand on open tracks, spread evenly over them, and keep clear of the M7 supply shapes
+# at the edge: the straps' ends and the via stacks in the rows along the edge.
+set edge_margin 1.0
+set clearance   0.2
+set candidates {}
+foreach track $open_tracks {
+    set x [expr {$track / double($dbu)}]
+    if {$x < $edge_margin || $x > $width - $edge_margin} {
+        continue
+    }
+    set free 1
+    foreach shape $near_edge {
+        lassign $shape x0 x1
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance} {
+            set free 0
             break
         }
-        set along [expr {$along - ($x1 - $x0)}]
     }
-    place_on_track $name M7 [expr {$x0 + $along}] 0 0.016 0.064 x
+    if {$free} {
+        lappend candidates $x
+    }
+}
+if {[llength $candidates] < [llength $south]} {
+    error "[llength $candidates] open tracks for [llength $south] south pins"
+}
+set slot [expr {double([llength $candidates]) / [llength $south]}]
+set index 0
+foreach name $south {
+    set x [lindex $candidates [expr {int(($index + 0.5) * $slot)}]]
+    place_on_track $name M7 $x 0 0.016 0.064 x
     incr index
 }
+puts [format "crossing tracks: %d open and %d closed over the south row, %d of them free for pins" \
+    [llength $open_tracks] $closed [llength $candidates]]
 
 # WEST EDGE
 # Clock and reset enter at the middle of the spine on M4; APB, TAP and scan spread on M6 over
@@ -135,5 +176,5 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no place on the slice edge"
     }
 }
-puts [format "placed %d south pins at %.3f um and %d west pins at %.3f um" \
+puts [format "placed %d south pins on every %.2f open track and %d west pins at %.3f um" \
     [llength $south] $slot [llength $west] $west_slot]

@@ -18,6 +18,7 @@ set slice(signal_layers) M2-M7
 set slice(clock_layers)  M4-M7
 set slice(band_depth)    54.54  ;# the banks' port band, free on M6 for the spine's buses
 set slice(spine_layers)  {M2 M4 M6}   ;# horizontal layers that carry the buses along the spine
+set slice(m7_wide_spacing) 0.072       ;# M7 beside a wire wider than 0.032 um, such as a strap
 
 # POWER GRID
 set slice(m5_width)   0.12
@@ -67,11 +68,6 @@ set slice(routed_hold_margin)  8
 
 set slice(port_margin)         80   ;# sign-off's reading of the crossing, see port_hold_buffers
 set slice(port_margin_ports)   {req_valid req_opcode* req_addr* req_id* req_wdata* req_mask* rsp_ready}
-
-# rsp_ready reaches the response crossbar's output clock gate across the south bank row on one
-# wire, and read -6.4 ps at sign-off in build int3 while the flow read +5.3 ps (Slice port
-# crossing record). It alone gets wires of twice the width and spacing (wide_port_wires).
-set slice(wide_ports)          {rsp_ready}
 
 # ROUTE
 set slice(route_time) 3600
