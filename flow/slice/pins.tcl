@@ -108,6 +108,47 @@ foreach shape [lsort -integer -index 0 $over_row] {
     set left [expr {max($left, $x1)}]
 }
 
+# CHANNELS
+# The channels between the south banks are closed below M7 over the same stretch. A crossing that
+# took a channel ran on M5 beside other crossings, with more resistance than on M7.
+lassign [split $slice(signal_layers) -] lowest highest
+set below_m7 {}
+set inside 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    if {[$layer getName] eq $lowest} {
+        set inside 1
+    }
+    if {$layer eq $m7 || [$layer getName] eq $highest} {
+        break
+    }
+    if {$inside} {
+        lappend below_m7 $layer
+    }
+}
+set south_banks {}
+foreach inst $banks {
+    if {[[$inst getTransform] getOrient] eq "MX"} {
+        lappend south_banks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set south_banks [lsort -integer -index 0 $south_banks]
+set channels 0
+for {set i 1} {$i < [llength $south_banks]} {incr i} {
+    set x0 [lindex $south_banks [expr {$i - 1}] 1]
+    set x1 [lindex $south_banks $i 0]
+    if {$x1 <= $x0} {
+        continue
+    }
+    foreach layer $below_m7 {
+        odb::dbObstruction_create $block $layer $x0 $closed_low $x1 $closed_high
+    }
+    incr channels
+}
+puts "channels closed below M7: $channels, on [llength $below_m7] layers"
+
 # The pins stand on open tracks, spread evenly over them, and keep clear of the M7 supply shapes
 # at the edge: the straps' ends and the via stacks in the rows along the edge.
 set edge_margin 1.0
