@@ -18,10 +18,6 @@ switch $step {
         # REPAIR AND LEGAL PLACEMENT
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
-
-        # Repair may rebuild logic onto a port's own net, in front of its buffer (rsp_ready in
-        # cross-t2), and sign-off wants a buffer at every port. The slice port's nets are held.
-        set_dont_touch [get_nets -of_objects [get_ports {req_* rsp_*}]]
         repair_design
         repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
         repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
