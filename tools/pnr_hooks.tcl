@@ -31,3 +31,10 @@ proc pnr_routed_repair {rules setup_margin hold_margin seconds} {
 proc pnr_clock_repair {skew slew} {
     repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew -rounds 4 -more_rounds
 }
+
+# Every port keeps a buffer of its own through the repairs, and input buffers stand at their
+# pins. This router's repair rebuilt logic onto rsp_ready's own net, in front of its buffer
+# (slice run cross-t2). The setting is kept in the design for the later steps.
+proc pnr_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
