@@ -16,6 +16,11 @@ switch $step {
     }
     detail {
         # REPAIR AND LEGAL PLACEMENT
+        # Sign-off wants a buffer at every port, and a router whose repairs rebuild logic is told
+        # to keep them.
+        if {[llength [info commands pnr_port_buffers]] > 0} {
+            pnr_port_buffers
+        }
         estimate_parasitics -placement
         buffer_ports -inputs -outputs
         repair_design
