@@ -274,3 +274,156 @@ that do not touch the port paths moved them by 20 to 40 ps, and the rsp_ready pa
 sign-off stays within a few tens of picoseconds of its limit. int4a is the configuration of
 the release build, with its one sign-off miss listed (slice:slack:setup/*); the own checks
 (flat timing, clock levels) pass on it.
+
+Fourth look: the wires' RC
+--------------------------
+
+The port's 1,191 wires across the south row were still single M7 wires of about 230 um and
+2.9 kohm, and in rel2 30% of their length below the band's foot ran beside another crossing on
+the next track. Sign-off puts each wire's coupling on one node, and where that node is the load's the
+slew reads up to 446 ps. We tried three ways to lower R or C on the routed slice. Every build
+below is the slice flow on 3 threads from the bank and synthesis of rel2, and each was judged by
+``signoff run signoff/slice.toml --only electrical,slack -j 3`` with its own ``--out``
+(``build/signoff-NAME``).
+
+cross-w1, a width rule on M7 alone
+    Each crossing became a net of its own between one cell in the edge rows and one in the
+    spine's first rows (436 buffers added at the spine), held from repair, with a rule on M7
+    alone. M7 takes widths of 0.032, 0.16, 0.288 um and up, and wires over 0.032 um keep
+    0.072 um apart, so the rule was 0.16 um wide. Such a wire takes four M7 tracks, and the
+    row has 4,699 legal tracks between its straps for 1,191 crossings. The global route gave
+    the rule up on 1,145 nets, and the detailed route stopped after two rounds with 36,306
+    violations (189,497 in the first round against 7,047 for rel2), 8,493 of them M7 spacing
+    and 7,170 M7 shorts. No extraction and no sign-off followed. The same width table explains
+    rsp_ready's rule of twice the width (``wide_ports``): 0.064 um is not in it, and the router
+    drew all 243 um of rsp_ready's wires at the least width, without the rule's spacing:
+
+    .. code-block:: text
+
+       [WARNING DRT-9973] Wires of wide rules on M4 M5 M6 M7 keep the least width and are
+       written as taper, without the rule's spacing, since the cuts under them have to be as
+       wide as the metal, or the layer's table of widths lacks theirs.
+
+cross-t2, a track plan over the row
+    Between two M7 supply shapes over the row, from the banks' south edge to the foot of the
+    port band, every second track is closed by an obstruction, counted from the tracks next to
+    the straps (2,418 open, 2,281 closed). Every crossing then has a free track or a strap on
+    each side. The pins stand on open tracks (1,960 of them are clear of the edge's via stacks,
+    for 1,200 pins). Below the foot no crossing had another on the next track, and the p90 of
+    a crossing's coupling on the router's extraction fell from 30.4 to 17.3 fF. Four pins were
+    left over 320 ps (353 ps), all on crossings that had left M7 for M5 in the channel between
+    banks 6 and 7 (51 crossings ran in the channels on M3 or M5, 27 in rel2). A repair at the
+    clock tree step had also rebuilt logic onto rsp_ready's own net, in front of its buffer,
+    so sign-off's ``port_buffers`` failed on rsp_ready.
+cross-t3, channels closed and port nets held
+    The channels between the south banks were closed on M2 to M6 over the same stretch, and
+    the ``req_*`` and ``rsp_*`` nets were held from repair once buffered. Every crossing ran
+    on M7, but with the port nets held some port buffers stood as far as 50 um from their pins,
+    and the router took such port nets up over the row and back (``req_wdata[436]``: pin at
+    x 353 um, buffer at 403 um). The first detailed route left 4 shorts after 498 s, which
+    the later repair routes cleared. Sign-off found 24 slews over 320 ps (635 ps at a port
+    buffer's input) and setup misses to -94.0 ps.
+cross-t3b, channels closed and port buffers kept by the router
+    The hold on the port nets went, and the router's hooks now keep a buffer at every port,
+    with input buffers at their pins. All 1,194 crossings ran on M7, the detailed route closed
+    in 46 s, and the electrical check passed:
+
+    .. code-block:: text
+
+       PASS  electrical   25 of 25 items passed, 296 s
+               note: nothing fails under the pending row slice:electrical:slew/* in signoff
+               1.6d: remove the row if its fault is mended
+
+    The worst slew at SS is 276.6 ps (``_17447_/A``), 13.5% under the limit. On the router's
+    extraction (``make slew-check`` at SS with the limit at 200 ps) the worst slew outside the
+    banks fell from 294.3 ps to 269.4 ps, and the top's pins over 250 ps from 33 to 4. Sign-off's routing
+    check passes on it too (6 of 6 items).
+
+Port paths are setup slacks at SS in func from sign-off's timing (``timing/func/SS``). The
+rsp_ready and req_valid paths end at clock-gate enables whose clocks come 250 to 280 ps before
+the port registers' mean. The flow column is the router's own WNS at its final step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Route violations
+     - Slews over 320 ps at SS
+     - Worst slew, ps
+     - rsp_ready, ps
+     - req_valid, ps
+     - Other inputs, ps
+     - Worst output, ps
+     - Flow WNS, ps
+   * - rel2
+     - 0
+     - 53
+     - 445.6
+     - -19.6
+     - +6.5
+     - +6.4
+     - +59.7
+     - +9.0
+   * - cross-w1
+     - 36,306
+     - not run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cross-t2
+     - 0
+     - 4
+     - 353.0
+     - -2.3
+     - +14.7
+     - +64.7
+     - +85.8
+     - -9.4
+   * - cross-t3
+     - 0
+     - 24
+     - 634.7
+     - +20.3
+     - +17.3
+     - -94.0
+     - -45.9
+     - -70.9
+   * - cross-t3b
+     - 0
+     - 0
+     - 276.6
+     - +9.5
+     - -6.9
+     - +63.7
+     - +137.4
+     - -8.0
+
+Hold at sign-off is met in every run that reached it (+11.6 ps in rel2, +8.0 ps in cross-t3b).
+cross-t3b is kept: the track plan (commit 60607fe), the closed channels (ff9052b, with the port
+hold taken back in c3baee6) and the port buffers kept by the router (0a939c3, 319dd8a). The
+width rule is reverted (8663b7b). The pending slew row goes. The setup row now names the
+req_valid path; in the plan's new port logic (Thelxinoe slice plan, Top) neither port reaches
+a clock gate.
+
+The plan reads its geometry from the floorplan: the straps and tracks from the grid, the row
+from the mirrored banks, the closed stretch from the edge rows' height and the band's foot, and
+the channels from the banks' edges. In the 400 x 500 um outline the channels are 2.29 um, so
+repeaters in them (the third way we had listed) were not built. Even with every vertical track
+of M3, M5 and M7 in use, three such channels pass about 430 wires, against 1,191 crossings,
+and a wire over a bank can reach a channel only along the edge rows or the spine, since the
+banks leave it M7 alone.
+
+Not checked
+~~~~~~~~~~~
+
+- Only the electrical and slack groups were run on each layout, and the routing check and
+  ``make check-floorplan-slice`` (which passes) on cross-t3b. DRC, LVS, IR drop, clocks, flat timing, clock levels, equivalence and the netlist
+  simulations were not run on any of them. The closed tracks reach the DEF as M7 blockages.
+- No build of the 400 x 500 um outline was made with these changes.
+- The router's port-buffer setting was run only together with the closed channels. The share
+  of each in cross-t3b's result is inferred from cross-t2's four failing pins, which all ran in
+  a channel.
+- The width rule never reached sign-off, and a rule on a few nets alone was not tried.
