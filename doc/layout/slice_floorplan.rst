@@ -97,13 +97,22 @@ the band, which keeps the stacks on the last pin before the band, whose M8 strap
 The band holds no M6 supply pins, and its M7 is the only layer on which wires cross a bank's port
 edge: the port wires over the south row and every climb between the spine and the band's M6.
 
+Over the south row, from the banks' south edge to the foot of the port band, every second M7
+track between two supply shapes is closed by an obstruction, counted from the tracks next to the
+straps (2,418 tracks stay open and 2,281 are closed). Each port wire then has a free track or a
+strap on either side, and sign-off's extraction, which puts a wire's coupling on one node, reads
+its slew from that much less coupling. The channels between the south banks are closed on M2 to
+M6 over the same stretch, so that no port wire runs there on M3 or M5, where it had more
+resistance and other port wires beside it (Slice port crossing record, fourth look).
+
 Pins
 ----
 
 The slice port stands on the south edge, on M7, which crosses the south row: byte lanes of write
 data, mask and read data from west to east, with the narrow request and response ports in the
-middle, as on the banks. The grid is built before the pins, and the pins keep 0.2 um clear of its
-M7 straps, which leaves a slot of about 0.23 um a pin. Clock and reset enter at the middle of the spine on the west edge, on
+middle, as on the banks. The grid is built before the pins, and the pins stand on the open M7
+tracks, spread evenly over the 1,960 of them that keep 0.2 um clear of the M7 supply shapes at
+the edge. Clock and reset enter at the middle of the spine on the west edge, on
 M4. APB, TAP and scan pins spread on M6 along the west edge over the spine and the two port bands,
 which are free on M6.
 
