@@ -133,3 +133,7 @@ int5,bank,final (94.50 um wide),58492,6.5,0.0,8.9,,0,8045.5,67.57,bank_outline.r
 int5,slice,final (on int5's bank),30419,10.2,0.0,11.9,,0,4051.0,28.25,slice_port_crossing.rst
 rel2,bank,release build (commit d689e74; layouts of int4a and thin SRAM via pads),58073,34.6,0.0,8.2,688,0,8026.8,60.91,slice_drc.rst
 rel2,slice,release build (commit d689e74; same DEF as int4a),31728,9.0,0.0,11.9,1883,0,4029.6,26.55,slice_drc.rst
+cross-w1,slice,global route (0.16 um M7 rule on 1191 crossings; detailed route stopped),28993,-170.3,-2778.8,-1.0,3088,36306,3712.5,24.47,slice_port_crossing.rst
+cross-t2,slice,final (M7 track plan over the south row),32048,-9.4,-9.4,8.2,2978,0,3966.2,26.14,slice_port_crossing.rst
+cross-t3,slice,final (track plan; channels closed below M7; port nets held),31349,-70.9,-1185.7,8.3,3642,0,3936.1,25.94,slice_port_crossing.rst
+cross-t3b,slice,final (track plan; channels closed below M7; port buffers kept),32112,-8.0,-8.0,8.8,1740,0,3967.8,26.15,slice_port_crossing.rst
