@@ -1250,27 +1250,64 @@ package llc_bench_pkg;
 
     // WRITES AFTER ONE DISTURBANCE
     // One bank's stream of writes that keep their length, as in the writes run,
-    // with one disturbance after the first window: rsp_ready low for some cycles
-    // (+disturb=ready +disturb_cycles=N), one READ in the stream (+disturb=read) or
-    // one write that grows its line (+disturb=grow).
-    // It gives figures only and is not one of the bench's runs.
+    // with one disturbance after the first window. From outside the bank:
+    // rsp_ready low for some cycles (+disturb=ready +disturb_cycles=N), one READ in
+    // the stream (read) or one write that grows its line in place (grow). Inside
+    // the bank, each in set 2 beside the stream's sets: a write that grows its line
+    // and compacts the set (compact), a write that grows its line and evicts a DIRTY
+    // line (evict), a fill of a new line (fill), a fill into eight valid ways that
+    // evicts a DIRTY line (fill_evict) and a FLUSH of a DIRTY line (flush). The bank
+    // must take a write every other cycle both before and after.
     task test_writes_disturbed();
       localparam int WINDOW = 1024;
+      localparam int SET = 2;
       string kind;
       int hold;
       longint accepted_start;
       longint window_start;
       longint count_before;
       longint count_after;
+      longint seen;
+      longint previous_accept;
+      longint longest_gap;
+      int compactions_start;
+      int writebacks_start;
 
       if (!$value$plusargs("disturb=%s", kind)) kind = "ready";
       if (!$value$plusargs("disturb_cycles=%d", hold)) hold = 3;
+      if (!(kind inside {"ready", "read", "grow", "compact", "evict", "fill", "fill_evict", "flush"})) begin
+        fail({"unknown disturbance ", kind});
+        return;
+      end
       $display("FIGURE write_buffer_depth %0d", WRITE_BUFFER_DEPTH);
       set_traffic(100);
       for (int j = 0; j < 16; j++) begin
         for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, seed * 31 + j * 8 + b));
       end
+
+      // set 2 of bank 0
+      case (kind)
+        "compact": begin
+          // lengths 2, 8, 2, 8, 2, 8, 2 fill all 32 segments, and the flushes leave
+          // four runs of two
+          for (int w = 0; w < 7; w++) send(OP_FILL, line_addr(0, SET, 100 + w), make_line(w % 2 == 0 ? 2 : 5, seed + w));
+          for (int w = 0; w < 6; w += 2) send(OP_FLUSH, line_addr(0, SET, 100 + w));
+        end
+        "evict": begin
+          // lengths 5, 8, 8, 8, 2 leave one segment free
+          send(OP_WRITE, line_addr(0, SET, 100), make_line(4, seed));
+          for (int w = 1; w < 4; w++) send(OP_WRITE, line_addr(0, SET, 100 + w), make_line(5, seed + w));
+          send(OP_WRITE, line_addr(0, SET, 104), make_line(2, seed + 4));
+        end
+        "fill_evict": begin
+          for (int w = 0; w < 8; w++) send(OP_WRITE, line_addr(0, SET, 100 + w), make_line(2, seed + w));
+        end
+        "flush": send(OP_WRITE, line_addr(0, SET, 100), make_line(5, seed));
+        default: ;
+      endcase
       wait_drain();
+      compactions_start = model.compactions;
+      writebacks_start = model.writebacks;
 
       accepted_start = accepted_requests;
       for (int i = 0; i < 2 * WINDOW + 512; i++) begin
@@ -1278,14 +1315,36 @@ package llc_bench_pkg;
         j = i % 16;
         if (kind == "read" && i == 256) send(OP_READ, line_addr(0, j * 4 + 1, j));
         else if (kind == "grow" && i == 257) send(OP_WRITE, line_addr(0, j * 4 + 1, j), make_line(5, $urandom));
+        else if (kind == "compact" && i == 256) send(OP_WRITE, line_addr(0, SET, 106), make_line(5, $urandom));
+        else if (kind == "evict" && i == 256) send(OP_WRITE, line_addr(0, SET, 100), make_line(5, $urandom));
+        else if (kind == "fill" && i == 256) send(OP_FILL, line_addr(0, SET, 100), make_line(5, $urandom));
+        else if (kind == "fill_evict" && i == 256) send(OP_FILL, line_addr(0, SET, 108), make_line(5, $urandom));
+        else if (kind == "flush" && i == 256) send(OP_FLUSH, line_addr(0, SET, 100));
         else send(OP_WRITE, line_addr(0, j * 4 + 1, j), make_line(j % 2 == 0 ? 5 : 4, $urandom));
       end
       while (accepted_requests < accepted_start + 128) @(negedge clk);
       window_start = accepted_requests;
       wait_cycles(WINDOW / 4);
       count_before = accepted_requests - window_start;
-      if (kind == "ready") hold_rsp_low(hold);
-      while (accepted_requests < accepted_start + 300) @(negedge clk);
+
+      // disturbance, and the longest wait between two requests until the next window
+      if (kind == "ready") begin
+        fork
+          hold_rsp_low(hold);
+        join_none
+      end
+      seen = accepted_requests;
+      previous_accept = last_accept_cycle;
+      longest_gap = 0;
+      while (accepted_requests < accepted_start + 300) begin
+        @(negedge clk);
+        if (accepted_requests != seen) begin
+          if (last_accept_cycle - previous_accept > longest_gap) longest_gap = last_accept_cycle - previous_accept;
+          seen = accepted_requests;
+          previous_accept = last_accept_cycle;
+        end
+      end
+
       window_start = accepted_requests;
       wait_cycles(WINDOW);
       count_after = accepted_requests - window_start;
@@ -1293,6 +1352,14 @@ package llc_bench_pkg;
       wait_drain();
       $display("FIGURE disturbed_writes_before_per_kcycle %0d", round_per_kcycle(count_before, WINDOW / 4));
       $display("FIGURE disturbed_writes_after_per_kcycle %0d", round_per_kcycle(count_after, WINDOW));
+      $display("FIGURE disturbed_longest_gap_cycles %0d", longest_gap);
+      if (2 * count_before < WINDOW / 4) fail($sformatf("%0d writes to one bank in %0d cycles before the disturbance, expected one every other cycle", count_before, WINDOW / 4));
+      if (2 * count_after < WINDOW) fail($sformatf("%0d writes to one bank in %0d cycles after %s, expected one every other cycle", count_after, WINDOW, kind));
+
+      // the disturbance did what it was meant to
+      if (kind == "compact" && model.compactions - compactions_start != 1) fail($sformatf("bench: %0d compactions, expected 1", model.compactions - compactions_start));
+      if ((kind == "evict" || kind == "fill_evict" || kind == "flush") && model.writebacks - writebacks_start != 1) fail($sformatf("bench: %0d writebacks, expected 1", model.writebacks - writebacks_start));
+      check_counters("after the disturbed writes");
     endtask
 
     // HAZARDS
