@@ -55,16 +55,15 @@ bank-depths: $(foreach depth,$(BANK_DEPTHS),$(SYNTH_DIR)/bank_depth$(depth)/netl
 	    printf 'depth %s: ' $$depth; grep -E '^(cells|area)' $(SYNTH_DIR)/bank_depth$$depth/results.txt | paste -sd' '; \
 	done
 
-# The writes run at each depth, with the same copies of the package.
-# Every depth runs, and the target fails if any did.
+# The writes run and the disturbed write runs of tb/depth_runs.txt at each depth, with the
+# same copies of the package. Every depth runs, and the target fails if any did.
 bench-depths:
 	@failed=0; for depth in $(BANK_DEPTHS); do \
 	    mkdir -p $(BUILD)/tb_depth$$depth; \
 	    sed 's/\(WRITE_BUFFER_DEPTH *= *\)[0-9]*/\1'$$depth'/' rtl/common/llc_pkg.sv > $(BUILD)/tb_depth$$depth/llc_pkg.sv; \
-	    echo '+test=writes' > $(BUILD)/tb_depth$$depth/runs.txt; \
 	    echo "depth $$depth"; \
 	    BENCH_PACKAGE=$(BUILD)/tb_depth$$depth/llc_pkg.sv BENCH_BUILD=$(BUILD)/tb_depth$$depth \
-	        BENCH_RUNS=$(BUILD)/tb_depth$$depth/runs.txt BENCH_FOUR_STATE=0 scripts/run_bench.sh || failed=1; \
+	        BENCH_RUNS=tb/depth_runs.txt BENCH_FOUR_STATE=0 scripts/run_bench.sh || failed=1; \
 	done; exit $$failed
 
 # BANK LAYOUT
