@@ -207,35 +207,218 @@ slice with this bank.
 Rate after one disturbance (review row W2)
 ------------------------------------------
 
+Review row W2 expected that one disturbance at depth 1 would shift the stream of writes by
+a cycle and leave the bank near 350 to 400 writes per kcycle for the rest of it.
 ``test=writes_disturbed`` sends one bank a stream of writes like the writes run, adds one
-disturbance after a first window of 256 cycles and counts the writes over the next 1,024
-cycles (bench build of 6ec4b75 with c197752, depth 1; figures only, not among the bench's
-runs):
+disturbance after a first window of 256 cycles and counts the writes over 1,024 cycles from
+the 300th write on. The run now fails if either window holds fewer than one write every
+other cycle, and it reports the longest wait between two accepted writes around the
+disturbance (``disturbed_longest_gap_cycles``). The first runs at depth 1 (bench build of
+6ec4b75 with c197752) only printed figures.
+
+The disturbances from outside the bank are ``rsp_ready`` held low, one READ and one write
+that grows its line in place. Those inside the bank go to set 2 of bank 0, which the stream
+does not use:
+
+- ``compact``: a write grows a line from two segments to eight in a set whose lines of 2, 8,
+  2, 8, 2, 8 and 2 segments filled all 32, after FLUSHes of three of the short ones, so the
+  set is compacted with three moves;
+- ``evict``: a write grows a line from five segments to eight in a set with one free
+  segment, so it evicts a DIRTY line with a WRITEBACK;
+- ``fill``: a FILL of a new line into the empty set;
+- ``fill_evict``: a FILL into a set of eight valid DIRTY lines, which evicts one with a
+  WRITEBACK;
+- ``flush``: a FLUSH of a DIRTY line, which takes the stall path for its WRITEBACK.
+
+The run also fails when the compaction or WRITEBACK it sets up does not happen, and it
+compares the event counters with the reference model at the end. ``make bench-depths`` runs
+the writes run and the 19 disturbed runs of tb/depth_runs.txt on copies of the package at
+depths 1, 2 and 3. The package keeps depth 1, and the disturbed runs are not among the
+bench's runs that sign-off reads.
+
+Results
+~~~~~~~
+
+``make bench-depths`` on 3ff8b52 passed all 60 runs (20 passed, 0 failed at each depth).
+Rates are writes to bank 0 per kcycle, before and after the disturbance. The longest wait is
+in cycles at depths 1, 2 and 3, and two cycles is the undisturbed spacing.
 
 .. list-table::
    :header-rows: 1
 
    * - disturbance
-     - writes per kcycle before
-     - after
-   * - none (``rsp_ready`` low 0 cycles)
-     - 500
-     - 500
-   * - ``rsp_ready`` low 2, 3, 4, 5, 6, 8, 10, 12, 16, 20 or 40 cycles
-     - 500
-     - 500
-   * - one READ in the stream
-     - 500
-     - 500
-   * - one write that grows its line
-     - 500
-     - 500
+     - ``+disturb=``
+     - depth 1
+     - depth 2
+     - depth 3
+     - longest wait
+   * - none
+     - ``ready``, 0 cycles
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 2, 2, 2
+   * - ``rsp_ready`` low 2, 3, 4 or 5 cycles
+     - ``ready``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 2, 2, 2
+   * - ``rsp_ready`` low 6, 8, 10, 12, 16, 20 or 40 cycles
+     - ``ready``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - the low time less 3 at every depth
+   * - one READ
+     - ``read``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 5, 4, 4
+   * - write that grows in place
+     - ``grow``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 2, 2, 2
+   * - growing write, compaction
+     - ``compact``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 29, 22, 22
+   * - growing write, eviction
+     - ``evict``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 18, 12, 12
+   * - fill
+     - ``fill``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 2, 2, 2
+   * - fill with eviction
+     - ``fill_evict``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 18, 12, 12
+   * - flush of a DIRTY line
+     - ``flush``
+     - 500, 500
+     - 500, 500
+     - 500, 500
+     - 18, 12, 12
 
-The run with a growing write and those with ``rsp_ready`` low for up to 4 cycles ended in
-the same cycle as the undisturbed one, so these left the bank's stream unchanged; longer
-lows and the READ moved the end by 1 to 36 cycles, and the rate came back to 500. The drop
-to 350 to 400 was not seen. Depths 2 and 3 and disturbances inside the bank, such as a
-compaction, were not tried. A fourth holding entry was not built.
+The writes run in the same command gave ``bank_writes_per_kcycle`` 500 at each depth. The
+drop that W2 expected was not seen after any disturbance, at any depth.
+
+Why the rate comes back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We traced bank 0 and the steering's credits for it in ``compact`` and ``evict`` at depths 1
+and 2, with a probe in a scratch copy of the testbench that was not kept. In ``compact`` at
+depth 1, counting from the cycle the growing write arrives at the bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - the growing write arrives, and writes go on arriving every other cycle
+   * - 9
+     - issue stops, because the growing write's decision in C2 names a compaction and its
+       row copy slot stays held
+   * - 12
+     - the last write before the stall arrives
+   * - 13
+     - a write reaches B5b with C1, C2 and A full and is dropped, and the writes behind it
+       drop in turn. All seven contexts are full, so the steering counts no request credit
+       for the bank. The write-data buffer and the three holding entries are full, so it
+       counts no write credit either
+   * - 15 to 28
+     - compaction on the stall path
+   * - 30 to 32
+     - ACKs of the growing write and of the two writes behind it in C2 and C1
+   * - 33, 35, 37, 39
+     - the dropped writes issue again, two cycles apart
+   * - 39
+     - the first of them merges, its holding entry frees and the buffer's data moves
+   * - 40
+     - ``wbuf_free``, one cycle after the move
+   * - 41
+     - the next write arrives, 29 cycles after the one before
+   * - 44
+     - the following write arrives three cycles later. The write of cycle 41 found three
+       holding entries full and none of their writes in B5a, so its credit came back only
+       after its data moved
+   * - 46 on
+     - every write arrives two cycles after the one before and gets its credit back early
+
+The one-cycle slip that W2 expected does happen, but only once. A holding entry frees a
+fixed time after its own write arrives (seven cycles when the write issues in the cycle
+after it arrives), not on a phase of its own. During the slow step the replayed writes
+went on merging every other cycle, so the write of cycle 44 found only two holding entries
+full and got its credit back early. From then on each write arrives while the write three
+ahead of it is in B5a, which is the steady state in the plan (section Write rate of one
+bank). At depth 1 the wait after a stall is bound by the write credit, because the first
+data entry frees only when the first replayed write merges, six cycles after it issues,
+while the first request credit is back in cycle 33. ``evict`` runs the same way with a
+shorter stall (wait 18).
+
+At depths 2 and 3 the steady stream is different. The second buffer entry lets the top run
+one write ahead, so one more write waits in the bank's queue and each write holds its
+request credit a cycle longer. At depth 2 the steering's request credit count for bank 0 reads 0 in
+every other cycle, before the disturbance and after it, so the seven request credits have
+no spare there, against one at depth 1. After a stall the first new write goes in the cycle
+after the first ACK pops, and the second buffer entry still has room, so the request
+credits bind and the wait is shorter (22 cycles in ``compact``, 12 in ``evict``). Depth 3
+was not traced, and its waits equal those at depth 2.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Two scratch copies of the RTL with a broken write credit return, not kept, were run with the
+committed testbench by ``make bench-depths BANK_DEPTHS=1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch copy
+     - result
+   * - early return removed (the write buffer's ``echo`` held at 0), so every write credit
+       comes back in the cycle after its data moves
+     - 0 of 20 pass. Every disturbed run reads 332 before and 333 after, and the writes run
+       fails at 341 writes in 1,024 cycles
+   * - the early return's B5a term (``pop_sure_next``) held at 0 from the bank's first
+       eviction step or compaction on
+     - 16 of 20 pass. ``evict``, ``fill_evict`` and ``flush`` fail on the window after the
+       disturbance alone, with 500 before and 399 after. ``compact`` fails both windows
+       (398, 399), because the FLUSHes that prepare its set already take an eviction step
+
+The failing line of the second copy's ``evict`` run:
+
+.. code-block:: text
+
+   BENCH FAIL: 6402.244 ns cycle 6788: 409 writes to one bank in 1024 cycles after evict, expected one every other cycle
+
+A disturbance name the run does not know fails the run (``+disturb=bogus``: "unknown
+disturbance bogus").
+
+Not checked
+~~~~~~~~~~~
+
+- Each run has one disturbance, at one point of the stream, on bank 0. Two disturbances
+  close together, disturbances in several banks at once and random traffic around them were
+  not run.
+- Only depths 1 and 2 were traced.
+- The bench's own runs still pass (``scripts/run_bench.sh``: 13 passed, 0 failed, on the
+  tree of c852ef4). Sign-off was not run.
+- A fourth holding entry was not built, since nothing asked for it.
 
 Routed: int2 and int3
 ---------------------
