@@ -177,8 +177,8 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
    * - W2
      - At depth 1 one disturbance (a READ in the stream, a growing write, ``rsp_ready`` low for 2 to 5 cycles) shifts the stream by a cycle; each write then waits a cycle, three holding entries cover only six cycles, and the rate settles near 350 to 400 per kcycle for the rest of the stream.
      - major
-     - None. The drop was not reproduced: the rate stayed at 500 after every disturbance tried at depth 1. A fourth holding entry (576 bits) was not built.
-     - ``test=writes_disturbed`` at depth 1 (``rsp_ready`` low 2 to 40 cycles, one READ, one growing write: 500 before and after, record of the bank write rate); depths 2 and 3 and disturbances inside the bank not tried
+     - None needed. The drop was not reproduced at depths 1, 2 and 3, from outside the bank or inside it. After a stall the stream slips by one cycle once, and the next write gets its write credit back early again. A fourth holding entry (576 bits) was not built.
+     - ``bench-depths`` at depths 1, 2 and 3: ``test=writes_disturbed`` with ``rsp_ready`` low 0 to 40 cycles, one READ, a write growing in place, a growing write that compacts its set or evicts, a fill with and without an eviction, and a FLUSH of a DIRTY line. Each run checks 500 per kcycle before and after and gave it (Write rate of one bank at write-buffer depth 1, section Rate after one disturbance); with the early write credit removed every run fails at 333
    * - W3
      - Three data entries reserved at issue for nine cycles limit reads to one bank to one every third cycle, which the interface did not state.
      - minor
