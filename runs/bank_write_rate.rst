@@ -406,8 +406,12 @@ The failing line of the second copy's ``evict`` run:
 
    BENCH FAIL: 6402.244 ns cycle 6788: 409 writes to one bank in 1024 cycles after evict, expected one every other cycle
 
-A disturbance name the run does not know fails the run (``+disturb=bogus``: "unknown
-disturbance bogus").
+The checks that the disturbance happened failed in a scratch copy of the testbench, also not
+kept, at depth 1. Without the FLUSHes that prepare its set, ``compact`` evicts instead and
+fails with "bench: 0 compactions, expected 1". With the flushed line brought in by a FILL,
+so that it is CLEAN, ``flush`` fails with "bench: 0 writebacks, expected 1". A disturbance
+name that the run does not know also fails it (``+disturb=bogus``: "unknown disturbance
+bogus").
 
 Not checked
 ~~~~~~~~~~~
