@@ -336,18 +336,17 @@ depth 1, counting from the cycle the growing write arrives at the bank:
    * - 12
      - the last write before the stall arrives
    * - 13
-     - a write reaches B5b with C1, C2 and A full and is dropped, and the writes behind it
-       drop in turn. All seven contexts are full, so the steering counts no request credit
-       for the bank. The write-data buffer and the three holding entries are full, so it
+     - the one write still in B1 to B5b reaches B5b with C1, C2 and A full and is dropped.
+       All seven contexts are full, so the steering counts no request credit for the bank. The write-data buffer and the three holding entries are full, so it
        counts no write credit either
    * - 15 to 28
      - compaction on the stall path
    * - 30 to 32
      - ACKs of the growing write and of the two writes behind it in C2 and C1
    * - 33, 35, 37, 39
-     - the dropped writes issue again, two cycles apart
+     - the dropped write and the three writes queued behind it issue, two cycles apart
    * - 39
-     - the first of them merges, its holding entry frees and the buffer's data moves
+     - the dropped write merges, its holding entry frees and the buffer's data moves
    * - 40
      - ``wbuf_free``, one cycle after the move
    * - 41
@@ -363,21 +362,21 @@ The one-cycle slip that W2 expected does happen, but only once. A holding entry 
 fixed time after its own write arrives (seven cycles when the write issues in the cycle
 after it arrives), not on a phase of its own. During the slow step the replayed writes
 went on merging every other cycle, so the write of cycle 44 found only two holding entries
-full and got its credit back early. From then on each write arrives while the write three
-ahead of it is in B5a, which is the steady state in the plan (section Write rate of one
+full and got its credit back early. From then on each write arrives while the write sent
+three before it is in B5a, which is the steady state in the plan (section Write rate of one
 bank). At depth 1 the wait after a stall is bound by the write credit, because the first
-data entry frees only when the first replayed write merges, six cycles after it issues,
+data entry frees only when the dropped write merges, six cycles after it issues again,
 while the first request credit is back in cycle 33. ``evict`` runs the same way with a
 shorter stall (wait 18).
 
 At depths 2 and 3 the steady stream is different. The second buffer entry lets the top run
 one write ahead, so one more write waits in the bank's queue and each write holds its
-request credit a cycle longer. At depth 2 the steering's request credit count for bank 0 reads 0 in
-every other cycle, before the disturbance and after it, so the seven request credits have
-no spare there, against one at depth 1. After a stall the first new write goes in the cycle
-after the first ACK pops, and the second buffer entry still has room, so the request
-credits bind and the wait is shorter (22 cycles in ``compact``, 12 in ``evict``). Depth 3
-was not traced, and its waits equal those at depth 2.
+request credit a cycle longer. At depth 2 the steering's request credit count for bank 0
+reads 0 in every other cycle, before the disturbance and after it, so the seven request
+credits have no spare there, against one at depth 1. After a stall the first new write goes
+in the cycle after the first ACK pops, and the second buffer entry still has room, so the
+request credits bind and the wait is shorter (22 cycles in ``compact``, 12 in ``evict``).
+Depth 3 was not traced, and its waits equal those at depth 2.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
