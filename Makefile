@@ -28,7 +28,7 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths
+        trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths
 
 all: place-bank
 
@@ -271,6 +271,15 @@ final-slice: $(SLICE_OUT)/6_final.gds
 $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
 	SCAN_BLOCK_CHAINS="llc_bank $(BANK_OUT)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
+
+# Free tracks and overflow of a global route by region: edge rows, bank rows, port bands and
+# their feet, and the spine.
+CONGESTION_STAGE ?= 5_1_groute
+$(SLICE_OUT)/$(CONGESTION_STAGE).regions.txt: $(SLICE_OUT)/$(CONGESTION_STAGE).odb scripts/congestion_regions.tcl
+	FLOW_INPUT=$< CONGESTION_OUT=$@ $(PNR_RUN) scripts/congestion_regions.tcl > $(@D)/$(CONGESTION_STAGE).regions.log 2>&1
+	cat $@
+
+congestion-slice: $(SLICE_OUT)/$(CONGESTION_STAGE).regions.txt
 
 floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_4_placed.odb
