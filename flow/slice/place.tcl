@@ -3,46 +3,6 @@ source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-# Nets that run along the spine for at least the given length, with every pin in the spine, keep
-# to the given layers. Over the banks only M6 and M7 are open to the top, so such a net may leave
-# the spine and run on the port bands' M6, and the spine's lower layers stay for the cells.
-# Repair hands the layers on to the nets behind its new buffers.
-proc spine_net_layers {length layers} {
-    if {[llength [info commands pnr_net_layers]] == 0} {
-        error "the router takes no routing layers for single nets"
-    }
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set low {}
-    set high {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {[[$inst getTransform] getOrient] eq "MX"} {
-            lappend low [[$inst getBBox] yMax]
-        } else {
-            lappend high [[$inst getBBox] yMin]
-        }
-    }
-
-    # The banks' pins lie just inside their port edges.
-    set y0 [expr {[tcl::mathfunc::max {*}$low] - $dbu}]
-    set y1 [expr {[tcl::mathfunc::min {*}$high] + $dbu}]
-    set names {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
-            continue
-        }
-        set box [$net getTermBBox]
-        if {[$box dx] >= $length * $dbu && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            lappend names [$net getName]
-        }
-    }
-    pnr_net_layers $names $layers
-    puts "spine nets of $length um or more on $layers: [llength $names]"
-}
-
 set step $::env(FLOW_STEP)
 load_stage $::env(FLOW_INPUT)
 pnr_hooks
@@ -65,9 +25,6 @@ switch $step {
         repair_timing -setup -setup_margin 0
         detailed_placement
         check_placement -verbose
-        if {$slice(spine_net_length) > 0} {
-            spine_net_layers $slice(spine_net_length) $slice(spine_net_layers)
-        }
         estimate_parasitics -placement
         save_stage 3_4_placed
         check_stage 3_4_placed

@@ -50,10 +50,6 @@ set slice(scan_exclude) {u_tap.* u_reset_ctrl.*_reset_sync.stage_*}
 # GLOBAL ROUTE
 set slice(route_reserve) 0.25   ;# share of every layer's tracks kept back for detailed routing
 set slice(route_rounds)  100
-# Nets along the spine of at least this length keep to spine_net_layers, from which they can
-# take the bands' M6 over the banks (0 leaves every net on all signal layers).
-set slice(spine_net_length) 0
-set slice(spine_net_layers) M6-M7
 
 # CLOCK TREE
 # The banks' clock pins are sinks whose insertion delay comes from their timing views, so the
