@@ -31,9 +31,3 @@ proc pnr_routed_repair {rules setup_margin hold_margin seconds} {
 proc pnr_clock_repair {skew slew} {
     repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew -rounds 4 -more_rounds
 }
-
-# Routing layers for chosen nets, which global routing and the repairs keep to. Nets that repair
-# puts behind new buffers take the same layers.
-proc pnr_net_layers {nets layers} {
-    set_net_routing -layers $layers $nets
-}
