@@ -98,3 +98,45 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         }
     }
 }
+
+# SPINE STACKS
+# Each stack from M5 to M8 in the spine has an M6 pad as tall as a bank pin, which closes about
+# five M6 tracks at every M5 strap of its net along the M8 strap above it. With spine_stack_step
+# above 1 only every so many M8 straps of each net in the spine keep their stacks, the lowest and
+# the highest always, so the M6 tracks under the others run the spine's whole length. The M5
+# straps then carry the spine's current up to that many half pitches to a stack.
+if {$slice(spine_stack_step) > 1} {
+    set removed 0
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        set stacks [dict create]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox yMin] < $spine_low || [$sbox yMax] > $spine_high} {
+                    continue
+                }
+                # The stack's vias from M5 up, and the patches on M6 and M7 between them.
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M5 M6 M7}} {
+                        continue
+                    }
+                } elseif {[[$sbox getTechLayer] getName] ni {M6 M7}} {
+                    continue
+                }
+                dict lappend stacks [expr {([$sbox yMin] + [$sbox yMax]) / 2}] $sbox
+            }
+        }
+        set rows [lsort -integer [dict keys $stacks]]
+        set last [expr {[llength $rows] - 1}]
+        for {set i 0} {$i <= $last} {incr i} {
+            if {$i % $slice(spine_stack_step) == 0 || $i == $last} {
+                continue
+            }
+            foreach sbox [dict get $stacks [lindex $rows $i]] {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+    puts "spine stack shapes removed: $removed"
+}

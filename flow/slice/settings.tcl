@@ -35,6 +35,7 @@ set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M
 set slice(m7_pitch_south) 5.4 ;# leaves the port wires about 65% of M7 over the south row
 set slice(m7_pitch_north) 2.7 ;# nothing else runs on M7 over the north row
 set slice(pad_size)   24      ;# bump pad, for the sources of the IR analysis
+set slice(spine_stack_step) 1 ;# M8 straps of each net in the spine per one that stacks down to M5
 
 # PLACEMENT
 # The spine is sized by its wiring and holds its cells at about a quarter of its rows. At a
