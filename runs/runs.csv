@@ -133,3 +133,30 @@ int5,bank,final (94.50 um wide),58492,6.5,0.0,8.9,,0,8045.5,67.57,bank_outline.r
 int5,slice,final (on int5's bank),30419,10.2,0.0,11.9,,0,4051.0,28.25,slice_port_crossing.rst
 rel2,bank,release build (commit d689e74; layouts of int4a and thin SRAM via pads),58073,34.6,0.0,8.2,688,0,8026.8,60.91,slice_drc.rst
 rel2,slice,release build (commit d689e74; same DEF as int4a),31728,9.0,0.0,11.9,1883,0,4029.6,26.55,slice_drc.rst
+slice-u1a,slice,global route after the tree (spine 36.18 um; rel2 flow),30689,-36.9,-234.5,9.3,1883,,3943.4,25.99,slice_top_utilization.rst
+slice-u1b,slice,global route after the tree (spine 36.18 um; rel2 flow; placement seed 2),30168,-35.0,-189.9,7.8,887,,3805.8,25.08,slice_top_utilization.rst
+slice-u1c,slice,global route after the tree (spine 36.18 um; rel2 flow; placement seed 3),30696,-29.5,-198.6,3.9,2154,,3780.4,24.91,slice_top_utilization.rst
+slice-u2a,slice,global route after the tree (spine 30.78 um),33538,-130.8,-4207.6,-0.3,1374,,4062.6,31.31,slice_top_utilization.rst
+slice-u2b,slice,global route after the tree (spine 30.78 um; placement seed 2),31939,-84.3,-1051.0,-33.7,5417,,4001.0,30.84,slice_top_utilization.rst
+slice-u2c,slice,global route after the tree (spine 30.78 um; placement seed 3),32705,-219.3,-2352.2,-0.7,7000,,4052.5,31.23,slice_top_utilization.rst
+slice-u3a,slice,global route after the tree (spine 25.38 um),36600,-313.0,-55459.8,-95.6,12256,,4355.3,40.42,slice_top_utilization.rst
+slice-u4a,slice,global route after the tree (spine 36.18 um; spine nets of 60 um on M6-M7; attempt not adopted),31514,-103.8,-10090.2,6.3,1200,,3837.9,25.29,slice_top_utilization.rst
+slice-u4b,slice,global route after the tree (spine 36.18 um; spine nets of 60 um on M6-M7; attempt not adopted; placement seed 2),31204,-114.5,-4293.0,-0.1,299,,3840.6,25.31,slice_top_utilization.rst
+slice-u4c,slice,global route after the tree (spine 36.18 um; spine nets of 60 um on M6-M7; attempt not adopted; placement seed 3),31244,-49.8,-354.9,9.8,1581,,4007.3,26.41,slice_top_utilization.rst
+slice-u5a,slice,global route after the tree (spine 30.78 um; spine nets of 60 um on M6-M7; attempt not adopted),33533,-157.8,-5547.5,3.6,1442,,4143.9,31.94,slice_top_utilization.rst
+slice-u5b,slice,global route after the tree (spine 30.78 um; spine nets of 60 um on M6-M7; attempt not adopted; placement seed 2),33598,-163.2,-13276.8,-0.9,3626,,4046.4,31.19,slice_top_utilization.rst
+slice-u5c,slice,global route after the tree (spine 30.78 um; spine nets of 60 um on M6-M7; attempt not adopted; placement seed 3),35877,-168.7,-26104.0,1.5,1528,,4217.4,32.50,slice_top_utilization.rst
+slice-u6a,slice,global route after the tree (spine 36.18 um; stacks on every second M8 strap; attempt not adopted),30946,-94.4,-168.4,6.8,515,,4016.1,26.47,slice_top_utilization.rst
+slice-u6b,slice,global route after the tree (spine 36.18 um; stacks on every second M8 strap; attempt not adopted; placement seed 2),30945,-66.1,-501.5,-5.0,1313,,3853.9,25.40,slice_top_utilization.rst
+slice-u6c,slice,global route after the tree (spine 36.18 um; stacks on every second M8 strap; attempt not adopted; placement seed 3),31808,-38.4,-369.1,-3.4,244,,3887.3,25.62,slice_top_utilization.rst
+slice-u7a,slice,global route after the tree (spine 30.78 um; stacks on every second M8 strap; attempt not adopted),31758,-117.5,-1433.1,2.6,4852,,3949.6,30.44,slice_top_utilization.rst
+slice-u7b,slice,global route after the tree (spine 30.78 um; stacks on every second M8 strap; attempt not adopted; placement seed 2),32235,-109.7,-2178.8,4.1,5441,,3977.5,30.65,slice_top_utilization.rst
+slice-u7c,slice,global route after the tree (spine 30.78 um; stacks on every second M8 strap; attempt not adopted; placement seed 3),33564,-50.8,-272.6,-1.3,4737,,4157.5,32.04,slice_top_utilization.rst
+slice-u8a,slice,global route after the tree (spine 25.38 um; stacks on every second M8 strap; attempt not adopted),33054,-187.7,-11585.4,-4.3,10858,,4108.1,38.12,slice_top_utilization.rst
+slice-u9a,slice,global route after the tree (spine 30.78 um; both attempts; not adopted),32771,-148.6,-15081.6,4.4,1499,,3984.9,30.71,slice_top_utilization.rst
+slice-u9b,slice,global route after the tree (spine 30.78 um; both attempts; not adopted; placement seed 2),33585,-168.2,-18189.6,-14.3,3505,,4084.2,31.48,slice_top_utilization.rst
+slice-u9c,slice,global route after the tree (spine 30.78 um; both attempts; not adopted; placement seed 3),33412,-74.1,-628.6,6.3,1144,,4315.1,33.26,slice_top_utilization.rst
+slice-u6a,slice,detailed route and repair of slice-u6a,31662,-14.1,-14.1,12.2,,0,4074.2,26.85,slice_top_utilization.rst
+slice-u2a,slice,detailed route and repair of slice-u2a,34002,-324.5,-1890.8,-9.1,,0,4102.9,31.62,slice_top_utilization.rst
+slice-u4a,slice,detailed route of slice-u4a (failed; no repair),,,,,,101462,,,slice_top_utilization.rst
+slice-u9c,slice,detailed route of slice-u9c (failed; no repair),,,,,,105422,,,slice_top_utilization.rst
