@@ -28,8 +28,8 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths check-port-endpoints \
-        check-port-endpoints-case
+        trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths \
+        check-port-endpoints check-port-endpoints-case
 
 all: place-bank
 
@@ -300,6 +300,15 @@ check-port-endpoints-case: $(PORT_CASE_DIR)/netlist.v $(BANK_VIEWS) scripts/port
 	grep -q '^FAIL  req_valid u_request_steer.u_head_gate.u_icg/ENA ' $(PORT_CASE_DIR)/port_endpoints.log
 	grep -q '^FAIL  req_valid u_request_steer.u_spill_gate.u_icg/ENA ' $(PORT_CASE_DIR)/port_endpoints.log
 	test $$(grep -c '^FAIL ' $(PORT_CASE_DIR)/port_endpoints.log) -eq 3
+
+# Free tracks and overflow of a global route by region: edge rows, bank rows, port bands and
+# their feet, and the spine.
+CONGESTION_STAGE ?= 5_1_groute
+$(SLICE_OUT)/$(CONGESTION_STAGE).regions.txt: $(SLICE_OUT)/$(CONGESTION_STAGE).odb scripts/congestion_regions.tcl
+	FLOW_INPUT=$< CONGESTION_OUT=$@ $(PNR_RUN) scripts/congestion_regions.tcl > $(@D)/$(CONGESTION_STAGE).regions.log 2>&1
+	cat $@
+
+congestion-slice: $(SLICE_OUT)/$(CONGESTION_STAGE).regions.txt
 
 floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_4_placed.odb
