@@ -211,19 +211,19 @@ module llc_response_xbar
 
   // ENTRIES
   // The out entry's gate opens from registers alone, and a select on its data inputs keeps a
-  // response that the port does not take. The select is one AND-OR level for the held entry, the
-  // spare and the merged response, since both rsp_ready and the merge from the spine come late.
-  // With rsp_ready high the entry loads the next response, or an empty one, also while the port
-  // is closed. The port closes only for a clk reset, which drops the response that such a load
-  // overwrites.
-  logic out_hold;
-  logic out_from_spare;
-  logic out_from_merged;
+  // response that the port does not take. rsp_ready and the out entry's valid bit form that
+  // select in one gate, and it is the last one before the entry. With rsp_ready high the entry
+  // loads the next response, or an empty one, also while the port is closed. The port closes
+  // only for a clk reset, which drops the response that such a load overwrites.
+  // The spares' gates hang below the out entry's, so that a spare is never clocked before the
+  // out entry that it feeds: with both gates on the tree the spares came first, and the hold
+  // buffers on the entry's data inputs sat on the rsp_ready paths too (int6).
+  logic                     out_take;
+  logic [RESPONSE_BITS-1:0] out_next;
 
   assign out_enable = out_valid | incoming;
-  assign out_hold = out_valid & !rsp_ready;
-  assign out_from_spare = !out_hold & spare_held;
-  assign out_from_merged = !out_hold & !spare_held;
+  assign out_take = rsp_ready | !out_valid;
+  assign out_next = spare_held ? spare_entry[spare_read] : merged;
 
   llc_clock_gate u_out_gate (
     .clk      (clk),
@@ -233,9 +233,7 @@ module llc_response_xbar
   );
 
   always_ff @(posedge out_clk) begin
-    out_entry <= ({RESPONSE_BITS{out_hold}} & out_entry)
-                 | ({RESPONSE_BITS{out_from_spare}} & spare_entry[spare_read])
-                 | ({RESPONSE_BITS{out_from_merged}} & merged);
+    out_entry <= out_take ? out_next : out_entry;
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_spare
@@ -243,7 +241,7 @@ module llc_response_xbar
     logic [RESPONSE_BITS-1:0] entry;
 
     llc_clock_gate u_spare_gate (
-      .clk      (clk),
+      .clk      (out_clk),
       .enable   (spare_load[slot]),
       .scan_en  (scan_en),
       .gated_clk(spare_clk)
