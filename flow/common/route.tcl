@@ -36,6 +36,21 @@ proc follow_clock {follower leader cell} {
     puts [format "%s follows %s: %d delay buffers, %.1f ps apart at SS" $follower $leader $count $gap]
 }
 
+# Useful skew for one clock pin: buffers go in front of it, a buffer at a time, until its arrival
+# at SS has grown by the target less half a buffer.
+proc delay_clock_pin {name target cell} {
+    set start [get_property [get_pins $name] arrival_max_rise]
+    set added 0.0
+    set count 0
+    while {$added < $target - 12 && $count < 10} {
+        insert_buffer -load_pins $name -buffer_cell $cell -buffer_name clock_delay -net_name clock_delay
+        estimate_parasitics -placement
+        set added [expr {[get_property [get_pins $name] arrival_max_rise] - $start}]
+        incr count
+    }
+    puts [format "%s: %d delay buffers, %.1f ps later at SS" $name $count $added]
+}
+
 # Options that only some routers take come from the hooks.
 proc router_options {command args} {
     if {[llength [info commands pnr_options]] == 0} {
@@ -245,6 +260,13 @@ switch $step {
         estimate_parasitics -placement
         if {[info exists cfg(clock_follow)]} {
             follow_clock {*}$cfg(clock_follow)
+            detailed_placement
+            estimate_parasitics -placement
+        }
+        if {[info exists cfg(clock_delays)]} {
+            foreach {name target cell} $cfg(clock_delays) {
+                delay_clock_pin $name $target $cell
+            }
             detailed_placement
             estimate_parasitics -placement
         }

@@ -40,9 +40,14 @@ foreach inst $banks {
 }
 foreach row {south north} {
     set pitch $slice(m7_pitch_$row)
+    # The offset term was meant to keep the narrow straps' middles on the wide ones', but the
+    # grid counts the offset to a strap's middle, so the south row's straps and stacks stand
+    # 0.128 um east of the north row's. The bank's sign-off takes the north row's points.
+    set strap_width [expr {$row eq "south" ? $slice(m7_width_south) : $slice(m7_width)}]
+    set offset [expr {$pitch / 4.0 + ($slice(m7_width) - $strap_width) / 2.0}]
     define_pdn_grid -name bank_$row -voltage_domains CORE -macro -instances [dict get $rows $row]
-    add_pdn_stripe -grid bank_$row -layer M7 -width $slice(m7_width) \
-        -spacing [expr {$pitch / 2.0 - $slice(m7_width)}] -pitch $pitch -offset [expr {$pitch / 4.0}]
+    add_pdn_stripe -grid bank_$row -layer M7 -width $strap_width \
+        -spacing [expr {$pitch / 2.0 - $strap_width}] -pitch $pitch -offset $offset
     add_pdn_connect -grid bank_$row -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid bank_$row -layers {M7 M8} -cut_pitch 0.078
 }

@@ -36,6 +36,7 @@ set slice(m9_width)   1.7
 set slice(m9_pitch)   5.4
 set slice(m9_offset)  2.0
 set slice(m7_width)   0.544   ;# over the banks only, joining their M6 pins to M8
+set slice(m7_width_south) 0.288 ;# leaves the south row's port wires half of M7 at the pitch below
 set slice(m7_pitch_south) 2.7 ;# the bank pins' drop between stacks counts in the bank's sign-off
 set slice(m7_pitch_north) 2.7 ;# nothing else runs on M7 over the north row
 set slice(pad_size)   24      ;# bump pad, for the sources of the IR analysis
@@ -80,4 +81,9 @@ set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 # CLOCK BALANCE
 # pclk is delayed to clk's insertion, since shift times their crossings as one clock.
 set slice(clock_follow) {pclk clk BUFx4_ASAP7_75t_L}
+# The response out entry captures rsp_ready and launches rsp_data, and its gate, with the spares'
+# gates below it, was clocked 75 ps before the mean of clk's registers: sign-off read -6.7 ps on
+# rsp_ready and +51.9 ps on rsp_data (int6e). A delay in front of the gate splits the two. A
+# third of clk's registers sit behind it, so the mean follows by a third of the delay.
+set slice(clock_delays) {u_response_xbar.u_out_gate.u_icg/CLK 45 BUFx2_ASAP7_75t_L}
 set slice(shift_crossings) 1   ;# time the routed slice in shift mode too
