@@ -192,8 +192,8 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
    * - G1
      - The bank's sign-off feeds every M6 pin as an ideal source and the slice sees each bank pin as one node, so the drop along the bank's M6 pins between the top's M7 straps (about 1.7 mV, 0.24%, at the worst phase) is measured at neither level.
      - major
-     - None yet: the bank's sources could be placed at the top's M7 landing points. Listed as open.
-     - not covered
+     - The bank's sign-off is fed at the points where the slice's stacks land on its pins (scripts/bank_sources.py), and the south row's M7 straps stand 2.7 um apart as the north row's. A check fails when the committed points differ from the slice floorplan's.
+     - bank sign-off of outline3: 0.552% VDD, 0.593% VSS at the landing points (rel2's bank read 0.604% on VSS at 5.4 um); ``make check-floorplan-slice``
    * - G2
      - An M6 blockage over the whole band, present when the grid is built, would cut the band's new supply straps away and bring back bank-r2's 10.4% drop.
      - major
@@ -212,10 +212,85 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
    * - P2
      - The drop budget holds only for bumps at (25, 25) um from the slice's corner; at other bump phases the top alone reads up to 2.2%.
      - major
-     - The bump phase and the 24 um pad are hand-off constraints in the integration notes; a second set of sources at the worst phase is not run.
-     - slice-p1 at (25, 25) only
+     - The slice is 400 x 500 um, eight by ten pitches, so an array on the bump lattice sees one phase; a mirrored slice sees the other parity. Both parities were run and the committed sources are the worse one (VDD at even row and column).
+     - outline3: 1.54% VDD, 1.07% VSS at even parity, 1.11% and 1.11% at odd parity (Slice supply grid record)
    * - P3
      - Pin ends of the south row's M6 pins lie up to 4.45 um beyond the outermost M7 stack, about 0.55 to 1.16 mV more than the budget's line.
      - minor
-     - None yet.
-     - not covered
+     - With stacks every 2.7 um in both rows every pin end lies within 2.1 um of a stack, and the ends count in the bank's own run.
+     - bank sign-off of outline3, as G1
+   * - H1
+     - The spares load "whenever the out entry is full": with both spares full and ``rsp_ready`` low for three cycles, the oldest queued response is overwritten by the empty merge bus and lost.
+     - blocker (as worded)
+     - A spare loads only when a response lands while the out entry is full (the registered grant), and the plan says so. The RTL did this already; the wording was loose.
+     - assertion ``a_skid_overflow``; bench ``test=port_streams`` with ``rsp_ready`` low for long runs
+   * - H2
+     - The head's hold was undefined: read literally, a stalled head is overwritten from the spill, and a "free" that excludes the pop halves the request rate.
+     - major
+     - The head loads when it is free (not valid, or sent this cycle) and the spill when it is not; both capture the fields only while the registered ready is high. Assertions check that a held head or spill is never loaded.
+     - assertions ``a_head_kept``, ``a_spill_kept``; bench ``test=port_streams`` with ``req_valid`` toggling and a bank's credits held
+   * - H3
+     - An empty out entry with ``rsp_ready`` low would never load, so a response that lands then is lost against a mesh stop that waits for ``rsp_valid``.
+     - major
+     - An empty out entry takes the next response whatever ``rsp_ready`` is.
+     - assertion ``a_out_filled``; bench ``test=port_streams`` (ready held low until valid)
+   * - H4
+     - A mirrored slice, or one shifted by an odd number of pitches, sees the other parity of the checkerboard, so "no other phase occurs" was false.
+     - major
+     - Both parities were run; the committed sources are the worse one, and the integration notes require the bump lattice.
+     - outline3 at even and odd parity (Slice supply grid record)
+   * - H5
+     - The head and spill gates are open in every idle cycle while the port is open, and the out entry's whenever it holds a response, so the port registers cost clock power in idle.
+     - minor
+     - Accepted. The sustained-write workload, which sets the IR figure, clocks them in every cycle anyway.
+     - sign-off power of the slice (workload)
+   * - H6
+     - Fields captured without ``req_valid`` sit in an invalid head; any decode not qualified by the head's valid bit would act on them.
+     - minor
+     - Every use of the head (bank valid, ERROR load, counters) is qualified by ``head_valid``.
+     - bench ``test=port_streams`` (random fields while ``req_valid`` is low); four-state runs
+   * - H7
+     - The spill and the spares hold only through their gates, so a gate held open in a functional mode would overwrite them.
+     - minor
+     - The gates' test enable is ``scan_en`` alone, held at 0 in func, capture and mbist (sign-off's modes).
+     - sign-off clocks and structure checks
+   * - H8
+     - Banks at 98.28 um would put the origins off the site and track grids.
+     - minor
+     - The bank is 98.064 um wide and the origins are multiples of 0.432 um (100.224 um pitch); 1.264 um stay free at the east edge, so banks of abutted slices stand at least 1.264 um apart.
+     - slice floorplan of int6
+   * - H9
+     - The slice's corners are fed worst, the south-east and north-west corners by two VDD bumps 50 um away.
+     - minor
+     - Judged: the worst VDD point of both parities is the south-east corner of the edge rows, within the share.
+     - outline3 at both parities
+   * - H10
+     - After a clk-only reset the CTRL and SLICE_ID copies are not said to be redone.
+     - minor
+     - Not a change of this round. After ``rst_n`` the SLICE_ID in force follows the register until the first request is accepted, and CTRL takes effect from every copy (Thelxinoe slice interface, section SLICE_ID in force).
+     - bench ``test=resets``
+   * - K1
+     - The slice's IR was judged at one bump phase, which an array of 407.27 x 491.40 um slices cannot give every slice (P2 restated).
+     - major
+     - Outline of whole bump pitches, 400 x 500 um (H4 for the parity).
+     - as P2 and H4
+   * - K2
+     - The drop along each bank's M6 pins between the slice's stacks, and at the pin ends, was counted at neither level (G1 and P3 restated).
+     - major
+     - The bank is fed at the stacks' landing points; stacks every 2.7 um in both rows.
+     - as G1 and P3
+   * - K3
+     - Port inputs drove clock-gate enables at the root of large subtrees: ``rsp_ready`` the out gate (563 registers, clocked 277 ps before the port registers' mean) and ``req_valid`` the head and spill gates. Sign-off missed by 19.6 ps in rel2, and builds that did not touch these paths moved them by 20 to 40 ps.
+     - major
+     - Port inputs reach only flops (Top, in the plan); ``make check-port-endpoints`` fails on a gate enable, a bank pin or an output, and fails on the RTL of rel2.
+     - ``check-port-endpoints`` and its failing case; sign-off slack of the release build
+   * - K4
+     - Each port wire crossed the south bank row as one unbuffered M7 wire of about 230 um and 2.9 kohm, within 10% of the slew limit on the router's extraction and open to coupling along its length.
+     - major
+     - M7 track plan over the south row (every second track closed, so each crossing has a free track or a strap beside it) and the channels closed below M7 (Slice port crossing record).
+     - cross-t3b: sign-off's electrical check passes, worst slew 276.6 ps; release build
+   * - K5
+     - The top is routed at about 25% against 56%, with one attempt on record.
+     - minor
+     - Two more attempts (the buses kept to M6 and M7, half the spine's stacks) carried no lower spine; with an outline of whole bump pitches a lower spine cannot save a pitch (Slice top utilization record).
+     - slice-u1 to slice-u9 at global route; open

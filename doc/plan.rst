@@ -449,13 +449,17 @@ Top
   ``rsp_data`` to zero for ACK and MISS.
 - ``rsp_ready`` arrives too late from the south edge for any logic behind its wire, and
   above all for a clock gate, which is clocked near the root of its tree. It reaches only
-  flops clocked at the leaves: its own register, the out entry's valid bit and the out
-  entry's data flops, where it is buffered to a select on their D inputs that holds the
-  entry while the port does not take it. The out entry's clock gate is enabled from
-  registers (a valid out entry, a full spare or a response in flight), and it never
-  reaches the grant or a bank. The spares load whenever the out entry is full. Their
+  flops: its own register, the out entry's valid bit and the out entry's data flops. There
+  ``rsp_ready`` and the valid bit form one take signal (``rsp_ready`` high or the entry
+  empty), which is buffered to the last select on the entry's data inputs and otherwise
+  holds the entry. It never reaches the grant or a bank. The out entry's clock gate is
+  enabled from registers (a valid out entry or a response in flight). A spare loads only
+  when a response lands while the out entry is full, and its gate hangs below the out
+  entry's, so that a spare is never clocked before the out entry that it feeds. The spares'
   count and read pointer are registered for both outcomes of the handshake, and the
-  registered handshake picks one after the edge.
+  registered handshake picks one after the edge. The out entry's gate is clocked well before
+  the mean of the top's registers, and the layout puts a delay in front of it, because the
+  entry both captures ``rsp_ready`` and launches ``rsp_data`` and the two share the skew.
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -594,16 +598,18 @@ each band is free of M6; above it the band carries the bank's M6 supply pins, wh
 slice reaches through M7 straps as it does above the band. The plan sized the spine by its cells, but the first global routes showed
 that the spine's own wiring (the port wires dropping from M7, the climbs to the bands'
 M6, the supply stacks from M5 to M8 and the cells' pins) needs about 36 um while the bands'
-M6 stays about 60% used. The spine is therefore sized by its wiring (36.18 um), and the
-top's utilization falls below 56%. Ten rows along the south edge, below the south row,
-hold the port buffers beside their pins, so that each input's long M7 wire is driven from
-inside the slice.
+M6 stays about 60% used. The spine is therefore sized by its wiring, at least 36.18 um, and
+in the 500 um outline it takes 41.58 um, the whole strap pitches left. The top's utilization
+falls below 56%. Twenty-one rows along the south edge, below the south row, hold the port
+buffers beside their pins, so that each input's long M7 wire is driven from inside the
+slice.
 
 In the bank the data macros face a central logic column with the rotators,
 decompressor, compressor and compactor, and the tag and map macros sit in the port
 band with the compare logic between their pin edges. That neck carries every wire between
 the tag and map pins and the column on M3 and M5, and is 28 um wide, which sets the bank's
-width (94.50 um) above the one that 56% would give (about 88 um).
+least width (94.50 um). The outline of whole bump pitches sets it at 98.064 um, where the
+routed cells fill 63% of the area outside the macros and halos.
 
 Layers: banks M1 to M6, top M1 to M7, M8 and M9 power. Bank grid: M1 and M2 rails, M5
 and M6 straps, supply pins on M6. Top grid: M8 and M9 across the slice, and M7 straps
@@ -641,8 +647,8 @@ The top's share of the static drop is 1.8% of the supply (12.6 mV) on each rail.
      - whole slice, each strap centred on a bank M6 pin of its net
    * - M7
      - vertical
-     - 0.544 um
-     - 5.4 um south row, 2.7 um north row
+     - 0.288 um south row, 0.544 um north row
+     - 2.7 um
      - over the banks, outside their port bands
    * - M5
      - vertical
@@ -662,11 +668,14 @@ over a pin of its net, and the flow reads that pitch and the pins' places from t
 abstract.
 
 Every bank supply pin is joined to M8 by a via stack (M6 to M7 to M8) at each M7 strap of its
-net that crosses it: 17 or 18 stacks a pin in the south row and 35 in the north row. The cut
-pitches are 0.078 um between M6, M7 and M8 and from M5 to M8, and 0.114 um between M8 and M9.
-In the south row the straps leave the port wires about 65% of the M7 tracks (3,900 of 6,000)
-against the 1,189 tracks that those wires took in slice-r3. Nothing crosses the north row on
-M7, so its straps are twice as dense. The M7 straps stop at the port bands as before.
+net that crosses it: 35 or 36 stacks a pin in both rows, at the same points in the north row's
+banks and 0.128 um east of them in the south row's. The
+bank's sign-off is fed at those points, so the drop along its pins counts in the bank's share.
+The cut pitches are 0.078 um between M6, M7 and M8 and from M5 to M8, and 0.114 um between M8
+and M9. Over the south row the port wires cross on M7, so its straps are 0.288 um wide with
+their middles where the north row's are, and every second M7 track between them is closed, so
+that each crossing has a free track or a strap beside it (1,583 open tracks for 1,200 pins in
+int6). The M7 straps stop at the port bands as before.
 
 Each bump is taken as a 24 um square pad and is fed at points on every M9 strap of its net
 under the pad, 4 um apart along the strap. The checkerboard starts at (25, 25) um from the
@@ -697,13 +706,13 @@ lie farthest from a bump of their net (southwest for VSS, northwest for VDD).
      - 10.5 mV
      - 8.0 VDD, 10.0 VSS
    * - stack from M8 to a bank pin
-     - 0.24 mA a stack (south row)
+     - 0.09 mA a stack
      - 0.5 mV
      - 0.1 mV
    * - bank M6 pin from its nearest stack
-     - 4.0 mA a pin, 2.7 um at most
+     - in the bank's share since int6
      - 0.5 mV
-     - 0.2 mV
+     - 
    * - top rails from M5
      - 21 mA in all
      - 0.5 mV
@@ -717,17 +726,17 @@ lie farthest from a bump of their net (southwest for VSS, northwest for VDD).
      - 12.6 mV (1.8%)
      - 10.5 mV (1.50%)
 
-- A pin carries the bank's 127.6 mA over its 32 pins of each net, about 42 uA per um. With a
-  stack every 5.4 um the farthest point of a pin is 2.7 um away, which gives 0.2 mV on the
-  pin's 1.32 ohm per um.
-- A stack holds about 28 cuts from M6 to M7 at 8.2 ohm a cut, so 0.24 mA costs under 0.1 mV. The M8
-  to M9 crossings hold about 200 cuts each.
+- A bank draws 130 mA a rail (90.97 mW in outline3) over its 40 VDD and 39 VSS pins, about
+  3.3 mA a pin and 0.09 mA a stack. A stack on a 0.288 um strap holds 16 cuts from M6 to M7
+  at 8.2 ohm a cut, so it costs under 0.1 mV. The M8 to M9 crossings hold about 200 cuts each.
+- The slice drew 747.4 mW in outline3, 1.068 A a rail, or 26.7 mA a bump, and its sign-off read
+  10.8 mV (1.54%) on VDD at the even parity of the bumps, against the model's 10.5 mV.
 - With 16 um pads the mesh reads 10.3 mV on VDD and 12.6 mV on VSS, and the top misses its
   share. slice-r3 lost most of its drop in its 0.288 um M8 straps (7.5 ohm a square against
   1.27 now) and in its single feed point a bump.
-- In the slice's run the banks are current sinks at their M6 pins, whose own resistance
-  counts in the slice's figure. The bank's grid inside is judged in the bank's own run, and
-  its 0.6% adds to the top's figure.
+- In the slice's run the banks are current sinks at their M6 pins. The bank's grid inside and
+  its pins from the stacks are judged in the bank's own run, and its 0.6% adds to the top's
+  figure.
 
 Budgets
 -------
@@ -790,9 +799,10 @@ Budgets
   every other cycle needs, since a write's data is held from its arrival to its merge
   in B5b, cycles 0 to 6, which at that rate overlaps three later writes.
 - Utilization 56% at both levels: standard-cell area over the core less macros,
-  banks and their halos. Neither level meets it. The bank is sized by its neck and is
-  placed at 48.6% and routed at 51.9%. The top's spine is sized by the buses that run
-  along it (36.18 um, against about 11 um for its cells), so the top stays near 30%.
+  banks and their halos. The bank meets it at 98.064 um (routed cells over the area outside
+  macros and halos, the count of the outline goal). The top's spine is sized by the buses
+  that run along it (at least 36.18 um, against about 11 um for its cells), so the top stays
+  near 25% (Slice top utilization record).
 - Static IR drop 3% per rail at 1.25 times the power of sustained line-growing writes
   across all banks. At the workload's own power the levels share 2.4%: 0.6% inside
   the bank from its pins and 1.8% in the top grid from the bumps. Each data macro

@@ -133,8 +133,9 @@ took each bank pin as one node, so the drop along a pin between the slice's M7 s
 beyond the last stack at its ends, counted at neither level (review G1 and P3). The bank's
 ``[power]`` sources are now the points where the slice's M6 to M7 vias land on its pins,
 written by scripts/bank_sources.py from the slice's floorplan DEF and turned into the bank's
-coordinates. Mirrored and unturned banks get the same points, and ``make check-floorplan-slice``
-fails when the committed points differ from the generator's.
+coordinates. The north row's points are taken. The south row's M7 straps are narrower (0.288
+um, for the port wires) and stand 0.128 um east of them, at the same pitch. ``make
+check-floorplan-slice`` fails when the committed points differ from the generator's.
 
 With the south row's M7 straps at 5.4 um a net, the rel2 bank read 0.604% on VSS, over the
 0.6% share. The south row's straps now stand 2.7 um apart, as over the north row, so every
@@ -156,5 +157,4 @@ The worst point stays in the foot of the port band (VSS at 35.6, 1.08 um in outl
 rows lie under no M6 and are fed along M5 from the first pin 14.3 um up. The share is met with
 0.007% to spare, so any growth of the bank's power or a thinner M5 there breaks it.
 
-Not run: a mirrored slice (its M7 straps fall on the same bank points, which the generator
-confirms for all eight banks of outline3), and the bank at its release layout.
+Not run: the bank fed at the south row's points, 0.128 um east of the north row's.

@@ -8,7 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("bank_lef")
-parser.add_argument("--instance", default="u_bank_4", help="bank whose landing points are taken")
+parser.add_argument("--instance", default="u_bank_0", help="bank whose landing points are taken")
 parser.add_argument("--via", default="via6_7_", help="prefix of the stacks' M6 to M7 vias")
 args = parser.parse_args()
 
