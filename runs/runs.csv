@@ -164,3 +164,10 @@ slice-u6a,slice,detailed route and repair of slice-u6a,31662,-14.1,-14.1,12.2,,0
 slice-u2a,slice,detailed route and repair of slice-u2a,34002,-324.5,-1890.8,-9.1,,0,4102.9,31.62,slice_top_utilization.rst
 slice-u4a,slice,detailed route of slice-u4a (failed; no repair),,,,,,101462,,,slice_top_utilization.rst
 slice-u9c,slice,detailed route of slice-u9c (failed; no repair),,,,,,105422,,,slice_top_utilization.rst
+outline3,bank,routed bank at 98.064 um,58348,+16.0,0.0,+8.4,,0,8089.4,63.63,bank_ir.rst
+outline3,slice,routed slice at 400 x 500 um with the RTL of rel2,34064,-98.2,-238.2,+11.7,,0,4191.5,22.97,slice_ir.rst
+int6e,slice,routed slice with the track plan and 0.288 um south straps,33066,+5.5,0.0,+8.2,,0,4033.3,22.10,slice_port_crossing.rst
+int6v2,slice,routed slice with 45 ps before the out gate,32606,+4.0,0.0,+8.1,,0,4050.6,22.19,slice_port_crossing.rst
+int6g,slice,routed slice with the east strip closed and 90 ps before the out gate,34910,-132.8,-14093.5,+8.0,,0,4199.9,23.01,slice_port_crossing.rst
+int6v1a,slice,detailed route with the east strip closed below M7 (failed),,,,,,691,,,slice_port_crossing.rst
+int6v1,slice,detailed route with the east strip closed on M3 and M5 (failed),,,,,,681,,,slice_port_crossing.rst

@@ -427,3 +427,49 @@ Not checked
   of each in cross-t3b's result is inferred from cross-t2's four failing pins, which all ran in
   a channel.
 - The width rule never reached sign-off, and a rule on a few nets alone was not tried.
+
+Fifth look: the 400 x 500 um outline
+------------------------------------
+
+The slice of whole bump pitches (banks of 98.064 um, south edge rows of 5.67 um, spine of 41.58
+um) took the new port handshake, the track plan and closed channels of cross-t3b, and M7 straps
+every 2.7 um over the south row for the bank's feed. All runs are the routed flow on 8 threads
+from the int6 branch, judged with ``signoff run signoff/slice.toml --only slack,electrical``.
+
+At 0.544 um the straps left 1,060 open tracks for 1,200 pins and the floorplan stopped. At 0.288
+um (the kit's next M7 width) 1,583 tracks are open. The gated out entry was clocked 65 to 82 ps
+before the mean of clk's registers, and with the spares' gates beside it hold repair put 52 ps
+on every entry's data input. The spares' gates now hang below the out gate, and a delay goes in
+front of it (Thelxinoe slice plan, Top).
+
+==========  =========================================  ==========  ==========  ===========  =======
+run         change                                     rsp_ready   worst out   slews over   router
+==========  =========================================  ==========  ==========  ===========  =======
+int6        new handshake, old crossings               -46.6 ps    +41.6 ps    116, 530 ps  0
+int6d       spare gates below the out gate             -52.2 ps    +52.7 ps    125, 451 ps  0
+int6e       track plan, closed channels, 0.288 um M7   -6.7 ps     +51.9 ps    2, 335 ps    0
+int6v2      and 45 ps in front of the out gate         +0.9 ps     +75.3 ps    4, 382 ps    0
+int6g       east strip closed below M7, 90 ps          -115.6 ps   -7.6 ps     1, 323 ps    0
+int6v1a     east strip closed below M7, 45 ps          not run     not run     not run      691
+int6v1      east strip closed on M3 and M5, 45 ps      not run     not run     not run      681
+==========  =========================================  ==========  ==========  ===========  =======
+
+Slews are counted at SS in func. int6c (port registers without gates) read -198.2 ps in the flow,
+since repair chained ten buffers on the take signal, and was dropped. int6v2 is kept and is
+what the release rebuilds.
+
+Its four slews over the limit (382.3 ps at worst, rebuffer9776/A) are on wires of repair buffers
+in the edge rows east of bank 7. The bank's east edge lies 1.26 um inside the die, and the strip
+there is no channel of the track plan, so those wires climb it on M3 and M5. With the strip
+closed below M7 and 90 ps before the out gate (int6g) one slew stayed over (323 ps) and rsp_ready
+fell to -115.6 ps. With the strip closed and 45 ps (int6v1a), and closed on M3 and M5 alone
+(int6v1), the detailed route ended with 691 and 681 M7 shorts, all at the foot of the track plan
+over the south row (y 5.5 to 6.3 um), away from the strip. Keeping the south pins over the banks
+routed clean but moved the flow's setup to -107.7 ps (int6v1b, not signed off). The row stays
+open with these attempts.
+
+Not checked: a scripted change of the four nets on the routed database (their wires rerouted
+with the strip closed for them alone), and the outline's other layouts with a delay between 45
+and 90 ps. Runs of one flow that differ in small ways moved rsp_ready by up to 115 ps here, so
+the +0.9 ps of int6v2 holds only for its own layout, which the release rebuilds byte for byte
+at 8 threads.
