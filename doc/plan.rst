@@ -452,10 +452,10 @@ Top
   flops clocked at the leaves: its own register, the out entry's valid bit and the out
   entry's data flops, where it is buffered to a select on their D inputs that holds the
   entry while the port does not take it. The out entry's clock gate is enabled from
-  registers (a valid out entry, a full spare or a response in flight), and it never
-  reaches the grant or a bank. The spares load whenever the out entry is full. Their
-  count and read pointer are registered for both outcomes of the handshake, and the
-  registered handshake picks one after the edge.
+  registers (a valid out entry or a response in flight, since a spare is full only
+  behind a valid out entry), and it never reaches the grant or a bank. The spares load
+  whenever the out entry is full. Their count and read pointer are registered for both
+  outcomes of the handshake, and the registered handshake picks one after the edge.
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -821,3 +821,10 @@ SLICE_ID in force only while the cache is empty (review L6, record of the SLICE_
 pclk reset), the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the scan
 memories) and the write rate of one bank (review case 5, record of the bank write rate). The
 last grew the bank's routed cells from 6,272 um2 (main2, without it) to 7,926 um2 (int3).
+
+A fourth change came from the sign-off report of the release build rel2. The slice missed setup
+at SS by 19.6 ps in func, capture and mbist on the one path from ``rsp_ready`` into the enable of
+the response crossbar's out gate, which is clocked 277 ps before the port registers, and
+``req_valid`` reached the enables of the steering's head and spill gates in the same way. Port
+inputs now reach only flops clocked at the leaves of the tree (section Top, record of the slice
+port inputs).

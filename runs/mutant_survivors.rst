@@ -180,3 +180,38 @@ without proving them for every input, proof-2 aside. Mutant 26 was never excited
 18 was applied to all eight banks rather than to bank 5 alone, and mutants 21, 26 and 28
 to all eight rather than to bank 0. Sign-off keeps the equivalent ones as survivors
 because its own proof on the whole slice or bank left them undecided.
+
+After the port change
+---------------------
+
+The change that keeps the port inputs off the clock gates' enables (record of the slice port
+inputs) rewrote parts of the steering and the response crossbar, so their draw moved. We ran
+sign-off's draw on commit bc64baf, and two more draws of the slice for a review of these two
+modules (``--seed 2`` and ``--seed 3``), each with ``-j 2`` and its own ``--out``.
+
+=============  ==========  ==========  ===========================  ===========================
+draw           all         control     mutants in the two modules   survivors
+=============  ==========  ==========  ===========================  ===========================
+sign-off       29 of 30    18 of 20    13, 28, 93, 100, 106:        18, 90, 101
+                                       all caught
+seed 2         27 of 30    19 of 20    14, 17, 94: all caught       10, 12, 26, 101
+seed 3         24 of 30    20 of 20    9, 17: all caught            4, 8, 18, 19, 21, 28
+=============  ==========  ==========  ===========================  ===========================
+
+The numbers of the seeded draws are those of their own draws, not of sign-off's. In sign-off's
+draw mutant 2 is now proved equivalent by sign-off itself and was replaced, so 29 of 30 are
+caught. Survivors 18, 90 and 101 are the mutants of the same numbers above, with the same
+reasons. All ten mutants that fell in the steering and the crossbar were caught, among them
+seed 3's mutant 9, which inverts the new hold select of the out entry (caught by the errors
+run). No survivor lies in either module, so none needed a new test or an argument here.
+
+The seeded draws were for this review only. Seed 3 fell below the bar for all logic (80% of
+at least 85), with all six survivors in the bank (write pipeline, tag lookup, slot scheduler,
+data collar, row copy and free-run count), and seed 2 left three survivors in the bank and
+one in the APB block. These were not looked into.
+
+From the report of sign-off's draw::
+
+    PASS  mutants      2 of 2 items passed, 1296 s
+    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)

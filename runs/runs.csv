@@ -133,3 +133,5 @@ int5,bank,final (94.50 um wide),58492,6.5,0.0,8.9,,0,8045.5,67.57,bank_outline.r
 int5,slice,final (on int5's bank),30419,10.2,0.0,11.9,,0,4051.0,28.25,slice_port_crossing.rst
 rel2,bank,release build (commit d689e74; layouts of int4a and thin SRAM via pads),58073,34.6,0.0,8.2,688,0,8026.8,60.91,slice_drc.rst
 rel2,slice,release build (commit d689e74; same DEF as int4a),31728,9.0,0.0,11.9,1883,0,4029.6,26.55,slice_drc.rst
+ports-s0,slice,synthesis of commit f26b634 (top's own cells),13028,,,,,,1959.8,,slice_port_inputs.rst
+ports-s1,slice,synthesis with port inputs on leaf-clocked flops (top's own cells),12860,,,,,,1976.8,,slice_port_inputs.rst
