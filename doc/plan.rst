@@ -831,3 +831,13 @@ SLICE_ID in force only while the cache is empty (review L6, record of the SLICE_
 pclk reset), the SRAMs' enables held off while ``scan_en`` is 1 (review T1, record of the scan
 memories) and the write rate of one bank (review case 5, record of the bank write rate). The
 last grew the bank's routed cells from 6,272 um2 (main2, without it) to 7,926 um2 (int3).
+
+A fourth change came from the sign-off report of the release build rel2. The slice missed setup
+at SS by 19.6 ps in func, capture and mbist on the one path from ``rsp_ready`` into the enable of
+the response crossbar's out gate, which is clocked 277 ps before the port registers, and
+``req_valid`` reached the enables of the steering's head and spill gates in the same way. Port
+inputs now reach only flops (section Top, record of the slice port inputs). The first layout of
+that change (int6) missed by 46.6 ps on ``rsp_ready`` into the out entry, whose spare gates were
+clocked before it and whose data inputs carried hold buffers, and a fifth change hung the spare
+gates below the out gate and made ``rsp_ready`` with the valid bit one take select (record of
+the slice port crossing, fifth look).

@@ -171,3 +171,5 @@ int6v2,slice,routed slice with 45 ps before the out gate,32606,+4.0,0.0,+8.1,,0,
 int6g,slice,routed slice with the east strip closed and 90 ps before the out gate,34910,-132.8,-14093.5,+8.0,,0,4199.9,23.01,slice_port_crossing.rst
 int6v1a,slice,detailed route with the east strip closed below M7 (failed),,,,,,691,,,slice_port_crossing.rst
 int6v1,slice,detailed route with the east strip closed on M3 and M5 (failed),,,,,,681,,,slice_port_crossing.rst
+ports-s0,slice,synthesis of commit f26b634 (top's own cells),13028,,,,,,1959.8,,slice_port_inputs.rst
+ports-s1,slice,synthesis with port inputs on leaf-clocked flops (top's own cells),12860,,,,,,1976.8,,slice_port_inputs.rst
