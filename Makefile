@@ -28,7 +28,7 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths
+        trial-route-bank cts-slice trial-route-slice cell-breakdown bench-depths model
 
 all: place-bank
 
@@ -347,6 +347,10 @@ ci-flow: $(BANK_OUT)/3_4_placed.odb
 # layouts (scripts/signoff.sh).
 signoff:
 	bash scripts/signoff.sh
+
+# The protocol and pipeline models (model/Makefile), outside CI. They need Debian's rumur.
+model:
+	$(MAKE) -C model model
 
 # Landing checks: the bench and mutants of both levels, the bank flow with its checks and
 # equivalence, and early sign-off of both levels, in three lanes (scripts/ci.sh).
