@@ -37,6 +37,9 @@ WRITES := s/OUTSTANDING : 3;/OUTSTANDING : 7;/; s/OFFER_READS : true;/OFFER_READ
   s/WATCHED_OPEN : 2;/WATCHED_OPEN : 0;/
 READS := s/OUTSTANDING : 3;/OUTSTANDING : 9;/; s/OFFER_WRITES : true;/OFFER_WRITES : false;/; \
   s/OFFER_FLUSHES : true;/OFFER_FLUSHES : false;/
+# A search for a counterexample lets no head wait on an interlock of its own
+# set that the model does not hold, so that its trace is one the slice can take.
+SEARCH := s/HOLD_OTHERS : true;/HOLD_OTHERS : false;/
 DEPTH_2 := s/WRITE_BUFFER_DEPTH : 1;/WRITE_BUFFER_DEPTH : 2;/
 DEPTH_3 := s/WRITE_BUFFER_DEPTH : 1;/WRITE_BUFFER_DEPTH : 3;/
 switch_off = s/  $(1) : true;/  $(1) : false;/
@@ -73,71 +76,71 @@ pipeline_reads_EDIT := $(READS)
 pipeline_reads_EXPECT := pass
 
 pipeline_no_interlock_SOURCE := pipeline.m
-pipeline_no_interlock_EDIT := $(call switch_off,SET_INTERLOCK)
+pipeline_no_interlock_EDIT := $(SEARCH); $(call switch_off,SET_INTERLOCK)
 pipeline_no_interlock_EXPECT := row read while an earlier request owes a row write
 
 pipeline_no_read_in_b2_SOURCE := pipeline.m
-pipeline_no_read_in_b2_EDIT := $(call switch_off,BLOCK_READ_IN_B2)
+pipeline_no_read_in_b2_EDIT := $(SEARCH); $(call switch_off,BLOCK_READ_IN_B2)
 pipeline_no_read_in_b2_EXPECT := two uses of one macro in a cycle
 
 pipeline_no_write_in_a_SOURCE := pipeline.m
-pipeline_no_write_in_a_EDIT := $(call switch_off,BLOCK_WRITE_IN_A)
+pipeline_no_write_in_a_EDIT := $(SEARCH); $(call switch_off,BLOCK_WRITE_IN_A)
 pipeline_no_write_in_a_EXPECT := two uses of one macro in a cycle
 
 pipeline_no_write_in_c1_SOURCE := pipeline.m
-pipeline_no_write_in_c1_EDIT := $(call switch_off,BLOCK_WRITE_IN_C1)
+pipeline_no_write_in_c1_EDIT := $(SEARCH); $(call switch_off,BLOCK_WRITE_IN_C1)
 pipeline_no_write_in_c1_EXPECT := two uses of one macro in a cycle
 
 pipeline_no_read_after_b3_SOURCE := pipeline.m
-pipeline_no_read_after_b3_EDIT := $(call switch_off,BLOCK_READ_AFTER_B3)
+pipeline_no_read_after_b3_EDIT := $(SEARCH); $(call switch_off,BLOCK_READ_AFTER_B3)
 pipeline_no_read_after_b3_EXPECT := two pushes into the response queue in a cycle
 
 pipeline_no_holding_room_SOURCE := pipeline.m
-pipeline_no_holding_room_EDIT := $(WRITES); $(call switch_off,MOVE_INTO_FREE)
+pipeline_no_holding_room_EDIT := $(SEARCH); $(WRITES); $(call switch_off,MOVE_INTO_FREE)
 pipeline_no_holding_room_EXPECT := holding entry written while full
 
 pipeline_no_drain_SOURCE := pipeline.m
-pipeline_no_drain_EDIT := $(call switch_off,DRAIN_BEFORE_STEP)
+pipeline_no_drain_EDIT := $(SEARCH); $(call switch_off,DRAIN_BEFORE_STEP)
 pipeline_no_drain_EXPECT := two pushes into the response queue in a cycle
 
 pipeline_plan_admission_SOURCE := pipeline.m
-pipeline_plan_admission_EDIT := $(WRITES); s/HOLD_OTHERS : true;/HOLD_OTHERS : false;/; $(call switch_off,ONE_QUEUED_WRITEBACK)
+pipeline_plan_admission_EDIT := $(SEARCH); $(WRITES); $(call switch_off,ONE_QUEUED_WRITEBACK)
 pipeline_plan_admission_EXPECT := response finds the response queue full
 
 pipeline_no_grant_mask_SOURCE := pipeline.m
-pipeline_no_grant_mask_EDIT := $(call switch_off,MASK_LAST_GRANT)
+pipeline_no_grant_mask_EDIT := $(SEARCH); $(call switch_off,MASK_LAST_GRANT)
 pipeline_no_grant_mask_EXPECT := pop of an empty
 
 pipeline_no_in_flight_SOURCE := pipeline.m
-pipeline_no_in_flight_EDIT := $(call switch_off,COUNT_IN_FLIGHT)
+pipeline_no_in_flight_EDIT := $(SEARCH); $(call switch_off,COUNT_IN_FLIGHT)
 pipeline_no_in_flight_EXPECT := output skid overflow
 
 pipeline_no_copy_room_SOURCE := pipeline.m
-pipeline_no_copy_room_EDIT := $(WRITES); $(call switch_off,COPY_ROOM)
+pipeline_no_copy_room_EDIT := $(SEARCH); $(WRITES); $(call switch_off,COPY_ROOM)
 pipeline_no_copy_room_EXPECT := row copy taken with every slot full
 
 pipeline_no_copy_step_SOURCE := pipeline.m
-pipeline_no_copy_step_EDIT := $(WRITES); $(call switch_off,COPY_STEP_COUNTED)
+pipeline_no_copy_step_EDIT := $(SEARCH); $(WRITES); $(call switch_off,COPY_STEP_COUNTED)
 pipeline_no_copy_step_EXPECT := row copy taken with every slot full
 
 pipeline_no_data_room_SOURCE := pipeline.m
-pipeline_no_data_room_EDIT := $(READS); $(call switch_off,DATA_ROOM)
+pipeline_no_data_room_EDIT := $(SEARCH); $(READS); $(call switch_off,DATA_ROOM)
 pipeline_no_data_room_EXPECT := response finds no data entry
 
 pipeline_no_drop_SOURCE := pipeline.m
-pipeline_no_drop_EDIT := $(WRITES); $(call switch_off,DROP_WHEN_FULL)
+pipeline_no_drop_EDIT := $(SEARCH); $(WRITES); $(call switch_off,DROP_WHEN_FULL)
 pipeline_no_drop_EXPECT := write in B5b finds C1 full
 
 pipeline_early_credit_nonempty_SOURCE := pipeline.m
-pipeline_early_credit_nonempty_EDIT := $(WRITES); $(DEPTH_2); $(call switch_off,EARLY_CREDIT_EMPTY)
+pipeline_early_credit_nonempty_EDIT := $(SEARCH); $(WRITES); $(DEPTH_2); $(call switch_off,EARLY_CREDIT_EMPTY)
 pipeline_early_credit_nonempty_EXPECT := early write credit without a move in the next cycle
 
 pipeline_early_credit_any_SOURCE := pipeline.m
-pipeline_early_credit_any_EDIT := $(WRITES); $(call switch_off,EARLY_CREDIT_MERGE)
+pipeline_early_credit_any_EDIT := $(SEARCH); $(WRITES); $(call switch_off,EARLY_CREDIT_MERGE)
 pipeline_early_credit_any_EXPECT := early write credit without a move in the next cycle
 
 pipeline_early_credit_full_SOURCE := pipeline.m
-pipeline_early_credit_full_EDIT := $(WRITES); $(call switch_off,EARLY_CREDIT_FULL)
+pipeline_early_credit_full_EDIT := $(SEARCH); $(WRITES); $(call switch_off,EARLY_CREDIT_FULL)
 pipeline_early_credit_full_EXPECT := early write credit without a move in the next cycle
 
 # RUN ONE CHECK
