@@ -2738,6 +2738,151 @@ package llc_bench_pkg;
       check_counters("after the crossing resets");
     endtask
 
+    // MODEL CREDIT CASES
+    // Replays of the pipeline model's traces for the write credit, the row copy slots, the
+    // drop, the data entries and the WRITEBACK rule. Each runs on one bank with the rule in
+    // place. A staller is a WRITE that evicts one or two DIRTY lines, so that it holds A
+    // while the writes behind it fill C2, C1 and the holding entries.
+    int model_set [BANKS];
+
+    function int next_model_set(int bank);
+      int set;
+      set = model_set[bank];
+      model_set[bank] = (model_set[bank] + 1) % SETS;
+      return set;
+    endfunction
+
+    // A set whose next WRITE keeps its length (0 evictions) or evicts one or two DIRTY lines.
+    // For two, the least recent line (3 segments) leaves no run of 8, so the next one (5
+    // segments, right above it) is evicted too.
+    task prepare_set(input int bank, input int set, input int evictions);
+      int kinds [8];
+      kinds = '{3, 4, 3, 3, 3, 4, 4, 4};
+      case (evictions)
+        0: send(OP_WRITE, line_addr(bank, set, 0), make_line(4, set));
+        1: for (int w = 0; w < 4; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(5, set * 8 + w));
+        default: for (int w = 0; w < 8; w++) send(OP_WRITE, line_addr(bank, set, w), make_line(kinds[w], set * 8 + w));
+      endcase
+    endtask
+
+    function void send_prepared(int bank, int set, int evictions, int spacing);
+      if (evictions == 0) send(OP_WRITE, line_addr(bank, set, 0), make_line(4, set + 77), '1, spacing);
+      else send(OP_WRITE, line_addr(bank, set, 8), make_line(5, set + 77), '1, spacing);
+    endfunction
+
+    // Writes sent back to back with one staller among them (traces of the copy slots, the
+    // drop and the early write credit with C1 to A full).
+    task staller_stream(input int bank, input int position, input int evictions, input int writes);
+      int sets [8];
+      int unsigned writebacks_before;
+
+      for (int i = 0; i < writes; i++) begin
+        sets[i] = next_model_set(bank);
+        prepare_set(bank, sets[i], i == position ? evictions : 0);
+      end
+      wait_drain();
+      writebacks_before = model.writebacks;
+      for (int i = 0; i < writes; i++) send_prepared(bank, sets[i], i == position ? evictions : 0, 0);
+      wait_drain();
+      if (model.writebacks - writebacks_before != evictions) begin
+        fail($sformatf("bench: staller stream gave %0d WRITEBACKs, expected %0d", model.writebacks - writebacks_before, evictions));
+      end
+    endtask
+
+    // One write, then six back to back after a gap, so that the holding entries fill while
+    // no write is in B5a (trace of the early write credit without a merge behind it). The
+    // writes after the fifth land on its buffer entry if its credit came back too early.
+    task late_stream(input int bank, input int gap);
+      int sets [7];
+
+      for (int i = 0; i < 7; i++) begin
+        sets[i] = next_model_set(bank);
+        prepare_set(bank, sets[i], 0);
+      end
+      wait_drain();
+      for (int i = 0; i < 7; i++) send_prepared(bank, sets[i], 0, i == 1 ? gap : 0);
+      wait_drain();
+    endtask
+
+    // READ hits with reserved opcodes between them and rsp_ready low, so that the data
+    // entries fill with DATA (trace of the data entry reservation).
+    task read_stream(input int bank, input int errors);
+      int sets [6];
+
+      for (int i = 0; i < 6; i++) begin
+        sets[i] = next_model_set(bank);
+        send(OP_FILL, line_addr(bank, sets[i], 0), make_line(2, sets[i]));
+      end
+      wait_drain();
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        send(OP_READ, line_addr(bank, sets[i], 0));
+        if (i >= 1 && i <= errors) send(3'd4 + 3'(i % 4), line_addr(bank, sets[i], 1));
+      end
+      wait_cycles(80);
+      rsp_force_low = 1'b0;
+      wait_drain();
+    endtask
+
+    // Writes that evict two, one and two DIRTY lines among writes that keep their length,
+    // with rsp_ready low until the bank has stopped (trace of the WRITEBACK rule).
+    task writeback_stream(input int bank, input int hold);
+      int evictions [7];
+      int sets [7];
+
+      evictions = '{0, 2, 1, 2, 0, 0, 0};
+      for (int i = 0; i < 7; i++) begin
+        sets[i] = next_model_set(bank);
+        prepare_set(bank, sets[i], evictions[i]);
+      end
+      wait_drain();
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 7; i++) send_prepared(bank, sets[i], evictions[i], 0);
+      wait_cycles(hold);
+      rsp_force_low = 1'b0;
+      wait_drain();
+    endtask
+
+    // A WRITE that evicts one DIRTY line, a READ hit behind it and a reserved opcode, with
+    // rsp_ready falling some cycles in (trace of the skid and its grant rule).
+    task skid_stream(input int bank, input int delay);
+      int evicting;
+      int read;
+
+      evicting = next_model_set(bank);
+      read = next_model_set(bank);
+      prepare_set(bank, evicting, 1);
+      send(OP_FILL, line_addr(bank, read, 0), make_line(2, read));
+      wait_drain();
+      send_prepared(bank, evicting, 1, 0);
+      send(OP_READ, line_addr(bank, read, 0));
+      send(3'd5, line_addr(bank, read, 1), '0, '1, 12);
+      wait_cycles(delay);
+      rsp_force_low = 1'b1;
+      wait_cycles(40);
+      rsp_force_low = 1'b0;
+      wait_drain();
+    endtask
+
+    task test_model_credits();
+      set_traffic(100);
+      for (int evictions = 1; evictions <= 2; evictions++) begin
+        for (int position = 0; position < 2; position++) staller_stream(evictions - 1, position, evictions, 8);
+      end
+      for (int gap = 1; gap <= 12; gap++) late_stream(2, gap);
+      for (int errors = 0; errors <= 3; errors++) read_stream(3, errors);
+      writeback_stream(4, 60);
+      writeback_stream(4, 250);
+      for (int delay = 4; delay <= 16; delay++) skid_stream(5, delay);
+
+      // single requests alone (trace of the grant mask)
+      send(3'd4, line_addr(6, 0, 0));
+      wait_drain();
+      send(OP_READ, line_addr(6, 0, 0));
+      wait_drain();
+      check_counters("after the model cases");
+    endtask
+
     // FOUR-STATE RESET CHECK
     task check_outputs_known(input string where);
       if ($isunknown({req_ready, rsp_valid})) fail({"req_ready or rsp_valid unknown ", where});
@@ -2921,6 +3066,7 @@ package llc_bench_pkg;
         "mbist_traffic": test_mbist_traffic();
         "resets": test_resets();
         "crossings": test_crossings();
+        "model_credits": test_model_credits();
         "reset_check": test_reset_check();
         default: fail({"unknown test ", test_name});
       endcase
