@@ -2844,19 +2844,13 @@ package llc_bench_pkg;
     endtask
 
     // A WRITE that evicts one DIRTY line, a READ hit behind it and a reserved opcode, with
-    // rsp_ready falling some cycles in (trace of the skid and its grant rule).
-    task skid_stream(input int bank, input int delay);
-      int evicting;
-      int read;
-
-      evicting = next_model_set(bank);
-      read = next_model_set(bank);
-      prepare_set(bank, evicting, 1);
-      send(OP_FILL, line_addr(bank, read, 0), make_line(2, read));
-      wait_drain();
-      send_prepared(bank, evicting, 1, 0);
+    // rsp_ready falling some cycles in (trace of the skid and its grant rule). Each call
+    // writes a new line into the same set of four DIRTY RAW lines, so each evicts one.
+    task skid_stream(input int bank, input int evicting, input int read, input int line, input int spacing,
+                     input int delay);
+      send(OP_WRITE, line_addr(bank, evicting, line), make_line(5, line), '1, 0);
       send(OP_READ, line_addr(bank, read, 0));
-      send(3'd5, line_addr(bank, read, 1), '0, '1, 12);
+      send(3'd5, line_addr(bank, read, 1), '0, '1, spacing);
       wait_cycles(delay);
       rsp_force_low = 1'b1;
       wait_cycles(40);
@@ -2873,7 +2867,12 @@ package llc_bench_pkg;
       for (int errors = 0; errors <= 3; errors++) read_stream(3, errors);
       writeback_stream(4, 60);
       writeback_stream(4, 250);
-      for (int delay = 4; delay <= 16; delay++) skid_stream(5, delay);
+      prepare_set(5, 0, 1);
+      send(OP_FILL, line_addr(5, 1, 0), make_line(2, 1));
+      wait_drain();
+      for (int spacing = 10; spacing <= 16; spacing++) begin
+        for (int delay = 4; delay <= 16; delay++) skid_stream(5, 0, 1, 8 + (spacing - 10) * 13 + delay - 4, spacing, delay);
+      end
 
       // single requests alone (trace of the grant mask)
       send(3'd4, line_addr(6, 0, 0));
