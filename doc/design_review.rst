@@ -173,7 +173,7 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - At depth 2 or 3, writes offered every cycle issue in consecutive cycles, so their C1 and A cycles fall on both parities and close the bank: 375 and 307 writes per kcycle.
      - major
      - A write, fill or flush issues at least two cycles after the previous one.
-     - ``bench-depths`` (500 per kcycle at depths 1, 2 and 3)
+     - ``bench-depths`` (500 per kcycle at depths 1, 2 and 3); the pipeline model passes without the rule, so it paces writes and guards no hazard
    * - W2
      - At depth 1 one disturbance (a READ in the stream, a growing write, ``rsp_ready`` low for 2 to 5 cycles) shifts the stream by a cycle; each write then waits a cycle, three holding entries cover only six cycles, and the rate settles near 350 to 400 per kcycle for the rest of the stream.
      - major
@@ -188,7 +188,7 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - The early write credit's wording allowed two returns in one cycle at depth 2 or more, losing a credit.
      - minor
      - The plan states the strict reading: the early return only when the buffer is empty at the start of the arrival cycle. The bench's assertions check that no entry is overwritten; no assertion yet counts returns owed per cycle.
-     - bench assertions in every run
+     - bench assertions in every run; pipeline model at depths 1 to 3, which checks two returns in one cycle and the move after an early return, and fails at depth 2 without the empty-buffer condition
    * - G1
      - The bank's sign-off feeds every M6 pin as an ideal source and the slice sees each bank pin as one node, so the drop along the bank's M6 pins between the top's M7 straps (about 1.7 mV, 0.24%, at the worst phase) is measured at neither level.
      - major

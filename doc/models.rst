@@ -2,16 +2,17 @@ Protocol and pipeline models
 ============================
 
 We check the slice's request protocol and the bank pipeline with two Murphi
-models, each at the smallest size at which requests collide. ``make -C model
-model`` generates each verifier with Rumur, compiles it with ``-O2 -mcx16``, runs
-it on two threads and prints one PASS or FAIL line per check. A check fails when
-it does not build, runs past five minutes, or ends otherwise than expected. The
-target runs outside CI and exits non-zero on any failure.
+models. ``make model`` (or ``make -C model model``) generates each verifier with
+Rumur (Debian's ``rumur``), compiles it with ``-O2 -mcx16``, runs it on two
+threads and prints one PASS or FAIL line per check. A check fails when it does
+not build, runs past five minutes, or ends otherwise than expected. The target
+runs outside CI and exits non-zero on any failure.
 
 Besides the passing runs, the target reruns each model with one design rule
 switched off and requires the counterexample that the rule prevents. This shows
 that every check can fail, and it regenerates the traces kept in
-``tests/cases/model_counterexamples``.
+``tests/cases/model_counterexamples``. A search runs on one thread, so it finds
+the same trace each time.
 
 Message model
 -------------
@@ -80,34 +81,60 @@ Pipeline model
 --------------
 
 ``model/pipeline.m`` is one bank, cycle by cycle, with the steering and the
-crossbar of the top in front of it. It follows the Bank slot schedule: the
-stages B0 to B5b for reads and on through C1, C2, A and W for writes, fills and
-flushes, the macro uses of each request kind, the issue rules, the set
-interlock, the write data holding register and the stall path steps.
+crossbar of the top in front of it. It follows the Bank slot schedule and the
+Thelxinoe slice plan (sections Bank and Top) at the design's sizes.
 
-- The mesh stop offers any request at any cycle (READ, WRITE, FILL, FLUSH to one
-  of two sets, or a reserved opcode), holds it until the port takes it, and sets
-  ``rsp_ready`` freely in every cycle, so it may hold it low for any time. It
-  keeps at most four requests open.
-- Steering holds one request in the port register and sends it to the bank with
-  a request credit (two) and, for WRITE and FILL, a write credit
-  (``WRITE_BUFFER_DEPTH``), or to the one-entry ERROR register. ``req_ready`` is
-  low while the ERROR register is full or the port register cannot move.
-- The bank has the two-entry input queue, the write-data buffer with
-  ``wbuf_free``, the tag, map and data macros as single-port resources, the
-  read pipeline stages B4 to B5b as resources shared with the stall path, the
-  three-entry response queue and the rule that a dirty eviction waits for a
-  queue without WRITEBACK.
-- The crossbar has the registered grant over the bank and the ERROR register,
-  which never grants the source it granted in the cycle before, and the two-entry
-  skid. A grant needs room in the skid counting the response in flight and a
-  response that the port takes in the same cycle.
+.. list-table::
+   :header-rows: 1
 
-The contents of a set are not modelled. The allocation decision in C2 is free:
-finish at once, one or two dirty evictions, or a compaction that moves one line.
-A FLUSH finishes at once or evicts its own dirty line. This covers every set
-content and gives the stall path its longest and shortest forms. Every READ is
-treated as a hit, which uses the most macros.
+   * - part
+     - as modelled
+   * - steering
+     - head and spill registers with ``req_ready`` from a register; per bank 7
+       request credits and ``WRITE_BUFFER_DEPTH`` write credits; ``wbuf_free``
+       registered and usable in the cycle it is set; the one-entry ERROR
+       register for reserved opcodes
+   * - input queue
+     - 7 contexts in arrival order; the head is the oldest that has not issued;
+       the set interlock
+   * - issue rules
+     - every row of the Bank slot schedule's issue table, including the 4 row
+       copy slots, the 3 data entries and writes two cycles apart
+   * - pipelines
+     - B1 to B5b for every request, C1, C2 and A for writes, fills and flushes,
+       W for the row write; drop and replay of a write in B5b that finds C1 to
+       A full, and of every write behind it until B1 to B5b are empty
+   * - write data
+     - the write-data buffer, 3 holding entries, the move into a holding entry
+       and both returns of the write credit, the early one into an empty buffer
+       when a holding entry is sure to free in the next cycle
+   * - stall path
+     - the decision in C2 and again in A after each step, dirty evictions that
+       read the victim and queue its WRITEBACK, a compaction that moves one
+       line, every step after B1 to B5b empty
+   * - response queue
+     - 8 headers and 3 data entries, read reservations, one WRITEBACK at a time
+   * - crossbar
+     - the registered round-robin grant over the bank and the ERROR register
+       with the mask of the last grant, the out entry and 2 spares, and a grant
+       only with room for the response in flight
+
+The mesh stop offers READ, WRITE, FLUSH and reserved opcodes, holds each until
+the port takes it, and sets ``rsp_ready`` freely in every cycle. A FILL uses the
+macros and resources of a WRITE hit less its data read in B3, and no issue rule
+tells them apart, so the WRITE stands for both. The allocation decision in C2
+is free: finish at once, one or two dirty evictions, or a compaction. A FLUSH
+finishes at once or evicts its own dirty line. Every READ is a hit and every
+WRITE reads its old line, which uses the most macros.
+
+Sets are abstracted. Requests belong to a watched set or to other sets. Two
+requests of the watched set at most are in the slice at once, with the real
+interlock between them, and the row copy and order checks apply to them. Since
+every set behaves alike, a fault in any set shows up in the watched one. A head
+of another set may wait at any cycle while a request of another set is between
+issue and its row write, which covers every wait that its own interlock could
+cause. Searches for a counterexample leave this choice out, so that their
+traces replay on the slice.
 
 .. list-table::
    :header-rows: 1
@@ -115,50 +142,117 @@ treated as a hit, which uses the most macros.
    * - check
      - how
    * - macros
-     - at most one use of the tag, map and data macro in each cycle, counting the stall path
+     - at most one use of the tag, map and data macro in each cycle, counting
+       the stall path and W
    * - shared stages
-     - at most one line in each of B4, B5a and B5b, and one write or fill in the
-       holding register from B2 to its merge
+     - a stall path line never meets a request in B3 to B5b
    * - row copies
-     - a B1 read of a set while another request holds a copy and owes the row
-       write, or a row write from a copy taken before another write of that
-       set, is an error
+     - a B1 read of the watched set while another request of it owes a row
+       write, or a row write from a copy taken before another write of the set,
+       is an error; no copy is taken with all 4 slots held
+   * - write data
+     - no write into a full buffer entry or a full holding entry not freed at
+       the same edge, every merge finds data and takes that of the oldest
+       unmerged write, an early credit is followed by the move in the next
+       cycle, and no cycle returns two write credits
    * - queues and credits
-     - no overflow of the input queue, write-data buffer, response queue or skid,
-       at most one push into the response queue in a cycle and no pop of an
-       empty source, with request and write credits conserved in every state
+     - no overflow of the input queue, headers, data entries or skid, at most
+       one push into the response queue in a cycle, no pop of an empty source,
+       and request and write credits conserved in every state
    * - answers and order
-     - every response matches the oldest open request of its set, with its
-       WRITEBACKs before its final response, and each request is answered once
+     - a final response of the watched set enters the queue only after those of
+       its older requests, and every request is answered once
    * - deadlock
-     - from every state, with any ``rsp_ready`` before, all open requests can be
-       answered (a liveness property)
+     - from every state all open requests can be answered (a liveness property)
+
+Sizes
+~~~~~
+
+Every size of the bank and the top is the design's. The mesh stop is what
+limits the state space, so it runs in three forms, each at the fewest open
+requests that still reach what it is for.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``WRITE_BUFFER_DEPTH``
+   * - mesh stop
+     - requests
+     - open
+     - why this bound
+   * - mix
+     - every kind, the watched set
+     - 3
+     - every issue rule, the interlock and the crossbar need two requests and a
+       third behind them; 4 open gave 2.8 million states without the liveness
+       check
+   * - writes
+     - WRITE, other sets
+     - 7
+     - a write in A on the stall path, two behind it in C2 and C1, three in the
+       holding entries and one arriving is the early credit's case against a full
+       C1 to A; 7 also uses every request credit and row copy slot
+   * - reads
+     - READ, reserved opcodes, the watched set
+     - 9
+     - three ERRORs in the skid, three DATA and a fourth read fill the data
+       entries with ``rsp_ready`` low
+
+The writes form runs at depths 1, 2 and 3. At depth 1 no write arrives into a
+buffer that is not empty. Depth 2 adds that case, and depth 3 adds a third
+entry behind it. At 7 open, FLUSHes beside the WRITEs gave 10.4 million
+states and the watched set 8.3 million, both without the liveness check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mesh stop
+     - depth
      - states
      - run time
-   * - 1
-     - 2,349,281
-     - about 2 minutes
-   * - 2
-     - 2,386,745
-     - about 2 minutes
-   * - 3
-     - 2,386,745
-     - not run by the target
+   * - ``pipeline_mix_1``
+     - mix
+     - 1
+     - 222,327
+     - 12 s
+   * - ``pipeline_mix_2``
+     - mix
+     - 2
+     - 224,608
+     - 11 s
+   * - ``pipeline_writes_1``
+     - writes
+     - 1
+     - 902,222
+     - 72 s
+   * - ``pipeline_writes_2``
+     - writes
+     - 2
+     - 1,117,269
+     - 103 s
+   * - ``pipeline_writes_3``
+     - writes
+     - 3
+     - 1,126,081
+     - 93 s
+   * - ``pipeline_reads``
+     - reads
+     - 1
+     - 265,514
+     - 15 s
 
-At depth 3 the write credits never bind, since the two request credits already
-limit the bank to two writes, so its state space is that of depth 2.
+Figures from the run in the record of the pipeline model at seven credits.
+About three quarters of each run time is the liveness check, which Rumur makes
+on one thread after the search.
 
 What the pipeline model found
 -----------------------------
 
-Every issue rule of the Bank slot schedule is needed, and together with the
-other rules below they pass. Each row is a check of ``make model``, and each
-trace with its bench cases is in ``tests/cases/model_counterexamples``.
+The model passes with every rule of the design in place. Each rule below is
+needed: with it switched off the model finds the counterexample, and each
+trace with its bench case is in ``tests/cases/model_counterexamples``. The
+replays of the cases new at seven credits are in the bench run
+``test=model_credits``.
 
 .. list-table::
    :header-rows: 1
@@ -175,18 +269,45 @@ trace with its bench cases is in ``tests/cases/model_counterexamples``.
      - its W meets a new read's B3
    * - a write, fill or flush in B3 blocks a read
      - both final responses enter the response queue in one cycle
-   * - a write or fill in B1 to B3 blocks a write or fill
-     - the holding register is loaded while the older data waits for its merge
    * - stall path steps wait until B1 to B5b are empty
-     - a compaction's data read meets a later read's B3
+     - a write finishes beside a read's DATA, two pushes in one cycle
    * - a dirty eviction waits for a queue without WRITEBACK
-     - with the plan's rule (more free entries than requests in the bank owing a
-       final response) the queue overflows: a request on the spine is not yet
-       counted, so two WRITEBACKs enter and the next read finds no entry
+     - with the plan's first rule (more free headers than requests in the
+       bank) three WRITEBACKs queue and the eighth header is taken
    * - the crossbar masks the source it granted last
      - the ERROR register is popped again while empty
    * - the grant counts the response in flight
      - the skid overflows with ``rsp_ready`` low
+   * - buffered data moves only into a holding entry that frees
+     - a holding entry is written while full
+   * - a write issues only with a row copy slot
+     - a copy is taken with all four slots held
+   * - the request in C2 keeps its slot when its decision names a step
+     - the same, one cycle after the request in A stalls
+   * - a read issues only with a data entry
+     - a DATA finds the three data entries full
+   * - a write in B5b that finds C1 to A full is dropped
+     - the write can neither enter C1 nor wait
+   * - early credit only into an empty buffer (depth 2)
+     - the credit of a second write goes back before either entry moves
+   * - early credit only with a write in B5a
+     - no merge frees a holding entry in the next cycle
+   * - early credit only when C1 to A will not be full
+     - the write in B5a is dropped, so no entry frees
+
+Three rules are not needed for any check. Without each, the model passes at
+depths 1 and 2 with the writes mesh stop and at depth 1 with the mix mesh stop
+(runs without the liveness check):
+
+- Every write behind a dropped one is dropped too. A drop happens only while
+  the request in A waits for B1 to B5b to empty, and every write that reaches
+  B5b in that time finds C1 to A still full. The state space is the same with
+  and without the rule.
+- The early credit's condition that no drop is in progress. A drop in progress
+  means C1 to A will be full in the next cycle, so the condition on C1 to A
+  already holds it back. The state space is again the same.
+- Writes issue two cycles apart. This rule keeps the write rate (design review
+  W1) and no check depends on it.
 
 Further results:
 
@@ -197,8 +318,6 @@ Further results:
   captures its output (B2 or B4), because stall path steps wait for B1 to B5b to
   empty instead of freezing them. The macro output is valid only in the cycle
   after the read, so a pipeline that froze those stages would lose the data.
-- The C1 rule may be narrowed to READ and WRITE. A FILL or FLUSH uses no macro in
-  its B3, and the model passes with that change. It is not taken.
 
 Decisions
 ---------
@@ -219,16 +338,22 @@ Left out
 
 - The message model has one way, so replacement order, compaction and the
   choice of victims are not in it. The testbench's reference model checks them.
-- The pipeline model has one bank and two sets. Other banks only share the
-  crossbar and would add sources to its round robin. The ERROR register stands
-  for a second source.
+- The pipeline model has one bank. Other banks only share the crossbar and
+  would add sources to its round robin. The ERROR register stands for a second
+  source.
 - Set contents, encodings and data values are not in the pipeline model, and
   READ hits and misses are not told apart. The data check is in the message
-  model.
-- The stall path has at most two dirty evictions and one moved line. Longer
-  chains repeat the same steps with the bank already drained. Clean evictions
-  are left out, since they only delay the next step.
-- The port register is modelled as one entry. The mesh stop keeps at most four
-  requests open, so the state with the port register, the bank and the skid all
-  full at once is not reached.
-- Resets, MBIST, the register block and the TAP are not modelled.
+  model. FILL is modelled as a WRITE, and clean evictions, lines that stay in
+  place during a compaction and more than one moved line are left out. They
+  only delay the next step of a request that already holds A.
+- Only two requests of one set are tracked at once. Order and row copies of
+  other sets rest on the argument that every set behaves alike.
+- No mesh stop sends every kind of request with more than three open. The
+  credits, copy slots, headers and holding entries fill only with WRITEs alone,
+  so FLUSHes, READs and WRITEBACKs from FLUSH hits among seven open requests
+  are not checked. The data entries fill only with READs and reserved opcodes.
+- A request waits at the head for a request credit only with the reads mesh
+  stop, where READs wait in the bank for data entries. With WRITEs alone all
+  seven open requests are in the bank, so none waits at the head.
+- Resets, MBIST, initialization, the register block and the TAP are not
+  modelled, nor is the clock-gate structure of the registers.
