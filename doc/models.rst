@@ -169,8 +169,9 @@ Sizes
 ~~~~~
 
 Every size of the bank and the top is the design's. The mesh stop is what
-limits the state space, so it runs in three forms, each at the fewest open
-requests that still reach what it is for.
+limits the state space, so it runs in three forms. The bound of the mix form is
+the most that the run time allows. The other two are set by what they must
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +195,9 @@ requests that still reach what it is for.
    * - reads
      - READ, reserved opcodes, the watched set
      - 9
-     - three ERRORs in the skid, three DATA and a fourth read fill the data
-       entries with ``rsp_ready`` low
+     - a fourth READ behind three DATA and three ERRORs in the skid finds the
+       data entries full with 7 open; 9 also lets READs hold all 7 credits with
+       one more at the head and one in the spill register
 
 The writes form runs at depths 1, 2 and 3. At depth 1 no write arrives into a
 buffer that is not empty. Depth 2 adds that case, and depth 3 adds a third
@@ -241,7 +243,7 @@ states and the watched set 8.3 million, both without the liveness check.
      - 265,514
      - 15 s
 
-Figures from the run in the record of the pipeline model at seven credits.
+The figures are from ``make model`` on ef9561e (record Pipeline model at seven credits).
 About three quarters of each run time is the liveness check, which Rumur makes
 on one thread after the search.
 
