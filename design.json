@@ -102,7 +102,6 @@
       "+test=errors",
       "+test=resets",
       "+test=crossings",
-      "+test=model_credits",
       "+test=mbist_traffic +mbist_fault=u_bank_1.u_tag +mbist_fault_bit=3 +mbist_expect=18",
       "+test=registers"
     ]

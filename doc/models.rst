@@ -253,8 +253,8 @@ What the pipeline model found
 The model passes with every rule of the design in place. Each rule below is
 needed: with it switched off the model finds the counterexample, and each
 trace with its bench case is in ``tests/cases/model_counterexamples``. The
-replays of the cases new at seven credits are in the bench run
-``test=model_credits``.
+replays of the cases new at seven credits are the bench's ``test=model_credits``,
+which opens the run ``test=random`` (the bench takes twelve runs at most).
 
 .. list-table::
    :header-rows: 1

@@ -158,7 +158,9 @@ Not run or not checked
 - No mesh stop sends FLUSHes or READs among seven open requests; at 7 open with FLUSHes
   the writes mesh stop reached 10,385,682 states and with the watched set 8,323,498,
   each past what the target can take on two threads.
-- The bench's run list has ``test=model_credits`` at depth 1 only. It also passed at
+- The replays run at the start of ``test=random`` in the bench's run list, since sign-off takes
+  twelve runs at most; the combined run passed (20,799 cycles, on 549554b with that change).
+  They run at depth 1 only in the run list. It also passed at
   depths 2 and 3 by hand (package copies of ``make bench-depths``, 8,233 cycles each),
   and ``make bench-depths`` passed with 500 writes per kcycle at depths 1, 2 and 3. The
   depth-2 trace (an early credit into a buffer that is not empty) has its bench case in

@@ -3289,7 +3289,12 @@ package llc_bench_pkg;
         "hazards": test_hazards();
         "evict": test_evict();
         "errors": test_errors();
-        "random": test_random();
+        // The model's replays open the random run, since the bench takes twelve runs at most.
+        "random": begin
+          test_model_credits();
+          wait_drain();
+          test_random();
+        end
         "registers": test_registers();
         "mbist": test_mbist();
         "mbist_fault": test_mbist();
