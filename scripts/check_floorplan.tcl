@@ -299,7 +299,9 @@ if {$level eq "slice"} {
     rule channels [expr {$widest <= 10.0}] [format "widest channel %.2f um, at most 10 um" $widest]
 
     # PINS
-    # The mesh stop's port stands on the south edge; APB, TAP, scan, clock and reset on the west.
+    # The mesh stop's port stands on the south edge; APB, TAP, scan, clock and reset on the west,
+    # but the pins of chains that start in an east bank stand on the east edge.
+    set die_right [[$block getDieArea] xMax]
     set off_edge {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL"} {
@@ -315,6 +317,10 @@ if {$level eq "slice"} {
         if {[string match req_* $name] || [string match rsp_* $name]} {
             if {[$box yMin] != 0} {
                 lappend off_edge "$name off the south edge"
+            }
+        } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+            if {[$box xMin] != 0 && [$box xMax] != $die_right} {
+                lappend off_edge "$name off the west and east edges"
             }
         } elseif {[$box xMin] != 0} {
             lappend off_edge "$name off the west edge"
