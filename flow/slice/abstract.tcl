@@ -31,9 +31,9 @@ proc restamp {raw path header} {
 switch $view {
     lef {
         # ABSTRACT
-        # Signal pins stand on the south edge (M7) and the west edge (M4, M6), so M1 to M7 are
-        # closed over the whole slice but a strip along those two edges, where the abstract keeps
-        # the real shapes. M8 carries only straps and keeps its shapes. The M9 straps are the
+        # Signal pins stand on the south edge (M7) and the west and east edges (M4, M6), so M1 to
+        # M7 are closed over the whole slice but a strip along those three edges, where the
+        # abstract keeps the real shapes. M8 carries only straps and keeps its shapes. The M9 straps are the
         # grid's pins and land under the chip's bumps.
         foreach obstruction [$block getObstructions] {
             odb::dbObstruction_destroy $obstruction
@@ -41,7 +41,7 @@ switch $view {
         set pin_depth [expr {round(0.5 * $dbu)}]
         foreach name {M1 M2 M3 M4 M5 M6 M7} {
             odb::dbObstruction_create $block [$tech findLayer $name] \
-                $pin_depth $pin_depth [$die xMax] [$die yMax]
+                $pin_depth $pin_depth [expr {[$die xMax] - $pin_depth}] [$die yMax]
         }
         write_abstract_lef $raw
 
