@@ -1,18 +1,19 @@
 Thelxinoe slice integration notes
 =================================
 
-The slice ``llc_slice`` is a hard macro of 407.27 x 491.40 um (int4a) that the chip places 256
-times. It holds eight ``llc_bank`` partitions of 100.12 x 226.26 um (int4a), 80 SRAM macros and
-the top's own cells, routes its signals on M1 to M7 and carries its supply on M8 and M9. The
-chip connects to it through the slice port on the south edge, APB, TAP and scan on the west
+The slice ``llc_slice`` is a hard macro of 400 x 500 um that the chip places 256 times, eight by
+ten pitches of the 50 um bump grid. It holds eight ``llc_bank`` partitions of 98.064 x 226.26 um
+(int6v2), 80 SRAM macros and the top's own cells, routes its signals on M1 to M7 and carries its
+supply on M8 and M9. The chip connects to it through the slice port on the south edge, APB, TAP
+and half of the scan chains on the west edge, the other half of the scan chains on the east
 edge, and the bumps on its M9 straps. What the ports and registers do is in the Thelxinoe slice
 interface. These notes give what the chip team needs to place, feed, time and test it.
 
-Every figure names the build that made it. Build int4a (commit 687ebaa) took both levels from
-synthesis to GDS, and the committed hand-off views come from it. The release build rel2
-(``make signoff`` from a clean checkout of commit d689e74) rebuilt both levels with the same
-layouts, the bank's SRAM supply vias cut to one M4 width, and ran sign-off and the gate-level
-checks on them.
+Every figure names the build that made it. Build int6v2 took both levels from synthesis to GDS,
+and the committed hand-off views come from it. The release build rel3 (``make signoff`` from a
+clean checkout of commit bf845f1) rebuilt both levels to the same layouts, byte for byte, and
+ran sign-off and the gate-level checks on them. One figure comes from an older build: the IR
+drop at the second bump parity was judged on outline3, the same outline with the RTL of rel2.
 
 Views
 -----
@@ -53,13 +54,13 @@ Views
 
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
-constraints. The SS model gives ``clk`` a minimum period of 887.2 ps against the 943 ps
-clock, ``pclk`` 683.8 ps and ``tck`` 1,746.3 ps (int4a). In func mode ``scan_mode`` and
+constraints. The SS model gives ``clk`` a minimum period of 939.0 ps against the 943 ps
+clock, ``pclk`` 657.8 ps and ``tck`` 1,835.2 ps (int6v2). In func mode ``scan_mode`` and
 ``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
 (``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
 bound of one period of their clock as a setup arc.
 
-The worst port arcs of the int4a models, counted from the clock's edge at the slice's pin with
+The worst port arcs of the int6v2 models, counted from the clock's edge at the slice's pin with
 20 ps slews, 5 fF on the slice port's outputs and 10 fF on the APB and TAP outputs:
 
 .. list-table::
@@ -72,80 +73,96 @@ The worst port arcs of the int4a models, counted from the clock's edge at the sl
      - clock to output, SS latest (ps)
      - clock to output, FF earliest (ps)
    * - ``req_wdata``, ``req_mask``
-     - -61.6
-     - 216.2
+     - -124.2
+     - 242.8
      -
      -
    * - ``req_valid``, ``req_opcode``, ``req_id``, ``req_addr``
-     - -19.2
-     - 213.8
+     - -60.0
+     - 237.9
      -
      -
    * - ``rsp_ready``
-     - -11.3
-     - 208.1
+     - -55.9
+     - 242.3
      -
      -
    * - ``rsp_data``
      -
      -
-     - 811.1
-     - 346.2
+     - 890.1
+     - 365.0
    * - ``rsp_valid``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr``
      -
      -
-     - 806.0
-     - 395.0
+     - 899.4
+     - 416.5
    * - ``req_ready``
      -
      -
-     - 758.0
-     - 402.9
+     - 860.2
+     - 482.6
    * - APB inputs
-     - 250.4
-     - 232.8
+     - 233.1
+     - 234.5
      -
      -
    * - APB outputs
      -
      -
-     - 797.5
-     - 345.8
+     - 812.0
+     - 355.4
    * - ``jtag_tdi``, ``jtag_tms``
-     - 180.6
-     - 129.5
+     - 191.7
+     - 113.5
      -
      -
    * - ``jtag_tdo``
      -
      -
-     - 516.8
-     - 272.1
+     - 509.0
+     - 266.8
 
-The models are timed on the router's extraction, on which the flow meets setup by 9.0 ps
-(int4a), and not on sign-off's, which misses on ``rsp_ready`` (Open items).
+The models are timed on the router's extraction, on which the flow meets setup by 4.0 ps
+(int6v2), and not on sign-off's, which meets it by 0.9 ps on ``rsp_ready`` into the response
+crossbar's out entry (rel3). Runs of the same flow that differed in small ways moved that path
+by up to 115 ps (Slice port crossing record, fifth look), so the figure holds for this layout
+alone.
 
 Outline and layers
 ------------------
 
 The abstract closes M1 to M7 over the whole slice except a 0.5 um strip along the south and west
-edges, where it gives the real shapes beside the pins. M8 holds supply shapes only, and the
-abstract closes it from y 3.20 to 490.90 um and from 0.22 to 1.13 um (int4a). VDD and VSS are
-pins on the M9 straps alone, and M9 has no other shape. Signals cannot cross the slice on M1 to
-M7, and M8 and M9 over it belong to the supply, so the chip should keep its signals off them as
-well. The M9 straps end 9 nm outside the die at the north and south edges, as drawn in the
-layout.
+edges, where it gives the real shapes beside the pins. The east edge has no such strip, and its
+obstructions cover the 32 scan pins there (Open items). M8 holds supply shapes only. The
+abstract closes it from x 0 to 397.05 um and y 0.77 to 499.27 um, and east of that it gives the
+M8 shapes themselves, which reach x 399.96 um at most (int6v2). VDD and VSS are pins on the M9
+straps alone, and M9 has no other shape. Signals cannot cross the slice on M1 to M7, and M8 and
+M9 over it belong to the supply, so the chip should keep its signals off them as well. The M9
+straps end 9 nm outside the die at the south edge and 0.221 um inside it at the north edge, as
+drawn in the layout.
 
 The banks stand in two rows of four about an east-west spine, the north row in R0 and the south
-row mirrored (MX), each bank's port edge facing the spine. In int4a the spine is 36.18 um high
-and the channels between the banks are 2.27 um wide.
+row mirrored (MX), each bank's port edge facing the spine. Their origins lie 100.224 um apart
+(232 steps of 0.432 um), so the channels between the banks are 2.16 um wide and a strip of
+1.264 um is left at the east edge. The south row stands on 21 cell rows (5.67 um) along the
+south edge, which hold the port buffers, and the spine between the rows is 41.58 um high
+(int6v2).
+
+The port's wires cross the south row on M7. From the banks' south edge to the foot of their
+port band, every second M7 track between two supply straps is closed, so each crossing has a
+free track or a strap beside it and its coupling stays low. The channels between the south
+banks are closed below M7 over the same stretch, so no port wire drops into them.
 
 Pins
 ----
 
 The signal pins stand on the die edge and are 32 nm wide on M6 and M7 and 24 nm on M4. The slice
-port's pins are spread in byte lanes of write data, mask and read data across the whole south
-edge, with the narrow request and response signals in the middle.
+port's pins stand on open tracks of the M7 track plan and are spread in byte lanes of write
+data, mask and read data across the whole south edge, with the narrow request and response
+signals in the middle. The chains that start in banks 2, 3, 6 and 7 have their scan pins on the
+east edge, over the spine and the two port bands as on the west edge, so that each scan input
+leads straight into its bank.
 
 .. list-table::
    :header-rows: 1
@@ -154,61 +171,68 @@ edge, with the narrow request and response signals in the middle.
    * - pins
      - edge
      - layer
-     - position (um, int4a)
+     - position (um, int6v2)
      - budget and load
    * - ``req_wdata``, ``req_mask``, ``rsp_data`` (1,088)
      - south
      - M7
-     - x 1.09 to 406.14
+     - x 1.02 to 398.91
      - 425 ps in and out against ``clk``, 5 fF on outputs
    * - ``req_valid``, ``req_ready``, ``req_opcode``, ``req_id``, ``req_addr`` (59)
      - south
      - M7
-     - x 185.15 to 203.90
+     - x 197.50 to 215.23
      - as above
    * - ``rsp_valid``, ``rsp_ready``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr`` (53)
      - south
      - M7
-     - x 204.16 to 221.44
+     - x 215.36 to 232.96
      - as above
    * - ``clk``, ``rst_n``
      - west
      - M4
-     - y 247.06, 247.54
+     - y 252.72, 253.20
      - clock, and a reset bounded by one ``clk`` period
    * - ``jtag_tdi``, ``jtag_tdo``, ``jtag_tms``, ``tck``, ``trst_n``
      - west
      - M6
-     - y 216.64 to 218.18
+     - y 219.65 to 221.76
      - 20 ns (half of ``tck``) in and out, 10 fF on ``jtag_tdo``
    * - ``apb_*`` (81), ``pclk``, ``presetn``
      - west
      - M6
-     - y 218.56 to 250.30
+     - y 222.34 to 265.66
      - 5 ns (half of ``pclk``) in and out, 10 fF on outputs
-   * - ``scan_mode``, ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
+   * - ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16 to 23 (34)
      - west
      - M6
-     - y 252.29 to 277.44
-     - 2.5 ns in shift (below), 10 fF on ``scan_out``
+     - y 268.29 to 285.76
+     - 2.5 ns in shift (below) and 425 ps at speed against ``clk``, 10 fF on ``scan_out``
+   * - ``scan_in`` and ``scan_out`` of chains 8 to 15 and 24 to 31 (32)
+     - east
+     - M6
+     - y 220.54 to 284.86
+     - as above
 
-Budgets count from the mean clock arrival at the registers behind the ports, which the
-constraints take as their reference pin. Every input is timed with a ``BUFx2_ASAP7_75t_R``
-driver. The mesh stop abuts the south edge, so its 425 ps include its own wire to the pin.
-``req_ready`` comes from a register and ``rsp_ready`` reaches only registers and their clock
-gate, and the timing model has no combinational arc from any input to any output.
+Positions are the lower edges of the pin shapes. Budgets count from the mean clock arrival at
+the registers behind the ports, which the constraints take as their reference pin. Every input
+is timed with a ``BUFx2_ASAP7_75t_R`` driver. The mesh stop abuts the south edge, so its 425 ps
+include its own wire to the pin. ``req_ready`` comes from a register. Every request input and
+``rsp_ready`` ends on data pins of flops alone and reaches no clock gate, and the timing model
+has no combinational arc from any input to any output. The handshake inside the slice
+changed after rel2 (Thelxinoe slice plan, section Top), but the port protocol did not.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the west edge on M4 and runs along the spine to the eight bank
-clock pins and the top's registers. ``pclk`` and ``tck`` enter on M6 beside the APB and TAP
-pins. The tree reaches the bank pins early by the banks' own insertion, so that the top's
-registers and the banks' are clocked together, and ``pclk``'s tree is delayed at its root to
-``clk``'s insertion.
+``clk`` enters on M4 at the middle of the spine on the west edge and runs along the spine to the
+eight bank clock pins and the top's registers. ``pclk`` and ``tck`` enter on M6 beside the APB
+and TAP pins. The tree reaches the bank pins early by the banks' own insertion, so that the
+top's registers and the banks' are clocked together, and ``pclk``'s tree is delayed at its root
+to ``clk``'s insertion.
 
 Insertion delay from the pin to the registers, on a rising edge with a 20 ps input slew, as the
-timing models of int4a give it:
+timing models of int6v2 give it:
 
 .. list-table::
    :header-rows: 1
@@ -217,20 +241,20 @@ timing models of int4a give it:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 425.5 to 493.3
-     - 258.5 to 310.7
+     - 421.1 to 544.7
+     - 266.3 to 356.2
    * - ``pclk``
-     - 438.8 to 479.1
-     - 255.2 to 281.7
+     - 461.2 to 486.6
+     - 269.0 to 282.6
    * - ``tck``
-     - 271.1 to 306.4
-     - 171.2 to 184.3
+     - 246.3 to 261.3
+     - 156.6 to 164.6
 
-Our clock-levels run on int4a puts the mean arrival at the top's ``clk`` registers at 456.8 ps
-at SS and 277.1 ps at FF. Each bank's mean lies between 3.1 ps before and 10.6 ps after the
-top's at SS, and 5.2 to 18.2 ps after it at FF, against the 30 ps that the check allows. Skew
-between the chip's clock at the slice's pin and at the mesh stop comes out of the mesh stop's
-share of the port budget.
+Our clock-levels run on rel3 puts the mean arrival at the top's ``clk`` registers at 498.4 ps
+at SS and 296.7 ps at FF. The top's registers spread over 89.8 ps at SS, against 28.9 ps in
+rel2. Each bank's mean lies 34.6 to 49.9 ps before the top's at SS, over the 30 ps that the
+check allows, and 1.0 to 15.3 ps before it at FF (Open items). Skew between the chip's clock at
+the slice's pin and at the mesh stop comes out of the mesh stop's share of the port budget.
 
 Resets
 ------
@@ -250,7 +274,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel2's final netlists)
+     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel3's final netlists)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -279,14 +303,15 @@ Supply and bumps
 
 The slice's grid ends on M9 straps that run the full height of the die. The chip's bumps land
 on them on a 50 um checkerboard, from (25, 25) um in the slice's own coordinates, with VDD
-where the bump's row and column add up to an even number. That gives 8 columns and 10 rows, 40
-bumps on each rail. Each bump's 24 um pad covers four or five M9 straps of its own net, and
-sign-off feeds it at points 4 um apart along each of them (960 points on VDD and 1,020 on VSS).
+where the bump's row and column add up to an even number. The outline is 8 columns and 10 rows
+of bumps, 40 on each rail. Each bump's 24 um pad covers four or five M9 straps of its own net,
+and sign-off feeds it at points 4 um apart along each of them (990 points on VDD and 1,020 on
+VSS).
 
 .. list-table::
    :header-rows: 1
 
-   * - layer (int4a)
+   * - layer (int6v2)
      - net
      - width
      - pitch
@@ -297,29 +322,40 @@ sign-off feeds it at points 4 um apart along each of them (960 points on VDD and
      - 1.7 um
      - 5.4 um
      - 1.15 to 2.85
-     - 75
+     - 74
    * - M9
      - VSS
      - 1.7 um
      - 5.4 um
      - 3.85 to 5.55
-     - 75
+     - 74
    * - M8
      - VDD, VSS
      - 1.7 um
      - 5.4 um
      - horizontal, no pins
-     - 91 and 90
+     - 93 and 92
 
-The chip must place each slice so that its bump grid falls on these points, because the
-slice's IR drop is computed with its bumps there. A slice placed at another offset to the
-bump grid needs the IR check run again with the chip's bump points.
+Below M8 the slice's M7 straps run over the banks every 2.7 um for each net, 0.544 um wide over
+the north row and 0.288 um over the south row, where they leave room for the port's wires. A via
+stack joins each strap to every bank M6 pin of its net that it crosses. The bank's sign-off is
+fed at those landing points (1,440 on VDD and 1,443 on VSS, the same in every bank), so the drop
+along the bank's pins counts in the bank's share. The points are the north row's. In the south
+row they stand 0.128 um further east, and the bank has not been run with those.
+
+The chip must place every slice with its origin on the bump lattice, so that a VDD bump stands
+25 um from the slice's west and south edges, because sign-off computes the slice's drop with
+its bumps there. The outline is an even number of pitches both ways, so an array of abutted
+slices keeps that phase in every slice. A slice mirrored in x or y (MX or MY), or shifted by an
+odd number of pitches, sees the other parity of the checkerboard, with VSS at (25, 25) um. That
+parity was judged on outline3, where it read less than the parity that sign-off feeds (table
+below). A slice placed off the lattice needs the IR check run again with the chip's bump points.
 
 The specification allows 3% static drop per rail at 1.25 times the power of sustained
 line-growing writes, which is 2.4% at the workload's own power. We split that between the
-levels: 0.6% in the bank from its M6 pins and 1.8% in the slice's grid from the bumps. The slice
-therefore takes the whole budget from the bump to the cell, and the chip must keep its own drop
-up to the bump outside it.
+levels: 0.6% in the bank from the slice's stacks on its M6 pins and 1.8% in the slice's grid
+from the bumps. The slice therefore takes the whole budget from the bump to the cell, and the
+chip must keep its own drop up to the bump outside it.
 
 .. list-table::
    :header-rows: 1
@@ -329,39 +365,47 @@ up to the bump outside it.
      - VDD
      - VSS
      - limit
-   * - bank, from its M6 pins (sign-off of rel2)
+   * - bank, from the slice's stacks (sign-off of rel3)
      - 91.0 mW
-     - 0.55%
-     - 0.56%
+     - 0.552%
+     - 0.593%
      - 0.6%
-   * - slice top, from the bumps (sign-off of rel2)
-     - 746.4 mW
-     - 1.46%
-     - 0.98%
+   * - slice top, from the bumps, VDD at (25, 25) um (sign-off of rel3)
+     - 745.9 mW
+     - 1.346%
+     - 1.011%
+     - 1.8%
+   * - slice top, from the bumps, VSS at (25, 25) um (outline3)
+     - 747.4 mW
+     - 1.114%
+     - 1.109%
      - 1.8%
 
 The power is sign-off's, at the growing-write workload and the typical corner, and an estimate
 because the SRAMs' power rests on their typical-only model. The slice's run counts each bank
-with the 90.99 mW of the bank's own run, after that run.
+with the 90.97 mW of the bank's own run, after that run. outline3 counted each bank at
+90.97 mW, and at the parity that sign-off feeds it read 1.543% on VDD and 1.071% on VSS. With
+the bank's own drop, the two levels of rel3 read 1.90% on VDD and 1.60% on VSS against 2.4%.
 
 Scan
 ----
 
 The slice has 32 chains at its boundary, one for each tester channel. Chain ``c`` runs from
 ``scan_in[c]`` through bank ``c / 4``'s chain ``c % 4``, then a top segment, to
-``scan_out[c]``. The chain descriptions list every cell in shift order with its clock and
-parity.
+``scan_out[c]``. Chains 8 to 15 and 24 to 31, which start in banks 2, 3, 6 and 7, have both
+their pins on the east edge. The chain descriptions list every cell in shift order with its
+clock and parity.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value (int4a)
+     - value (int6v2)
    * - chains
      - 32, of 2,564 to 2,565 cells (mean 2,564.1), of which 2,454 in the bank's chain
    * - lockup latches
-     - 69: one at the end of each bank chain, one before each ``scan_out``, and one in each of
-       the 5 chains that change from ``pclk`` to ``clk`` cells
+     - 70: one at the end of each bank chain, one before each ``scan_out``, and one at the
+       change of clock in each of the 6 chains whose top segment holds ``pclk`` cells
    * - inversion
      - 4 chains show the complement of their input at ``scan_out``, because ``SDFH`` has only
        ``QN``
@@ -378,9 +422,11 @@ parity.
    * - ``scan_out``
      - changes after the falling ``clk`` edge and is strobed at the next rising edge
 
-A lockup latch ends every chain and is open while ``clk`` is low, so ``scan_out`` follows the
-falling edge, half a period later than a flop's output. A full load takes 2,565 shift cycles.
-Our shift simulation passed on all 32 chains of rel2's final netlists with every SRAM held off,
+A lockup latch ends every chain and is open while its clock is low, so ``scan_out`` follows the
+falling edge, half a period later than a flop's output. That latch is clocked by ``clk``, except
+in chain 17, whose top segment ends on ``pclk`` cells. Shift drives both clocks from one timing
+set. A full load takes 2,565 shift cycles.
+Our shift simulation passed on all 32 chains of rel3's final netlists with every SRAM held off,
 and on the bank's 4 chains. The resets are driven by the tester during scan and pass through the
 same synchronizers as in function.
 
@@ -407,7 +453,7 @@ rewritten their tag and map rows.
 .. list-table::
    :header-rows: 1
 
-   * - gate-level run (rel2 netlists)
+   * - gate-level run (rel3 netlists)
      - failing macros
      - result
    * - no fault
@@ -430,26 +476,28 @@ SLVT share
      - cells
      - SLVT cells
      - share
-   * - bank (int4a)
-     - 55,624
-     - 4,182
-     - 7.52%
-   * - top alone (int4a)
-     - 30,316
-     - 7,345
-     - 24.23%
-   * - slice with its eight banks (int4a)
-     - 475,308
-     - 40,801
-     - 8.58%
+   * - bank (rel3)
+     - 56,435
+     - 4,234
+     - 7.50%
+   * - top alone (rel3)
+     - 30,884
+     - 6,439
+     - 20.85%
+   * - slice with its eight banks (rel3)
+     - 482,364
+     - 40,311
+     - 8.36%
 
 The limit is 32% of cells. The figures are from our own count on the final databases.
 
 Open items
 ----------
 
-The slice is not signed off. These items stand open after the sign-off and our own checks of
-rel2:
+The slice is not signed off. Sign-off of rel3 fails on the slice's crossings and clocks checks
+and leaves its electrical check open, and the bank's run passes. Of our own checks, the clock
+levels and the slice's floorplan check fail, and flat timing misses at SS. These items stand
+open after the sign-off and our own checks of rel3:
 
 .. list-table::
    :header-rows: 1
@@ -457,30 +505,53 @@ rel2:
 
    * - item
      - figure and cause
-   * - slice setup
-     - -19.6 ps at SS in func, capture and mbist on the one path from ``rsp_ready`` across the
-       south bank row into the response crossbar's out gate, whose clock comes 277 ps before
-       the port registers' mean (rel2). The flow reads +9.0 ps on its own extraction, and flat
-       timing meets it. Hold is met in every mode and corner, by 11.6 ps at worst.
+   * - slice port skew
+     - the ``clk`` registers behind the ports spread by 61.2 ps at SS against the 47.15 ps
+       allowed (5% of the period), with 7 of 1,864 registers over in func, capture and mbist.
+       The latest is ``scan_lockup_0_1`` at SS (556.9 ps against a mean of 495.7 ps) and
+       ``u_request_steer.from_spill[6]`` at TT and FF (359.7 ps against 297.7 ps at FF). rel2
+       passed this check. Not yet traced.
+   * - scan crossing
+     - chain 17's top segment ends on ``pclk`` cells, so the latch before ``scan_out[17]`` is
+       clocked by ``pclk`` while the constraints time the pin against ``clk``. Sign-off finds
+       that crossing in func, capture and mbist and no entry that lists it. In shift both
+       clocks come from one timing set.
+   * - clock levels
+     - each bank's mean ``clk`` arrival lies 34.6 to 49.9 ps before the top's at SS, against
+       30 ps. The top's registers spread from 456.6 to 546.4 ps, 89.8 ps against 28.9 ps in
+       rel2. FF passes. Not yet traced.
+   * - flat timing
+     - both levels flat at SS miss setup by 23.1 ps on three output ends (``rsp_valid`` and two
+       ``rsp_data`` bits) and hold by 28.9 ps on 19 ends, request inputs (``req_wdata`` at
+       worst) into the steering's spill register, in func, capture and mbist. In shift at FF,
+       hold misses by 0.3 ps from the latch before ``scan_out[17]`` to its pin. Sign-off, which
+       times the banks by their timing models, meets both. The flat-timing step itself exits 0
+       on these figures.
+   * - floorplan check
+     - the slice's pin-side rule still expects every scan pin on the west edge and fails on the
+       32 pins of the east edge. Its other rules pass.
    * - slice slews
-     - 53 pins over 320 ps at SS, 446 ps at worst, on the port's wires across the south bank
-       row (rel2). Sign-off's extraction puts the whole coupling of each such wire on one node,
-       and it stays open with a reason that starts with ``tool:``. ``make slew-check``, both
-       levels flat on the router's extraction, passes on rel2 (294.3 ps at worst at SS).
-   * - slice levels
-     - open while the bank's sign-off is not PASS; the bank's run of rel2 is OPEN on its
-       outline alone
-   * - outline
-     - bank 22,652 um2 against 20,510 um2, slice 200,132 um2 against 174,700 um2 (rel2)
+     - 4 pins over 320 ps at SS, 382.3 ps at worst (``rebuffer9776/A``), and 1 at TT and FF
+       (rel3). Repair buffers in the edge rows east of bank 7 take their wires up the 1.264 um
+       strip between the bank and the die's edge on M3 and M5, outside the M7 track plan. The
+       attempts to close that strip are in the Slice port crossing record, fifth look.
+   * - east scan pins
+     - the abstract's obstructions on M1 to M7 run to the east edge and cover the 32 scan pins
+       there (int6v2). A chip router that takes an obstruction over a pin as a blockage cannot
+       reach them, and no chip-level tool has read the abstract.
    * - utilization
-     - bank 55.3% placed and 60.9% routed, top 26.6% routed, against 56% (rel2)
+     - top 22.2% routed against 56% (int6v2). The spine is sized by its buses and supply
+       stacks, and in the outline of whole bump pitches it takes the 41.58 um left between the
+       bank rows.
 
-For the chip, the setup item narrows the mesh stop's share of the port budget on ``rsp_ready``
-until it is closed.
+At sign-off, setup is met in every mode and corner, by 0.9 ps at worst, and hold by 3.5 ps
+(rel3). Sign-off's levels check, which needs the bank's run to pass, and the outline goals pass
+(bank 22,188 um2 against 23,800 um2, slice 200,000 um2 against 201,200 um2).
 
-The committed views of int4a (the slice's abstract, its three timing models, both chain
-descriptions and the MBIST pattern) were written by ``make handoff-update``, and rel2's
-sign-off compared them with the ones it built. rel2 also ran ``make handoff``, which collects
+The committed views of int6v2 (the slice's abstract, its three timing models, both chain
+descriptions and the MBIST pattern) were written by ``make handoff-update``, and rel3's
+sign-off found them equal to the ones it built. rel3 also ran ``make handoff``, which collects
 the GDS, netlists, SPEF and constraints. What was not run: any chip-level tool reading the
-abstract or placing the slice, and a comparison of the timing models with flat timing. The
-three SPEF files of each level are the same single-corner extraction.
+abstract or placing the slice, a comparison of the timing models with flat timing, and the IR
+check at the second bump parity on this layout. The three SPEF files of each level are the same
+single-corner extraction.
