@@ -80,3 +80,25 @@ separated.
 - The figures of bank-r2 and slice-r3 (before the write-rate change, same script) were
   4,807 to 6,108 um2 for the bank and 1,934 to 3,913 um2 for the top. The write-rate change
   moved the bank's routed cell area from 6,108 to 7,661 um2 (+25%).
+
+Release build rel3 (commit bf845f1, the 400 x 500 um outline with the bank at 98.064 um and the new
+port handshake, 8 threads; ``make cell-breakdown`` in the release):
+
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+level  stage       sequential     logic          buffers        hold         clock tree   all
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+bank   synthesis   9,850 / 2872   23,432 / 2769  9,221 / 432    0            0            42,503 / 6072
+bank   scan        9,854 / 3593   23,432 / 2775  12,958 / 675   0            0            46,244 / 7042
+bank   placed      9,854 / 3596   23,510 / 2788  14,178 / 809   0            0            47,542 / 7192
+bank   tree        9,854 / 3602   23,510 / 2788  14,081 / 807   6,193 / 479  632 / 143    54,270 / 7818
+bank   final       9,854 / 3607   23,519 / 2790  14,434 / 854   7,996 / 642  632 / 125    56,435 / 8018
+slice  synthesis   3,668 / 1071   6,164 / 785    3,559 / 158    0            0            13,391 / 2015
+slice  scan        3,706 / 1340   6,164 / 787    12,217 / 1008  0            0            22,087 / 3135
+slice  placed      3,706 / 1345   7,288 / 841    13,262 / 1137  0            0            24,256 / 3324
+slice  tree        3,706 / 1346   7,289 / 841    13,134 / 1117  3,717 / 296  400 / 74     28,246 / 3675
+slice  final       3,706 / 1366   7,292 / 844    13,678 / 1239  5,808 / 485  400 / 66     30,884 / 4000
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+
+Against rel2 the bank has 811 more routed cells (+63 um2 of area), most of them hold buffers
+(7,996 against 7,416) in the narrower floorplan. The top has 363 more cells at synthesis (13,391
+against 13,028), from the out entry's and the steering's new selects, and 568 more routed.

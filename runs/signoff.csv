@@ -16,18 +16,18 @@ bank,bench_requests_per_kcycle,1000
 bank,bench_reset_ready_cycles,86
 bank,bench_write_buffer_depth,1
 bank,bench_write_requests_per_kcycle,1000
-bank,cell_area_um2,7955.36
-bank,core_area_um2,22652.2
-bank,die_area_um2,22652.2
+bank,cell_area_um2,8018.33
+bank,core_area_um2,22188
+bank,die_area_um2,22188
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.007911
+bank,hold_slack_ns,0.007405
 bank,period_ns,0.943
-bank,power_mw,90.9893
-bank,setup_slack_ns,0.044778
+bank,power_mw,90.9657
+bank,setup_slack_ns,0.025947
 bank,synth_cells,42503
 bank,timed_endpoints,85432
-bank,wire_length_um,569562
+bank,wire_length_um,578679
 slice,bench_apb_counter_read_waits,3
 slice,bench_bank_writes_per_kcycle,500
 slice,bench_cycles,11244
@@ -45,16 +45,16 @@ slice,bench_requests_per_kcycle,1000
 slice,bench_reset_ready_cycles,86
 slice,bench_write_buffer_depth,1
 slice,bench_write_requests_per_kcycle,1000
-slice,cell_area_um2,3988.42
-slice,core_area_um2,107763
-slice,die_area_um2,200131
-slice,excepted_endpoints,1360
+slice,cell_area_um2,4000.43
+slice,core_area_um2,109182
+slice,die_area_um2,200000
+slice,excepted_endpoints,1372
 slice,exceptions,17
-slice,hold_slack_ns,0.011566
+slice,hold_slack_ns,0.003525
 slice,max_delays_ns,55.943
 slice,period_ns,0.943
-slice,power_mw,746.422
-slice,setup_slack_ns,-0.019614
-slice,synth_cells,13028
-slice,timed_endpoints,51856
-slice,wire_length_um,1.05652e+06
+slice,power_mw,745.909
+slice,setup_slack_ns,0.000855
+slice,synth_cells,13391
+slice,timed_endpoints,51860
+slice,wire_length_um,1.10557e+06
