@@ -496,7 +496,9 @@ Open items
 
 The slice is not signed off. Sign-off of rel3 fails on the slice's crossings and clocks checks
 and leaves its electrical check open, and the bank's run passes. Of our own checks, the clock
-levels and the slice's floorplan check fail, and flat timing misses at SS. These items stand
+levels and the slice's floorplan check failed, and flat timing missed at SS. The floorplan
+check's pin-side rule wanted every scan pin on the west edge and now takes the east edge too
+(commit 3cefcf0). These items stand
 open after the sign-off and our own checks of rel3:
 
 .. list-table::
@@ -514,8 +516,9 @@ open after the sign-off and our own checks of rel3:
    * - scan crossing
      - chain 17's top segment ends on ``pclk`` cells, so the latch before ``scan_out[17]`` is
        clocked by ``pclk`` while the constraints time the pin against ``clk``. Sign-off finds
-       that crossing in func, capture and mbist and no entry that lists it. In shift both
-       clocks come from one timing set.
+       that crossing in func, capture and mbist. Only shift strobes ``scan_out``, and there both
+       clocks come from one timing set, so the crossing is now listed in the sign-off
+       configuration (commit cd3f882) and passes on the same layout.
    * - clock levels
      - each bank's mean ``clk`` arrival lies 34.6 to 49.9 ps before the top's at SS, against
        30 ps. The top's registers spread from 456.6 to 546.4 ps, 89.8 ps against 28.9 ps in
@@ -526,19 +529,16 @@ open after the sign-off and our own checks of rel3:
        worst) into the steering's spill register, in func, capture and mbist. In shift at FF,
        hold misses by 0.3 ps from the latch before ``scan_out[17]`` to its pin. Sign-off, which
        times the banks by their timing models, meets both. The flat-timing step itself exits 0
-       on these figures.
-   * - floorplan check
-     - the slice's pin-side rule still expects every scan pin on the west edge and fails on the
-       32 pins of the east edge. Its other rules pass.
+       on these figures; it now fails on them (commit 73c2663).
    * - slice slews
      - 4 pins over 320 ps at SS, 382.3 ps at worst (``rebuffer9776/A``), and 1 at TT and FF
        (rel3). Repair buffers in the edge rows east of bank 7 take their wires up the 1.264 um
        strip between the bank and the die's edge on M3 and M5, outside the M7 track plan. The
        attempts to close that strip are in the Slice port crossing record, fifth look.
    * - east scan pins
-     - the abstract's obstructions on M1 to M7 run to the east edge and cover the 32 scan pins
-       there (int6v2). A chip router that takes an obstruction over a pin as a blockage cannot
-       reach them, and no chip-level tool has read the abstract.
+     - in rel3's abstract the obstructions on M1 to M7 ran to the east edge and covered the 32
+       scan pins there. The committed abstract (commit 6048870, from the same layout) keeps a
+       0.5 um strip along the east edge as along the west one. No chip-level tool has read it.
    * - utilization
      - top 22.2% routed against 56% (int6v2). The spine is sized by its buses and supply
        stacks, and in the outline of whole bump pitches it takes the 41.58 um left between the
