@@ -223,17 +223,17 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - The spares load "whenever the out entry is full": with both spares full and ``rsp_ready`` low for three cycles, the oldest queued response is overwritten by the empty merge bus and lost.
      - blocker (as worded)
      - A spare loads only when a response lands while the out entry is full (the registered grant), and the plan says so. The RTL did this already; the wording was loose.
-     - assertion ``a_skid_overflow``; bench ``test=port_streams`` with ``rsp_ready`` low for long runs
+     - assertion ``a_skid_overflow``; bench ``test=random`` (its closing port streams, also ``+test=ports``) with random and every-other-cycle ``rsp_ready``
    * - H2
      - The head's hold was undefined: read literally, a stalled head is overwritten from the spill, and a "free" that excludes the pop halves the request rate.
      - major
      - The head loads when it is free (not valid, or sent this cycle) and the spill when it is not; both capture the fields only while the registered ready is high. Assertions check that a held head or spill is never loaded.
-     - assertions ``a_head_kept``, ``a_spill_kept``; bench ``test=port_streams`` with ``req_valid`` toggling and a bank's credits held
+     - assertions ``a_head_kept``, ``a_spill_kept``; bench ``test=random`` (its closing port streams, also ``+test=ports``) with ``req_valid`` toggling and a held head that the spill stands behind
    * - H3
      - An empty out entry with ``rsp_ready`` low would never load, so a response that lands then is lost against a mesh stop that waits for ``rsp_valid``.
      - major
      - An empty out entry takes the next response whatever ``rsp_ready`` is.
-     - assertion ``a_out_filled``; bench ``test=port_streams`` (ready held low until valid)
+     - assertion ``a_out_filled``; bench ``test=random`` (its closing port streams, also ``+test=ports``) with random ``rsp_ready``; a mesh stop that holds ready low until it sees valid is not run
    * - H4
      - A mirrored slice, or one shifted by an odd number of pitches, sees the other parity of the checkerboard, so "no other phase occurs" was false.
      - major
@@ -248,7 +248,7 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - Fields captured without ``req_valid`` sit in an invalid head; any decode not qualified by the head's valid bit would act on them.
      - minor
      - Every use of the head (bank valid, ERROR load, counters) is qualified by ``head_valid``.
-     - bench ``test=port_streams`` (random fields while ``req_valid`` is low); four-state runs
+     - bench ``test=random`` (its closing port streams, also ``+test=ports``) with junk on the request fields while ``req_valid`` is low; four-state runs
    * - H7
      - The spill and the spares hold only through their gates, so a gate held open in a functional mode would overwrite them.
      - minor
