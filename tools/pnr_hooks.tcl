@@ -38,3 +38,9 @@ proc pnr_clock_repair {skew slew} {
 proc pnr_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# Routing layers for single nets: this router keeps them to the range where it can, and takes
+# the range over to nets behind new buffers.
+proc pnr_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
