@@ -225,7 +225,7 @@ $(SLICE_OUT)/3_1_global.odb: $(SLICE_OUT)/2_1_floorplan.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=global FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_1_global.log 2>&1
 
 $(SLICE_OUT)/3_1_scan.odb: $(SLICE_OUT)/3_1_global.odb flow/common/scan_stitch.tcl
-	$(slice_env) FLOW_INPUT=$< $(PNR_RUN) flow/common/scan_stitch.tcl > $(@D)/3_1_scan.log 2>&1
+	$(slice_env) SCAN_END_LOCKUP_UNGATED=1 FLOW_INPUT=$< $(PNR_RUN) flow/common/scan_stitch.tcl > $(@D)/3_1_scan.log 2>&1
 
 $(SLICE_OUT)/3_4_placed.odb: $(SLICE_OUT)/3_1_scan.odb flow/slice/place.tcl
 	$(slice_env) FLOW_STEP=detail FLOW_INPUT=$< $(PNR_RUN) flow/slice/place.tcl > $(@D)/3_4_placed.log 2>&1
@@ -250,9 +250,14 @@ $(SLICE_OUT)/5_1_groute.odb: $(SLICE_OUT)/4_1_cts.odb $(SLICE_ROUTE_FLOW)
 $(SLICE_OUT)/5_3_repair.odb: $(SLICE_OUT)/5_1_groute.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=droute FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_2_route.log 2>&1
 
+# A scripted ECO on the routed slice: the banks' clocks against the top's registers, and the
+# nets across the south row that come near the slew limit.
+$(SLICE_OUT)/5_3_eco.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=eco FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_3_eco.log 2>&1
+
 # Hold in shift mode, where clk and pclk are one clock, is repaired on the routed slice with the
 # shift constraints alone.
-$(SLICE_OUT)/5_4_shift.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
+$(SLICE_OUT)/5_4_shift.odb: $(SLICE_OUT)/5_3_eco.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) SIGNOFF_MODE=shift FLOW_STEP=shift FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_4_shift.log 2>&1
 
 $(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_4_shift.odb $(SLICE_ROUTE_FLOW)

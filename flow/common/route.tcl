@@ -239,6 +239,128 @@ proc report_shift_mode {name spef} {
     close $summary
 }
 
+# ECO HELPERS
+# Clock arrival at one pin and corner, midway between early and late, in ps.
+proc pin_clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at $pin at $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Delay cells in front of a block's clock pin, the gap given in ps as read on extracted wires.
+# Each cell is judged on estimated wires before and after it, and taken out again if it would
+# overshoot the gap by more than the tolerance.
+proc align_block_clock {pin gap tolerance cells} {
+    set start $gap
+    set added {}
+    while {$gap > $tolerance && [llength $added] < 4} {
+        set placed 0
+        foreach cell $cells {
+            estimate_parasitics -placement
+            set before [pin_clock_arrival $pin clk SS]
+            set name [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name block_clock_delay \
+                -net_name block_clock_delay]
+            estimate_parasitics -placement
+            set delta [expr {[pin_clock_arrival $pin clk SS] - $before}]
+            if {$delta <= $gap + $tolerance} {
+                lappend added [list [get_full_name $name] $cell [format %.1f $delta]]
+                set gap [expr {$gap - $delta}]
+                set placed 1
+                break
+            }
+            remove_buffers $name
+        }
+        if {!$placed} {
+            break
+        }
+    }
+    puts [format "%s: %.1f ps before the top's mean, %.1f ps left; cells %s" $pin $start $gap $added]
+    return [lmap entry $added {lindex $entry 0}]
+}
+
+# Nets that cross a row of blocks, with a pin below it and one above it, whose slew at SS is over
+# the share of the limit. The design's limit is lowered to that share for the report and set back
+# to the cells' own limit after it.
+proc slow_crossing_nets {limit share low high} {
+    set block [ord::get_db_block]
+    set_max_transition [expr {$share * $limit}] [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set_max_transition $limit [current_design]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set db_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set below 0
+        set above 0
+        foreach iterm [$db_net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            if {$y < $low} {
+                set below 1
+            } elseif {$y > $high} {
+                set above 1
+            }
+        }
+        if {$below && $above} {
+            dict set found [$db_net getName] $db_net
+        }
+    }
+    return [dict values $found]
+}
+
+# The buffer that drives each net, where it is a plain buffer, becomes the strongest buffer of
+# its threshold voltage; the new cells are legalised with every other cell locked. Returns the
+# nets on the pins of the cells that changed.
+proc stronger_drivers {nets strongest} {
+    set block [ord::get_db_block]
+    set resized {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+                continue
+            }
+            set stronger [[ord::get_db] findMaster ${strongest}_ASAP7_75t_$vt]
+            if {$stronger ne "NULL" && $master ne [$stronger getName]} {
+                $inst swapMaster $stronger
+                lappend resized $inst
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "[llength $resized] drivers of slow nets made $strongest"
+    return [dict values $touched]
+}
+
 set step $::env(FLOW_STEP)
 load_stage $::env(FLOW_INPUT)
 set_wire_rc -clock -layer M5
@@ -394,6 +516,189 @@ switch $step {
         write_spef [file join $out 5_4_shift.spef]
         read_spef [file join $out 5_4_shift.spef]
         report_corners 5_4_shift
+    }
+    eco {
+        # ECO ON THE ROUTED DESIGN
+        # Read on extracted wires: how far each block's mean clock arrival lies before the top
+        # registers' mean, and which nets across the south row come near the slew limit.
+        set ::clock_tree_built 1
+        flow_constraints
+        set_propagated_clock [all_clocks]
+        route_layers
+        set out $::env(FLOW_OUT)
+        set rules [file join $platform rcx_patterns.rules]
+        set_extraction_rules_file $rules
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $out 5_3_eco.before.spef]
+        read_spef [file join $out 5_3_eco.before.spef]
+        set block [ord::get_db_block]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set gaps {}
+        if {[info exists cfg(eco_block_clocks)]} {
+            lassign $cfg(eco_block_clocks) pattern pin_name internal tolerance
+            set top [mean_clock_arrival clk SS]
+            foreach inst [lsort [lmap cell [get_cells $pattern] {get_full_name $cell}]] {
+                set pin $inst/$pin_name
+                dict set gaps $pin [expr {$top - [pin_clock_arrival $pin clk SS] - $internal}]
+            }
+            puts [format "top registers' mean clock arrival at SS: %.1f ps" $top]
+        }
+        set slow {}
+        if {[info exists cfg(eco_slew_share)]} {
+            # The south row of blocks: from the lowest block's bottom to its top.
+            set low [[$block getDieArea] yMax]
+            set high 0
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $low} {
+                    set low [[$inst getBBox] yMin]
+                    set high [[$inst getBBox] yMax]
+                }
+            }
+            set slow [slow_crossing_nets 320 $cfg(eco_slew_share) $low $high]
+            puts "nets across the south row near the slew limit: [llength $slow]"
+        }
+
+        # BLOCK CLOCKS
+        # New cells are legalised with every other cell locked, so that only they move.
+        set fixed {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend fixed $inst
+            }
+        }
+        global_route -start_incremental
+        set new_cells {}
+        dict for {pin gap} $gaps {
+            lappend new_cells {*}[align_block_clock $pin $gap $tolerance $cfg(eco_delay_cells)]
+        }
+        if {[info exists cfg(eco_clock_delays)]} {
+            foreach {pin target tolerance} $cfg(eco_clock_delays) {
+                lappend new_cells {*}[align_block_clock $pin $target $tolerance $cfg(eco_delay_cells)]
+            }
+        }
+        detailed_placement
+        foreach inst $fixed {
+            $inst setPlacementStatus PLACED
+        }
+
+        # SLOW NETS
+        # Routed again on the two top signal layers, the track plan's M7 and M6, where the router
+        # takes such a rule.
+        set rerouted {}
+        foreach net $slow {
+            dict set rerouted [$net getName] $net
+        }
+        if {[llength $slow]} {
+            if {[llength [info commands pnr_net_layers]] > 0} {
+                pnr_net_layers [lmap net $slow {$net getName}] $cfg(eco_slow_layers)
+            } else {
+                puts "this router takes no layers for single nets: the slow nets keep their layers"
+            }
+            dict for {name net} $rerouted {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        # STRIP
+        # Where a strip lies between the south row's last block and the die's east edge, it is
+        # closed on every signal layer while the crossing nets that end near it are routed again,
+        # so that none climbs it on the thin layers.
+        set strip {}
+        if {[info exists cfg(eco_strip_reach)] && [llength $slow]} {
+            set east 0
+            set half [expr {([[$block getDieArea] yMax] + [[$block getDieArea] yMin]) / 2}]
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $half && [[$inst getBBox] xMax] > $east} {
+                    set east [[$inst getBBox] xMax]
+                }
+            }
+            set die [$block getDieArea]
+            if {$east < [$die xMax]} {
+                set reach [expr {$east - round($cfg(eco_strip_reach) * $dbu)}]
+                set near {}
+                foreach net [$block getNets] {
+                    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+                        continue
+                    }
+                    set below 0
+                    set above 0
+                    set east_pin 0
+                    foreach iterm [$net getITerms] {
+                        lassign [[$iterm getInst] getLocation] x y
+                        if {$x > $reach} {
+                            set east_pin 1
+                        }
+                        if {$y < $low} {
+                            set below 1
+                        } elseif {$y > $high} {
+                            set above 1
+                        }
+                    }
+                    if {$below && $above && $east_pin} {
+                        lappend near $net
+                        dict set rerouted [$net getName] $net
+                    }
+                }
+                if {[llength [info commands pnr_net_layers]] > 0 && [llength $near]} {
+                    pnr_net_layers [lmap net $near {$net getName}] $cfg(eco_slow_layers)
+                }
+                foreach name {M1 M2 M3 M4 M5 M6 M7} {
+                    lappend strip [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+                        $east $low [$die xMax] $high]
+                }
+                foreach net $near {
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+                puts "strip east of [expr {$east / double($dbu)}] um closed: [llength $near] crossing nets routed again"
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [file join $out 5_3_eco.drc.rpt] \
+            {*}[router_options detailed_route $cfg(route_time)]
+        foreach obstruction $strip {
+            odb::dbObstruction_destroy $obstruction
+        }
+
+        # REPAIR ON EXTRACTED WIRES
+        # The moved clocks shift the paths between the blocks and the top, and the nets routed
+        # again on M6 and M7 are faster, which the hold of the port inputs feels.
+        set hold_margin $cfg(routed_hold_margin)
+        if {[info exists cfg(eco_hold_margin)]} {
+            set hold_margin $cfg(eco_hold_margin)
+        }
+        if {[llength [info commands pnr_routed_repair]] > 0} {
+            pnr_routed_repair $rules $cfg(routed_setup_margin) $hold_margin $cfg(route_time)
+        }
+        # DRIVERS
+        # Crossing nets that the repair leaves over the share get the strongest buffer.
+        if {[info exists cfg(eco_slow_driver)] && [info exists low]} {
+            extract_parasitics -ext_model_file $rules
+            write_spef [file join $out 5_3_eco.repaired.spef]
+            read_spef [file join $out 5_3_eco.repaired.spef]
+            set still [slow_crossing_nets 320 $cfg(eco_slew_share) $low $high]
+            puts "nets across the south row still near the slew limit: [llength $still]"
+            if {[llength $still]} {
+                global_route -start_incremental
+                foreach net [stronger_drivers $still $cfg(eco_slow_driver)] {
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+                global_route -end_incremental
+                detailed_route -output_drc [file join $out 5_3_eco.drivers.drc.rpt] \
+                    {*}[router_options detailed_route $cfg(route_time)]
+            }
+        }
+        save_stage 5_3_eco
+        extract_parasitics -ext_model_file $rules
+        write_spef [file join $out 5_3_eco.spef]
+        read_spef [file join $out 5_3_eco.spef]
+        report_stage 5_3_eco
+        report_corners 5_3_eco
     }
     final {
         # FILL

@@ -442,9 +442,26 @@ proc group_domains {piece {first ""}} {
 }
 
 # STITCHING
+# The clock net above every clock gate in front of a net.
+proc ungated_net {net} {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+        set driver [net_driver $net]
+    }
+    return $net
+}
+
+# A lockup that ends a chain drives scan_out, so it is a port register and its clock must meet
+# the others' mean. Where SCAN_END_LOCKUP_UNGATED is 1, it hangs above its flop's clock gates:
+# shift opens every gate, so only the gates' delay lies between the two, and the half cycle to
+# the latch's falling edge covers that.
 proc add_lockup {c k sender input_net {output NULL}} {
     global block lockup_master flops
     set clock_net [dict get $flops $sender clock_net]
+    if {$output ne "NULL" && [env_or SCAN_END_LOCKUP_UNGATED 0]} {
+        set clock_net [ungated_net $clock_net]
+    }
     set name "scan_lockup_${c}_${k}"
     set inst [odb::dbInst_create $block $lockup_master $name]
     set flop [dict get $flops $sender inst]

@@ -68,7 +68,7 @@ set slice(clock_slew)    50
 # REPAIR
 set slice(setup_margin)        10
 set slice(hold_margin)         10
-set slice(routed_setup_margin) 5
+set slice(routed_setup_margin) 20  ;# the flow read rsp_ready 12 ps better than sign-off (bal)
 set slice(routed_hold_margin)  8
 
 set slice(port_margin)         80   ;# sign-off's reading of the crossing, see port_hold_buffers
@@ -81,9 +81,37 @@ set slice(fillers)    {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
 # CLOCK BALANCE
 # pclk is delayed to clk's insertion, since shift times their crossings as one clock.
 set slice(clock_follow) {pclk clk BUFx4_ASAP7_75t_L}
-# The response out entry captures rsp_ready and launches rsp_data, and its gate, with the spares'
-# gates below it, was clocked 75 ps before the mean of clk's registers: sign-off read -6.7 ps on
-# rsp_ready and +51.9 ps on rsp_data (int6e). A delay in front of the gate splits the two. A
-# third of clk's registers sit behind it, so the mean follows by a third of the delay.
-set slice(clock_delays) {u_response_xbar.u_out_gate.u_icg/CLK 45 BUFx2_ASAP7_75t_L}
 set slice(shift_crossings) 1   ;# time the routed slice in shift mode too
+
+# ECO ON THE ROUTED SLICE
+# The banks' views give the tree each bank's latest insertion, so the tree meets the top's
+# registers with each bank's latest register, and the banks' mean came 28 to 44 ps before the
+# top's (bal). Estimates before routing moved the top's mean by 60 ps, so the banks are delayed
+# only on the routed, extracted slice: each bank's mean is its clock pin's arrival plus its own
+# mean latency behind the pin (270 ps at SS in the routed bank), and delay cells go in front of
+# the pin until that mean is within the tolerance of the top registers' mean.
+set slice(eco_block_clocks) {u_bank_* clk 260 8}
+set slice(eco_delay_cells)  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The out entry captures rsp_ready at the end of a 400 ps path from the south edge across the
+# south row and along the spine; sign-off read it 4 ps short with the out entry's registers
+# within 11 ps of the port registers' mean (bal2). Its gate is clocked later by about 20 ps,
+# which the 47 ps of port skew allows; rsp_data, launched by the same registers, had 40 ps to
+# spare. The spares' gates hang below it and follow.
+set slice(eco_clock_delays) {u_response_xbar.u_out_gate.u_icg/CLK 20 6}
+# Wires across the south row that sign-off reads over 320 ps of slew climbed the strip between
+# bank 7 and the die's east edge on M3 to M5 (int6v2, bal). Sign-off reads these crossings up
+# to twice as slow as the flow's extraction (532 against 236 ps), so every crossing net over 70%
+# of the limit on the flow's extraction is routed again on M6 and M7, which brought six of them
+# from 226 to 287 ps down to 170 to 232 ps there (bal2, trial on 5_4_shift).
+set slice(eco_slew_share)  0.70
+set slice(eco_slow_layers) M6-M7
+# The strip itself: crossing nets with a pin within this many um of it are routed again with it
+# closed on every signal layer (bal3: 2 pins over, 337 ps, against 10 without).
+set slice(eco_strip_reach) 10.0
+# Hold margin of the ECO's repair: with the margin of 8 ps, sign-off read -2.6 ps of hold at FF
+# on request inputs into the spill register in the edge rows, whose faster wires and the later
+# out gate moved them (bal3).
+set slice(eco_hold_margin) 20
+# Crossing nets still over the share after the repair had BUFx4 drivers (bal3, 337 and 324 ps at
+# sign-off): they get the strongest buffer of their threshold voltage.
+set slice(eco_slow_driver) BUFx16f
