@@ -457,9 +457,10 @@ Top
   when a response lands while the out entry is full, and its gate hangs below the out
   entry's, so that a spare is never clocked before the out entry that it feeds. The spares'
   count and read pointer are registered for both outcomes of the handshake, and the
-  registered handshake picks one after the edge. The out entry's gate is clocked well before
-  the mean of the top's registers, and the layout puts a delay in front of it, because the
-  entry both captures ``rsp_ready`` and launches ``rsp_data`` and the two share the skew.
+  registered handshake picks one after the edge. The entry both captures ``rsp_ready`` and
+  launches ``rsp_data``, so the two share its skew: the routed slice's ECO step clocks its gate
+  about 20 ps later than the tree leaves it, within the port skew bound (see Floorplan and
+  clocking).
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
   reads use a second one.
@@ -557,7 +558,9 @@ Test
   so every chain holds about 1/32 of all scan flops.
 - Chains are stitched by placement after the first global placement. A lockup latch
   (``DLLx1``) sits on the sending side of every partition crossing and every change
-  between ``clk`` and ``pclk`` flops.
+  between ``clk`` and ``pclk`` flops. In the slice, the lockup that ends a chain drives
+  ``scan_out`` and so is a port register: it hangs on its flop's clock above any clock gate,
+  which shift opens anyway, so that it is clocked with the other port registers.
 - Left out of scan: the TAP (it must work during scan test) and the reset
   synchronizers (their asynchronous flops have no scan twin). No chain ends on a
   synchronizer's first stage.
@@ -587,7 +590,12 @@ The slice port pins spread along the south edge and reach the spine on M7 over t
 south row, with the port registers in the spine. The clock enters at the west end of
 the spine and runs along it to the eight bank clock pins and the top's registers. The
 tree reaches the bank pins early by the banks' own insertion (233 to 265 ps at SS), so
-that the top's registers and the banks' are clocked together. pclk's tree is delayed at
+that the top's registers and the banks' are clocked together. The tree builder counts a bank
+by its latest register, which its timing view gives, so the banks' mean came 28 to 44 ps
+before the top's (bal). An ECO step on the routed, extracted slice puts delay cells in front
+of each bank's clock pin until the bank's mean, its pin's arrival plus the bank's own 260 ps
+at SS, is within 8 ps of the top registers' mean. It does so only on routed wires, since the
+top's mean moved by 60 ps between global and detailed routing. pclk's tree is delayed at
 its root to clk's insertion, because shift mode times the crossings between the two as
 paths of one clock.
 
@@ -602,7 +610,13 @@ M6 stays about 60% used. The spine is therefore sized by its wiring, at least 36
 in the 500 um outline it takes 41.58 um, the whole strap pitches left. The top's utilization
 falls below 56%. Twenty-one rows along the south edge, below the south row, hold the port
 buffers beside their pins, so that each input's long M7 wire is driven from inside the
-slice.
+slice. Sign-off reads these crossings' slews up to twice as slow as the router's extraction,
+and the 1.26 um strip between bank 7 and the die's east edge is no channel of the M7 track
+plan, so wires that end near it climbed it on M3 to M5. The ECO step on the routed slice
+therefore routes every crossing net over 70% of the slew limit (on the router's extraction)
+again on M6 and M7, closes the strip on every layer while the crossing nets that end within
+10 um of it are routed again, and gives the crossing nets still over 70% after its repair the
+strongest buffer of their threshold voltage (record of the slice clock balance).
 
 In the bank the data macros face a central logic column with the rotators,
 decompressor, compressor and compactor, and the tag and map macros sit in the port
