@@ -294,3 +294,18 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - minor
      - Two more attempts (the buses kept to M6 and M7, half the spine's stacks) carried no lower spine; with an outline of whole bump pitches a lower spine cannot save a pitch (Slice top utilization record).
      - slice-u1 to slice-u9 at global route; open
+   * - K6
+     - A delay put in front of one clock gate when the tree is built is taken back by the evening out of the tree on global routes, which delays every other branch instead: rel3's top registers spread 90 ps, and port skew, clock levels and flat timing failed together.
+     - major
+     - No delay at the tree; clocks that must differ are set by an ECO step on the routed, extracted slice (Floorplan and clocking, in the plan).
+     - bal1 to bal12 (Slice clock balance record); port skew in sign-off's clocks check, ``make clock-levels``
+   * - K7
+     - The tree builder counts each bank by its latest register, which its timing view gives, so the banks' mean came 28 to 44 ps before the top's, while the port budgets and flat timing count the mean.
+     - major
+     - The ECO step delays each bank's clock pin until its mean (pin arrival plus 260 ps) is within 8 ps of the top registers' mean.
+     - ``make clock-levels`` and ``make flat-timing`` on the release build
+   * - K8
+     - The slice's chain-end lockups drive ``scan_out``, so they are port registers, but they hung on gated leaves 58 ps after the port registers' mean.
+     - minor
+     - They hang above their flop's clock gates (Test, in the plan).
+     - sign-off's clocks check (port skew)

@@ -173,3 +173,12 @@ int6v1a,slice,detailed route with the east strip closed below M7 (failed),,,,,,6
 int6v1,slice,detailed route with the east strip closed on M3 and M5 (failed),,,,,,681,,,slice_port_crossing.rst
 ports-s0,slice,synthesis of commit f26b634 (top's own cells),13028,,,,,,1959.8,,slice_port_inputs.rst
 ports-s1,slice,synthesis with port inputs on leaf-clocked flops (top's own cells),12860,,,,,,1976.8,,slice_port_inputs.rst
+bal1,slice,routed slice of rel3 without the out gate's delay,,,,,,,,,slice_clock_balance.rst
+bal2,slice,routed slice with a delay cell at each bank's clock pin on global routes,,,,,,,,,slice_clock_balance.rst
+bal4,slice,global route with the out entry held in the edge rows (dropped),,-145.4,,,134,,,,slice_clock_balance.rst
+bal5,slice,routed slice with the chain-end lockups above the gates and the bank delays of bal2,,,,,,,,,slice_clock_balance.rst
+bal6,slice,routed slice with those lockups and 20 ps of routed setup margin,,+0.3,0.0,,,,,,slice_clock_balance.rst
+bal7,slice,bal6 and the first ECO step,,,,,,,,,slice_clock_balance.rst
+bal8,slice,ECO routing crossing nets over 70% of the slew limit on M6 and M7,,+16.6,0.0,,,,,,slice_clock_balance.rst
+bal10b,slice,ECO ahead of the shift step with the east strip closed,,,,,,,,,slice_clock_balance.rst
+bal12,slice,ECO with hold margin 20 ps and BUFx16f drivers for the crossing nets still slow,33398,+16.9,0.0,+8.0,,0,4078.4,22.35,slice_clock_balance.rst

@@ -473,3 +473,17 @@ with the strip closed for them alone), and the outline's other layouts with a de
 and 90 ps. Runs of one flow that differ in small ways moved rsp_ready by up to 115 ps here, so
 the +0.9 ps of int6v2 holds only for its own layout, which the release rebuilds byte for byte
 at 8 threads.
+
+Sixth look: the ECO on the routed slice
+---------------------------------------
+
+The slews of the east strip are closed by the ECO step of the Slice clock balance record, on
+the routed slice and not in the flow's routing: every crossing net over 70% of the limit on the
+router's extraction is routed again on M6 and M7, the strip is closed on every layer while the
+56 crossing nets that end within 10 um of it are routed again, and the crossing nets still over
+70% after the repair get BUFx16f drivers. Of the four ways tried there, only the last two
+together left no pin over 320 ps at sign-off (bal10b: 2 pins, 337 ps, with the strip closed;
+bal12: none with the drivers as well). Routing the same nets again with the strip closed below
+M7 alone (bal7) left 16 pins, up to 533 ps, since the layer range let them climb the strip on
+M7 and M6 jogs; giving all 95 slow nets BUFx16f before routing them again (bal9) left 9 pins,
+434 ps.
