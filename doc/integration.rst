@@ -9,11 +9,15 @@ and half of the scan chains on the west edge, the other half of the scan chains 
 edge, and the bumps on its M9 straps. What the ports and registers do is in the Thelxinoe slice
 interface. These notes give what the chip team needs to place, feed, time and test it.
 
-Every figure names the build that made it. Build int6v2 took both levels from synthesis to GDS,
-and the committed hand-off views come from it. The release build rel3 (``make signoff`` from a
-clean checkout of commit bf845f1) rebuilt both levels to the same layouts, byte for byte, and
-ran sign-off and the gate-level checks on them. One figure comes from an older build: the IR
-drop at the second bump parity was judged on outline3, the same outline with the RTL of rel2.
+Every figure names the build that made it. The release build rel5 (``make signoff`` from a
+clean checkout of commit 672d087) took both levels from synthesis to GDS. Its layouts equal
+those of bal12 and of rel4 (a clean build of commit 195f1ad, stopped once its layouts and views
+stood), byte for byte, and the committed hand-off views come from rel4. Its bank equals
+that of int6v2 and rel3, and the slice differs from them only from the ECO step on the routed
+slice on (Thelxinoe slice plan, Floorplan and clocking), so the figures of outline, pins and
+layers that int6v2 gave still hold and keep its name. One figure comes from an older build:
+the IR drop at the second bump parity was judged on outline3, the same outline with the RTL of
+rel2.
 
 Views
 -----
@@ -54,13 +58,13 @@ Views
 
 The timing model covers func mode. The test modes are timed inside the slice by its own
 sign-off, and a chip that times them at its level reads the netlists, SPEF and the mode's
-constraints. The SS model gives ``clk`` a minimum period of 939.0 ps against the 943 ps
-clock, ``pclk`` 657.8 ps and ``tck`` 1,835.2 ps (int6v2). In func mode ``scan_mode`` and
+constraints. The SS model gives ``clk`` a minimum period of 916.4 ps against the 943 ps
+clock, ``pclk`` 641.0 ps and ``tck`` 1,862.6 ps (rel5). In func mode ``scan_mode`` and
 ``scan_en`` are held at 0 and have no arcs, and so do the inputs that no logic reads
 (``apb_paddr[1:0]``, ``apb_pwdata[31:8]`` and ``req_addr[5:0]``). The reset pins keep their
 bound of one period of their clock as a setup arc.
 
-The worst port arcs of the int6v2 models, counted from the clock's edge at the slice's pin with
+The worst port arcs of the rel5 models, counted from the clock's edge at the slice's pin with
 20 ps slews, 5 fF on the slice port's outputs and 10 fF on the APB and TAP outputs:
 
 .. list-table::
@@ -73,61 +77,61 @@ The worst port arcs of the int6v2 models, counted from the clock's edge at the s
      - clock to output, SS latest (ps)
      - clock to output, FF earliest (ps)
    * - ``req_wdata``, ``req_mask``
-     - -124.2
-     - 242.8
+     - -76.4
+     - 253.6
      -
      -
    * - ``req_valid``, ``req_opcode``, ``req_id``, ``req_addr``
-     - -60.0
-     - 237.9
+     - -90.8
+     - 223.7
      -
      -
    * - ``rsp_ready``
-     - -55.9
-     - 242.3
+     - -64.0
+     - 242.5
      -
      -
    * - ``rsp_data``
      -
      -
-     - 890.1
-     - 365.0
+     - 882.6
+     - 366.6
    * - ``rsp_valid``, ``rsp_opcode``, ``rsp_id``, ``rsp_addr``
      -
      -
-     - 899.4
-     - 416.5
+     - 884.9
+     - 431.6
    * - ``req_ready``
      -
      -
-     - 860.2
-     - 482.6
+     - 807.9
+     - 445.1
    * - APB inputs
-     - 233.1
-     - 234.5
+     - 206.1
+     - 237.8
      -
      -
    * - APB outputs
      -
      -
-     - 812.0
-     - 355.4
+     - 819.3
+     - 348.7
    * - ``jtag_tdi``, ``jtag_tms``
-     - 191.7
-     - 113.5
+     - 199.0
+     - 95.2
      -
      -
    * - ``jtag_tdo``
      -
      -
-     - 509.0
-     - 266.8
+     - 471.7
+     - 244.4
 
-The models are timed on the router's extraction, on which the flow meets setup by 4.0 ps
-(int6v2), and not on sign-off's, which meets it by 0.9 ps on ``rsp_ready`` into the response
-crossbar's out entry (rel3). Runs of the same flow that differed in small ways moved that path
-by up to 115 ps (Slice port crossing record, fifth look), so the figure holds for this layout
-alone.
+The models are timed on the router's extraction, on which the flow meets setup by 16.9 ps
+(rel5), and not on sign-off's, which meets it by 19.4 ps on ``rsp_ready`` into the response
+crossbar's out entry (bal12, the same layout). Runs of the same flow that differed in small
+ways moved that path by up to 115 ps (Slice port crossing record, fifth look), so the figure
+holds for this layout alone.
 
 Outline and layers
 ------------------
@@ -232,7 +236,7 @@ top's registers and the banks' are clocked together, and ``pclk``'s tree is dela
 to ``clk``'s insertion.
 
 Insertion delay from the pin to the registers, on a rising edge with a 20 ps input slew, as the
-timing models of int6v2 give it:
+timing models of rel5 give it:
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +245,20 @@ timing models of int6v2 give it:
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 421.1 to 544.7
-     - 266.3 to 356.2
+     - 438.3 to 530.3
+     - 273.5 to 326.1
    * - ``pclk``
-     - 461.2 to 486.6
-     - 269.0 to 282.6
+     - 443.6 to 480.6
+     - 260.2 to 280.0
    * - ``tck``
-     - 246.3 to 261.3
-     - 156.6 to 164.6
+     - 213.2 to 235.1
+     - 136.0 to 152.5
 
-Our clock-levels run on rel3 puts the mean arrival at the top's ``clk`` registers at 498.4 ps
-at SS and 296.7 ps at FF. The top's registers spread over 89.8 ps at SS, against 28.9 ps in
-rel2. Each bank's mean lies 34.6 to 49.9 ps before the top's at SS, over the 30 ps that the
-check allows, and 1.0 to 15.3 ps before it at FF (Open items). Skew between the chip's clock at
+Our clock-levels run on rel5 puts the mean arrival at the top's ``clk`` registers at 492.7 ps
+at SS and 298.6 ps at FF, with the top's registers spread over 57.5 ps at SS. Each bank's mean
+lies 3.7 to 27.6 ps before the top's at SS and 0.3 ps after to 11.6 ps before it at FF, within
+the 30 ps that the check allows; the ECO step put delay cells in front of five banks' clock
+pins for that (Thelxinoe slice plan, Floorplan and clocking). Skew between the chip's clock at
 the slice's pin and at the mesh stop comes out of the mesh stop's share of the port budget.
 
 Resets
@@ -274,7 +279,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel3's final netlists)
+     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel5's final netlists)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -365,15 +370,15 @@ chip must keep its own drop up to the bump outside it.
      - VDD
      - VSS
      - limit
-   * - bank, from the slice's stacks (sign-off of rel3)
+   * - bank, from the slice's stacks (sign-off of rel5)
      - 91.0 mW
      - 0.552%
      - 0.593%
      - 0.6%
-   * - slice top, from the bumps, VDD at (25, 25) um (sign-off of rel3)
-     - 745.9 mW
-     - 1.346%
-     - 1.011%
+   * - slice top, from the bumps, VDD at (25, 25) um (sign-off of rel5)
+     - 745.7 mW
+     - 1.365%
+     - 1.053%
      - 1.8%
    * - slice top, from the bumps, VSS at (25, 25) um (outline3)
      - 747.4 mW
@@ -385,7 +390,7 @@ The power is sign-off's, at the growing-write workload and the typical corner, a
 because the SRAMs' power rests on their typical-only model. The slice's run counts each bank
 with the 90.97 mW of the bank's own run, after that run. outline3 counted each bank at
 90.97 mW, and at the parity that sign-off feeds it read 1.543% on VDD and 1.071% on VSS. With
-the bank's own drop, the two levels of rel3 read 1.90% on VDD and 1.60% on VSS against 2.4%.
+the bank's own drop, the two levels of rel5 read 1.92% on VDD and 1.65% on VSS against 2.4%.
 
 Scan
 ----
@@ -424,9 +429,10 @@ clock and parity.
 
 A lockup latch ends every chain and is open while its clock is low, so ``scan_out`` follows the
 falling edge, half a period later than a flop's output. That latch is clocked by ``clk``, except
-in chain 17, whose top segment ends on ``pclk`` cells. Shift drives both clocks from one timing
+in chain 17, whose top segment ends on ``pclk`` cells, and it hangs on its clock above any clock
+gate, so that it is clocked with the other port registers. Shift drives both clocks from one timing
 set. A full load takes 2,565 shift cycles.
-Our shift simulation passed on all 32 chains of rel3's final netlists with every SRAM held off,
+Our shift simulation passed on all 32 chains of rel5's final netlists with every SRAM held off,
 and on the bank's 4 chains. The resets are driven by the tester during scan and pass through the
 same synchronizers as in function.
 
@@ -453,7 +459,7 @@ rewritten their tag and map rows.
 .. list-table::
    :header-rows: 1
 
-   * - gate-level run (rel3 netlists)
+   * - gate-level run (rel5 netlists)
      - failing macros
      - result
    * - no fault
@@ -476,30 +482,26 @@ SLVT share
      - cells
      - SLVT cells
      - share
-   * - bank (rel3)
+   * - bank (rel5)
      - 56,435
      - 4,234
      - 7.50%
-   * - top alone (rel3)
-     - 30,884
-     - 6,439
-     - 20.85%
-   * - slice with its eight banks (rel3)
-     - 482,364
-     - 40,311
-     - 8.36%
+   * - top alone (rel5)
+     - 31,676
+     - 7,592
+     - 23.97%
+   * - slice with its eight banks (rel5)
+     - 483,156
+     - 41,464
+     - 8.58%
 
 The limit is 32% of cells. The figures are from our own count on the final databases.
 
 Open items
 ----------
 
-The slice is not signed off. Sign-off of rel3 fails on the slice's crossings and clocks checks
-and leaves its electrical check open, and the bank's run passes. Of our own checks, the clock
-levels and the slice's floorplan check failed, and flat timing missed at SS. The floorplan
-check's pin-side rule wanted every scan pin on the west edge and now takes the east edge too
-(commit 3cefcf0). These items stand
-open after the sign-off and our own checks of rel3:
+Both levels are signed off: rel5's sign-off ends SIGNOFF PASS for the bank (28 checks) and the
+slice (30 checks), and our own checks pass on the same layouts. These items stand open:
 
 .. list-table::
    :header-rows: 1
@@ -507,50 +509,37 @@ open after the sign-off and our own checks of rel3:
 
    * - item
      - figure and cause
-   * - slice port skew
-     - the ``clk`` registers behind the ports spread by 61.2 ps at SS against the 47.15 ps
-       allowed (5% of the period), with 7 of 1,864 registers over in func, capture and mbist.
-       The latest is ``scan_lockup_0_1`` at SS (556.9 ps against a mean of 495.7 ps) and
-       ``u_request_steer.from_spill[6]`` at TT and FF (359.7 ps against 297.7 ps at FF). rel2
-       passed this check. Not yet traced.
+   * - port margins
+     - sign-off's worst port path is ``rsp_ready`` into the response crossbar's out entry, at
+       +19.4 ps of setup at SS (rel5), under the 40 ps that the plan aims at; flat timing reads
+       ``rsp_valid`` at +8.0 ps. Hold at FF is met by 0.5 ps on ``req_wdata`` into the spill
+       register in the edge rows. The port's timing models give these arcs for this layout
+       alone.
    * - scan crossing
      - chain 17's top segment ends on ``pclk`` cells, so the latch before ``scan_out[17]`` is
-       clocked by ``pclk`` while the constraints time the pin against ``clk``. Sign-off finds
-       that crossing in func, capture and mbist. Only shift strobes ``scan_out``, and there both
-       clocks come from one timing set, so the crossing is now listed in the sign-off
-       configuration (commit cd3f882) and passes on the same layout.
+       clocked by ``pclk`` while the constraints time the pin against ``clk``. Only shift
+       strobes ``scan_out``, and there both clocks come from one timing set, so the crossing is
+       listed in the sign-off configuration, with that reason.
    * - clock levels
-     - each bank's mean ``clk`` arrival lies 34.6 to 49.9 ps before the top's at SS, against
-       30 ps. The top's registers spread from 456.6 to 546.4 ps, 89.8 ps against 28.9 ps in
-       rel2. FF passes. Not yet traced.
-   * - flat timing
-     - both levels flat at SS miss setup by 23.1 ps on three output ends (``rsp_valid`` and two
-       ``rsp_data`` bits) and hold by 28.9 ps on 19 ends, request inputs (``req_wdata`` at
-       worst) into the steering's spill register, in func, capture and mbist. In shift at FF,
-       hold misses by 0.3 ps from the latch before ``scan_out[17]`` to its pin. Sign-off, which
-       times the banks by their timing models, meets both. The flat-timing step itself exits 0
-       on these figures; it now fails on them (commit 73c2663).
-   * - slice slews
-     - 4 pins over 320 ps at SS, 382.3 ps at worst (``rebuffer9776/A``), and 1 at TT and FF
-       (rel3). Repair buffers in the edge rows east of bank 7 take their wires up the 1.264 um
-       strip between the bank and the die's edge on M3 and M5, outside the M7 track plan. The
-       attempts to close that strip are in the Slice port crossing record, fifth look.
+     - banks 3, 6 and 7 lie 27.4 to 27.6 ps before the top's mean at SS (rel5), within our 30
+       ps but with little to spare; the ECO step's smallest delay cell would have overshot
+       them on routed estimates.
    * - east scan pins
-     - in rel3's abstract the obstructions on M1 to M7 ran to the east edge and covered the 32
-       scan pins there. The committed abstract (commit 6048870, from the same layout) keeps a
-       0.5 um strip along the east edge as along the west one. No chip-level tool has read it.
+     - the committed abstract keeps a 0.5 um strip along the east edge, as along the west one,
+       for the 32 scan pins there. No chip-level tool has read it.
    * - utilization
-     - top 22.2% routed against 56% (int6v2). The spine is sized by its buses and supply
+     - top 22.35% routed against 56% (rel5). The spine is sized by its buses and supply
        stacks, and in the outline of whole bump pitches it takes the 41.58 um left between the
        bank rows.
 
-At sign-off, setup is met in every mode and corner, by 0.9 ps at worst, and hold by 3.5 ps
-(rel3). Sign-off's levels check, which needs the bank's run to pass, and the outline goals pass
+At sign-off, setup is met in every mode and corner, by 19.4 ps at worst, and hold by 0.5 ps
+(rel5). Sign-off's levels check, which needs the bank's run to pass, and the outline goals pass
 (bank 22,188 um2 against 23,800 um2, slice 200,000 um2 against 201,200 um2).
 
-The committed views of int6v2 (the slice's abstract, its three timing models, both chain
-descriptions and the MBIST pattern) were written by ``make handoff-update``, and rel3's
-sign-off found them equal to the ones it built. rel3 also ran ``make handoff``, which collects
+The committed views (the slice's abstract, its three timing models, both chain descriptions and
+the MBIST pattern) were written by ``make handoff-update`` from the layouts of rel4, a clean build of commit
+195f1ad stopped once its layouts and views stood, which rel5 rebuilt byte for byte, and rel5's
+sign-off found them equal to the ones it built. rel5 also ran ``make handoff``, which collects
 the GDS, netlists, SPEF and constraints. What was not run: any chip-level tool reading the
 abstract or placing the slice, a comparison of the timing models with flat timing, and the IR
 check at the second bump parity on this layout. The three SPEF files of each level are the same

@@ -102,3 +102,27 @@ slice  final       3,706 / 1366   7,292 / 844    13,678 / 1239  5,808 / 485  400
 Against rel2 the bank has 811 more routed cells (+63 um2 of area), most of them hold buffers
 (7,996 against 7,416) in the narrower floorplan. The top has 363 more cells at synthesis (13,391
 against 13,028), from the out entry's and the steering's new selects, and 568 more routed.
+
+Release build rel5 (commit 672d087, the slice's ECO step on the routed slice, 8 threads;
+``make cell-breakdown`` in the release):
+
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+level  stage       sequential     logic          buffers        hold         clock tree   all
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+bank   synthesis   9,850 / 2872   23,432 / 2769  9,221 / 432    0            0            42,503 / 6072
+bank   scan        9,854 / 3593   23,432 / 2775  12,958 / 675   0            0            46,244 / 7042
+bank   placed      9,854 / 3596   23,510 / 2788  14,178 / 809   0            0            47,542 / 7192
+bank   tree        9,854 / 3602   23,510 / 2788  14,081 / 807   6,193 / 479  632 / 143    54,270 / 7818
+bank   final       9,854 / 3607   23,519 / 2790  14,434 / 854   7,996 / 642  632 / 125    56,435 / 8018
+slice  synthesis   3,668 / 1071   6,164 / 785    3,559 / 158    0            0            13,391 / 2015
+slice  scan        3,706 / 1340   6,164 / 787    12,217 / 1008  0            0            22,087 / 3135
+slice  placed      3,706 / 1346   7,288 / 841    13,258 / 1136  0            0            24,252 / 3323
+slice  tree        3,706 / 1348   7,290 / 842    13,067 / 1116  3,856 / 312  392 / 70     28,311 / 3688
+slice  final       3,706 / 1360   7,318 / 847    14,523 / 1265  5,731 / 486  398 / 70     31,676 / 4028
+=====  ==========  =============  =============  =============  ===========  ===========  =============
+
+The bank equals rel3's. The top's final count is 792 cells more than rel3's (31,676 against
+30,884, +28 um2), mostly buffers (14,523 against 13,678), with 77 fewer hold buffers (5,731
+against 5,808). The flow changed from the tree on (no delay at the tree, 20 ps of routed setup
+margin, the ECO step and its repair); the count was not split by these causes. The ECO's
+stronger drivers replace cells in place.

@@ -215,3 +215,14 @@ From the report of sign-off's draw::
     PASS  mutants      2 of 2 items passed, 1296 s
     all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
     control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Release 1.2 draw
+----------------
+
+Sign-off's draw in the release build rel5 (commit 672d087) caught 28 of 30 in all logic and 18
+of 20 in control, one other proved equivalent. Survivors 18, 90 and 101 are those above. Mutant
+12 is new in this draw: in bank 2's row write, bit 1 of way 4's rank held at 1 where the target
+rank is formed (``ranks[3*w +: 3] & {3{target[w]}}``, rtl/bank/llc_row_write.sv line 32). It
+changes the target rank only for a row write that targets way 4 of bank 2 with a rank whose
+bit 1 is 0. No test was written for it and it was not looked into further; it stays a listed
+miss. The bank's own draw caught 27 of 30 and 19 of 20, as in rel3.

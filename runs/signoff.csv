@@ -9,8 +9,8 @@ bank,bench_grow_writes,2024
 bank,bench_hit_latency_cycles,11
 bank,bench_mbist_cycles,2678
 bank,bench_mbist_runs_after_reset,6
-bank,bench_mesh_fills,378
-bank,bench_mesh_fills_dropped,18
+bank,bench_mesh_fills,390
+bank,bench_mesh_fills_dropped,17
 bank,bench_read_hits_per_kcycle,1000
 bank,bench_requests_per_kcycle,1000
 bank,bench_reset_ready_cycles,86
@@ -38,23 +38,23 @@ slice,bench_grow_writes,2024
 slice,bench_hit_latency_cycles,11
 slice,bench_mbist_cycles,2678
 slice,bench_mbist_runs_after_reset,6
-slice,bench_mesh_fills,378
-slice,bench_mesh_fills_dropped,18
+slice,bench_mesh_fills,390
+slice,bench_mesh_fills_dropped,17
 slice,bench_read_hits_per_kcycle,1000
 slice,bench_requests_per_kcycle,1000
 slice,bench_reset_ready_cycles,86
 slice,bench_write_buffer_depth,1
 slice,bench_write_requests_per_kcycle,1000
-slice,cell_area_um2,4000.43
+slice,cell_area_um2,4028.21
 slice,core_area_um2,109182
 slice,die_area_um2,200000
 slice,excepted_endpoints,1372
 slice,exceptions,17
-slice,hold_slack_ns,0.003525
+slice,hold_slack_ns,0.000544
 slice,max_delays_ns,55.943
 slice,period_ns,0.943
-slice,power_mw,745.909
-slice,setup_slack_ns,0.000855
+slice,power_mw,745.683
+slice,setup_slack_ns,0.019415
 slice,synth_cells,13391
 slice,timed_endpoints,51860
-slice,wire_length_um,1.10557e+06
+slice,wire_length_um,1.1105e+06
