@@ -8,7 +8,10 @@ run that covers it. Bench runs are named by their plusargs (``test=evict``); the
 runs table in runs/ gives the flow runs. A second reading of the plan added the
 case S1. The cases L6 and T1 were found after RTL freeze. The rows W, G and P come from
 fresh readers who had only the requirements and the changed sections of the plan for the
-write rate of one bank (W), the bank's supply grid (G) and the top's supply grid (P).
+write rate of one bank (W), the bank's supply grid (G) and the top's supply grid (P). The
+rows C come from a fresh reader who had only the requirements, the interface's register
+sections and the plan of the counter clear change (Counter clear change), before its patch
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +312,68 @@ write rate of one bank (W), the bank's supply grid (G) and the top's supply grid
      - minor
      - They hang above their flop's clock gates (Test, in the plan).
      - sign-off's clocks check (port skew)
+   * - C1
+     - The plan only ORs a clear decode into ``read_start``, so a write to word 10 could still take the unused-address error path, end at once with ``apb_pslverr`` and leave a handshake running behind it for the next read to end on.
+     - major
+     - Every load of the ``read_start`` net moves to the new OR, so the error decision, the wait for the acknowledge and the launch all take the clear (Counter clear change, section ECO on the routed slice).
+     - sign-off's equiv and rtl checks on the ECO's netlist; ``test=counter_clear``
+   * - C2
+     - A clk-register transfer that starts right after another one waits while the handshake returns to zero, one or two more wait states than the stated bound of 4 pclk and 6 clk cycles, for reads as well as clears.
+     - major
+     - The interface gives 3 wait states, or up to 5 within 2 pclk cycles after an earlier transfer that took the handshake (Registers and Counter clear).
+     - ``test=counter_clear`` (back-to-back clears and reads)
+   * - C3
+     - "In reset" for APB was not defined at the pins, and the Resets section and the register text disagreed about a transfer some 50 clk cycles after ``rst_n`` rises.
+     - major
+     - The window is given in pin cycles: from 3 pclk cycles after ``rst_n`` falls until 25 clk and 3 pclk cycles after it rises; a transfer in flight ends within 4 pclk cycles of the fall.
+     - ``test=counter_clear`` (reset sweep)
+   * - C4
+     - Reset pins picked by the gates' fanout can miss an enable or clock gate shared by the six counters, so a clear would do nothing on an idle counter or clear all six.
+     - major
+     - The counters have no enable or clock gate; the script follows each bit's next state back to the reset tree and stops if a gate feeds anything else.
+     - sign-off's equiv and rtl checks; ``test=counter_clear`` (each bit alone)
+   * - C5
+     - The chain that holds the new flops grows by 6 cells, so the chain description, the shift simulation and the placement order of the chain must follow.
+     - major
+     - The chain description is written again from the ECO's database and handed off; the flops stand beside ``read_select``; the shift simulation runs through all 32 chains.
+     - ``make eco-checks`` (scan shift), sign-off's rebuilt check
+   * - C6
+     - If ``clear_hold`` had a reset, ``presetn`` could clear some of its bits while the clk side takes the request, and a counter would load a mix of 0 and its sum.
+     - major
+     - ``clear_hold`` has no reset and changes only at a launch of the handshake.
+     - ``test=counter_clear`` (presetn sweep); RTL assertion ``a_clear_hold_stable``
+   * - C7
+     - If the copy of CTRL and SLICE_ID shared the request, a later CTRL write would clear the counters again with the old bits.
+     - minor
+     - The copy has its own handshake, and every launch of the read handshake loads ``clear_hold``, with 0 for a read.
+     - ``test=counter_clear`` (CTRL and SLICE_ID writes after a clear)
+   * - C8
+     - The bound on the ``clear_hold`` paths into the counters was not shown; they are deeper than ``read_select``'s.
+     - minor
+     - The constraints bound every pclk to clk path by one clk period, written by clock, and the counters load 2 clk cycles after the request reaches the synchronizer at the earliest.
+     - sign-off's slack and constrained checks on the ECO
+   * - C9
+     - Comparing the ECO's netlist with a fresh synthesis alone does not prove it equal to the patched RTL.
+     - minor
+     - Sign-off's rtl check compares the ECO's netlist with the patched RTL itself, besides equiv with the synthesized netlist.
+     - sign-off's rtl check
+   * - C10
+     - Some statements (the clearing cycle, "a following read sees the cleared values" under traffic) cannot be checked at the pins.
+     - minor
+     - Restated in pin terms: requests accepted after the transfer are counted, those whose response left 2 clk cycles before it are cleared, and with no traffic a read returns 0.
+     - ``test=counter_clear``
+   * - C11
+     - The bounds did not say from which edge they count.
+     - minor
+     - Bounds are given as wait states and as pclk and clk cycles after a pin changes.
+     - ``test=counter_clear``
+   * - C12
+     - The frozen table and the goals might not allow a clock buffer for the new sinks, and 150 rerouted nets might be tight.
+     - minor
+     - The pclk leaf takes the six sinks without a buffer; the ECO reroutes 86 nets.
+     - sign-off's frozen and goals checks
+   * - C13
+     - The bench plan missed the sweep of each reset through each cycle of the transfer.
+     - minor
+     - ``test=counter_clear`` sweeps ``rst_n`` and ``presetn`` at their minimum lengths over the transfer.
+     - ``test=counter_clear``

@@ -353,18 +353,28 @@ clk domain and read through a handshake, which adds wait states.
      - RO, clk
      - 0
      - requests answered ERROR, counted when they enter the ERROR register
+   * - 0x028
+     - COUNTER_CLEAR
+     - WO, clk
+     - none
+     - bits 5:0, one for each counter in address order (READ_HITS, MISSES, WRITES,
+       COMPACTIONS, WRITEBACKS, ERRORS). Writing 1 clears that counter, 0 leaves it
+       alone. Bits 31:6 are ignored.
 
 The counters are 32 bits and wrap. They count two cycles after the event happens in
 its bank, which can be before the response leaves the slice; read them once traffic
 has drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
-SLICE_ID.
+SLICE_ID. COUNTER_CLEAR clears chosen counters without a reset (section Counter
+clear).
 
 APB transfers:
 
 - The outputs come from registers. A transfer to ID, CTRL or SLICE_ID ends in its
   first access cycle (no wait state).
-- A read of a clk register ends after a handshake with the clk domain, within 4
-  ``pclk`` and 6 ``clk`` cycles.
+- A read of a clk register ends after a handshake with the clk domain. With clk at
+  least four times as fast as pclk, it has 3 wait states, or up to 5 when it starts
+  within 2 ``pclk`` cycles after the end of an earlier transfer that took the
+  handshake, which must first return to zero.
 - A read of a clk register while the clk domain is in reset ends at once with
   ``apb_pslverr`` high and ``apb_prdata`` zero. A read in flight when ``rst_n``
   asserts ends in one of three ways: the same way, with the value from before the
@@ -374,6 +384,46 @@ APB transfers:
   ``apb_pslverr`` high; a write is then ignored and a read returns zero.
 - A write to CTRL or SLICE_ID changes the pclk-side register when the transfer ends
   and is then copied to the clk domain.
+
+Counter clear
+-------------
+
+A write to COUNTER_CLEAR clears the selected counters without a reset. The write
+takes the same handshake with the clk domain as a counter read, with the same wait
+states (section Registers), and ends after the clk side has cleared the counters.
+COUNTER_CLEAR holds no value, and only its write uses the handshake.
+
+- The clear takes effect at the end of one ``clk`` cycle, the clearing cycle, which
+  lies after the first cycle of the transfer and before its last. A selected counter
+  is 0 at the end of that cycle, and the count that would have reached it in that
+  cycle is lost. Later counts are added as usual.
+- At the pins this means: every request accepted after the transfer ends is
+  counted, and every request whose response left the slice at least 2 ``clk``
+  cycles before the transfer started is cleared. Requests in between may go either
+  way. Compactions have no response; with no traffic in flight every count is
+  cleared, and a read after the write returns 0.
+- Counters whose bit is 0 go on counting without a gap. Writing 0 to every bit
+  takes the handshake and changes nothing.
+- COUNTER_CLEAR is write-only. A read ends at once with ``apb_pslverr`` high and
+  ``apb_prdata`` zero, as for any address that a read does not reach.
+  ``apb_prdata`` is not defined at the end of a write, as APB3 allows.
+- A write while the clk domain is in reset ends at once with ``apb_pslverr`` high
+  and is ignored; the counters are zero then anyway. For APB the clk domain is in
+  reset from 3 ``pclk`` cycles after ``rst_n`` falls until 25 ``clk`` and 3
+  ``pclk`` cycles after it rises. A transfer that starts outside that window, and
+  not within 3 ``pclk`` cycles of its start, is served. The same holds for reads of
+  the clk registers.
+- During a BIST run the clk domain is out of reset, so a write clears as usual.
+  BIST itself neither counts nor clears.
+- If ``rst_n`` falls during the transfer, the transfer ends within its normal
+  bound or 4 ``pclk`` cycles after the fall, with ``apb_pslverr`` high or normally.
+  In both cases every counter is zero after the reset and counts every request
+  accepted after it.
+- If ``presetn`` falls during the transfer, the transfer is abandoned as any other.
+  The clear then takes effect or not, for all selected counters alike, and if it
+  does, within 1 ``pclk`` and 4 ``clk`` cycles after the pin falls.
+- The copy of CTRL and SLICE_ID to the clk domain has a handshake of its own and
+  never clears a counter.
 
 SLICE_ID in force
 -----------------
@@ -478,7 +528,9 @@ Resets
        the reset, and ``req_ready`` stays low until the banks have rewritten every tag
        and map row (64 cycles) and the clk side has fetched CTRL and SLICE_ID from the
        APB side, about 100 ``clk`` cycles after the pin rises. APB and TAP go on; APB
-       reads of clk registers meanwhile end with ``apb_pslverr``.
+       transfers to clk registers end with ``apb_pslverr`` while the clk domain is in
+       reset for APB, which ends 25 ``clk`` and 3 ``pclk`` cycles after the pin rises
+       at the latest (section Counter clear).
    * - ``presetn``
      - 2 ``pclk`` cycles
      - Sets CTRL and SLICE_ID to their reset values; a transfer in progress is
