@@ -453,3 +453,5 @@ cell-breakdown: $(BUILD)/reports/cell_breakdown.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
+
+include eco/eco.mk
