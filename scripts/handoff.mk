@@ -70,8 +70,8 @@ $(HANDOFF_DIR)/README.rst: handoff/README.rst
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/llc_slice_mbist.pat $(HANDOFF_DIR)/README.rst
 	@ls -l $(HANDOFF_DIR) | grep -v '\.log$$'
 
-# The committed views follow the last build: run after a layout change, then commit them.
+# Release 1.2's committed views follow its last build: run after a layout change, then commit them.
 handoff-update: $(HANDOFF_DIR)/llc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/llc_slice_$(corner).lib) \
                 $(HANDOFF_DIR)/llc_slice.chains $(HANDOFF_DIR)/llc_bank.chains $(HANDOFF_DIR)/llc_slice_mbist.pat
-	cp $^ handoff/
+	cp $^ handoff/release-1.2/
 	cp $(HANDOFF_DIR)/mbist_sequence.inc doc/
