@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Release build: both levels from the committed files to GDS, the sign-off command at each level,
-# then the project's own checks on the final netlists and layouts. Every step runs, and the script
+# Release build: both levels from the committed files to GDS, the ECO on the slice, the sign-off
+# command at each level and on the ECO, then the project's own checks on the final netlists and
+# layouts of release 1.2 and of the ECO. Every step runs, and the script
 # fails if any step did.
 set -u
 cd "$(dirname "$0")/.."
@@ -35,6 +36,13 @@ wait $bank_signoff
 # The slice's run compares the committed hand-off views with those built just before.
 step signoff-slice signoff run --record -j 10 signoff/slice.toml
 
+# ECO
+# The counter clear on release 1.2's routed slice, built twice, with its views and sign-off.
+step eco-layout make eco-slice THREADS="$threads" &&
+step eco-repeat make eco-repeat THREADS="$threads" &&
+step eco-handoff make eco-handoff THREADS="$threads" &&
+step signoff-eco signoff run --record -j 10 signoff/slice_eco.toml
+
 # OWN CHECKS
 step check-floorplan make check-floorplan check-floorplan-slice
 step scan-shift-bank make scan-shift-bank
@@ -44,11 +52,12 @@ step clock-levels make clock-levels
 step slew-check make slew-check slew-check-case
 step vt-share make vt-share
 step cell-breakdown make cell-breakdown
+step eco-checks make eco-checks
 
 # SUMMARY
 passed=0
 failed=0
-for name in bank-layout slice-layout handoff signoff-bank signoff-slice check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels slew-check vt-share cell-breakdown; do
+for name in bank-layout slice-layout handoff signoff-bank signoff-slice eco-layout eco-repeat eco-handoff signoff-eco check-floorplan scan-shift-bank netlist-sims flat-timing clock-levels slew-check vt-share cell-breakdown eco-checks; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
