@@ -53,7 +53,7 @@ $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.def: $(1)/6_final.odb ;
 $(1)/6_final.gds: $(1)/6_final.odb $(BANK_OUT)/6_final.gds scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(1)/6_final.def \
 	    $(addprefix --lef ,$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef) $(addprefix --gds ,$(GDS_LIBS) $(BANK_OUT)/6_final.gds) \
-	    --allow-empty '^fakeram' --out $(1)/6_final.gds
+	    --allow-empty '^fakeram' --no-timestamps --out $(1)/6_final.gds
 endef
 $(eval $(call eco_layout,$(ECO_OUT)))
 $(eval $(call eco_layout,$(ECO_REPEAT)))

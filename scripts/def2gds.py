@@ -1,10 +1,11 @@
 """Stream a routed DEF to GDS with the layouts of its cells merged in.
 
 usage: def2gds.py --lyt LYT --def DEF --lef LEF [--lef LEF ...] --gds GDS [--gds GDS ...]
-                  [--allow-empty REGEX] --out GDS
+                  [--allow-empty REGEX] [--no-timestamps] --out GDS
 
 Cells keep their names and stay instances. A cell without a layout in any GDS file stops the
-stream unless its name matches --allow-empty; such a cell is written empty.
+stream unless its name matches --allow-empty; such a cell is written empty. --no-timestamps
+writes zero dates, so that two runs can be compared byte for byte.
 """
 
 import argparse
@@ -33,6 +34,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--allow-empty", default="^$")
+    parser.add_argument("--no-timestamps", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -83,7 +85,9 @@ def main():
         print("def2gds: no layout for " + ", ".join(sorted(missing)), file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = not args.no_timestamps
+    layout.write(args.out, save)
     print("def2gds: %s with %d cells, %d of them from the library and block files" %
           (args.out, len(list(top.called_cells())), len(used)))
     return 0
