@@ -1,1 +1,2 @@
 +test=counter_clear
++test=replacement

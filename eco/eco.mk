@@ -9,7 +9,7 @@ ECO_START   ?= $(SLICE_OUT)
 ECO_OUT     := $(FLOW_DIR)/slice_eco
 ECO_REPEAT  := $(FLOW_DIR)/slice_eco_repeat
 ECO_HANDOFF := $(BUILD)/handoff_eco
-ECO_SOURCES := design.json $(wildcard rtl/*/*.sv tb/*.sv tb/*.txt tb/models/*.sv) scripts/run_bench.sh
+ECO_SOURCES := design.json $(wildcard rtl/*/*.sv tb/*.sv tb/*.txt tb/models/*.sv tools/*) scripts/run_bench.sh
 
 .PHONY: eco-tree eco-bench eco-slice eco-repeat eco-handoff eco-handoff-update eco-checks
 

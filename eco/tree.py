@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "tb", "scripts/run_bench.sh", "design.json"]
+COPIED = ["rtl", "tb", "tools", "scripts/run_bench.sh", "design.json"]
 
 
 def build_tree(out, patches, design_out):
