@@ -226,3 +226,43 @@ rank is formed (``ranks[3*w +: 3] & {3{target[w]}}``, rtl/bank/llc_row_write.sv 
 changes the target rank only for a row write that targets way 4 of bank 2 with a rank whose
 bit 1 is 0. No test was written for it and it was not looked into further; it stays a listed
 miss. The bank's own draw caught 27 of 30 and 19 of 20, as in rel3.
+
+Mutant 12 caught
+----------------
+
+Sign-off's note on the release 1.2 draw states mutant 12 as ``u_bank_2.u_allocator.u_row_write.ranks[13]``
+held at 1 at the input of the AND, so way 4's term stays gated by ``target[4]``. Only a WRITE or
+FILL hit on way 4 of bank 2 excites it, while way 4's rank is 0, 1, 4 or 5. The row write then
+moves one way too many up: that way lands on a rank that is already held, the pair climbs together
+with each new line, and once both sit at rank 7 the next new line evicts both at once with their
+addresses ORed, and the bank stalls. A touch of either way before then restores the order, which is
+how the bench missed it. A probe on the condition counted 8 excitations over all twelve runs
+(ranks 1 and 4), and no run went on to evict the pair.
+
+The new ``test=replacement`` (release 1.3's bench, eco/03_replacement_test.patch) takes sets 40 to
+47 of every bank. For each rank r it writes eight dirty lines, brings way 4 to rank r by READ hits,
+touches way 4 through the row write (a WRITE hit for even r, a FILL hit for odd r), and sends eight
+FILLs of new lines, so that every old line is written back. Besides the reference model's check of
+every response, the test compares the WRITEBACK order at the pins with its own recency list. It
+closes the evict run, since sign-off takes at most twelve runs, and runs alone in CI. The bank
+module has no index, so the mutant was built with a ``BANK`` parameter passed down to the row
+write in a scratch copy only.
+
+=============================================  =============================================
+run                                            result
+=============================================  =============================================
+replacement alone, mutant                      FAIL at cycle 3,480: ``got WRITEBACK addr
+                                               3bff3efb47, expected WRITEBACK addr
+                                               3baf3aaf47``, then a 20,000-cycle stall
+evict with the test at its end, mutant         FAIL on the same WRITEBACK
+replacement alone, real RTL                    PASS, 7,861 cycles
+evict and replacement, real RTL                PASS, 40,078 and 7,861 cycles
+full bench and both four-state runs, real RTL  13 passed, 0 failed
+replacement, order check given a wrong         FAIL in 56 sets, as it must
+expected order, real RTL
+=============================================  =============================================
+
+The survivors of rel5's draw were 12, 18, 90 and 101. Mutants 18 and 101 are argued equivalent
+at the pins (table above), 90 stays a listed miss, and 12 is caught by this test in release 1.3's
+bench. Release 1.2's bench is frozen, so its own draw still counts 12 as a survivor. Sign-off's
+mutant check on the patched bench is part of the ECO's sign-off run.
