@@ -463,7 +463,8 @@ Top
   clocking).
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
-  reads use a second one.
+  reads use a second one. From release 1.3 a write to COUNTER_CLEAR takes the second
+  handshake too, and carries the bits of the counters to clear (Counter clear change).
 - TAP on ``tck``, as in the Thelxinoe slice interface. MBIST_CTRL.RUN reaches the clk
   domain through a synchronizer, and MBIST_STATUS captures the clk-side result only
   once the synchronized DONE is 1.

@@ -87,3 +87,12 @@ eco-checks: $(ECO_OUT)/6_final.odb $(ECO_OUT)/llc_slice.chains
 	    STA_SLICE_NETLIST=$(ECO_OUT)/6_final.v STA_SLICE_SPEF=$(ECO_OUT)/6_final.spef VT_SLICE_DB=$(ECO_OUT)/6_final.odb
 	$(MAKE) --no-print-directory netlist-sims NETSIM_DIR=$(BUILD)/netsim_eco NETSIM_SLICE_NETLIST=$(ECO_OUT)/6_final.v \
 	    NETSIM_SLICE_CHAINS=$(ECO_OUT)/llc_slice.chains NETSIM_MBIST_PATTERN=$(ECO_HANDOFF)/llc_slice_mbist.pat
+
+# PICTURE
+# The APB block and the clk registers at the west end of the spine, where the ECO's cells stand.
+ECO_PICTURE_WINDOW ?= 0 240 70 275
+
+doc/layout/slice_eco_region.png: $(ECO_OUT)/6_final.odb eco/picture.py
+	mkdir -p $(PICTURE_LOGS)
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_OUT)/6_final.def $(addprefix --lef ,$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef) \
+	    --nets $(ECO_OUT)/5_5_clear.nets --window $(ECO_PICTURE_WINDOW) --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
