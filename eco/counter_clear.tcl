@@ -266,7 +266,11 @@ foreach bit {0 1 2 3 4 5} {
 }
 move_pin [lindex $chain_next 0] $scan_in
 
-# Each counter's own reset, low in reset or while the clk side takes a clear of it.
+# Each counter's own reset, low in reset or while the clk side takes a clear of it. A counter's
+# bits lie along some 150 um of the spine, so the two nets that fan its reset out stand in the
+# middle of their loads and are routed on M4 to M7, or their far ends miss the slew limit.
+set spread_drivers {}
+set spread_nets {}
 set take_n [add_net eco_net_take_n]
 add_cell eco_take_n INVx1_ASAP7_75t_R [dict create A $take Y $take_n]
 foreach counter {0 1 2 3 4 5} {
@@ -275,8 +279,9 @@ foreach counter {0 1 2 3 4 5} {
     set reset_low_net [add_net eco_net_counter_reset_low_$counter]
     add_cell eco_counter_reset_$counter OA21x2_ASAP7_75t_R \
         [dict create A1 $take_n A2 [lindex $hold_out $counter] B $reset_high Y $reset_n]
-    add_cell eco_counter_reset_high_$counter BUFx4f_ASAP7_75t_R [dict create A $reset_n Y $reset_high_net]
-    add_cell eco_counter_reset_low_$counter INVx2_ASAP7_75t_R [dict create A $reset_n Y $reset_low_net]
+    lappend spread_drivers [add_cell eco_counter_reset_high_$counter BUFx6f_ASAP7_75t_R [dict create A $reset_n Y $reset_high_net]]
+    lappend spread_drivers [add_cell eco_counter_reset_low_$counter INVx4_ASAP7_75t_R [dict create A $reset_n Y $reset_low_net]]
+    lappend spread_nets [$reset_high_net getName] [$reset_low_net getName]
     foreach entry [dict get $counter_pins $counter] {
         lassign $entry iterm polarity
         move_pin $iterm [expr {$polarity ? $reset_high_net : $reset_low_net}]
@@ -341,6 +346,25 @@ proc mean_location {cell} {
     return [list [expr {$count ? $sum_x / $count : 0}] [expr {$count ? $sum_y / $count : 0}] $count]
 }
 
+proc load_center {cell} {
+    set box ""
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst_box [[$iterm getInst] getBBox]
+        if {$box eq ""} {
+            set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$inst_box xMin])}] [expr {min($y0, [$inst_box yMin])}] \
+                [expr {max($x1, [$inst_box xMax])}] [expr {max($y1, [$inst_box yMax])}]]
+        }
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
 set status [dict create]
 set fill_rows [dict create]
 foreach inst [$block getInsts] {
@@ -361,6 +385,9 @@ foreach round {1 2} {
         lassign [mean_location $cell] x y count
         if {$count == 0} {
             continue
+        }
+        if {$cell in $spread_drivers} {
+            lassign [load_center $cell] x y
         }
         $cell setOrient R0
         $cell setLocation $x $y
@@ -441,6 +468,11 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets routed again"
+if {[llength [info commands pnr_net_layers]]} {
+    pnr_net_layers $spread_nets M4-M7
+} else {
+    puts "this router takes no layers for single nets: the counter resets keep the default layers"
+}
 set fp [open [file join $out 5_5_clear.nets] w]
 puts $fp [join [lsort [dict keys $touched]] \n]
 close $fp
