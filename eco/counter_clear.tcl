@@ -267,10 +267,9 @@ foreach bit {0 1 2 3 4 5} {
 move_pin [lindex $chain_next 0] $scan_in
 
 # Each counter's own reset, low in reset or while the clk side takes a clear of it. A counter's
-# bits lie along some 150 um of the spine, so the two nets that fan its reset out stand in the
-# middle of their loads and are routed on M4 to M7, or their far ends miss the slew limit.
+# bits lie along some 150 um of the spine, so the two drivers that fan its reset out stand in the
+# middle of their loads, or their far ends miss the slew limit.
 set spread_drivers {}
-set spread_nets {}
 set take_n [add_net eco_net_take_n]
 add_cell eco_take_n INVx1_ASAP7_75t_R [dict create A $take Y $take_n]
 foreach counter {0 1 2 3 4 5} {
@@ -279,9 +278,8 @@ foreach counter {0 1 2 3 4 5} {
     set reset_low_net [add_net eco_net_counter_reset_low_$counter]
     add_cell eco_counter_reset_$counter OA21x2_ASAP7_75t_R \
         [dict create A1 $take_n A2 [lindex $hold_out $counter] B $reset_high Y $reset_n]
-    lappend spread_drivers [add_cell eco_counter_reset_high_$counter BUFx6f_ASAP7_75t_R [dict create A $reset_n Y $reset_high_net]]
+    lappend spread_drivers [add_cell eco_counter_reset_high_$counter BUFx4f_ASAP7_75t_R [dict create A $reset_n Y $reset_high_net]]
     lappend spread_drivers [add_cell eco_counter_reset_low_$counter INVx4_ASAP7_75t_R [dict create A $reset_n Y $reset_low_net]]
-    lappend spread_nets [$reset_high_net getName] [$reset_low_net getName]
     foreach entry [dict get $counter_pins $counter] {
         lassign $entry iterm polarity
         move_pin $iterm [expr {$polarity ? $reset_high_net : $reset_low_net}]
@@ -386,9 +384,6 @@ foreach round {1 2} {
         if {$count == 0} {
             continue
         }
-        if {$cell in $spread_drivers} {
-            lassign [load_center $cell] x y
-        }
         $cell setOrient R0
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
@@ -468,11 +463,6 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: [dict size $touched] nets routed again"
-if {[llength [info commands pnr_net_layers]]} {
-    pnr_net_layers $spread_nets M4-M7
-} else {
-    puts "this router takes no layers for single nets: the counter resets keep the default layers"
-}
 set fp [open [file join $out 5_5_clear.nets] w]
 puts $fp [join [lsort [dict keys $touched]] \n]
 close $fp
