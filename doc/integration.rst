@@ -19,6 +19,36 @@ layers that int6v2 gave still hold and keep its name. One figure comes from an o
 the IR drop at the second bump parity was judged on outline3, the same outline with the RTL of
 rel2.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the register COUNTER_CLEAR (0x028), through which software clears chosen
+event counters without ``rst_n`` (Thelxinoe slice interface, section Counter clear). The change
+is an ECO on release 1.2's routed slice (Counter clear change): 54 cells added and 4 reset
+buffers removed in the APB block and the clk registers, at the west end of the spine, and no
+existing cell moved or resized. The figures of this section come from rel7, the clean build of
+release 1.3.
+
+What changed for the chip:
+
+- The register map gains COUNTER_CLEAR. A write waits for the clk domain as a counter read
+  does, a read ends with ``apb_pslverr``.
+- The views of release 1.3 are the committed ones in handoff/. The abstract differs from
+  release 1.2's only in two obstruction shapes in the 0.5 um strip along the west edge,
+  where the new wires run near the APB pins.
+- Chain 0 holds 2,570 cells instead of 2,564: the six new ``u_apb_regs.clear_hold``
+  registers follow ``u_apb_regs.read_select[1]``, in ``pclk``'s part of the chain, so no
+  lockup was added. Every other chain is unchanged, and a full load now takes 2,570 shift
+  cycles.
+- In the timing models the APB inputs' setup arc grows from 206.1 to 312.1 ps at SS, through
+  the clear decode, and ``pclk``'s minimum period from 641.0 to 768.3 ps, against its 10 ns.
+  The APB outputs' clock to output grows from 819.3 to 829.6 ps. The slice port's arcs move
+  by at most 0.6 ps, and ``clk``'s minimum period stays at 916.5 ps.
+
+What did not change: ports, pins and their order, the outline, the layers, the supply grid and
+bumps, the banks, the clock tree's cells and places, the MBIST pattern and the TAP. Release
+1.2's views stay in handoff/release-1.2 and still describe that release.
+
 Views
 -----
 
