@@ -89,8 +89,9 @@ eco-checks: $(ECO_OUT)/6_final.odb $(ECO_OUT)/llc_slice.chains
 	    NETSIM_SLICE_CHAINS=$(ECO_OUT)/llc_slice.chains NETSIM_MBIST_PATTERN=$(ECO_HANDOFF)/llc_slice_mbist.pat
 
 # PICTURE
-# The APB block and the clk registers at the west end of the spine, where the ECO's cells stand.
-ECO_PICTURE_WINDOW ?= 0 240 70 275
+# The APB block and the clk registers along the west half of the spine, where the ECO's cells
+# and the counters stand.
+ECO_PICTURE_WINDOW ?= 0 245 160 275
 
 doc/layout/slice_eco_region.png: $(ECO_OUT)/6_final.odb eco/picture.py
 	mkdir -p $(PICTURE_LOGS)

@@ -16,7 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--nets", required=True, help="file with the names of the nets routed again")
+    parser.add_argument("--nets", required=True, help="file with the names of the nets whose pins changed")
     parser.add_argument("--new", default=r"^(eco_|u_apb_regs\.clear_hold)", help="names of the new cells")
     parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--width", type=int, default=900)
@@ -56,15 +56,22 @@ def main():
         return canvas.shapes(picture.layer(numbers[name], 0))
 
     # CELLS
+    # New cells are drawn at least five pixels square, so that they show at this scale.
     new = re.compile(args.new)
+    pixel = window.width() / args.width
+    least = int(5 * pixel)
     for instance in top.each_inst():
         box = instance.bbox()
         if not box.overlaps(window) or re.match(r"(FILLER|ECO_FILL|TAPCELL)", instance.cell.name):
             continue
         name = instance.property(1) or ""
-        shapes("new cells" if new.search(name.replace("\\", "")) else "cells").insert(box & window)
+        if new.search(name.replace("\\", "")):
+            box = box.enlarged(max(0, (least - box.width()) // 2), max(0, (least - box.height()) // 2))
+            shapes("new cells").insert(box & window)
+        else:
+            shapes("cells").insert(box & window)
 
-    # WIRES OF THE NETS ROUTED AGAIN
+    # WIRES OF THE NETS WHOSE PINS CHANGED
     with open(args.nets) as listing:
         rerouted = {line.strip() for line in listing if line.strip()}
     for name, index in layers.items():
@@ -75,11 +82,10 @@ def main():
                 shapes("wires").insert(shape.bbox() & window)
 
     # LEGEND
-    pixel = window.width() / args.width
     legend = [("cells", "existing cells"), ("new cells", "cells added by the ECO"),
-              ("wires", "wires of the nets routed again")]
+              ("wires", "wires of the nets whose pins changed")]
     for position, (name, text) in enumerate(legend):
-        x = window.left + position * window.width() // 3
+        x = window.left + position * window.width() * 28 // 100
         y = window.bottom - int(16 * pixel)
         shapes(name).insert(db.Box(x, y - int(5 * pixel), x + int(10 * pixel), y + int(5 * pixel)))
         label = db.Text(text, db.Trans(db.Vector(x + int(16 * pixel), y)))
