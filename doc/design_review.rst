@@ -370,7 +370,7 @@ was written.
    * - C12
      - The frozen table and the goals might not allow a clock buffer for the new sinks, and 150 rerouted nets might be tight.
      - minor
-     - The pclk leaf takes the six sinks without a buffer; the ECO reroutes 86 nets.
+     - The pclk leaf takes the six sinks without a buffer. The bound on rerouted nets was kept; sign-off counts 166, and the miss stays open with its attempts (Counter clear ECO record).
      - sign-off's frozen and goals checks
    * - C13
      - The bench plan missed the sweep of each reset through each cycle of the transfer.
