@@ -1,0 +1,36 @@
+DRC draws of release 1.3's layouts
+==================================
+
+Sign-off's drc check runs the kit's deck on a draw of windows: 46 of the bank's 230 and 408 of
+the slice's 2,040. A release run makes one draw at each level. For the layouts of release 1.3 we
+ran further draws with ``--seed``, each in a run of its own (``signoff run -j 3 --seed N --only
+drc --out ...``), and counted the distinct windows with scripts/drc_windows.py. That script
+reads the window files that each run leaves in its drc folder: the extents of the layers that
+the clip cut give each window, whose centre falls in one cell of the deck's grid (10 by 23 for
+the bank, 40 by 51 for the slice). In two of the bank's draws it read two windows as one, so its
+counts may be low by a few.
+
+Bank
+----
+
+Release 1.3's bank is release 1.2's, rebuilt byte for byte. The draws ran on rel5's bank.
+
+.. code-block:: text
+
+   draw          windows  distinct  violations  markers of stock rules   seconds
+   rel5 sign-off    46       46         0        30,739 in 11 rules        1,127
+   seed 2           46       46         0        28,121 in 12 rules          696
+   seed 3           46       46         0        28,562 in 12 rules          702
+   seed 4           46       46         0        29,627 in 12 rules          652
+   seed 5           46       46         0        29,917 in 10 rules          645
+   seed 6           46       46         0        30,679 in 10 rules          640
+   seed 7           46       45         0        29,493 in 10 rules          614
+   seed 8           46       46         0        29,598 in 10 rules          598
+   seed 9           46       46         0        28,004 in 10 rules          559
+   seed 10          46       46         0        29,829 in 12 rules          560
+   seed 11          46       45         0        28,513 in 10 rules          548
+
+Eleven draws found no violation and covered 143 of the 230 windows. Eleven uniform draws of
+a fifth of the windows would cover about 210, so the draws are not uniform over the die; which
+windows the command prefers is not documented. The markers are those of the rules that stock
+blocks break too, which the check does not judge.
