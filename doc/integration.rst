@@ -26,8 +26,8 @@ Release 1.3 adds the register COUNTER_CLEAR (0x028), through which software clea
 event counters without ``rst_n`` (Thelxinoe slice interface, section Counter clear). The change
 is an ECO on release 1.2's routed slice (Counter clear change): 54 cells added and 4 reset
 buffers removed in the APB block and the clk registers, at the west end of the spine, and no
-existing cell moved or resized. The figures of this section come from rel7, the clean build of
-release 1.3.
+existing cell moved or resized. The figures of this section come from rel9, the clean build of
+release 1.3 (``make signoff`` on commit f7f9a01), whose views equal the committed ones.
 
 What changed for the chip:
 
@@ -48,6 +48,15 @@ What changed for the chip:
 What did not change: ports, pins and their order, the outline, the layers, the supply grid and
 bumps, the banks, the clock tree's cells and places, the MBIST pattern and the TAP. Release
 1.2's views stay in handoff/release-1.2 and still describe that release.
+
+At sign-off the ECO's slice meets setup by 19.2 ps at SS (``rsp_ready`` into the out entry, 19.4
+ps in release 1.2) and hold by 3.2 ps at FF (``req_wdata`` into the spill register, 0.5 ps),
+with port skew 40.8 ps, 745.7 mW and 1.365% of IR drop on the worse rail, as before. Flat
+timing with the banks passes in every mode at SS and FF (setup +12.2 ps and hold +4.7 ps at
+worst in the top, the latter from ``apb_pwdata[0]`` into a new register), and so do the clock
+levels (banks 3.8 to 27.6 ps before the top at SS), the slew check and the netlist runs,
+including the shift through all 32 chains (rel9). Its sign-off ends SIGNOFF OPEN: every check
+passes but the ECO's own bound on rerouted nets (166 against 150).
 
 Views
 -----

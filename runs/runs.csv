@@ -182,3 +182,10 @@ bal7,slice,bal6 and the first ECO step,,,,,,,,,slice_clock_balance.rst
 bal8,slice,ECO routing crossing nets over 70% of the slew limit on M6 and M7,,+16.6,0.0,,,,,,slice_clock_balance.rst
 bal10b,slice,ECO ahead of the shift step with the east strip closed,,,,,,,,,slice_clock_balance.rst
 bal12,slice,ECO with hold margin 20 ps and BUFx16f drivers for the crossing nets still slow,33398,+16.9,0.0,+8.0,,0,4078.4,22.35,slice_clock_balance.rst
+eco-d0,slice,ECO on rel5's routed slice; clear decode on a net that also held bits 5:3 (sign-off equiv failed),,,,,,,,,slice_counter_clear_eco.rst
+eco-d1,slice,ECO with its own decode; BUFx4f and INVx2 counter resets; 147 nets rerouted; own slew check 3 pins over,33448,+16.9,0.0,+5.1,,0,4084.6,22.38,slice_counter_clear_eco.rst
+eco-d2,slice,counter reset drivers BUFx6f and INVx4 in the middle of their loads on M4 to M7; 253 nets rerouted,33448,+16.9,0.0,+5.6,,0,4084.9,22.38,slice_counter_clear_eco.rst
+eco-d3,slice,as eco-d2 without the layer range; 164 nets rerouted,33448,,,,,0,,,slice_counter_clear_eco.rst
+eco-d4,slice,BUFx6f and INVx4 at the mean of their nets; 170 nets rerouted,33448,,,,,0,,,slice_counter_clear_eco.rst
+eco-d5,slice,BUFx4f and INVx4 at the mean of their nets; 166 nets rerouted; release 1.3's ECO,33448,+16.9,0.0,+5.1,,0,4084.8,22.38,slice_counter_clear_eco.rst
+rel9,slice,make signoff on f7f9a01: release 1.2 rebuilt and the ECO (equal to eco-d5); slice SIGNOFF PASS and ECO SIGNOFF OPEN,33448,+16.9,0.0,+5.1,,0,4084.8,22.38,slice_counter_clear_eco.rst

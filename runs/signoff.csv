@@ -58,3 +58,46 @@ slice,setup_slack_ns,0.019415
 slice,synth_cells,13391
 slice,timed_endpoints,51860
 slice,wire_length_um,1.1105e+06
+slice_eco,bench_apb_counter_read_waits,3
+slice_eco,bench_bank_writes_per_kcycle,500
+slice_eco,bench_clear_after_read_waits,4
+slice_eco,bench_clear_presetn_ended_before,3
+slice_eco,bench_clear_presetn_kept,2
+slice_eco,bench_clear_presetn_taken,9
+slice_eco,bench_clear_rst_n_refused,8
+slice_eco,bench_clear_rst_n_served,20
+slice_eco,bench_clear_rst_n_waits,3
+slice_eco,bench_clear_startup_refused,3
+slice_eco,bench_clear_startup_served,6
+slice_eco,bench_clear_waits,3
+slice_eco,bench_clear_waits_max,4
+slice_eco,bench_clear_window_events_counted,115
+slice_eco,bench_clear_window_events_lost,9
+slice_eco,bench_cycles,11244
+slice_eco,bench_grow_compactions,116
+slice_eco,bench_grow_end_ns,10249.7
+slice_eco,bench_grow_start_ns,7180.2
+slice_eco,bench_grow_writes,2024
+slice_eco,bench_hit_latency_cycles,11
+slice_eco,bench_mbist_cycles,2678
+slice_eco,bench_mbist_runs_after_reset,6
+slice_eco,bench_mesh_fills,390
+slice_eco,bench_mesh_fills_dropped,17
+slice_eco,bench_read_hits_per_kcycle,1000
+slice_eco,bench_requests_per_kcycle,1000
+slice_eco,bench_reset_ready_cycles,86
+slice_eco,bench_write_buffer_depth,1
+slice_eco,bench_write_requests_per_kcycle,1000
+slice_eco,cell_area_um2,4034.55
+slice_eco,core_area_um2,109182
+slice_eco,die_area_um2,200000
+slice_eco,excepted_endpoints,2524
+slice_eco,exceptions,17
+slice_eco,hold_slack_ns,0.003168
+slice_eco,max_delays_ns,55.943
+slice_eco,period_ns,0.943
+slice_eco,power_mw,745.688
+slice_eco,setup_slack_ns,0.019209
+slice_eco,synth_cells,13628
+slice_eco,timed_endpoints,51908
+slice_eco,wire_length_um,1.11295e+06

@@ -61,3 +61,68 @@ What the ECO changed
 The picture shows the west half of the spine, from the APB block at the west edge to the
 counters' far end. New cells are drawn enlarged, and the wires are those of the nets whose pins
 changed.
+
+Before and after
+----------------
+
+Release build rel9 (``make signoff`` from a clean checkout of commit f7f9a01) signed off release
+1.2's slice and then the ECO's, on the same rebuilt database. Its ECO equals eco-d5 byte for byte,
+and its repeat (``make eco-repeat``) gave the same DEF and GDS.
+
+.. code-block:: text
+
+   figure (sign-off, rel9)                      release 1.2    ECO
+   setup, SS, rsp_ready into out_entry[190]      +19.4 ps      +19.2 ps
+   setup, TT                                    +102.8 ps     +103.6 ps
+   hold, FF, req_wdata[124] into spill_wdata    +0.54 ps      +3.17 ps
+   hold, SS                                      +14.2 ps      +14.4 ps
+   port skew (limit 47.15 ps)                    41.5 ps       40.8 ps
+   power at the workload                        745.68 mW     745.69 mW
+   IR drop, worse rail                          1.365 %       1.365 %
+   cells of the top, placed                      31,676        31,726
+   cell area of the top                         4,028.2 um2   4,034.5 um2
+   wire length                                  1,110,500 um  1,112,953 um
+   mutants, all and control                     28/30, 18/20  29/30, 18/20
+
+   own checks (rel9)
+   flat timing, top, setup SS / hold FF          +8.0 / +6.3   +12.2 / +4.7 ps
+   clock levels, banks before the top at SS      3.8 to 27.6   3.8 to 27.6 ps
+   slew check, SS and FF                         pass          pass
+   SLVT share of the top's cells                 23.97 %       23.93 %
+   scan shift, chains                            32 of 32      32 of 32
+
+No cell or net of the two thin paths of release 1.2 was edited or routed again: the DEF of the
+ECO differs from release 1.2's in 166 nets, none of them on either path, and the clk tree's nets
+are unchanged. Their slack moves by fractions of a picosecond all the same, because the wires
+routed again near the west edge couple to the root of the clk tree: in sign-off's report the
+load of the tree's first buffer grows from 16.07 to 16.12 fF, which shifts every register's
+clock by a few femtoseconds to a tenth of a picosecond. In eco-d1, with other neighbours moved,
+the same hold path read +0.45 ps. The new worst hold in flat timing, +4.7 ps at FF, runs from
+``apb_pwdata[0]`` into ``clear_hold[0]`` through its two hold buffers.
+
+From the ECO's sign-off report::
+
+    PASS  frozen       7 of 7 items passed, 145 s
+            note: placement: frozen.except allows 4 changes
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  rtl          6 of 6 items passed, 274 s
+    PASS  gatesim      24 of 24 items passed, 453 s
+    PASS  mutants      2 of 2 items passed, 1332 s
+    OPEN  goals        10 of 11 items passed, 0 s
+            fail nets_rerouted: 166 (at most 150)
+    SIGNOFF OPEN slice_eco (not signed off): 30 passed; open: goals
+
+What failed or went unchecked
+-----------------------------
+
+- The bound of 150 rerouted nets is missed (166), after the four attempts above; it stays in
+  signoff/pending.
+- rel9's release script failed one step, the floorplan checks, because the check of the bump
+  sources still read them from signoff/slice.toml after they had moved to
+  signoff/slice_common.toml. The check was mended in commit 2575c35 and passed when run again on
+  rel9's layouts; the release was not run again as a whole.
+- Gate simulation ran the whole patched bench, the clear test among it, on the ECO's netlist
+  without delays. No simulation with SDF was run.
+- The sign-off drew 408 of the slice's 2,040 DRC windows; further draws are in the record of
+  DRC draws.
