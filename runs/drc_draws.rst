@@ -34,3 +34,23 @@ Eleven draws found no violation and covered 143 of the 230 windows. Eleven unifo
 a fifth of the windows would cover about 210, so the draws are not uniform over the die; which
 windows the command prefers is not documented. The markers are those of the rules that stock
 blocks break too, which the check does not judge.
+
+Slice with the ECO
+------------------
+
+The draws ran on the ECO's layout of eco-d5, whose GDS equals rel9's byte for byte, with ``-j 3``
+or ``-j 5`` beside other runs.
+
+.. code-block:: text
+
+   draw          windows  distinct  violations  markers of stock rules   seconds
+   rel9 sign-off   408      408         0        476,344 in 16 rules       1,787
+   seed 2          408      408         0        478,981 in 16 rules       3,882
+   seed 3          408      408         0        500,338 in 16 rules       3,700
+   seed 11         408      408         0        479,019 in 16 rules       2,335
+   seed 12         408      408         0        478,146 in 16 rules       2,332
+
+Five draws found no violation and covered 911 of the 2,040 windows. The ten that were asked for
+were not reached: a draw of the slice takes about 36 core-seconds a window, 4 to 4.5 core-hours
+a draw, and the machine was shared with the release build. Two earlier draws on layouts that the
+ECO then changed, and one stopped when the disk filled, are not counted. No marker needed a fix.
