@@ -753,6 +753,97 @@ lie farthest from a bump of their net (southwest for VSS, northwest for VDD).
   its pins from the stacks are judged in the bank's own run, and its 0.6% adds to the top's
   figure.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a fix after tapeout can be made in
+metal alone. The clusters are put into the fill of each level's routed database by a stage
+of their own (eco/spare_cells.tcl), after the layout that they join is final: release 1.2's
+routed bank, and release 1.3's slice with that bank placed in it.
+
+Mix
+~~~
+
+The mix follows the two changes that the slice has needed. The counter clear of release 1.3
+took, for each of six counters, an AND-OR gate, a strong buffer and an inverter, and also six
+scan flops and two hold buffers on the new chain links. The ERRORS saturation of release 1.4
+takes a 31-bit compare (ten 4-input ORs and a NOR2), two AND-OR gates, a NAND2, one scan flop
+and hold buffers. Every cluster holds the same 23 cells in RVT, the cells of the flow's own
+library (no ``xp`` sizes, which the flow does not use):
+
+=============  =====  ==============================================
+cell           count  serves
+=============  =====  ==============================================
+INVx2          3      polarity, small drive
+NAND2x1        3      AND and OR with either polarity
+NOR2x1         3
+AOI22x1        2      2-input mux with an inverter, AND-OR
+OAI22x1        2      OR-AND, OAI21 with one input left tied
+AO21x1         2      AND-OR, AND2 with its B input left tied
+OR4x1          3      wide compares, four of them per 16 bits
+BUFx2          2      hold delay on a new scan link
+BUFx4f         1      fan-out, such as a counter's clear
+SDFHx1         2      state, with scan
+=============  =====  ==============================================
+
+The 60 inputs of a cluster are tied low by four TIELOx1 cells of the cluster, 15 inputs
+each, which keeps each tie net near 12 fF against the cell's 46 fF limit at SS. Outputs
+are left open. A spare flop has its clock, scan enable, scan input and data tied low, so
+it holds no clock pin of the tree and no place in a chain.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+=======  =============================  ========  =======  ======  =====================
+level    routed cells (start)           clusters  spares   share   farthest cell
+=======  =============================  ========  =======  ======  =====================
+bank     56,445 (release 1.2)           28        644      1.14%   20 um
+slice    31,734 (release 1.3, top)      16        368      1.16%   55 um (south row)
+=======  =============================  ========  =======  ======  =====================
+
+Tie cells and the fill that closes the gaps come on top of these counts.
+
+- Bank. 24 clusters in a grid of three columns (x = 27.5, 49 and 70.5 um) and eight rows
+  (y = 65 to 215.5 um, 21.5 um apart) over the central column between the data macros,
+  two in the channel between the map and tag macros (x = 49 um, y = 18 and 41 um), and
+  two in the strip under them (x = 16.5 and 81.5 um, y = 3.2 um). No standard cell lies
+  farther than 20 um from a cluster's centre.
+- Top. Ten clusters along the middle of the spine, 40 um apart (x = 20 to 380 um), two
+  more at the west end beside the APB block (x = 20 um, 13 um above and below the
+  spine's middle), which with the first two of the row also serve the TAP and the MBIST
+  sequencer, and four in the south row (x = 50 to 350 um). No spine cell lies farther
+  than 30 um from a cluster, and no cell of the south row farther than 55 um.
+
+A cluster is built from the fill runs nearest its centre, in up to six rows above and
+below it. The stage takes the fill out under each spare, names every cell and tie net
+``spare_*``, closes the gaps with fill named ``spare_fill_*`` and routes only the tie
+nets. The bank's pins, outline and timing arcs stay as they were.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix disconnects a spare's inputs from its tie net, connects them to the logic
+and connects its output. A flop joins the clock tree as a new sink on the nearest leaf net
+of its clock, and a chain between two flops of the same clock, with a spare buffer on
+each new link where shift-mode hold needs one; the chain descriptions are then written
+again. Cells, places and fill stay, so only metal and via layers change.
+
+Goals
+~~~~~
+
+Set before the first run, and held by each stage's sign-off configuration:
+
+==============  ======  =====  ==============================================
+figure          bank    slice  reason
+==============  ======  =====  ==============================================
+cells_added     >= 756  >= 432 spares and tie cells of every cluster (fill
+                               that closes the gaps comes on top)
+cells_moved     0       0      start cells are not touched
+cells_resized   0       0
+nets_rerouted   <= 400  <= 250 112 and 64 tie nets, and neighbours that the
+                               router moves
+==============  ======  =====  ==============================================
+
 Budgets
 -------
 
