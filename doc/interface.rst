@@ -352,7 +352,7 @@ clk domain and read through a handshake, which adds wait states.
      - ERRORS
      - RO, clk
      - 0
-     - requests answered ERROR, counted when they enter the ERROR register
+     - requests answered ERROR, counted when they enter the ERROR register; stops at 0xFFFFFFFF
    * - 0x028
      - COUNTER_CLEAR
      - WO, clk
@@ -361,9 +361,15 @@ clk domain and read through a handshake, which adds wait states.
        COMPACTIONS, WRITEBACKS, ERRORS). Writing 1 clears that counter, 0 leaves it
        alone. Bits 31:6 are ignored.
 
-The counters are 32 bits and wrap. They count two cycles after the event happens in
-its bank, which can be before the response leaves the slice; read them once traffic
-has drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
+The counters are 32 bits. READ_HITS, MISSES, WRITES, COMPACTIONS and WRITEBACKS
+wrap. ERRORS saturates: an error that would take it past 0xFFFFFFFF is not counted.
+The error that finds ERRORS at 0xFFFFFFFE takes it to 0xFFFFFFFF, and ERRORS then
+reads 0xFFFFFFFF under any number of further errors until ``rst_n`` or a
+COUNTER_CLEAR write with bit 5 set. A read of ERRORS therefore returns the number of
+requests answered ERROR since the last reset or clear, or 0xFFFFFFFF if that number
+is 0xFFFFFFFF or more. The counters count two cycles after the event happens in its
+bank, which can be before the response leaves the slice; read them once traffic has
+drained. ``rst_n`` clears the counters and STATUS, ``presetn`` clears CTRL and
 SLICE_ID. COUNTER_CLEAR clears chosen counters without a reset (section Counter
 clear).
 
@@ -402,8 +408,14 @@ COUNTER_CLEAR holds no value, and only its write uses the handshake.
   cycles before the transfer started is cleared. Requests in between may go either
   way. Compactions have no response; with no traffic in flight every count is
   cleared, and a read after the write returns 0.
-- Counters whose bit is 0 go on counting without a gap. Writing 0 to every bit
-  takes the handshake and changes nothing.
+- Counters whose bit is 0 go on counting without a gap, and ERRORS at 0xFFFFFFFF
+  stays there. Writing 0 to every bit takes the handshake and changes nothing.
+- ERRORS clears from 0xFFFFFFFF as from any other value. It is 0 at the end of the
+  clearing cycle and counts the errors after that cycle from 1 on, as after
+  ``rst_n``. This also holds when the count that would take ERRORS from 0xFFFFFFFE
+  to 0xFFFFFFFF arrives in the clearing cycle: that count is lost like any other of
+  the cycle, so ERRORS reads 0, not 0xFFFFFFFF, and the first error counted after
+  the clear makes it 1.
 - COUNTER_CLEAR is write-only. A read ends at once with ``apb_pslverr`` high and
   ``apb_prdata`` zero, as for any address that a read does not reach.
   ``apb_prdata`` is not defined at the end of a write, as APB3 allows.

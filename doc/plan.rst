@@ -767,8 +767,8 @@ Mix
 The mix follows the two changes that the slice has needed. The counter clear of release 1.3
 took, for each of six counters, an AND-OR gate, a strong buffer and an inverter, and also six
 scan flops and two hold buffers on the new chain links. The ERRORS saturation of release 1.4
-takes a 31-bit compare (ten 4-input ORs and a NOR2), two AND-OR gates, a NAND2, one scan flop
-and hold buffers. Every cluster holds the same 23 cells in RVT, the cells of the flow's own
+takes a 32-bit compare of the counter with 0xFFFFFFFE (ten 4-input ORs in two levels and a
+NOR2), two NAND2, two AND-OR gates, an inverter, one scan flop and hold buffers. Every cluster holds the same 23 cells in RVT, the cells of the flow's own
 library (no ``xp`` sizes, which the flow does not use):
 
 =============  =====  ==============================================
@@ -797,7 +797,7 @@ Count and spread
 =======  =============================  ========  =======  ======  =====================
 level    routed cells (start)           clusters  spares   share   farthest cell
 =======  =============================  ========  =======  ======  =====================
-bank     56,445 (release 1.2)           28        644      1.14%   20 um
+bank     56,445 (release 1.2)           29        667      1.18%   20 um
 slice    31,734 (release 1.3, top)      16        368      1.16%   55 um (south row)
 =======  =============================  ========  =======  ======  =====================
 
@@ -805,9 +805,12 @@ Tie cells and the fill that closes the gaps come on top of these counts.
 
 - Bank. 24 clusters in a grid of three columns (x = 27.5, 49 and 70.5 um) and eight rows
   (y = 65 to 215.5 um, 21.5 um apart) over the central column between the data macros,
-  two in the channel between the map and tag macros (x = 49 um, y = 18 and 41 um), and
-  two in the strip under them (x = 16.5 and 81.5 um, y = 3.2 um). No standard cell lies
-  farther than 20 um from a cluster's centre.
+  two in the channel between the map and tag macros (x = 49 um, y = 22 and 41 um), and
+  three in the strip under them (x = 16.5, 49 and 81.5 um, y = 3.2 um). No standard cell
+  lies farther than 20 um from a cluster's centre. A first layout with two clusters in
+  the strip left the port buffers at x = 37 um 21.2 um away, and the stage stopped
+  before it wrote a database. The third cluster raised the bank's goal for cells added
+  from 756 to 783.
 - Top. Ten clusters along the middle of the spine, 40 um apart (x = 20 to 380 um), two
   more at the west end beside the APB block (x = 20 um, 13 um above and below the
   spine's middle), which with the first two of the row also serve the TAP and the MBIST
@@ -836,11 +839,11 @@ Set before the first run, and held by each stage's sign-off configuration:
 ==============  ======  =====  ==============================================
 figure          bank    slice  reason
 ==============  ======  =====  ==============================================
-cells_added     >= 756  >= 432 spares and tie cells of every cluster (fill
+cells_added     >= 783  >= 432 spares and tie cells of every cluster (fill
                                that closes the gaps comes on top)
 cells_moved     0       0      start cells are not touched
 cells_resized   0       0
-nets_rerouted   <= 400  <= 250 112 and 64 tie nets, and neighbours that the
+nets_rerouted   <= 400  <= 250 116 and 64 tie nets, and neighbours that the
                                router moves
 ==============  ======  =====  ==============================================
 

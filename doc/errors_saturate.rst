@@ -1,0 +1,186 @@
+ERRORS saturation change
+========================
+
+Release 1.4 makes ERRORS saturate. The counter stops at 0xFFFFFFFF instead of wrapping, so
+that a burst of errors can never read as a few. ``rst_n`` and COUNTER_CLEAR clear it as
+before, and the five bank event counters (READ_HITS, MISSES, WRITES, COMPACTIONS and
+WRITEBACKS) still wrap. What ERRORS does at the pins is given in the Thelxinoe slice
+interface, sections Registers and Counter clear.
+
+The change will be made as a metal-only ECO on spare cells, so its RTL is kept to one
+register and a compare. It is written against release 1.3's RTL, which is release 1.2's
+with the counter clear applied (Counter clear change).
+
+RTL
+---
+
+In release 1.3, ``llc_clk_registers`` counts errors with two registers. ``error_pulse``
+registers ``event_error``, the load of the ERROR register, and ``error_counter`` adds the
+pulse a cycle later. In the clearing cycle of a COUNTER_CLEAR write with bit 5 set
+(``take & clear_hold[5]``) the counter loads 0 instead, and in reset it is 0.
+
+The add is a 32-bit carry chain from ``error_counter`` back to itself, with 45 ps of setup
+slack at SS. A saturation in front of the counter, a compare with 0xFFFFFFFF that holds its
+value, would lengthen that path. We decide the saturation a cycle ahead instead, on the
+pulse register. One register is added, ``error_full``, which is 1 exactly while ERRORS
+holds 0xFFFFFFFF:
+
+.. code-block:: text
+
+   error_full_next = !clear & (error_full | (error_pulse & (error_counter == 32'hFFFF_FFFE)))
+   error_full     <= error_full_next
+   error_pulse    <= event_error & !error_full_next
+   error_counter  <= clear ? 0 : error_counter + error_pulse      (unchanged)
+
+``clear`` is the counter's own clear, the clearing cycle or the clk-domain reset. Release
+1.3's ECO built a net of this kind for each counter, for ERRORS
+``reset_n & !(take & clear_hold[5])``, which is ``!clear`` and can be used as it is.
+
+``error_full_next`` is 1 when the counter will hold 0xFFFFFFFF at the end of the cycle. The
+pulse register then loads 0 whatever ``event_error`` is, so the counter never sees a pulse
+while it holds 0xFFFFFFFF and never wraps. The counter's next-state logic is not touched.
+The compare and the gates after it run beside the carry chain, from the counter's outputs
+to the D pins of ``error_full`` and ``error_pulse``, and the only existing path that gains a
+gate is ``event_error`` into ``error_pulse``. The slack of these paths is read at SS on the
+edited slice.
+
+``error_full`` needs no compare with 0xFFFFFFFF of its own. A clear or reset sets it and the
+counter to 0. Without one, the counter reaches 0xFFFFFFFF only from 0xFFFFFFFE with a pulse,
+which is the term that sets ``error_full``, and while ``error_full`` is 1 the pulse register
+holds 0, so the counter stays. An error dropped at the pulse register is one whose count
+would have gone past 0xFFFFFFFF, or would have reached the counter in a clearing cycle,
+where it is lost anyway. ERRORS therefore reads what a counter without a limit would read,
+capped at 0xFFFFFFFF.
+
+An error is counted at the end of the cycle after ``event_error``, the cycle it spends in
+``error_pulse``. Cycle by cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - case
+     - in cycle n
+     - at the end of cycle n
+   * - below the top
+     - ``error_pulse`` 1, ``error_counter`` c below 0xFFFFFFFE, no clear
+     - ``error_counter`` c + 1, ``error_full`` 0, ``error_pulse`` takes ``event_error``
+   * - reaching the top
+     - ``error_pulse`` 1, ``error_counter`` 0xFFFFFFFE, no clear
+     - ``error_counter`` 0xFFFFFFFF, ``error_full`` 1, ``error_pulse`` 0, so an error in
+       cycle n is dropped
+   * - at the top
+     - ``error_full`` 1, hence ``error_pulse`` 0, no clear
+     - ``error_counter`` 0xFFFFFFFF, ``error_full`` 1, ``error_pulse`` 0, so an error in
+       cycle n is dropped
+   * - clear from the top
+     - ``error_full`` 1, ``error_pulse`` 0, clear
+     - ``error_counter`` 0, ``error_full`` 0, ``error_pulse`` takes ``event_error``, so an
+       error in cycle n makes the counter 1 a cycle later
+   * - clear in the cycle that saturates
+     - ``error_pulse`` 1, ``error_counter`` 0xFFFFFFFE, clear
+     - ``error_counter`` 0, ``error_full`` 0, ``error_pulse`` takes ``event_error``. The
+       pulse of cycle n is lost, as every count of a clearing cycle is.
+   * - reset
+     - ``reset_n`` 0
+     - ``error_counter`` 0, ``error_full`` 0, ``error_pulse`` 0
+
+An error in the cycle before a clear from the top is dropped at the pulse register. Without
+saturation its count would have reached the counter in the clearing cycle and been lost,
+so the clear looks the same at the pins from the top as from any other value.
+
+Test
+----
+
+The test ``errors_saturate`` runs on the patched RTL and by gate simulation on the ECO's
+netlist, as the counter clear test does. Errors are requests with a reserved opcode, which
+the slice answers ERROR without touching a bank. The bench's model stops ERRORS at
+0xFFFFFFFF and lets the other five counters wrap, and every read of a counter is compared
+with it.
+
+Counting 2^32 errors would take far too long in simulation, so the bench brings the counter
+near its top with a force. With no traffic in flight, it forces the counter's registers to
+0xFFFFFFF0 across one rising ``clk`` edge and then releases them. At RTL the force is on
+``error_counter``, and on the netlist on the D pins of its 32 flops, so that the flops keep
+the value after the release. The value lies below 0xFFFFFFFE, so the step to the top is made
+by real errors, and ``error_full`` is left 0, which is consistent with it. The model's ERRORS
+is set to the same value. The force is bench-only, and the slice itself has no way to load
+a counter.
+
+The test checks these cases:
+
+- Step to the top. From 0xFFFFFFF0, 14 errors sent one at a time take ERRORS to 0xFFFFFFFE,
+  and one more to 0xFFFFFFFF. ERRORS is read after each error.
+- Hold at the top. Further errors, one at a time and then back to back, leave 0xFFFFFFFF.
+  A second round from 0xFFFFFFF0 sends 20 errors back to back, as fast as the slice accepts
+  them, so that errors follow closely on the one that reaches the top and are dropped at the
+  pulse register. It also reads 0xFFFFFFFF.
+- Other bits. A COUNTER_CLEAR write of 0x1F clears the five bank counters and leaves ERRORS
+  at 0xFFFFFFFF.
+- Clear from the top. A write of 0x20 at 0xFFFFFFFF gives 0, and one error then gives 1. An
+  ``error_full`` left at 1 would read 0 here. The same is checked after ``rst_n`` from the
+  top.
+- Clear in the cycle that saturates. ERRORS is brought to 0xFFFFFFFE (the force and 14
+  errors), and one error is sent against a write of 0x20, a ``clk`` cycle later in each
+  round, from before the transfer starts to after it ends. Each round must read 0 or 1 after
+  the clear, as the interface's rule for requests around the transfer allows, and one more
+  error must then add 1. A bench-only probe of the counter's clear and ``error_pulse`` marks
+  the round whose count lands in the clearing cycle. That round must read 0, and the test
+  fails if no round hits the clearing cycle.
+- Another counter wraps. MISSES is forced to 0xFFFFFFF0 in the same way, and 20 READ misses
+  take it to 0x00000004.
+
+The test must be seen to fail on a wrapping counter. We run it once on release 1.3's RTL,
+where it must fail at the first read after an error at the top, which returns 0x00000000
+where 0xFFFFFFFF is expected. The clear cases are also run once with ``error_full_next``
+missing its ``!clear`` term, where the error after a clear from the top must read 0 and
+fail. Both runs and their messages go into the record of the change.
+
+ECO on the slice with spares
+----------------------------
+
+The change is made in metal alone on release 1.4's slice with spares (Thelxinoe slice plan,
+section Spare cells), by eco/errors_saturate.tcl. The flop ``error_full`` is a spare SDFHx1
+that holds ``error_full_next``, so its QN pin gives the complement. The logic is built from
+spares only:
+
+- Eight OR4 compare the counter with 0xFFFFFFFE in groups of four bits. Bit 0 comes from
+  the existing inverter on its QN pin, bits 1 to 31 from the QN pins. Each group's OR4 sits
+  in the cluster nearest its four flops: bits 0 to 3 in the spine cluster at x = 140 um,
+  bits 4 to 11 at x = 60 um, and bits 12 to 31 in the three west-end clusters at
+  x = 20 um. Two more OR4 and a NOR2 give the match ``m``.
+- ``error_full_next`` is ``(full | m & error_pulse) & counter_reset_high``, built as two
+  NAND2 and an AO21 whose third input stays tied low.
+- The pulse register's data pin takes ``event & reset`` ANDed with the inverse of
+  ``error_full_next``, by an inverter and an AO21.
+- The flop and these gates are in the spine cluster at x = 180 um, 7 um from
+  ``error_pulse``. The flop's clock joins the leaf net that clocks ``error_pulse``. It
+  enters the chain just before ``error_pulse``, taking that cell's scan input, so no lockup
+  is needed.
+
+Each compare input adds one OR4 pin and a wire of up to about 20 um to a counter flop's QN
+net, where the counter's carry chain starts. That chain had 45.5 ps of setup slack at SS
+from ``error_pulse`` and 43.5 ps from bit 0 in release 1.3 (flat timing of the ECO'd
+slice, run s14-sta). The ECO's record gives the slack after the edit.
+
+Goals
+-----
+
+Set before the first run, and held by the ECO's sign-off configuration:
+
+==========================  ======  ===============================================
+figure                      bound   reason
+==========================  ======  ===============================================
+cells_added                 0       spares only, fill and tie cells stay
+cells_removed               0
+cells_moved                 0
+cells_resized               0
+nets_rerouted               200     about 70 nets change: 32 compare inputs, 10 new
+                                    nets, the pulse, reset, clock, scan and tie
+                                    nets that the spares join or leave, and the
+                                    neighbours that the router moves
+==========================  ======  ===============================================
+
+The ECO's script stops unless it uses at most 20 spare cells (17 planned). The base
+layers, ports, pins, pin order, outline and clock tree stay as in the slice with spares,
+apart from the new clock sink.
