@@ -455,3 +455,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
 include eco/eco.mk
+include eco/spares.mk

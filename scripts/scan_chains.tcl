@@ -267,10 +267,30 @@ dict for {c chain} $traced {
     }
 }
 
+# A spare flop stays out of the chains, with its clock tied, until a fix uses it.
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unscanned {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && ![dict exists $visited [$inst getName]]} {
+    if {[string match SDF* $master] && ![dict exists $visited [$inst getName]] && [tied_spare $inst]} {
+        incr spares
+    } elseif {[string match SDF* $master] && ![dict exists $visited [$inst getName]]} {
         lappend faults "scan flop [plain [$inst getName]] is in no chain"
     } elseif {[regexp {^(DFF|ASYNC)} $master]} {
         lappend unscanned [list [plain [$inst getName]] $master]
@@ -321,6 +341,7 @@ if {[llength $lengths] > 0} {
         [llength $lengths] [tcl::mathfunc::max {*}$lengths] $mean \
         [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] / $mean - 1)}] [llength $unscanned]]
 }
+puts "spare flops with a tied clock, in no chain: $spares"
 foreach fault $faults {
     puts "fault: $fault"
 }

@@ -1,0 +1,94 @@
+# SPARE CELLS
+# Read after eco/eco.mk. Release 1.4's spare clusters go into the fill of release 1.2's routed
+# bank and of release 1.3's slice, with the bank with spares placed in it. Both start databases
+# are rebuilt first, and stay as they are.
+BANK_SPARE    := $(FLOW_DIR)/bank_spare
+SLICE_SPARE   := $(FLOW_DIR)/slice_spare
+SPARE_HANDOFF := $(BUILD)/handoff_spare
+SPARE_SCRIPT  := eco/spare_cells.tcl
+
+.PHONY: spare-bank spare-slice spare-handoff spare-checks spare-shift-bank
+
+# BANK
+$(BANK_SPARE)/5_6_spare.odb: $(BANK_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW)
+	@mkdir -p $(@D)
+	$(bank_route_env) FLOW_OUT=$(@D) FLOW_INPUT=$< $(PNR_RUN) $(SPARE_SCRIPT) > $(@D)/5_6_spare.log 2>&1
+
+$(BANK_SPARE)/6_final.odb: $(BANK_SPARE)/5_6_spare.odb $(ROUTE_FLOW)
+	$(bank_route_env) FLOW_OUT=$(@D) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
+
+$(BANK_SPARE)/6_final.v $(BANK_SPARE)/6_final.spef $(BANK_SPARE)/6_final.def: $(BANK_SPARE)/6_final.odb ;
+
+$(BANK_SPARE)/6_final.gds: $(BANK_SPARE)/6_final.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(BANK_SPARE)/6_final.def \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(GDS_LIBS)) --allow-empty '^fakeram' --no-timestamps --out $@
+
+# Views as for the bank without spares, one session each.
+$(BANK_SPARE)/llc_bank.lef: $(BANK_SPARE)/6_final.odb flow/bank/abstract.tcl
+	FLOW_INPUT=$< FLOW_VIEW=lef FLOW_VIEW_OUT=$@ $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_lef.log 2>&1
+
+$(BANK_SPARE)/llc_bank_%.lib: $(BANK_SPARE)/6_final.odb $(BANK_SPARE)/6_final.spef flow/bank/abstract.tcl constraints/bank.sdc
+	$(bank_env) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_INPUT=$< FLOW_SPEF=$(BANK_SPARE)/6_final.spef FLOW_VIEW=lib \
+	    FLOW_VIEW_OUT=$@ $(PNR_RUN) flow/bank/abstract.tcl > $(@D)/abstract_$*.log 2>&1
+
+$(BANK_SPARE)/llc_bank.chains: $(BANK_SPARE)/6_final.odb scripts/scan_chains.tcl
+	FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
+
+BANK_SPARE_VIEWS := $(BANK_SPARE)/llc_bank.lef $(foreach corner,ss tt ff,$(BANK_SPARE)/llc_bank_$(corner).lib) \
+    $(BANK_SPARE)/llc_bank.chains
+
+# The views of the bank with spares must keep the pins, the outline and the timing arcs of
+# release 1.2's bank: the LEF is equal but for the obstructions that the tie nets' wires add,
+# the chains are equal, and every Liberty file has the same pins and arcs.
+spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS)
+	diff <(sed '/^  OBS/,/^  END/d' $(BANK_OUT)/llc_bank.lef) <(sed '/^  OBS/,/^  END/d' $(BANK_SPARE)/llc_bank.lef)
+	cmp $(BANK_OUT)/llc_bank.chains $(BANK_SPARE)/llc_bank.chains
+	for corner in ss tt ff; do \
+	    $(PYTHON_EXE) scripts/lib_arcs.py $(BANK_OUT)/llc_bank_$$corner.lib $(BANK_SPARE)/llc_bank_$$corner.lib || exit 1; \
+	done
+
+# SLICE
+spare_slice_env = $(slice_route_env) FLOW_OUT=$(SLICE_SPARE) FLOW_EXTRA_LEFS=$(BANK_SPARE)/llc_bank.lef \
+    FLOW_EXTRA_LIBS=$(BANK_SPARE)/llc_bank_%corner.lib
+
+$(SLICE_SPARE)/5_6_spare.odb: $(ECO_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_SPARE_VIEWS)
+	@mkdir -p $(@D)
+	$(spare_slice_env) FLOW_INPUT=$< $(PNR_RUN) $(SPARE_SCRIPT) > $(@D)/5_6_spare.log 2>&1
+
+$(SLICE_SPARE)/6_final.odb: $(SLICE_SPARE)/5_6_spare.odb
+	$(spare_slice_env) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
+
+$(SLICE_SPARE)/6_final.v $(SLICE_SPARE)/6_final.spef $(SLICE_SPARE)/6_final.def: $(SLICE_SPARE)/6_final.odb ;
+
+$(SLICE_SPARE)/6_final.gds: $(SLICE_SPARE)/6_final.odb $(BANK_SPARE)/6_final.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(SLICE_SPARE)/6_final.def \
+	    $(addprefix --lef ,$(KIT_LEFS) $(BANK_SPARE)/llc_bank.lef) $(addprefix --gds ,$(GDS_LIBS) $(BANK_SPARE)/6_final.gds) \
+	    --allow-empty '^fakeram' --no-timestamps --out $@
+
+$(SLICE_SPARE)/llc_slice.chains: $(SLICE_SPARE)/6_final.odb $(BANK_SPARE)/llc_bank.chains scripts/scan_chains.tcl
+	SCAN_BLOCK_CHAINS="llc_bank $(BANK_SPARE)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
+	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
+
+spare-slice: $(SLICE_SPARE)/6_final.gds $(SLICE_SPARE)/llc_slice.chains
+
+spare-handoff: $(SLICE_SPARE)/6_final.gds $(SLICE_SPARE)/llc_slice.chains $(BANK_SPARE_VIEWS)
+	$(MAKE) --no-print-directory handoff HANDOFF_BANK=$(BANK_SPARE) HANDOFF_SLICE=$(SLICE_SPARE) HANDOFF_DIR=$(SPARE_HANDOFF)
+
+# OWN CHECKS
+# The shift through every chain of the bank with spares, then flat timing, clock levels, slews,
+# the SLVT share and the netlist runs of the slice with spares.
+spare-shift-bank: $(BANK_SPARE)/llc_bank.chains $(BANK_SPARE)/6_final.v scripts/scan_shift.tcl
+	@mkdir -p $(BANK_SPARE)/shift
+	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_SPARE)/llc_bank.chains llc_bank $(BANK_SPARE)/shift/6_final \
+	    $(BANK_SPARE)/6_final.v | tee $(BANK_SPARE)/shift/6_final.out
+	grep -qx '10 macros quiet, 0 enabled in shift' $(BANK_SPARE)/shift/6_final.out
+
+spare-checks: spare-shift-bank $(SLICE_SPARE)/6_final.odb $(SLICE_SPARE)/llc_slice.chains
+	$(MAKE) --no-print-directory spare-handoff
+	$(MAKE) --no-print-directory flat-timing clock-levels slew-check slew-check-case vt-share STA_DIR=$(BUILD)/sta_spare \
+	    STA_BANK_NETLIST=$(BANK_SPARE)/6_final.v STA_BANK_SPEF=$(BANK_SPARE)/6_final.spef \
+	    STA_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v STA_SLICE_SPEF=$(SLICE_SPARE)/6_final.spef \
+	    VT_BANK_DB=$(BANK_SPARE)/6_final.odb VT_SLICE_DB=$(SLICE_SPARE)/6_final.odb
+	$(MAKE) --no-print-directory netlist-sims NETSIM_DIR=$(BUILD)/netsim_spare NETSIM_BANK_NETLIST=$(BANK_SPARE)/6_final.v \
+	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains \
+	    NETSIM_MBIST_PATTERN=$(SPARE_HANDOFF)/llc_slice_mbist.pat
