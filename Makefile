@@ -362,7 +362,7 @@ check-floorplan-slice: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains
 	grep -q '^CHECK FAIL' $(SLICE_OUT)/check_floorplan_case.log
 	$(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(BANK_OUT)/llc_bank.lef \
 	    | tee $(SLICE_OUT)/check_sources.log
-	sed '/^sources.VDD/s/\["M6", [0-9.]*, [0-9.]*\], //' signoff/bank.toml > $(SLICE_OUT)/bank_source_dropped.toml
+	sed '/^sources.VDD/s/\["M6", [0-9.]*, [0-9.]*\], //' signoff/bank_common.toml > $(SLICE_OUT)/bank_source_dropped.toml
 	! $(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(BANK_OUT)/llc_bank.lef \
 	    --bank-config $(SLICE_OUT)/bank_source_dropped.toml > $(SLICE_OUT)/check_sources_case.log
 	grep -q '^FAIL  .*sources.VDD differs' $(SLICE_OUT)/check_sources_case.log

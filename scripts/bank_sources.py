@@ -1,4 +1,4 @@
-# Prints the [power] sources of signoff/bank.toml: the points where the slice's M7 straps stack
+# Prints the [power] sources of signoff/bank_common.toml: the points where the slice's M7 straps stack
 # onto one bank's M6 supply pins, read from the slice floorplan DEF and turned into the bank's
 # own coordinates.
 import argparse

@@ -9,7 +9,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("bank_lef")
-parser.add_argument("--bank-config", default="signoff/bank.toml")
+parser.add_argument("--bank-config", default="signoff/bank_common.toml")
 parser.add_argument("--slice-config", default="signoff/slice_common.toml")
 args = parser.parse_args()
 
