@@ -455,4 +455,5 @@ clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
 include eco/eco.mk
+include eco/errors.mk
 include eco/spares.mk

@@ -92,10 +92,10 @@ so the clear looks the same at the pins from the top as from any other value.
 Test
 ----
 
-The test ``errors_saturate`` runs on the patched RTL and by gate simulation on the ECO's
-netlist, as the counter clear test does. Errors are requests with a reserved opcode, which
-the slice answers ERROR without touching a bank. The bench's model stops ERRORS at
-0xFFFFFFFF and lets the other five counters wrap, and every read of a counter is compared
+The test ``errors_saturate`` runs on the patched RTL and on netlists of the patched top, in a
+run of its own that is not one of sign-off's twelve. Errors are requests with a reserved
+opcode, which the slice answers ERROR without touching a bank. The bench's model stops ERRORS
+at 0xFFFFFFFF and lets the other five counters wrap, and every read of a counter is compared
 with it.
 
 Counting 2^32 errors would take far too long in simulation, so the bench brings the counter
@@ -106,6 +106,14 @@ the value after the release. The value lies below 0xFFFFFFFE, so the step to the
 by real errors, and ``error_full`` is left 0, which is consistent with it. The model's ERRORS
 is set to the same value. The force is bench-only, and the slice itself has no way to load
 a counter.
+
+The forces are made by a module that the runs of this test bind into the testbench, in one
+version for the RTL and one for the netlist. Sign-off's bench may not reach inside the design,
+and its gate and mutant simulations flatten the design, so the names that a force needs do not
+exist there. The test therefore stays out of sign-off's runs, and a run without the module
+fails at its first load. At RTL a force takes a whole variable, so MISSES is loaded by forcing
+all five bank counters, the other four to the values they hold. The netlist runs start from
+unknown registers and take the banks' RTL.
 
 The test checks these cases:
 

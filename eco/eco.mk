@@ -4,7 +4,7 @@
 # script on release 1.2's routed slice, which make rebuilds first.
 ECO_DIR     := $(BUILD)/eco
 ECO_TREE    := $(ECO_DIR)/tree
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/01_counter_clear_rtl.patch eco/02_counter_clear_bench.patch eco/03_replacement_test.patch
 ECO_START   ?= $(SLICE_OUT)
 ECO_OUT     := $(FLOW_DIR)/slice_eco
 ECO_REPEAT  := $(FLOW_DIR)/slice_eco_repeat

@@ -27,6 +27,7 @@ step() {
 (
     step bank-bench signoff run -j 4 signoff/bank.toml --only lock,design,bench,mutants --out "$out/bank-bench"
     step eco-bench make eco-bench
+    step errors-bench make errors-bench
 ) &
 (
     step flow make ci-flow BANK_STAGE=3_4_placed THREADS=6 &&
@@ -39,7 +40,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock slice-bench bank-bench eco-bench flow bank-early slice-early ports; do
+for name in lock slice-bench bank-bench eco-bench errors-bench flow bank-early slice-early ports; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))
