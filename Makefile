@@ -457,3 +457,4 @@ clean-flow:
 include eco/eco.mk
 include eco/errors.mk
 include eco/spares.mk
+include eco/metal.mk

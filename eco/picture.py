@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--nets", required=True, help="file with the names of the nets whose pins changed")
     parser.add_argument("--new", default=r"^(eco_|u_apb_regs\.clear_hold)", help="names of the new cells")
+    parser.add_argument("--new-label", default="cells added by the ECO", help="legend of the new cells")
     parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--out", required=True)
@@ -82,7 +83,7 @@ def main():
                 shapes("wires").insert(shape.bbox() & window)
 
     # LEGEND
-    legend = [("cells", "existing cells"), ("new cells", "cells added by the ECO"),
+    legend = [("cells", "existing cells"), ("new cells", args.new_label),
               ("wires", "wires of the nets whose pins changed")]
     for position, (name, text) in enumerate(legend):
         x = window.left + position * window.width() * 28 // 100
