@@ -27,7 +27,7 @@ export FLOW_HOME THREADS PNR_HOOKS
 .PHONY: ci all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
-        scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
+        scan-shift-bank check-floorplan-slice ci signoff signoff-earlier final-bank final-slice cts-bank groute-bank \
         trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths \
         check-port-endpoints check-port-endpoints-case model
 
@@ -392,10 +392,15 @@ ci-flow: $(BANK_OUT)/3_4_placed.odb
 	$(MAKE) scan-shift-bank
 	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
 
-# Release: both levels to GDS, sign-off of each, and the checks on the final netlists and
-# layouts (scripts/signoff.sh).
+# Release 1.4: the earlier releases' layouts rebuilt and compared with their digests, the spare
+# stages and the metal-only ECO, the sign-off of release 1.4's three configurations and the own
+# checks on its layouts. Release 1.2's and 1.3's sign-offs run in signoff-earlier
+# (scripts/signoff.sh).
 signoff:
 	bash scripts/signoff.sh
+
+signoff-earlier:
+	bash scripts/signoff.sh earlier
 
 # The protocol and pipeline models (model/Makefile), outside CI. They need Debian's rumur.
 model:

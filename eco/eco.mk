@@ -74,11 +74,10 @@ eco-repeat: $(ECO_OUT)/6_final.gds $(ECO_REPEAT)/6_final.gds
 eco-handoff: $(ECO_OUT)/6_final.gds $(ECO_OUT)/llc_slice.chains
 	$(MAKE) --no-print-directory handoff HANDOFF_SLICE=$(ECO_OUT) HANDOFF_DIR=$(ECO_HANDOFF)
 
-# The committed views follow the ECO's last build.
+# Release 1.3's committed views follow the ECO's last build.
 eco-handoff-update: eco-handoff
 	cp $(addprefix $(ECO_HANDOFF)/,llc_slice.lef llc_slice_ss.lib llc_slice_tt.lib llc_slice_ff.lib llc_slice.chains \
-	    llc_bank.chains llc_slice_mbist.pat) handoff/
-	cp $(ECO_HANDOFF)/mbist_sequence.inc doc/
+	    llc_bank.chains llc_slice_mbist.pat) handoff/release-1.3/
 
 # OWN CHECKS
 # Flat timing, clock levels, slews, the SLVT share and the netlist runs, on the ECO's layout.

@@ -57,22 +57,22 @@ figure = "nets_rerouted"
 max = 150
 
 # HAND-OFF
-# The committed views of release 1.3, renewed by make eco-handoff-update, against those that
-# make eco-handoff just built.
+# The committed views of release 1.3 in handoff/release-1.3, renewed by make eco-handoff-update,
+# against those that make eco-handoff just built.
 [[rebuilt]]
-committed = "handoff/llc_slice.lef"
+committed = "handoff/release-1.3/llc_slice.lef"
 built = "build/handoff_eco/llc_slice.lef"
 
 [[rebuilt]]
-committed = "handoff/llc_slice_*.lib"
+committed = "handoff/release-1.3/llc_slice_*.lib"
 built = "build/handoff_eco/llc_slice_*.lib"
 
 [[rebuilt]]
-committed = "handoff/*.chains"
+committed = "handoff/release-1.3/*.chains"
 built = "build/handoff_eco/*.chains"
 
 [[rebuilt]]
-committed = "handoff/llc_slice_mbist.pat"
+committed = "handoff/release-1.3/llc_slice_mbist.pat"
 built = "build/handoff_eco/llc_slice_mbist.pat"
 
 [[rebuilt]]
