@@ -765,8 +765,9 @@ Mix
 ~~~
 
 The mix follows the two changes that the slice has needed. The counter clear of release 1.3
-took, for each of six counters, an AND-OR gate, a strong buffer and an inverter, and also six
-scan flops and two hold buffers on the new chain links. The ERRORS saturation of release 1.4
+took 54 cells: for each of six counters an OR-AND gate, a strong buffer and an inverter for its
+clear, for each clear bit a scan flop, a NAND2, an AOI22 and two hold buffers, and five gates
+of decode. The ERRORS saturation of release 1.4
 takes a 32-bit compare of the counter with 0xFFFFFFFE (ten 4-input ORs in two levels and a
 NOR2), two NAND2, two AND-OR gates, an inverter, one scan flop and hold buffers. Every cluster holds the same 23 cells in RVT, the cells of the flow's own
 library (no ``xp`` sizes, which the flow does not use):
