@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file with the names of the nets whose pins changed")
     parser.add_argument("--new", default=r"^(eco_|u_apb_regs\.clear_hold)", help="names of the new cells")
     parser.add_argument("--new-label", default="cells added by the ECO", help="legend of the new cells")
+    parser.add_argument("--wire-label", default="wires of the nets whose pins changed", help="legend of the wires")
     parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--out", required=True)
@@ -84,14 +85,15 @@ def main():
 
     # LEGEND
     legend = [("cells", "existing cells"), ("new cells", args.new_label),
-              ("wires", "wires of the nets whose pins changed")]
-    for position, (name, text) in enumerate(legend):
-        x = window.left + position * window.width() * 28 // 100
+              ("wires", args.wire_label)]
+    x = window.left
+    for name, text in legend:
         y = window.bottom - int(16 * pixel)
         shapes(name).insert(db.Box(x, y - int(5 * pixel), x + int(10 * pixel), y + int(5 * pixel)))
         label = db.Text(text, db.Trans(db.Vector(x + int(16 * pixel), y)))
         label.valign = db.VAlign.VAlignCenter
         shapes("labels").insert(label)
+        x += max(window.width() * 28 // 100, int((40 + 7 * len(text)) * pixel))
 
     # DRAW
     view = lay.LayoutView()

@@ -92,3 +92,17 @@ spare-checks: spare-shift-bank $(SLICE_SPARE)/6_final.odb $(SLICE_SPARE)/llc_sli
 	$(MAKE) --no-print-directory netlist-sims NETSIM_DIR=$(BUILD)/netsim_spare NETSIM_BANK_NETLIST=$(BANK_SPARE)/6_final.v \
 	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains \
 	    NETSIM_MBIST_PATTERN=$(SPARE_HANDOFF)/llc_slice_mbist.pat
+
+# PICTURES
+# Spares and their tie nets over the whole bank, and over the west half of the spine.
+doc/layout/bank_spares.png: $(BANK_SPARE)/6_final.odb eco/picture.py
+	mkdir -p $(PICTURE_LOGS)
+	$(PYTHON_EXE) eco/picture.py --def $(BANK_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	    --nets $(BANK_SPARE)/5_6_spare.nets --new '^spare_' --new-label "spare cells" --wire-label "tie nets" --width 400 \
+	    --window 0 0 98.064 226.26 --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
+
+doc/layout/slice_spares.png: $(SLICE_SPARE)/6_final.odb eco/picture.py
+	mkdir -p $(PICTURE_LOGS)
+	$(PYTHON_EXE) eco/picture.py --def $(SLICE_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS) $(BANK_SPARE)/llc_bank.lef) \
+	    --nets $(SLICE_SPARE)/5_6_spare.nets --new '^spare_' --new-label "spare cells" --wire-label "tie nets" \
+	    --window 0 226 400 280 --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
