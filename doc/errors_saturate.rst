@@ -156,7 +156,8 @@ spares only:
   the existing inverter on its QN pin, bits 1 to 31 from the QN pins. Each group's OR4 sits
   in the cluster nearest its four flops: bits 0 to 3 in the spine cluster at x = 140 um,
   bits 4 to 11 at x = 60 um, and bits 12 to 31 in the three west-end clusters at
-  x = 20 um. Two more OR4 and a NOR2 give the match ``m``.
+  x = 20 um. Two more OR4 and a NOR2 give the match ``m``, and a spare BUFx4f at
+  x = 100 um repeats it on its way to x = 180 um.
 - ``error_full_next`` is ``(full | m & error_pulse) & counter_reset_high``, built as two
   NAND2 and an AO21 whose third input stays tied low.
 - The pulse register's data pin takes ``event & reset`` ANDed with the inverse of
@@ -189,6 +190,7 @@ nets_rerouted               200     about 70 nets change: 32 compare inputs, 10 
                                     neighbours that the router moves
 ==========================  ======  ===============================================
 
-The ECO's script stops unless it uses at most 20 spare cells (17 planned). The base
+The ECO's script stops unless it uses at most 20 spare cells (17 planned, 18 with the
+repeater that the first run's slew at SS called for). The base
 layers, ports, pins, pin order, outline and clock tree stay as in the slice with spares,
 apart from the new clock sink.

@@ -153,6 +153,11 @@ use_spare c00 or4x1 2 [dict create A [lindex $group_nets 4] B [lindex $group_net
     D [lindex $group_nets 7] Y $high_half]
 use_spare c01 nor2x1 0 [dict create A $low_half B $high_half Y $match]
 
+# The match runs 120 um along the spine to the flag's gates, too far for a NOR2x1 at the slew
+# limit: a spare buffer halfway repeats it.
+set match_far [new_net match_far]
+use_spare c02 bufx4f 0 [dict create A $match Y $match_far]
+
 # The full flag: error_full_next = (error_full | match & error_pulse) & counting. The flop
 # holds it, so its QN pin is the complement.
 set step_n [new_net step_n]
@@ -161,7 +166,7 @@ set full_next [new_net full_next]
 set full_n [new_net full_n]
 set full_next_n [new_net full_next_n]
 set pulse_next [new_net pulse_next]
-use_spare c04 nand2x1 0 [dict create A $match B $pulse_true Y $step_n]
+use_spare c04 nand2x1 0 [dict create A $match_far B $pulse_true Y $step_n]
 use_spare c04 nand2x1 1 [dict create A $full_n B $step_n Y $full_or_step]
 use_spare c04 ao21x1 0 [dict create A1 $full_or_step A2 $counting Y $full_next]
 use_spare c04 invx2 0 [dict create A $full_next Y $full_next_n]
