@@ -11,7 +11,11 @@ fresh readers who had only the requirements and the changed sections of the plan
 write rate of one bank (W), the bank's supply grid (G) and the top's supply grid (P). The
 rows C come from a fresh reader who had only the requirements, the interface's register
 sections and the plan of the counter clear change (Counter clear change), before its patch
-was written.
+was written. The rows E come from a fresh reader who had only the requirements, the
+interface's sections Registers, Counter clear and Resets, the plan of the ERRORS saturation
+change (ERRORS saturation change) and the plan's sections Top, Resets and Spare cells, before
+that change's patch was written. The test of rows E1, E2, E4 and E5 was extended after that
+reading (ERRORS saturation change, section Test).
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +381,86 @@ was written.
      - minor
      - ``test=counter_clear`` sweeps ``rst_n`` and ``presetn`` at their minimum lengths over the transfer.
      - ``test=counter_clear``
+   * - E1
+     - The second hold round forces ERRORS to 0xFFFFFFF0 while ``error_full`` is still 1 from
+       the first. That state cannot be reached: no error is counted, and a correct design reads
+       0xFFFFFFF0 where the model expects 0xFFFFFFFF.
+     - major
+     - Every load of ERRORS follows a COUNTER_CLEAR write of 0x20, and the load module refuses
+       to force while ``error_full`` or ``error_pulse`` is 1 (on the netlists, while ERRORS
+       is 0xFFFFFFFF or ``error_pulse``'s QN is 0).
+     - ``test=errors_saturate`` at RTL and on both netlists; the bench without the clear
+       before a load fails at the refusal. The first version of the test, on a design whose
+       ``error_full`` never clears, read 0xFFFFFFF0 after 20 errors
+   * - E2
+     - A pulse register that takes ``error_full`` instead of ``error_full_next`` (M1) differs
+       only for an error in the saturating cycle, after which ERRORS wraps to 0 and stays
+       there, and for an error in the clearing cycle from the top, which it loses. The test
+       required neither case.
+     - major
+     - The ERROR register loads at most every other ``clk`` cycle, so the first case cannot be
+       made at the pins. The bench adds the pulse that takes ERRORS to the top beside a real
+       error, and a probe requires the case once. A second clear sweep starts from 0xFFFFFFFF,
+       and the round whose error lands in the clearing cycle must read 1.
+     - ``test=errors_saturate``; M1 fails at RTL and on the ECO's netlist with its pulse gate
+       on ``error_full``'s QN, where the first version of the test passed both
+   * - E3
+     - The plan's compare of QN[31:1] leaves bit 0 out. At 0xFFFFFFFF with ``error_full`` 0,
+       a state never reached in service, the netlist's D pins of ``error_full`` and
+       ``error_pulse`` differ from the RTL's, so an equivalence check fails.
+     - minor
+     - The ECO builds the full 32-bit compare, with bit 0 from the existing inverter on its
+       QN (eco/errors_saturate.tcl).
+     - sign-off's equiv and rtl checks of the ECO's configuration
+   * - E4
+     - A compare input left on its tie net drops its bit. The test visited only 0xFFFFFFF0 to
+       0xFFFFFFFE, where bits 4 to 31 are 1, so an ERRORS that stops for good at, for
+       example, 0xFFEFFFFF passed.
+     - minor
+     - For each bit k from 1 to 31, ERRORS is forced to 0xFFFFFFFE with bit k at 0 and must
+       count two errors.
+     - ``test=errors_saturate``; fails on the RTL with bit 20 out of the compare and on the
+       ECO's netlist with that bit's OR4 input tied low, which the first version passed
+   * - E5
+     - No error followed the COUNTER_CLEAR write of 0x1F at the top, so an ``error_full``
+       that any clear write resets went unseen, although the next error wraps ERRORS to 0.
+     - minor
+     - After 0x1F and after each single-bit write from 0x01 to 0x10 at the top, one error and
+       then six back to back must read 0xFFFFFFFF.
+     - ``test=errors_saturate``; fails with the clear term taken from any bit of
+       COUNTER_CLEAR. The clear term from ``take`` alone fails in either version at the first
+       read at the top, because ``take`` also strobes every register read
+   * - E6
+     - Each compare input loads a counter flop's QN net, where the counter's carry path starts
+       with 45 ps of slack at SS, and the plan neither bounded these stubs nor read that path.
+     - major
+     - None needed. Each group's OR4 sits in the cluster nearest its flops, and the edit cost
+       the carry path 10.9 ps of setup at SS, from 43.5 ps to 32.6 ps (metal-d2).
+     - flat timing at SS, run s14-sta, before and after the edit; sign-off's slack check of
+       the ECO
+   * - E7
+     - Joining ``error_full`` to the nearest leaf of its clock could put it behind a gate that
+       opens only in reset, so it would never set and ERRORS would wrap as in release 1.3.
+     - minor
+     - ``error_full`` joins the leaf net of ``error_pulse`` itself (``clknet_leaf_36_clk``).
+     - ``test=errors_saturate`` on the ECO's netlist
+   * - E8
+     - The bank's goal of at least 756 spare cells is 28 clusters of 27, one short of the
+       bank's 29, so a run that loses a cluster still meets it.
+     - minor
+     - The goal is 783 cells, in the plan and in the bank's spare-stage sign-off
+       configuration.
+     - sign-off's goals check of the bank with spares
+   * - E9
+     - The change had no goals, so a run that adds or resizes a cell would meet everything it
+       stated and no longer be metal-only.
+     - minor
+     - Goals in the change's section Goals, held by the ECO's sign-off configuration.
+     - sign-off's goals and frozen checks of the ECO
+   * - E10
+     - The interface's read rule said "errors counted", which can never pass the cap, so its
+       cap said nothing.
+     - minor
+     - The rule counts the requests answered ERROR since the last reset or clear, up to
+       0xFFFFFFFF (Thelxinoe slice interface, section Registers).
+     - the bench's model, whose ERRORS is that minimum, in ``test=errors_saturate``

@@ -99,13 +99,23 @@ at 0xFFFFFFFF and lets the other five counters wrap, and every read of a counter
 with it.
 
 Counting 2^32 errors would take far too long in simulation, so the bench brings the counter
-near its top with a force. With no traffic in flight, it forces the counter's registers to
-0xFFFFFFF0 across one rising ``clk`` edge and then releases them. At RTL the force is on
-``error_counter``, and on the netlist on the D pins of its 32 flops, so that the flops keep
-the value after the release. The value lies below 0xFFFFFFFE, so the step to the top is made
-by real errors, and ``error_full`` is left 0, which is consistent with it. The model's ERRORS
-is set to the same value. The force is bench-only, and the slice itself has no way to load
-a counter.
+near its top with a force. With no traffic in flight, it first clears ERRORS with a
+COUNTER_CLEAR write of 0x20, which leaves ``error_full`` and ``error_pulse`` at 0. It then
+forces the counter's registers to the start value across one rising ``clk`` edge and releases
+them. At RTL the force is on ``error_counter``, and on the netlist on the D pins of its 32
+flops, so that the flops keep the value after the release. Every start value lies below
+0xFFFFFFFE, so the top is reached by real errors, and the forced state (a count below the
+top, ``error_full`` 0 and no pulse on its way) is one that the slice can reach. The model's
+ERRORS is set to the same value. The force is bench-only, and the slice itself has no way to
+load a counter.
+
+A force from any other state builds one that the slice cannot reach. With ``error_full``
+still 1 from an earlier round, a counter forced to 0xFFFFFFF0 counts no further error and
+reads 0xFFFFFFF0 for good, on a correct design. The load module therefore refuses to force,
+and fails the run, while ``error_full`` or ``error_pulse`` is 1. At RTL it reads both
+registers by name. The netlists have no common name for ``error_full`` (the ECO's is a spare
+flop), so there it takes ERRORS at 0xFFFFFFFF in its place, which is the same thing in every
+state the slice can reach, and reads ``error_pulse`` at its flop's QN pin.
 
 The forces are made by a module that the runs of this test bind into the testbench, in one
 version for the RTL and one for the netlist. Sign-off's bench may not reach inside the design,
@@ -115,6 +125,44 @@ fails at its first load. At RTL a force takes a whole variable, so MISSES is loa
 all five bank counters, the other four to the values they hold. The netlist runs start from
 unknown registers and take the banks' RTL.
 
+Error in the saturating cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without a clear, ``error_full_next`` differs from ``error_full`` in one cycle only, the one
+whose pulse takes ERRORS from 0xFFFFFFFE to the top. An error that arrives in that cycle must
+be dropped. The slice never makes this case. The ERROR register that loads an error is offered
+to the response crossbar in the next cycle, and the crossbar's registered grant pops it in the
+cycle after that, which is the first cycle in which the register can load again. Errors
+therefore reach ``error_pulse`` at most every other ``clk`` cycle, and the smallest gap that
+the runs see is 2 cycles (``saturate_error_gap_min``).
+
+The bench makes the case with a pulse of its own. In the first cycle with ``error_pulse`` at 1
+and ERRORS at 0xFFFFFFFD, the load module holds the pulse register at 1 across the next rising
+edge (at RTL ``error_pulse`` itself, on the netlist its D pin). ERRORS then steps to 0xFFFFFFFE
+with the added pulse in flight, and the next error of a back-to-back burst, two cycles behind
+the last, arrives beside it. The model counts the added pulse as one more error. The state
+the module leaves (a pulse, 0xFFFFFFFE and ``error_full`` 0) is an ordinary one.
+
+Probes
+~~~~~~
+
+Bench-only probes look at every falling ``clk`` edge, which sees what the next rising edge
+takes. A load of the ERROR register is ``event_error`` at RTL, and on the netlist the enable
+pin of that register's clock gate. ERRORS's clear is ``take & clear_hold[5]``, rebuilt on the
+netlist from the flops' QN pins.
+
+=====================  =========================================================  ====================
+probe                  counts the clk edges with                                  required
+=====================  =========================================================  ====================
+``clear_pulse_edges``  ERRORS's clear and ``error_pulse`` 1                       its round reads 0
+``clear_full_edges``   ERRORS's clear, ``error_full`` 1 and a load of ERROR       its round reads 1
+``top_error_edges``    a load of ERROR, ``error_pulse`` 1, ERRORS at 0xFFFFFFFE   at least one
+                       and no clear
+=====================  =========================================================  ====================
+
+Cases
+~~~~~
+
 The test checks these cases:
 
 - Step to the top. From 0xFFFFFFF0, 14 errors sent one at a time take ERRORS to 0xFFFFFFFE,
@@ -123,26 +171,92 @@ The test checks these cases:
   A second round from 0xFFFFFFF0 sends 20 errors back to back, as fast as the slice accepts
   them, so that errors follow closely on the one that reaches the top and are dropped at the
   pulse register. It also reads 0xFFFFFFFF.
-- Other bits. A COUNTER_CLEAR write of 0x1F clears the five bank counters and leaves ERRORS
-  at 0xFFFFFFFF.
+- Other bits. At the top, a COUNTER_CLEAR write of 0x1F and then each single-bit write from
+  0x01 to 0x10 clears its bank counters, after traffic that moves all of them but
+  COMPACTIONS, and leaves ERRORS at 0xFFFFFFFF. After each write one error, then six back to back, must still read
+  0xFFFFFFFF. An ``error_full`` that any COUNTER_CLEAR write clears would count them.
 - Clear from the top. A write of 0x20 at 0xFFFFFFFF gives 0, and one error then gives 1. An
   ``error_full`` left at 1 would read 0 here. The same is checked after ``rst_n`` from the
   top.
-- Clear in the cycle that saturates. ERRORS is brought to 0xFFFFFFFE (the force and 14
-  errors), and one error is sent against a write of 0x20, a ``clk`` cycle later in each
-  round, from before the transfer starts to after it ends. Each round must read 0 or 1 after
-  the clear, as the interface's rule for requests around the transfer allows, and one more
-  error must then add 1. A bench-only probe of the counter's clear and ``error_pulse`` marks
-  the round whose count lands in the clearing cycle. That round must read 0, and the test
-  fails if no round hits the clearing cycle.
+- Error in the saturating cycle. From 0xFFFFFFF0, 20 errors back to back with the added pulse
+  at 0xFFFFFFFD must read 0xFFFFFFFF, and so must two more errors. The run fails if
+  ``top_error_edges`` did not count. A pulse register that took ``error_full`` instead of
+  ``error_full_next`` would pass the dropped error on and wrap ERRORS to 0.
+- Each compare bit. For each bit k from 1 to 31, ERRORS is cleared, forced to 0xFFFFFFFE with
+  bit k at 0, and given two errors, and must read the start value plus 2. A compare that
+  misses bit k, such as an input left on its tie net, would stop ERRORS at the start value
+  plus 1. Bit 0 has no round, because a compare without it differs only at 0xFFFFFFFF, where
+  ``error_full`` is already 1.
+- Clear in the cycle that saturates. ERRORS is brought to 0xFFFFFFFE (a force to 0xFFFFFFFC
+  and two errors), and one error is sent against a write of 0x20, a ``clk`` cycle later in
+  each round, from before the transfer starts to after it ends. Each round must read 0 or 1
+  after the clear, as the interface's rule for requests around the transfer allows, and one
+  more error must then add 1. The round that ``clear_pulse_edges`` marks must read 0.
+- Clear with an error from the top. The same sweep from 0xFFFFFFFF (a force to 0xFFFFFFFC and
+  three errors). An error before the clearing cycle is dropped, so its round reads 0. The round
+  that ``clear_full_edges`` marks has its error in the clearing cycle, which must be counted
+  and read 1.
 - Another counter wraps. MISSES is forced to 0xFFFFFFF0 in the same way, and 20 READ misses
   take it to 0x00000004.
 
-The test must be seen to fail on a wrapping counter. We run it once on release 1.3's RTL,
-where it must fail at the first read after an error at the top, which returns 0x00000000
-where 0xFFFFFFFF is expected. The clear cases are also run once with ``error_full_next``
-missing its ``!clear`` term, where the error after a clear from the top must read 0 and
-fail. Both runs and their messages go into the record of the change.
+Each sweep fails if none of its rounds hits its probe. The clear crosses to ``clk`` through a
+synchronizer, and the number of ``clk`` edges it takes depends on where the launching pclk edge
+falls in the ``clk`` cycle. Every round therefore starts on a falling pclk edge 0.2 to 0.35 of
+a ``clk`` cycle after a rising ``clk`` edge, so that the error moves by exactly one cycle
+against the clearing cycle from round to round. A first version without this stepped over the
+clearing cycle in both sweeps and failed with no hit.
+
+Runs
+~~~~
+
+``make errors-bench`` runs the test at RTL, and ``make errors-bench-netlist`` on the
+synthesized netlist of the patched top, or with ``ERRORS_NETLIST`` on the ECO's final netlist.
+All three pass with the same figures: 84,150 ``clk`` cycles, 76 rounds in each sweep, one
+hit in each, and ``top_error_edges`` 1. The RTL run takes about 4 s after a build of about a
+minute, and each netlist run under 10 s.
+
+The test must be seen to fail on each fault that it is there to find. The RTL faults below
+were run without the assertion ``a_error_full``, which would stop each of them first, so that
+the bench's own checks, all that a netlist run has, are seen to fail. Each run fails with the
+message shown. The patch's first version of the test passed the M1, bit 20 and any-bit
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - design or bench
+     - first failure
+   * - release 1.3's RTL, with the RTL load module taking ERRORS at 0xFFFFFFFF for
+       ``error_full``, which that RTL lacks
+     - ERRORS after error 1 of 3 at the top: 00000000, expected ffffffff
+   * - ``error_full_next`` without its clear term
+     - ERRORS after error 1 of 1 behind a clear from the top: 00000000, expected 00000001
+   * - M1, ``error_pulse <= event_error & !error_full``, at RTL and on the ECO's netlist
+       with the pulse gate's AO21 taking ``error_full``'s QN in place of the inverter
+     - ERRORS after an error in the cycle that takes it to the top: 00000000, expected
+       ffffffff; then, in the sweep from the top, ERRORS after a clear at ffffffff with an
+       error in its clearing cycle, offset 18: 00000000, expected 00000001
+   * - compare without bit 20, at RTL (``(error_counter | 32'h0010_0000) == 32'hFFFF_FFFE``)
+       and on the ECO's netlist with that bit's OR4 input on its tie net
+     - ERRORS after two errors from ffeffffe: ffefffff, expected fff00000
+   * - ``error_full_next`` cleared by any bit of COUNTER_CLEAR (``!(|clear)``)
+     - ERRORS after error 1 of 1 after a clear of 1f at the top: 00000000, expected ffffffff
+   * - ``error_full_next`` cleared by ``take`` alone, which also strobes every register
+       read (the first version also fails)
+     - ERRORS after error 1 of 3 at the top: 00000000, expected ffffffff
+   * - bench without the clear before a load of ERRORS
+     - load of ERRORS with fffffff0 refused: error_full 1 and error_pulse 0, expected both 0
+       (on both netlists: ERRORS ffffffff and error_pulse 0, expected below 0xFFFFFFFF and 0)
+   * - bench without the added pulse, at RTL and on the synthesized netlist
+     - no error arrived in the cycle whose pulse takes ERRORS to the top
+   * - bench with the added pulse asked for at 0xFFFFFF00, which the burst never holds
+     - the pulse added at 0xFFFFFFFD was not made: no clk cycle in 2000 had error_pulse 1 and
+       ERRORS at ffffff00
+
+``error_full_next`` without its clear term also shows the state that a force without the
+clear builds. The first version of the test forced 0xFFFFFFF0 beside an ``error_full`` of 1 and
+read 0xFFFFFFF0 after 20 errors, where the present test refuses the load.
 
 ECO on the slice with spares
 ----------------------------
