@@ -40,7 +40,7 @@ BANK_SPARE_VIEWS := $(BANK_SPARE)/llc_bank.lef $(foreach corner,ss tt ff,$(BANK_
 # The views of the bank with spares must keep the pins, the outline and the timing arcs of
 # release 1.2's bank: the LEF is equal but for the obstructions that the tie nets' wires add,
 # the chains are equal, and every Liberty file has the same pins and arcs.
-spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS)
+spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS) $(BANK_OUT)/llc_bank.lef $(BANK_LIBS) $(BANK_OUT)/llc_bank.chains
 	diff <(sed '/^  OBS/,/^  END/d' $(BANK_OUT)/llc_bank.lef) <(sed '/^  OBS/,/^  END/d' $(BANK_SPARE)/llc_bank.lef)
 	cmp $(BANK_OUT)/llc_bank.chains $(BANK_SPARE)/llc_bank.chains
 	for corner in ss tt ff; do \
