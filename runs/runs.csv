@@ -189,3 +189,9 @@ eco-d3,slice,as eco-d2 without the layer range; 164 nets rerouted,33448,,,,,0,,,
 eco-d4,slice,BUFx6f and INVx4 at the mean of their nets; 170 nets rerouted,33448,,,,,0,,,slice_counter_clear_eco.rst
 eco-d5,slice,BUFx4f and INVx4 at the mean of their nets; 166 nets rerouted; release 1.3's ECO,33448,+16.9,0.0,+5.1,,0,4084.8,22.38,slice_counter_clear_eco.rst
 rel9,slice,make signoff on f7f9a01: release 1.2 rebuilt and the ECO (equal to eco-d5); slice SIGNOFF PASS and ECO SIGNOFF OPEN,33448,+16.9,0.0,+5.1,,0,4084.8,22.38,slice_counter_clear_eco.rst
+spare-d1,bank,spare stage on rel5's bank with two strip clusters; stopped at the spread check (21.2 um against 20),,,,,,,,,spare_cells.rst
+spare-d2,bank,spare stage: 29 clusters and 667 spares in release 1.2's routed bank; 262 nets rerouted,59656,+14.0,0.0,+8.4,,0,8174.4,64.30,spare_cells.rst
+spare-d3,slice,spare stage: 16 clusters and 368 spares in release 1.3's slice with the bank of spare-d2; 124 nets rerouted,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,spare_cells.rst
+metal-d1,slice,ERRORS saturation on 17 spares of spare-d3; 89 nets rerouted; sign-off slew 378 ps on the match,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
+metal-d2,slice,as metal-d1 with a spare BUFx4f repeating the match; 93 nets rerouted; release 1.4's ECO,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
+rel14,slice,make signoff on b7851ee: release 1.2 and 1.3 rebuilt to their digests; bank with spares, slice with spares and slice after the metal ECO SIGNOFF PASS,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
