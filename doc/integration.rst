@@ -19,6 +19,48 @@ layers that int6v2 gave still hold and keep its name. One figure comes from an o
 the IR drop at the second bump parity was judged on outline3, the same outline with the RTL of
 rel2.
 
+Release 1.4
+-----------
+
+Release 1.4 carries spare cells in both levels and makes ERRORS saturate at 0xFFFFFFFF
+instead of wrapping (Thelxinoe slice interface, sections Registers and Counter clear). The
+change is made in metal on 18 of the spares (ERRORS saturation change). The figures of this
+section come from rel14, the clean build of release 1.4, whose views equal the committed ones.
+
+Where the spares stand:
+
+- Bank: 29 clusters of 23 cells, 667 spares in all, in a grid over the central column between
+  the data macros, in the channel between the map and tag macros and in the strip under them.
+  No standard cell lies farther than 17.4 um from a cluster's centre.
+- Top: 16 clusters, 368 spares, ten along the middle of the spine 40 um apart, two more at its
+  west end beside the APB block, and four in the south row. No spine cell lies farther than
+  28.4 um from a cluster, and no cell of the south row farther than 50.0 um.
+- Each cluster holds three INVx2, three NAND2x1, three NOR2x1, two AOI22x1, two OAI22x1, two
+  AO21x1, three OR4x1, two BUFx2, a BUFx4f and two SDFHx1, named ``spare_*``, with every
+  input tied low by four TIELOx1 of its own and every output open. A spare flop is in no chain
+  until a fix uses it (Thelxinoe slice plan, section Spare cells).
+
+What changed for the chip:
+
+- ERRORS saturates. The other five counters still wrap, and COUNTER_CLEAR and ``rst_n`` clear
+  ERRORS as before.
+- The GDS of the bank and of the slice, and the slice's timing models. The models' arcs are
+  the same, and their delays moved by at most 0.3 ps. The bank's timing models keep their pins
+  and arcs, with at most 8.2 ps of change in an output transition table.
+- Chain 6 holds 2,565 cells instead of 2,564, and now inverts: the spare flop that holds
+  ``error_full`` stands just before ``u_clk_registers.error_pulse``, on the same ``clk`` leaf.
+  Every other chain is unchanged, and a full load still takes 2,570 shift cycles.
+
+What did not change: ports, pins and their order, the outline, the abstracts (LEF) of both
+levels apart from the bank's obstructions, the supply grid and bumps, the clock tree's cells and
+places, the MBIST pattern and the TAP. Release 1.3's views stay in handoff/release-1.3 and
+release 1.2's in handoff/release-1.2.
+
+At sign-off the slice after the ECO meets setup by 19.2 ps at SS (``rsp_ready`` into the out
+entry, as in release 1.3) and hold by 3.6 ps at FF, with port skew 40.8 ps, 745.7 mW and
+1.365% of IR drop on the worse rail, as before. The bank with spares meets setup by 22.9 ps and
+hold by 7.5 ps, with 91.0 mW and 0.593% of IR drop.
+
 Release 1.3
 -----------
 
