@@ -80,7 +80,8 @@ What changed, against release 1.3 (rel14; the figures before are rel9's):
 - The ERRORS carry chain: +43.5 to +32.6 ps at SS in flat timing, from the compare's stubs.
 - Chain 6 gains ``error_full`` and now inverts; the slice's timing models move by at most
   0.3 ps; ports, pins, outline and LEF are unchanged.
-- DRC draws: eleven of the bank with spares, no violation (DRC draws record).
+- DRC draws: eleven of the bank with spares (143 of 230 windows) and six of the slice after
+  the ECO (1,020 of 2,040), no violation (DRC draws record).
 
 Release 1.3
 -----------

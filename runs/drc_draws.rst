@@ -37,6 +37,22 @@ Bank with spares:
 Eleven draws found no violation and covered 143 of the 230 windows, the same windows as release
 1.3's eleven: the draw follows the seed, not the layout. No marker needed a fix.
 
+Slice after the metal ECO, two or three draws at a time with ``-j 3``:
+
+.. code-block:: text
+
+   draw          windows  distinct  violations  markers of stock rules   seconds
+   rel14 sign-off  408      408         0        477,549 in 16 rules       1,808
+   seed 2          408      408         0        480,211 in 16 rules       6,997
+   seed 3          408      408         0        501,650 in 16 rules       7,154
+   seed 4          408      407         0        492,877 in 16 rules       6,894
+   seed 5          408      408         0        482,282 in 16 rules       6,906
+   seed 6          408      408         0        498,150 in 16 rules       6,283
+
+Six draws found no violation and covered 1,020 of the 2,040 windows. The seeds' runs took
+about two hours each at low priority beside the release build; the release's own draw ran with
+``-j 10``. No marker needed a fix.
+
 Release 1.3
 -----------
 
