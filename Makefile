@@ -402,6 +402,12 @@ signoff:
 signoff-earlier:
 	bash scripts/signoff.sh earlier
 
+# The saturation test of ERRORS, whose counter loads are forces inside the slice that sign-off's
+# bench may not hold, so the load module is added to these runs only.
+errors-bench:
+	BENCH_BUILD=$(BUILD)/tb_errors BENCH_RUNS=tests/errors_bench_runs.txt BENCH_EXTRA=tb/llc_counter_load.sv \
+	    BENCH_FOUR_STATE=0 bash scripts/run_bench.sh
+
 # The protocol and pipeline models (model/Makefile), outside CI. They need Debian's rumur.
 model:
 	$(MAKE) -C model model
@@ -459,7 +465,4 @@ cell-breakdown: $(BUILD)/reports/cell_breakdown.txt
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
-include eco/eco.mk
-include eco/errors.mk
 include eco/spares.mk
-include eco/metal.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks in three lanes side by side: the slice's bench and mutants, the bank's with
-# the ECO's new bench cases, and the bank flow with early sign-off of both levels and the port
+# the saturation test of ERRORS, and the bank flow with early sign-off of both levels and the port
 # check of the synthesized slice. Every step runs, and the script fails if any step did.
 set -u
 cd "$(dirname "$0")/.."
@@ -26,7 +26,6 @@ step() {
 ) &
 (
     step bank-bench signoff run -j 4 signoff/bank.toml --only lock,design,bench,mutants --out "$out/bank-bench"
-    step eco-bench make eco-bench
     step errors-bench make errors-bench
 ) &
 (
@@ -40,7 +39,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in lock slice-bench bank-bench eco-bench errors-bench flow bank-early slice-early ports; do
+for name in lock slice-bench bank-bench errors-bench flow bank-early slice-early ports; do
     if [ ! -f "$out/$name.status" ]; then
         echo "$name: did not run"
         failed=$((failed + 1))

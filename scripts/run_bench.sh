@@ -18,6 +18,13 @@ else
 fi
 BENCH=(tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/llc_pins_pkg.sv tb/llc_ref_pkg.sv tb/llc_bench_pkg.sv tb/llc_slice_tb.sv)
 
+# Files that only some runs take, such as the counter loads of the saturation test. The
+# four-state check leaves them out.
+EXTRA=()
+if [[ -n ${BENCH_EXTRA:-} ]]; then
+  read -r -a EXTRA <<< "$BENCH_EXTRA"
+fi
+
 # A trial package, such as another write-data buffer depth, replaces the package.
 if [[ -n ${BENCH_PACKAGE:-} ]]; then
   RTL=("${RTL[@]/rtl\/common\/llc_pkg.sv/$BENCH_PACKAGE}")
@@ -35,7 +42,7 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 CELL
 verilator --binary --timing -j "$THREADS" --top-module llc_slice_tb --Mdir "$BUILD/obj" -o llc_slice_tb \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --timescale 1ns/1ps "${RTL[@]}" "$BUILD/clock_gate_cell.sv" "${BENCH[@]}" > "$BUILD/build.log" 2>&1 || {
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --timescale 1ns/1ps "${RTL[@]}" "$BUILD/clock_gate_cell.sv" "${BENCH[@]}" "${EXTRA[@]}" > "$BUILD/build.log" 2>&1 || {
   tail -n 40 "$BUILD/build.log"
   echo "BENCH BUILD FAILED"
   exit 1

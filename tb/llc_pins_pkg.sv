@@ -39,4 +39,19 @@ package llc_pins_pkg;
   logic [31:0]  scan_in;
   logic [31:0]  scan_out;
 
+  // COUNTER LOAD
+  // The bench class asks for a counter load or an extra ERRORS pulse here, and a module that
+  // only the runs with loads bind into the testbench makes it by a force inside the slice.
+  localparam int LOAD_EXTRA_PULSE = 6;
+
+  event         load_written;
+  int           load_index;          // COUNTER_CLEAR bit order, or LOAD_EXTRA_PULSE
+  logic [31:0]  load_value;
+  int           loads_done;
+  string        load_refused;        // why the last load was not made
+  int           clear_pulse_edges;   // clk edges with ERRORS's clear and error_pulse both high
+  int           clear_full_edges;    // clk edges with ERRORS's clear, error_full and event_error high
+  int           top_error_edges;     // clk edges with event_error, error_pulse and ERRORS at 0xFFFFFFFE, no clear
+  int           error_gap_min = 1 << 30;   // fewest clk cycles between two loads of the ERROR register
+
 endpackage

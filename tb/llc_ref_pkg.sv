@@ -517,7 +517,7 @@ package llc_ref_pkg;
 
       if (opcode > OP_FLUSH || slice_of(addr) != slice_id) begin
         final_response.opcode = RSP_ERROR;
-        errors++;
+        if (errors != 32'hFFFF_FFFF) errors++;
         pending.push_back(final_response);
         return pending;
       end

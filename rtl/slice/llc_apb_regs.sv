@@ -23,6 +23,7 @@ module llc_apb_regs
   input  logic        config_acknowledge,
   output logic        read_request,
   output logic [3:0]  read_select,        // word address of the clk register
+  output logic [5:0]  clear_hold,         // COUNTER_CLEAR bits, 0 for a read
   input  logic        read_acknowledge,
   input  logic [31:0] read_data
 );
@@ -32,6 +33,7 @@ module llc_apb_regs
   localparam logic [9:0] WORD_SLICE_ID = 10'd2;
   localparam logic [9:0] WORD_STATUS = 10'd3;
   localparam logic [9:0] WORD_ERRORS = 10'd9;
+  localparam logic [9:0] WORD_CLEAR = 10'd10;
 
   // SYNCHRONIZERS
   logic clk_active_sync;
@@ -92,6 +94,7 @@ module llc_apb_regs
   logic        respond_local;
   logic        respond_error;
   logic        read_start;
+  logic        clear_start;
   logic        read_launch;
   logic        read_done;
   logic        read_abort;
@@ -99,7 +102,10 @@ module llc_apb_regs
   assign start = apb_psel & !transfer_active;
   assign finish = apb_psel & apb_penable & pready_q;
   assign respond_local = start & local_register & !(apb_pwrite & (word == WORD_ID));
-  assign read_start = start & clk_register & !apb_pwrite & clk_active_sync;
+  // A write to COUNTER_CLEAR takes the read handshake, so that it ends once the clk side
+  // has cleared the counters.
+  assign clear_start = apb_pwrite & (word == WORD_CLEAR);
+  assign read_start = start & ((clk_register & !apb_pwrite) | clear_start) & clk_active_sync;
   assign respond_error = start & !respond_local & !read_start;
 
   // A read in flight when the clk domain enters reset ends with an error. A read starts its
@@ -179,6 +185,7 @@ module llc_apb_regs
   always_ff @(posedge pclk) begin
     if (read_launch) begin
       read_select <= word[3:0];
+      clear_hold <= {6{apb_pwrite}} & apb_pwdata[5:0];
     end
   end
 
@@ -233,6 +240,8 @@ module llc_apb_regs
     pready_q |-> transfer_active);
   a_read_select_stable: assert property (@(posedge pclk) disable iff (!reset_n)
     read_request && $past(read_request) |-> $stable(read_select));
+  a_clear_hold_stable: assert property (@(posedge pclk) disable iff (!reset_n)
+    read_request && $past(read_request) |-> $stable(clear_hold));
   a_config_hold_stable: assert property (@(posedge pclk) disable iff (!reset_n)
     config_request && $past(config_request) |-> $stable(config_hold));
 

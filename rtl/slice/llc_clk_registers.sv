@@ -18,6 +18,7 @@ module llc_clk_registers
   // READ HANDSHAKE
   input  logic             read_request,        // pclk domain
   input  logic [3:0]       read_select,         // pclk domain, stable while requested
+  input  logic [5:0]       clear_hold,          // pclk domain, stable while requested
   output logic             read_acknowledge,
   output logic [31:0]      read_data
 );
@@ -33,7 +34,11 @@ module llc_clk_registers
   logic [BANK_EVENTS-1:0][31:0]           bank_counter;
   logic                                   error_pulse;
   logic [31:0]                            error_counter;
+  logic                                   error_full;        // ERRORS holds 0xFFFFFFFF
+  logic                                   error_full_next;
   logic [BANK_EVENTS-1:0][COUNT_BITS-1:0] pulse_sum;
+  logic [BANK_EVENTS:0]                   clear;
+  logic                                   take;
 
   always_comb begin
     for (int kind = 0; kind < BANK_EVENTS; kind++) begin
@@ -44,6 +49,15 @@ module llc_clk_registers
     end
   end
 
+  // A counter cleared over APB loads 0 in the cycle that takes the request, and the count
+  // of that cycle is lost.
+  assign clear = {BANK_EVENTS+1{take}} & clear_hold;
+
+  // ERRORS SATURATION
+  // The limit is decided on the pulse register, a cycle ahead of the counter, so that the
+  // counter's carry chain gains no gate. A full counter takes no pulse.
+  assign error_full_next = !clear[BANK_EVENTS] & (error_full | (error_pulse & (error_counter == 32'hFFFF_FFFE)));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_pulse <= '0;
@@ -51,6 +65,7 @@ module llc_clk_registers
       bank_counter <= '0;
       error_pulse <= 1'b0;
       error_counter <= '0;
+      error_full <= 1'b0;
     end else begin
       bank_pulse[0] <= event_read_hit;
       bank_pulse[1] <= event_miss;
@@ -59,16 +74,24 @@ module llc_clk_registers
       bank_pulse[4] <= event_writeback;
       bank_count <= pulse_sum;
       for (int kind = 0; kind < BANK_EVENTS; kind++) begin
-        bank_counter[kind] <= bank_counter[kind] + 32'(bank_count[kind]);
+        if (clear[kind]) begin
+          bank_counter[kind] <= '0;
+        end else begin
+          bank_counter[kind] <= bank_counter[kind] + 32'(bank_count[kind]);
+        end
       end
-      error_pulse <= event_error;
-      error_counter <= error_counter + 32'(error_pulse);
+      error_full <= error_full_next;
+      error_pulse <= event_error & !error_full_next;
+      if (clear[BANK_EVENTS]) begin
+        error_counter <= '0;
+      end else begin
+        error_counter <= error_counter + 32'(error_pulse);
+      end
     end
   end
 
   // READ HANDSHAKE
   logic        request_sync;
-  logic        take;
   logic        hold_clk;
   logic [31:0] selected;
 
@@ -114,5 +137,9 @@ module llc_clk_registers
   always_ff @(posedge hold_clk) begin
     read_data <= selected;
   end
+
+  // ASSERTIONS
+  a_error_full: assert property (@(posedge clk) disable iff (!reset_n)
+    error_full == (error_counter == '1));
 
 endmodule

@@ -80,6 +80,7 @@ module llc_slice
   logic        bist_mode;
   logic        read_request;
   logic [3:0]  read_select;
+  logic [5:0]  clear_hold;
   logic        read_acknowledge;
   logic [31:0] read_data;
 
@@ -101,6 +102,7 @@ module llc_slice
     .config_acknowledge(config_acknowledge),
     .read_request      (read_request),
     .read_select       (read_select),
+    .clear_hold        (clear_hold),
     .read_acknowledge  (read_acknowledge),
     .read_data         (read_data)
   );
@@ -364,6 +366,7 @@ module llc_slice
     .status          (status),
     .read_request    (read_request),
     .read_select     (read_select),
+    .clear_hold      (clear_hold),
     .read_acknowledge(read_acknowledge),
     .read_data       (read_data)
   );
