@@ -27,7 +27,7 @@ export FLOW_HOME THREADS PNR_HOOKS
 .PHONY: ci all synth-bank synth-slice floorplan-bank place-bank route-bank bank-depths \
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
-        scan-shift-bank check-floorplan-slice ci signoff signoff-earlier final-bank final-slice cts-bank groute-bank \
+        scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
         trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths \
         check-port-endpoints check-port-endpoints-case model
 
@@ -202,20 +202,24 @@ BANK_LIBS := $(foreach corner,ss tt ff,$(BANK_OUT)/llc_bank_$(corner).lib)
 abstract-bank: $(BANK_OUT)/llc_bank.lef $(BANK_LIBS)
 
 # SLICE
-# The bank is a hardened block: synthesis and layout take its views, not its RTL.
-SLICE_OUT  := $(FLOW_DIR)/slice
+# The bank is a hardened block: synthesis and layout take its views, not its RTL. The slice
+# places the bank with spares; CI, which takes the bank only to placement, names its folder.
+SLICE_OUT   := $(FLOW_DIR)/slice
+BANK_SPARE  := $(FLOW_DIR)/bank_spare
+SLICE_SPARE := $(FLOW_DIR)/slice_spare
+SLICE_BANK  ?= $(BANK_SPARE)
 SLICE_TOP_RTL := $(filter-out rtl/bank/%,$(SLICE_RTL))
-BANK_VIEWS := $(BANK_OUT)/llc_bank.lef $(BANK_OUT)/llc_bank_ss.lib
+BANK_VIEWS := $(SLICE_BANK)/llc_bank.lef $(SLICE_BANK)/llc_bank_ss.lib
 
-$(SYNTH_DIR)/slice/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(BANK_OUT)/llc_bank_ss.lib
+$(SYNTH_DIR)/slice/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(SLICE_BANK)/llc_bank_ss.lib
 	@mkdir -p $(@D)
-	SYNTH_TOP=llc_slice SYNTH_FILES="$(SLICE_TOP_RTL)" SYNTH_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib \
+	SYNTH_TOP=llc_slice SYNTH_FILES="$(SLICE_TOP_RTL)" SYNTH_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib \
 	    SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 
 synth-slice: $(SYNTH_DIR)/slice/netlist.v
 
 slice_env = FLOW_OUT=$(SLICE_OUT) FLOW_SDC=constraints/slice.sdc SIGNOFF_MODE=func \
-    FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib
+    FLOW_EXTRA_LEFS=$(SLICE_BANK)/llc_bank.lef FLOW_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib
 
 $(SLICE_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) $(SLICE_FLOW) flow/bank/settings.tcl
 	@mkdir -p $(@D)
@@ -238,8 +242,8 @@ $(SLICE_OUT)/trial/5_1_groute.odb: $(SLICE_OUT)/3_4_placed.odb flow/slice/place.
 # CLOCK TREE AND ROUTING
 # The banks' views of both corners are loaded with the cells of each.
 slice_route_env = FLOW_OUT=$(SLICE_OUT) FLOW_SDC=constraints/slice.sdc SIGNOFF_MODE=func FLOW_LEVEL=slice \
-    FLOW_CORNERS="SS FF" FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_%corner.lib
-SLICE_ROUTE_FLOW := $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_OUT)/llc_bank_ff.lib
+    FLOW_CORNERS="SS FF" FLOW_EXTRA_LEFS=$(SLICE_BANK)/llc_bank.lef FLOW_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_%corner.lib
+SLICE_ROUTE_FLOW := $(ROUTE_FLOW) flow/slice/settings.tcl $(SLICE_BANK)/llc_bank_ff.lib
 
 $(SLICE_OUT)/4_1_cts.odb: $(SLICE_OUT)/3_4_placed.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=cts FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/4_1_cts.log 2>&1
@@ -264,17 +268,17 @@ $(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_4_shift.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
 
 # The banks' GDS goes in last, so that the slice's cells and the banks' are one set.
-$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/6_final.gds scripts/def2gds.py
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/6_final.gds scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --lyt $(PLATFORM)/KLayout/asap7.lyt --def $(SLICE_OUT)/6_final.def \
-	    $(addprefix --lef ,$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef) $(addprefix --gds ,$(GDS_LIBS) $(BANK_OUT)/6_final.gds) \
+	    $(addprefix --lef ,$(KIT_LEFS) $(SLICE_BANK)/llc_bank.lef) $(addprefix --gds ,$(GDS_LIBS) $(SLICE_BANK)/6_final.gds) \
 	    --allow-empty '^fakeram' --out $@
 
 $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef: $(SLICE_OUT)/6_final.odb ;
 
 final-slice: $(SLICE_OUT)/6_final.gds
 
-$(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/llc_bank.chains scripts/scan_chains.tcl
-	SCAN_BLOCK_CHAINS="llc_bank $(BANK_OUT)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
+$(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/llc_bank.chains scripts/scan_chains.tcl
+	SCAN_BLOCK_CHAINS="llc_bank $(SLICE_BANK)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
 
 # PORT ENDPOINTS
@@ -282,7 +286,7 @@ $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(BANK_OUT)/llc_bank.cha
 # than a register's data pin fails: a clock gate's enable, a bank pin or an output. The steering
 # and crossbar of commit f26b634 fed the head, spill and out gates from req_valid and rsp_ready,
 # and the check must fail on exactly those three.
-PORT_CHECK = FLOW_EXTRA_LEFS=$(BANK_OUT)/llc_bank.lef FLOW_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib $(PNR_RUN) scripts/port_endpoints.tcl
+PORT_CHECK = FLOW_EXTRA_LEFS=$(SLICE_BANK)/llc_bank.lef FLOW_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib $(PNR_RUN) scripts/port_endpoints.tcl
 PORT_CASE_DIR := $(SYNTH_DIR)/slice_port_case
 PORT_CASE_FILES := rtl/slice/llc_request_steer.sv rtl/slice/llc_response_xbar.sv
 
@@ -291,11 +295,11 @@ check-port-endpoints: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) scripts/port_en
 	    > $(SYNTH_DIR)/slice/port_endpoints.log 2>&1 || { grep -E '^(FAIL|PORT|Error)' $(SYNTH_DIR)/slice/port_endpoints.log; exit 1; }
 	grep -E '^(FAIL|PORT)' $(SYNTH_DIR)/slice/port_endpoints.log
 
-$(PORT_CASE_DIR)/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(BANK_OUT)/llc_bank_ss.lib
+$(PORT_CASE_DIR)/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(SLICE_BANK)/llc_bank_ss.lib
 	@mkdir -p $(@D)/rtl
 	for file in $(PORT_CASE_FILES); do git show f26b634:$$file > $(@D)/rtl/$$(basename $$file); done
 	SYNTH_TOP=llc_slice SYNTH_FILES="$(foreach file,$(SLICE_TOP_RTL),$(if $(filter $(PORT_CASE_FILES),$(file)),$(@D)/rtl/$(notdir $(file)),$(file)))" \
-	    SYNTH_EXTRA_LIBS=$(BANK_OUT)/llc_bank_ss.lib SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc \
+	    SYNTH_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc \
 	    SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
 
 check-port-endpoints-case: $(PORT_CASE_DIR)/netlist.v $(BANK_VIEWS) scripts/port_endpoints.tcl
@@ -351,19 +355,19 @@ check-floorplan-case: $(BANK_OUT)/$(CHECK_STAGE).odb
 	grep -q '^FAIL  scan_lockups' $(BANK_OUT)/check_scan_case.log
 	grep -q '^CHECK FAIL' $(BANK_OUT)/check_scan_case.log
 
-check-floorplan-slice: $(SLICE_OUT)/3_4_placed.odb $(BANK_OUT)/llc_bank.chains
-	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef" \
-	    CHECK_BLOCK_CHAINS=$(BANK_OUT)/llc_bank.chains \
+check-floorplan-slice: $(SLICE_OUT)/3_4_placed.odb $(SLICE_BANK)/llc_bank.chains
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(SLICE_BANK)/llc_bank.lef" \
+	    CHECK_BLOCK_CHAINS=$(SLICE_BANK)/llc_bank.chains \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(SLICE_OUT)/check_floorplan.log
-	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(BANK_OUT)/llc_bank.lef" \
-	    CHECK_BLOCK_CHAINS=$(BANK_OUT)/llc_bank.chains CHECK_CASE=tests/cases/slice_narrow_spine.tcl \
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE_OUT)/3_4_placed.def CHECK_LEFS="$(KIT_LEFS) $(SLICE_BANK)/llc_bank.lef" \
+	    CHECK_BLOCK_CHAINS=$(SLICE_BANK)/llc_bank.chains CHECK_CASE=tests/cases/slice_narrow_spine.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_OUT)/check_floorplan_case.log 2>&1 || true
 	grep -q '^FAIL  spine_height' $(SLICE_OUT)/check_floorplan_case.log
 	grep -q '^CHECK FAIL' $(SLICE_OUT)/check_floorplan_case.log
-	$(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(BANK_OUT)/llc_bank.lef \
+	$(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(SLICE_BANK)/llc_bank.lef \
 	    | tee $(SLICE_OUT)/check_sources.log
 	sed '/^sources.VDD/s/\["M6", [0-9.]*, [0-9.]*\], //' signoff/bank_common.toml > $(SLICE_OUT)/bank_source_dropped.toml
-	! $(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(BANK_OUT)/llc_bank.lef \
+	! $(PYTHON_EXE) scripts/check_sources.py $(SLICE_OUT)/2_1_floorplan.def $(SLICE_BANK)/llc_bank.lef \
 	    --bank-config $(SLICE_OUT)/bank_source_dropped.toml > $(SLICE_OUT)/check_sources_case.log
 	grep -q '^FAIL  .*sources.VDD differs' $(SLICE_OUT)/check_sources_case.log
 
@@ -392,15 +396,10 @@ ci-flow: $(BANK_OUT)/3_4_placed.odb
 	$(MAKE) scan-shift-bank
 	$(MAKE) equivalence-flow EQUIV_STAGE=3_4_placed
 
-# Release 1.4: the earlier releases' layouts rebuilt and compared with their digests, the spare
-# stages and the metal-only ECO, the sign-off of release 1.4's three configurations and the own
-# checks on its layouts. Release 1.2's and 1.3's sign-offs run in signoff-earlier
-# (scripts/signoff.sh).
+# Release build: both levels laid out with their spare stages, signed off with --record, and the
+# own checks on the layouts handed off (scripts/signoff.sh).
 signoff:
 	bash scripts/signoff.sh
-
-signoff-earlier:
-	bash scripts/signoff.sh earlier
 
 # The saturation test of ERRORS, whose counter loads are forces inside the slice that sign-off's
 # bench may not hold, so the load module is added to these runs only.
@@ -421,7 +420,7 @@ ci:
 # PICTURE_BANK and PICTURE_SLICE may name the flow folders of another build, whose databases are
 # then only read. The bank's straps are drawn over its cells, the slice's under them, since the
 # M8 straps stand only a few pixels apart at this size.
-PICTURE_BANK  ?= $(BANK_OUT)
+PICTURE_BANK  ?= $(SLICE_BANK)
 PICTURE_SLICE ?= $(SLICE_OUT)
 PICTURE_LOGS  := $(BUILD)/pictures
 BANK_PICTURE  := --straps M5 --straps M6 --straps-on-top --block-label "SRAM macros" --width 400
@@ -454,8 +453,8 @@ $(BUILD)/reports/cell_breakdown.txt: scripts/cell_breakdown.tcl $(BANK_OUT)/6_fi
 	echo "level stage kind=count/area_um2" > $@.part
 	$(call breakdown,BREAKDOWN_VERILOG=$(SYNTH_DIR)/bank/netlist.v BREAKDOWN_TOP=llc_bank,,synth) | sed 's/^/bank /' >> $@.part
 	$(foreach stage,$(BREAKDOWN_STAGES),$(call breakdown,BREAKDOWN_DEF=$(BANK_OUT)/$(stage).def,,$(stage)) | sed 's/^/bank /' >> $@.part;)
-	$(call breakdown,BREAKDOWN_VERILOG=$(SYNTH_DIR)/slice/netlist.v BREAKDOWN_TOP=llc_slice,$(BANK_OUT)/llc_bank.lef,synth) | sed 's/^/slice /' >> $@.part
-	$(foreach stage,$(BREAKDOWN_STAGES),$(call breakdown,BREAKDOWN_DEF=$(SLICE_OUT)/$(stage).def,$(BANK_OUT)/llc_bank.lef,$(stage)) | sed 's/^/slice /' >> $@.part;)
+	$(call breakdown,BREAKDOWN_VERILOG=$(SYNTH_DIR)/slice/netlist.v BREAKDOWN_TOP=llc_slice,$(SLICE_BANK)/llc_bank.lef,synth) | sed 's/^/slice /' >> $@.part
+	$(foreach stage,$(BREAKDOWN_STAGES),$(call breakdown,BREAKDOWN_DEF=$(SLICE_OUT)/$(stage).def,$(SLICE_BANK)/llc_bank.lef,$(stage)) | sed 's/^/slice /' >> $@.part;)
 	test $$(wc -l < $@.part) -eq 13
 	mv $@.part $@
 	cat $@
@@ -465,4 +464,4 @@ cell-breakdown: $(BUILD)/reports/cell_breakdown.txt
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR)
 
-include eco/spares.mk
+include scripts/spares.mk

@@ -31,8 +31,8 @@ step() {
 (
     step flow make ci-flow BANK_STAGE=3_4_placed THREADS=6 &&
     step bank-early signoff run -j 6 signoff/bank.toml --early build/flow/bank/3_4_placed.def --out "$out/bank-early"
-    step slice-early bash -c "make abstract-bank synth-slice BANK_STAGE=3_4_placed THREADS=6 && signoff run -j 6 signoff/slice.toml --early build/synth/slice/netlist.v --out $out/slice-early"
-    step ports make check-port-endpoints check-port-endpoints-case BANK_STAGE=3_4_placed THREADS=6
+    step slice-early bash -c "make abstract-bank synth-slice BANK_STAGE=3_4_placed SLICE_BANK=build/flow/bank THREADS=6 && signoff run -j 6 signoff/slice.toml -D bank=build/flow/bank -D bank_slow=build/flow/bank/llc_bank_ss.lib -D bank_typical=build/flow/bank/llc_bank_tt.lib -D bank_fast=build/flow/bank/llc_bank_ff.lib --early build/synth/slice/netlist.v --out $out/slice-early"
+    step ports make check-port-endpoints check-port-endpoints-case BANK_STAGE=3_4_placed SLICE_BANK=build/flow/bank THREADS=6
 ) &
 wait
 

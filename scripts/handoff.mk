@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# Read after the slice section of the Makefile, whose BANK_OUT and SLICE_OUT it takes. Both
-# levels come from their final databases, which the variables may point at any build.
+# Read after the slice section of the Makefile, whose BANK_SPARE and SLICE_SPARE it takes. Both
+# levels come from their final databases with spares, which the variables may point at any build.
 HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_BANK  ?= $(BANK_OUT)
-HANDOFF_SLICE ?= $(SLICE_OUT)
+HANDOFF_BANK  ?= $(BANK_SPARE)
+HANDOFF_SLICE ?= $(SLICE_SPARE)
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift capture mbist
@@ -70,8 +70,8 @@ $(HANDOFF_DIR)/README.rst: handoff/README.rst
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_DIR)/llc_slice_mbist.pat $(HANDOFF_DIR)/README.rst
 	@ls -l $(HANDOFF_DIR) | grep -v '\.log$$'
 
-# Release 1.2's committed views follow its last build: run after a layout change, then commit them.
+# The committed views follow the last build: run after a layout change, then commit them.
 handoff-update: $(HANDOFF_DIR)/llc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/llc_slice_$(corner).lib) \
                 $(HANDOFF_DIR)/llc_slice.chains $(HANDOFF_DIR)/llc_bank.chains $(HANDOFF_DIR)/llc_slice_mbist.pat
-	cp $^ handoff/release-1.2/
+	cp $^ handoff/
 	cp $(HANDOFF_DIR)/mbist_sequence.inc doc/

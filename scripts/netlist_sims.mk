@@ -1,15 +1,15 @@
 # GATE-LEVEL SIMULATIONS
-# Read after the slice section of the Makefile, whose BANK_OUT and SLICE_OUT it takes. The
+# Read after the slice section of the Makefile, whose BANK_SPARE and SLICE_SPARE it takes. The
 # netlists are variables, so that each check can be pointed at any stage of either level.
 NETSIM_DIR           := $(BUILD)/netsim
-NETSIM_BANK_NETLIST  ?= $(BANK_OUT)/6_final.v
-NETSIM_SLICE_NETLIST ?= $(SLICE_OUT)/6_final.v
-NETSIM_SLICE_CHAINS  ?= $(SLICE_OUT)/llc_slice.chains
+NETSIM_BANK_NETLIST  ?= $(BANK_SPARE)/6_final.v
+NETSIM_SLICE_NETLIST ?= $(SLICE_SPARE)/6_final.v
+NETSIM_SLICE_CHAINS  ?= $(SLICE_SPARE)/llc_slice.chains
 NETSIM_SIM           ?= tools/sim_netlist_run.sh
 NETSIM_TIMEOUT       ?= 1800
 NETSIM_MBIST_PATTERN ?= $(BUILD)/handoff/llc_slice_mbist.pat
 
-.PHONY: mbist-netlist reset-check-netlist scan-shift-slice netlist-sims
+.PHONY: mbist-netlist reset-check-netlist scan-shift-slice netlist-sims errors-bench-netlist
 
 netsim_run = NETSIM_SIM=$(NETSIM_SIM) NETSIM_TIMEOUT=$(NETSIM_TIMEOUT) scripts/netsim_run.sh
 
@@ -95,3 +95,25 @@ scan-shift-slice: $(NETSIM_SLICE_CHAINS) $(NETSIM_SLICE_NETLIST) $(NETSIM_BANK_N
 	@echo "scan-shift-slice: 32 chains shifted, and both broken netlists failed"
 
 netlist-sims: mbist-netlist reset-check-netlist scan-shift-slice
+
+# SATURATION OF ERRORS
+# The saturation test on a netlist of the top, from unknown registers, with the banks' RTL.
+# Its load module forces the D pins of the counters' flops by their names in the netlist.
+ERRORS_NETLIST ?= $(NETSIM_SLICE_NETLIST)
+ERRORS_NETSIM  := $(NETSIM_DIR)/errors
+ERRORS_NETSIM_BENCH := $(addprefix tb/,llc_pins_pkg.sv llc_ref_pkg.sv llc_bench_pkg.sv llc_slice_tb.sv \
+    netlist/llc_counter_load_netlist.sv)
+
+errors-bench-netlist: $(ERRORS_NETLIST) $(NETSIM_DIR)/cells.v
+	@mkdir -p $(ERRORS_NETSIM)
+	printf '%s\n' $(filter-out rtl/slice/%,$(SLICE_RTL)) $(NETSIM_MODELS) $(ERRORS_NETLIST) $(ERRORS_NETSIM_BENCH) \
+	    > $(ERRORS_NETSIM)/files.f
+	@failed=0; while read -r line; do \
+	    log=$(ERRORS_NETSIM)/$$(echo "$$line" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9_=,.-]/_/g').log; \
+	    if timeout $(NETSIM_TIMEOUT) $(NETSIM_SIM) $(ERRORS_NETSIM)/files.f llc_slice_tb $$line +period_ns=0.943 > $$log 2>&1 \
+	        && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$line: PASS"; \
+	    else \
+	        echo "$$line: FAIL"; grep -m 5 'BENCH FAIL' $$log | sed 's/^/    /'; failed=1; \
+	    fi; \
+	done < tests/errors_bench_runs.txt; exit $$failed

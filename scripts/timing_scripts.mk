@@ -6,14 +6,14 @@ sta_goal := $(.DEFAULT_GOAL)
 # variable times that level without wires, and STA_CLOCKS=ideal leaves the clocks ideal for a
 # database without a tree.
 STA_DIR           := build/sta
-STA_BANK_NETLIST  ?= build/flow/bank/6_final.v
-STA_SLICE_NETLIST ?= build/flow/slice/6_final.v
-STA_BANK_SPEF     ?= build/flow/bank/6_final.spef
-STA_SLICE_SPEF    ?= build/flow/slice/6_final.spef
+STA_BANK_NETLIST  ?= build/flow/bank_spare/6_final.v
+STA_SLICE_NETLIST ?= build/flow/slice_spare/6_final.v
+STA_BANK_SPEF     ?= build/flow/bank_spare/6_final.spef
+STA_SLICE_SPEF    ?= build/flow/slice_spare/6_final.spef
 STA_CLOCKS        ?= propagated
 STA_LEVEL_LIMIT   ?= 30
-VT_BANK_DB        ?= build/flow/bank/6_final.odb
-VT_SLICE_DB       ?= build/flow/slice/6_final.odb
+VT_BANK_DB        ?= build/flow/bank_spare/6_final.odb
+VT_SLICE_DB       ?= build/flow/slice_spare/6_final.odb
 
 STA_CORNERS := SS FF
 STA_MODES   := func shift capture mbist

@@ -1,5 +1,5 @@
-# Release 1.2's bank, which release 1.3 keeps. Everything that the bank with spares shares
-# with it stands in the included files.
+# The routed bank before its spare stage. Everything that the bank with spares shares with it
+# stands in the included files.
 include = ["signoff/bank.limits.toml", "signoff/bank_common.toml"]
 design = "designs/bank.json"
 

@@ -1,4 +1,4 @@
-# Release 1.4's bank: release 1.2's routed bank with spare clusters in its fill.
+# The bank that the slice places: the routed bank with spare clusters in its fill.
 include = ["signoff/bank.limits.toml", "signoff/bank_common.toml"]
 design = "designs/bank.json"
 
@@ -13,7 +13,7 @@ def = "$def"
 gds = "$gds"
 
 # FROZEN
-# Release 1.2's routed bank, which release 1.3 keeps, is the start. Its cells keep their places
+# The routed bank is the start. Its cells keep their places
 # and its clock tree every cell and sink. The spares, their tie cells and the fill that closes
 # the gaps are new, and the fill under the clusters is taken out.
 [frozen]

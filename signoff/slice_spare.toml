@@ -1,10 +1,10 @@
-# Release 1.4's slice with spares: release 1.3's slice, with the bank with spares placed in it
-# and spare clusters in the top's fill.
+# The slice as released: the routed slice, with the bank with spares placed in it, and spare
+# clusters in the top's fill.
 include = ["signoff/slice.limits.toml", "signoff/slice_common.toml"]
-design = "build/eco/design.json"
+design = "design.json"
 
 [vars]
-synth = "build/eco/synth/netlist.v"
+synth = "build/synth/slice/netlist.v"
 def = "build/flow/slice_spare/6_final.def"
 gds = "build/flow/slice_spare/6_final.gds"
 bank = "build/flow/bank_spare"
@@ -17,18 +17,12 @@ synth = "$synth"
 def = "$def"
 gds = "$gds"
 
-# CROSSINGS
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.clear_hold"]
-reason = "COUNTER_CLEAR bits, loaded with the read handshake's request and held until the acknowledge falls, taken only on the synchronized request"
-
 # FROZEN
-# Release 1.3's routed slice is the start. Its cells keep their places and its clock tree every
-# cell and sink. The spares and their tie cells are new; the check does not count the fill
+# The routed slice is the start. Its cells keep their places and its clock tree every cell and
+# sink. The spares and their tie cells are new; the check does not count the fill
 # taken out under them.
 [frozen]
-start = "build/flow/slice_eco/6_final.def"
+start = "build/flow/slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
 reason = "spare clusters in the fill: new cells named spare_*"
@@ -50,3 +44,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 250
+
+# HAND-OFF
+# The committed views, against those that make handoff just built.
+[[rebuilt]]
+committed = "handoff/llc_slice.lef"
+built = "build/handoff/llc_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/llc_slice_*.lib"
+built = "build/handoff/llc_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.chains"
+built = "build/handoff/*.chains"
+
+[[rebuilt]]
+committed = "handoff/llc_slice_mbist.pat"
+built = "build/handoff/llc_slice_mbist.pat"
+
+[[rebuilt]]
+committed = "doc/mbist_sequence.inc"
+built = "build/handoff/mbist_sequence.inc"

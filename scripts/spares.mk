@@ -1,13 +1,9 @@
 # SPARE CELLS
-# Read after eco/eco.mk. Release 1.4's spare clusters go into the fill of release 1.2's routed
-# bank and of release 1.3's slice, with the bank with spares placed in it. Both start databases
-# are rebuilt first, and stay as they are.
-BANK_SPARE    := $(FLOW_DIR)/bank_spare
-SLICE_SPARE   := $(FLOW_DIR)/slice_spare
-SPARE_HANDOFF := $(BUILD)/handoff_spare
-SPARE_SCRIPT  := eco/spare_cells.tcl
+# Read after the slice section of the Makefile, whose BANK_SPARE and SLICE_SPARE it takes. Spare
+# clusters go into the fill of the routed bank and of the routed slice, which stay as they are.
+SPARE_SCRIPT := scripts/spare_cells.tcl
 
-.PHONY: spare-bank spare-slice spare-handoff spare-checks spare-shift-bank
+.PHONY: spare-bank spare-slice spare-shift-bank release-checks
 
 # BANK
 $(BANK_SPARE)/5_6_spare.odb: $(BANK_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW)
@@ -38,7 +34,7 @@ BANK_SPARE_VIEWS := $(BANK_SPARE)/llc_bank.lef $(foreach corner,ss tt ff,$(BANK_
     $(BANK_SPARE)/llc_bank.chains
 
 # The views of the bank with spares must keep the pins, the outline and the timing arcs of
-# release 1.2's bank: the LEF is equal but for the obstructions that the tie nets' wires add,
+# the routed bank: the LEF is equal but for the obstructions that the tie nets' wires add,
 # the chains are equal, and every Liberty file has the same pins and arcs.
 spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS) $(BANK_OUT)/llc_bank.lef $(BANK_LIBS) $(BANK_OUT)/llc_bank.chains
 	diff <(sed '/^  OBS/,/^  END/d' $(BANK_OUT)/llc_bank.lef) <(sed '/^  OBS/,/^  END/d' $(BANK_SPARE)/llc_bank.lef)
@@ -51,7 +47,7 @@ spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS) $(BANK_OUT)/llc_bank.l
 spare_slice_env = $(slice_route_env) FLOW_OUT=$(SLICE_SPARE) FLOW_EXTRA_LEFS=$(BANK_SPARE)/llc_bank.lef \
     FLOW_EXTRA_LIBS=$(BANK_SPARE)/llc_bank_%corner.lib
 
-$(SLICE_SPARE)/5_6_spare.odb: $(ECO_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_SPARE_VIEWS)
+$(SLICE_SPARE)/5_6_spare.odb: $(SLICE_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_SPARE_VIEWS)
 	@mkdir -p $(@D)
 	$(spare_slice_env) FLOW_INPUT=$< $(PNR_RUN) $(SPARE_SCRIPT) > $(@D)/5_6_spare.log 2>&1
 
@@ -71,38 +67,36 @@ $(SLICE_SPARE)/llc_slice.chains: $(SLICE_SPARE)/6_final.odb $(BANK_SPARE)/llc_ba
 
 spare-slice: $(SLICE_SPARE)/6_final.gds $(SLICE_SPARE)/llc_slice.chains
 
-spare-handoff: $(SLICE_SPARE)/6_final.gds $(SLICE_SPARE)/llc_slice.chains $(BANK_SPARE_VIEWS)
-	$(MAKE) --no-print-directory handoff HANDOFF_BANK=$(BANK_SPARE) HANDOFF_SLICE=$(SLICE_SPARE) HANDOFF_DIR=$(SPARE_HANDOFF)
-
 # OWN CHECKS
-# The shift through every chain of the bank with spares, then flat timing, clock levels, slews,
-# the SLVT share and the netlist runs of the slice with spares.
+# The shift through every chain of the bank with spares, then the hand-off views, flat timing,
+# clock levels, slews, the SLVT share, the netlist runs and the saturation test on the netlist
+# of the slice with spares.
 spare-shift-bank: $(BANK_SPARE)/llc_bank.chains $(BANK_SPARE)/6_final.v scripts/scan_shift.tcl
 	@mkdir -p $(BANK_SPARE)/shift
 	SCAN_SIM=$(SIM_NETLIST) tclsh scripts/scan_shift.tcl $(BANK_SPARE)/llc_bank.chains llc_bank $(BANK_SPARE)/shift/6_final \
 	    $(BANK_SPARE)/6_final.v | tee $(BANK_SPARE)/shift/6_final.out
 	grep -qx '10 macros quiet, 0 enabled in shift' $(BANK_SPARE)/shift/6_final.out
 
-spare-checks: spare-shift-bank $(SLICE_SPARE)/6_final.odb $(SLICE_SPARE)/llc_slice.chains
-	$(MAKE) --no-print-directory spare-handoff
+release-checks: spare-shift-bank $(SLICE_SPARE)/6_final.odb $(SLICE_SPARE)/llc_slice.chains
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory flat-timing clock-levels slew-check slew-check-case vt-share STA_DIR=$(BUILD)/sta_spare \
 	    STA_BANK_NETLIST=$(BANK_SPARE)/6_final.v STA_BANK_SPEF=$(BANK_SPARE)/6_final.spef \
 	    STA_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v STA_SLICE_SPEF=$(SLICE_SPARE)/6_final.spef \
 	    VT_BANK_DB=$(BANK_SPARE)/6_final.odb VT_SLICE_DB=$(SLICE_SPARE)/6_final.odb
 	$(MAKE) --no-print-directory netlist-sims NETSIM_DIR=$(BUILD)/netsim_spare NETSIM_BANK_NETLIST=$(BANK_SPARE)/6_final.v \
-	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains \
-	    NETSIM_MBIST_PATTERN=$(SPARE_HANDOFF)/llc_slice_mbist.pat
+	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains
+	$(MAKE) --no-print-directory errors-bench-netlist ERRORS_NETLIST=$(SLICE_SPARE)/6_final.v
 
 # PICTURES
 # Spares and their tie nets over the whole bank, and over the west half of the spine.
-doc/layout/bank_spares.png: $(BANK_SPARE)/6_final.odb eco/picture.py
+doc/layout/bank_spares.png: $(BANK_SPARE)/6_final.odb scripts/change_picture.py
 	mkdir -p $(PICTURE_LOGS)
-	$(PYTHON_EXE) eco/picture.py --def $(BANK_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	$(PYTHON_EXE) scripts/change_picture.py --def $(BANK_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS)) \
 	    --nets $(BANK_SPARE)/5_6_spare.nets --new '^spare_' --new-label "spare cells" --wire-label "tie nets" --width 400 \
 	    --window 0 0 98.064 226.26 --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
 
-doc/layout/slice_spares.png: $(SLICE_SPARE)/6_final.odb eco/picture.py
+doc/layout/slice_spares.png: $(SLICE_SPARE)/6_final.odb scripts/change_picture.py
 	mkdir -p $(PICTURE_LOGS)
-	$(PYTHON_EXE) eco/picture.py --def $(SLICE_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS) $(BANK_SPARE)/llc_bank.lef) \
+	$(PYTHON_EXE) scripts/change_picture.py --def $(SLICE_SPARE)/6_final.def $(addprefix --lef ,$(KIT_LEFS) $(BANK_SPARE)/llc_bank.lef) \
 	    --nets $(SLICE_SPARE)/5_6_spare.nets --new '^spare_' --new-label "spare cells" --wire-label "tie nets" \
 	    --window 0 226 400 280 --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
