@@ -99,11 +99,11 @@ set_output_delay {*}$at_clk -clock_fall -min 0 [get_ports scan_out*]
 # Each reset pin is bounded by one period of its clock and has no hold check, because it is
 # asserted asynchronously and released through a synchronizer or by the TAP itself.
 
-# rst_n into its synchronizer, and into the bypass in scan test
+# rst_n into its synchronizer
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]   ;# asynchronous reset pin
 
-# presetn into its synchronizer, and into the bypass in scan test
+# presetn into its synchronizer
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]   ;# asynchronous reset pin
 

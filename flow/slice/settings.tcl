@@ -88,7 +88,7 @@ set slice(shift_crossings) 1   ;# time the routed slice in shift mode too
 # registers with each bank's latest register, and the banks' mean came 28 to 44 ps before the
 # top's (bal). Estimates before routing moved the top's mean by 60 ps, so the banks are delayed
 # only on the routed, extracted slice: each bank's mean is its clock pin's arrival plus its own
-# mean latency behind the pin (270 ps at SS in the routed bank), and delay cells go in front of
+# mean latency behind the pin (260 ps at SS in the routed bank), and delay cells go in front of
 # the pin until that mean is within the tolerance of the top registers' mean.
 set slice(eco_block_clocks) {u_bank_* clk 260 8}
 set slice(eco_delay_cells)  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
