@@ -522,10 +522,13 @@ MBIST and TAP access
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, as in the Thelxinoe slice
 interface, section TAP. Registers are shifted bit 0 first on ``jtag_tdi`` and ``jtag_tdo``.
-Inputs change on the falling ``tck`` edge, and ``jtag_tdo`` is strobed on the falling edge after
-the rising edge that shifts the bit. A run tests all 80 macros in parallel with March C- and
-ends within 4,000 ``clk`` cycles of the Update-DR that sets RUN. The tester waits that long in
-Run-Test/Idle and reads MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.
+Inputs change on the falling ``tck`` edge. ``jtag_tdo`` leaves a register clocked on the falling
+edge and is strobed on the next rising edge, where the TAP takes ``jtag_tms`` and ``jtag_tdi``.
+The TAP's output budget of half the ``tck`` period (20 ns) therefore counts from the falling edge
+that launches ``jtag_tdo`` to that rising edge, in the same way as the budget of ``scan_out`` in
+shift. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
+of the Update-DR that sets RUN. The tester waits that long in Run-Test/Idle and reads
+MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.
 
 The tables below and the pattern file are generated together, and the gate-level MBIST run on
 the final netlists drives the TAP pins from that pattern, so the three cannot drift apart.

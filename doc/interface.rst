@@ -125,7 +125,7 @@ Ports
    * - ``jtag_tdo``
      - out
      - 1
-     - TAP data out, from a register clocked on rising ``tck``
+     - TAP data out, from a register clocked on falling ``tck``
    * - ``scan_mode``
      - in
      - 1
@@ -489,7 +489,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
    * - 1000
      - MBIST_CTRL
      - 1
-     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it on the rising ``tck`` edge that leaves Update-DR, since every TAP register works on rising ``tck``. A change of RUN from 0 to 1 starts one BIST run.
+     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it on the rising ``tck`` edge that leaves Update-DR. A change of RUN from 0 to 1 starts one BIST run.
    * - 1001
      - MBIST_STATUS
      - 81
@@ -505,9 +505,14 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 
 Macro ``m`` is bank ``m / 10``, and within the bank ``m % 10``: 0 to 7 the data
 macros, 8 the tag macro, 9 the segment-map macro. The fail bits read 0 until DONE is
-1, and then hold the result until the next run or ``rst_n``. ``jtag_tdo`` is the
-output of a register clocked on rising ``tck``, so it changes on the rising edge after
-the one that shifts the bit; a tester samples it half a period later.
+1, and then hold the result until the next run or ``rst_n``.
+
+The TAP takes ``jtag_tms`` and ``jtag_tdi`` on rising ``tck``, and every register but
+the one that drives ``jtag_tdo`` works on that edge. ``jtag_tdo`` comes from a register
+clocked on falling ``tck``, as IEEE 1149.1 asks. A bit appears on the falling edge after
+the rising edge that brings it to bit 0 of its register, and holds until the next
+falling edge, so a tester or the next TAP in the chain samples it on the rising edge in
+between. Outside Shift-IR and Shift-DR ``jtag_tdo`` is 0.
 
 MBIST access sequence
 ---------------------

@@ -907,6 +907,7 @@ package llc_bench_pkg;
     tap_state_t tap_state;
     longint     tap_update_enter_cycle;
     longint     tap_update_leave_cycle;
+    int         tdo_falling_changes;
 
     function tap_state_t tap_next(tap_state_t state, bit tms);
       case (state)
@@ -929,12 +930,17 @@ package llc_bench_pkg;
       endcase
     endfunction
 
-    // Called at a falling tck edge; returns jtag_tdo half a period after the rising edge.
+    // Called at a falling tck edge. Returns jtag_tdo as the rising edge finds it, where an
+    // IEEE 1149.1 master samples it, and checks that it is 0 outside Shift-IR and Shift-DR.
     task tap_step(input bit tms, input bit tdi, output logic tdo);
       jtag_tms = tms;
       jtag_tdi = tdi;
       -> pins_written;
       @(posedge tck);
+      tdo = jtag_tdo;
+      if (trst_n === 1'b1 && tap_state != TAP_SHIFT_IR && tap_state != TAP_SHIFT_DR && tdo !== 1'b0) begin
+        fail($sformatf("jtag_tdo %b at a rising tck edge in TAP state %s, outside the Shift states", tdo, tap_state.name()));
+      end
       if (tap_state == TAP_EXIT1_DR && tms) begin
         tap_update_enter_cycle = cycle;
         if (reset_after_update >= 0) begin
@@ -951,7 +957,16 @@ package llc_bench_pkg;
       end
       tap_state = trst_n === 1'b1 ? tap_next(tap_state, tms) : TAP_RESET;
       @(negedge tck);
-      tdo = jtag_tdo;
+    endtask
+
+    // TDO EDGE
+    // jtag_tdo may change only after a falling tck edge, never with a rising one.
+    task tdo_watch();
+      forever begin
+        @(jtag_tdo);
+        if (tck === 1'b0) tdo_falling_changes++;
+        else fail($sformatf("jtag_tdo changed to %b while tck was %b", jtag_tdo, tck));
+      end
     endtask
 
     task tap_idle(input int count);
@@ -3390,6 +3405,32 @@ package llc_bench_pkg;
       check_counters("after BIST with traffic");
     endtask
 
+    // TDO EDGE
+    // trst_n, then TMS 0, 1, 0, 0 into Shift-DR and 32 shifts with TMS 1 on the last. TDO is
+    // taken at every rising edge in Shift-DR, as an IEEE 1149.1 master does.
+    task test_tdo_edge();
+      logic [31:0] idcode;
+      logic        tdo;
+      int          changes_before;
+
+      changes_before = tdo_falling_changes;
+      tap_trst();
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 31, 1'b0, tdo);
+        idcode[i] = tdo;
+      end
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      $display("TDO: IDCODE %h on rising tck edges, %0d changes after falling edges", idcode,
+               tdo_falling_changes - changes_before);
+      if (idcode !== JTAG_IDCODE) fail($sformatf("IDCODE read on rising tck edges: %h, expected %h", idcode, JTAG_IDCODE));
+      if (tdo_falling_changes == changes_before) fail("jtag_tdo did not change after any falling tck edge in the IDCODE shift");
+    endtask
+
     // RESETS
     task presetn_pulse(input int cycles);
       @(negedge pclk);
@@ -4205,6 +4246,7 @@ package llc_bench_pkg;
       reset_after_update = -1;
       reset_at_cycle = -1;
       reset_release_cycle = -1;
+      tdo_falling_changes = 0;
       clk_last_edge = 0.0;
       event_log_on = 1'b0;
       clear_round = 0;
@@ -4246,6 +4288,7 @@ package llc_bench_pkg;
         clk_edges();
         pclk_edges();
         apb_monitor();
+        tdo_watch();
       join_none
       // the top module copies the inputs to the slice on this event
       #0.002;
@@ -4274,9 +4317,11 @@ package llc_bench_pkg;
         end
         // COUNTER_CLEAR follows in the registers run, since sign-off takes twelve runs at most.
         "registers": begin
+          test_tdo_edge();
           test_registers();
           test_counter_clear();
         end
+        "tdo_edge": test_tdo_edge();
         "counter_clear": test_counter_clear();
         // Not among sign-off's runs: its counter loads need the load module in the testbench.
         "errors_saturate": test_errors_saturate();

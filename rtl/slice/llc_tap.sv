@@ -155,8 +155,10 @@ module llc_tap
   end
 
   // TDO
-  // TDO leaves a rising-edge register to meet the output budget, so each bit
-  // appears one edge after it reaches bit 0 of its register.
+  // TDO leaves a falling-edge register, as IEEE 1149.1 asks, so each bit stands from the falling
+  // edge after it reaches bit 0 of its register until the rising edge that shifts it out. The
+  // register has no trst_n, because the state machine is already in Test-Logic-Reset at the next
+  // falling edge, which clears it.
   logic shift_out;
 
   always_comb begin
@@ -171,10 +173,8 @@ module llc_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      jtag_tdo <= 1'b0;
-    end else if (state == SHIFT_IR || state == SHIFT_DR) begin
+  always_ff @(negedge tck) begin
+    if (state == SHIFT_IR || state == SHIFT_DR) begin
       jtag_tdo <= shift_out;
     end else begin
       jtag_tdo <= 1'b0;

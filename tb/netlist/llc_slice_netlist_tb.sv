@@ -126,16 +126,17 @@ module llc_slice_netlist_tb;
   endtask
 
   // TAP
-  // Pins change on falling tck, and jtag_tdo is read on the falling edge after the rising one.
+  // Pins change on falling tck, and jtag_tdo is read at the rising edge, as an IEEE 1149.1
+  // master reads it.
   longint update_cycle;
 
   task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
     jtag_tms = tms;
     jtag_tdi = tdi;
     @(posedge tck);
+    tdo = jtag_tdo;
     update_cycle = cycle;
     @(negedge tck);
-    tdo = jtag_tdo;
   endtask
 
   task automatic tap_to_idle();
