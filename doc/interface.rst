@@ -560,8 +560,9 @@ Resets
    * - ``trst_n``
      - 1 ``tck`` cycle
      - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on
-       to its end and its result stays readable. A rise of RUN that the clk side has
-       not yet seen when ``rst_n`` asserts starts its run after the clk reset ends.
+       to its end and its result stays readable. A RUN rise that the clk side has not
+       taken when ``rst_n`` asserts, or that comes while the clk domain is in reset,
+       starts its run when the clk reset ends.
 
 Resets may come in any order and overlap. A transfer in the first cycle after a port
 is ready again is served normally. During scan test (``scan_mode`` 1) resets are

@@ -518,9 +518,12 @@ queue is empty, clears the fail bits and switches the collars. The sequencer's o
 registers are the spine registers of the broadcast. A collar compares only on a BIST
 read, and a 64-row collar only when ``addr[7:6]`` is 0. After M5 the sequencer waits
 16 cycles for the last compares, the collars return to function, DONE is set, the
-banks rerun the tag and map initialization, and ``req_ready`` rises. A RUN rise
-during ``rst_n`` starts nothing. The bring-up bench of the top measured 2,646 cycles
-from RUN to ``req_ready``, against 4,000 allowed.
+banks rerun the tag and map initialization, and ``req_ready`` rises. A RUN rise that
+the clk side has not taken when ``rst_n`` asserts, or that comes while the clk domain is
+in reset, starts its run when the clk reset ends. The clk side counts as in reset from
+the pin's assertion, which its synchronizer passes on at once, until the top's copy of
+the stretched reset rises. The bring-up bench of the top measured 2,646 cycles from RUN
+to ``req_ready``, against 4,000 allowed.
 
 Resets
 ------

@@ -907,7 +907,13 @@ package llc_bench_pkg;
     tap_state_t tap_state;
     longint     tap_update_enter_cycle;
     longint     tap_update_leave_cycle;
+    real        tck_rise_ns;
+    real        tck_period_ns;
     int         tdo_falling_changes;
+    real        reset_lead_ns;    // rst_n falls this long before the rising edge that leaves the next Update-DR
+    real        reset_low_ns;
+    bit         reset_armed;
+    bit         reset_pulsing;
 
     function tap_state_t tap_next(tap_state_t state, bit tms);
       case (state)
@@ -938,6 +944,8 @@ package llc_bench_pkg;
       -> pins_written;
       @(posedge tck);
       tdo = jtag_tdo;
+      tck_period_ns = $realtime - tck_rise_ns;
+      tck_rise_ns = $realtime;
       if (trst_n === 1'b1 && tap_state != TAP_SHIFT_IR && tap_state != TAP_SHIFT_DR && tdo !== 1'b0) begin
         fail($sformatf("jtag_tdo %b at a rising tck edge in TAP state %s, outside the Shift states", tdo, tap_state.name()));
       end
@@ -946,6 +954,21 @@ package llc_bench_pkg;
         if (reset_after_update >= 0) begin
           reset_at_cycle = cycle + reset_after_update;
           reset_after_update = -1;
+        end
+        if (reset_armed) begin
+          reset_armed = 1'b0;
+          reset_pulsing = 1'b1;
+          fork
+            begin
+              #(tck_period_ns - reset_lead_ns);
+              rst_n = 1'b0;
+              -> pins_written;
+              #(reset_low_ns);
+              rst_n = 1'b1;
+              -> pins_written;
+              reset_pulsing = 1'b0;
+            end
+          join_none
         end
       end
       if (tap_state == TAP_UPDATE_DR) begin
@@ -3431,6 +3454,92 @@ package llc_bench_pkg;
       if (tdo_falling_changes == changes_before) fail("jtag_tdo did not change after any falling tck edge in the IDCODE shift");
     endtask
 
+    // RUN NEXT TO RST_N
+    // RUN goes 0 to 1 through MBIST_CTRL with rst_n placed against the rising tck edge that
+    // leaves the Update-DR of RUN = 1 (lead_ns before it, or after it when negative). The clk side
+    // has not taken the rise when rst_n asserts, so a whole run must follow the reset.
+    task run_beside_reset(input string name, input real lead_ns, input real low_cycles, input bit read_status);
+      logic [80:0] status;
+      logic [31:0] rdata;
+      bit          error;
+      int          waits;
+      longint      taken;
+
+      write_run(1'b0);
+      wait_cycles(4);
+      reset_lead_ns = lead_ns;
+      reset_low_ns = low_cycles * clk_period;
+      reset_armed = 1'b1;
+      write_run(1'b1);
+      while (reset_pulsing || rst_n !== 1'b1) @(negedge clk);
+      @(negedge clk);
+      wait_ready(taken, 3 * MBIST_LIMIT_CYCLES);
+      apb_read(REG_STATUS, rdata, error, waits);
+      $display("RUN next to rst_n, %s: req_ready %0d cycles after the pin rose, STATUS %h", name, taken, rdata);
+      if (taken < 2560 || taken > MBIST_LIMIT_CYCLES) begin
+        fail($sformatf("RUN next to rst_n, %s: req_ready rose %0d cycles after the pin, so no BIST run followed the reset",
+                       name, taken));
+      end
+      if (error || rdata !== (STATUS_READY | STATUS_DONE)) begin
+        fail($sformatf("RUN next to rst_n, %s: STATUS %h error %0d, expected %h", name, rdata, error, STATUS_READY | STATUS_DONE));
+      end
+      if (read_status) begin
+        load_ir(IR_MBIST_STATUS);
+        read_mbist_status(status);
+        if (status !== 81'd1) fail($sformatf("RUN next to rst_n, %s: MBIST_STATUS %h, expected DONE alone", name, status));
+        load_ir(IR_MBIST_CTRL);
+      end
+    endtask
+
+    task test_run_next_to_reset();
+      logic [31:0] rdata;
+      bit          error;
+      int          waits;
+      longint      taken;
+      real         hold_ns;
+
+      load_ir(IR_MBIST_CTRL);
+
+      // rst_n within half a clk period after the edge that sets RUN, held 2 to 12 cycles
+      run_beside_reset("0.10 ns after the edge, 2 cycles", -0.10, 2, 1'b1);
+      run_beside_reset("0.25 ns after the edge, 7 cycles", -0.25, 7, 1'b0);
+      run_beside_reset("0.40 ns after the edge, 12 cycles", -0.40, 12, 1'b0);
+
+      // rst_n of 3 cycles that rises 0 to 17 cycles before the edge that sets RUN
+      for (int lead = 0; lead < 18; lead += 3) begin
+        run_beside_reset($sformatf("pin rising %0d cycles before the edge", lead), (lead + 3) * clk_period, 3,
+                         lead == 0);
+      end
+      run_beside_reset("pin rising 17 cycles before the edge", 20 * clk_period, 3, 1'b0);
+
+      // RUN falls and rises again during one long rst_n, after a run that left RUN at 1
+      hold_ns = 16.0 * tck_period_ns;
+      fork
+        begin
+          rst_n = 1'b0;
+          -> pins_written;
+          #(hold_ns);
+          @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+        end
+        begin
+          tap_idle(2);
+          write_run(1'b0);
+          write_run(1'b1);
+        end
+      join
+      @(negedge clk);
+      wait_ready(taken, 3 * MBIST_LIMIT_CYCLES);
+      apb_read(REG_STATUS, rdata, error, waits);
+      $display("RUN next to rst_n, 0 and 1 within one rst_n: req_ready %0d cycles after the pin rose, STATUS %h", taken, rdata);
+      if (taken < 2560 || taken > MBIST_LIMIT_CYCLES || error || rdata !== (STATUS_READY | STATUS_DONE)) begin
+        fail($sformatf("RUN 0 then 1 within one rst_n: req_ready rose %0d cycles after the pin, STATUS %h, so no BIST run followed",
+                       taken, rdata));
+      end
+      write_run(1'b0);
+    endtask
+
     // RESETS
     task presetn_pulse(input int cycles);
       @(negedge pclk);
@@ -4246,7 +4355,13 @@ package llc_bench_pkg;
       reset_after_update = -1;
       reset_at_cycle = -1;
       reset_release_cycle = -1;
+      tck_rise_ns = 0.0;
+      tck_period_ns = 0.0;
       tdo_falling_changes = 0;
+      reset_lead_ns = 0.0;
+      reset_low_ns = 0.0;
+      reset_armed = 1'b0;
+      reset_pulsing = 1'b0;
       clk_last_edge = 0.0;
       event_log_on = 1'b0;
       clear_round = 0;
@@ -4328,7 +4443,13 @@ package llc_bench_pkg;
         "mbist": test_mbist();
         "mbist_fault": test_mbist();
         "mbist_traffic": test_mbist_traffic();
-        "resets": test_resets();
+        // The RUN rises next to rst_n close the resets run, since sign-off takes twelve runs at most.
+        "resets": begin
+          test_resets();
+          wait_drain();
+          test_run_next_to_reset();
+        end
+        "run_next_to_reset": test_run_next_to_reset();
         "crossings": test_crossings();
         "model_credits": test_model_credits();
         "reset_check": test_reset_check();

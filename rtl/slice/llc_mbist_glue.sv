@@ -4,6 +4,7 @@ module llc_mbist_glue
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                reset_sync_n,       // falls with rst_n at once
 
   // TAP
   input  logic                mbist_run,          // tck domain
@@ -28,9 +29,13 @@ module llc_mbist_glue
 );
 
   // START
-  // run_seen has no reset and follows RUN through every reset, so only a rise of RUN starts a run.
+  // run_seen has no reset, so only a rise of RUN starts a run. From the pin's assertion, which the
+  // synchronizer shows at once and three edges before the top's reset, until the top leaves
+  // reset, run_seen may fall but takes no rise, and the start waits. A rise that the sequencer
+  // could not take therefore starts its run in the first cycle after the reset.
   logic run_sync;
   logic run_seen;
+  logic in_reset;
 
   llc_sync u_run_sync (
     .clk     (clk),
@@ -38,11 +43,17 @@ module llc_mbist_glue
     .data_out(run_sync)
   );
 
+  assign in_reset = !reset_sync_n | !reset_n;
+
   always_ff @(posedge clk) begin
-    run_seen <= run_sync;
+    if (in_reset) begin
+      run_seen <= run_seen & run_sync;
+    end else begin
+      run_seen <= run_sync;
+    end
   end
 
-  assign sequencer_start = run_sync & !run_seen;
+  assign sequencer_start = run_sync & !run_seen & !in_reset;
 
   // IDLE AND INITIALIZATION
   // The fail bits come from all eight banks, the farthest across the whole spine, so their OR is

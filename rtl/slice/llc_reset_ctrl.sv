@@ -7,6 +7,7 @@ module llc_reset_ctrl
   input  logic             pclk,
   input  logic             presetn,
   output logic             port_enable,    // closes the request and response ports at once
+  output logic             clk_sync_n,     // falls with rst_n at once
   output logic             top_reset_n,
   output logic [BANKS-1:0] bank_reset_n,
   output logic             clk_active,     // clk domain out of reset, read by the pclk side
@@ -15,7 +16,6 @@ module llc_reset_ctrl
 
   localparam int STRETCH_BITS = 4;
 
-  logic                    clk_sync_n;
   logic                    port_sync_n;
   logic [STRETCH_BITS-1:0] stretch_count;
   logic                    stretch_done;

@@ -52,6 +52,7 @@ module llc_slice
 
   // RESETS
   logic             port_enable;
+  logic             reset_sync_n;
   logic             reset_n;
   logic [BANKS-1:0] bank_reset_n;
   logic             clk_active;
@@ -63,6 +64,7 @@ module llc_slice
     .pclk        (pclk),
     .presetn     (presetn),
     .port_enable (port_enable),
+    .clk_sync_n  (reset_sync_n),
     .top_reset_n (reset_n),
     .bank_reset_n(bank_reset_n),
     .clk_active  (clk_active),
@@ -337,6 +339,7 @@ module llc_slice
   llc_mbist_glue u_mbist_glue (
     .clk            (clk),
     .reset_n        (reset_n),
+    .reset_sync_n   (reset_sync_n),
     .mbist_run      (mbist_run),
     .sequencer_start(sequencer_start),
     .sequencer_idle (sequencer_idle),
