@@ -175,6 +175,20 @@ foreach inst $banks {
     create_blockage -region [lindex [clip_boxes [list $keep] [list 0 0 $width $height]] 0]
 }
 
+# The ECO on the routed slice closes the strip between the south row's last bank and the east
+# edge for the nets that cross the row, so no cell may stand in it.
+set east 0
+foreach inst $banks {
+    lassign [inst_box $inst] x0 y0 x1 y1
+    if {$y0 < $height / 2.0 && $x1 > $east} {
+        set east $x1
+        set south [list $y0 $y1]
+    }
+}
+if {$east < $width} {
+    create_blockage -region [list $east [lindex $south 0] $width [lindex $south 1]]
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal $slice(signal_layers) -clock $slice(clock_layers)
 
