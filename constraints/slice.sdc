@@ -77,6 +77,9 @@ set tap_budget [expr {0.5 * $tck_period}]
 
 set_input_delay {*}$at_tck -max $tap_budget [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$at_tck -min 0 [get_ports {jtag_tms jtag_tdi}]
+# jtag_tdo leaves a falling-edge register and the master strobes it on the next rising edge.
+# The outside keeps its half period before that strobe, as for every TAP port, so the budget
+# ends on the launching edge itself and jtag_tdo misses it by its clock-to-output.
 set_output_delay {*}$at_tck -max $tap_budget [get_ports jtag_tdo]
 set_output_delay {*}$at_tck -min 0 [get_ports jtag_tdo]
 
