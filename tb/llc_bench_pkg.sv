@@ -35,6 +35,7 @@ package llc_bench_pkg;
   localparam real PCLK_PERIOD = 10.0;
   localparam int LENGTHS [5] = '{1, 2, 3, 5, 8};
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int HELD_REQUEST_LIMIT = 32;
 
   typedef struct {
     logic [2:0] opcode;
@@ -646,7 +647,12 @@ package llc_bench_pkg;
       if (req_fire && mbist_clear_pending && mbist_close_cycle >= 0 && cycle > mbist_close_cycle) begin
         fail("request accepted after the MBIST start should have closed req_ready");
       end
-      if (req_fire) accept_request();
+      if (req_fire) begin
+        accept_request();
+        if (outstanding.size() == HELD_REQUEST_LIMIT + 1) begin
+          fail($sformatf("%0d requests held, limit %0d", outstanding.size(), HELD_REQUEST_LIMIT));
+        end
+      end
       if (rsp_fire) check_response();
 
       last_rsp_valid = rsp_valid === 1'b1;
@@ -2117,6 +2123,98 @@ package llc_bench_pkg;
       send(OP_READ, slice_addr(0, 3, 1, 8'h5A));
       wait_drain();
       check_counters("after SLICE_ID returned to 0");
+    endtask
+
+    // REQUEST LIMIT
+    // Every line of the limit streams is written DIRTY first, so a FLUSH of it is answered
+    // WRITEBACK and then ACK.
+    function addr_t limit_line(int index);
+      int row;
+      row = index / BANKS;
+      return line_addr(index % BANKS, 40 + row % 4, row / 4);
+    endfunction
+
+    task expect_full(input string where);
+      if (outstanding.size() != HELD_REQUEST_LIMIT) begin
+        fail($sformatf("%0d requests held %s, expected %0d", outstanding.size(), where, HELD_REQUEST_LIMIT));
+      end
+      if (req_ready === 1'b1) fail($sformatf("req_ready high with %0d requests held %s", outstanding.size(), where));
+    endtask
+
+    // The checks fall in the middle of each period, after the slice has had time to fill the
+    // room that a take left and before the next take.
+    task single_takes(input int takes, input int period);
+      longint accepted_before;
+      longint finals_before;
+      accepted_before = accepted_requests;
+      finals_before = final_responses;
+      rsp_period = period;
+      rsp_phase = 0;
+      rsp_force_low = 1'b0;
+      for (int take = 0; take < takes; take++) begin
+        wait_cycles(1);
+        while (cycle % period != period / 2) @(negedge clk);
+        #0.020;
+        if (request_queue.size() == 0) fail("bench: limit stream ran dry during the single takes");
+        expect_full($sformatf("after take %0d", take));
+      end
+      rsp_force_low = 1'b1;
+      rsp_period = 0;
+      $display("request limit: %0d takes let in %0d requests for %0d final responses", takes,
+               accepted_requests - accepted_before, final_responses - finals_before);
+    endtask
+
+    task test_request_limit();
+      localparam int TAKE_PERIOD = 16;
+      longint taken;
+
+      set_traffic(100);
+      for (int i = 0; i < 16 * BANKS; i++) send(OP_WRITE, limit_line(i), make_line(i % 6, 900 + i));
+      wait_drain();
+
+      // READs round robin with rsp_ready low
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 64; i++) send(OP_READ, limit_line(i));
+      wait_cycles(300);
+      $display("request limit: %0d requests held with rsp_ready low", outstanding.size());
+      expect_full("with rsp_ready low");
+
+      // one response taken at a time, among them the WRITEBACKs of FLUSHes
+      for (int i = 0; i < 96; i++) send(OP_FLUSH, limit_line(i));
+      single_takes(112, TAKE_PERIOD);
+
+      // every opcode under random rsp_ready, judged by the limit in sample_ports
+      set_traffic(30, 10, 40);
+      rsp_force_low = 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        case ($urandom_range(4))
+          0: send(OP_READ, limit_line($urandom_range(127)));
+          1: send(OP_WRITE, limit_line($urandom_range(127)), random_line(), random_mask());
+          2: send(OP_FILL, limit_line($urandom_range(127)), random_line());
+          3: send(OP_FLUSH, limit_line($urandom_range(127)));
+          default: send(3'($urandom_range(7, 4)), limit_line($urandom_range(127)));
+        endcase
+      end
+      wait_drain();
+      set_traffic(100);
+
+      // rst_n with the slice full leaves room for the limit again
+      rsp_force_low = 1'b1;
+      for (int i = 0; i < 40; i++) send(OP_READ, limit_line(i));
+      wait_cycles(200);
+      expect_full("before rst_n");
+      // The requests left waiting carry the SLICE_ID in force before rst_n, so they are dropped.
+      rst_pulse(2);
+      wait_ready(taken);
+      drop_requests = 1'b1;
+      wait_cycles(2);
+      for (int i = 0; i < 40; i++) send(OP_READ, limit_line(i));
+      wait_cycles(200);
+      $display("request limit: %0d requests held after rst_n", outstanding.size());
+      expect_full("after rst_n");
+      rsp_force_low = 1'b0;
+      wait_drain();
+      check_counters("after the request limit");
     endtask
 
     // RANDOM
@@ -4265,7 +4363,12 @@ package llc_bench_pkg;
           test_replacement();
         end
         "replacement": test_replacement();
-        "errors": test_errors();
+        // The request limit follows in the errors run, since sign-off takes twelve runs at most.
+        "errors": begin
+          test_errors();
+          test_request_limit();
+        end
+        "request_limit": test_request_limit();
         // The model's replays open the random run, since the bench takes twelve runs at most.
         "random": begin
           test_model_credits();
