@@ -159,8 +159,9 @@ The slice never needs ``req_valid`` or ``req_ready`` to change before it raises
 Every accepted request gets exactly one final response (DATA, ACK, MISS or ERROR)
 carrying its ``req_id``. A request can also cause WRITEBACK responses, with the same
 id, which all come before its final response. ``req_id`` is not interpreted. The
-slice holds at most 32 requests at a time, so ids that are unique among the
-outstanding requests identify every response.
+slice holds at most 32 requests at a time, each from its acceptance until its final
+response is taken, so ids that are unique among the outstanding requests identify
+every response.
 
 Opcodes
 -------
@@ -248,7 +249,7 @@ Order and meeting requests
    * - a bank's write-data buffer full
      - ``req_ready`` can stay low while the port register holds a WRITE or FILL for that bank; requests are never lost or reordered within a set
    * - ``rsp_ready`` held low
-     - every bank stops when its response queue is full and the slice stops accepting requests once credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
+     - every bank stops when its response queue is full and the slice stops accepting requests once it holds 32 or a bank's credits run out; no response is lost, and traffic resumes when ``rsp_ready`` rises
    * - ``CTRL`` written while requests are outstanding
      - each request sees the old or the new value; the new value is in force for every request accepted after the clk side has taken the copy (within 20 ``clk`` and 4 ``pclk`` cycles of the write's end)
    * - ``SLICE_ID`` written, or ``presetn``, after a request was accepted

@@ -420,7 +420,7 @@ Top
   word. Both registers capture the port's fields whenever the registered ready is high
   (the head when it is free, the spill when it is not), whether or not ``req_valid`` is
   high, so their clock gates are enabled from registers alone. ``req_valid`` reaches only
-  the valid, select and ready flops, which are clocked at the leaves of the tree.
+  the valid, select, ready and held count flops, which are clocked at the leaves of the tree.
   A head or spill entry that loaded without ``req_valid`` stays invalid and is
   overwritten. Behind the head come the bank hash, opcode decode, the slice check and the
   per-bank credits. A request goes to its bank only when the bank has a request
@@ -429,7 +429,12 @@ Top
   bank's final response and can be used from the next cycle. A write credit comes
   back with ``wbuf_free``, which is registered as it arrives, and can be used in the
   cycle that register is set, so that the loop through the bank takes two cycles. No
-  ready signal crosses the spine. Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register.
+  ready signal crosses the spine. Besides the credits, a count of the requests held
+  closes ``req_ready`` at 32. A request counts from its acceptance until the port takes its
+  final response. The crossbar reports that take a cycle late from its own registers, so
+  ``rsp_ready`` does not reach the steering and ``req_ready`` stays a register output. The
+  rates need far fewer requests in flight (about 12 round robin, at most 7 in one bank).
+  Opcodes 4 to 7 and slice mismatches go to the one-entry ERROR register.
   A full ERROR register holds only a request at the head of the input buffer that
   needs it; the buffer fills behind it and ``req_ready`` falls once it is full.
 - Response crossbar: a registered round-robin grant over nine sources (eight banks and

@@ -1,4 +1,4 @@
-// Request port input stage, bank steering and per-bank credits.
+// Request port input stage, bank steering, per-bank credits and the slice's request limit.
 module llc_request_steer
   import llc_pkg::*;
 (
@@ -28,6 +28,7 @@ module llc_request_steer
   output logic [LINE_BITS-1:0] bank_req_wdata,
   input  logic [BANKS-1:0]     wbuf_free,
   input  logic [BANKS-1:0]     final_popped,
+  input  logic                 final_taken,    // the port took a final response in the cycle before
 
   // ERROR ENTRY
   output logic                 error_load,
@@ -42,6 +43,8 @@ module llc_request_steer
   localparam int REQUEST_CREDIT_BITS = $clog2(REQUEST_CREDITS + 1);
   localparam int WRITE_CREDIT_BITS = $clog2(WRITE_BUFFER_DEPTH + 1);
   localparam int WORDS = LINE_BITS / 64;
+  localparam int REQUEST_LIMIT = 32;
+  localparam int HELD_BITS = $clog2(REQUEST_LIMIT + 1);
 
   // HEAD AND SPILL
   // The head register alone drives the bank broadcast, so no select sits between it and the
@@ -49,7 +52,7 @@ module llc_request_steer
   // req_ready come from a register and still take a request every cycle.
   // Both capture the port's fields whenever ready_q is high, whether or not req_valid is, so
   // that their clock gates are enabled from registers alone. req_valid arrives late from the
-  // south edge and reaches only the valid, select and ready flops.
+  // south edge and reaches only the valid, select, ready and held count flops.
   logic                 head_valid;
   logic                 spill_valid;
   logic                 head_valid_next;
@@ -73,6 +76,7 @@ module llc_request_steer
   logic                 ready_q;
   logic                 accept;
   logic                 send;
+  logic                 held_full_next;
 
   assign req_ready = ready_q & port_enable;
   assign accepting = ready_q;
@@ -151,7 +155,29 @@ module llc_request_steer
       head_valid <= head_valid_next;
       spill_valid <= spill_valid_next;
       from_spill <= {(WORDS + 1){spill_valid_next}};
-      ready_q <= open & !(head_valid_next & spill_valid_next);
+      ready_q <= open & !(head_valid_next & spill_valid_next) & !held_full_next;
+    end
+  end
+
+  // REQUEST LIMIT
+  // A request is held from its acceptance until the port takes its final response. The take
+  // comes from the crossbar's registers a cycle late, so the count keeps a taken request for
+  // one cycle more. Both outcomes of req_valid are formed from registers, and req_valid only
+  // picks one of them.
+  logic [HELD_BITS-1:0] held_count;
+  logic [HELD_BITS-1:0] held_on_accept;
+  logic [HELD_BITS-1:0] held_on_hold;
+
+  assign held_on_accept = held_count + HELD_BITS'(!final_taken);
+  assign held_on_hold = held_count - HELD_BITS'(final_taken);
+  assign held_full_next = accept ? (held_on_accept == HELD_BITS'(REQUEST_LIMIT))
+                                 : (held_on_hold == HELD_BITS'(REQUEST_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_count <= '0;
+    end else begin
+      held_count <= accept ? held_on_accept : held_on_hold;
     end
   end
 
@@ -274,5 +300,11 @@ module llc_request_steer
     from_spill == {(WORDS + 1){spill_valid}});
   a_one_destination: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0({error_load, bank_req_valid}));
+  a_held_range: assert property (@(posedge clk) disable iff (!reset_n)
+    held_count <= HELD_BITS'(REQUEST_LIMIT));
+  a_closed_at_limit: assert property (@(posedge clk) disable iff (!reset_n)
+    held_count == HELD_BITS'(REQUEST_LIMIT) |-> !ready_q);
+  a_take_held: assert property (@(posedge clk) disable iff (!reset_n)
+    final_taken |-> held_count != '0);
 
 endmodule

@@ -32,6 +32,7 @@ module llc_response_xbar
   output logic [ADDR_BITS-1:6]  rsp_addr,
   output logic [LINE_BITS-1:0]  rsp_data,
 
+  output logic                  final_taken,    // a final response left the port in the cycle before
   output logic                  empty
 );
 
@@ -150,6 +151,7 @@ module llc_response_xbar
   logic       port_took;
   logic       ready_q;
   logic       shown_q;
+  logic       final_shown_q;
   logic       valid_on_take;
   logic       valid_on_hold;
   logic [1:0] count_on_take;
@@ -181,6 +183,7 @@ module llc_response_xbar
   // SPARE STATE
   // A spare entry loads whenever the out entry is full, and counts only when the port keeps it.
   assign port_took = ready_q & shown_q;
+  assign final_taken = ready_q & final_shown_q;
   assign spare_count = port_took ? count_on_take_q : count_on_hold_q;
   assign spare_read = port_took ? read_on_take_q : read_on_hold_q;
   assign spare_held = spare_count != 2'd0;
@@ -196,12 +199,14 @@ module llc_response_xbar
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       shown_q <= 1'b0;
+      final_shown_q <= 1'b0;
       count_on_take_q <= 2'd0;
       count_on_hold_q <= 2'd0;
       read_on_take_q <= 1'b0;
       read_on_hold_q <= 1'b0;
     end else begin
       shown_q <= rsp_valid;
+      final_shown_q <= rsp_valid & (rsp_opcode != RSP_WRITEBACK);
       count_on_take_q <= count_on_take;
       count_on_hold_q <= count_on_hold;
       read_on_take_q <= read_on_take;

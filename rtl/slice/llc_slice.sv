@@ -156,6 +156,7 @@ module llc_slice
   logic [ADDR_BITS-1:6] error_addr;
   logic [ID_BITS-1:0]   error_id;
   logic                 error_pop;
+  logic                 final_taken;
 
   llc_request_steer u_request_steer (
     .clk           (clk),
@@ -180,6 +181,7 @@ module llc_slice
     .bank_req_wdata(bank_req_wdata),
     .wbuf_free     (wbuf_free),
     .final_popped  (final_popped),
+    .final_taken   (final_taken),
     .error_load    (error_load),
     .error_addr    (error_load_addr),
     .error_id      (error_load_id),
@@ -284,6 +286,7 @@ module llc_slice
     .rsp_id         (rsp_id),
     .rsp_addr       (rsp_addr),
     .rsp_data       (rsp_data),
+    .final_taken    (final_taken),
     .empty          (xbar_empty)
   );
 
