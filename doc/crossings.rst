@@ -22,12 +22,23 @@ We use two four-phase handshakes between ``pclk`` and ``clk``.
   edge. ``config_hold`` does not change until the pclk side has seen the acknowledge fall
   again. The pclk side sends a copy after ``presetn``, after every write to CTRL or
   SLICE_ID, and after every clk reset.
-- Register read. ``u_apb_regs`` loads ``read_select`` and raises ``read_request`` in the
-  cycle that decodes the read. ``u_clk_registers`` loads ``read_data`` from the selected
-  counter or STATUS and raises ``read_acknowledge``. The pclk side loads ``prdata_q`` from
-  ``read_data`` once it sees the synchronized acknowledge, which ends the transfer. Neither
-  ``read_data`` nor ``config_hold`` has a reset, so a reset of either side leaves the held
-  value stable while the other side may still sample it.
+- Register read. ``u_apb_regs`` loads ``read_select``, and ``clear_hold`` for a COUNTER_CLEAR
+  write, and raises ``read_request`` in the cycle that decodes the transfer. ``u_clk_registers``
+  loads ``read_data`` from the selected counter or STATUS, applies the clear, and raises
+  ``read_acknowledge``. The pclk side loads ``prdata_q`` from ``read_data`` once it sees the
+  synchronized acknowledge, which ends the transfer.
+
+The held words ``config_hold``, ``read_select``, ``clear_hold`` and ``read_data`` have no
+reset, and neither side loads one while its own reset is asserted. A reset clears the request
+or the acknowledge on its first edge, while the other side's synchronizer still shows the old
+level for two of its edges, so a load during the reset could change the word under a sample.
+``u_clk_registers`` therefore takes no request during the clk reset, and ``u_apb_regs``
+launches no handshake during ``presetn``. After a clk reset the clk side may take a request
+that was already high before it. For a copy that is the copy still waiting, with
+``config_hold`` unchanged. A read has ended by then, normally or with an error, because the
+pclk side sees ``clk_active`` low before any acknowledge raised after the reset, so the
+reloaded ``read_data`` is not sampled. Assertions at each destination check that a held word
+has not changed within the destination cycle before it is taken.
 
 The status of the clk reset crosses as a level. ``u_reset_ctrl.clk_active`` falls one
 ``clk`` edge after ``rst_n`` asserts and rises one edge after the top leaves reset. The clk
@@ -66,6 +77,11 @@ Crossings
      - ``u_clk_registers.read_data[31:0]`` (clk), through the register select
      - qualified
      - clock gate ``u_clk_registers.u_hold_gate`` from ``u_clk_registers.u_read_request_sync``
+   * - ``u_apb_regs.clear_hold[5:0]`` (pclk)
+     - ``u_clk_registers.bank_counter``, ``u_clk_registers.error_counter``,
+       ``u_clk_registers.error_full``, ``u_clk_registers.error_pulse`` (clk)
+     - qualified
+     - clear enable from ``u_clk_registers.u_read_request_sync``
    * - ``u_clk_registers.read_acknowledge`` (clk)
      - ``u_apb_regs.u_read_ack_sync.stage_1`` (pclk)
      - synchroniser

@@ -3906,10 +3906,61 @@ package llc_bench_pkg;
       wait_drain();
     endtask
 
+    // HELD READ DATA
+    // READ_HITS holds 0x87 and rst_n falls fall_ns after the pclk edge that takes the setup
+    // phase, where a master clocked on rising edges raises apb_penable. That is just before the
+    // edge that takes the answer. The read must end with pslverr, with 0x87, or with 0 once the
+    // clk side is out of reset again.
+    task counter_read_at_rst_n(input real fall_ns);
+      logic [31:0] rdata;
+      logic [31:0] expected;
+      bit error;
+      int waits;
+      bit abandoned;
+      real released;
+
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+      for (int b = 0; b < BANKS; b++) send(OP_FILL, line_addr(b, 33, 0), make_line(2, b));
+      for (int i = 0; i < 135; i++) send(OP_READ, line_addr(i % BANKS, 33, 0));
+      wait_drain();
+      expected = model.read_hits;
+      if (expected != 32'h87) fail($sformatf("bench: READ_HITS is %h before the read, expected 87", expected));
+      fork
+        apb_transfer(1'b0, REG_READ_HITS, '0, rdata, error, waits, abandoned);
+        begin
+          @(negedge pclk);
+          @(posedge pclk);
+          #(fall_ns);
+          rst_n = 1'b0;
+          -> pins_written;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+          released = $realtime;
+        end
+      join
+      if (abandoned) fail("READ_HITS read abandoned by rst_n");
+      if (error && rdata !== 32'h0) fail($sformatf("READ_HITS read with rst_n %0.1f ns in: pslverr with %h", fall_ns, rdata));
+      if (!error && rdata !== expected && !(rdata === 32'h0 && apb_answer_time > released + 16 * clk_period)) begin
+        fail($sformatf("READ_HITS read with rst_n %0.1f ns in: %h while the clk side is in reset, expected %h or pslverr",
+                       fall_ns, rdata, expected));
+      end
+      wait_ready(taken_dummy);
+      check_read(REG_READ_HITS, 32'h0, 1'b0, "READ_HITS after rst_n");
+    endtask
+
+    task test_held_read();
+      set_traffic(100);
+      for (int step = 0; step < 5; step++) counter_read_at_rst_n(24.1 + 0.2 * step);
+    endtask
+
     task test_crossings();
       set_traffic(100);
       $display("counter reads with rst_n");
       for (int offset = 0; offset < 48; offset++) crossing_counter_read(offset, 1'b0);
+      $display("counter reads with rst_n just before the answer is taken");
+      test_held_read();
       $display("counter reads with presetn");
       for (int offset = 0; offset < 6; offset++) crossing_counter_read(offset, 1'b1);
       $display("SLICE_ID copies with rst_n");
@@ -4285,6 +4336,7 @@ package llc_bench_pkg;
         "mbist_traffic": test_mbist_traffic();
         "resets": test_resets();
         "crossings": test_crossings();
+        "held_read": test_held_read();
         "model_credits": test_model_credits();
         "reset_check": test_reset_check();
         "ports": port_handshakes();

@@ -109,10 +109,12 @@ module llc_apb_regs
   assign respond_error = start & !respond_local & !read_start;
 
   // A read in flight when the clk domain enters reset ends with an error. A read starts its
-  // handshake at once unless the previous one is still returning to zero.
+  // handshake at once unless the previous one is still returning to zero. Nothing launches
+  // during presetn, which clears read_request while the clk side may still be taking it, so
+  // read_select and clear_hold stay as they were.
   assign read_abort = read_waiting & !clk_active_sync;
   assign read_done = read_waiting & clk_active_sync & read_request & read_ack_sync;
-  assign read_launch = (read_start | (read_waiting & clk_active_sync)) & !read_request & !read_ack_sync;
+  assign read_launch = reset_n & (read_start | (read_waiting & clk_active_sync)) & !read_request & !read_ack_sync;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
@@ -213,7 +215,7 @@ module llc_apb_regs
   logic config_pending;
   logic config_launch;
 
-  assign config_launch = config_pending & clk_active_sync & !config_request & !config_ack_sync;
+  assign config_launch = reset_n & config_pending & clk_active_sync & !config_request & !config_ack_sync;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
@@ -244,5 +246,9 @@ module llc_apb_regs
     read_request && $past(read_request) |-> $stable(clear_hold));
   a_config_hold_stable: assert property (@(posedge pclk) disable iff (!reset_n)
     config_request && $past(config_request) |-> $stable(config_hold));
+  // read_data must not change within a pclk cycle before it is taken, whatever the clk
+  // domain's reset does, since the crossing has no hold check.
+  a_read_data_settled: assert property (@(posedge pclk) disable iff (!reset_n)
+    read_done |-> $stable(read_data));
 
 endmodule

@@ -101,7 +101,10 @@ module llc_clk_registers
     .data_out(request_sync)
   );
 
-  assign take = request_sync & !read_acknowledge;
+  // Nothing is taken during the clk reset. The reset clears read_acknowledge while the request
+  // is still high, and the pclk side, which sees the reset two pclk edges late, may still be
+  // sampling read_data.
+  assign take = reset_n & request_sync & !read_acknowledge;
 
   always_comb begin
     case (read_select)
@@ -125,8 +128,7 @@ module llc_clk_registers
     end
   end
 
-  // read_data stays unchanged until the next request, also across a reset, because the pclk
-  // side may be sampling it.
+  // read_data has no reset and stays unchanged until the next request is taken.
   llc_clock_gate u_hold_gate (
     .clk      (clk),
     .enable   (take),
@@ -141,5 +143,7 @@ module llc_clk_registers
   // ASSERTIONS
   a_error_full: assert property (@(posedge clk) disable iff (!reset_n)
     error_full == (error_counter == '1));
+  a_read_select_settled: assert property (@(posedge clk)
+    take |-> $stable(read_select) && $stable(clear_hold));
 
 endmodule

@@ -72,4 +72,8 @@ module llc_config_copy
     end
   end
 
+  // ASSERTIONS
+  a_config_hold_settled: assert property (@(posedge clk) disable iff (!reset_n)
+    take |-> $stable(config_hold));
+
 endmodule
