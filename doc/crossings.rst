@@ -17,10 +17,10 @@ Handshakes
 We use two four-phase handshakes between ``pclk`` and ``clk``.
 
 - Configuration. ``u_apb_regs`` loads ``config_hold`` (``{COMPRESS_EN, SLICE_ID}``) and
-  then raises ``config_request``. ``u_config_copy`` takes the copy when the synchronized
-  request is high and its acknowledge is low, and raises ``config_acknowledge`` on the same
-  edge. ``config_hold`` does not change until the pclk side has seen the acknowledge fall
-  again. The pclk side sends a copy after ``presetn``, after every write to CTRL or
+  raises ``config_request`` on the same edge. ``u_config_copy`` takes the copy when the
+  synchronized request is high and its acknowledge is low, and raises ``config_acknowledge`` on
+  the same edge. ``config_hold`` does not change until the pclk side has seen the acknowledge
+  fall again. The pclk side sends a copy after ``presetn``, after every write to CTRL or
   SLICE_ID, and after every clk reset.
 - Register read. ``u_apb_regs`` loads ``read_select``, and ``clear_hold`` for a COUNTER_CLEAR
   write, and raises ``read_request`` in the cycle that decodes the transfer. ``u_clk_registers``
@@ -44,6 +44,26 @@ The status of the clk reset crosses as a level. ``u_reset_ctrl.clk_active`` fall
 ``clk`` edge after ``rst_n`` asserts and rises one edge after the top leaves reset. The clk
 reset is stretched to at least 16 ``clk`` cycles, so the level lasts about 20 ``clk``
 cycles (19 ns), which is longer than one ``pclk`` period and is always seen.
+
+Copy timing
+-----------
+
+A write to CTRL or SLICE_ID reaches the clk side within 20 ``clk`` and 4 ``pclk`` cycles of
+the write's end. The copy handshake is shaped to meet that bound for every order of
+writes.
+
+- A write sends its own copy on the edge that ends it, when no copy is crossing.
+  ``config_hold`` takes the registers' next values, so a write that ends on the edge where a
+  waiting copy leaves is in that copy.
+- A copy that is due for another cause (an earlier write, ``presetn`` or the clk side's fetch
+  after its reset) waits one edge while a write to CTRL or SLICE_ID is in its setup cycle, and
+  then leaves with that write.
+- With 3 ``clk`` cycles shorter than one ``pclk`` cycle, one copy takes 6 ``pclk`` cycles from
+  its launch until the next can leave: 3 edges for the pclk side to see the acknowledge rise and
+  drop the request, and 3 more to see it fall. A later write ends at least 2 ``pclk`` cycles
+  after the launch, so it waits at most 4 ``pclk`` cycles, and the clk side takes its copy
+  within 3 ``clk`` cycles of the launch. A slower ``clk`` adds at most 6 ``clk`` cycles to the
+  round trip, which the bound still covers.
 
 Crossings
 ---------

@@ -453,9 +453,11 @@ cache is empty:
   value goes into force at the next ``rst_n`` or BIST run.
 
 A write or ``presetn`` that ends at least 20 ``clk`` and 4 ``pclk`` cycles before the
-first request is accepted is in force for that request. One that ends later may come
-into force either before that request or at the next ``rst_n`` or BIST run. Requests of
-any opcode, ERRORs included, count as accepted.
+first request is accepted is in force for that request. This holds for writes at any
+spacing, back to back included, and for a write that ends while the clk side leaves
+``rst_n`` and fetches its copy. One that ends later may come into force either before
+that request or at the next ``rst_n`` or BIST run. Requests of any opcode, ERRORs
+included, count as accepted.
 
 Every response therefore carries the address of its request, and every WRITEBACK the
 address of its own line.

@@ -3906,6 +3906,149 @@ package llc_bench_pkg;
       wait_drain();
     endtask
 
+    // CONFIGURATION COPY TIMING
+    // A CTRL or SLICE_ID write is in force for every request accepted 20 clk and 4 pclk cycles
+    // after it ends. Each case starts with rst_n, so the cache is empty and the SLICE_ID in force
+    // still follows the register.
+    real pclk_period;
+
+    task set_pclk_period(input real period);
+      @(posedge pclk);
+      pclk_half_ns = period / 2.0;
+      pclk_period = period;
+      repeat (2) @(posedge pclk);
+    endtask
+
+    function real copy_bound();
+      return 20 * clk_period + 4 * pclk_period;
+    endfunction
+
+    // Returns the time of the pclk edge that ends the write.
+    task config_write_at(input logic [11:0] address, input logic [31:0] value, input bit now, output real written);
+      logic [31:0] rdata;
+      bit error;
+      int waits;
+      bit abandoned;
+
+      apb_transfer(1'b1, address, value, rdata, error, waits, abandoned, now);
+      if (abandoned || error || waits != 0) fail($sformatf("write of %h to %h: pslverr %0d after %0d wait states", value, address, error, waits));
+      written = apb_answer_time + pclk_period;
+      if (address == REG_CTRL) model.compress_en = value[0];
+      if (address == REG_SLICE_ID) model.write_slice_id(value[7:0]);
+    endtask
+
+    // A READ of slice value is planned for the clk edge late edges after the first one at least
+    // early ns after the write and must MISS. A READ of slice other follows and must fail. The
+    // first READ may be taken after its edge only while req_ready is still low after rst_n.
+    task read_in_force(input real written, input real early, input real limit, input int late,
+                       input logic [7:0] value, input logic [7:0] other, input int set, input string where);
+      int edges;
+      longint target;
+
+      @(posedge clk);
+      edges = int'($ceil((written + early - $realtime) / clk_period));
+      if ($realtime + edges * clk_period < written + early - 0.001) edges++;
+      edges += late;
+      if ($realtime + edges * clk_period > written + limit + 0.001) begin
+        fail($sformatf("bench: no clk edge %0d edges into %0.1f to %0.1f ns after the write %s", late, early, limit, where));
+        return;
+      end
+      target = cycle + edges;
+      send(OP_READ, slice_addr(3, set, 1, value), '0, '1, 0, target);
+      wait_drain();
+      if (last_accept_cycle != target && ready_rise_cycle <= target) begin
+        fail($sformatf("bench: READ %s taken in cycle %0d, planned for %0d", where, last_accept_cycle, target));
+      end
+      send(OP_READ, slice_addr(3, set, 1, other));
+      wait_drain();
+    endtask
+
+    // SLICE_ID written twice back to back, then once more after 3 idle pclk cycles, so that the
+    // third write ends on the edge where the copy of the second may leave.
+    task slice_id_triple(input int phase, input int late);
+      logic [7:0] values [3];
+      real written;
+
+      values = '{8'h31 + 8'(phase), 8'h62 + 8'(phase), 8'hC4 + 8'(phase)};
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+      wait_cycles(300 + phase);
+      config_write_at(REG_SLICE_ID, {24'h0, values[0]}, 1'b0, written);
+      config_write_at(REG_SLICE_ID, {24'h0, values[1]}, 1'b1, written);
+      repeat (3) @(negedge pclk);
+      config_write_at(REG_SLICE_ID, {24'h0, values[2]}, 1'b1, written);
+      read_in_force(written, 59.6, 61.6, late, values[2], values[1], 20 + phase % 8,
+                    $sformatf("after three writes, phase %0d", phase));
+    endtask
+
+    // rst_n rises release_edges clk cycles after a pclk edge and the writes start 6 pclk cycles
+    // after it, so the sweep moves them across the clk side's own fetch of CTRL and SLICE_ID.
+    // With ctrl set, CTRL = 0 goes just before SLICE_ID, back to back.
+    task copy_after_rst_n(input int release_edges, input bit ctrl, input real early, input real limit,
+                          input logic [7:0] value);
+      logic [7:0] previous;
+      real released;
+      real written;
+
+      previous = model.slice_id;
+      @(negedge clk);
+      rst_n = 1'b0;
+      -> pins_written;
+      repeat (2) @(negedge clk);
+      @(negedge pclk);
+      fork
+        begin
+          repeat (release_edges) @(negedge clk);
+          rst_n = 1'b1;
+          -> pins_written;
+          released = $realtime;
+        end
+        begin
+          repeat (6) @(negedge pclk);
+          if (ctrl) config_write_at(REG_CTRL, 32'h0, 1'b1, written);
+          config_write_at(REG_SLICE_ID, {24'h0, value}, 1'b1, written);
+        end
+      join
+      read_in_force(written, early, limit, 0, value, previous, 24 + release_edges % 8,
+                    $sformatf("ending %0.1f clk cycles after rst_n rises", (written - released) / clk_period));
+      if (ctrl) begin
+        probe_compress(4, 40 + release_edges % 16);
+        write_config(REG_CTRL, 32'h1);
+      end
+    endtask
+
+    task test_copy_after_pair();
+      set_traffic(100);
+      for (int phase = 0; phase < 11; phase++) begin
+        for (int late = 0; late < 2; late++) slice_id_triple(phase, late);
+      end
+    endtask
+
+    task test_copy_in_fetch();
+      set_traffic(100);
+      for (int release_edges = 28; release_edges <= 76; release_edges += 3) begin
+        copy_after_rst_n(release_edges, 1'b0, 1.03 * copy_bound(), 1.05 * copy_bound(), 8'h90 + 8'(release_edges));
+      end
+    endtask
+
+    // pclk is slowed so that clk runs 16, 18 and 20 times as fast, and is 10 ns again after.
+    task test_copy_fast_clk();
+      real ratio;
+
+      set_traffic(100);
+      for (int step = 0; step < 3; step++) begin
+        ratio = 16.0 + 2.0 * step;
+        set_pclk_period(ratio * clk_period);
+        for (int release_edges = 0; release_edges < 9 * int'(ratio); release_edges += int'(ratio) / 2) begin
+          copy_after_rst_n(release_edges, 1'b1, copy_bound(), 1.05 * copy_bound(), 8'h4B + 8'(release_edges));
+        end
+      end
+      set_pclk_period(PCLK_PERIOD);
+      rst_pulse(2);
+      wait_ready(taken_dummy);
+      write_config(REG_SLICE_ID, 32'h0);
+    endtask
+
     // HELD READ DATA
     // READ_HITS holds 0x87 and rst_n falls fall_ns after the pclk edge that takes the setup
     // phase, where a master clocked on rising edges raises apb_penable. That is just before the
@@ -3976,6 +4119,12 @@ package llc_bench_pkg;
       crossing_mbist_start(60);
       crossing_mbist_start(1500);
       $display("FIGURE mbist_runs_after_reset %0d", runs_after_reset);
+      $display("SLICE_ID after two writes back to back");
+      test_copy_after_pair();
+      $display("SLICE_ID while the clk side fetches its copy");
+      test_copy_in_fetch();
+      $display("CTRL and SLICE_ID after rst_n, clk 16 to 20 times pclk");
+      test_copy_fast_clk();
       check_counters("after the crossing resets");
     endtask
 
@@ -4190,6 +4339,7 @@ package llc_bench_pkg;
     function new();
       clk_period = 0.943;
       if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.943;
+      pclk_period = PCLK_PERIOD;
       test_name = "registers";
       if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
       seed = 1;
@@ -4336,6 +4486,9 @@ package llc_bench_pkg;
         "mbist_traffic": test_mbist_traffic();
         "resets": test_resets();
         "crossings": test_crossings();
+        "copy_after_pair": test_copy_after_pair();
+        "copy_in_fetch": test_copy_in_fetch();
+        "copy_fast_clk": test_copy_fast_clk();
         "held_read": test_held_read();
         "model_credits": test_model_credits();
         "reset_check": test_reset_check();

@@ -39,6 +39,9 @@ package llc_pins_pkg;
   logic [31:0]  scan_in;
   logic [31:0]  scan_out;
 
+  // The testbench reads this at every pclk edge, so a run can change the pclk period.
+  real          pclk_half_ns = 5.0;
+
   // COUNTER LOAD
   // The bench class asks for a counter load or an extra ERRORS pulse here, and a module that
   // only the runs with loads bind into the testbench makes it by a force inside the slice.

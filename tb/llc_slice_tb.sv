@@ -123,7 +123,7 @@ module llc_slice_tb;
   initial begin
     llc_pins_pkg::pclk = 1'b0;
     #3.1;
-    forever #5.0 llc_pins_pkg::pclk = ~llc_pins_pkg::pclk;
+    forever #(llc_pins_pkg::pclk_half_ns) llc_pins_pkg::pclk = ~llc_pins_pkg::pclk;
   end
 
   initial begin

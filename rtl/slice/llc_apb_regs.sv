@@ -192,37 +192,57 @@ module llc_apb_regs
   end
 
   // REGISTERS
-  logic write_finish;
-  logic config_changed;
+  logic       write_finish;
+  logic       config_changed;
+  logic       compress_next;
+  logic [7:0] slice_id_next;
 
   assign write_finish = finish & apb_pwrite & !pslverr_q;
   assign config_changed = write_finish & ((word == WORD_CTRL) | (word == WORD_SLICE_ID));
+
+  always_comb begin
+    compress_next = compress_en;
+    slice_id_next = slice_id;
+    if (write_finish && word == WORD_CTRL) begin
+      compress_next = apb_pwdata[0];
+    end
+    if (write_finish && word == WORD_SLICE_ID) begin
+      slice_id_next = apb_pwdata[7:0];
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       compress_en <= 1'b1;
       slice_id <= '0;
-    end else if (write_finish && word == WORD_CTRL) begin
-      compress_en <= apb_pwdata[0];
-    end else if (write_finish && word == WORD_SLICE_ID) begin
-      slice_id <= apb_pwdata[7:0];
+    end else begin
+      compress_en <= compress_next;
+      slice_id <= slice_id_next;
     end
   end
 
   // CONFIGURATION HANDSHAKE
   // A copy is sent after presetn, after every write to CTRL or SLICE_ID and after every clk
-  // reset. config_hold stays unchanged from the request until the acknowledge falls.
+  // reset. config_hold stays unchanged from the request until the acknowledge falls, and takes
+  // the registers' next values, so a write that ends on the launch edge is in that copy.
   logic config_pending;
+  logic config_write_start;
+  logic config_due;
   logic config_launch;
 
-  assign config_launch = reset_n & config_pending & clk_active_sync & !config_request & !config_ack_sync;
+  // A copy that is due waits while a write to CTRL or SLICE_ID is in its setup cycle and
+  // leaves with it on the next edge. Left to go first, it would make that write wait a whole
+  // round trip of 6 pclk cycles, more than 20 clk and 4 pclk cycles at the rated clocks.
+  assign config_write_start = start & apb_pwrite & ((word == WORD_CTRL) | (word == WORD_SLICE_ID));
+  assign config_due = config_changed | (config_pending & !config_write_start);
+  assign config_launch = reset_n & config_due & clk_active_sync & !config_request & !config_ack_sync;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       config_pending <= 1'b1;
       config_request <= 1'b0;
     end else begin
-      config_pending <= config_changed | !clk_active_sync | (config_pending & !config_launch);
+      config_pending <= !clk_active_sync | ((config_changed | config_pending) & !config_launch);
       if (config_launch) begin
         config_request <= 1'b1;
       end else if (config_ack_sync) begin
@@ -233,7 +253,7 @@ module llc_apb_regs
 
   always_ff @(posedge pclk) begin
     if (config_launch) begin
-      config_hold <= {compress_en, slice_id};
+      config_hold <= {compress_next, slice_id_next};
     end
   end
 
