@@ -468,8 +468,8 @@ Top
   clocking).
 - APB register block on ``pclk``. CTRL and SLICE_ID are held there and copied to the
   clk domain by a four-phase request and acknowledge handshake; counter and STATUS
-  reads use a second one. From release 1.3 a write to COUNTER_CLEAR takes the second
-  handshake too, and carries the bits of the counters to clear (Counter clear change).
+  reads use a second one. A write to COUNTER_CLEAR takes the second handshake too, and
+  carries the bits of the counters to clear.
 - TAP on ``tck``, as in the Thelxinoe slice interface. MBIST_CTRL.RUN reaches the clk
   domain through a synchronizer, and MBIST_STATUS captures the clk-side result only
   once the synchronized DONE is 1.
@@ -764,19 +764,18 @@ lie farthest from a bump of their net (southwest for VSS, northwest for VDD).
 Spare cells
 -----------
 
-From release 1.4 both levels carry spare cells, so that a fix after tapeout can be made in
-metal alone. The clusters are put into the fill of each level's routed database by a stage
-of their own (eco/spare_cells.tcl), after the layout that they join is final: release 1.2's
-routed bank, and release 1.3's slice with that bank placed in it.
+Both levels carry spare cells, so that a fix after tapeout can be made in metal alone. The
+clusters are put into the fill of each level's routed database by a stage of their own
+(scripts/spare_cells.tcl), after the layout that they join is routed: the routed bank, and
+the routed slice with the bank with spares placed in it.
 
 Mix
 ~~~
 
-The mix follows the two changes that the slice has needed. The counter clear of release 1.3
-took 54 cells: for each of six counters an OR-AND gate, a strong buffer and an inverter for its
+The mix follows the two changes that the slice has needed after layout, both first made as
+ECOs on the routed slice and now part of the RTL. The counter clear took 54 cells: for each of six counters an OR-AND gate, a strong buffer and an inverter for its
 clear, for each clear bit a scan flop, a NAND2, an AOI22 and two hold buffers, and five gates
-of decode. The ERRORS saturation of release 1.4
-takes a 32-bit compare of the counter with 0xFFFFFFFE (ten 4-input ORs in two levels and a
+of decode. The ERRORS saturation takes a 32-bit compare of the counter with 0xFFFFFFFE (ten 4-input ORs in two levels and a
 NOR2), two NAND2, two AND-OR gates, an inverter, one scan flop and hold buffers. Every cluster holds the same 23 cells in RVT, the cells of the flow's own
 library (no ``xp`` sizes, which the flow does not use):
 

@@ -1,6 +1,10 @@
 ERRORS saturation change
 ========================
 
+The RTL of this change is now part of rtl/ and its test part of the bench, and the slice is
+laid out anew with it. This document, the ECO's scripts and its patches describe and
+reproduce the ECO as it was built, at commit 7b63b42; the current build does not run them.
+
 Release 1.4 makes ERRORS saturate. The counter stops at 0xFFFFFFFF instead of wrapping, so
 that a burst of errors can never read as a few. ``rst_n`` and COUNTER_CLEAR clear it as
 before, and the five bank event counters (READ_HITS, MISSES, WRITES, COMPACTIONS and

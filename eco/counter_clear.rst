@@ -1,6 +1,10 @@
 Counter clear change
 ====================
 
+The RTL of this change is now part of rtl/ and its test part of the bench, and the slice is
+laid out anew with it. This document, the ECO's scripts and its patches describe and
+reproduce the ECO as it was built, at commit 7b63b42; the current build does not run them.
+
 Release 1.3 adds one register, COUNTER_CLEAR at 0x028, through which software clears the
 six event counters between measurements without ``rst_n``, which would also empty the
 cache. What the register does at the pins is given in the Thelxinoe slice interface,
