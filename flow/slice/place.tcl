@@ -9,8 +9,25 @@ pnr_hooks
 
 switch $step {
     global {
+        # EDGE ROWS
+        # The rows below the south row hold the port buffers, which come with the repair after
+        # global placement. Left open, the placer split the out entry between the spine and
+        # these rows, so that rsp_ready ran up to the spine's select logic and down again, and
+        # the two halves hung on different branches of the tree. The rows are closed while
+        # the cells are spread.
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set south_bottom [$die yMax]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set south_bottom [expr {min($south_bottom, [[$inst getBBox] yMin])}]
+            }
+        }
+        set edge_rows [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $south_bottom]
+
         # GLOBAL PLACEMENT
         global_placement -timing_driven -density $slice(place_density)
+        odb::dbBlockage_destroy $edge_rows
         save_stage 3_1_global
         check_stage 3_1_global
     }
