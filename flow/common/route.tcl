@@ -589,7 +589,7 @@ switch $step {
         foreach net $slow {
             dict set rerouted [$net getName] $net
         }
-        if {[llength $slow]} {
+        if {[llength $slow] && [info exists cfg(eco_slow_layers)]} {
             if {[llength [info commands pnr_net_layers]] > 0} {
                 pnr_net_layers [lmap net $slow {$net getName}] $cfg(eco_slow_layers)
             } else {
@@ -644,16 +644,29 @@ switch $step {
                 if {[llength [info commands pnr_net_layers]] > 0 && [llength $near]} {
                     pnr_net_layers [lmap net $near {$net getName}] $cfg(eco_slow_layers)
                 }
+                # The strip stops short of the lowest pin on the east edge, whose wires must
+                # reach it.
+                set top $high
+                foreach bterm [$block getBTerms] {
+                    foreach bpin [$bterm getBPins] {
+                        foreach box [$bpin getBoxes] {
+                            if {[$box xMax] > $east && [$box yMin] >= $low && [$box yMin] < $high} {
+                                set top [expr {min($top, [$box yMin] - $dbu)}]
+                            }
+                        }
+                    }
+                }
                 foreach name {M1 M2 M3 M4 M5 M6 M7} {
                     lappend strip [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-                        $east $low [$die xMax] $high]
+                        $east $low [$die xMax] $top]
                 }
                 foreach net $near {
                     if {[$net getWire] ne "NULL"} {
                         odb::dbWire_destroy [$net getWire]
                     }
                 }
-                puts "strip east of [expr {$east / double($dbu)}] um closed: [llength $near] crossing nets routed again"
+                puts [format "strip east of %.3f um closed up to y %.2f um: %d crossing nets routed again" \
+                    [expr {$east / double($dbu)}] [expr {$top / double($dbu)}] [llength $near]]
             }
         }
         global_route -end_incremental

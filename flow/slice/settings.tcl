@@ -98,16 +98,12 @@ set slice(eco_delay_cells)  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t
 # which the 47 ps of port skew allows; rsp_data, launched by the same registers, had 40 ps to
 # spare. The spares' gates hang below it and follow.
 set slice(eco_clock_delays) {u_response_xbar.u_out_gate.u_icg/CLK 20 6}
-# Wires across the south row that sign-off reads over 320 ps of slew climbed the strip between
-# bank 7 and the die's east edge on M3 to M5 (int6v2, bal). Sign-off reads these crossings up
-# to twice as slow as the flow's extraction (532 against 236 ps), so every crossing net over 70%
-# of the limit on the flow's extraction is routed again on M6 and M7, which brought six of them
-# from 226 to 287 ps down to 170 to 232 ps there (bal2, trial on 5_4_shift).
+# Crossing nets over 70% of the limit of 320 ps on the flow's extraction, which sign-off reads
+# up to twice as slow (532 against 236 ps, bal), are found after the ECO's repair. The strip
+# east of bank 7 holds no cell, and the crossing nets keep their layers: routed again on M6 and
+# M7 with the strip closed, they met on the M7 tracks beside it and the router left 692 shorts
+# (r3d).
 set slice(eco_slew_share)  0.70
-set slice(eco_slow_layers) M6-M7
-# The strip itself: crossing nets with a pin within this many um of it are routed again with it
-# closed on every signal layer (bal3: 2 pins over, 337 ps, against 10 without).
-set slice(eco_strip_reach) 10.0
 # Hold margin of the ECO's repair: with the margin of 8 ps, sign-off read -2.6 ps of hold at FF
 # on request inputs into the spill register in the edge rows, whose faster wires and the later
 # out gate moved them (bal3).
