@@ -259,9 +259,13 @@ $(SLICE_OUT)/5_3_repair.odb: $(SLICE_OUT)/5_1_groute.odb $(SLICE_ROUTE_FLOW)
 $(SLICE_OUT)/5_3_eco.odb: $(SLICE_OUT)/5_3_repair.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) FLOW_STEP=eco FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_3_eco.log 2>&1
 
+# The crossing nets that sign-off still read over the slew limit after the ECO.
+$(SLICE_OUT)/5_3_slews.odb: $(SLICE_OUT)/5_3_eco.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_STEP=slews FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_3_slews.log 2>&1
+
 # Hold in shift mode, where clk and pclk are one clock, is repaired on the routed slice with the
 # shift constraints alone.
-$(SLICE_OUT)/5_4_shift.odb: $(SLICE_OUT)/5_3_eco.odb $(SLICE_ROUTE_FLOW)
+$(SLICE_OUT)/5_4_shift.odb: $(SLICE_OUT)/5_3_slews.odb $(SLICE_ROUTE_FLOW)
 	$(slice_route_env) SIGNOFF_MODE=shift FLOW_STEP=shift FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/5_4_shift.log 2>&1
 
 $(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/5_4_shift.odb $(SLICE_ROUTE_FLOW)

@@ -123,6 +123,14 @@ placed run slice-p5). Both budgets of ``scan_out`` therefore count from the fall
 where the latch launches: the tester strobes a chain end half a period later than a flop's
 output, and a bound counted from the rising edge left the latch no time at all in shift. The
 bank's ``scan_out`` is bounded the same way. The clock ports have the same driver.
+
+``jtag_tdo`` leaves a register on the falling ``tck`` edge, as IEEE 1149.1 asks, and the
+master strobes it on the next rising edge, half a period later. Its output budget is counted
+back from that rising edge like every other TAP port: the outside keeps 50% of the period
+(20 ns) for the chip's TAP network and the next device's setup. That budget ends on the
+launching edge itself, so ``jtag_tdo`` misses it by its clock-to-output, which no layout can
+remove; the miss stands in signoff/pending with its figure. The chip's TAP network retimes
+TDO at the pin, so the miss takes nothing from the half period that it sees.
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous and have no input delay (see
 below).
 

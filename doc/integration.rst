@@ -524,9 +524,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, as in the Thelxin
 interface, section TAP. Registers are shifted bit 0 first on ``jtag_tdi`` and ``jtag_tdo``.
 Inputs change on the falling ``tck`` edge. ``jtag_tdo`` leaves a register clocked on the falling
 edge and is strobed on the next rising edge, where the TAP takes ``jtag_tms`` and ``jtag_tdi``.
-The TAP's output budget of half the ``tck`` period (20 ns) therefore counts from the falling edge
-that launches ``jtag_tdo`` to that rising edge, in the same way as the budget of ``scan_out`` in
-shift. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
+The TAP's output budget of half the ``tck`` period (20 ns) is counted back from that rising edge,
+so it ends on the falling edge that launches ``jtag_tdo``, which misses it by its clock-to-output
+(144.2 ps at SS in the final layout). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
 of the Update-DR that sets RUN. The tester waits that long in Run-Test/Idle and reads
 MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.
 

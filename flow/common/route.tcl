@@ -713,6 +713,45 @@ switch $step {
         report_stage 5_3_eco
         report_corners 5_3_eco
     }
+    slews {
+        # SIGN-OFF SLEWS
+        # Crossing nets whose loads sign-off reads over the slew limit on the ECO's layout get
+        # the strongest buffer of their threshold voltage and are routed again on the named
+        # layers, with the nets of the buffers that moved.
+        set out $::env(FLOW_OUT)
+        set block [ord::get_db_block]
+        route_layers
+        set nets {}
+        foreach pin $cfg(slew_loads) {
+            lassign [split $pin /] inst_name term
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+                error "sign-off slews: no pin $pin"
+            }
+            lappend nets [[$inst findITerm $term] getNet]
+        }
+        global_route -start_incremental
+        set touched [stronger_drivers $nets $cfg(eco_slow_driver)]
+        if {[llength [info commands pnr_net_layers]] > 0} {
+            pnr_net_layers [lmap net $nets {$net getName}] $cfg(slew_layers)
+        } else {
+            puts "this router takes no layers for single nets: the nets keep their layers"
+        }
+        set rerouted {}
+        foreach net [concat $nets $touched] {
+            dict set rerouted [$net getName] $net
+        }
+        dict for {name net} $rerouted {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "sign-off slews: [llength $nets] nets, [dict size $rerouted] routed again"
+        global_route -end_incremental
+        detailed_route -output_drc [file join $out 5_3_slews.drc.rpt] \
+            {*}[router_options detailed_route $cfg(route_time)]
+        save_stage 5_3_slews
+    }
     final {
         # FILL
         # Plain fillers only: decaps placed after routing can break spacing to the wires.

@@ -111,3 +111,13 @@ set slice(eco_hold_margin) 20
 # Crossing nets still over the share after the repair had BUFx4 drivers (bal3, 337 and 324 ps at
 # sign-off): they get the strongest buffer of their threshold voltage.
 set slice(eco_slow_driver) BUFx16f
+# Loads that sign-off read over 320 ps after the ECO, on crossing nets at the east end of the
+# south row: six at 334 to 367 ps (run r3e, on the flow's 70% share), six more at 324 to 372 ps
+# once the first six were routed again (r3f), and two more at 320 and 322 ps, with one of the
+# first still at 349 ps, once those twelve were (r3g). Their nets get the strongest drivers and
+# are routed again on M6 and M7. Wires of twice the width and spacing on them read up to
+# 428 ps (r3h).
+set slice(slew_loads)  {rebuffer910/A output9637/A rebuffer918/A rebuffer7832/A rebuffer946/A rebuffer311/A
+                        rebuffer886/A rebuffer930/A rebuffer841/A rebuffer906/A rebuffer18158/A rebuffer845/A
+                        load_slew17265/A load_slew11350/A}
+set slice(slew_layers) M6-M7
