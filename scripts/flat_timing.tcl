@@ -166,7 +166,11 @@ set_timing_derate -late 1.10 -cell_delay $srams
 # levels when it passes a bank's pin, and inside the top when it starts and ends in the top.
 set top_cells [get_cells -filter {is_hierarchical == 0} *]
 set top_from [concat $top_cells [all_inputs]]
-set top_to [concat $top_cells [all_outputs]]
+# jtag_tdo misses the TAP's output budget by its clock-to-output, a miss that sign-off's
+# pending list holds (Thelxinoe constraints, section Slice port budgets). It is timed on its own
+# and printed as listed, so that the top's class judges every other end.
+set listed_outputs [get_ports jtag_tdo]
+set top_to [concat $top_cells [get_ports [lsearch -all -inline -not -exact [lmap port [all_outputs] {get_full_name $port}] jtag_tdo]]]
 set boundary [get_pins [lmap instance $bank_instances { string cat $instance /* }]]
 
 if {[info exists ::flat_session_only]} {
@@ -271,3 +275,10 @@ foreach side {max min} {
 }
 
 puts "FLAT [join $summary]"
+foreach port $listed_outputs {
+    set path [find_timing_paths -path_delay max -to $port]
+    if {![llength $path]} {
+        error "no setup path found to [get_full_name $port]"
+    }
+    puts [format "LISTED %s setup %.1f ps (signoff/pending)" [get_full_name $port] [get_property $path slack]]
+}

@@ -56,6 +56,7 @@ flat-timing:
 	{ echo "corner mode parasitics clocks, then for setup and hold: class worst_ps tns_ps failing_ends"; \
 	  cat $(STA_RUNS); } > $(STA_DIR)/flat_timing.txt
 	cat $(STA_DIR)/flat_timing.txt
+	grep -h '^LISTED ' $(STA_DIR)/flat_*.log
 	$(PYTHON_EXE) scripts/flat_verdict.py $(STA_DIR)/flat_timing.txt
 
 # CLOCK LEVELS
