@@ -77,15 +77,18 @@ spare-shift-bank: $(BANK_SPARE)/llc_bank.chains $(BANK_SPARE)/6_final.v scripts/
 	    $(BANK_SPARE)/6_final.v | tee $(BANK_SPARE)/shift/6_final.out
 	grep -qx '10 macros quiet, 0 enabled in shift' $(BANK_SPARE)/shift/6_final.out
 
+# Every group runs, and the target fails at the end if any did.
 release-checks: spare-shift-bank $(SLICE_SPARE)/6_final.odb $(SLICE_SPARE)/llc_slice.chains
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory flat-timing clock-levels slew-check slew-check-case vt-share STA_DIR=$(BUILD)/sta_spare \
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(MAKE) --no-print-directory -k flat-timing clock-levels slew-check slew-check-case vt-share STA_DIR=$(BUILD)/sta_spare \
 	    STA_BANK_NETLIST=$(BANK_SPARE)/6_final.v STA_BANK_SPEF=$(BANK_SPARE)/6_final.spef \
 	    STA_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v STA_SLICE_SPEF=$(SLICE_SPARE)/6_final.spef \
-	    VT_BANK_DB=$(BANK_SPARE)/6_final.odb VT_SLICE_DB=$(SLICE_SPARE)/6_final.odb
-	$(MAKE) --no-print-directory netlist-sims NETSIM_DIR=$(BUILD)/netsim_spare NETSIM_BANK_NETLIST=$(BANK_SPARE)/6_final.v \
-	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains
-	$(MAKE) --no-print-directory errors-bench-netlist ERRORS_NETLIST=$(SLICE_SPARE)/6_final.v
+	    VT_BANK_DB=$(BANK_SPARE)/6_final.odb VT_SLICE_DB=$(SLICE_SPARE)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory -k netlist-sims NETSIM_DIR=$(BUILD)/netsim_spare NETSIM_BANK_NETLIST=$(BANK_SPARE)/6_final.v \
+	    NETSIM_SLICE_NETLIST=$(SLICE_SPARE)/6_final.v NETSIM_SLICE_CHAINS=$(SLICE_SPARE)/llc_slice.chains || failed=1; \
+	$(MAKE) --no-print-directory errors-bench-netlist ERRORS_NETLIST=$(SLICE_SPARE)/6_final.v || failed=1; \
+	exit $$failed
 
 # PICTURES
 # Spares and their tie nets over the whole bank, and over the west half of the spine.
