@@ -313,8 +313,8 @@ module llc_mbist_tb;
   endtask
 
   // TAP ACCESS
-  // TDI and TMS change while tck is low, and TDO is taken at the falling
-  // edge after the rising edge that put the bit out.
+  // TDI and TMS change while tck is low. TDO is taken as tck falls, before that
+  // edge moves it, which is the bit that a master takes on the rising edge.
   task automatic tap_cycle(bit tms, bit tdi, output bit tdo);
     jtag_tms = tms;
     jtag_tdi = tdi;
