@@ -266,3 +266,92 @@ The survivors of rel5's draw were 12, 18, 90 and 101. Mutants 18 and 101 are arg
 at the pins (table above), 90 stays a listed miss, and 12 is caught by this test in release 1.3's
 bench. Release 1.2's bench is frozen, so its own draw still counts 12 as a survivor. Sign-off's
 mutant check on the patched bench is part of the ECO's sign-off run.
+
+Draw on commit b475157
+----------------------
+
+Sign-off's mutant check on commit b475157 (``signoff run -j 2 signoff/slice.toml --only
+design,bench,coverage,mutants``) caught 28 of 30 in all logic and 18 of 20 in control, none
+proved equivalent by sign-off. design, bench and coverage passed. The draw reports the
+survivors at these places:
+
+========  ========================================  =============================================
+mutant    place                                     change
+========  ========================================  =============================================
+2         rtl/bank/llc_decompress_add.sv:23         a propagate term of word 0 inverted, bank 6
+19        rtl/bank/llc_tag_lookup.sv:70             ``way_enable[57]`` held at 1 at the AND's input
+                                                    (way 7, bit 1), bank 5
+90        rtl/slice/llc_apb_regs.sv:157             ``prdata_load`` held at 1
+101       rtl/slice/llc_apb_regs.sv:201             ``word == WORD_CTRL`` held at 1 in
+                                                    ``config_changed``
+========  ========================================  =============================================
+
+Mutant 2 is the fault of the first draw's mutant 2, and mutant 19 that of its mutant 18 (way 7's
+enable of data macro 1 held at 1 in bank 5's read enable). Sign-off's own proof replaced them in
+earlier draws and left them undecided in this one. Mutants 90 and 101 are the same as above, with
+the same reasons. No bench input changes an output for 2 or 19, so no test was added for them.
+
+Mutant 2. The expander gives word 0 either a zero base (RAW, ZERO) or a zero offset (REPEAT and
+the delta encodings). ``a & b`` is then zero, every generate term stays zero at every level, and
+the sum is ``a ^ b`` whatever the propagate terms hold. ``b5b_base`` and ``b5b_offsets`` are
+loaded together from the expander by one gated clock, whose enable includes the reset, so the
+pair the adder sees always comes from one expander output.
+
+Mutant 19. The extra read only loads macro 1's read data on a way 7 hit in bank 5, in a cycle
+with no data write (the data macros have one user in every cycle). Macro 1 is then outside the
+line's segments. The rotate puts it at or past segment ``length``, and the expander reads exactly
+``length`` segments for each encoding (REPEAT 1, BD1 2, BD2 3, BD4 5, RAW 8, ZERO 0), the pairs
+that compression writes into the map row and a move copies. A later read that does not enable
+macro 1 places the stale word past its own length in the same way, and a move writes only the
+segments below its length.
+
+==========  ==============================================================================
+run         what ran
+==========  ==============================================================================
+proof-3     Yosys ``sat -prove`` on the expander: ``base[31:0] & offsets[31:0]`` is zero
+            for every encoding and payload
+proof-4     Yosys ``sat -prove``, expander and adder against the same with word 0's
+            propagate term inverted, once for each of the 80 terms
+proof-4-w1  as proof-4 on word 1, where the proof must fail
+proof-5     Yosys ``sat -prove`` on the rotate, expander and adder, and on the rotate to
+            the macros for a move: two sets of read data that agree on the enabled macros
+            give the same B5b line and the same written segments, for every start,
+            encoding and write start
+proof-5-s   as proof-5 with one segment fewer enabled than the encoding's length
+m2          all twelve runs, all 80 propagate terms of word 0 inverted in bank 6, with a
+            counter on the adder's word 0 inputs
+m19         all twelve runs, mutant 19 in bank 5 only, with counters on the extra read and
+            a running hash of bank 5's outputs in every cycle
+m19-real    as m19 with the real RTL
+==========  ==============================================================================
+
+Each mutant was built in a scratch copy of the tree under the build folder, with a parameter on
+the bank passed down to the one instance, so only bank 6 (m2) and bank 5 (m19) carry it.
+
+==========  ===========================================================================
+run         result
+==========  ===========================================================================
+proof-3     passed
+proof-4     80 of 80 proved
+proof-4-w1  31 proved, 49 failed with a counterexample
+proof-5     passed
+proof-5-s   failed (RAW line, start 3, write start 4)
+m2          12 passed, 0 failed. 4,500 changes of word 0's inputs, none with both
+            base and offset nonzero
+m19         12 passed, 0 failed. 15 extra reads (8 in the evict run, 7 in the
+            workload run), 7 of which changed macro 1's read data
+m19-real    12 passed, 0 failed. Bank 5's output hash equals that of m19 in all
+            twelve runs
+==========  ===========================================================================
+
+From the report::
+
+    PASS  mutants      2 of 2 items passed, 1678 s
+    all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The bench is unchanged, so its runtime is too, and the draw still counts 2, 19, 90 and 101 as
+survivors. Mutants 2 and 19 are argued equivalent at the pins. The proofs cover the datapath from
+the macros' read data to the B5b line, but the register step and the pairing of encoding and
+length in the map row are argued, not proved. Mutant 19 was excited only 15 times, in two runs.
+Mutant 90 stays a listed miss and 101 is argued equivalent as before.
