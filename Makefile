@@ -287,9 +287,9 @@ $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/llc_bank.c
 
 # PORT ENDPOINTS
 # Every pin that the request inputs and rsp_ready reach in the synthesized slice. Any end other
-# than a register's data pin fails: a clock gate's enable, a bank pin or an output. The steering
-# and crossbar of commit f26b634 fed the head, spill and out gates from req_valid and rsp_ready,
-# and the check must fail on exactly those three.
+# than a register's data pin fails: a clock gate's enable, a bank pin or an output. The failing
+# case feeds the head, spill and out gates from req_valid and rsp_ready, as the steering and
+# crossbar of commit f26b634 did, and the check must fail on exactly those three.
 PORT_CHECK = FLOW_EXTRA_LEFS=$(SLICE_BANK)/llc_bank.lef FLOW_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib $(PNR_RUN) scripts/port_endpoints.tcl
 PORT_CASE_DIR := $(SYNTH_DIR)/slice_port_case
 PORT_CASE_FILES := rtl/slice/llc_request_steer.sv rtl/slice/llc_response_xbar.sv
@@ -301,7 +301,10 @@ check-port-endpoints: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) scripts/port_en
 
 $(PORT_CASE_DIR)/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(SLICE_BANK)/llc_bank_ss.lib
 	@mkdir -p $(@D)/rtl
-	for file in $(PORT_CASE_FILES); do git show f26b634:$$file > $(@D)/rtl/$$(basename $$file); done
+	sed 's/\.enable   (head_load),/.enable   (head_load | req_valid),/; s/\.enable   (spill_load),/.enable   (spill_load | req_valid),/' \
+	    rtl/slice/llc_request_steer.sv > $(@D)/rtl/llc_request_steer.sv
+	sed 's/\.enable   (out_enable),/.enable   (out_enable | rsp_ready),/' rtl/slice/llc_response_xbar.sv > $(@D)/rtl/llc_response_xbar.sv
+	test $$(cat $(@D)/rtl/*.sv | grep -c '_load | req_valid\|out_enable | rsp_ready') -eq 3
 	SYNTH_TOP=llc_slice SYNTH_FILES="$(foreach file,$(SLICE_TOP_RTL),$(if $(filter $(PORT_CASE_FILES),$(file)),$(@D)/rtl/$(notdir $(file)),$(file)))" \
 	    SYNTH_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc \
 	    SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
