@@ -805,8 +805,8 @@ Count and spread
 =======  =============================  ========  =======  ======  =====================
 level    routed cells (start)           clusters  spares   share   farthest cell
 =======  =============================  ========  =======  ======  =====================
-bank     56,445 (release 1.2)           29        667      1.18%   20 um
-slice    31,734 (release 1.3, top)      16        368      1.16%   55 um (south row)
+bank     56,445 (routed bank)           29        667      1.18%   20 um
+slice    30,250 (routed slice, top)     16        368      1.22%   55 um (south row)
 =======  =============================  ========  =======  ======  =====================
 
 Tie cells and the fill that closes the gaps come on top of these counts.

@@ -195,3 +195,10 @@ spare-d3,slice,spare stage: 16 clusters and 368 spares in release 1.3's slice wi
 metal-d1,slice,ERRORS saturation on 17 spares of spare-d3; 89 nets rerouted; sign-off slew 378 ps on the match,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
 metal-d2,slice,as metal-d1 with a spare BUFx4f repeating the match; 93 nets rerouted; release 1.4's ECO,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
 rel14,slice,make signoff on b7851ee: release 1.2 and 1.3 rebuilt to their digests; bank with spares, slice with spares and slice after the metal ECO SIGNOFF PASS,33880,+16.9,0.0,+5.1,,0,4131.7,22.64,slice_errors_metal_eco.rst
+trial2,slice,release 1.2's flow on the folded RTL (d3c6d59) with no cell in the east strip; final,34333,-92.6,-9007.3,+8.2,,,4213.6,23.09,slice_relayout.rst
+r1,slice,RTL of the five port mends; routed and repaired (out entry split into the edge rows),34161,-152.7,-19958.5,-46.5,,0,4149.0,22.73,slice_relayout.rst
+r3,slice,edge rows closed during global placement; global route after the tree,,-156.4,-308.2,+4.5,,,,,slice_relayout.rst
+r3,slice,edge rows closed during global placement; routed and repaired,29603,-164.8,-164.8,+8.6,,0,3808.1,20.87,slice_relayout.rst
+r3e,slice,ECO without the strip closure; final before the spare stage,30251,-164.6,-164.6,+20.0,,0,3861.4,21.16,slice_relayout.rst
+r3i,slice,sign-off slews step on fourteen loads; final before the spare stage,30250,-164.6,-164.6,+20.0,,0,3862.1,21.16,slice_relayout.rst
+r3i,slice,spare stage: 16 clusters and 368 spares; final,30682,-164.6,-164.6,+19.9,,0,3909.0,21.42,slice_relayout.rst

@@ -49,7 +49,10 @@ va, vb   r3e with a share of 60%, or with the slow   120 drivers made BUFx16f an
          nets on M6 and M7                           M7; 743 violations on M7 (both stopped)
 r3f      sign-off slews step on r3e's six loads      those six pass; six others over (324 to 372 ps)
 r3g      the step on twelve loads                    4 over (320 to 349 ps)
-r3h      fourteen loads, wide wires                  see below
+r3h      fourteen loads, with wires of twice the     worse: up to 428 ps
+         width and spacing
+r3i      fourteen loads, normal wires                3 over (332.0 to 351.5 ps), listed in
+                                                     signoff/pending; the release's layout
 =======  ==========================================  ===================================================
 
 Edge rows
@@ -85,4 +88,32 @@ slow nets on M6 and M7 (vb) crowded M7 again. The flow therefore takes the loads
 reports, in the setting ``slew_loads``, in a step of its own after the ECO: their nets get the
 strongest driver of their threshold voltage and are routed again on M6 and M7 with the nets of
 the moved drivers. Routing them again moves their neighbours, and two rounds each brought new
-loads just over the limit (r3f, r3g).
+loads just over the limit (r3f, r3g). Wires of twice the width and spacing read worse (r3h),
+since their capacitance grows with the width while the drivers are already the strongest.
+After the third round three loads stay over, by 12 to 31.5 ps at SS:
+
+========================  ==========  =========  ===========
+load                      r3e         r3g        r3i
+========================  ==========  =========  ===========
+``rebuffer841/A``         under 320   327.5      351.5
+``rebuffer910/A``         366.9       under 320  340.0
+``load_slew11350/A``      under 320   320.3      332.0
+others over 320 ps        5           2          none
+========================  ==========  =========  ===========
+
+They stand in signoff/pending as misses. Our own slew check on the flow's extraction fails on
+``rebuffer841/A`` alone (325.0 ps at SS), and is kept as a failing check.
+
+Result
+------
+
+r3i is the release's layout: the release build rel15 rebuilt it to the same DEF. At SS in
+func, flat timing with both levels meets setup by 13.9 ps in the top, 27.0 ps across the
+banks' pins and 42.5 ps inside the banks, and hold by 8.4 ps at FF inside the banks and
+13.6 ps in the top; ``jtag_tdo`` is timed apart at -165.6 ps at SS (r3i, ``make flat-timing``).
+Clock levels pass at SS and FF: every bank's mean arrival lies within 30 ps of the top's
+registers, so the ECO inserted no delay cell in front of a bank. The top holds 30,250 cells
+before the spare stage, against 33,448 in release 1.3, at 21.2% utilization.
+
+Not checked: the DRC windows beyond sign-off's own draw, and the effect of the slews step on
+a second seed of the placer.
