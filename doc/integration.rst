@@ -19,6 +19,45 @@ layers that int6v2 gave still hold and keep its name. One figure comes from an o
 the IR drop at the second bump parity was judged on outline3, the same outline with the RTL of
 rel2.
 
+Release 1.5
+-----------
+
+Release 1.5 lays the slice out anew from synthesis. The counter clear and the ERRORS
+saturation, which releases 1.3 and 1.4 made as ECOs, are now part of the RTL, and five
+behaviours at the ports follow the Thelxinoe slice interface as it states them:
+
+- ``req_ready`` is low whenever 32 requests are held, each from its acceptance until its final
+  response is taken at the port (section Request and response handshakes). The stated rates
+  are unchanged.
+- A RUN rise that the clk side has not taken when ``rst_n`` asserts, or that comes while the clk
+  domain is in reset, starts its run when the clk reset ends (section Resets), so a tester that
+  polls DONE after such a reset sees it.
+- A CTRL or SLICE_ID write is in force within 20 ``clk`` and 4 ``pclk`` cycles of its end also
+  when it follows another write at once or meets a copy that is crossing (section SLICE_ID in
+  force).
+- A counter read that meets ``rst_n`` ends with the value from before the reset, with the value
+  after it or with ``apb_pslverr``; the held word no longer changes while the pclk side may
+  take it (section Registers).
+- ``jtag_tdo`` changes only after falling ``tck`` edges and is strobed on the next rising edge,
+  as IEEE 1149.1 asks (section TAP): IDCODE reads 0x4C4CC001 and MBIST_STATUS lines up. The
+  TAP's output budget is counted back from that rising edge, so ``jtag_tdo`` misses it by its
+  clock-to-output (MBIST and TAP access).
+
+What changed for the chip: every view of the slice, that is the GDS, the netlist, the timing
+models, the constraints of each mode, the chain descriptions (still 32 chains, stitched anew by
+place) and the abstract's obstructions. The MBIST pattern keeps its vectors; only its header
+gives the new strobe edge. What did not change: the ports, their pins, shapes and order, the
+outline, the supply grid and bumps, and the bank, which is release 1.4's bank with spares
+rebuilt from the same files to the same layout. The top's spare clusters stand where the plan
+puts them (Thelxinoe slice plan, section Spare cells). Release 1.4's views stay in
+handoff/release-1.4.
+
+At sign-off (rel15) the slice meets setup by 28.3 ps at SS (``rsp_ready`` into the out entry)
+on every path but ``jtag_tdo``'s output, which misses the TAP budget by 144.2 ps, and hold by
+5.8 ps, with port skew 28.6 ps, 745.4 mW and 1.463% of IR drop. Three crossing nets at the east
+end of the south row read 332.0 to 351.5 ps of slew at their loads, against 320 ps. The bank
+with spares meets setup by 22.9 ps and hold by 7.5 ps, with 90.9 mW and 0.59% of IR drop.
+
 Release 1.4
 -----------
 
@@ -526,7 +565,7 @@ Inputs change on the falling ``tck`` edge. ``jtag_tdo`` leaves a register clocke
 edge and is strobed on the next rising edge, where the TAP takes ``jtag_tms`` and ``jtag_tdi``.
 The TAP's output budget of half the ``tck`` period (20 ns) is counted back from that rising edge,
 so it ends on the falling edge that launches ``jtag_tdo``, which misses it by its clock-to-output
-(144.2 ps at SS in the final layout). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
+(144.2 ps at SS in rel15). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
 of the Update-DR that sets RUN. The tester waits that long in Run-Test/Idle and reads
 MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.
 

@@ -5,6 +5,95 @@ A release of the slice is a commit on which ``make signoff`` ran from a clean ch
 empty home folder. The build of that run names the layouts and figures of the release, as in
 runs/runs.csv and the records beside it.
 
+Release 1.5
+-----------
+
+Release 1.5 mends five faults at the slice's ports and lays the slice out anew. The counter
+clear and the ERRORS saturation are folded into the RTL and bench, so the routed database of
+release 1.4 and its ECOs are no longer the start: the slice is synthesized and laid out from
+the RTL, with release 1.4's bank with spares placed in it, and the spare stage runs on the new
+routed slice. The scripts and patches of the earlier ECOs stay in eco/ and run at commit
+7b63b42.
+
+The faults, each with a bench test that failed on the RTL before its mend (records of the
+request limit, of the configuration copy timing and the held crossing words, and of the RUN
+rise next to ``rst_n`` and the TAP's TDO edge):
+
+- The slice held up to 61 requests against the interface's 32. A slice-wide count in the
+  request steering now closes ``req_ready`` at 32, kept from registers.
+- A RUN rise next to ``rst_n`` was lost, and DONE never came. The MBIST glue now holds its
+  edge detector and the start while the clk domain is in reset.
+- A CTRL or SLICE_ID write made while another copy crossed came into force too late, and a
+  wrong SLICE_ID could be frozen. Each write now sends its own copy within the bound.
+- A counter read that met ``rst_n`` could return a torn word with OKAY. Held crossing words
+  no longer change while either domain is in reset.
+- The TAP changed TDO on the rising edge of TCK. ``jtag_tdo`` now leaves a falling-edge
+  register.
+
+The layout needed three changes to the flow (Slice laid out anew record): the edge rows below
+the south row are closed while global placement spreads the cells, the strip east of bank 7
+holds no cell and the ECO no longer closes it, and a step after the ECO gives the crossing
+nets that sign-off read over the slew limit the strongest drivers and M6 and M7.
+
+Release 1.5 is commit b280240. ``make signoff`` ran on it from a clean checkout, with an empty
+home folder and 8 threads, in 100 minutes on 15 cores (build rel15). Its layouts equal those of
+the development build r3i byte for byte, and its hand-off views equal the committed ones. Two
+steps failed in that run, and both were run again on rel15's layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - step
+     - minutes
+     - result
+   * - bank and its views
+     - 6.1
+     - exit 0; its DEF equals release 1.2's digest (eco/recorded_layouts.txt)
+   * - spare stage of the bank
+     - 1.8
+     - exit 0; LEF equal but for obstructions, chains equal, every Liberty arc kept
+   * - bank with spares, sign-off
+     - 43.9
+     - SIGNOFF PASS, 30 checks passed (783 cells added, 0 moved or resized, 262 nets
+       rerouted)
+   * - slice from synthesis to GDS
+     - 13.6
+     - exit 0
+   * - spare stage of the slice, hand-off views
+     - 4.2
+     - exit 0; 368 spares in 16 clusters, farthest cell 50.0 um
+   * - slice with spares, sign-off
+     - 37.9
+     - SIGNOFF FAIL, 28 checks passed: crossings failed on the entry of a chain end on a pclk
+       lockup, which no chain of the new layout has. The entry left in commit d70393f, and
+       the whole sign-off ran again on rel15's layouts with ``--record``: SIGNOFF OPEN, 29 checks passed (432 cells added, 0 moved or
+       resized, 125 nets rerouted; mutants 28 of 30 and 18 of 20; DRC, LVS, rebuilt views),
+       open on slack (``jtag_tdo``) and electrical (three slews), both in signoff/pending
+   * - floorplan checks
+     - 0.3
+     - CHECK PASS at both levels, failing cases fail
+   * - own checks
+     - 9.9
+     - exit 2, every group run (scripts of commit 7298f2f): the bank's shift, MBIST on all
+       80 macros with both faults found, the reset check, the shift through all 32 chains,
+       ``test=errors_saturate`` on the final netlist, flat timing (``jtag_tdo`` listed),
+       clock levels, the SLVT share and the slew check's failing case pass; the slew check
+       fails on ``rebuffer841/A`` at 325.0 ps, a listed miss
+
+What changed, against release 1.4 (rel15; the figures before are rel14's):
+
+- Bank: the same layout; setup +22.9 ps and hold +7.5 ps as before; 90.946 mW in the new
+  bench's activity, IR drop 0.59%.
+- Slice: 30,250 cells in the top before the spare stage against 33,448, utilization 21.4%
+  against 22.6%. Hold at sign-off +5.8 ps against +3.6 ps; flat timing +13.9 ps of setup in the
+  top against +7.1 ps, and every bank's mean clock within 30 ps of the top's registers (banks 3, 6 and
+  7 lay 27.4 to 27.6 ps before them in rel14).
+- ``jtag_tdo`` misses the TAP's output budget by -144.2 ps at SS, and three crossing nets
+  read 332.0 to 351.5 ps of slew against 320 ps; both stand in signoff/pending.
+- The abstract keeps every pin, shape and the outline; the chains are stitched anew (32 of
+  2,564 or 2,565 cells).
+
 Release 1.4
 -----------
 

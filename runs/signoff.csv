@@ -30,14 +30,27 @@ bank,timed_endpoints,85432
 bank,wire_length_um,578679
 bank_spare,bench_apb_counter_read_waits,3
 bank_spare,bench_bank_writes_per_kcycle,500
-bank_spare,bench_cycles,11244
+bank_spare,bench_clear_after_read_waits,4
+bank_spare,bench_clear_presetn_ended_before,3
+bank_spare,bench_clear_presetn_kept,2
+bank_spare,bench_clear_presetn_taken,9
+bank_spare,bench_clear_rst_n_refused,8
+bank_spare,bench_clear_rst_n_served,20
+bank_spare,bench_clear_rst_n_waits,3
+bank_spare,bench_clear_startup_refused,3
+bank_spare,bench_clear_startup_served,6
+bank_spare,bench_clear_waits,3
+bank_spare,bench_clear_waits_max,4
+bank_spare,bench_clear_window_events_counted,116
+bank_spare,bench_clear_window_events_lost,8
+bank_spare,bench_cycles,11234
 bank_spare,bench_grow_compactions,116
-bank_spare,bench_grow_end_ns,10249.7
+bank_spare,bench_grow_end_ns,10237.4
 bank_spare,bench_grow_start_ns,7180.2
-bank_spare,bench_grow_writes,2024
+bank_spare,bench_grow_writes,2008
 bank_spare,bench_hit_latency_cycles,11
 bank_spare,bench_mbist_cycles,2678
-bank_spare,bench_mbist_runs_after_reset,6
+bank_spare,bench_mbist_runs_after_reset,15
 bank_spare,bench_mesh_fills,390
 bank_spare,bench_mesh_fills_dropped,17
 bank_spare,bench_read_hits_per_kcycle,1000
@@ -52,7 +65,7 @@ bank_spare,excepted_endpoints,0
 bank_spare,exceptions,2
 bank_spare,hold_slack_ns,0.007497
 bank_spare,period_ns,0.943
-bank_spare,power_mw,90.9669
+bank_spare,power_mw,90.9462
 bank_spare,setup_slack_ns,0.022933
 bank_spare,synth_cells,42503
 bank_spare,timed_endpoints,85432
@@ -186,16 +199,16 @@ slice_spare,bench_clear_startup_refused,3
 slice_spare,bench_clear_startup_served,6
 slice_spare,bench_clear_waits,3
 slice_spare,bench_clear_waits_max,4
-slice_spare,bench_clear_window_events_counted,115
-slice_spare,bench_clear_window_events_lost,9
-slice_spare,bench_cycles,11244
+slice_spare,bench_clear_window_events_counted,116
+slice_spare,bench_clear_window_events_lost,8
+slice_spare,bench_cycles,11234
 slice_spare,bench_grow_compactions,116
-slice_spare,bench_grow_end_ns,10249.7
+slice_spare,bench_grow_end_ns,10237.4
 slice_spare,bench_grow_start_ns,7180.2
-slice_spare,bench_grow_writes,2024
+slice_spare,bench_grow_writes,2008
 slice_spare,bench_hit_latency_cycles,11
 slice_spare,bench_mbist_cycles,2678
-slice_spare,bench_mbist_runs_after_reset,6
+slice_spare,bench_mbist_runs_after_reset,15
 slice_spare,bench_mesh_fills,390
 slice_spare,bench_mesh_fills_dropped,17
 slice_spare,bench_read_hits_per_kcycle,1000
@@ -203,16 +216,16 @@ slice_spare,bench_requests_per_kcycle,1000
 slice_spare,bench_reset_ready_cycles,86
 slice_spare,bench_write_buffer_depth,1
 slice_spare,bench_write_requests_per_kcycle,1000
-slice_spare,cell_area_um2,4081.44
+slice_spare,cell_area_um2,3858.74
 slice_spare,core_area_um2,109182
 slice_spare,die_area_um2,200000
-slice_spare,excepted_endpoints,2524
+slice_spare,excepted_endpoints,2492
 slice_spare,exceptions,17
-slice_spare,hold_slack_ns,0.003168
+slice_spare,hold_slack_ns,0.005844
 slice_spare,max_delays_ns,55.943
 slice_spare,period_ns,0.943
-slice_spare,power_mw,745.699
-slice_spare,setup_slack_ns,0.019174
-slice_spare,synth_cells,13628
-slice_spare,timed_endpoints,51908
-slice_spare,wire_length_um,1.1133e+06
+slice_spare,power_mw,745.389
+slice_spare,setup_slack_ns,-0.144233
+slice_spare,synth_cells,13528
+slice_spare,timed_endpoints,51956
+slice_spare,wire_length_um,1.06714e+06
