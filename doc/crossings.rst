@@ -142,12 +142,15 @@ done is 1. ``trst_n`` resets the TAP's own flops and crosses nothing.
 Constraints
 -----------
 
-- Each crossing above needs a bound, not a false path alone: ``set_max_delay
-  -ignore_clock_latency`` of one destination period (``clk`` 0.943 ns into clk, 10 ns into
-  pclk, 40 ns into tck) with ``set_false_path -hold``.
+- Each crossing above needs a bound, not a false path alone. Every crossing, in both
+  directions, gets ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, the
+  faster clock's (0.943 ns), with ``set_false_path -hold``. In shift the ``tck`` bounds
+  are 5 ns, the shift period, and the ``clk``-``pclk`` bounds are left out, since the two
+  clocks share a waveform there (Thelxinoe constraints, section Clock crossings).
 - The data of a qualified crossing must arrive before its qualifier. The qualifier takes
   at least two destination edges after its own request or acknowledge, and the data was
-  loaded before that request left, so one destination period is enough for the data.
+  loaded before that request left, so one ``clk`` period, no longer than any destination
+  period, is enough for the data.
 - ``scan_mode`` and ``scan_en`` are static in every mode but shift and capture, and are
   not crossings.
 - In mbist mode the collar select comes from ``u_mbist_sequencer.mbist_mode`` through the

@@ -399,7 +399,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - ``req_ready`` rises about 100 ``clk`` cycles after the pin (86 on rel5's final netlists)
+     - with ``presetn`` high, ``req_ready`` is high again within 100 ``clk`` and 6 ``pclk`` cycles of the pin's rise; 86 ``clk`` cycles at the rated clocks (slice bench, rel15)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -417,9 +417,10 @@ stretcher count its edges.
 Mesh stop
 ---------
 
-The mesh stop must keep the three rules of the Thelxinoe slice interface, section Mesh stop
+The mesh stop must keep the four rules of the Thelxinoe slice interface, section Mesh stop
 rules: a WRITE voids every fill of its line fetched or being fetched, memory applies a
-WRITEBACK before a later fetch of the line, and responses are always taken. The slice cannot
+WRITEBACK before a later fetch of the line, a partial WRITE's MISS writes its masked bytes
+to memory after every earlier WRITEBACK of the line, and responses are always taken. The slice cannot
 tell a stale fill from a fresh one, so a mesh stop that breaks the first rule can bring old
 data back to memory. ``SLICE_ID`` is written once after reset, before traffic.
 
@@ -566,7 +567,8 @@ edge and is strobed on the next rising edge, where the TAP takes ``jtag_tms`` an
 The TAP's output budget of half the ``tck`` period (20 ns) is counted back from that rising edge,
 so it ends on the falling edge that launches ``jtag_tdo``, which misses it by its clock-to-output
 (144.2 ps at SS in rel15). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
-of the Update-DR that sets RUN. The tester waits that long in Run-Test/Idle and reads
+of the Update-DR that sets RUN, once no response is held back (Thelxinoe slice interface,
+section MBIST access sequence). The tester waits that long in Run-Test/Idle and reads
 MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.
 
 The tables below and the pattern file are generated together, and the gate-level MBIST run on
@@ -587,7 +589,7 @@ rewritten their tag and map rows.
      - result
    * - no fault
      - none
-     - passes, the run takes 2,677 ``clk`` cycles
+     - passes
    * - bit 0 of ``u_bank_5.u_data_2`` stuck at 0, expected
      - 52
      - passes

@@ -3,7 +3,8 @@ Thelxinoe slice interface
 
 The slice ``llc_slice`` has three clock domains: ``clk`` (requests, responses and all
 cache state), ``pclk`` (the APB3 register block) and ``tck`` (the IEEE 1149.1 TAP).
-They are asynchronous to each other. This document gives what can be seen at the
+They are asynchronous to each other, and ``clk`` must run at least four times as fast as
+``pclk``. This document gives what can be seen at the
 ports and in the registers, fully enough to build a checker from it. The internal
 organization is in the Thelxinoe slice plan.
 
@@ -275,19 +276,23 @@ Hit latency: a READ hit accepted on edge ``n`` with no other traffic returns
 Mesh stop rules
 ---------------
 
-The slice cannot tell a stale fill from a fresh one, so the mesh stop keeps these
-rules, which the message model checks:
+The slice cannot tell a stale fill from a fresh one, and a WRITEBACK can overwrite
+bytes written around it in memory, so the mesh stop keeps these rules:
 
 - When the mesh stop sends a WRITE, it drops every fill of that line that it has
   fetched or is fetching, and it does not fetch for a MISS of that line that answers
   a request sent before the WRITE. To get the line it repeats the READ.
 - Memory applies a WRITEBACK before any later fetch of the same line.
+- On a MISS for a partial WRITE the mesh stop writes the masked bytes to memory, after
+  every WRITEBACK of that line that came before the MISS.
 - The mesh stop takes responses whatever its own resources; a MISS that finds no
   free fetch slot is simply not fetched.
 
 Without the first rule a late FILL can install old data as CLEAN over a line that was
 written and then evicted, and a later partial WRITE would carry the old data back to
-memory.
+memory. The message model checks every rule but the third: its mesh stop fetches the
+line on a partial WRITE's MISS and writes nothing around the slice (Protocol and
+pipeline models, section Left out).
 
 Registers
 ---------
@@ -323,7 +328,7 @@ clk domain and read through a handshake, which adds wait states.
      - STATUS
      - RO, clk
      - 0x00000000
-     - bit 0 READY (the request port is open: initialized, config copy current, no BIST), bit 1 MBIST_BUSY, bit 2 MBIST_DONE, bit 3 MBIST_FAIL (DONE and any macro failed)
+     - bit 0 READY (the request port is open: the banks are initialized, a CTRL and SLICE_ID copy has been taken since ``rst_n``, and no BIST run is on; a later copy in flight leaves it at 1), bit 1 MBIST_BUSY, bit 2 MBIST_DONE, bit 3 MBIST_FAIL (DONE and any macro failed)
    * - 0x010
      - READ_HITS
      - RO, clk
@@ -378,10 +383,10 @@ APB transfers:
 
 - The outputs come from registers. A transfer to ID, CTRL or SLICE_ID ends in its
   first access cycle (no wait state).
-- A read of a clk register ends after a handshake with the clk domain. With clk at
-  least four times as fast as pclk, it has 3 wait states, or up to 5 when it starts
-  within 2 ``pclk`` cycles after the end of an earlier transfer that took the
-  handshake, which must first return to zero.
+- A read of a clk register ends after a handshake with the clk domain. It has 3 wait
+  states, or up to 5 when it starts within 2 ``pclk`` cycles after the end of an
+  earlier transfer that took the handshake, or is the first after ``presetn``, since
+  the handshake must first return to zero.
 - A read of a clk register while the clk domain is in reset ends at once with
   ``apb_pslverr`` high and ``apb_prdata`` zero. A read in flight when ``rst_n``
   asserts ends in one of three ways: the same way, with the value from before the
@@ -424,8 +429,9 @@ COUNTER_CLEAR holds no value, and only its write uses the handshake.
   and is ignored; the counters are zero then anyway. For APB the clk domain is in
   reset from 3 ``pclk`` cycles after ``rst_n`` falls until 25 ``clk`` and 3
   ``pclk`` cycles after it rises. A transfer that starts outside that window, and
-  not within 3 ``pclk`` cycles of its start, is served. The same holds for reads of
-  the clk registers.
+  not within 3 ``pclk`` cycles of its start, is served. A transfer that starts inside
+  the window ends at once with ``apb_pslverr`` high or is served with at most 5 wait
+  states. The same holds for reads of the clk registers.
 - During a BIST run the clk domain is out of reset, so a write clears as usual.
   BIST itself neither counts nor clears.
 - If ``rst_n`` falls during the transfer, the transfer ends within its normal
@@ -467,7 +473,8 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
-``0101``. Test-Logic-Reset, entered by ``trst_n`` or five TMS ones, selects IDCODE.
+``0101``. Test-Logic-Reset, entered by ``trst_n`` or five TMS ones, selects IDCODE and sets RUN
+to 0.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +499,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
    * - 1000
      - MBIST_CTRL
      - 1
-     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it on the rising ``tck`` edge that leaves Update-DR. A change of RUN from 0 to 1 starts one BIST run.
+     - bit 0 RUN. Capture-DR loads RUN, Update-DR writes it on the rising ``tck`` edge that leaves Update-DR. A change of RUN from 0 to 1 starts one BIST run; while a run is going on it starts nothing.
    * - 1001
      - MBIST_STATUS
      - 81
@@ -507,8 +514,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
      - as BYPASS
 
 Macro ``m`` is bank ``m / 10``, and within the bank ``m % 10``: 0 to 7 the data
-macros, 8 the tag macro, 9 the segment-map macro. The fail bits read 0 until DONE is
-1, and then hold the result until the next run or ``rst_n``.
+macros, 8 the tag macro, 9 the segment-map macro. DONE and the fail bits read 0 from
+the start of a run until it ends, and then hold the result until the next run or
+``rst_n``. STATUS bit 2 follows DONE.
 
 The TAP takes ``jtag_tms`` and ``jtag_tdi`` on rising ``tck``, and every register but
 the one that drives ``jtag_tdo`` works on that edge. ``jtag_tdo`` comes from a register
@@ -527,7 +535,8 @@ MBIST access sequence
 3. Load IR with 1001 (MBIST_STATUS) and shift 81 bits until bit 0 (DONE) reads 1.
    Bits 1 to 80 are then the fail bits.
 4. When the run ends the banks rewrite every tag and map row and ``req_ready`` rises
-   again, within 4,000 ``clk`` cycles of the Update-DR. BIST erases the cache: every
+   again, within 4,000 ``clk`` cycles of the Update-DR; cycles in which ``rsp_ready``
+   holds back a response outstanding at the start add to that bound. BIST erases the cache: every
    line is invalid afterwards.
 
 Resets
@@ -547,7 +556,9 @@ Resets
        aborted. ``req_ready`` and ``rsp_valid`` are low from the first ``clk`` edge of
        the reset, and ``req_ready`` stays low until the banks have rewritten every tag
        and map row (64 cycles) and the clk side has fetched CTRL and SLICE_ID from the
-       APB side, about 100 ``clk`` cycles after the pin rises. APB and TAP go on; APB
+       APB side: ``req_ready`` rises at most 100 ``clk`` cycles and 6 ``pclk`` cycles
+       after the pin rises while ``presetn`` is high (86 ``clk`` cycles at the rated
+       clocks in the slice bench, run rel15). APB and TAP go on; APB
        transfers to clk registers end with ``apb_pslverr`` while the clk domain is in
        reset for APB, which ends 25 ``clk`` and 3 ``pclk`` cycles after the pin rises
        at the latest (section Counter clear).
@@ -565,7 +576,9 @@ Resets
      - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on
        to its end and its result stays readable. A RUN rise that the clk side has not
        taken when ``rst_n`` asserts, or that comes while the clk domain is in reset,
-       starts its run when the clk reset ends.
+       starts its run when the clk reset ends if RUN is still 1 then. A RUN rise that ``trst_n`` cuts within
+       4 ``clk`` cycles of its Update-DR may or may not start a run. Release ``trst_n``
+       with ``jtag_tms`` high.
 
 Resets may come in any order and overlap. A transfer in the first cycle after a port
 is ready again is served normally. During scan test (``scan_mode`` 1) resets are

@@ -338,6 +338,9 @@ as the models assume them.
 Left out
 --------
 
+- The mesh stop's write of a partial WRITE's masked bytes to memory on its MISS (the
+  third rule of the interface's section Mesh stop rules). The model's mesh stop fetches
+  the line instead, and the WRITE takes no effect.
 - The message model has one way, so replacement order, compaction and the
   choice of victims are not in it. The testbench's reference model checks them.
 - The pipeline model has one bank. Other banks only share the crossbar and

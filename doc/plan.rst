@@ -525,10 +525,9 @@ read, and a 64-row collar only when ``addr[7:6]`` is 0. After M5 the sequencer w
 16 cycles for the last compares, the collars return to function, DONE is set, the
 banks rerun the tag and map initialization, and ``req_ready`` rises. A RUN rise that
 the clk side has not taken when ``rst_n`` asserts, or that comes while the clk domain is
-in reset, starts its run when the clk reset ends. The clk side counts as in reset from
+in reset, starts its run when the clk reset ends if RUN is still 1 then. The clk side counts as in reset from
 the pin's assertion, which its synchronizer passes on at once, until the top's copy of
-the stretched reset rises. The bring-up bench of the top measured 2,646 cycles from RUN
-to ``req_ready``, against 4,000 allowed.
+the stretched reset rises.
 
 Resets
 ------
@@ -844,16 +843,16 @@ Goals
 
 Set before the first run, and held by each stage's sign-off configuration:
 
-==============  ======  =====  ==============================================
-figure          bank    slice  reason
-==============  ======  =====  ==============================================
-cells_added     >= 783  >= 432 spares and tie cells of every cluster (fill
-                               that closes the gaps comes on top)
-cells_moved     0       0      start cells are not touched
+==============  ======  ======  ==============================================
+figure          bank    slice   reason
+==============  ======  ======  ==============================================
+cells_added     >= 783  >= 432  spares and tie cells of every cluster (fill
+                                that closes the gaps comes on top)
+cells_moved     0       0       start cells are not touched
 cells_resized   0       0
-nets_rerouted   <= 400  <= 250 116 and 64 tie nets, and neighbours that the
-                               router moves
-==============  ======  =====  ==============================================
+nets_rerouted   <= 400  <= 250  116 and 64 tie nets, and neighbours that the
+                                router moves
+==============  ======  ======  ==============================================
 
 Budgets
 -------
