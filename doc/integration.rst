@@ -420,9 +420,9 @@ Mesh stop
 The mesh stop must keep the four rules of the Thelxinoe slice interface, section Mesh stop
 rules: a WRITE voids every fill of its line fetched or being fetched, memory applies a
 WRITEBACK before a later fetch of the line, a partial WRITE's MISS writes its masked bytes
-to memory after every earlier WRITEBACK of the line, and responses are always taken. The slice cannot
-tell a stale fill from a fresh one, so a mesh stop that breaks the first rule can bring old
-data back to memory. ``SLICE_ID`` is written once after reset, before traffic.
+to memory after every earlier WRITEBACK of the line, and responses are always taken. The
+slice cannot tell a stale fill from a fresh one, so a mesh stop that breaks the first rule
+can bring old data back to memory. ``SLICE_ID`` is written once after reset, before traffic.
 
 Supply and bumps
 ----------------

@@ -3,10 +3,10 @@ Thelxinoe slice interface
 
 The slice ``llc_slice`` has three clock domains: ``clk`` (requests, responses and all
 cache state), ``pclk`` (the APB3 register block) and ``tck`` (the IEEE 1149.1 TAP).
-They are asynchronous to each other, and ``clk`` must run at least four times as fast as
-``pclk``. This document gives what can be seen at the
-ports and in the registers, fully enough to build a checker from it. The internal
-organization is in the Thelxinoe slice plan.
+They are asynchronous to each other, and ``clk`` must run at least four times as fast
+as ``pclk``. This document gives what can be seen at the ports and in the registers,
+fully enough to build a checker from it. The internal organization is in the Thelxinoe
+slice plan.
 
 Ports
 -----
@@ -473,8 +473,8 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
-``0101``. Test-Logic-Reset, entered by ``trst_n`` or five TMS ones, selects IDCODE and sets RUN
-to 0.
+``0101``. Test-Logic-Reset, entered by ``trst_n`` or five TMS ones, selects IDCODE
+and sets RUN to 0.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +536,8 @@ MBIST access sequence
    Bits 1 to 80 are then the fail bits.
 4. When the run ends the banks rewrite every tag and map row and ``req_ready`` rises
    again, within 4,000 ``clk`` cycles of the Update-DR; cycles in which ``rsp_ready``
-   holds back a response outstanding at the start add to that bound. BIST erases the cache: every
-   line is invalid afterwards.
+   holds back a response outstanding at the start add to that bound. BIST erases the
+   cache: every line is invalid afterwards.
 
 Resets
 ------
@@ -558,10 +558,10 @@ Resets
        and map row (64 cycles) and the clk side has fetched CTRL and SLICE_ID from the
        APB side: ``req_ready`` rises at most 100 ``clk`` cycles and 6 ``pclk`` cycles
        after the pin rises while ``presetn`` is high (86 ``clk`` cycles at the rated
-       clocks in the slice bench, run rel15). APB and TAP go on; APB
-       transfers to clk registers end with ``apb_pslverr`` while the clk domain is in
-       reset for APB, which ends 25 ``clk`` and 3 ``pclk`` cycles after the pin rises
-       at the latest (section Counter clear).
+       clocks in the slice bench, run rel15). APB and TAP go on; APB transfers to clk
+       registers end with ``apb_pslverr`` while the clk domain is in reset for APB,
+       which ends 25 ``clk`` and 3 ``pclk`` cycles after the pin rises at the latest
+       (section Counter clear).
    * - ``presetn``
      - 2 ``pclk`` cycles
      - Sets CTRL and SLICE_ID to their reset values; a transfer in progress is
@@ -576,9 +576,9 @@ Resets
      - Takes the TAP to Test-Logic-Reset, IR to IDCODE and RUN to 0. A BIST run goes on
        to its end and its result stays readable. A RUN rise that the clk side has not
        taken when ``rst_n`` asserts, or that comes while the clk domain is in reset,
-       starts its run when the clk reset ends if RUN is still 1 then. A RUN rise that ``trst_n`` cuts within
-       4 ``clk`` cycles of its Update-DR may or may not start a run. Release ``trst_n``
-       with ``jtag_tms`` high.
+       starts its run when the clk reset ends if RUN is still 1 then. A RUN rise that
+       ``trst_n`` cuts within 4 ``clk`` cycles of its Update-DR may or may not start a
+       run. Release ``trst_n`` with ``jtag_tms`` high.
 
 Resets may come in any order and overlap. A transfer in the first cycle after a port
 is ready again is served normally. During scan test (``scan_mode`` 1) resets are

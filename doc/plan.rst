@@ -525,9 +525,9 @@ read, and a 64-row collar only when ``addr[7:6]`` is 0. After M5 the sequencer w
 16 cycles for the last compares, the collars return to function, DONE is set, the
 banks rerun the tag and map initialization, and ``req_ready`` rises. A RUN rise that
 the clk side has not taken when ``rst_n`` asserts, or that comes while the clk domain is
-in reset, starts its run when the clk reset ends if RUN is still 1 then. The clk side counts as in reset from
-the pin's assertion, which its synchronizer passes on at once, until the top's copy of
-the stretched reset rises.
+in reset, starts its run when the clk reset ends if RUN is still 1 then. The clk side
+counts as in reset from the pin's assertion, which its synchronizer passes on at once,
+until the top's copy of the stretched reset rises.
 
 Resets
 ------
