@@ -290,9 +290,8 @@ bytes written around it in memory, so the mesh stop keeps these rules:
 
 Without the first rule a late FILL can install old data as CLEAN over a line that was
 written and then evicted, and a later partial WRITE would carry the old data back to
-memory. The message model checks every rule but the third: its mesh stop fetches the
-line on a partial WRITE's MISS and writes nothing around the slice (Protocol and
-pipeline models, section Left out).
+memory. The message model checks every rule but the third (Protocol and pipeline
+models, section Left out).
 
 Registers
 ---------
