@@ -3,10 +3,10 @@ Thelxinoe slice interface
 
 The slice ``llc_slice`` has three clock domains: ``clk`` (requests, responses and all
 cache state), ``pclk`` (the APB3 register block) and ``tck`` (the IEEE 1149.1 TAP).
-They are asynchronous to each other, and ``clk`` must run at least four times as fast
-as ``pclk``. This document gives what can be seen at the ports and in the registers,
-fully enough to build a checker from it. The internal organization is in the Thelxinoe
-slice plan.
+They are asynchronous to each other, and ``clk`` must run at least four and at most 20
+times as fast as ``pclk``. This document gives what can be seen at the ports and in the
+registers, fully enough to build a checker from it. The internal organization is in the
+Thelxinoe slice plan.
 
 Ports
 -----
@@ -522,7 +522,8 @@ the one that drives ``jtag_tdo`` works on that edge. ``jtag_tdo`` comes from a r
 clocked on falling ``tck``, as IEEE 1149.1 asks. A bit appears on the falling edge after
 the rising edge that brings it to bit 0 of its register, and holds until the next
 falling edge, so a tester or the next TAP in the chain samples it on the rising edge in
-between. Outside Shift-IR and Shift-DR ``jtag_tdo`` is 0.
+between. From the first falling ``tck`` edge outside Shift-IR and Shift-DR ``jtag_tdo``
+is 0; ``trst_n`` does not change it before that edge.
 
 MBIST access sequence
 ---------------------
