@@ -4346,12 +4346,34 @@ package llc_bench_pkg;
       for (int step = 0; step < 5; step++) counter_read_at_rst_n(24.1 + 0.2 * step);
     endtask
 
+    // HELD READ DATA AT SLOWER PCLK
+    // The shortest clk reset lasts about 22 clk cycles. Where two pclk periods are longer, the
+    // pclk side may still end a read on its view of the acknowledge from before the reset, at
+    // an edge just after the clk side is out of reset. rst_n falls at every clk cycle across a
+    // counter read, at pclk periods of 10.45, 11.0 and 11.7 ns and of 20 clk periods. Each read
+    // must end in one of the interface's three ways, and read_data must not change in the pclk
+    // cycle that ends the read (the RTL's a_read_data_settled).
+    task test_held_read_slow();
+      real periods[4];
+
+      periods = '{10.45, 11.0, 11.7, 20.0 * clk_period};
+      foreach (periods[p]) begin
+        set_pclk_period(periods[p]);
+        for (int offset = 0; offset < int'($ceil(4.0 * periods[p] / clk_period)); offset++) begin
+          crossing_counter_read(offset, 1'b0);
+        end
+      end
+      set_pclk_period(PCLK_PERIOD);
+    endtask
+
     task test_crossings();
       set_traffic(100);
       $display("counter reads with rst_n");
       for (int offset = 0; offset < 48; offset++) crossing_counter_read(offset, 1'b0);
       $display("counter reads with rst_n just before the answer is taken");
       test_held_read();
+      $display("counter reads with rst_n, pclk slower than 96 MHz");
+      test_held_read_slow();
       $display("counter reads with presetn");
       for (int offset = 0; offset < 6; offset++) crossing_counter_read(offset, 1'b1);
       $display("SLICE_ID copies with rst_n");

@@ -92,6 +92,8 @@ module llc_clk_registers
 
   // READ HANDSHAKE
   logic        request_sync;
+  logic        request_armed;
+  logic        request_seen;
   logic        hold_clk;
   logic [31:0] selected;
 
@@ -101,10 +103,21 @@ module llc_clk_registers
     .data_out(request_sync)
   );
 
-  // Nothing is taken during the clk reset. The reset clears read_acknowledge while the request
-  // is still high, and the pclk side, which sees the reset two pclk edges late, may still be
-  // sampling read_data.
-  assign take = reset_n & request_sync & !read_acknowledge;
+  // The clk reset clears read_acknowledge, while the pclk side acts on a view of it and of
+  // clk_active that is two pclk edges old and may still end the read by sampling read_data. So
+  // nothing is taken during the reset, and a request that is still high when it ends is never
+  // taken: only a request seen low since the reset counts. The pclk side ends such a read with
+  // an error once it sees clk_active low, or with the word taken before the reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_armed <= 1'b0;
+    end else if (!request_sync) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign request_seen = request_sync & request_armed;
+  assign take = reset_n & request_seen & !read_acknowledge;
 
   always_comb begin
     case (read_select)
@@ -123,7 +136,7 @@ module llc_clk_registers
       read_acknowledge <= 1'b0;
     end else if (take) begin
       read_acknowledge <= 1'b1;
-    end else if (!request_sync) begin
+    end else if (!request_seen) begin
       read_acknowledge <= 1'b0;
     end
   end
