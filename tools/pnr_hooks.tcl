@@ -44,3 +44,13 @@ proc pnr_port_buffers {} {
 proc pnr_net_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Routing layers and a greatest length for single nets: this router routes such nets first, and
+# their neighbours give way. The nets that still miss either are listed after a route.
+proc pnr_net_first {nets layers length} {
+    set_net_routing -layers $layers -max_length $length $nets
+}
+
+proc pnr_net_report {} {
+    report_net_routing -violators
+}
