@@ -28,7 +28,7 @@ export FLOW_HOME THREADS PNR_HOOKS
         floorplan-slice place-slice route-slice abstract-bank pictures \
         check-floorplan check-floorplan-case check-flow-cases ci-flow equivalence-flow clean-flow \
         scan-shift-bank check-floorplan-slice ci signoff final-bank final-slice cts-bank groute-bank \
-        trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths \
+        trial-route-bank cts-slice trial-route-slice congestion-slice cell-breakdown bench-depths held-read-slice \
         check-port-endpoints check-port-endpoints-case model
 
 all: place-bank
@@ -211,17 +211,29 @@ SLICE_BANK  ?= $(BANK_SPARE)
 SLICE_TOP_RTL := $(filter-out rtl/bank/%,$(SLICE_RTL))
 BANK_VIEWS := $(SLICE_BANK)/llc_bank.lef $(SLICE_BANK)/llc_bank_ss.lib
 
+synth_slice = SYNTH_TOP=llc_slice SYNTH_FILES="$(1)" SYNTH_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib \
+    SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(2) SIGNOFF_MODE=func $(SYNTH_RUN) > $(2)/synth.log 2>&1
+
 $(SYNTH_DIR)/slice/netlist.v: $(SLICE_TOP_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(SLICE_BANK)/llc_bank_ss.lib
 	@mkdir -p $(@D)
-	SYNTH_TOP=llc_slice SYNTH_FILES="$(SLICE_TOP_RTL)" SYNTH_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib \
-	    SYNTH_KEEP_HIERARCHY=llc_response_merge_stage SYNTH_SDC=constraints/slice.sdc SYNTH_OUT=$(@D) SIGNOFF_MODE=func $(SYNTH_RUN) > $(@D)/synth.log 2>&1
+	$(call synth_slice,$(SLICE_TOP_RTL),$(@D))
 
 synth-slice: $(SYNTH_DIR)/slice/netlist.v
+
+# BASE OF THE LAYOUT
+# The slice is laid out from the netlist of release 1.5, whose clk registers are those of
+# flow/base, and the held-read step brings the routed layout to the RTL of rtl/ (HELD READ
+# STEP, below). The netlist that sign-off compares with the layout is the one of rtl/.
+SLICE_BASE_RTL := $(patsubst rtl/slice/llc_clk_registers.sv,flow/base/llc_clk_registers.sv,$(SLICE_TOP_RTL))
+
+$(SYNTH_DIR)/slice_base/netlist.v: $(SLICE_BASE_RTL) constraints/slice.sdc $(SYNTH_SCRIPT) $(SLICE_BANK)/llc_bank_ss.lib
+	@mkdir -p $(@D)
+	$(call synth_slice,$(SLICE_BASE_RTL),$(@D))
 
 slice_env = FLOW_OUT=$(SLICE_OUT) FLOW_SDC=constraints/slice.sdc SIGNOFF_MODE=func \
     FLOW_EXTRA_LEFS=$(SLICE_BANK)/llc_bank.lef FLOW_EXTRA_LIBS=$(SLICE_BANK)/llc_bank_ss.lib
 
-$(SLICE_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/slice/netlist.v $(BANK_VIEWS) $(SLICE_FLOW) flow/bank/settings.tcl
+$(SLICE_OUT)/2_1_floorplan.odb: $(SYNTH_DIR)/slice_base/netlist.v $(BANK_VIEWS) $(SLICE_FLOW) flow/bank/settings.tcl
 	@mkdir -p $(@D)
 	$(slice_env) FLOW_NETLIST=$< $(PNR_RUN) flow/slice/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1
 
@@ -280,6 +292,23 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/6_final.gds scr
 $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef: $(SLICE_OUT)/6_final.odb ;
 
 final-slice: $(SLICE_OUT)/6_final.gds
+
+# HELD READ STEP
+# An ECO on the routed slice: the clk registers' request_armed and its two gates, and the
+# crossing nets that sign-off read over the slew limit on release 1.5's layout, routed again
+# (scripts/held_read_eco.tcl). The flow's final step follows, and the spare stage starts from it.
+SLICE_HELD := $(FLOW_DIR)/slice_held_read
+
+$(SLICE_HELD)/5_5_held_read.odb: $(SLICE_OUT)/6_final.odb scripts/held_read_eco.tcl $(SLICE_ROUTE_FLOW)
+	@mkdir -p $(@D)
+	$(slice_route_env) FLOW_OUT=$(@D) FLOW_INPUT=$< $(PNR_RUN) scripts/held_read_eco.tcl > $(@D)/5_5_held_read.log 2>&1
+
+$(SLICE_HELD)/6_final.odb: $(SLICE_HELD)/5_5_held_read.odb $(SLICE_ROUTE_FLOW)
+	$(slice_route_env) FLOW_OUT=$(@D) FLOW_STEP=final FLOW_INPUT=$< $(PNR_RUN) flow/common/route.tcl > $(@D)/6_final.log 2>&1
+
+$(SLICE_HELD)/6_final.v $(SLICE_HELD)/6_final.spef $(SLICE_HELD)/6_final.def: $(SLICE_HELD)/6_final.odb ;
+
+held-read-slice: $(SLICE_HELD)/6_final.odb
 
 $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/llc_bank.chains scripts/scan_chains.tcl
 	SCAN_BLOCK_CHAINS="llc_bank $(SLICE_BANK)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \

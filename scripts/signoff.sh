@@ -50,7 +50,7 @@ step bank-layout make final-bank abstract-bank THREADS="$threads" &&
 step spare-bank make spare-bank THREADS="$threads"
 step signoff-bank signoff run --record -j 8 signoff/bank_spare.toml &
 bank_signoff=$!
-step slice-layout make final-slice THREADS="$threads" &&
+step slice-layout make final-slice held-read-slice THREADS="$threads" &&
 step spare-slice make spare-slice handoff THREADS="$threads"
 wait $bank_signoff
 

@@ -47,7 +47,7 @@ spare-bank: $(BANK_SPARE)/6_final.gds $(BANK_SPARE_VIEWS) $(BANK_OUT)/llc_bank.l
 spare_slice_env = $(slice_route_env) FLOW_OUT=$(SLICE_SPARE) FLOW_EXTRA_LEFS=$(BANK_SPARE)/llc_bank.lef \
     FLOW_EXTRA_LIBS=$(BANK_SPARE)/llc_bank_%corner.lib
 
-$(SLICE_SPARE)/5_6_spare.odb: $(SLICE_OUT)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_SPARE_VIEWS)
+$(SLICE_SPARE)/5_6_spare.odb: $(SLICE_HELD)/6_final.odb $(SPARE_SCRIPT) $(ROUTE_FLOW) flow/slice/settings.tcl $(BANK_SPARE_VIEWS)
 	@mkdir -p $(@D)
 	$(spare_slice_env) FLOW_INPUT=$< $(PNR_RUN) $(SPARE_SCRIPT) > $(@D)/5_6_spare.log 2>&1
 
