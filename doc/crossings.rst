@@ -33,17 +33,27 @@ reset, and neither side loads one while its own reset is asserted. A reset clear
 or the acknowledge on its first edge, while the other side's synchronizer still shows the old
 level for two of its edges, so a load during the reset could change the word under a sample.
 ``u_clk_registers`` therefore takes no request during the clk reset, and ``u_apb_regs``
-launches no handshake during ``presetn``. After a clk reset the clk side may take a request
-that was already high before it. For a copy that is the copy still waiting, with
-``config_hold`` unchanged. A read has ended by then, normally or with an error, because the
-pclk side sees ``clk_active`` low before any acknowledge raised after the reset, so the
-reloaded ``read_data`` is not sampled. Assertions at each destination check that a held word
-has not changed within the destination cycle before it is taken.
+launches no handshake during ``presetn``.
+
+A clk reset can also end before the pclk side has seen it: the shortest lasts about 22
+``clk`` cycles, and the pclk side acts on a view of the acknowledge and of ``clk_active``
+that is two ``pclk`` edges old, so below about 96 MHz it may still end a read on the
+acknowledge from before the reset. ``u_clk_registers`` therefore takes only a read request
+that it has seen low since its reset (``request_armed``). A request still high when the reset
+ends is never taken, so ``read_data`` keeps the word taken before the reset while the pclk
+side may still sample it, and the counters see no clear from it; the pclk side ends that
+transfer with that word or, once it sees ``clk_active`` low, with an error, and so drops the
+request. ``u_config_copy`` does take a copy request still high after its reset: the copy
+handshake has no error, ``config_hold`` is unchanged while the request is high, and the pclk
+side changes it only one ``pclk`` period after the request falls, by when the clk side's view
+of the request has fallen too. Assertions at each destination check that a held word has not
+changed within the destination cycle before it is taken.
 
 The status of the clk reset crosses as a level. ``u_reset_ctrl.clk_active`` falls one
 ``clk`` edge after ``rst_n`` asserts and rises one edge after the top leaves reset. The clk
-reset is stretched to at least 16 ``clk`` cycles, so the level lasts about 20 ``clk``
-cycles (19 ns), which is longer than one ``pclk`` period and is always seen.
+reset is stretched to at least 16 ``clk`` cycles, so the level lasts about 22 ``clk``
+cycles (20.7 ns), which is longer than one ``pclk`` period at every clock ratio that the
+interface allows (``clk`` at most 20 times as fast as ``pclk``) and is always seen.
 
 Copy timing
 -----------

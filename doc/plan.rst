@@ -624,7 +624,11 @@ plan, so wires that end near it climbed it on M3 to M5. The ECO step on the rout
 therefore routes every crossing net over 70% of the slew limit (on the router's extraction)
 again on M6 and M7, closes the strip on every layer while the crossing nets that end within
 10 um of it are routed again, and gives the crossing nets still over 70% after its repair the
-strongest buffer of their threshold voltage (record of the slice clock balance).
+strongest buffer of their threshold voltage (record of the slice clock balance). Over the
+east of bank 7 every M7 track is taken, and crossing nets that climb the strip in steps between
+M3, M5 and M7 read far slower at sign-off than those that run straight up one layer; the
+held-read step on the routed slice routes the three that sign-off read over the limit again,
+first and straight up M3 or M5 (Held read word and slow crossing nets record).
 
 In the bank the data macros face a central logic column with the rotators,
 decompressor, compressor and compactor, and the tag and map macros sit in the port
