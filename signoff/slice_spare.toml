@@ -19,14 +19,14 @@ gds = "$gds"
 
 # FROZEN
 # The routed slice is the start, and two stages follow it: the held-read step, which adds the
-# clk registers' request_armed and its gates, and the spare stage. Cells keep their places and
-# the clock tree every cell and sink. The held-read cells, the fill that closes their gaps, the
+# clk registers' request_armed and three gates, and the spare stage. Cells keep their places
+# and the clock tree every cell and sink but request_armed, a new sink of the clk tree. The
 # spares and their tie cells are new; the check does not count the fill taken out under them.
 [frozen]
 start = "build/flow/slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "held_read_*", "HELD_READ_FILL_*", "u_clk_registers.request_armed*"]
-reason = "spare clusters in the fill, named spare_*; the held-read step's register u_clk_registers.request_armed, a new sink of the clk tree, its gates held_read_* and their fill HELD_READ_FILL_*"
+except = ["spare_*", "u_clk_registers.request_armed*"]
+reason = "spare clusters in the fill, named spare_*; the held-read step's register u_clk_registers.request_armed, a new sink of the clk tree"
 
 # GOALS
 # Set before the first run (Thelxinoe slice plan, section Spare cells).
