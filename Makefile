@@ -310,6 +310,15 @@ $(SLICE_HELD)/6_final.v $(SLICE_HELD)/6_final.spef $(SLICE_HELD)/6_final.def: $(
 
 held-read-slice: $(SLICE_HELD)/6_final.odb
 
+# Picture of the step: the new cells and the nets whose pins changed beside the read request's
+# synchronizer.
+doc/layout/slice_held_read.png: $(SLICE_HELD)/6_final.odb scripts/change_picture.py
+	mkdir -p $(PICTURE_LOGS)
+	$(PYTHON_EXE) scripts/change_picture.py --def $(SLICE_HELD)/6_final.def $(addprefix --lef ,$(KIT_LEFS) $(SLICE_BANK)/llc_bank.lef) \
+	    --nets $(SLICE_HELD)/5_5_held_read.nets --new '^(held_read_|u_clk_registers\.request_armed)' \
+	    --new-label "new cells" --wire-label "nets routed again" --width 500 \
+	    --window 30 244 46 254 --out $@ > $(PICTURE_LOGS)/$(@F).log 2>&1
+
 $(SLICE_OUT)/llc_slice.chains: $(SLICE_OUT)/6_final.odb $(SLICE_BANK)/llc_bank.chains scripts/scan_chains.tcl
 	SCAN_BLOCK_CHAINS="llc_bank $(SLICE_BANK)/llc_bank.chains" FLOW_INPUT=$< SCAN_CHAINS_OUT=$@ \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1
