@@ -50,7 +50,9 @@ step bank-layout make final-bank abstract-bank THREADS="$threads" &&
 step spare-bank make spare-bank THREADS="$threads"
 step signoff-bank signoff run --record -j 8 signoff/bank_spare.toml &
 bank_signoff=$!
-step slice-layout make final-slice held-read-slice THREADS="$threads" &&
+# The slice is laid out from release 1.5's netlist and brought to rtl/ by the held-read step;
+# sign-off compares it with the netlist of rtl/, which synth-slice builds.
+step slice-layout make synth-slice final-slice held-read-slice THREADS="$threads" &&
 step spare-slice make spare-slice handoff THREADS="$threads"
 wait $bank_signoff
 
