@@ -202,3 +202,6 @@ r3,slice,edge rows closed during global placement; routed and repaired,29603,-16
 r3e,slice,ECO without the strip closure; final before the spare stage,30251,-164.6,-164.6,+20.0,,0,3861.4,21.16,slice_relayout.rst
 r3i,slice,sign-off slews step on fourteen loads; final before the spare stage,30250,-164.6,-164.6,+20.0,,0,3862.1,21.16,slice_relayout.rst
 r3i,slice,spare stage: 16 clusters and 368 spares; final,30682,-164.6,-164.6,+19.9,,0,3909.0,21.42,slice_relayout.rst
+hr-m0,slice,held-read step without the slow nets; final,30254,-164.6,-164.6,+20.0,,0,3862.7,21.16,slice_held_read.rst
+hr-v1,slice,held-read step with the slow nets straight up M3 and M5; final before the spare stage,30254,-164.6,-164.6,+20.0,,0,3862.7,21.16,slice_held_read.rst
+hr-dev,slice,spare stage on the held-read step (development build); final,30686,-164.6,-164.6,+19.9,,0,3909.6,21.42,slice_held_read.rst

@@ -34,8 +34,8 @@ bank_spare,bench_clear_after_read_waits,4
 bank_spare,bench_clear_presetn_ended_before,3
 bank_spare,bench_clear_presetn_kept,2
 bank_spare,bench_clear_presetn_taken,9
-bank_spare,bench_clear_rst_n_refused,8
-bank_spare,bench_clear_rst_n_served,20
+bank_spare,bench_clear_rst_n_refused,9
+bank_spare,bench_clear_rst_n_served,19
 bank_spare,bench_clear_rst_n_waits,3
 bank_spare,bench_clear_startup_refused,3
 bank_spare,bench_clear_startup_served,6
@@ -192,8 +192,8 @@ slice_spare,bench_clear_after_read_waits,4
 slice_spare,bench_clear_presetn_ended_before,3
 slice_spare,bench_clear_presetn_kept,2
 slice_spare,bench_clear_presetn_taken,9
-slice_spare,bench_clear_rst_n_refused,8
-slice_spare,bench_clear_rst_n_served,20
+slice_spare,bench_clear_rst_n_refused,9
+slice_spare,bench_clear_rst_n_served,19
 slice_spare,bench_clear_rst_n_waits,3
 slice_spare,bench_clear_startup_refused,3
 slice_spare,bench_clear_startup_served,6
@@ -216,16 +216,16 @@ slice_spare,bench_requests_per_kcycle,1000
 slice_spare,bench_reset_ready_cycles,86
 slice_spare,bench_write_buffer_depth,1
 slice_spare,bench_write_requests_per_kcycle,1000
-slice_spare,cell_area_um2,3858.74
+slice_spare,cell_area_um2,3859.36
 slice_spare,core_area_um2,109182
 slice_spare,die_area_um2,200000
 slice_spare,excepted_endpoints,2492
 slice_spare,exceptions,17
-slice_spare,hold_slack_ns,0.005844
+slice_spare,hold_slack_ns,0.005922
 slice_spare,max_delays_ns,55.943
 slice_spare,period_ns,0.943
-slice_spare,power_mw,745.389
-slice_spare,setup_slack_ns,-0.144233
-slice_spare,synth_cells,13528
-slice_spare,timed_endpoints,51956
-slice_spare,wire_length_um,1.06714e+06
+slice_spare,power_mw,745.385
+slice_spare,setup_slack_ns,-0.14423
+slice_spare,synth_cells,13763
+slice_spare,timed_endpoints,51964
+slice_spare,wire_length_um,1.06713e+06
