@@ -19,6 +19,33 @@ layers that int6v2 gave still hold and keep its name. One figure comes from an o
 the IR drop at the second bump parity was judged on outline3, the same outline with the RTL of
 rel2.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's layout and brings it to the mended RTL by an ECO on the routed
+slice, ahead of the spare stage (Thelxinoe slice release notes):
+
+- A counter read that meets ``rst_n`` ends with the value from before the reset or with
+  ``apb_pslverr`` at every clock ratio that the interface allows: the clk side takes only a
+  read request that it has seen low since its reset, so the held word does not change while
+  the pclk side may still take it (sections Registers and Resets of the interface).
+- The three crossing nets at the east end of the south row that read over the slew limit run
+  straight up the strip east of bank 7, and no pin of the slice is over 320 ps.
+
+What changed for the chip: the netlist (one register, ``u_clk_registers.request_armed``, and
+three gates in the clk registers), the GDS, the timing models' values (every pin and arc
+kept), the abstract's obstructions, and chain 17, which holds the new register after the read
+request's synchronizer and grows from 2,564 to 2,565 cells. What did not change: the ports,
+their pins, shapes and order, the outline, the supply grid and bumps, the MBIST pattern, the
+bank's chains, and the bank, which is release 1.5's bank with spares rebuilt to the same
+layout. Release 1.5's views stay in handoff/release-1.5.
+
+At sign-off (rel17) the slice meets setup by 26.7 ps at SS (``rsp_ready`` into the out entry)
+on every path but ``jtag_tdo``'s output, which misses the TAP budget by 144.2 ps, and hold by
+5.9 ps, with port skew 28.6 ps, 745.4 mW and 1.455% of IR drop. No pin is over the slew limit;
+the worst, ``load_slew17265/A`` at the east end of the south row, reads 308.7 ps at SS. The
+bank with spares meets setup by 22.9 ps and hold by 7.5 ps, with 90.9 mW and 0.59% of IR drop.
+
 Release 1.5
 -----------
 
@@ -399,7 +426,7 @@ interface, section Resets.
    * - ``rst_n``
      - ``clk``
      - 2 ``clk`` cycles
-     - with ``presetn`` high, ``req_ready`` is high again within 100 ``clk`` and 6 ``pclk`` cycles of the pin's rise; 86 ``clk`` cycles at the rated clocks (slice bench, rel15)
+     - with ``presetn`` high, ``req_ready`` is high again within 100 ``clk`` and 6 ``pclk`` cycles of the pin's rise; 86 ``clk`` cycles at the rated clocks (slice bench, rel17)
    * - ``presetn``
      - ``pclk``
      - 2 ``pclk`` cycles
@@ -566,7 +593,7 @@ Inputs change on the falling ``tck`` edge. ``jtag_tdo`` leaves a register clocke
 edge and is strobed on the next rising edge, where the TAP takes ``jtag_tms`` and ``jtag_tdi``.
 The TAP's output budget of half the ``tck`` period (20 ns) is counted back from that rising edge,
 so it ends on the falling edge that launches ``jtag_tdo``, which misses it by its clock-to-output
-(144.2 ps at SS in rel15). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
+(144.2 ps at SS in rel17). The chip's TAP network retimes TDO at the pin. A run tests all 80 macros in parallel with March C- and ends within 4,000 ``clk`` cycles
 of the Update-DR that sets RUN, once no response is held back (Thelxinoe slice interface,
 section MBIST access sequence). The tester waits that long in Run-Test/Idle and reads
 MBIST_STATUS once, which at the nominal clocks is 95 ``tck`` cycles.

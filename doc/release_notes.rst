@@ -5,6 +5,80 @@ A release of the slice is a commit on which ``make signoff`` ran from a clean ch
 empty home folder. The build of that run names the layouts and figures of the release, as in
 runs/runs.csv and the records beside it.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the clk registers' read handshake at its cause and meets the slew limit
+again. The slice keeps release 1.5's layout: it is laid out from release 1.5's netlist, and an
+ECO on the routed slice, the held-read step (scripts/held_read_eco.tcl), brings it to the RTL
+ahead of the spare stage (Held read word and slow crossing nets record).
+
+- A counter read that met ``rst_n`` could still take its held word while it changed: with two
+  ``pclk`` periods longer than the shortest clk reset, the clk side reloaded ``read_data`` just
+  after its reset while the pclk side ended the read on the acknowledge from before it. The clk
+  side now takes only a read request that it has seen low since its reset. The bench run
+  test=crossings sweeps ``rst_n`` across a counter read at ``pclk`` periods of 10.45 to 11.7 ns
+  and of 20 ``clk`` periods; it failed on the RTL before the mend.
+- Three crossing nets at the east end of the south row read 332.0 to 351.5 ps of slew against
+  320 ps: they climbed the strip east of bank 7 in steps between M3, M5 and M7. The step routes
+  them again first, straight up M3 or M5.
+
+Release 1.6 is commit b2cdbe9. ``make signoff`` ran on it from a clean checkout, with an empty
+home folder and 8 threads, in 90 minutes on 15 cores (build rel17). Its layouts equal those of
+the development build hr-dev and of rel16 byte for byte, and its hand-off views equal the
+committed ones. rel16, the same layouts at commit 0ff1d7d, could not run sign-off's gatesim,
+size and equiv checks on the slice, since its release build did not synthesize rtl/'s slice;
+commit b2cdbe9 adds that synthesis to the slice's layout step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - step
+     - minutes
+     - result
+   * - bank and its views
+     - 5.2
+     - exit 0
+   * - spare stage of the bank
+     - 1.2
+     - exit 0; LEF equal but for obstructions, chains equal, every Liberty arc kept
+   * - bank with spares, sign-off
+     - 34.2
+     - SIGNOFF PASS, 30 checks passed (783 cells added, 0 moved or resized, 262 nets
+       rerouted)
+   * - slice from synthesis to GDS, held-read step
+     - 7.0
+     - exit 0; 4 cells added, 11 nets routed again
+   * - spare stage of the slice, hand-off views
+     - 2.9
+     - exit 0; 368 spares in 16 clusters, farthest cell 50.0 um
+   * - slice with spares, sign-off
+     - 43.8
+     - SIGNOFF OPEN, 30 checks passed (436 cells added, 0 moved or resized, 162 nets
+       rerouted; equivalence with rtl/'s netlist; mutants 29 of 30 and 18 of 20; DRC on 408
+       of 2,040 windows, LVS, rebuilt views), open on slack (``jtag_tdo``), in
+       signoff/pending
+   * - floorplan checks
+     - 0.3
+     - CHECK PASS at both levels, failing cases fail
+   * - own checks
+     - 5.3
+     - exit 0: the bank's shift, MBIST on all 80 macros with both faults found, the reset
+       check, the shift through all 32 chains, ``test=errors_saturate`` on the final netlist,
+       flat timing (``jtag_tdo`` listed), clock levels, the slew check (no pin over) and its
+       failing case, and the SLVT share
+
+What changed, against release 1.5 (rel17; the figures before are rel15's):
+
+- Bank: the same layout and figures.
+- Slice: four cells more in the top (30,254 before the spare stage); setup at sign-off +26.7 ps
+  against +28.3 ps (``rsp_ready``), hold +5.9 ps against +5.8 ps, IR drop 1.455% against
+  1.463%; flat timing +19.7 ps of setup in the top against +13.9 ps.
+- No pin over the slew limit, against three at 332.0 to 351.5 ps; the worst reads 308.7 ps.
+- Chain 17 grows from 2,564 to 2,565 cells; the abstract keeps every pin, shape and the
+  outline.
+
 Release 1.5
 -----------
 
